@@ -1,0 +1,134 @@
+source flow/settings.tcl
+source $::env(TECH)
+read_db $results/pdn.odb
+source [file join [file dirname $::env(TECH)] after_link.tcl]
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+file mkdir $results/reports
+file delete $results/reports/place_timing.rpt
+
+# routing layers
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+
+# placement density
+# The target follows the share of the room beside the macros that the cells need, plus headroom for
+# repair and the clock tree. A stock target packs the cells into part of the core and leaves the rest empty.
+set core [$block getCoreArea]
+set room [expr {[$core dx] * double([$core dy])}]
+set movable 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight])}]
+  if {[$master isBlock]} {
+    set halo [$inst getHalo]
+    set box [$inst getBBox]
+    set room [expr {$room - ([$box getDX] + [$halo xMin] + [$halo xMax]) * double([$box getDY] + [$halo yMin] + [$halo yMax])}]
+  } elseif {[$inst isFixed]} {
+    set room [expr {$room - $area}]
+  } else {
+    set movable [expr {$movable + $area}]
+  }
+}
+set density [expr {min(0.9, $movable / $room + $place(density_headroom))}]
+puts [format "placement: cells take %.1f%% of the room beside the macros, target density %.2f" [expr {100 * $movable / $room}] $density]
+
+# global placement
+global_placement -timing_driven -density $density
+
+source flow/scan_stitch.tcl
+
+# repair
+estimate_parasitics -placement
+repair_design
+global_connect
+estimate_parasitics -placement
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup
+  global_connect
+}
+
+# legal placement
+detailed_placement
+improve_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# supply pins
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+puts "supply pins without a net: $open_supplies"
+
+# constrained endpoints
+check_setup -verbose -unconstrained_endpoints -no_clock > $results/reports/place_check_setup.rpt
+set report [open $results/reports/place_check_setup.rpt]
+set unconstrained 0
+regexp {There are ([0-9]+) unconstrained endpoints} [read $report] -> unconstrained
+close $report
+puts "unconstrained endpoints: $unconstrained"
+
+# timing by class, at the slow corner
+proc fenced {side} {
+  set group [[ord::get_db_block] findGroup bus_stage_$side]
+  return [get_cells [lmap inst [$group getInsts] {$inst getName}]]
+}
+set macros [get_cells [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]]
+set classes [list \
+  "L1 request to ingress" [list -from [get_ports l1_*_req_*]] \
+  "response to L1" [list -to [get_ports {l1_*_rsp_* l1_*_req_ready}]] \
+  "AXI R to capture" [list -from [get_ports {axi_arready axi_r*}]] \
+  "AXI AR out" [list -to [get_ports {axi_ar* axi_rready}]] \
+  "through-bus in" [list -from [get_ports bus_in*]] \
+  "through-bus middle" [list -from [fenced west] -to [fenced east]] \
+  "through-bus out" [list -to [get_ports bus_out*]] \
+  "macro read" [list -from $macros] \
+  "macro address and data" [list -to $macros] \
+  "register port" [list -from [get_clocks $scan(cfg_clock)]] \
+  "register to register" [list -from [all_registers] -to [all_registers]] \
+  "all endpoints" {} \
+]
+set summary [open $results/reports/place_classes.rpt w]
+foreach {class filter} $classes {
+  set paths [find_timing_paths {*}$filter -corner $place(corner) -path_delay max -group_path_count 1 -sort_by_slack]
+  if {$paths eq {}} {
+    set line [format "%-24s %10s" $class "no path"]
+  } else {
+    set path [lindex $paths 0]
+    set line [format "%-24s %10.1f  %s -> %s" $class [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    report_checks {*}$filter -corner $place(corner) -path_delay max -format full_clock -fields {slew capacitance fanout} \
+      >> $results/reports/place_timing.rpt
+  }
+  puts "timing: $line"
+  puts $summary $line
+}
+close $summary
+report_tns
+report_wns
+set worst [sta::worst_slack -max -corner $place(corner)]
+puts [format "timing: worst setup slack %.1f ps, placement aims at no worse than %.0f ps" $worst $place(wns_limit)]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/place_electrical.rpt
+
+# utilization
+set core_area [expr {[$core dx] * double([$core dy])}]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+}
+puts [format "utilization: %.1f%% of the core" [expr {100 * $used / $core_area}]]
+report_design_area
+
+write_db $results/place.odb
+write_def $results/place.def
+write_verilog $results/place.v
+
+if {$open_supplies > 0 || $unconstrained > 0} {
+  error "placement leaves $open_supplies supply pins open and $unconstrained endpoints unconstrained"
+}

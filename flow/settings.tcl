@@ -1,0 +1,77 @@
+# common
+set design hohoe_ptw
+set results build/layout
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# floorplan
+set floorplan(utilization) 0.50
+set floorplan(utilization_tolerance) 0.05
+set floorplan(aspect) 1.5
+set floorplan(core_margin) 1.08
+set floorplan(row_height) 0.27
+set floorplan(site_width) 0.054
+# macro origins step by 2.16 um, where the 0.27 um rows and the 0.048 um M4 tracks of the macro pins meet
+set floorplan(macro_step) 2.16
+# south band share of the core height, as planned until the unit areas are frozen
+set floorplan(south_share) [expr {54.0 / 132.0}]
+set floorplan(band_gap) 2.0
+# rows in a pair's channel keep 14 um between the halos, enough for taps
+set floorplan(pair_channel) 16.2
+set floorplan(macro_halo) 1.08
+set floorplan(tap_distance) 25
+set floorplan(fence_width) 8.0
+set floorplan(tlb_classes) {4k 64k 2m}
+set floorplan(tlb_way_pattern) {*way_%s_%s*}
+set floorplan(walk_cache_pattern) {*walk_cache_%s*}
+set floorplan(bus_stage_patterns) {
+  west {*stage_west*}
+  east {*stage_east*}
+}
+set floorplan(bus_width) 576
+
+# pins
+set pins(north_south_layers) {M5 M7}
+set pins(west_east_layers) {M4 M6}
+set pins(corner_keepout) 8.0
+set pins(group_gap) 2.0
+set pins(track_share) 0.25
+
+# power grid
+set pdn(rail_width) 0.018
+# M8 straps of either net fall in the same place of the 5.4 um M6 pattern, clear of its straps, so
+# the stacked vias from M5 never cross an M6 strap of the other net
+set pdn(strap) {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+  M8 {width 1.6 spacing 9.2 pitch 21.6 offset 2.0}
+  M9 {width 1.6 spacing 9.2 pitch 21.6 offset 2.0}
+}
+set pdn(cut_pitch) {
+  {M5 M8} {0.32 0.32}
+  {M8 M9} 0.114
+}
+# values of the kit's extraction rules, used only where the technology set-up gives M8 and M9 none
+set pdn(layer_resistance) {M8 8.4e-3 M9 8.9e-3}
+
+# scan
+set scan(chains) 16
+set scan(cfg_chain) 15
+set scan(core_clock) core_clk
+set scan(cfg_clock) cfg_clk
+set scan(twins) {
+  DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4
+  DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3 DFFLQx4 SDFLx4
+}
+set scan(balance) 0.10
+set scan(enable_fanout) 24
+set scan(enable_leaf_buffer) BUFx4_ASAP7_75t_R
+set scan(enable_trunk_buffer) BUFx8_ASAP7_75t_R
+
+# placement
+set place(density_headroom) 0.10
+set place(wns_limit) -59
+set place(corner) ss
+
+# routing
+set route(signal_layers) M2-M7
+set route(clock_layers) M4-M7
