@@ -1,0 +1,109 @@
+Design review
+=============
+
+Each row below is a failing case that was worked through the plan by hand before design work, together with the fix that was made to the plan and the test or run that covers it. R1 to R15 come from the plan review and S1 to S4 from a second review of the plan, and nothing was run for either when the cases were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Waiting misses were woken only by the end of a walk. Walks that ended during an invalidation sweep, when no replay can be granted, left their misses waiting for ever, and the invalidation acknowledge, which waits for them, never came. Two walk ends during one replay also lost a wake-up.
+     - serious
+     - Standing replay rule. Whenever a walker is free and an entry is waiting, the oldest waiting entry is replayed and the walker is held for it. A younger miss takes no walker while an older one waits.
+     - ``+test=replay_race``, ``+test=invalidate``, the protocol model, make model (deadlock)
+   * - R2
+     - A replayed miss was also answered by a walk that ended while the replay was in the pipeline. The replay then started a second walk, and the tag was answered twice, the second time after the L1 had reused it.
+     - serious
+     - A replay carries its queue index and allocates no entry. It is dropped at the fourth edge if its entry was answered in the meantime.
+     - ``+test=replay_race``, the protocol model, make model (one answer per request)
+   * - R3
+     - A directory entry marked as leaf (a 2 MB page at the root of a depth-2 table) was installed in the 4 KB class with the entry's PPN unchanged, so all pages of the region mapped to its first frame. Range answers took the leaf's PPN unchanged, and a leaf could enter the walk cache and be used as a table pointer.
+     - serious
+     - The page's PPN is the leaf's PPN with the bits below the span replaced by the VPN's. A directory leaf's fragment is at least its span. Leaves never enter the walk cache.
+     - ``+test=walks``, ``+test=merge``
+   * - R4
+     - A miss allocated at the edge at which its matching walk ended was merged into that walk after its answers had been chosen, and was never answered.
+     - serious
+     - A walk closes to merges at the edge at which its leaf line is captured.
+     - ``+test=merge``, the protocol model, make model
+   * - R5
+     - After a cfg reset that interrupted an invalidation, a request raised in the first cfg_clk cycle received the acknowledge of the interrupted operation, and its write was never done.
+     - serious
+     - The core side notes a request that drops while it is busy, finishes without an acknowledge and returns to idle. A cfg reset lasts at least two cfg_clk cycles.
+     - ``+test=cfg_reset``
+   * - R6
+     - core_rst_n cleared both through-bus stages, so the neighbour's words were lost during and after a core reset, and the neighbour cannot hold off.
+     - serious
+     - The through-bus stages have no reset, and the bus keeps its two-cycle latency through a core reset.
+     - ``+test=core_reset``
+   * - R7
+     - The hit path counted four edges after the accepting edge, which the ports see as five cycles, so the spare cycle that the plan claimed did not exist.
+     - serious
+     - Four register stages (ingress, macro read, way register, response), with arbitration and set-index formation in the cycle before the macro read. Latency is counted from the handshake cycle to the rsp_valid cycle, as for the through-bus.
+     - ``+test=workload`` (FIGURE hit_latency_cycles, held to at most 5 by sign-off, 4 expected)
+   * - R8
+     - The 4 KB word had no free bit, so fragments of 8 to 32 KB were returned as 4 KB on every response.
+     - serious
+     - An entry is valid when its permissions are not all zero. The freed bit flags a small fragment, which is encoded in the PPN's low bits that an aligned fragment does not need.
+     - ``+test=fragments``
+   * - R9
+     - A context changed by two register writes could be walked between them with a mixed base and depth, which returned an arbitrary translation.
+     - serious
+     - Software changes a context by disabling it, writing it, invalidating it and enabling it. A walk of a disabled context faults at once. The sequence is in the interface specification.
+     - ``+test=context_change``
+   * - R10
+     - One port's misses filled the shared queue and stopped hits on all four ports, down to about 6% of a lookup a cycle at a memory latency of 200 cycles.
+     - moderate
+     - Each port holds at most 2 x WALKERS / 4 queue entries, counting its lookups in the pipeline, and is not granted at that share.
+     - ``+test=merge`` (one port missing while three hit)
+   * - R11
+     - Misses to neighbouring pages of one 64 KB fragment each started a walk, giving 64 reads where 4 suffice.
+     - moderate
+     - A miss whose context and 64 KB block match an open walk waits on that walk, and is answered by it when covered.
+     - ``+test=merge`` (AXI read count)
+   * - R12
+     - A single leaf could answer many queued misses of one port at once, so a completion waited longer than the plan claimed.
+     - moderate
+     - Answered misses are marked done and sent one a cycle in cycles without a hit on their port, and the port is granted nothing while it has done entries. The drain bound is given in the interface specification.
+     - ``+test=merge`` (done-entry drain)
+   * - R13
+     - The south band held about 69% of the registers and the wide compares at 68% local density, against 28% in the north band.
+     - moderate
+     - Band heights moved (south y 0 to 54 um, macros 56 to 98 um, north 100 to 132 um), to be set at RTL freeze from each unit's synthesized area.
+     - runs/ placement record (density map and global-route congestion)
+   * - R14
+     - A lockup latch between cfg_clk and core_clk flops in one chain could not be timed, because the two clocks stay asynchronous in shift mode.
+     - moderate
+     - Chain 15 holds the cfg_clk flops alone, and chains 0 to 14 hold the core_clk flops.
+     - scan shift simulation through every chain
+   * - R15
+     - A core reset while the cfg side waits for an acknowledge makes the core run the pending write or invalidation again once it leaves reset.
+     - moderate
+     - None. The rerun write stores the value that was asked for, and the rerun invalidation finds nothing left after the clear that follows the reset, so the access is harmless. The interface specification says so.
+     - ``+test=core_reset``
+   * - S1
+     - A walk whose own queue entry had already been answered by another walk's range answer later ended in a translation fault or a bus error, and sent a second response for the answered tag.
+     - serious
+     - Such a walk is ownerless. On a fault or a bus error it sends no response and only returns its merged waiters to waiting. On a leaf it installs and answers the entries in range as usual.
+     - ``+test=ownerless``
+   * - S2
+     - The reset synchronizer's output fell as soon as core_rst_n or cfg_rst_n fell and reached the synchronous reset of the logic with no clock edge to be timed against, so registers could enter reset in different cycles.
+     - moderate
+     - Two plain flops without reset follow the synchronizer. The logic sees the reset assert two edges after the input falls and release four edges after it rises.
+     - ``+test=core_reset``, ``+test=cfg_reset``, sign-off crossings check
+   * - S3
+     - A last-level table larger than 4 KB (S of 1 to 3) at a base that is not a multiple of its size was read at the wrong line, because the index's upper bits were placed into the table PPN without a carry.
+     - serious
+     - The entry address is the table PPN times 4096 plus 8 times the index, with full carry into the PPN.
+     - ``+test=walks`` (tables on odd pages)
+   * - S4
+     - A context that software had disabled for a change still hit in the TLB and returned its old translation until the invalidation, so disabling it did not stop translation.
+     - moderate
+     - The lookup checks the context's enable. A lookup of a disabled context gets a translation fault whatever the TLB holds, and is never merged or queued.
+     - ``+test=context_change``

@@ -1,0 +1,727 @@
+Hohoe-PTW specification
+=======================
+
+Hohoe-PTW is the L2 TLB and page-table walker of one shader engine. It translates 36-bit virtual page numbers from four L1 TLBs into 28-bit physical page numbers, keeps translations of three sizes (4 KB, 64 KB and 2 MB) in six 256x64 SRAM macros, keeps directory entries in a walk cache of two 128x64 macros, and walks page tables of one to four levels over an AXI4 read port with sixteen walkers. It also carries the neighbouring L2 slice's 576-bit read-return bus from its west edge to its east edge through two register stages. The block is built on ASAP7 with core_clk at 850 MHz (1176 ps) at the SS corner, has about 48,000 cells, and is hardened as one level, ``hohoe_ptw``, of which the chip places eight copies.
+
+The ports and registers, with their response codes, latencies and reset behaviour, are specified in the interface specification.
+
+Formats
+-------
+
+Addresses and fields
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Item
+     - Bits
+     - Note
+   * - virtual page number (VPN)
+     - 36
+     - 48-bit virtual address, 4 KB pages
+   * - physical page number (PPN)
+     - 28
+     - 40-bit physical address
+   * - context ID
+     - 4
+     - 16 contexts, each with its own registers
+   * - requester tag
+     - 8
+     - returned unchanged
+   * - fragment
+     - 5
+     - log2 of the fragment size in 4 KB pages
+   * - permissions
+     - 3
+     - bit 0 read, bit 1 write, bit 2 execute, passed through unchanged
+
+Page-table entry
+~~~~~~~~~~~~~~~~
+
+A page-table entry is 64 bits, and a 64-byte line holds eight of them (entry k in bits 64k+63 to 64k of the line).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Bits
+     - Field
+     - Use
+   * - 0
+     - valid
+     - An entry with valid clear ends the walk with a translation fault.
+   * - 3:1
+     - permissions
+     - Returned in the response and stored in the TLB.
+   * - 4
+     - leaf
+     - At a directory level, marks the entry as a leaf. At the last level every valid entry is a leaf and the bit is ignored.
+   * - 11:7
+     - fragment
+     - log2 of the fragment size in pages.
+   * - 39:12
+     - PPN
+     - The next table's PPN in a directory entry, the page's PPN in a leaf.
+   * - 6:5, 63:40
+     - unused
+     - Ignored.
+
+The block assumes that every entry inside one fragment describes that fragment with the same fragment field, permissions and PPN offset. One walk answers all queued requests that its installed entry covers, so a request is answered from whichever entry of its fragment was walked.
+
+TLB words
+~~~~~~~~~
+
+Each size class has two ways of 256 sets, one macro a way, and each 64-bit macro word holds one entry. An entry is valid when its permissions are not all zero, so a leaf without permissions is answered but never installed. Permissions and context sit at the same place in every class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 27 27
+
+   * - Field
+     - 4 KB
+     - 64 KB
+     - 2 MB
+   * - set index
+     - VPN[7:0]
+     - VPN[11:4]
+     - VPN[16:9]
+   * - tag
+     - [63:36] VPN[35:8]
+     - [60:37] VPN[35:12]
+     - [50:32] VPN[35:17]
+   * - stored PPN
+     - [35:11] PPN[27:3], [10:8] PPN[2:0] or the small-fragment code
+     - [36:13] PPN[27:4]
+     - [31:13] PPN[27:9]
+   * - fragment
+     - flag [0], code in [10:8]
+     - [12:8]
+     - [12:8]
+   * - context
+     - [7:4]
+     - [7:4]
+     - [7:4]
+   * - permissions
+     - [3:1]
+     - [3:1]
+     - [3:1]
+   * - always 0
+     - none
+     - [63:61], [0]
+     - [63:51], [0]
+
+The 4 KB word has no spare bit, so a fragment of 1 to 3 (8 to 32 KB) is kept in the PPN's low bits, which an aligned fragment does not need. With the flag set, the lowest set bit of word bits [10:8] gives the fragment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Fragment
+     - Word [10:8]
+     - Response PPN[2:0]
+   * - 0 (flag clear)
+     - PPN[2:0]
+     - PPN[2:0]
+   * - 1
+     - PPN[2:1], 1
+     - PPN[2:1], VPN[0]
+   * - 2
+     - PPN[2], 1, 0
+     - PPN[2], VPN[1:0]
+   * - 3
+     - 1, 0, 0
+     - VPN[2:0]
+
+A hit in the 64 KB class returns the stored PPN[27:4] with VPN[3:0] below it, and a hit in the 2 MB class the stored PPN[27:9] with VPN[8:0]. Hits and walk responses return the same effective fragment.
+
+Walk-cache word
+~~~~~~~~~~~~~~~
+
+The walk cache holds directory entries that point to a further table, never leaves. It has two ways of 128 sets, one 128x64 macro a way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - 0
+     - valid
+   * - 4:1
+     - context
+   * - 6:5
+     - level of the directory entry
+   * - 33:7
+     - prefix, the VPN shifted down by the level's span (VPN[span+26:span]), the bits that select the entry's table
+   * - 61:34
+     - PPN of the table that the entry points to
+   * - 63:62
+     - 0
+
+The set index folds the prefix P, the context and the level into seven bits as ``P[6:0] ^ P[13:7] ^ P[20:14] ^ {0, P[26:21]} ^ {context, level, 0}``. Where both ways hold the key, way 0 is used.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Function
+   * - ingress (four)
+     - A two-entry buffer for each L1 port, so that ready is driven from a register.
+   * - lookup arbiter
+     - Grants one lookup a cycle among fills, invalidation steps, replays and the four ports.
+   * - lookup check
+     - Reads the context's registers, finds disabled contexts and VPNs out of range, and compares the lookup with every walk.
+   * - TLB ways (six)
+     - One macro each, with its read register and tag compare in the channel beside it.
+   * - class select
+     - Takes the largest class that hits and forms the response.
+   * - response (four)
+     - One register set a port, shared by lookup responses and answered misses.
+   * - miss queue
+     - 32 entries. Merges misses with walks, starts walkers, replays waiting misses and keeps answers until they are sent.
+   * - walkers (sixteen)
+     - One walk each, from the walk cache to the leaf.
+   * - walk cache
+     - Two 128x64 macros, probed and filled for the walkers.
+   * - AXI read
+     - AR issue, R capture and entry select.
+   * - walk step
+     - Descends a directory level, fills the walk cache, or passes a leaf, fault or bus error on.
+   * - fill unit
+     - Finds the effective fragment and the class, forms the TLB word and ends the walk.
+   * - invalidation engine
+     - Sweeps the TLB and the walk cache by context, and clears them after reset.
+   * - register port
+     - The cfg_clk side of the register interface and its handshake into core_clk.
+   * - register core
+     - Register decode and the context registers, in core_clk.
+   * - through-bus
+     - Two 576-bit register stages between bus_in and bus_out.
+
+SRAMs, clock gates and synchronizers stand behind wrappers (``hohoe_sram_256x64``, ``hohoe_sram_128x64``, ``hohoe_clock_gate``, ``hohoe_sync`` and ``hohoe_reset_sync``).
+
+WALKERS sets the number of walkers and of walks in flight. The miss queue holds QUEUE_ENTRIES = 2 x WALKERS entries, and each port owns PORT_SHARE = 2 x WALKERS / 4 of them. WALKERS is 16 until the first synthesis. It may then move within 12 to 24, to the value whose cell count comes nearest 48,000, and no logic is added or removed to reach a size. Port widths do not change with WALKERS, and ARID stays 5 bits wide.
+
+Lookup pipeline
+---------------
+
+A lookup takes four register stages, and every source of the lookup arbiter uses the same pipeline. The cycle in which an L1 request is transferred is cycle 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - What it registers
+   * - end of cycle 0
+     - The request, into the port's ingress buffer.
+   * - end of cycle 1
+     - The arbiter's choice. During cycle 1 the arbiter picks one source and forms the three set indices, and this edge starts the read of all six TLB macros and registers the lookup for the check.
+   * - end of cycle 2
+     - Each way's hit, valid bit and translation, in the read register in the channel beside its macro, so that only six hit bits and six payloads leave the channels. In the same cycle the lookup check reads the context's enable and registers, finds a VPN out of range, and compares context and VPN[35:4] with all walkers, and this edge registers the results.
+   * - end of cycle 3
+     - The class select's response into the port's response register, or the miss into the miss queue.
+
+rsp_valid is high in cycle 4, so a hit takes 4 cycles and one cycle of the five-cycle bound is left for closure.
+
+The arbiter grants, in order of priority: a TLB fill, an invalidation step, a replay, and then one of the four ports in round-robin order. A port is eligible when its ingress buffer holds a request, it has a credit of its share (Miss handling), it has no answered miss waiting, and no invalidation has stopped lookups.
+
+A way hits when its entry is valid, its context matches and its tag matches the VPN above the class's size. The class select takes the largest class that hits, and within a class way 0 before way 1. It forms the PPN from the stored bits above the class size and the request's VPN below it, and for a 4 KB small fragment from the VPN below the fragment. A lookup whose context was disabled, or whose VPN has a set bit above the root table's range, gets a translation fault whatever the TLB holds, and is neither merged nor queued.
+
+Miss handling
+-------------
+
+Queue entries
+~~~~~~~~~~~~~
+
+The miss queue has 32 entries, and port p owns entries 8p to 8p + 7. Each entry is in one of these states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - State
+     - Meaning
+   * - free
+     - Holds nothing.
+   * - waiting
+     - Holds a miss that has no walk to wait on, or whose walk ended without covering it.
+   * - replaying
+     - Its replay is in the lookup pipeline, and a walker is held for it.
+   * - walking
+     - Attached to a walker, either as the walk's owner or merged into it.
+   * - done
+     - Answered, and waiting for its port's response register. The entry keeps the response in place of its VPN.
+
+A port's credits count its free entries less its lookups in the pipeline. A port without a credit is not granted, so a port holds at most PORT_SHARE entries including its lookups in flight, the four shares fill the queue exactly, and no miss is ever dropped. One port's misses cannot stop the other ports' hits. A lookup that ends with a response returns its credit at once, and a miss returns it when its entry is freed, by its answer or by a replay that hits.
+
+Allocation
+~~~~~~~~~~
+
+A walk is open from its start until it closes, unless it has been marked by an invalidation. At the end of cycle 3 a miss is allocated in the first free entry of its port's share and does one of the following.
+
+#. It merges with an open walk of the same context whose VPN lies in the same 64 KB block (VPN[35:4]). The compare against the walkers is made in cycle 2 and registered. The walk that the lookup one stage ahead may start at the end of cycle 2 is not yet among them, so the miss is also compared with that lookup.
+#. It takes a free walker and starts a walk as the walk's owner, if no entry is waiting and a walker is free that no replay holds.
+#. It waits.
+
+Because every miss is compared with all walks open at its allocation edge, at most one open walk exists for a context and 64 KB block, and a miss matches at most one walk. A walk closes to merges at the edge that selects its last entry from the captured line, one edge after the R capture, and always before the walk's answers are chosen. A miss allocated after that edge is not merged. It walks or waits, and the range answer can still cover it.
+
+Replay
+~~~~~~
+
+Whenever a walker is free and an entry is waiting, the oldest waiting entry (by allocation order over the whole queue) is replayed through the lookup pipeline, and a walker is held for it, since a fill may already cover the miss. A younger miss takes no walker while an older one waits. This rule wakes waiting entries without depending on any one walk end, so a walk that ends while replays are stopped loses no wake-up.
+
+A replay carries its queue index and allocates nothing. At the end of its cycle 3 it is handled as follows.
+
+- If its entry is no longer replaying, because a walk answered it meanwhile, the replay is dropped and the held walker is released.
+- If it hits or faults, the response goes to the port, the entry is freed and the walker is released.
+- If it misses and an open walk covers its 64 KB block, it merges into that walk and the walker is released.
+- Otherwise it starts a walk on the held walker, as its owner.
+
+When a walk ends at the edge that ends a replay's cycle 3, the replay keeps its own result and the walk does not answer that entry. An entry is not replayed again while an earlier replay of it is still in the pipeline. The queue's replay pick is registered, so a new replay of an entry freed and allocated again cannot be granted within the three cycles of the old one.
+
+Walk end and answers
+~~~~~~~~~~~~~~~~~~~~
+
+When a walk ends in a leaf, every entry of its context whose VPN lies inside the installed entry's range (the same VPN above the class size) is answered and marked done, with the installed entry's PPN above the class size and the answered entry's VPN below it. This covers the walk's owner, the entries merged into it, waiting entries, entries walking on other walks, and replaying entries other than one at its cycle 3. The range is the one of the class that the fill unit chose, whether or not the leaf has permissions and is installed. Entries merged into the walk that the range does not cover return to waiting.
+
+A walk that ends in a translation fault or a bus error answers its owner only, with status 1 or 2, and returns its merged entries to waiting.
+
+When another walk's range answer covers a walk's owner, that walk continues without an owner. An ownerless walk that ends in a leaf installs it and answers the entries in range as usual. One that ends in a fault or a bus error sends no response and only returns its merged entries to waiting. A walk that has been marked by an invalidation answers only the entries attached to it (its owner and its merged entries) that its leaf covers, and installs nothing.
+
+Answered misses
+~~~~~~~~~~~~~~~
+
+A done entry waits for its port's response register. In each cycle in which no lookup of the port ends with a response, the port's done entry with the lowest index is sent. While a port has a done entry the arbiter grants it no lookup or replay, so only lookups already in the pipeline and the port's other done entries can go ahead of an answer. These number at most PORT_SHARE - 1 = 7. An answer is therefore loaded into the response register within PORT_SHARE edges after the edge that answered it, and rsp_valid follows one cycle later, so within PORT_SHARE + 1 = 9 cycles.
+
+A walk's last line passes four registers before the queue acts on it: the capture register, the entry select, the walk step and the fill unit. The queue marks the answered entries done, and the fill is written, at the next edge, which ends the fourth cycle after the R transfer. An answered miss is therefore on its port within 13 cycles of the R transfer. These counts follow from the miss-queue, AXI-read, walk-step and fill RTL, and assume that the lookup arbiter grants a fill in the cycle in which the fill unit presents it.
+
+Page walks
+----------
+
+Each context has a table base (the root table's PPN), a depth D of one to four levels, a last-level size S of 0 to 3 and an enable. A walk uses the registers that its lookup read in cycle 2 and keeps them to its end, so a register write does not change a walk in flight, and a lookup that found its context disabled never starts a walk.
+
+Levels are numbered from 0 (the root) to D - 1 (the last). The last level is indexed by the 9 + S lowest VPN bits, each level above it by the next nine bits, and the root by what remains, at most nine bits. A VPN with a set bit at or above 9D + S faults without a walk.
+
+.. list-table:: VPN bits indexing each level
+   :header-rows: 1
+   :widths: 10 20 20 20 20 10
+
+   * - D
+     - level 0
+     - level 1
+     - level 2
+     - level 3
+     - zero
+   * - 1
+     - [8+S:0]
+     -
+     -
+     -
+     - [35:9+S]
+   * - 2
+     - [17+S:9+S]
+     - [8+S:0]
+     -
+     -
+     - [35:18+S]
+   * - 3
+     - [26+S:18+S]
+     - [17+S:9+S]
+     - [8+S:0]
+     -
+     - [35:27+S]
+   * - 4
+     - [35:27+S]
+     - [26+S:18+S]
+     - [17+S:9+S]
+     - [8+S:0]
+     - none
+
+The root of a depth-4 table has 9 - S index bits. The last-level table holds 2\ :sup:`9+S` entries, so it is 4, 8, 16 or 32 KB. The span of a level is the number of VPN bits indexed below it: 0 at the last level, then 9 + S, 18 + S and 27 + S going up.
+
+Walk-cache probe
+~~~~~~~~~~~~~~~~
+
+A walk of depth 1 reads its only level at once. A deeper walk first probes the walk cache, starting at the deepest directory level (D - 2) and moving up a level after each miss. The key of level L is the context, L, and the VPN shifted down by the span of level L. A hit at level L gives the PPN of the level L + 1 table, and the walk reads from there. A miss at the root starts the walk at the context's base. Each probe also records, for its level, the way that a later fill takes, which is an invalid way if the probe saw one (way 0 first) and otherwise the free-running random bit.
+
+The walk-cache macros serve, in order of priority, a fill, an invalidation step and a probe. The walkers' probes are granted in round-robin order.
+
+Line reads
+~~~~~~~~~~
+
+The entry's byte address is the table PPN times 4096 plus 8 times the index. The sum carries into the PPN, so tables larger than 4 KB need not be aligned to their size. The sum is 40 bits wide, and a table that would reach past the top of the physical address space wraps to address 0. The walker reads the line at that address with bits [5:0] cleared, and takes word address[5:3] of it (the index's three low bits). Walkers request reads in round-robin order, and each has one read in flight, with ARID equal to its index. The AXI fields are listed in the interface specification.
+
+The R data is captured in registers along the south edge. In the next cycle the entry is selected from the line by the walker's index, and the walk closes if the entry ends it (a bus error, an invalid entry, a leaf, or the last level). In the cycle after that the walk step acts on the entry:
+
+- A valid directory entry that is not a leaf moves the walker down a level and is written into the walk cache (at the way that the probe recorded), unless the walk is marked.
+- A leaf at level L gives the page's PPN, which is the entry's PPN with its bits below the span of L (all of them where the span is 28 or more) replaced by the VPN's. The fragment limit is the larger of the entry's fragment field and the span, cut to 27. Leaves never enter the walk cache.
+- An entry with valid clear ends the walk with a translation fault, and a line returned with SLVERR or DECERR ends it with a bus error. Neither installs anything.
+
+Fill and alignment
+------------------
+
+The fill unit takes a leaf one edge after the walk step and ends the walk at the next edge. The effective fragment f is the largest value, up to the fragment limit, for which VPN[f-1:0] equals the page's PPN[f-1:0]. f = 0 always qualifies, so a misaligned fragment is cut down rather than installed wrongly. The class follows from f:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - f
+     - Class
+   * - 9 to 27
+     - 2 MB
+   * - 4 to 8
+     - 64 KB
+   * - 0 to 3
+     - 4 KB, with the small-fragment flag for f of 1 to 3
+
+A fill writes one way of the chosen class, in the set given by the walk's VPN. The way is an invalid one where the walk's missed lookup saw one in that class (way 0 first), and otherwise bit 0 of a 16-bit LFSR (x\ :sup:`16` + x\ :sup:`14` + x\ :sup:`13` + x\ :sup:`11` + 1, reset to 1) that advances every cycle. The walk cache takes its random bit from bit 8 of the same register. The set may have changed since the lookup, so a fill can overwrite a valid entry, and a second walk of the same page can leave a second copy in the other way. Both are harmless. A leaf without permissions, and any leaf of a marked walk, is not written.
+
+Invalidation
+------------
+
+A write to INVALIDATE with context C starts the invalidation engine. It stops new lookups and replays and waits for the lookup pipeline to empty, so that all misses of C are in the queue. It then marks every walk of C in flight. A marked walk accepts no merges and installs nothing in the TLB or the walk cache. The engine then sweeps the TLB set by set. It reads all six ways of a set, compares their contexts in the next cycle, and where any way holds a valid entry of C it writes zero to those ways in a third cycle. The walk cache is swept in the same way over its 128 sets at the same time. Lookups and replays resume once both sweeps are done, and waiting misses of C walk again as usual.
+
+The sweep takes no step while a fill is waiting, because a fill chosen before the walks were marked would otherwise be written behind the sweep and leave an old translation of C in the TLB. The protocol model found this case. A fill of another context can still land between a sweep step's read and its write, and is then cleared if it took a way that held C. This costs only a later walk.
+
+The engine reports the invalidation done once the sweep is done and no marked walk remains. The acknowledge must also not reach the requester while an answered entry of C still waits for its port, or an answer read from the old tables could reach an L1 after it. The protocol model found this case. The RTL meets the rule by timing and has no check of its own. The done level needs three cfg_clk edges, at least 20 ns or 17 core_clk cycles, to become reg_ack, and an answer waits at most 9 cycles after its walk ends.
+
+The TLB sweep takes two cycles for each set, or three for a set that held an entry of C, so 512 to 768 cycles, plus one for each fill written during it. The walk-cache sweep takes 256 to 384 cycles alongside. After core_rst_n is released, the same engine writes zero to all sets of the eight macros (256 cycles, the walk cache's 128 sets in the first half), and the L1 ports and axi_rready stay low until it finishes.
+
+Register map
+------------
+
+The registers are held in the register core, in the core_clk domain. Fields, access and errors are given in the interface specification (Register port).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Address
+     - Register
+     - Held in
+   * - 0x0000
+     - ID
+     - Constant, from WALKERS and QUEUE_ENTRIES.
+   * - 0x0004
+     - INVALIDATE
+     - The invalidation request level and its context, held until the engine reports the invalidation done.
+   * - 0x0100 + 16 C
+     - CTX_BASE(C)
+     - 28 flops for each context, behind the context's clock gate.
+   * - 0x0104 + 16 C
+     - CTX_CONFIG(C)
+     - Enable, depth minus one and S, 5 flops for each context, behind the same gate.
+
+Every access is decoded on the core side, so errors make the full round trip as well.
+
+Resets
+------
+
+Each reset input passes a ``hohoe_reset_sync`` in its own domain: two flops with asynchronous reset for the release, then two plain flops. The logic, which resets synchronously, sees the reset two edges after the input falls (it is reset at the third edge) and sees the release four edges after the input rises. A pulse shorter than a cycle still gives two cycles of reset. The two plain flops keep an asynchronous assertion from reaching the synchronous reset of the logic untimed.
+
+A core reset clears every core_clk register, the context registers included, and then the clear described under Invalidation runs. The through-bus has no reset, so the neighbour's words pass through a core reset with their two-cycle latency. The L1 requesters and the AXI subordinate must be reset with the core, since their outstanding requests and reads are abandoned.
+
+A cfg reset clears the cfg side of the register port only. It must last at least two cfg_clk cycles, so that the core side always sees the request level drop. The core side notes a drop that comes while an invalidation is running, lets the invalidation finish without raising done, and returns to idle. A request that is high afterwards is taken as a new one. The cfg side takes a new request only once its synchronized done is low, so a request after a cfg reset is not acknowledged by the interrupted operation. The held address and data registers have no reset.
+
+A core reset while the cfg side waits for an acknowledge makes the core side run the access once it leaves reset. This is accepted, because a rerun write stores the value asked for and a rerun invalidation has nothing left to clear. The outcomes at each port are given in the interface specification (Reset).
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Name
+     - Kind
+     - Value
+   * - core_clk
+     - clock
+     - 1176 ps in func, 10 ns in shift
+   * - cfg_clk
+     - clock
+     - 10 ns in both modes, asynchronous to core_clk
+   * - core_rst_n, cfg_rst_n
+     - reset
+     - active low, asserted asynchronously, released through a reset synchronizer in its domain
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 16 20 50
+
+   * - Mode
+     - scan_en
+     - Clocks
+     - Timed
+   * - func
+     - 0
+     - 1176 ps and 10 ns
+     - SS for setup, SS and FF for hold, all port budgets
+   * - shift
+     - 1
+     - 10 ns and 10 ns
+     - shift paths in each chain, SS and FF
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks. Cells and nets are derated by 5% early and late, and the SRAM macros, which have a typical view only, by 10%.
+
+Crossings
+~~~~~~~~~
+
+The only crossings are the register port's handshake and the two reset inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Signal
+     - Scheme
+   * - request level, cfg_clk to core_clk
+     - ``hohoe_sync`` (two flops) in the register core.
+   * - done level, core_clk to cfg_clk
+     - ``hohoe_sync`` in the register port.
+   * - held write, address and data, cfg_clk to core_clk
+     - Loaded at the cfg_clk edge at which the request level rises, stable until the access ends, and read only once the synchronized request is seen.
+   * - read data and error, core_clk to cfg_clk
+     - Stable while done is high, and loaded into reg_rdata and reg_error only once the synchronized done is seen.
+   * - core_rst_n, cfg_rst_n
+     - ``hohoe_reset_sync`` in each domain.
+
+The held data reaches the core side at least two core_clk edges before the synchronized request that qualifies it, so it needs only to arrive within one core_clk period. All data paths between the domains therefore carry a maximum delay of 1176 ps, with clock latency ignored, and no hold check. A plain false path would drop that bound. The qualification holds only while synthesis keeps the request term as the last gate before each enable of the context registers, which a timing or structural check of the netlist must confirm.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates are the kit's ICG cell behind ``hohoe_clock_gate``, with their test enable on scan_en so that every register is clocked in shift mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Group
+     - Gates
+     - Enabled when
+   * - walker state
+     - one a walker
+     - the walk starts, a probe returns, or the walk steps down
+   * - miss-queue entries
+     - one an entry
+     - the entry is allocated, answered, or its replay starts a walk
+   * - context registers
+     - one a context
+     - the context is written, and during reset
+   * - way read registers
+     - one a way
+     - a lookup reads the macros
+
+The context gates stay open during reset so that the synchronous reset reaches their registers. The through-bus has no valid bit, so its stages load every cycle and are not gated.
+
+Scan
+----
+
+Every register except the first two flops of each reset synchronizer, which have an asynchronous reset, becomes a scan flop. The flow swaps the flops after the floorplan and stitches sixteen chains by location after a first placement.
+
+- Chains 0 to 14 hold the core_clk registers, with lengths within 10% of each other.
+- Chain 15 holds the cfg_clk registers alone. The two clocks stay asynchronous in shift mode, and a lockup latch between them could not be timed.
+- ASAP7's scan flop drives only an inverted output, so each chain inverts once for each register it holds.
+- No chain ends on a synchronizer's first stage, which would hand an unsynchronized node to scan_out.
+- Clock gates pass the clock in shift mode through their test enable.
+
+With about 6,000 core_clk registers (an estimate until synthesis) the core chains are about 400 long, and a chain load takes about 4 us at 100 MHz. Chain 15 holds about 90 registers.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of about 1.5 to 1, wide along the through-bus. Its area is set from the synthesized netlist, counting each flop at the size of its scan twin, with macros and tap cells, so that they fill 50% of the core. The height is rounded up to 2.16 um, where the 0.27 um rows and the 0.048 um M4 tracks of the macro pins meet, and the core sits 1.08 um inside the die. The figures below assume about 8,000 um\ :sup:`2` of standard cells and 4,936 um\ :sup:`2` of macros, which gives a core of about 198 x 132 um. They are estimates until RTL freeze, when the outline is fixed.
+
+Bands
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Region
+     - Place (core, um)
+     - Contents
+   * - west fence
+     - x 0 to 8
+     - through-bus stage 1 (576 registers)
+   * - east fence
+     - x 190 to 198
+     - through-bus stage 2 (576 registers)
+   * - north band
+     - y 100 to 132
+     - ingress, arbiter, class select, response registers, register port and context registers, with port 0 at the west end and port 3 at the east end
+   * - macro band
+     - y 56 to 98
+     - the three TLB pairs, 4 KB, 64 KB and 2 MB from west to east, with their channels
+   * - south band
+     - y 0 to 54
+     - walk-cache pair, walkers, miss queue, fill unit, invalidation engine, AXI registers along the south edge
+
+The south band holds most of the registers and the wide compares (about 3,400 flops against 1,350 in the north band at 16 walkers), so it is the taller one. It takes 54/132 of the core height, and the macro band starts 2 um above it. At RTL freeze the band heights are set again from each unit's synthesized area.
+
+Macro pairs
+~~~~~~~~~~~
+
+Each TLB class is one pair of macros. Way 0 is mirrored about the y axis so that its pins, which are all on one edge on M4, face east, and way 1 faces west. The channel between them is 16.2 um wide, so that after the 1.08 um halos its rows are at least 14 um long and take tap cells. It holds that class's read registers and tag compare, so the macro read reaches its register over a few microns. The class select sits north of the 64 KB pair. The three pairs are spaced evenly between the fences, with a gap at each fence and between the pairs. At the estimated outline each pair is 49.6 um wide and the gaps about 8.3 um. The rows beside the outer pairs reach the core edge through the fences and are long enough for taps, but the rows in the two gaps between pairs are about 6.1 um long after the halos and cannot take taps, so those gaps carry a placement blockage and only wires cross them. The walk-cache pair is built the same way and placed at the centre of the south band.
+
+The macros block M1 to M4. The L1 and AXI wires cross the macro band on M5 and M7 and through the gaps. The through-bus runs on M6 over the macros, and on M4 where rows allow.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 14 34
+
+   * - Edge
+     - Ports, in order
+     - Layers
+     - Pins
+   * - north
+     - L1 ports 0 and 1, then clocks, resets, register port and scan, then L1 ports 2 and 3
+     - M5, M7
+     - 509 (97 a port, 121 others)
+   * - south
+     - AXI read port
+     - M5, M7
+     - 589
+   * - west
+     - bus_in, bit 0 lowest
+     - M4, M6
+     - 576
+   * - east
+     - bus_out, bit k level with bus_in bit k
+     - M4, M6
+     - 576
+
+Pins alternate between the two layers of their edge, are spread evenly over each group, keep 8 um from the corners and skip tracks under power straps. On each layer they take under 15% of the edge's tracks (at most 288 of 2,062 M6 tracks on the west and east edges), below the quarter that the floorplan check allows.
+
+Fences
+~~~~~~
+
+The two through-bus stages are held in exclusive regions 8 um wide along the west and east core edges, and the floorplan checks that each holds exactly 576 registers. Other cells may not enter them. Clock and repair buffers join no fence, so the fences keep room for the buffers that the bus inputs need for hold.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - rails along the rows, 0.018 um
+   * - M5
+     - vertical straps, 0.12 um wide, 0.072 um apart, a pair every 5.4 um, also reaching the macros' M4 pins
+   * - M6
+     - horizontal straps, 0.288 um wide, 0.096 um apart, a pair every 5.4 um
+   * - M8
+     - straps 1.6 um wide, 1.6 um apart, a pair every 21.6 um, joined to M5 by via stacks at a 0.32 um cut pitch
+   * - M9
+     - straps as M8, joined to it at a 0.114 um cut pitch, and the block's supply pins
+
+No signal or clock net runs above M7. M7 is left to signals except for the via stacks that pass through it. The flow gives M8 and M9 the extraction rules' resistance, since the platform has none for them.
+
+Sizes and margins
+-----------------
+
+The figures in this section are derived by hand from the numbers in this document, the slow-corner Liberty tables and the platform's layer RC. None comes from a run, and each is an estimate until the placed design is timed. Those that rest on the SRAM macros use their typical-only view and stay estimates at sign-off.
+
+Placed timing at SS, with scan flops, clock gates, the 5% derates and the 35 ps uncertainty, must come within 5% of the period (59 ps) of closure before the first full pass. The extra setup uncertainty at placement, after the clock tree and at global route is measured on this block against extraction and kept with the runs.
+
+Area and latency
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Derivation
+   * - utilization
+     - (8,000 + 4,936) / (198 x 132) = 12,936 / 26,136 = 49.5%, against 50%.
+   * - macro area
+     - 6 x 16.72 x 42.0 + 2 x 16.72 x 21.6 = 4,213 + 722 = 4,936 um\ :sup:`2`.
+   * - hit latency
+     - four register stages, 4 cycles of the 5 allowed.
+   * - lookup rate
+     - one grant a cycle, so 100 lookups in 100 cycles while all four ports hold requests and no fill, step or replay comes ahead of them.
+   * - queue and shares
+     - 2 x 16 = 32 entries, 32 / 4 = 8 for each port, so the four shares fill the queue exactly.
+   * - one port missing
+     - It holds at most 8 entries, so at a memory latency of 200 cycles it takes at most 8 lookups and causes at most 8 fills in 200 cycles. The three ports that hit keep at least 92% of the lookup slots.
+   * - answered-miss drain
+     - at most 7 responses ahead of an answer, so 9 cycles from the answering edge and 13 from the R transfer.
+   * - invalidation stall
+     - lookups stop for the sweep, 512 to 768 cycles plus the fills written during it, 0.6 to 0.9 us.
+   * - reset to ready
+     - 4 edges of release, 256 cycles of clear and a registered ready, so about 262 cycles.
+
+Interface budgets
+~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers. Each leaves the period less the outside delay and the 35 ps setup uncertainty, and the path inside must also cover the register's setup (about 28 ps for the scan flop at SS with a sharp input) and the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Path
+     - Budget
+     - Use
+   * - L1 input to ingress register
+     - 1176 - 640 - 35 = 501 ps
+     - About 450 ps of cell and wire delay after setup and derate. The path is an input buffer (about 26 ps), a load select and the wire, about 100 ps.
+   * - response register to L1 output
+     - 501 ps
+     - Response register clock-to-output (about 87 ps into 6 fF) and an output buffer (about 52 ps), about 140 ps.
+   * - AXI R input to capture register
+     - 1176 - 470 - 35 = 671 ps
+     - The path is a wire and a buffer. The 512 capture registers sit along the south edge under their pins, so that the line does not converge before the entry select, which comes in the next cycle and reduces it to 64 bits.
+   * - AXI AR output, arready input
+     - 671 ps
+     - AR signals leave registers, and arready feeds only the AR issue stage.
+   * - bus_in to stage 1, stage 2 to bus_out
+     - 1176 - 410 - 35 = 731 ps
+     - A pin, under 8 um of wire and a register in each fence, under 100 ps.
+   * - register port
+     - 10,000 - 4,000 - 35 = 5,965 ps
+     - Registers on cfg_clk with a few gates between them.
+
+The L1 inputs need only about a fifth of their budget, but the ingress registers are still placed within about 30 um of their pins. A register on a port path must be clocked within the looser of 5% of the period (59 ps) and 30 ps of the mean arrival, so the port registers are kept together at their edge under few clock leaves. Inputs have a minimum delay of 0 ps, so an input register clocked 59 ps late needs about 75 ps of path delay for hold, which hold repair adds as buffers. The 576 bus inputs in the west fence and the 522 AXI inputs have the most of these.
+
+Through-bus hops
+~~~~~~~~~~~~~~~~
+
+The neighbour fixes the two stages, so each of the three hops must close as it is. The in and out hops are covered in the table above. The middle hop runs from the west fence to the east fence, about 190 um on M6. At 11.9 ohm and 0.176 fF per micron the wire has about 2.3 kohm and 33 fF, a distributed delay of about 0.38 x RC = 29 ps. With the stage 1 register's clock-to-output (about 55 ps), a driver of eight-fold strength (about 40 ps), the setup at the slower input edge (about 44 ps) and up to 118 ps between the two fences' clock arrivals (each within 59 ps of the mean), the hop needs about 290 ps of the 1141 ps that the period leaves after uncertainty. The bus takes 576 of about 1,730 M6 tracks that the straps leave over the core height, and the rest of the bus wiring can use M4 in the standard-cell bands.
+
+Macro read path
+~~~~~~~~~~~~~~~
+
+The macro's clock-to-output is 218 ps in its typical view, 240 ps with the 10% derate. The channel wire adds about 5 ps and the 28-bit tag compare three gate levels after the XNOR, about 120 ps in slow-corner LVT cells. With the read register's setup the path takes about 395 ps of the 1141 ps, which leaves about 750 ps. The macro inputs need 50 ps of setup and 50 ps of hold at every corner, so the channels keep room for about five hold buffers an input. This figure rests on the typical-only macro view and stays an estimate.
+
+Port driving cell and load
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The neighbours are assumed to keep their own port registers within about 30 um of the boundary, as this block does. An input is then driven by a buffer of four-fold strength (BUFx4_ASAP7_75t_R at the slow corner), the clock inputs included. An output drives about 30 um of M5 (0.172 fF per micron, 5.2 fF) and one buffer input (0.52 fF), so each output is loaded with 6 fF. The timing views for chip integration are written from constraints without the driving cell, so that it is not counted twice at the top.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The macros are budgeted at 2.5 mW each for the TLB and 1.5 mW each for the walk cache, 18 mW together. The standard cells are estimated at about 15 mW at the typical corner, of which the ungated through-bus registers and their long wires take about 5 mW. At 0.7 V the block draws about 50 mA, and the 3% limit allows 21 mV on each rail.
+
+With the power delivered from the M9 pins, the M8 and M9 mesh drops under 1 mV and the rails well under 1 mV. The worst spot is a TLB macro, whose 3.6 mA reach it over about three M5 straps, so each strap carries about 1.2 mA along 21.6 um between M8 straps and drops about 12 mV, under 2% of the supply. The block's figure counts from its own M9 pins. The drop of the chip's grid above them adds to it, so the chip's limit is shared between the two levels and the chip's grid must stay within what the block leaves. All of these figures are estimates until the activity of the workload run gives the power.
