@@ -107,3 +107,9 @@ sim-synth: $(SYNTH_DIR)/$(TOP).v $(SIM_DIR)/cells.v
 synth: $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).sdc
 equiv: $(EQUIV_DIR)/proved
 FORCE:
+
+# the four tools must be installed; nothing stands in for them
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
