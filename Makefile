@@ -17,7 +17,7 @@ include flow/tech/tech.mk
 
 export THREADS NETLIST SDC TECH
 
-.PHONY: all tech synth floorplan pdn place picture check-floorplan check-floorplan-bad bench signoff model FORCE
+.PHONY: all tech synth floorplan pdn place picture check-floorplan check-floorplan-bad check-tools bench early signoff ci model FORCE
 
 all: place
 
@@ -34,6 +34,8 @@ endef
 define layout_stage
 	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
 	$(PNR) flow/$(1).tcl 2>&1 | tee $(LAYOUT)/$(1).log
+	@! grep -E '^\[WARNING STA-[0-9]+\] .*( not found\.|does nothing)' $(LAYOUT)/$(1).log || \
+	    { echo "$(1): a constraint matches nothing"; exit 1; }
 endef
 
 floorplan: $(LAYOUT)/floorplan.odb
@@ -75,8 +77,33 @@ check-floorplan-bad: $(TECH)
 	    > $(LAYOUT)/check_floorplan_bad.log 2>&1; status=$$?; grep -E '^(FAIL|check_floorplan)' $(LAYOUT)/check_floorplan_bad.log; \
 	    test $$status -ne 0 && grep -Eq '^check_floorplan: [0-9]+ checks, [1-9][0-9]* failed$$' $(LAYOUT)/check_floorplan_bad.log
 
-bench signoff:
-	@echo "$@: not set up yet"; exit 1
+# sign-off and continuous integration
+SIGNOFF_CONFIG := signoff/hohoe_ptw.toml
+CI_CHECKS ?= lock,design,bench
+
+check-tools:
+	@for tool in signoff openroad verilator python3 tclsh sha256sum; do \
+	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@$(MAKE) -s tools-present
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+early: $(LAYOUT)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/place.def
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+ci:
+	@passed=0; failed=0; \
+	for step in "signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)" "$(MAKE) place" \
+	            "$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT)/place.v" "$(MAKE) early" \
+	            "$(MAKE) check-floorplan" "$(MAKE) check-floorplan-bad"; do \
+	    echo "== $$step"; \
+	    if $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 ifneq ($(wildcard model/protocol/model.mk),)
 include model/protocol/model.mk
