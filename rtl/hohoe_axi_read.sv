@@ -1,0 +1,165 @@
+module hohoe_axi_read
+  import hohoe_ptw_pkg::*;
+(
+  input  logic clock,
+  input  logic reset_n,
+  input  logic open,
+
+  input  logic [WALKERS-1:0] read_request,
+  output logic [WALKERS-1:0] read_grant,
+  input  walker_view_t [WALKERS-1:0] walker_view,
+  input  logic [WALKERS-1:0] walker_last_level,
+
+  output logic axi_arvalid,
+  input  logic axi_arready,
+  output logic [AXI_ID_BITS-1:0] axi_arid,
+  output logic [ADDRESS_BITS-1:0] axi_araddr,
+  input  logic axi_rvalid,
+  output logic axi_rready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [AXI_ID_BITS-1:0] axi_rid,
+  input  logic [LINE_BITS-1:0] axi_rdata,
+  input  logic [1:0] axi_rresp,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic beat_valid,
+  output logic [WALKER_BITS-1:0] beat_walker,
+  output logic [WALKERS-1:0] close,
+  output logic select_valid,
+  output logic [WALKER_BITS-1:0] select_walker,
+  output logic select_error,
+  output table_entry_t select_entry
+);
+
+  // address issue: pick a walker, then form its line address in the next cycle
+  logic stage_valid;
+  logic [WALKER_BITS-1:0] stage_walker;
+  logic stage_move;
+  logic stage_free;
+  logic [WALKERS-1:0] arbiter_grant;
+  logic [WALKER_BITS-1:0] arbiter_walker;
+  logic [PPN_BITS-1:0] stage_table;
+  logic [INDEX_BITS-1:3] stage_line;
+  logic [PPN_BITS-1:0] line_page;
+
+  assign stage_move = stage_valid && !axi_arvalid;
+  assign stage_free = !stage_valid || stage_move;
+
+  hohoe_round_robin #(
+    .N(WALKERS)
+  ) u_read_arbiter (
+    .clock(clock),
+    .reset_n(reset_n),
+    .request(read_request),
+    .advance(stage_free),
+    .grant(arbiter_grant)
+  );
+
+  assign read_grant = stage_free ? arbiter_grant : '0;
+
+  always_comb begin
+    arbiter_walker = '0;
+    for (int w = 0; w < WALKERS; w++) begin
+      if (arbiter_grant[w]) begin
+        arbiter_walker = arbiter_walker | WALKER_BITS'(w);
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      stage_valid <= 1'b0;
+    end else if (stage_free) begin
+      stage_valid <= read_request != '0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (stage_free && read_request != '0) begin
+      stage_walker <= arbiter_walker;
+      stage_table <= walker_view[arbiter_walker].table_ppn;
+      stage_line <= walker_view[arbiter_walker].index[INDEX_BITS-1:3];
+    end
+  end
+
+  // entry address is table * 4096 + 8 * index with the carry into the page number
+  assign line_page = stage_table + PPN_BITS'(stage_line[11:9]);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      axi_arvalid <= 1'b0;
+    end else if (stage_move) begin
+      axi_arvalid <= 1'b1;
+    end else if (axi_arready) begin
+      axi_arvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (stage_move) begin
+      axi_arid <= AXI_ID_BITS'(stage_walker);
+      axi_araddr <= {line_page, stage_line[8:3], 6'd0};
+    end
+  end
+
+  // read data capture along the south edge
+  logic beat_error;
+  logic [LINE_BITS-1:0] beat_line;
+  logic [2:0] beat_word;
+  logic beat_last;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      axi_rready <= 1'b0;
+      beat_valid <= 1'b0;
+    end else begin
+      axi_rready <= open;
+      beat_valid <= axi_rvalid && axi_rready;
+    end
+  end
+
+  // only IDs below the walker count are issued, and both OKAY responses are taken alike;
+  // the walker's word and level are looked up at capture to keep the select short
+  always_ff @(posedge clock) begin
+    beat_walker <= axi_rid[WALKER_BITS-1:0];
+    beat_error <= axi_rresp[1];
+    beat_line <= axi_rdata;
+    beat_word <= walker_view[axi_rid[WALKER_BITS-1:0]].index[2:0];
+    beat_last <= walker_last_level[axi_rid[WALKER_BITS-1:0]];
+  end
+
+  // entry select
+  logic [WORD_BITS-1:0] word;
+  table_entry_t entry;
+  logic error;
+  logic ending;
+
+  assign word = beat_line[beat_word*WORD_BITS +: WORD_BITS];
+  assign entry = table_entry(word);
+  assign error = beat_error;
+  assign ending = error || !entry.valid || entry.leaf || beat_last;
+
+  // the walk closes to merges at the edge that selects its last entry
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      close[w] = beat_valid && ending && beat_walker == WALKER_BITS'(w);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (beat_valid) begin
+      select_walker <= beat_walker;
+      select_error <= error;
+      select_entry <= entry;
+    end
+  end
+
+endmodule
