@@ -1,7 +1,7 @@
 package hohoe_ptw_pkg;
 
   // sizing
-  localparam int WALKERS = 16;
+  localparam int WALKERS = 24;
   localparam int QUEUE_ENTRIES = 2 * WALKERS;
   localparam int PORT_SHARE = 2 * WALKERS / 4;
 
