@@ -58,6 +58,8 @@
     "files": [
       "model/hohoe_ref_pkg.sv",
       "tb/hohoe_tb_pkg.sv",
+      "tb/hohoe_bench_pkg.sv",
+      "tb/hohoe_runs_pkg.sv",
       "tb/hohoe_axi_memory.sv",
       "tb/hohoe_bus_checker.sv",
       "tb/hohoe_ptw_tb.sv"

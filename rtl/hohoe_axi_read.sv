@@ -9,6 +9,8 @@ module hohoe_axi_read
   output logic [WALKERS-1:0] read_grant,
   input  walker_view_t [WALKERS-1:0] walker_view,
   input  logic [WALKERS-1:0] walker_last_level,
+  input  logic [WALKERS-1:0] walker_disabled,
+  input  logic [WALKERS-1:0] walker_abort,
 
   output logic axi_arvalid,
   input  logic axi_arready,
@@ -22,8 +24,8 @@ module hohoe_axi_read
   input  logic [1:0] axi_rresp,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  output logic beat_valid,
-  output logic [WALKER_BITS-1:0] beat_walker,
+  output logic turn_valid,
+  output logic [WALKER_BITS-1:0] turn_walker,
   output logic [WALKERS-1:0] close,
   output logic select_valid,
   output logic [WALKER_BITS-1:0] select_walker,
@@ -102,11 +104,14 @@ module hohoe_axi_read
     end
   end
 
-  // read data capture along the south edge
+  // read data capture along the south edge, the fields of each entry only
+  logic beat_valid;
+  logic [WALKER_BITS-1:0] beat_walker;
   logic beat_error;
-  logic [LINE_BITS-1:0] beat_line;
+  table_entry_t [7:0] beat_entries;
   logic [2:0] beat_word;
   logic beat_last;
+  logic beat_disabled;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -119,30 +124,59 @@ module hohoe_axi_read
   end
 
   // only IDs below the walker count are issued, and both OKAY responses are taken alike;
-  // the walker's word and level are looked up at capture to keep the select short
+  // the walker's word, level and enable are looked up at capture to keep the select short
   always_ff @(posedge clock) begin
     beat_walker <= axi_rid[WALKER_BITS-1:0];
     beat_error <= axi_rresp[1];
-    beat_line <= axi_rdata;
     beat_word <= walker_view[axi_rid[WALKER_BITS-1:0]].index[2:0];
     beat_last <= walker_last_level[axi_rid[WALKER_BITS-1:0]];
+    beat_disabled <= walker_disabled[axi_rid[WALKER_BITS-1:0]];
   end
 
-  // entry select
-  logic [WORD_BITS-1:0] word;
+  always_ff @(posedge clock) begin
+    for (int k = 0; k < 8; k++) begin
+      beat_entries[k] <= table_entry(axi_rdata[k*WORD_BITS +: WORD_BITS]);
+    end
+  end
+
+  // a walker of a disabled context ends its walk in a cycle without a beat
+  logic [WALKERS-1:0] abort_first;
+  logic [WALKER_BITS-1:0] abort_walker;
+
+  assign abort_first = walker_abort & (~walker_abort + WALKERS'(1));
+
+  always_comb begin
+    abort_walker = '0;
+    for (int w = 0; w < WALKERS; w++) begin
+      if (abort_first[w]) begin
+        abort_walker = abort_walker | WALKER_BITS'(w);
+      end
+    end
+  end
+
+  assign turn_valid = beat_valid || walker_abort != '0;
+  assign turn_walker = beat_valid ? beat_walker : abort_walker;
+
+  // entry select; a beat for a disabled context and a walk without a beat both end as an invalid entry
   table_entry_t entry;
+  logic kept;
   logic error;
   logic ending;
 
-  assign word = beat_line[beat_word*WORD_BITS +: WORD_BITS];
-  assign entry = table_entry(word);
-  assign error = beat_error;
+  assign kept = beat_valid && !beat_disabled;
+
+  always_comb begin
+    entry = beat_entries[beat_word];
+    entry.valid = kept && entry.valid;
+  end
+
+  assign error = kept && beat_error;
   assign ending = error || !entry.valid || entry.leaf || beat_last;
 
   // the walk closes to merges at the edge that selects its last entry
   always_comb begin
     for (int w = 0; w < WALKERS; w++) begin
-      close[w] = beat_valid && ending && beat_walker == WALKER_BITS'(w);
+      close[w] = turn_valid && ending && turn_walker == WALKER_BITS'(w);
     end
   end
 
@@ -150,13 +184,13 @@ module hohoe_axi_read
     if (!reset_n) begin
       select_valid <= 1'b0;
     end else begin
-      select_valid <= beat_valid;
+      select_valid <= turn_valid;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (beat_valid) begin
-      select_walker <= beat_walker;
+    if (turn_valid) begin
+      select_walker <= turn_walker;
       select_error <= error;
       select_entry <= entry;
     end

@@ -137,7 +137,8 @@ module hohoe_fill
     if (leaf_valid) begin
       walk_end.walker <= leaf_walker;
       walk_end.kind <= leaf_kind;
-      walk_end.size_class <= size_class;
+      walk_end.class_2m <= size_class[CLASS_2M];
+      walk_end.class_64k <= size_class[CLASS_64K];
       walk_end.translation.ppn <= leaf_ppn;
       walk_end.translation.perm <= leaf_perm;
       walk_end.translation.frag <= frag;

@@ -10,6 +10,7 @@ module hohoe_invalidation
 
   input  logic pipeline_busy,
   input  logic any_marked,
+  input  logic answers_pending,
   output logic open,
   output logic lookup_enable,
   output logic mark,
@@ -71,8 +72,9 @@ module hohoe_invalidation
           next_state = WAIT;
         end
       end
+      // answers from before the acknowledge must reach their ports ahead of it
       WAIT: begin
-        if (!any_marked) begin
+        if (!any_marked && !answers_pending) begin
           next_state = RELEASE;
         end
       end

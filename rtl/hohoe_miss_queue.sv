@@ -36,7 +36,10 @@ module hohoe_miss_queue
   output logic [PORTS-1:0] port_has_done,
   output logic [PORTS-1:0] port_credit,
   output logic [PORTS-1:0] drain_valid,
-  output response_t [PORTS-1:0] drain_response
+  output response_t [PORTS-1:0] drain_response,
+
+  input  logic [CTX_BITS-1:0] sweep_ctx,
+  output logic sweep_answers
 );
 
   logic [QUEUE_ENTRIES-1:0] free;
@@ -203,6 +206,16 @@ module hohoe_miss_queue
       .status(status[i]),
       .request(entry_request[i])
     );
+  end
+
+  // answers of the invalidated context not yet sent; a done entry keeps its context
+  always_comb begin
+    sweep_answers = 1'b0;
+    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+      if (done[i] && entry_request[i].ctx == sweep_ctx) begin
+        sweep_answers = 1'b1;
+      end
+    end
   end
 
   // allocation order; older[i][j] is set when entry i was allocated first

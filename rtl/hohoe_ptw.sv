@@ -239,6 +239,7 @@ module hohoe_ptw
   logic cache_step_grant;
   logic [1:0] cache_match;
   logic any_marked;
+  logic answers_pending;
   logic lookup_valid;
   logic check_valid;
 
@@ -250,6 +251,7 @@ module hohoe_ptw
     .invalidate_done(invalidate_done),
     .pipeline_busy(lookup_valid || check_valid),
     .any_marked(any_marked),
+    .answers_pending(answers_pending),
     .open(open),
     .lookup_enable(lookup_enable),
     .mark(mark),
@@ -522,6 +524,8 @@ module hohoe_ptw
   logic lookup_respond;
   logic [WALKERS-1:0] walker_idle;
   logic [WALKERS-1:0] walker_open;
+  logic [WALKERS-1:0] walker_disabled;
+  logic [WALKERS-1:0] walker_abort;
   logic [WALKERS-1:0] walker_marked;
   logic [WALKERS-1:0] walker_last_level;
   logic [WALKERS-1:0] walker_start;
@@ -563,7 +567,9 @@ module hohoe_ptw
     .port_has_done(port_has_done),
     .port_credit(port_credit),
     .drain_valid(drain_valid),
-    .drain_response(drain_response)
+    .drain_response(drain_response),
+    .sweep_ctx(sweep_ctx),
+    .sweep_answers(answers_pending)
   );
 
   // responses
@@ -611,6 +617,7 @@ module hohoe_ptw
       .start_context(check_context),
       .start_index(start_index),
       .start_invalid_ways(~way_entry_valid),
+      .context_enable(context_enable),
       .probe_request(probe_request[w]),
       .probe_grant(probe_grant[w]),
       .probe_done(probe_done && probe_walker == WALKER_BITS'(w)),
@@ -629,6 +636,8 @@ module hohoe_ptw
       .mark_ctx(sweep_ctx),
       .idle(walker_idle[w]),
       .open(walker_open[w]),
+      .disabled(walker_disabled[w]),
+      .abort_request(walker_abort[w]),
       .marked(walker_marked[w]),
       .last_level(walker_last_level[w]),
       .view(walker_view[w])
@@ -675,8 +684,8 @@ module hohoe_ptw
   );
 
   // AXI read
-  logic beat_valid;
-  logic [WALKER_BITS-1:0] beat_walker;
+  logic turn_valid;
+  logic [WALKER_BITS-1:0] turn_walker;
   logic select_valid;
   logic [WALKER_BITS-1:0] select_walker;
   logic select_error;
@@ -690,6 +699,8 @@ module hohoe_ptw
     .read_grant(read_grant),
     .walker_view(walker_view),
     .walker_last_level(walker_last_level),
+    .walker_disabled(walker_disabled),
+    .walker_abort(walker_abort),
     .axi_arvalid(axi_arvalid),
     .axi_arready(axi_arready),
     .axi_arid(axi_arid),
@@ -699,8 +710,8 @@ module hohoe_ptw
     .axi_rid(axi_rid),
     .axi_rdata(axi_rdata),
     .axi_rresp(axi_rresp),
-    .beat_valid(beat_valid),
-    .beat_walker(beat_walker),
+    .turn_valid(turn_valid),
+    .turn_walker(turn_walker),
     .close(close),
     .select_valid(select_valid),
     .select_walker(select_walker),
@@ -720,8 +731,8 @@ module hohoe_ptw
   hohoe_walk_step u_walk_step (
     .clock(core_clk),
     .reset_n(core_reset_n),
-    .beat_valid(beat_valid),
-    .beat_walker(beat_walker),
+    .turn_valid(turn_valid),
+    .turn_walker(turn_walker),
     .walker_view(walker_view),
     .select_valid(select_valid),
     .select_walker(select_walker),

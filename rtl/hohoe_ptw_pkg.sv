@@ -95,11 +95,12 @@ package hohoe_ptw_pkg;
     END_BUS_ERROR = 2'd2
   } end_kind_t;
 
-  // result of a finished walk, as the queue and the walkers see it
+  // result of a finished walk, as the queue and the walkers see it; a 4 KB leaf sets neither class bit
   typedef struct packed {
     logic [WALKER_BITS-1:0] walker;
     end_kind_t kind;
-    logic [2:0] size_class;
+    logic class_2m;
+    logic class_64k;
     translation_t translation;
   } walk_end_t;
 

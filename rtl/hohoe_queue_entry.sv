@@ -54,10 +54,8 @@ module hohoe_queue_entry
   logic answered;
   logic failed;
   logic returned;
-  logic [2:0] size_class;
   translation_t answer;
 
-  assign size_class = walk_end.size_class;
   assign replay_live = replay_here && state == REPLAYING;
   assign attached = state == WALKING && walker == walk_end.walker;
 
@@ -86,8 +84,8 @@ module hohoe_queue_entry
   assign in_range = walk_end.kind == END_LEAF
                  && !fresh
                  && match_high
-                 && (size_class[CLASS_2M] || match_middle)
-                 && (size_class[CLASS_2M] || size_class[CLASS_64K] || match_low);
+                 && (walk_end.class_2m || match_middle)
+                 && (walk_end.class_2m || walk_end.class_64k || match_low);
 
   // a marked walk answers only the misses that wait on it; a replay in its last cycle keeps its own result
   assign eligible = attached
@@ -100,9 +98,9 @@ module hohoe_queue_entry
   // own VPN below the class size
   always_comb begin
     answer = walk_end.translation;
-    if (size_class[CLASS_2M]) begin
+    if (walk_end.class_2m) begin
       answer.ppn[8:0] = request.vpn[8:0];
-    end else if (size_class[CLASS_64K]) begin
+    end else if (walk_end.class_64k) begin
       answer.ppn[3:0] = request.vpn[3:0];
     end
   end

@@ -4,7 +4,10 @@ module hohoe_reg_port (
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [15:0] reg_addr,
+  // no register takes bits 31:28 of a write
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        reg_ack,
   output logic [31:0] reg_rdata,
   output logic        reg_error,
@@ -20,6 +23,7 @@ module hohoe_reg_port (
   logic done_seen;
   logic accept;
   logic complete;
+  logic [27:0] held_low;
 
   hohoe_sync u_done_sync (
     .clock (clock),
@@ -37,9 +41,11 @@ module hohoe_reg_port (
     if (accept) begin
       held_write <= reg_write;
       held_address <= reg_addr;
-      held_data <= reg_wdata;
+      held_low <= reg_wdata[27:0];
     end
   end
+
+  assign held_data = {4'd0, held_low};
 
   // handshake
   always_ff @(posedge clock) begin

@@ -4,8 +4,8 @@ module hohoe_walk_step
   input  logic clock,
   input  logic reset_n,
 
-  input  logic beat_valid,
-  input  logic [WALKER_BITS-1:0] beat_walker,
+  input  logic turn_valid,
+  input  logic [WALKER_BITS-1:0] turn_walker,
   input  walker_view_t [WALKERS-1:0] walker_view,
   input  logic select_valid,
   input  logic [WALKER_BITS-1:0] select_walker,
@@ -47,14 +47,14 @@ module hohoe_walk_step
   logic [TLB_WAYS-1:0] invalid_ways;
 
   always_ff @(posedge clock) begin
-    if (beat_valid) begin
-      vpn <= walker_view[beat_walker].vpn;
-      ctx <= walker_view[beat_walker].ctx;
-      depth <= walker_view[beat_walker].depth;
-      size <= walker_view[beat_walker].size;
-      level <= walker_view[beat_walker].level;
-      cache_way <= walker_view[beat_walker].cache_way;
-      invalid_ways <= walker_view[beat_walker].invalid_ways;
+    if (turn_valid) begin
+      vpn <= walker_view[turn_walker].vpn;
+      ctx <= walker_view[turn_walker].ctx;
+      depth <= walker_view[turn_walker].depth;
+      size <= walker_view[turn_walker].size;
+      level <= walker_view[turn_walker].level;
+      cache_way <= walker_view[turn_walker].cache_way;
+      invalid_ways <= walker_view[turn_walker].invalid_ways;
     end
   end
 

@@ -11,6 +11,7 @@ module hohoe_walker
   input  context_t start_context,
   input  logic [INDEX_BITS-1:0] start_index,
   input  logic [TLB_WAYS-1:0] start_invalid_ways,
+  input  logic [CONTEXTS-1:0] context_enable,
 
   output logic probe_request,
   input  logic probe_grant,
@@ -33,6 +34,8 @@ module hohoe_walker
 
   output logic idle,
   output logic open,
+  output logic disabled,
+  output logic abort_request,
   output logic marked,
   output logic last_level,
   output walker_view_t view
@@ -44,7 +47,8 @@ module hohoe_walker
     PROBE_WAIT = 3'd2,
     READ_REQUEST = 3'd3,
     READ_WAIT = 3'd4,
-    CLOSED = 3'd5
+    CLOSED = 3'd5,
+    ABORT = 3'd6
   } state_t;
 
   state_t state;
@@ -60,7 +64,10 @@ module hohoe_walker
   logic [2:0] cache_way;
   logic [TLB_WAYS-1:0] invalid_ways;
 
-  // walk state
+  // the live enable, not the snapshot, so that a walk stops once software disables its context
+  assign disabled = !context_enable[ctx];
+
+  // walk state; a disabled walk waits for what it has in flight, then ends instead of its next request
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       state <= IDLE;
@@ -72,7 +79,9 @@ module hohoe_walker
           end
         end
         PROBE_REQUEST: begin
-          if (probe_grant) begin
+          if (disabled) begin
+            state <= ABORT;
+          end else if (probe_grant) begin
             state <= PROBE_WAIT;
           end
         end
@@ -82,7 +91,9 @@ module hohoe_walker
           end
         end
         READ_REQUEST: begin
-          if (read_grant) begin
+          if (disabled) begin
+            state <= ABORT;
+          end else if (read_grant) begin
             state <= READ_WAIT;
           end
         end
@@ -91,6 +102,11 @@ module hohoe_walker
             state <= CLOSED;
           end else if (step) begin
             state <= READ_REQUEST;
+          end
+        end
+        ABORT: begin
+          if (close) begin
+            state <= CLOSED;
           end
         end
         CLOSED: begin
@@ -157,10 +173,11 @@ module hohoe_walker
     end
   end
 
-  assign probe_request = state == PROBE_REQUEST;
-  assign read_request = state == READ_REQUEST;
+  assign probe_request = state == PROBE_REQUEST && !disabled;
+  assign read_request = state == READ_REQUEST && !disabled;
+  assign abort_request = state == ABORT;
   assign idle = state == IDLE;
-  assign open = state != IDLE && state != CLOSED && !marked;
+  assign open = state != IDLE && state != CLOSED && state != ABORT && !marked;
   assign last_level = level == walk_context.depth;
 
   assign view.vpn = vpn;
