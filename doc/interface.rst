@@ -1,7 +1,7 @@
 Hohoe-PTW interface
 ===================
 
-Hohoe-PTW presents four L1 translation ports and a register port on its north edge, an AXI4 read port on its south edge, and the neighbouring L2 slice's 576-bit read-return bus from its west edge to its east edge. The translation that a response carries is computed as the specification defines it (sections Formats, Page walks, and Fill and alignment), and the figures below use WALKERS = 16, so QUEUE_ENTRIES = 32 and PORT_SHARE = 8.
+Hohoe-PTW presents four L1 translation ports and a register port on its north edge, an AXI4 read port on its south edge, and the neighbouring L2 slice's 576-bit read-return bus from its west edge to its east edge. The translation that a response carries is computed as the specification defines it (sections Formats, Page walks, and Fill and alignment), and the figures below use WALKERS = 24, so QUEUE_ENTRIES = 48 and PORT_SHARE = 12.
 
 The register port is timed on cfg_clk, and the L1 ports, the AXI port and the through-bus on core_clk. Cycles are core_clk cycles unless cfg_clk is named.
 
@@ -104,7 +104,7 @@ Every transferred request receives exactly one response on the same port. Respon
      - ppn, perm and frag describe the page. perm may be 0, for a leaf that carries no permissions.
    * - 1
      - translation fault
-     - The context is disabled when the request is looked up, the VPN has a set bit above the root table's range, or a walk reads an entry whose valid bit is clear.
+     - The context is disabled when the request is looked up or while its walk runs, the VPN has a set bit above the root table's range, or a walk reads an entry whose valid bit is clear.
    * - 2
      - bus error
      - A line read for the request's walk returned SLVERR or DECERR.
@@ -134,11 +134,11 @@ Latency is counted from the cycle of the request transfer to the cycle in which 
    * - Miss
      - Walk-dependent. Its response follows the rule below.
    * - Answered miss, after the R transfer of the line that answers it
-     - rsp_valid at most 13 cycles later
+     - rsp_valid at most 17 cycles later
 
-Without contention a hit takes 4 cycles. It is delayed by lookups of other ports (granted in turn), by replays, by TLB fills and invalidation steps, which are granted ahead of lookups, and by answered misses of the same port, below. A port is not granted while it holds PORT_SHARE (8) requests that missed or are still in the lookup pipeline, and its ready falls once its two-entry ingress buffer is full. This keeps one port's misses from stopping the other ports' hits.
+Without contention a hit takes 4 cycles. It is delayed by lookups of other ports (granted in turn), by replays, by TLB fills and invalidation steps, which are granted ahead of lookups, and by answered misses of the same port, below. A port is not granted while it holds PORT_SHARE (12) requests that missed or are still in the lookup pipeline, and its ready falls once its two-entry ingress buffer is full. This keeps one port's misses from stopping the other ports' hits.
 
-A miss is answered when a walk ends whose installed entry covers it (the request that started the walk, merged requests, and any other queued request of the same context in the entry's range), or with a fault or bus error when the walk that it started ends in one. An answered miss waits in the queue until its port's response register is free. While a port has such answers waiting, it is granted no lookup, and one answer is sent in each cycle in which no lookup of that port returns a response. An answer is therefore sent at most PORT_SHARE + 1 = 9 cycles after the edge at which its walk ends. That edge ends the fourth cycle after the R transfer of the line that ends the walk, which gives the 13 cycles of the table. These cycle figures are estimates until the lookup pipeline and the fill unit are fixed in the RTL.
+A miss is answered when a walk ends whose installed entry covers it (the request that started the walk, merged requests, and any other queued request of the same context in the entry's range), or with a fault or bus error when the walk that it started ends in one. An answered miss waits in the queue until its port's response register is free. While a port has such answers waiting, it is granted no lookup, and one answer is sent in each cycle in which no lookup of that port returns a response. An answer is therefore sent at most PORT_SHARE + 1 = 13 cycles after the edge at which its walk ends. That edge ends the fourth cycle after the R transfer of the line that ends the walk, which gives the 17 cycles of the table. These figures follow from the register stages of the RTL. The merge run checks that the answers of one walk reach their port one a cycle, and no run measures the whole bound from the R transfer.
 
 AXI4 read port
 --------------
@@ -164,7 +164,7 @@ The walkers read page-table lines through this port. The block does not write me
    * - axi_arid
      - out
      - 5
-     - Index of the walker that issues the read (0 to WALKERS - 1).
+     - Index of the walker that issues the read (0 to WALKERS - 1, so 0 to 23).
    * - axi_araddr
      - out
      - 40
@@ -283,7 +283,7 @@ Registers are 32 bits wide. An address with bits [1:0] not zero, an address not 
    * - 0x0000
      - ID
      - RO
-     - [7:0] WALKERS, [15:8] QUEUE_ENTRIES, [31:16] 0x4850. Reads 0x48502010.
+     - [7:0] WALKERS, [15:8] QUEUE_ENTRIES, [31:16] 0x4850. Reads 0x48503018.
    * - 0x0004
      - INVALIDATE
      - WO
@@ -302,11 +302,13 @@ C is 0 to 15. The addresses 0x0108 + 16 C and 0x010C + 16 C are not mapped.
 Context registers in use
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every lookup reads its context's registers in the cycle after it is granted. A lookup that sees the context disabled faults, and a walk started by a lookup keeps the base, depth and size that the lookup read until it ends. A register write therefore affects lookups granted after the write has reached the core side, and never changes a walk in flight. Lookups and walks that start while the write is crossing may see either value, and the order between them is free. All lookups whose request is transferred after reg_ack rises see the new value.
+Every lookup reads its context's registers in the cycle after it is granted. A lookup that sees the context disabled faults, and a walk started by a lookup keeps the base, depth and size that the lookup read until it ends. A write of CTX_BASE, or of the depth or size, therefore affects lookups granted after the write has reached the core side, and never changes a walk in flight. Lookups and walks that start while the write is crossing may see either value, and the order between them is free. All lookups whose request is transferred after reg_ack rises see the new value.
+
+The enable is different, because walks follow it while they run. A walk whose context is disabled issues no further read and ends with a translation fault for the request that started it. Requests merged into it are looked up again, and fault while the context stays disabled. A read already issued is awaited, and its line is dropped if the context is still disabled when it arrives. A line captured before the enable fell is still used, so such a walk may answer from the old tables and install its entry.
 
 Because base, depth and size take more than one write, software changes a context in this order:
 
-#. Write CTX_CONFIG(C) with enable = 0 and wait for reg_ack. Requests of C transferred after this point get a translation fault. Walks of C in flight continue and answer their requests from the old tables.
+#. Write CTX_CONFIG(C) with enable = 0 and wait for reg_ack. Requests of C transferred after this point get a translation fault. Walks of C in flight end with a translation fault, except a walk whose last line was captured before the enable fell, which answers from the old tables.
 #. Write CTX_BASE(C) and CTX_CONFIG(C) with the new values and enable still 0.
 #. Write INVALIDATE with C and wait for reg_ack.
 #. Write CTX_CONFIG(C) with enable = 1.
@@ -318,7 +320,7 @@ Invalidation
 
 A write to INVALIDATE with context C stops new lookups and replays on all four ports and waits for the lookup pipeline to empty. It then marks the walks of C in flight, clears the TLB and walk-cache entries of C, and lets lookups and replays resume. A marked walk merges no further requests and installs nothing. It still answers the requests that are attached to it (the request that started it and those merged into it before the mark) when its leaf covers them, and sends the first one's fault or bus error. Requests merged into a marked walk that its leaf does not cover walk again after the sweep.
 
-reg_ack is returned once the sweep is done, no marked walk remains, and all answered requests of C have been sent on their ports. After reg_ack, no response of C carries a translation read from memory before the INVALIDATE write. Lookups on all four ports stop for the sweep, which takes two cycles for each of the 256 TLB sets and three for a set that holds an entry of C (512 to 768 cycles), plus one for each TLB fill written during it. The ports' ready falls during that time. Walks of other contexts continue, and answers keep draining to the ports.
+reg_ack is returned once the sweep is done, no marked walk remains, and all answered requests of C have been sent on their ports. After reg_ack, no response of C carries a translation read from memory before the INVALIDATE write. If C stays enabled and its requests keep missing, answers made after the sweep hold reg_ack back as well, and the block does not bound that wait. With C disabled, as in the sequence above, reg_ack follows the end of the marked walks and the sending of their answers. Lookups on all four ports stop for the sweep, which takes two cycles for each of the 256 TLB sets and three for a set that holds an entry of C (512 to 768 cycles), plus one for each TLB fill written during it. The ports' ready falls during that time. Walks of other contexts continue, and answers keep draining to the ports.
 
 Through-bus
 -----------
@@ -394,7 +396,7 @@ Where two requests can meet on one address or one resource, the outcome is given
    * - Invalidation of C against merges
      - A marked walk accepts no merges. Requests of C that are looked up after the sweep start new walks.
    * - A register write during walks
-     - Walks in flight keep the values that their lookups read. See Context registers in use.
+     - Walks in flight keep the base, depth and size that their lookups read. A walk whose context is disabled ends with a translation fault. See Context registers in use.
    * - A page table changed in memory while a walk reads it
      - The walk uses whatever the line read returns. Translations already held stay in use until the context is invalidated.
    * - A request of a port whose answered misses are waiting

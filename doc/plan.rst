@@ -1,7 +1,7 @@
 Hohoe-PTW specification
 =======================
 
-Hohoe-PTW is the L2 TLB and page-table walker of one shader engine. It translates 36-bit virtual page numbers from four L1 TLBs into 28-bit physical page numbers, keeps translations of three sizes (4 KB, 64 KB and 2 MB) in six 256x64 SRAM macros, keeps directory entries in a walk cache of two 128x64 macros, and walks page tables of one to four levels over an AXI4 read port with sixteen walkers. It also carries the neighbouring L2 slice's 576-bit read-return bus from its west edge to its east edge through two register stages. The block is built on ASAP7 with core_clk at 850 MHz (1176 ps) at the SS corner, has about 48,000 cells, and is hardened as one level, ``hohoe_ptw``, of which the chip places eight copies.
+Hohoe-PTW is the L2 TLB and page-table walker of one shader engine. It translates 36-bit virtual page numbers from four L1 TLBs into 28-bit physical page numbers, keeps translations of three sizes (4 KB, 64 KB and 2 MB) in six 256x64 SRAM macros, keeps directory entries in a walk cache of two 128x64 macros, and walks page tables of one to four levels over an AXI4 read port with twenty-four walkers. It also carries the neighbouring L2 slice's 576-bit read-return bus from its west edge to its east edge through two register stages. The block is built on ASAP7 with core_clk at 850 MHz (1176 ps) at the SS corner, has about 46,000 cells, and is hardened as one level, ``hohoe_ptw``, of which the chip places eight copies.
 
 The ports and registers, with their response codes, latencies and reset behaviour, are specified in the interface specification.
 
@@ -184,13 +184,13 @@ Structure
    * - response (four)
      - One register set a port, shared by lookup responses and answered misses.
    * - miss queue
-     - 32 entries. Merges misses with walks, starts walkers, replays waiting misses and keeps answers until they are sent.
-   * - walkers (sixteen)
+     - 48 entries. Merges misses with walks, starts walkers, replays waiting misses and keeps answers until they are sent.
+   * - walkers (twenty-four)
      - One walk each, from the walk cache to the leaf.
    * - walk cache
      - Two 128x64 macros, probed and filled for the walkers.
    * - AXI read
-     - AR issue, R capture and entry select.
+     - AR issue, R capture of the decoded entry fields, and entry select.
    * - walk step
      - Descends a directory level, fills the walk cache, or passes a leaf, fault or bus error on.
    * - fill unit
@@ -198,7 +198,7 @@ Structure
    * - invalidation engine
      - Sweeps the TLB and the walk cache by context, and clears them after reset.
    * - register port
-     - The cfg_clk side of the register interface and its handshake into core_clk.
+     - The cfg_clk side of the register interface and its handshake into core_clk. It holds bits 27:0 of the write data, since no register takes bits 31:28.
    * - register core
      - Register decode and the context registers, in core_clk.
    * - through-bus
@@ -206,7 +206,7 @@ Structure
 
 SRAMs, clock gates and synchronizers stand behind wrappers (``hohoe_sram_256x64``, ``hohoe_sram_128x64``, ``hohoe_clock_gate``, ``hohoe_sync`` and ``hohoe_reset_sync``).
 
-WALKERS sets the number of walkers and of walks in flight. The miss queue holds QUEUE_ENTRIES = 2 x WALKERS entries, and each port owns PORT_SHARE = 2 x WALKERS / 4 of them. WALKERS is 16 until the first synthesis. It may then move within 12 to 24, to the value whose cell count comes nearest 48,000, and no logic is added or removed to reach a size. Port widths do not change with WALKERS, and ARID stays 5 bits wide.
+WALKERS sets the number of walkers and of walks in flight. The miss queue holds QUEUE_ENTRIES = 2 x WALKERS entries, and each port owns PORT_SHARE = 2 x WALKERS / 4 of them. WALKERS is chosen within 12 to 24 as the value whose synthesized cell count comes nearest 48,000, and no logic is added or removed to reach a size. The first synthesis set it to 24 (Walker count, under Sizes and margins), so QUEUE_ENTRIES is 48 and PORT_SHARE is 12. Port widths do not change with WALKERS, and ARID stays 5 bits wide and carries the walker index, 0 to 23.
 
 Lookup pipeline
 ---------------
@@ -240,7 +240,7 @@ Miss handling
 Queue entries
 ~~~~~~~~~~~~~
 
-The miss queue has 32 entries, and port p owns entries 8p to 8p + 7. Each entry is in one of these states.
+The miss queue has 48 entries, and port p owns entries 12p to 12p + 11. Each entry is in one of these states.
 
 .. list-table::
    :header-rows: 1
@@ -298,14 +298,14 @@ When another walk's range answer covers a walk's owner, that walk continues with
 Answered misses
 ~~~~~~~~~~~~~~~
 
-A done entry waits for its port's response register. In each cycle in which no lookup of the port ends with a response, the port's done entry with the lowest index is sent. While a port has a done entry the arbiter grants it no lookup or replay, so only lookups already in the pipeline and the port's other done entries can go ahead of an answer. These number at most PORT_SHARE - 1 = 7. An answer is therefore loaded into the response register within PORT_SHARE edges after the edge that answered it, and rsp_valid follows one cycle later, so within PORT_SHARE + 1 = 9 cycles.
+A done entry waits for its port's response register. In each cycle in which no lookup of the port ends with a response, the port's done entry with the lowest index is sent. While a port has a done entry the arbiter grants it no lookup or replay, so only lookups already in the pipeline and the port's other done entries can go ahead of an answer. These number at most PORT_SHARE - 1 = 11. An answer is therefore loaded into the response register within PORT_SHARE edges after the edge that answered it, and rsp_valid follows one cycle later, so within PORT_SHARE + 1 = 13 cycles.
 
-A walk's last line passes four registers before the queue acts on it: the capture register, the entry select, the walk step and the fill unit. The queue marks the answered entries done, and the fill is written, at the next edge, which ends the fourth cycle after the R transfer. An answered miss is therefore on its port within 13 cycles of the R transfer. These counts follow from the miss-queue, AXI-read, walk-step and fill RTL, and assume that the lookup arbiter grants a fill in the cycle in which the fill unit presents it.
+A walk's last line passes four registers before the queue acts on it: the capture register, the entry select, the walk step and the fill unit. The queue marks the answered entries done, and the fill is written, at the next edge, which ends the fourth cycle after the R transfer. An answered miss is therefore on its port within 17 cycles of the R transfer. These counts follow from the miss-queue, AXI-read, walk-step and fill RTL, and assume that the lookup arbiter grants a fill in the cycle in which the fill unit presents it.
 
 Page walks
 ----------
 
-Each context has a table base (the root table's PPN), a depth D of one to four levels, a last-level size S of 0 to 3 and an enable. A walk uses the registers that its lookup read in cycle 2 and keeps them to its end, so a register write does not change a walk in flight, and a lookup that found its context disabled never starts a walk.
+Each context has a table base (the root table's PPN), a depth D of one to four levels, a last-level size S of 0 to 3 and an enable. A walk takes the base, depth and size that its lookup read in cycle 2 and keeps them to its end, so a write of these registers does not change a walk in flight. The enable, in contrast, is followed while the walk runs (Disabled context, below). A lookup that found its context disabled starts no walk.
 
 Levels are numbered from 0 (the root) to D - 1 (the last). The last level is indexed by the 9 + S lowest VPN bits, each level above it by the next nine bits, and the root by what remains, at most nine bits. A VPN with a set bit at or above 9D + S faults without a walk.
 
@@ -364,6 +364,15 @@ The R data is captured in registers along the south edge. In the next cycle the 
 - A leaf at level L gives the page's PPN, which is the entry's PPN with its bits below the span of L (all of them where the span is 28 or more) replaced by the VPN's. The fragment limit is the larger of the entry's fragment field and the span, cut to 27. Leaves never enter the walk cache.
 - An entry with valid clear ends the walk with a translation fault, and a line returned with SLVERR or DECERR ends it with a bus error. Neither installs anything.
 
+Disabled context
+~~~~~~~~~~~~~~~~
+
+Each walker reads its context's current enable in every cycle. While the enable is low the walker raises no walk-cache probe and no read request. A walker that waits to probe or to read moves to an abort state, in which it accepts no merges. In the next cycle without an R capture it passes the entry select as an invalid entry, and three edges later it ends with a translation fault like a walk that read an invalid entry. The owner, if still attached, receives the fault. Merged entries return to waiting, and while the context stays disabled their replays receive the lookup's fault for a disabled context. An ownerless walk sends nothing, and nothing is written into the TLB or the walk cache.
+
+A walker with a probe in flight waits for its result and then aborts. A walker with a read in flight waits for the beat, because its ARID is free only then. The enable is looked up when the beat is captured, and the beat of a disabled walker is dropped and ends the walk with a translation fault, also where it carries a bus error. A beat captured in the cycle before the enable falls is still used, so its leaf can be installed or its directory entry written into the walk cache. The invalidation that software runs before it enables the context again clears both.
+
+An abort waits for a cycle without an R capture. Each read in flight returns one beat, so the wait is bounded, but under a burst of beats it can last several cycles. A walk that starts after the enable has fallen between its lookup's check in cycle 2 and the allocation edge also ends in this way.
+
 Fill and alignment
 ------------------
 
@@ -391,7 +400,7 @@ A write to INVALIDATE with context C starts the invalidation engine. It stops ne
 
 The sweep takes no step while a fill is waiting, because a fill chosen before the walks were marked would otherwise be written behind the sweep and leave an old translation of C in the TLB. The protocol model found this case. A fill of another context can still land between a sweep step's read and its write, and is then cleared if it took a way that held C. This costs only a later walk.
 
-The engine reports the invalidation done once the sweep is done and no marked walk remains. The acknowledge must also not reach the requester while an answered entry of C still waits for its port, or an answer read from the old tables could reach an L1 after it. The protocol model found this case. The RTL meets the rule by timing and has no check of its own. The done level needs three cfg_clk edges, at least 20 ns or 17 core_clk cycles, to become reg_ack, and an answer waits at most 9 cycles after its walk ends.
+The engine reports the invalidation done once the sweep is done, no marked walk remains and no done queue entry of C is left. Without the last condition an answer read from the old tables could reach an L1 after the acknowledge, a case that the protocol model found. Done entries of C made after the sweep, while C stays enabled and its misses walk, hold the acknowledge as well. Each drains within PORT_SHARE + 1 cycles of its walk end, but an unbroken series of them would hold the acknowledge, and nothing bounds that wait. With C disabled, as the software sequence in the interface specification has it, no new done entry of C appears once its marked walks have ended.
 
 The TLB sweep takes two cycles for each set, or three for a set that held an entry of C, so 512 to 768 cycles, plus one for each fill written during it. The walk-cache sweep takes 256 to 384 cycles alongside. After core_rst_n is released, the same engine writes zero to all sets of the eight macros (256 cycles, the walk cache's 128 sets in the first half), and the L1 ports and axi_rready stay low until it finishes.
 
@@ -534,7 +543,7 @@ Every register except the first two flops of each reset synchronizer, which have
 - No chain ends on a synchronizer's first stage, which would hand an unsynchronized node to scan_out.
 - Clock gates pass the clock in shift mode through their test enable.
 
-With about 6,000 core_clk registers (an estimate until synthesis) the core chains are about 400 long, and a chain load takes about 4 us at 100 MHz. Chain 15 holds about 90 registers.
+At 24 walkers the placement run (Placement at full size, runs/placement.rst) stitched chains 0 to 14 with 739 or 740 flops each, about 11,100 core_clk registers, so a chain load takes about 7.4 us at 100 MHz. Chain 15 holds the 84 scanned cfg_clk registers, those of the register port and of its reset synchronizer.
 
 Floorplan
 ---------
@@ -542,7 +551,7 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a rectangle of about 1.5 to 1, wide along the through-bus. Its area is set from the synthesized netlist, counting each flop at the size of its scan twin, with macros and tap cells, so that they fill 50% of the core. The height is rounded up to 2.16 um, where the 0.27 um rows and the 0.048 um M4 tracks of the macro pins meet, and the core sits 1.08 um inside the die. The figures below assume about 8,000 um\ :sup:`2` of standard cells and 4,936 um\ :sup:`2` of macros, which gives a core of about 198 x 132 um. They are estimates until RTL freeze, when the outline is fixed.
+The outline is a rectangle of about 1.5 to 1, wide along the through-bus. Its area is set from the synthesized netlist, counting each flop at the size of its scan twin, with macros and tap cells, so that they fill 50% of the core. The height is rounded up to 2.16 um, where the 0.27 um rows and the 0.048 um M4 tracks of the macro pins meet, and the core sits 1.08 um inside the die. At 24 walkers the placement run set the core to 195.6 x 131.8 um and the die to 197.7 x 133.9 um (Placement at full size, runs/placement.rst). The RTL has changed since that run, and the outline is set again at RTL freeze. The places below are derived from that outline.
 
 Bands
 ~~~~~
@@ -558,24 +567,24 @@ Bands
      - x 0 to 8
      - through-bus stage 1 (576 registers)
    * - east fence
-     - x 190 to 198
+     - x 187.6 to 195.6
      - through-bus stage 2 (576 registers)
    * - north band
-     - y 100 to 132
+     - y 99.2 to 131.8
      - ingress, arbiter, class select, response registers, register port and context registers, with port 0 at the west end and port 3 at the east end
    * - macro band
-     - y 56 to 98
+     - y 57.2 to 99.2
      - the three TLB pairs, 4 KB, 64 KB and 2 MB from west to east, with their channels
    * - south band
-     - y 0 to 54
+     - y 0 to 53.9
      - walk-cache pair, walkers, miss queue, fill unit, invalidation engine, AXI registers along the south edge
 
-The south band holds most of the registers and the wide compares (about 3,400 flops against 1,350 in the north band at 16 walkers), so it is the taller one. It takes 54/132 of the core height, and the macro band starts 2 um above it. At RTL freeze the band heights are set again from each unit's synthesized area.
+The south band holds most of the registers and the wide compares, since the walkers and the miss queue sit there, so it is the taller one. It takes 54/132 of the core height, and the macro band starts at least 2 um above it, on the 2.16 um grid. At RTL freeze the band heights are set again from each unit's synthesized area.
 
 Macro pairs
 ~~~~~~~~~~~
 
-Each TLB class is one pair of macros. Way 0 is mirrored about the y axis so that its pins, which are all on one edge on M4, face east, and way 1 faces west. The channel between them is 16.2 um wide, so that after the 1.08 um halos its rows are at least 14 um long and take tap cells. It holds that class's read registers and tag compare, so the macro read reaches its register over a few microns. The class select sits north of the 64 KB pair. The three pairs are spaced evenly between the fences, with a gap at each fence and between the pairs. At the estimated outline each pair is 49.6 um wide and the gaps about 8.3 um. The rows beside the outer pairs reach the core edge through the fences and are long enough for taps, but the rows in the two gaps between pairs are about 6.1 um long after the halos and cannot take taps, so those gaps carry a placement blockage and only wires cross them. The walk-cache pair is built the same way and placed at the centre of the south band.
+Each TLB class is one pair of macros. Way 0 is mirrored about the y axis so that its pins, which are all on one edge on M4, face east, and way 1 faces west. The channel between them is 16.2 um wide, so that after the 1.08 um halos its rows are at least 14 um long and take tap cells. It holds that class's read registers and tag compare, so the macro read reaches its register over a few microns. The class select sits north of the 64 KB pair. The three pairs are spaced evenly between the fences, with a gap at each fence and between the pairs. Each pair is 2 x 16.72 + 16.2 = 49.6 um wide, so at the 195.6 um core the gaps are (195.6 - 16 - 3 x 49.6) / 4 = 7.7 um. The rows beside the outer pairs reach the core edge through the fences and are long enough for taps, but the rows in the two gaps between pairs are about 5.5 um long after the halos and cannot take taps, so those gaps carry a placement blockage and only wires cross them. The walk-cache pair is built the same way and placed at the centre of the south band.
 
 The macros block M1 to M4. The L1 and AXI wires cross the macro band on M5 and M7 and through the gaps. The through-bus runs on M6 over the macros, and on M4 where rows allow.
 
@@ -607,7 +616,7 @@ Pins
      - M4, M6
      - 576
 
-Pins alternate between the two layers of their edge, are spread evenly over each group, keep 8 um from the corners and skip tracks under power straps. On each layer they take under 15% of the edge's tracks (at most 288 of 2,062 M6 tracks on the west and east edges), below the quarter that the floorplan check allows.
+Pins alternate between the two layers of their edge, are spread evenly over each group, keep 8 um from the corners and skip tracks under power straps. On each layer they take under 15% of the edge's tracks (288 of the 2,093 M6 tracks along the 133.9 um west and east edges), below the quarter that the floorplan check allows.
 
 Fences
 ~~~~~~
@@ -630,7 +639,7 @@ Power grid
    * - M6
      - horizontal straps, 0.288 um wide, 0.096 um apart, a pair every 5.4 um
    * - M8
-     - straps 1.6 um wide, 1.6 um apart, a pair every 21.6 um, joined to M5 by via stacks at a 0.32 um cut pitch
+     - straps 1.6 um wide, 9.2 um apart, a pair every 21.6 um, joined to M5 by via stacks at a 0.32 um cut pitch
    * - M9
      - straps as M8, joined to it at a 0.114 um cut pitch, and the block's supply pins
 
@@ -639,9 +648,41 @@ No signal or clock net runs above M7. M7 is left to signals except for the via s
 Sizes and margins
 -----------------
 
-The figures in this section are derived by hand from the numbers in this document, the slow-corner Liberty tables and the platform's layer RC. None comes from a run, and each is an estimate until the placed design is timed. Those that rest on the SRAM macros use their typical-only view and stay estimates at sign-off.
+The figures in this section are derived by hand from the numbers in this document, the slow-corner Liberty tables and the platform's layer RC, except those that name the run they come from. The derived figures are estimates until the placed design is timed. Those that rest on the SRAM macros use their typical-only view and stay estimates at sign-off.
 
-Placed timing at SS, with scan flops, clock gates, the 5% derates and the 35 ps uncertainty, must come within 5% of the period (59 ps) of closure before the first full pass. The extra setup uncertainty at placement, after the clock tree and at global route is measured on this block against extraction and kept with the runs.
+Placed timing at SS, with scan flops, clock gates, the 5% derates and the 35 ps uncertainty, must come within 5% of the period (59 ps) of closure before the first full pass. The placement run at 24 walkers, with ideal clocks, met this with 129.2 ps of setup slack (Placement at full size, runs/placement.rst). That run used the RTL from before the changes for disabled contexts and the invalidation acknowledge, and the RTL as it stands has not been placed. The extra setup uncertainty at placement, after the clock tree and at global route is measured on this block against extraction and kept with the runs.
+
+Walker count
+~~~~~~~~~~~~
+
+The RTL was synthesized at four walker counts with the same script, libraries and constraints (Walker count from the first synthesis, runs/sizing.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - WALKERS
+     - Cells
+     - Registers
+     - Distance from 48,000
+   * - 12
+     - 27,445
+     - 7,186
+     - 20,555
+   * - 16
+     - 33,256
+     - 8,439
+     - 14,744
+   * - 20
+     - 39,529
+     - 9,802
+     - 8,471
+   * - 24
+     - 45,716
+     - 11,186
+     - 2,284
+
+Each added walker costs about 1,530 cells, most of them in its two queue entries. No count within the range reaches 48,000. 24 walkers come nearest it, 4.8% short, so WALKERS is 24. The outline is sized from the measured area, so the shortfall changes the die and not the function.
 
 Area and latency
 ~~~~~~~~~~~~~~~~
@@ -653,7 +694,7 @@ Area and latency
    * - Figure
      - Derivation
    * - utilization
-     - (8,000 + 4,936) / (198 x 132) = 12,936 / 26,136 = 49.5%, against 50%.
+     - The outline is aimed at 50% from the measured cell area, with flops at their scan twins' size. After placement at 24 walkers the cells, taps and macros take 13,280 / (195.6 x 131.8) = 13,280 / 25,780 = 51.5% (Placement at full size, runs/placement.rst).
    * - macro area
      - 6 x 16.72 x 42.0 + 2 x 16.72 x 21.6 = 4,213 + 722 = 4,936 um\ :sup:`2`.
    * - hit latency
@@ -661,11 +702,11 @@ Area and latency
    * - lookup rate
      - one grant a cycle, so 100 lookups in 100 cycles while all four ports hold requests and no fill, step or replay comes ahead of them.
    * - queue and shares
-     - 2 x 16 = 32 entries, 32 / 4 = 8 for each port, so the four shares fill the queue exactly.
+     - 2 x 24 = 48 entries, 48 / 4 = 12 for each port, so the four shares fill the queue exactly.
    * - one port missing
-     - It holds at most 8 entries, so at a memory latency of 200 cycles it takes at most 8 lookups and causes at most 8 fills in 200 cycles. The three ports that hit keep at least 92% of the lookup slots.
+     - It holds at most 12 entries, so at a memory latency of 200 cycles it takes at most 12 lookups and causes at most 12 fills in 200 cycles. The three ports that hit keep at least (200 - 24) / 200 = 88% of the lookup slots.
    * - answered-miss drain
-     - at most 7 responses ahead of an answer, so 9 cycles from the answering edge and 13 from the R transfer.
+     - at most 11 responses ahead of an answer, so 13 cycles from the answering edge and 17 from the R transfer.
    * - invalidation stall
      - lookups stop for the sweep, 512 to 768 cycles plus the fills written during it, 0.6 to 0.9 us.
    * - reset to ready
@@ -688,10 +729,10 @@ Port budgets count from the mean clock arrival at the port registers. Each leave
      - About 450 ps of cell and wire delay after setup and derate. The path is an input buffer (about 26 ps), a load select and the wire, about 100 ps.
    * - response register to L1 output
      - 501 ps
-     - Response register clock-to-output (about 87 ps into 6 fF) and an output buffer (about 52 ps), about 140 ps.
+     - Response register clock-to-output and an output buffer driving the 10 fF load. This class had 141.0 ps of slack in the placement run at 24 walkers (runs/placement.rst).
    * - AXI R input to capture register
      - 1176 - 470 - 35 = 671 ps
-     - The path is a wire and a buffer. The 512 capture registers sit along the south edge under their pins, so that the line does not converge before the entry select, which comes in the next cycle and reduces it to 64 bits.
+     - The data path is a wire and a buffer. The capture register keeps the 38 decoded bits (valid, permissions, leaf, fragment and PPN) of each of the line's eight entries, 304 registers, which sit along the south edge under their pins, so that the line does not converge before the entry select in the next cycle. RID selects the walker's entry index, last-level flag and enable through a 24-to-1 select before their registers. The worst path of the class had 169.2 ps of slack in the placement run at 24 walkers (runs/placement.rst).
    * - AXI AR output, arready input
      - 671 ps
      - AR signals leave registers, and arready feeds only the AR issue stage.
@@ -717,7 +758,26 @@ The macro's clock-to-output is 218 ps in its typical view, 240 ps with the 10% d
 Port driving cell and load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The neighbours are assumed to keep their own port registers within about 30 um of the boundary, as this block does. An input is then driven by a buffer of four-fold strength (BUFx4_ASAP7_75t_R at the slow corner), the clock inputs included. An output drives about 30 um of M5 (0.172 fF per micron, 5.2 fF) and one buffer input (0.52 fF), so each output is loaded with 6 fF. The timing views for chip integration are written from constraints without the driving cell, so that it is not counted twice at the top.
+The neighbours are assumed to drive each input through a buffer of four-fold strength (BUFx4_ASAP7_75t_R at the slow corner), and the two clocks through one of eight-fold strength (BUFx8_ASAP7_75t_R). Each output drives one such buffer input (about 0.53 fF) and the route to it, at 0.193 fF per micron (the mean of M2 to M5 in the technology set-up).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outputs
+     - Route
+     - Load
+   * - L1 ports, register port and scan_out (north)
+     - about 50 um
+     - 10 fF
+   * - AXI read port (south, to the fabric)
+     - about 100 um
+     - 20 fF
+   * - bus_out (east, to the neighbour's bus stage)
+     - about 23 um
+     - 5 fF
+
+The timing views for chip integration are written from constraints without the driving cell, so that it is not counted twice at the top.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
