@@ -79,7 +79,7 @@ check-floorplan-bad: $(TECH)
 
 # sign-off and continuous integration
 SIGNOFF_CONFIG := signoff/hohoe_ptw.toml
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 check-tools:
 	@for tool in signoff openroad verilator python3 tclsh sha256sum; do \
