@@ -54,6 +54,19 @@ proc without_scan_out {top source target} {
     write_file $target $text
 }
 
+# the job takes each x of the RTL as any value, so the places where the RTL leaves one are listed with every run
+proc open_values {findings} {
+    set places {}
+    foreach line [read_list $findings] {
+        set kind [lindex [split $line] 0]
+        if {$kind in {x undriven full_case parallel_case} || [string match "warning *can pass the end*" $line]} {
+            lappend places $line
+        }
+    }
+    puts "equivalence: [llength $places] findings where the RTL leaves a value open, taken as any value:"
+    foreach place $places { puts "  $place" }
+}
+
 # only exit 0 is a proof
 proc run_job {folder template values claim} {
     write_file $folder/job.yaml [string map $values [read_file $template]]
@@ -90,6 +103,7 @@ set folder [job_folder $work/rtl]
 exec gatesyn ref --top $top {*}[concat {*}[lmap file $libraries { list --lib $file }]] --remove-port scan_out \
     --findings $folder/in/reference.findings -o $folder/in/reference.v {*}[read_list $sources] >@ stdout 2>@ stderr
 without_scan_out $top $synthesized $folder/in/netlist.v
+open_values $folder/in/reference.findings
 file copy [real $stages] $folder/in/stages
 run_job $folder $here/equiv.job $values "$synthesized against the RTL"
 
