@@ -1,0 +1,1460 @@
+`timescale 1ns/1ps
+
+package hohoe_runs_pkg;
+
+  import hohoe_ref_pkg::*;
+  import hohoe_tb_pkg::*;
+  import hohoe_bench_pkg::*;
+
+  class hohoe_runs extends hohoe_bench;
+
+    typedef struct {
+      int        context_id;
+      bit [35:0] vpn;
+      int        kind;
+    } item_t;
+
+    // every item of the random run in blocks of its own, so that fragments stay consistent
+    function bit [35:0] fresh_block(int context_id, int bits, ref bit used [bit [39:0]]);
+      bit [35:0] vpn;
+      bit [35:0] first;
+      bit free;
+      if (bits < 4)
+        bits = 4;
+      for (int tries = 0; tries < 200; tries++) begin
+        vpn = random_vpn(context_id);
+        first = vpn & ~((36'd1 << bits) - 36'd1);
+        free = 1'b1;
+        for (int k = 0; k < (1 << (bits - 4)); k++)
+          if (used.exists({first[35:4] + 32'(k), 4'(context_id)}))
+            free = 1'b0;
+        if (free) begin
+          for (int k = 0; k < (1 << (bits - 4)); k++)
+            used[{first[35:4] + 32'(k), 4'(context_id)}] = 1'b1;
+          return vpn;
+        end
+      end
+      fail("random run: no free block for an item");
+      return vpn;
+    endfunction
+
+    // workload
+
+    task run_workload();
+      bit [35:0] hit_pages [$];
+      bit [35:0] entries [$];
+      longint port_start [PORTS];
+      bit [35:0] vpn;
+      longint reads;
+      longint latency;
+      longint worst_latency;
+      longint start_count;
+      longint reads_before;
+      longint window;
+      int rate;
+
+      cycle_limit = 80000;
+      configure(0, 2, 0);
+
+      // both ways of many sets in every class, each entry with a translation of its own
+      for (int way = 0; way < 2; way++) begin
+        for (int k = 0; k < 64; k++) begin
+          vpn = 36'h00100 + 36'(k) + (way ? 36'h10000 : 36'h0);
+          map_page(0, vpn, random_ppn(), random_perm());
+          entries.push_back(vpn);
+          hit_pages.push_back(vpn);
+        end
+        for (int k = 0; k < 32; k++) begin
+          vpn = 36'h01000 + 36'(16 * k) + (way ? 36'h20000 : 36'h0);
+          map_fragment(0, vpn, ppn_with_agreement(vpn, $urandom_range(28, 4)), random_perm(), 5'd4);
+          entries.push_back(vpn);
+          for (int j = 0; j < 4; j++)
+            hit_pages.push_back(vpn + 36'($urandom_range(15)));
+        end
+        for (int k = 0; k < 4; k++) begin
+          vpn = 36'h03600 + 36'(256 * k) + (way ? 36'h20000 : 36'h0);
+          map_fragment(0, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'(5 + k));
+          entries.push_back(vpn);
+          hit_pages.push_back(vpn + 36'($urandom_range(15)));
+        end
+        for (int k = 0; k < 32; k++) begin
+          vpn = 36'(512 * (64 + k) + $urandom_range(511)) + (way ? 36'h20000 : 36'h0);
+          map_leaf(0, vpn, 0, random_ppn(), random_perm(), 5'($urandom_range(27, 9)));
+          entries.push_back(vpn);
+          for (int j = 0; j < 8; j++)
+            hit_pages.push_back((vpn & ~36'h1ff) + 36'($urandom_range(511)));
+        end
+      end
+
+      // warm up, way 0 before way 1
+      for (int k = 0; k < entries.size() / 2; k++)
+        send(k % PORTS, 0, entries[k]);
+      wait_quiet();
+      for (int k = entries.size() / 2; k < entries.size(); k++)
+        send(k % PORTS, 0, entries[k]);
+      wait_quiet();
+
+      // R7 uncontended hit latency, handshake cycle to response cycle, on every entry
+      worst_latency = 0;
+      foreach (entries[k]) begin
+        vpn = (entries[k][35:8] == 28'h1 || entries[k][35:8] == 28'h101) ? entries[k] :
+              entries[k] ^ 36'($urandom_range(15));
+        probe(k % PORTS, 0, vpn, reads, latency);
+        if (reads != 0 || latency != HIT_LATENCY)
+          fail($sformatf("hit on port %0d vpn %09h: latency %0d, %0d reads, expected %0d and none", k % PORTS, vpn,
+                         latency, reads, HIT_LATENCY));
+        if (latency > worst_latency)
+          worst_latency = latency;
+      end
+
+      // four ports saturated with hits
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < 1400; k++)
+          send(p, 0, hit_pages[$urandom_range(hit_pages.size() - 1)]);
+      wait_cycles(150);
+      start_count = handshakes[0] + handshakes[1] + handshakes[2] + handshakes[3];
+      port_start = handshakes;
+      reads_before = axi_reads_total;
+      window = 1000;
+      wait_cycles(window);
+      rate = int'((handshakes[0] + handshakes[1] + handshakes[2] + handshakes[3] - start_count) * 100 / window);
+      if (axi_reads_total != reads_before)
+        fail($sformatf("%0d AXI reads while every request should hit", axi_reads_total - reads_before));
+
+      // round-robin grants share the lookups evenly
+      for (int p = 0; p < PORTS; p++)
+        if ((handshakes[p] - port_start[p]) * 100 < 23 * window || (handshakes[p] - port_start[p]) * 100 > 27 * window)
+          fail($sformatf("port %0d started %0d of %0d lookups while all four were saturated", p,
+                         handshakes[p] - port_start[p], window));
+      wait_quiet();
+
+      $display("FIGURE lookup_rate_pct %0d", rate);
+      $display("FIGURE hit_latency_cycles %0d", worst_latency);
+      $display("FIGURE bus_latency_cycles %0d", bus_latency);
+    endtask
+
+    // walks
+
+    task run_walks();
+      bit [35:0] vpn;
+      bit [35:0] other;
+      context_config_t setting;
+      int span;
+      int top;
+      bit [35:0] pages [16][$];
+      int levels [16][$];
+
+      cycle_limit = 150000;
+
+      // second review case 3: every table starts on an odd page, so entries carry into the next page
+      odd_tables = 1'b1;
+      for (int depth = 1; depth <= 4; depth++)
+        for (int size = 0; size < 4; size++)
+          configure(4 * (depth - 1) + size, depth, size);
+
+      for (int c = 0; c < 16; c++) begin
+        setting = shadow_setting(c);
+
+        // the last vpn in range, then last-level pages below the root entries kept for the cases after them
+        top = (1 << root_bits(setting)) - 1;
+        vpn = range_mask(c);
+        map_page(c, vpn, random_ppn(), random_perm());
+        pages[c].push_back(vpn);
+        levels[c].push_back(setting.depth);
+        if (setting.depth >= 2)
+          map_page(c, vpn ^ 36'd1, random_ppn(), random_perm());
+        if (setting.depth >= 3)
+          map_page(c, vpn ^ (36'd1 << level_span(setting, setting.depth - 2)), random_ppn(), random_perm());
+        for (int k = 0; k < 4; k++) begin
+          do
+            vpn = vpn_at_root(c, $urandom_range(top - 6));
+          while (vpn inside {pages[c]});
+          map_page(c, vpn, random_ppn(), random_perm());
+          pages[c].push_back(vpn);
+          levels[c].push_back(setting.depth);
+        end
+
+        // R3 directory leaves at every level, with pages elsewhere in their span
+        for (int level = 0; level < setting.depth - 1; level++) begin
+          vpn = vpn_at_root(c, top - 1 - level);
+          map_leaf(c, vpn, level, random_ppn(), random_perm(), 5'($urandom_range(31)));
+          span = level_span(setting, level);
+          pages[c].push_back(vpn);
+          levels[c].push_back(level + 1);
+          for (int k = 0; k < 2; k++) begin
+            other = vpn ^ (random_vpn(c) & ((36'd1 << span) - 36'd1));
+            pages[c].push_back(other);
+            levels[c].push_back(-(level + 1));
+          end
+        end
+
+        // a hole and a vpn beyond the root
+        pages[c].push_back(vpn_at_root(c, top - 5));
+        levels[c].push_back(setting.depth);
+        if (range_mask(c) != 36'hf_ffff_ffff) begin
+          pages[c].push_back(random_vpn(c) | (range_mask(c) + 36'd1));
+          levels[c].push_back(0);
+        end
+      end
+
+      // one request at a time, first cold, then the rest
+      for (int c = 0; c < 16; c++) begin
+        setting = shadow_setting(c);
+        axi_arready_pct = 100;
+        probe_twice(c % PORTS, c, pages[c][0], setting.depth, setting.depth, "cold walk");
+        if (walk_request_delay < 0 || walk_request_delay > 7 + 4 * (setting.depth - 1))
+          fail($sformatf("context %0d: a cold miss issued its first read %0d cycles after the handshake", c,
+                         walk_request_delay));
+        axi_arready_pct = 80;
+
+        // the walk cache keeps the directory entries of that walk
+        vpn = pages[c][0];
+        if (setting.depth >= 2)
+          probe_twice(c % PORTS, c, vpn ^ 36'd1, 1, 1, "walk below a cached last directory entry");
+        if (setting.depth >= 3)
+          probe_twice(c % PORTS, c, vpn ^ (36'd1 << level_span(setting, setting.depth - 2)), 2, 2,
+                      "walk below a cached directory entry two levels up");
+        for (int k = 1; k < pages[c].size(); k++)
+          if (levels[c][k] < 0)
+            probe_twice((c + k) % PORTS, c, pages[c][k], 0, -levels[c][k], "page in the span of a directory leaf");
+          else
+            probe_twice((c + k) % PORTS, c, pages[c][k], 1, levels[c][k], "walk");
+        check_context_registers(c);
+      end
+
+      // all of them again at once from every port
+      for (int pass = 0; pass < 2; pass++)
+        for (int c = 0; c < 16; c++)
+          for (int k = 0; k < pages[c].size(); k++)
+            send($urandom_range(PORTS - 1), c, pages[c][k], $urandom_range(2));
+      wait_quiet();
+    endtask
+
+    // fragments
+
+    task run_fragments();
+      bit [35:0] vpn;
+      bit [35:0] other;
+      bit [27:0] ppn;
+      translation_t expected;
+      int class_bits;
+      int block_bits;
+      int agreement;
+      int index;
+      int span;
+
+      cycle_limit = 150000;
+      configure(0, 2, 0);
+      configure(1, 3, 1);
+      configure(2, 1, 3);
+
+      // A fill goes to the invalid way of its set, in every class and from each walker in turn, in three sets each.
+      // The held walks have leaves without permissions, so that they install nothing.
+      configure(10, 2, 0);
+      configure(11, 2, 0);
+      for (int busy = 0; busy < WALKERS; busy++) begin
+        for (int way = 0; way < 2; way++) begin
+          if (way == 1) begin
+            axi_hold_context = 11;
+            for (int k = 0; k < busy; k++) begin
+              vpn = 36'(16 * (32 * busy + k) + 8);
+              map_page(11, vpn, random_ppn(), 3'd0);
+              send(k % PORTS, 11, vpn);
+            end
+            wait_reads_pending(busy);
+          end
+          for (int set = busy; set < 96; set += 32) begin
+            vpn = 36'(set) + (way ? 36'h3f000 : 36'h0);
+            map_page(10, vpn, random_ppn(), random_perm());
+            probe_walk(busy % PORTS, 10, vpn, 1, 2, "4 KB fill");
+            vpn = 36'h01000 + 36'(16 * set) + (way ? 36'h20000 : 36'h0);
+            map_fragment(10, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
+            probe_walk(busy % PORTS, 10, vpn, 1, 2, "64 KB fill");
+            vpn = 36'(512 * (64 + set) + $urandom_range(511)) + (way ? 36'h20000 : 36'h0);
+            map_leaf(10, vpn, 0, random_ppn(), random_perm(), 5'd9);
+            probe_walk(busy % PORTS, 10, vpn, 1, 1, "2 MB fill");
+          end
+          if (way == 1) begin
+            axi_release_context(11);
+            wait_quiet();
+          end
+        end
+        for (int set = busy; set < 96; set += 32)
+          for (int way = 0; way < 2; way++) begin
+            probe_hit(busy % PORTS, 10, 36'(set) + (way ? 36'h3f000 : 36'h0), "4 KB way");
+            probe_hit(busy % PORTS, 10, 36'h01000 + 36'(16 * set + $urandom_range(15)) + (way ? 36'h20000 : 36'h0),
+                      "64 KB way");
+            probe_hit(busy % PORTS, 10, 36'(512 * (64 + set) + $urandom_range(511)) + (way ? 36'h20000 : 36'h0),
+                      "2 MB way");
+          end
+      end
+
+      // R8 fragments 0 to 27 and beyond, aligned and misaligned, answered by walks and by hits in every class
+      index = 1;
+      for (int field = 0; field < 32; field++)
+        for (int aligned = 1; aligned >= 0; aligned--) begin
+          if (!aligned && field == 0)
+            continue;
+          vpn = vpn_at_root(0, index);
+          index++;
+          agreement = aligned ? 28 : $urandom_range((field > 27 ? 27 : field) - 1);
+          ppn = ppn_with_agreement(vpn, agreement);
+          map_fragment(0, vpn, ppn, random_perm(), 5'(field));
+          expected = expected_now(0, vpn);
+          probe_twice(field % PORTS, 0, vpn, 2, 2, $sformatf("fragment %0d", field));
+          class_bits = fragment_class_bits(expected);
+          block_bits = field > 9 ? 9 : field;
+          if (class_bits > 0) begin
+            other = vpn ^ 36'($urandom_range((1 << class_bits) - 1, 1));
+            probe_hit((field + 2) % PORTS, 0, other, $sformatf("fragment %0d in its class block", field));
+          end
+          if (block_bits > class_bits) begin
+            other = vpn ^ (36'd1 << $urandom_range(block_bits - 1, class_bits));
+            probe_twice((field + 3) % PORTS, 0, other, 1, 2, $sformatf("fragment %0d outside its class block",
+                                                                      field));
+          end
+        end
+
+      // directory leaves take their span as the least fragment
+      for (int k = 0; k < 12; k++)
+        for (int level = 0; level < 2; level++) begin
+          vpn = vpn_at_root(1, 8 * k + level + 1);
+          span = level_span(shadow_setting(1), level);
+          agreement = $urandom_range(28, span);
+          map_leaf(1, vpn, level, ppn_with_agreement(vpn, agreement), random_perm(), 5'($urandom_range(31)));
+          probe_twice(k % PORTS, 1, vpn, level + 1, level + 1, "directory leaf fragment");
+          probe_hit((k + 1) % PORTS, 1, vpn ^ 36'($urandom_range(511, 1)), "directory leaf class block");
+          other = vpn ^ (36'd1 << $urandom_range(span - 1, 9));
+          probe_twice((k + 2) % PORTS, 1, other, 1, level + 1, "directory leaf outside its class block");
+        end
+
+      // one level of 4096 entries with 2 MB fragments in it
+      for (int k = 0; k < 8; k++) begin
+        vpn = 36'(512 * k + $urandom_range(511));
+        map_fragment(2, vpn, ppn_with_agreement(vpn, $urandom_range(28, 6)), random_perm(), 5'($urandom_range(12, 8)));
+        probe_twice(k % PORTS, 2, vpn, 1, 1, "single-level fragment");
+      end
+
+      // every page of one 64 KB fragment and of one small fragment
+      vpn = vpn_at_root(0, 100) & ~36'hf;
+      map_fragment(0, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
+      for (int k = 0; k < 16; k++)
+        send(k % PORTS, 0, vpn + 36'(k));
+      vpn = vpn_at_root(0, 101) & ~36'h7;
+      map_fragment(0, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd3);
+      for (int k = 0; k < 8; k++)
+        send(k % PORTS, 0, vpn + 36'(k), 1);
+      wait_quiet();
+      for (int k = 0; k < 8; k++)
+        probe_hit(k % PORTS, 0, vpn + 36'(k), "small fragment");
+    endtask
+
+    // merge
+
+    task run_merge();
+      bit [35:0] vpn;
+      bit [35:0] base;
+      longint reads_before;
+      longint reads;
+      longint start_count;
+      int log_before;
+      longint first;
+      longint last;
+      int count;
+      int rate;
+
+      cycle_limit = 150000;
+      configure(0, 3, 0);
+      configure(1, 1, 3);
+      configure(2, 1, 3);
+
+      // R11 sixteen pages of one 64 KB fragment cost one walk
+      vpn = vpn_at_root(0, 1) & ~36'hf;
+      map_fragment(0, vpn, ppn_with_agreement(vpn, $urandom_range(28, 4)), random_perm(), 5'($urandom_range(8, 4)));
+      axi_latency_min = 30;
+      axi_latency_max = 30;
+      reads_before = axi_reads_total;
+      send(0, 0, vpn);
+      for (int k = 1; k < 16; k++)
+        send(k % PORTS, 0, vpn + 36'(k), (k <= PORTS) ? 8 : 0);
+      wait_quiet();
+      reads = axi_reads_total - reads_before;
+      if (reads != 3)
+        fail($sformatf("R11: 16 misses to one 64 KB fragment made %0d AXI reads, merging allows 3", reads));
+
+      // R11 with the walk on each walker in turn, the lower walkers held by another context
+      configure(6, 2, 0);
+      configure(7, 2, 0);
+      for (int busy = 0; busy < WALKERS; busy++) begin
+        for (int k = 0; k < busy; k++) begin
+          vpn = 36'(16 * (32 * busy + k) + 8);
+          map_page(7, vpn, random_ppn(), random_perm());
+          send(k % PORTS, 7, vpn);
+        end
+        axi_hold_context = 7;
+        wait_reads_pending(busy);
+        vpn = vpn_at_root(6, busy + 1) & ~36'hf;
+        map_fragment(6, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
+        reads_before = axi_reads_total;
+        send(busy % PORTS, 6, vpn);
+        for (int k = 1; k < 16; k++)
+          send((busy + k) % PORTS, 6, vpn + 36'(k), (k <= PORTS) ? 8 : 0);
+        while (outstanding_of_context(6) != 0 || !queues_empty())
+          wait_cycles(1);
+        reads = axi_reads_total - reads_before;
+        if (reads != 2)
+          fail($sformatf("R11: 16 misses to one 64 KB fragment on walker %0d made %0d AXI reads, merging allows 2",
+                         busy, reads));
+        axi_release_context(7);
+        wait_quiet();
+      end
+
+      // R11 again with every high vpn bit in play
+      configure(3, 4, 0);
+      for (int high = 0; high < 4; high++) begin
+        vpn = random_vpn(3) & ~36'hf;
+        vpn[35:34] = 2'(high);
+        map_fragment(3, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
+        reads_before = axi_reads_total;
+        send(high, 3, vpn);
+        for (int k = 1; k < 16; k++)
+          send(k % PORTS, 3, vpn + 36'(k), (k <= PORTS) ? 8 : 0);
+        wait_quiet();
+        reads = axi_reads_total - reads_before;
+        if (reads != 4)
+          fail($sformatf("R11: 16 misses to one 64 KB fragment at %09h made %0d AXI reads, merging allows 4", vpn,
+                         reads));
+      end
+
+      // R3 pages in four 64 KB blocks of one 2 MB directory leaf
+      vpn = vpn_at_root(0, 2) & ~36'h1ff;
+      map_leaf(0, vpn, 1, random_ppn(), random_perm(), 5'($urandom_range(27)));
+      reads_before = axi_reads_total;
+      for (int k = 0; k < 16; k++)
+        send(k % PORTS, 0, vpn + 36'(16 * (k % 4) + k / 4));
+      wait_quiet();
+      reads = axi_reads_total - reads_before;
+      if (reads > 8)
+        fail($sformatf("R11: misses in four 64 KB blocks of one 2 MB leaf made %0d AXI reads, at most 8", reads));
+      for (int k = 0; k < 4; k++)
+        probe_hit(k, 0, vpn + 36'($urandom_range(511)), "2 MB leaf after merged walks");
+
+      // sixteen 4 KB pages of one block: merged misses that the walk does not cover walk again
+      vpn = vpn_at_root(0, 3) & ~36'hf;
+      for (int k = 0; k < 16; k++)
+        map_page(0, vpn + 36'(k), random_ppn(), random_perm());
+      axi_latency_min = 4;
+      axi_latency_max = 20;
+      reads_before = axi_reads_total;
+      for (int k = 0; k < 16; k++)
+        send(k % PORTS, 0, vpn + 36'(k));
+      wait_quiet();
+      reads = axi_reads_total - reads_before;
+      if (reads < 16 || reads > 48)
+        fail($sformatf("sixteen 4 KB pages of one block made %0d AXI reads, expected 16 to 48", reads));
+
+      // R4 two ports missing one page a few cycles apart
+      axi_latency_min = 1;
+      axi_latency_max = 3;
+      axi_reorder = 1'b0;
+      for (int offset = 0; offset < 28; offset++)
+        for (int variant = 0; variant < 3; variant++) begin
+          base = 36'(16 * (3 * offset + variant + 20));
+          case (variant)
+            0: map_page(1, base, random_ppn(), random_perm());
+            1: begin
+              map_page(1, base, random_ppn(), random_perm());
+              map_page(1, base + 36'd1, random_ppn(), random_perm());
+            end
+            default: map_fragment(1, base, ppn_with_agreement(base, 28), random_perm(), 5'd4);
+          endcase
+          send(offset % PORTS, 1, base);
+          send((offset + 1) % PORTS, 1, base + ((variant == 0) ? 36'd0 : 36'd1), offset);
+          wait_quiet();
+        end
+
+      // misses allocated around the end of a walk in every cycle offset
+      configure(4, 1, 3);
+      axi_latency_min = 2;
+      axi_latency_max = 2;
+      axi_arready_pct = 100;
+      for (int offset = 0; offset < 40; offset++) begin
+        base = 36'(16 * (offset + 8));
+        if (offset % 2 == 0) begin
+          for (int k = 0; k < 4; k++)
+            map_page(4, base + 36'(k), random_ppn(), random_perm());
+        end else begin
+          map_fragment(4, base, ppn_with_agreement(base, 28), random_perm(), 5'd4);
+        end
+        send(0, 4, base);
+        send(1, 4, base + 36'd1, offset / 3);
+        send(2, 4, base, offset);
+        send(3, 4, base + 36'd2, offset / 2);
+        send(0, 4, base + 36'd3, offset);
+        wait_quiet();
+      end
+      axi_reorder = 1'b1;
+      axi_arready_pct = 80;
+
+      // a queue entry taken again around the end of a walk whose range covered the entry's last request
+      configure(5, 1, 3);
+      axi_arready_pct = 100;
+      base = 36'(512 * $urandom_range(3));
+      map_fragment(5, base, ppn_with_agreement(base, 28), 3'd0, 5'd9);
+      axi_latency_min = 1;
+      axi_latency_max = 1;
+      for (int p = 0; p < PORTS; p++)
+        for (int slots = 1; slots <= 2; slots++)
+          for (int gap = 0; gap < 9; gap++) begin
+            for (int k = 0; k < slots; k++)
+              send(p, 5, base + 36'(16 * k + $urandom_range(15)));
+            wait_quiet();
+            axi_hold_new = 1'b1;
+            vpn = base + 36'(16 * $urandom_range(31, 4) + $urandom_range(15));
+            send((p + 1) % PORTS, 5, vpn);
+            wait_read_of(entry_address_of(5, vpn, 0));
+            axi_hold_new = 1'b0;
+            send(p, 5, 36'(2048 + 16 * gap + p), gap);
+            wait_cycles(4);
+            void'(axi_release_line(entry_address_of(5, vpn, 0)));
+            wait_quiet();
+          end
+      axi_arready_pct = 80;
+
+      // R10 one port missing on every request while three ports hit; the hit pages avoid the missing pages' sets
+      for (int k = 0; k < 256; k++)
+        map_page(2, 36'(16 * k + 8), random_ppn(), random_perm());
+      clear_traffic();
+      vpn = vpn_at_root(0, 5);
+      for (int k = 0; k < 16; k++) begin
+        vpn[7:0] = 8'(16 * k + 3);
+        map_page(0, vpn, random_ppn(), random_perm());
+        add_traffic(0, vpn);
+        send(k % PORTS, 0, vpn);
+      end
+      wait_quiet();
+      axi_latency_min = 200;
+      axi_latency_max = 200;
+      max_outstanding = '{default: 0};
+      for (int p = 0; p < 3; p++)
+        for (int k = 0; k < 1100; k++)
+          send(p, 0, traffic_pages[$urandom_range(15)]);
+      for (int k = 0; k < 80; k++)
+        send(3, 2, 36'(16 * k + 8));
+      wait_cycles(100);
+      start_count = handshakes[0] + handshakes[1] + handshakes[2];
+      wait_cycles(800);
+      rate = int'((handshakes[0] + handshakes[1] + handshakes[2] - start_count) * 100 / 800);
+      $display("R10: three hitting ports started %0d lookups per 100 cycles beside a missing port", rate);
+      if (rate < 75)
+        fail($sformatf("R10: hits on three ports fell to %0d per 100 cycles beside one missing port", rate));
+      wait_quiet();
+      if (max_outstanding[3] < PORT_SHARE || max_outstanding[3] > PORT_SHARE + 3)
+        fail($sformatf("R10: missing port held %0d requests, its share is %0d", max_outstanding[3], PORT_SHARE));
+
+      // full queue: every port missing
+      axi_latency_min = 20;
+      axi_latency_max = 90;
+      max_outstanding = '{default: 0};
+      for (int k = 80; k < 256; k++)
+        send(k % PORTS, 2, 36'(16 * k + 8));
+      wait_quiet();
+      for (int p = 0; p < PORTS; p++)
+        if (max_outstanding[p] > PORT_SHARE + 3)
+          fail($sformatf("port %0d held %0d requests, its share is %0d", p, max_outstanding[p], PORT_SHARE));
+
+      // R12 answers of one walk drain one a cycle
+      vpn = vpn_at_root(0, 4) & ~36'hf;
+      map_fragment(0, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
+      axi_latency_min = 2;
+      axi_latency_max = 6;
+      axi_hold_new = 1'b1;
+      log_before = response_log.size();
+      send(0, 0, vpn);
+      wait_reads_pending(1);
+      for (int k = 1; k < PORT_SHARE; k++)
+        send(0, 0, vpn + 36'(k));
+      wait_cycles(40);
+      axi_hold_new = 1'b0;
+      axi_release_all();
+      wait_quiet();
+      first = -1;
+      last = -1;
+      count = 0;
+      for (int i = log_before; i < response_log.size(); i++) begin
+        if (first < 0)
+          first = response_log[i].answered;
+        last = response_log[i].answered;
+        count++;
+      end
+      if (count != PORT_SHARE || last - first > PORT_SHARE + 1)
+        fail($sformatf("R12: %0d answers of one walk spread over %0d cycles", count, last - first + 1));
+    endtask
+
+    // replay race
+
+    task run_replay_race();
+      bit [35:0] covering;
+      bit [35:0] racing;
+      bit [35:0] fillers [$];
+      bit [39:0] covering_line;
+      bit [39:0] filler_line;
+      longint reads_before;
+      longint reads;
+      int delay;
+
+      cycle_limit = 150000;
+      axi_latency_min = 2;
+      axi_latency_max = 5;
+
+      // R2 a replay racing the end of a covering walk, over many relative timings
+      for (int trial = 0; trial < 12; trial++) begin
+        configure(trial, 1, 3);
+        covering = 36'($urandom_range(15));
+        map_fragment(trial, covering, ppn_with_agreement(covering, 28), random_perm(), 5'd9);
+        racing = 36'(16 * $urandom_range(31, 1) + $urandom_range(15));
+        fillers.delete();
+        for (int k = 0; k < WALKERS - 1; k++) begin
+          fillers.push_back(36'(1024 + 16 * k + $urandom_range(15)));
+          map_page(trial, fillers[k], random_ppn(), random_perm());
+        end
+        axi_hold_new = 1'b1;
+        reads_before = axi_reads_total;
+        send(0, trial, covering);
+        for (int k = 0; k < WALKERS - 1; k++)
+          send((k + 1) % PORTS, trial, fillers[k]);
+        wait_reads_pending(WALKERS);
+        send(1, trial, racing);
+        wait_cycles(12);
+        covering_line = entry_address_of(trial, covering, 0);
+        filler_line = entry_address_of(trial, fillers[0], 0);
+        delay = trial - 4;
+        if (delay >= 0) begin
+          void'(axi_release_line(filler_line));
+          wait_cycles(delay);
+          void'(axi_release_line(covering_line));
+        end else begin
+          void'(axi_release_line(covering_line));
+          wait_cycles(-delay);
+          void'(axi_release_line(filler_line));
+        end
+        wait_cycles(30);
+        axi_hold_new = 1'b0;
+        axi_release_all();
+        wait_quiet();
+        reads = axi_reads_total - reads_before;
+        if (reads < WALKERS || reads > WALKERS + 1)
+          fail($sformatf("R2: %0d AXI reads for %0d walks and one racing miss", reads, WALKERS));
+        probe_hit(2, trial, racing, "R2 racing miss after its answer");
+      end
+
+      // every queue slot of one port waits while the other three ports keep every walker busy
+      for (int port = 0; port < PORTS; port++) begin
+        configure(14, 1, 3);
+        fillers.delete();
+        for (int k = 0; k < WALKERS + PORT_SHARE; k++) begin
+          fillers.push_back(36'(16 * k + $urandom_range(15)));
+          map_page(14, fillers[k], random_ppn(), random_perm());
+        end
+        axi_hold_new = 1'b1;
+        for (int k = 0; k < WALKERS; k++)
+          send((port + 1 + k % (PORTS - 1)) % PORTS, 14, fillers[k]);
+        wait_reads_pending(WALKERS);
+        for (int k = WALKERS; k < WALKERS + PORT_SHARE; k++)
+          send(port, 14, fillers[k]);
+        wait_cycles(30);
+        axi_hold_new = 1'b0;
+        axi_release_all();
+        wait_quiet();
+        invalidate(14);
+      end
+
+      // a replayed miss joins the open walk of its 64 KB block and is answered by it
+      configure(13, 1, 3);
+      covering = 36'(16 * $urandom_range(15, 1));
+      map_fragment(13, covering, ppn_with_agreement(covering, 28), random_perm(), 5'd4);
+      fillers.delete();
+      for (int k = 0; k < WALKERS; k++) begin
+        fillers.push_back(36'(1024 + 16 * k + $urandom_range(15)));
+        map_page(13, fillers[k], random_ppn(), random_perm());
+      end
+      axi_hold_new = 1'b1;
+      reads_before = axi_reads_total;
+      for (int k = 0; k < WALKERS; k++)
+        send(k % PORTS, 13, fillers[k]);
+      wait_reads_pending(WALKERS);
+      send(1, 13, covering);
+      wait_cycles(8);
+      send(2, 13, covering + 36'd5);
+      wait_cycles(8);
+      void'(axi_release_line(entry_address_of(13, fillers[0], 0)));
+      wait_read_of(entry_address_of(13, covering, 0));
+      wait_cycles(4);
+      void'(axi_release_line(entry_address_of(13, fillers[1], 0)));
+      wait_cycles(40);
+      axi_hold_new = 1'b0;
+      axi_release_all();
+      wait_quiet();
+      wait_walks_done();
+      reads = axi_reads_total - reads_before;
+      if (reads != WALKERS + 1)
+        fail($sformatf("a replay in the block of an open walk: %0d AXI reads, expected %0d", reads, WALKERS + 1));
+
+      // R1 walks end while an invalidation sweep holds back every replay
+      configure(12, 1, 3);
+      fillers.delete();
+      for (int k = 0; k < WALKERS + 6; k++) begin
+        fillers.push_back(36'(16 * k + $urandom_range(15)));
+        map_page(12, fillers[k], random_ppn(), random_perm());
+      end
+      axi_hold_new = 1'b1;
+      for (int k = 0; k < WALKERS; k++)
+        send(k % PORTS, 12, fillers[k]);
+      wait_reads_pending(WALKERS);
+      for (int k = WALKERS; k < WALKERS + 6; k++)
+        send(k % PORTS, 12, fillers[k]);
+      wait_cycles(12);
+      invalidate_in_background(15);
+      wait_cycles(80);
+      axi_hold_new = 1'b0;
+      axi_release_all();
+      wait_flag(FLAG_INVALIDATED, 20000, "R1 invalidation");
+      wait_quiet();
+    endtask
+
+    // ownerless walks
+
+    task run_ownerless();
+      bit [35:0] covering;
+      bit [35:0] orphan;
+      bit [39:0] covering_line;
+      bit [39:0] orphan_line;
+      int log_before;
+
+      cycle_limit = 150000;
+      axi_latency_min = 2;
+      axi_latency_max = 5;
+
+      // second review case 1: a walk whose own entry another walk answered ends in a fault, a bus error or a leaf
+      for (int kind = 0; kind < 4; kind++) begin
+        configure(kind, 1, 3);
+        covering = 36'($urandom_range(15));
+        map_fragment(kind, covering, ppn_with_agreement(covering, 28), random_perm(), 5'd9);
+        orphan = 36'(16 * $urandom_range(31, 1) + $urandom_range(14));
+        covering_line = entry_address_of(kind, covering, 0);
+        orphan_line = entry_address_of(kind, orphan, 0);
+        axi_hold_new = 1'b1;
+        log_before = response_log.size();
+        send(0, kind, covering);
+        wait_read_of(covering_line);
+        send(1, kind, orphan);
+        wait_read_of(orphan_line);
+        send(2, kind, orphan + 36'd1);
+        wait_cycles(10);
+        case (kind)
+          0: void'(axi_corrupt_pending(orphan_line, 2'b00, 1'b1));
+          1: void'(axi_corrupt_pending(orphan_line, 2'b10, 1'b0));
+          2: void'(axi_corrupt_pending(orphan_line, 2'b11, 1'b0));
+          default: ;
+        endcase
+        void'(axi_release_line(covering_line));
+        wait_cycles(40);
+        if (!answered_since(log_before, 1, orphan) || !answered_since(log_before, 2, orphan + 36'd1))
+          fail("ownerless: the covering walk did not answer the entries in its range");
+        void'(axi_release_line(orphan_line));
+        wait_cycles(40);
+        axi_hold_new = 1'b0;
+        axi_release_all();
+        wait_quiet();
+        for (int p = 0; p < PORTS; p++)
+          send(p, kind, orphan + 36'(p));
+        wait_quiet();
+        probe_hit(3, kind, orphan, "ownerless: covered page after the orphan walk");
+      end
+
+      // one page missed by two ports over many offsets, so that walks overlap the end of another
+      configure(4, 1, 3);
+      axi_latency_min = 1;
+      axi_latency_max = 4;
+      for (int offset = 0; offset < 40; offset++) begin
+        orphan = 36'(16 * offset + $urandom_range(15));
+        map_page(4, orphan, random_ppn(), random_perm());
+        send(offset % PORTS, 4, orphan);
+        send((offset + 2) % PORTS, 4, orphan, offset / 2);
+        send((offset + 3) % PORTS, 4, orphan, offset);
+        wait_quiet();
+      end
+    endtask
+
+    // invalidation
+
+    task run_invalidate();
+      bit [35:0] pages [$];
+      bit [35:0] others [$];
+      bit [35:0] vpn;
+      bit [35:0] neighbour;
+      bit [27:0] old_table;
+
+      cycle_limit = 150000;
+      configure(0, 2, 0);
+      configure(1, 2, 1);
+      for (int k = 0; k < 16; k++) begin
+        vpn = vpn_at_root(0, k / 4 + 1);
+        vpn[7:0] = 8'(k);
+        map_page(0, vpn, random_ppn(), random_perm());
+        pages.push_back(vpn);
+      end
+      for (int k = 0; k < 4; k++) begin
+        vpn = vpn_at_root(0, k + 10) & ~36'hf;
+        map_fragment(0, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd5);
+        pages.push_back(vpn + 36'($urandom_range(15)));
+      end
+      for (int k = 0; k < 2; k++) begin
+        vpn = vpn_at_root(0, k + 20);
+        map_leaf(0, vpn, 0, random_ppn(), random_perm(), 5'd9);
+        pages.push_back(vpn);
+      end
+      for (int k = 0; k < 12; k++) begin
+        vpn = vpn_at_root(1, k + 1);
+        vpn[7:0] = 8'(128 + k);
+        map_page(1, vpn, random_ppn(), random_perm());
+        others.push_back(vpn);
+      end
+      foreach (pages[k])
+        send(k % PORTS, 0, pages[k]);
+      foreach (others[k])
+        send(k % PORTS, 1, others[k]);
+      wait_quiet();
+
+      // the last walk-cache fill before the invalidation belongs to the other context
+      neighbour = vpn_at_root(1, 13);
+      map_page(1, neighbour, random_ppn(), random_perm());
+      probe_twice(0, 1, neighbour, 2, 2, "other context before invalidation");
+
+      // tables changed, then one context invalidated; the other keeps its entries
+      stale_tracking = 1'b1;
+      foreach (pages[k])
+        if (k < 16)
+          map_page(0, pages[k], random_ppn(), random_perm());
+      for (int k = 0; k < 2; k++)
+        write_entry(0, pages[20 + k], 0, leaf_entry(random_ppn(), random_perm(), 5'd9, 1'b0));
+      write_entry(0, pages[0], 0, directory_entry(allocate_table(1, 0)));
+      for (int k = 0; k < 4; k++)
+        map_page(0, pages[k], random_ppn(), random_perm());
+      invalidate(0);
+      probe_walk(1, 1, neighbour ^ 36'd1, 1, 1, "walk cache of the other context after invalidation");
+      probe_walk(2, 0, pages[0], 2, 2, "walk cache of the invalidated context");
+      for (int k = 1; k < pages.size(); k++)
+        probe_walk(k % PORTS, 0, pages[k], 1, 2, "after invalidation");
+      foreach (others[k])
+        probe_hit(k % PORTS, 1, others[k], "other context after invalidation");
+
+      // invalidation against walks, fills and merges in flight
+      axi_latency_min = 2;
+      axi_latency_max = 40;
+      clear_traffic();
+      foreach (pages[k])
+        add_traffic(0, pages[k]);
+      foreach (others[k])
+        add_traffic(1, others[k]);
+      for (int round = 0; round < 3; round++) begin
+        traffic_in_background(4'b1111, 3);
+        wait_cycles(150);
+        foreach (pages[k])
+          if (k < 16 && $urandom_range(1))
+            map_page(0, pages[k], random_ppn(), random_perm());
+        write_entry(0, pages[4 * round], 0, directory_entry(allocate_table(1, 0)));
+        for (int k = 0; k < 4; k++)
+          map_page(0, pages[4 * round + k], random_ppn(), random_perm());
+        invalidate_in_background(0);
+        wait_flag(FLAG_INVALIDATED, 20000, "invalidation in traffic");
+        wait_cycles(100);
+        stop_traffic();
+        foreach (pages[k])
+          probe_walk(k % PORTS, 0, pages[k], 0, 2, "after invalidation in traffic");
+      end
+
+      // a walk marked by an invalidation installs nothing in the TLB, and the acknowledge waits for it
+      configure(2, 2, 0);
+      vpn = vpn_at_root(2, 5);
+      map_page(2, vpn, random_ppn(), random_perm());
+      axi_latency_min = 2;
+      axi_latency_max = 4;
+      axi_hold_new = 1'b1;
+      send(0, 2, vpn);
+      wait_read_of(entry_address_of(2, vpn, 0));
+      void'(axi_release_line(entry_address_of(2, vpn, 0)));
+      wait_read_of(entry_address_of(2, vpn, 1));
+      map_page(2, vpn, random_ppn(), random_perm());
+      invalidate_in_background(2);
+      wait_cycles(1500);
+      if (flags[FLAG_INVALIDATED])
+        fail("invalidation acknowledged while a walk of its context was in flight");
+      axi_hold_new = 1'b0;
+      axi_release_all();
+      wait_flag(FLAG_INVALIDATED, 20000, "invalidation behind a marked walk");
+      wait_quiet();
+      probe_walk(1, 2, vpn, 1, 2, "page walked by a marked walk");
+
+      // a walk marked by an invalidation installs nothing in the walk cache
+      configure(3, 3, 0);
+      vpn = vpn_at_root(3, 7);
+      neighbour = vpn ^ 36'h200;
+      map_page(3, vpn, random_ppn(), random_perm());
+      map_page(3, neighbour, random_ppn(), random_perm());
+      axi_hold_new = 1'b1;
+      send(0, 3, vpn);
+      wait_read_of(entry_address_of(3, vpn, 0));
+      old_table = table_at_level(3, vpn, 1);
+      write_entry(3, vpn, 0, directory_entry(allocate_table(1, 3)));
+      map_page(3, vpn, random_ppn(), random_perm());
+      map_page(3, neighbour, random_ppn(), random_perm());
+      invalidate_in_background(3);
+      wait_cycles(700);
+      axi_hold_new = 1'b0;
+      axi_release_all();
+      wait_flag(FLAG_INVALIDATED, 20000, "invalidation behind a marked walk");
+      wait_quiet();
+      probe_walk(1, 3, neighbour, 1, 3, "walk cache after a marked walk");
+      probe_walk(2, 3, vpn, 1, 3, "TLB after a marked walk");
+
+      // R1 every walker busy, misses waiting, and a sweep that outlasts every walk
+      configure(4, 1, 3);
+      pages.delete();
+      for (int k = 0; k < WALKERS + 6; k++) begin
+        pages.push_back(36'((k << 7) | (8'h40 + k)));
+        map_page(4, pages[k], random_ppn(), random_perm());
+      end
+      axi_hold_new = 1'b1;
+      for (int k = 0; k < WALKERS; k++)
+        send(k % PORTS, 4, pages[k]);
+      wait_reads_pending(WALKERS);
+      for (int k = WALKERS; k < WALKERS + 6; k++)
+        send(k % PORTS, 4, pages[k]);
+      wait_cycles(12);
+      invalidate_in_background(4);
+      wait_cycles(80);
+      axi_hold_new = 1'b0;
+      axi_release_all();
+      wait_flag(FLAG_INVALIDATED, 20000, "R1 invalidation");
+      wait_quiet();
+      for (int k = 0; k < WALKERS; k++)
+        probe_walk(k % PORTS, 4, pages[k], 1, 1, "page answered by a marked walk");
+      for (int k = WALKERS; k < WALKERS + 6; k++)
+        probe_hit(k % PORTS, 4, pages[k], "page walked after the sweep");
+    endtask
+
+    // context change
+
+    task run_context_change();
+      bit [15:0] bad_addresses [$];
+      bit [35:0] pages [$];
+      bit [35:0] vpn;
+      bit [27:0] new_base;
+      bit [27:0] saved_base;
+      bit [31:0] saved_config;
+      int log_before;
+
+      cycle_limit = 150000;
+
+      // every register reads back what was written, and bad accesses change nothing
+      for (int c = 0; c < 16; c++) begin
+        write_base(c, random_ppn());
+        write_config(c, 1'($urandom), $urandom_range(4, 1), $urandom_range(3));
+      end
+      for (int c = 0; c < 16; c++)
+        check_context_registers(c);
+      register_expect(ADDRESS_ID, {16'h4850, 8'(QUEUE_ENTRIES), 8'(WALKERS)});
+      register_expect(ADDRESS_INVALIDATE, 32'd0);
+      bad_addresses = '{16'h0001, 16'h0002, 16'h0003, 16'h0006, 16'h0008, 16'h000c, 16'h0010, 16'h00fc, 16'h0101,
+                        16'h0102, 16'h0107, 16'h0108, 16'h010c, 16'h01f8, 16'h01fc, 16'h0200, 16'h0204, 16'h0300,
+                        16'h1104, 16'h8100, 16'hfffc};
+      foreach (bad_addresses[k]) begin
+        register_expect_error(1'b0, bad_addresses[k], 32'd0);
+        register_expect_error(1'b1, bad_addresses[k], $urandom);
+      end
+      register_expect_error(1'b1, ADDRESS_ID, $urandom);
+      register_expect(ADDRESS_ID, {16'h4850, 8'(QUEUE_ENTRIES), 8'(WALKERS)});
+      for (int c = 0; c < 16; c++)
+        check_context_registers(c);
+
+      // the other order of writes, config before base
+      for (int c = 15; c >= 0; c--) begin
+        write_config(c, 1'($urandom), $urandom_range(4, 1), $urandom_range(3));
+        new_base = (random_ppn() & ~28'h331) | (28'(~shadow_config[c]) & 28'h331);
+        write_base(c, new_base);
+      end
+      for (int c = 0; c < 16; c++)
+        check_context_registers(c);
+      for (int c = 0; c < 16; c++)
+        write_config(c, 1'b0, 1, 0);
+
+      // second review case 4: a disabled context faults although the TLB holds its translation
+      configure(1, 2, 0);
+      for (int k = 0; k < 4; k++) begin
+        pages.push_back(vpn_at_root(1, k + 1));
+        map_page(1, pages[k], random_ppn(), random_perm());
+        probe_twice(k, 1, pages[k], 2, 2, "before disable");
+      end
+      set_enable(1, 1'b0);
+      foreach (pages[k])
+        probe_fault(k, 1, pages[k], "disabled context");
+      set_enable(1, 1'b1);
+      foreach (pages[k])
+        probe_walk(k, 1, pages[k], 0, 2, "enabled again");
+
+      // a walk in flight when its context is disabled ends with a fault, on each walker in turn
+      configure(8, 2, 0);
+      configure(9, 2, 0);
+      for (int busy = 0; busy < WALKERS; busy++) begin
+        axi_hold_new = 1'b1;
+        for (int k = 0; k < busy; k++) begin
+          vpn = 36'(16 * (32 * busy + k) + 8);
+          map_page(9, vpn, random_ppn(), random_perm());
+          send(k % PORTS, 9, vpn);
+        end
+        wait_reads_pending(busy);
+        vpn = vpn_at_root(8, busy + 1);
+        map_page(8, vpn, random_ppn(), random_perm());
+        log_before = response_log.size();
+        send(busy % PORTS, 8, vpn);
+        wait_reads_pending(busy + 1);
+        set_enable(8, 1'b0);
+        void'(axi_release_line(entry_address_of(8, vpn, 0)));
+        wait_cycles(20);
+        axi_hold_new = 1'b0;
+        axi_release_all();
+        wait_quiet();
+        for (int i = log_before; i < response_log.size(); i++)
+          if (response_log[i].context_id == 8 && response_log[i].result.status != STATUS_FAULT)
+            fail($sformatf("walker %0d: a walk of a context disabled while it ran answered %s", busy,
+                           describe(response_log[i].result)));
+        set_enable(8, 1'b1);
+      end
+
+      // R9 disable, write, invalidate, enable with traffic on the context
+      configure(2, 2, 0);
+      pages.delete();
+      for (int k = 0; k < 12; k++) begin
+        vpn = vpn_at_root(2, k % 6 + 1) & 36'h0_3fff;
+        pages.push_back(vpn);
+        map_page(2, vpn, random_ppn(), random_perm());
+      end
+      vpn = vpn_at_root(2, 9) & ~36'hf;
+      map_fragment(2, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
+      pages.push_back(vpn + 36'd3);
+      saved_base = shadow_base[2];
+      saved_config = shadow_config[2];
+      shadow_base[2] = allocate_table(1, 2);
+      shadow_config[2] = config_value(1'b1, 3, 1);
+      new_base = shadow_base[2];
+      foreach (pages[k])
+        map_page(2, pages[k], random_ppn(), random_perm());
+      shadow_base[2] = saved_base;
+      shadow_config[2] = saved_config;
+      clear_traffic();
+      foreach (pages[k])
+        add_traffic(2, pages[k]);
+      add_traffic(1, pages[0]);
+      traffic_in_background(4'b0111, 2);
+      wait_cycles(300);
+      set_enable(2, 1'b0);
+      write_base(2, new_base);
+      write_config(2, 1'b0, 3, 1);
+      invalidate(2);
+      set_enable(2, 1'b1);
+      wait_cycles(600);
+      stop_traffic();
+      foreach (pages[k])
+        probe_twice(k % PORTS, 2, pages[k], 0, 3, "after the context change");
+      check_context_registers(2);
+    endtask
+
+    // faults
+
+    task run_faults();
+      bit [35:0] vpn;
+      int index;
+
+      cycle_limit = 150000;
+      axi_okay_exclusive_pct = 50;
+      configure(0, 4, 0);
+
+      // a translation fault at each level, and a repeat that walks again
+      for (int level = 0; level < 4; level++) begin
+        vpn = vpn_at_root(0, level + 1);
+        if (level > 0)
+          void'(table_at_level(0, vpn, level));
+        if (level == 2)
+          write_entry(0, vpn, level, {$urandom, $urandom} & ~64'd1);
+        probe_walk(level, 0, vpn, level + 1, level + 1, $sformatf("fault at level %0d", level));
+        probe_walk(level, 0, vpn, 1, level + 1, $sformatf("fault at level %0d again", level));
+      end
+
+      // bus errors at each level, SLVERR and DECERR
+      index = 16;
+      for (int level = 0; level < 4; level++)
+        for (int response = 2; response < 4; response++) begin
+          vpn = vpn_at_root(0, index);
+          index += 8;
+          map_page(0, vpn, random_ppn(), random_perm());
+          set_line_error(entry_address_of(0, vpn, level), 2'(response));
+          probe_walk(level % PORTS, 0, vpn, level + 1, level + 1, $sformatf("bus error at level %0d", level));
+          probe_walk((level + 1) % PORTS, 0, vpn, 1, level + 1, $sformatf("bus error at level %0d again", level));
+        end
+
+      // misses merged behind a walk that ends in a bus error
+      vpn = vpn_at_root(0, 200) & ~36'hf;
+      for (int k = 0; k < 4; k++)
+        map_page(0, vpn + 36'(k), random_ppn(), random_perm());
+      set_line_error(entry_address_of(0, vpn, 3), 2'b10);
+      for (int k = 0; k < 8; k++)
+        send(k % PORTS, 0, vpn + 36'(k % 6));
+      wait_quiet();
+
+      // a leaf without permissions is answered and never installed
+      for (int k = 0; k < 3; k++) begin
+        vpn = vpn_at_root(0, 210 + k);
+        if (k < 2)
+          map_page(0, vpn, random_ppn(), 3'd0);
+        else
+          map_leaf(0, vpn, 1, random_ppn(), 3'd0, 5'd0);
+        probe_twice(k, 0, vpn, 1, 4, "leaf without permissions");
+      end
+
+      // faults without a walk: vpns beyond the root of every shallower context, and disabled contexts
+      for (int depth = 1; depth <= 3; depth++)
+        for (int size = 0; size < 4; size++) begin
+          index = 4 * (depth - 1) + size + 1;
+          configure(index, depth, size);
+          vpn = random_vpn(index);
+          map_page(index, vpn, random_ppn(), random_perm());
+          probe_twice(index % PORTS, index, vpn, depth, depth, "in range");
+          for (int k = 0; k < 3; k++)
+            probe_fault(k, index, random_vpn(index) | (range_mask(index) + 36'd1) << k, "beyond the root");
+          probe_fault(3, index, {4'($urandom), $urandom} | 36'h8_0000_0000, "top bit set");
+        end
+      configure(13, 2, 0, 1'b0);
+      vpn = vpn_at_root(13, 3);
+      map_page(13, vpn, random_ppn(), random_perm());
+      probe_fault(0, 13, vpn, "configured but disabled context");
+      for (int k = 0; k < 4; k++)
+        probe_fault(k, 15, {4'($urandom), $urandom}, "never enabled context");
+
+      // everything again at once
+      for (int k = 0; k < 40; k++)
+        send(k % PORTS, $urandom_range(15), random_vpn(0) & 36'h0_ffff_ffff, $urandom_range(2));
+      wait_quiet();
+    endtask
+
+    // core reset
+
+    task run_core_reset();
+      bit [35:0] pages [$];
+      bit [35:0] vpn;
+      bit [27:0] base;
+      bit [27:0] value;
+      bit [31:0] readback;
+      bit found;
+
+      cycle_limit = 150000;
+      configure(0, 2, 0);
+      base = shadow_base[0];
+      for (int k = 0; k < 24; k++) begin
+        vpn = vpn_at_root(0, k / 4 + 1);
+        vpn[7:0] = 8'(k);
+        map_page(0, vpn, random_ppn(), random_perm());
+        pages.push_back(vpn);
+      end
+      for (int k = 0; k < 4; k++) begin
+        vpn = vpn_at_root(0, k + 10) & ~36'hf;
+        map_fragment(0, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
+        pages.push_back(vpn + 36'($urandom_range(15)));
+      end
+      for (int k = 0; k < 12; k++)
+        send(k % PORTS, 0, pages[k]);
+      wait_quiet();
+
+      // R6 core reset alone in mid-traffic, the through-bus checked in every cycle
+      clear_traffic();
+      foreach (pages[k])
+        add_traffic(0, pages[k]);
+      axi_latency_min = 2;
+      axi_latency_max = 30;
+      traffic_in_background(4'b1111, 2);
+      wait_cycles(200);
+      traffic_stop = 1'b1;
+      assert_core_reset();
+
+      // R15 register access while the core is in reset completes afterwards
+      value = random_ppn();
+      flags[FLAG_WRITTEN] = 1'b0;
+      fork
+        begin
+          write_base(3, value);
+          flags[FLAG_WRITTEN] = 1'b1;
+        end
+      join_none
+      wait_cycles(40);
+      stale_tracking = 1'b1;
+      write_entry(0, pages[0], 0, directory_entry(allocate_table(1, 0)));
+      for (int k = 0; k < 4; k++)
+        map_page(0, pages[k], random_ppn(), random_perm());
+      if (flags[FLAG_WRITTEN])
+        fail("R15: register write acknowledged while the core was in reset");
+      release_core_reset();
+
+      // an L1 access and an AXI response in the first cycle after the reset ends
+      axi_latency_min = 0;
+      axi_latency_max = 0;
+      for (int p = 0; p < PORTS; p++)
+        send(p, 0, pages[p + 4]);
+      wait_flag(FLAG_WRITTEN, 20000, "R15 register write");
+      reconfigure_same(0, base, 2, 0);
+      wait_clear();
+      wait_quiet();
+      for (int p = 0; p < PORTS; p++) begin
+        found = 1'b0;
+        foreach (response_log[i])
+          if (!found && response_log[i].port == p && response_log[i].accepted > release_cycle) begin
+            found = 1'b1;
+            if (response_log[i].accepted != ready_at[p])
+              fail($sformatf("port %0d took its first request %0d cycles after the reset, ready came at %0d", p,
+                             response_log[i].accepted - release_cycle, ready_at[p] - release_cycle));
+          end
+        if (!found)
+          fail($sformatf("port %0d took no request after the reset", p));
+      end
+      register_expect(base_address(3), {4'd0, value});
+      for (int c = 0; c < 16; c++)
+        if (c != 3 && c != 0)
+          check_context_registers(c);
+
+      // the reset cleared the TLB and the walk cache
+      foreach (pages[k])
+        if (k < 4 || k >= 8)
+          probe_walk(k % PORTS, 0, pages[k], 1, 2, "after core reset");
+        else
+          probe_walk(k % PORTS, 0, pages[k], 0, 2, "sent in the first cycle after core reset");
+
+      // reset with a register write on its way, and a reset during the clear
+      axi_latency_min = 2;
+      axi_latency_max = 20;
+      value = random_ppn();
+      flags[FLAG_WRITTEN] = 1'b0;
+      fork
+        begin
+          write_base(4, value);
+          flags[FLAG_WRITTEN] = 1'b1;
+        end
+      join_none
+      wait_cycles(3);
+      core_reset(6);
+      wait_cycles(100);
+      core_reset(2);
+      wait_flag(FLAG_WRITTEN, 20000, "register write across a core reset");
+      wait_clear();
+      register_read(base_address(4), readback);
+      if (readback != {4'd0, value} && readback != 32'd0)
+        fail($sformatf("R15: base after a reset during its write reads %08h", readback));
+      reconfigure_same(0, base, 2, 0);
+      traffic_in_background(4'b1111, 1);
+      wait_cycles(400);
+      stop_traffic();
+    endtask
+
+    // cfg reset
+
+    task run_cfg_reset();
+      bit [35:0] pages [$];
+      bit [35:0] held;
+      bit [35:0] vpn;
+      bit [27:0] value;
+      longint start_count;
+      bit [31:0] readback;
+      bit error;
+      bit completed;
+
+      cycle_limit = 150000;
+      configure(0, 2, 0);
+      configure(1, 1, 3);
+      for (int k = 0; k < 24; k++) begin
+        vpn = vpn_at_root(0, k / 4 + 1);
+        vpn[7:0] = 8'(k);
+        map_page(0, vpn, random_ppn(), random_perm());
+        pages.push_back(vpn);
+      end
+      held = 36'($urandom_range(4095));
+      map_page(1, held, random_ppn(), random_perm());
+      clear_traffic();
+      foreach (pages[k])
+        add_traffic(0, pages[k]);
+      axi_latency_min = 2;
+      axi_latency_max = 20;
+      traffic_in_background(4'b1110, 2);
+
+      // R5 cfg reset in the middle of an invalidation, then a write in the first cycle after it
+      axi_hold_context = 1;
+      send(0, 1, held);
+      wait_read_of(entry_address_of(1, held, 0));
+      fork
+        invalidate(1);
+      join_none
+      wait_cycles(150);
+      start_count = handshakes[1] + handshakes[2] + handshakes[3];
+      assert_cfg_reset();
+      repeat (3) @(cfg_edge);
+      release_cfg_reset();
+      value = random_ppn();
+      flags[FLAG_WRITTEN] = 1'b0;
+      fork
+        begin
+          write_base(5, value);
+          flags[FLAG_WRITTEN] = 1'b1;
+        end
+      join_none
+      wait_cycles(400);
+      if (flags[FLAG_WRITTEN])
+        fail("R5: write acknowledged while the interrupted invalidation still waited for its walk");
+      if (handshakes[1] + handshakes[2] + handshakes[3] == start_count)
+        fail("L1 traffic stopped during the cfg reset");
+      axi_release_context(1);
+      wait_flag(FLAG_WRITTEN, 20000, "R5 write after the cfg reset");
+      register_expect(base_address(5), {4'd0, value});
+      check_context_registers(0);
+
+      // cfg reset during a read, then a read in the first cycle after it
+      fork
+        begin
+          register_access(1'b0, config_address(0), 32'd0, readback, error, completed);
+        end
+      join_none
+      repeat (2) @(cfg_edge);
+      assert_cfg_reset();
+      repeat (2) @(cfg_edge);
+      release_cfg_reset();
+      check_context_registers(0);
+      check_context_registers(5);
+
+      // cfg reset while idle
+      repeat (5) @(cfg_edge);
+      assert_cfg_reset();
+      repeat (4) @(cfg_edge);
+      release_cfg_reset();
+      write_base(6, random_ppn());
+      check_context_registers(6);
+      stop_traffic();
+      foreach (pages[k])
+        if (k < 8)
+          probe_twice(k % PORTS, 0, pages[k], 0, 2, "after the cfg resets");
+    endtask
+
+    // random
+
+    task run_random();
+      item_t items [$];
+      bit used [bit [39:0]];
+      int field;
+      int count;
+      item_t item;
+      context_config_t setting;
+      bit [35:0] vpn;
+      int contexts;
+      int event_kind;
+
+      cycle_limit = 150000;
+      contexts = 6;
+      for (int c = 0; c < contexts; c++) begin
+        configure(c, $urandom_range(4, 1), $urandom_range(3));
+        setting = shadow_setting(c);
+        count = (range_mask(c) >= 36'hfff) ? 24 : int'((range_mask(c) + 36'd1) / 64);
+        for (int k = 0; k < count; k++) begin
+          item.context_id = c;
+          item.kind = $urandom_range(9);
+          field = $urandom_range((range_mask(c) >= 36'hffff) ? 8 : (range_mask(c) >= 36'hfff) ? 6 : 4, 1);
+          vpn = fresh_block(c, (item.kind == 4) ? field : 4, used);
+          case (item.kind)
+            0, 1, 2, 3: map_page(c, vpn, random_ppn(), random_perm());
+            4: map_fragment(c, vpn, ppn_with_agreement(vpn, $urandom_range(28)), random_perm(), 5'(field));
+            5: if (setting.depth > 1)
+              map_leaf(c, vpn, $urandom_range(setting.depth - 2), random_ppn(), random_perm(), 5'($urandom_range(31)));
+            6: map_page(c, vpn, random_ppn(), 3'd0);
+            7: begin
+              map_page(c, vpn, random_ppn(), random_perm());
+              set_line_error(entry_address_of(c, vpn, setting.depth - 1), 2'($urandom_range(3, 2)));
+            end
+            8: vpn = vpn | ~range_mask(c);
+            default: ;
+          endcase
+          item.vpn = vpn;
+          items.push_back(item);
+          if (verbose)
+            $display("item context %0d depth %0d size %0d kind %0d vpn %09h", c, setting.depth, setting.size, item.kind,
+                     vpn);
+        end
+      end
+      configure(contexts, 2, 0, 1'b0);
+      item.context_id = contexts;
+      item.vpn = vpn_at_root(contexts, 1);
+      item.kind = 0;
+      map_page(contexts, item.vpn, random_ppn(), random_perm());
+      items.push_back(item);
+
+      stale_tracking = 1'b1;
+      for (int round = 0; round < 30; round++) begin
+        axi_latency_min = $urandom_range(4);
+        axi_latency_max = axi_latency_min + $urandom_range(40);
+        axi_arready_pct = $urandom_range(100, 40);
+        for (int k = 0; k < 120; k++) begin
+          item = items[$urandom_range(items.size() - 1)];
+          send($urandom_range(PORTS - 1), item.context_id, item.vpn ^ 36'($urandom_range(3) == 0 ? $urandom_range(3) : 0),
+               $urandom_range(3));
+        end
+        wait_cycles($urandom_range(200, 50));
+        event_kind = $urandom_range(4);
+        item = items[$urandom_range(items.size() - 1)];
+        case (event_kind)
+          0: if (item.kind < 4)
+            map_page(item.context_id, item.vpn, random_ppn(), random_perm());
+          1: invalidate(item.context_id);
+          2: begin
+            set_enable(item.context_id, 1'b0);
+            invalidate(item.context_id);
+            set_enable(item.context_id, 1'b1);
+          end
+          3: begin
+            if (item.kind < 4)
+              map_page(item.context_id, item.vpn, random_ppn(), random_perm());
+            invalidate(item.context_id);
+          end
+          default: ;
+        endcase
+        if (round % 4 == 3)
+          wait_quiet();
+      end
+      wait_quiet();
+    endtask
+
+    task run(string test);
+      power_on_reset();
+      case (test)
+        "workload":       run_workload();
+        "walks":          run_walks();
+        "fragments":      run_fragments();
+        "merge":          run_merge();
+        "replay_race":    run_replay_race();
+        "ownerless":      run_ownerless();
+        "invalidate":     run_invalidate();
+        "context_change": run_context_change();
+        "faults":         run_faults();
+        "core_reset":     run_core_reset();
+        "cfg_reset":      run_cfg_reset();
+        "random":         run_random();
+        default:          fail($sformatf("unknown run %s", test));
+      endcase
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
