@@ -18,8 +18,8 @@ module hohoe_axi_read
   output logic [ADDRESS_BITS-1:0] axi_araddr,
   input  logic axi_rvalid,
   output logic axi_rready,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [AXI_ID_BITS-1:0] axi_rid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LINE_BITS-1:0] axi_rdata,
   input  logic [1:0] axi_rresp,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -43,6 +43,17 @@ module hohoe_axi_read
   logic [PPN_BITS-1:0] stage_table;
   logic [INDEX_BITS-1:3] stage_line;
   logic [PPN_BITS-1:0] line_page;
+
+  // padded to a power of two, so that an index past the last walker reads a defined row
+  walker_view_t [2**WALKER_BITS-1:0] view_padded;
+  logic [2**WALKER_BITS-1:0] last_level_padded;
+  logic [2**WALKER_BITS-1:0] disabled_padded;
+
+  for (genvar r = 0; r < 2**WALKER_BITS; r++) begin : g_padded
+    assign view_padded[r] = walker_view[padded_row(r, WALKERS)];
+    assign last_level_padded[r] = walker_last_level[padded_row(r, WALKERS)];
+    assign disabled_padded[r] = walker_disabled[padded_row(r, WALKERS)];
+  end
 
   assign stage_move = stage_valid && !axi_arvalid;
   assign stage_free = !stage_valid || stage_move;
@@ -79,8 +90,8 @@ module hohoe_axi_read
   always_ff @(posedge clock) begin
     if (stage_free && read_request != '0) begin
       stage_walker <= arbiter_walker;
-      stage_table <= walker_view[arbiter_walker].table_ppn;
-      stage_line <= walker_view[arbiter_walker].index[INDEX_BITS-1:3];
+      stage_table <= view_padded[arbiter_walker].table_ppn;
+      stage_line <= view_padded[arbiter_walker].index[INDEX_BITS-1:3];
     end
   end
 
@@ -106,6 +117,7 @@ module hohoe_axi_read
 
   // read data capture along the south edge, the fields of each entry only
   logic beat_valid;
+  logic beat_owned;
   logic [WALKER_BITS-1:0] beat_walker;
   logic beat_error;
   table_entry_t [7:0] beat_entries;
@@ -113,24 +125,27 @@ module hohoe_axi_read
   logic beat_last;
   logic beat_disabled;
 
+  // a beat whose ID names no walker is taken and dropped
+  assign beat_owned = axi_rid < AXI_ID_BITS'(WALKERS);
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       axi_rready <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
       axi_rready <= open;
-      beat_valid <= axi_rvalid && axi_rready;
+      beat_valid <= axi_rvalid && axi_rready && beat_owned;
     end
   end
 
-  // only IDs below the walker count are issued, and both OKAY responses are taken alike;
-  // the walker's word, level and enable are looked up at capture to keep the select short
+  // both OKAY responses are taken alike; the walker's word, level and enable are looked up at capture
+  // to keep the select short
   always_ff @(posedge clock) begin
     beat_walker <= axi_rid[WALKER_BITS-1:0];
     beat_error <= axi_rresp[1];
-    beat_word <= walker_view[axi_rid[WALKER_BITS-1:0]].index[2:0];
-    beat_last <= walker_last_level[axi_rid[WALKER_BITS-1:0]];
-    beat_disabled <= walker_disabled[axi_rid[WALKER_BITS-1:0]];
+    beat_word <= view_padded[axi_rid[WALKER_BITS-1:0]].index[2:0];
+    beat_last <= last_level_padded[axi_rid[WALKER_BITS-1:0]];
+    beat_disabled <= disabled_padded[axi_rid[WALKER_BITS-1:0]];
   end
 
   always_ff @(posedge clock) begin

@@ -117,10 +117,17 @@ module hohoe_fill
     end
   end
 
+  // padded to a power of two, so that an index past the last walker reads a defined row
+  logic [2**WALKER_BITS-1:0] marked_padded;
+
+  for (genvar r = 0; r < 2**WALKER_BITS; r++) begin : g_padded
+    assign marked_padded[r] = walker_marked[padded_row(r, WALKERS)];
+  end
+
   // a walk marked at this edge counts as marked, so that nothing it installs outlives the sweep
   logic marked;
 
-  assign marked = walker_marked[leaf_walker] || (mark && leaf_ctx == mark_ctx);
+  assign marked = marked_padded[leaf_walker] || (mark && leaf_ctx == mark_ctx);
 
   // walk end, seen by the queue, the walkers and the lookup arbiter
   always_ff @(posedge clock) begin

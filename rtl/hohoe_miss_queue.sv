@@ -69,7 +69,16 @@ module hohoe_miss_queue
   logic walking;
   logic [WALKER_BITS-1:0] chosen_walker;
 
-  assign live = lookup_valid && (!lookup_replay || replaying[lookup_index]);
+  // padded to a power of two, so that an index past the last entry reads a defined row
+  logic [2**QUEUE_BITS-1:0] replaying_padded;
+  logic [2**QUEUE_BITS-1:0] waiting_padded;
+
+  for (genvar r = 0; r < 2**QUEUE_BITS; r++) begin : g_padded
+    assign replaying_padded[r] = replaying[padded_row(r, QUEUE_ENTRIES)];
+    assign waiting_padded[r] = waiting[padded_row(r, QUEUE_ENTRIES)];
+  end
+
+  assign live = lookup_valid && (!lookup_replay || replaying_padded[lookup_index]);
   assign lookup_respond = live && (lookup_fault || lookup_hit);
   assign miss = live && !lookup_fault && !lookup_hit;
 
@@ -292,6 +301,6 @@ module hohoe_miss_queue
   logic [PORT_BITS-1:0] replay_port;
 
   assign replay_port = PORT_BITS'(replay_index / QUEUE_BITS'(PORT_SHARE));
-  assign replay_valid = replay_pending && waiting[replay_index] && available != '0 && !port_has_done[replay_port];
+  assign replay_valid = replay_pending && waiting_padded[replay_index] && available != '0 && !port_has_done[replay_port];
 
 endmodule

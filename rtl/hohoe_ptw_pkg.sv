@@ -174,4 +174,10 @@ package hohoe_ptw_pkg;
     return prefix[6:0] ^ prefix[13:7] ^ prefix[20:14] ^ {1'b0, prefix[26:21]} ^ {ctx, level, 1'b0};
   endfunction
 
+  // padding of a table of count rows to a power of two: the rows past the end repeat the last rows,
+  // which keeps the select as small as a value left open there would
+  function automatic int padded_row(input int row, input int count);
+    return (row < count) ? row : row - (2 ** $clog2(count) - count);
+  endfunction
+
 endpackage

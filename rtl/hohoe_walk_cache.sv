@@ -97,14 +97,21 @@ module hohoe_walk_cache
     end
   end
 
+  // padded to a power of two, so that an index past the last walker reads a defined row
+  walker_view_t [2**WALKER_BITS-1:0] view_padded;
+
+  for (genvar r = 0; r < 2**WALKER_BITS; r++) begin : g_padded
+    assign view_padded[r] = walker_view[padded_row(r, WALKERS)];
+  end
+
   always_ff @(posedge clock) begin
     if (request_free && probe_request != '0) begin
       request_walker <= arbiter_walker;
-      request_vpn <= walker_view[arbiter_walker].vpn;
-      request_ctx <= walker_view[arbiter_walker].ctx;
-      request_depth <= walker_view[arbiter_walker].depth;
-      request_size <= walker_view[arbiter_walker].size;
-      request_level <= walker_view[arbiter_walker].level;
+      request_vpn <= view_padded[arbiter_walker].vpn;
+      request_ctx <= view_padded[arbiter_walker].ctx;
+      request_depth <= view_padded[arbiter_walker].depth;
+      request_size <= view_padded[arbiter_walker].size;
+      request_level <= view_padded[arbiter_walker].level;
     end
   end
 

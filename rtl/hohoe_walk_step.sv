@@ -46,15 +46,24 @@ module hohoe_walk_step
   logic [2:0] cache_way;
   logic [TLB_WAYS-1:0] invalid_ways;
 
+  // padded to a power of two, so that an index past the last walker reads a defined row
+  walker_view_t [2**WALKER_BITS-1:0] view_padded;
+  logic [2**WALKER_BITS-1:0] marked_padded;
+
+  for (genvar r = 0; r < 2**WALKER_BITS; r++) begin : g_padded
+    assign view_padded[r] = walker_view[padded_row(r, WALKERS)];
+    assign marked_padded[r] = walker_marked[padded_row(r, WALKERS)];
+  end
+
   always_ff @(posedge clock) begin
     if (turn_valid) begin
-      vpn <= walker_view[turn_walker].vpn;
-      ctx <= walker_view[turn_walker].ctx;
-      depth <= walker_view[turn_walker].depth;
-      size <= walker_view[turn_walker].size;
-      level <= walker_view[turn_walker].level;
-      cache_way <= walker_view[turn_walker].cache_way;
-      invalid_ways <= walker_view[turn_walker].invalid_ways;
+      vpn <= view_padded[turn_walker].vpn;
+      ctx <= view_padded[turn_walker].ctx;
+      depth <= view_padded[turn_walker].depth;
+      size <= view_padded[turn_walker].size;
+      level <= view_padded[turn_walker].level;
+      cache_way <= view_padded[turn_walker].cache_way;
+      invalid_ways <= view_padded[turn_walker].invalid_ways;
     end
   end
 
@@ -86,7 +95,7 @@ module hohoe_walk_step
     if (!reset_n) begin
       cache_fill_valid <= 1'b0;
     end else begin
-      cache_fill_valid <= directory && !walker_marked[select_walker] && !(mark && ctx == mark_ctx);
+      cache_fill_valid <= directory && !marked_padded[select_walker] && !(mark && ctx == mark_ctx);
     end
   end
 
