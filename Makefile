@@ -10,16 +10,19 @@ SDC ?= constraints/func.sdc
 TECH_DIR ?= $(BUILD)/tech
 TECH ?= $(TECH_DIR)/tech.tcl
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 TOOL_THREADS ?= $(THREADS)
 
 include flow/tech/tech.mk
 -include tools/tools.mk
+-include scripts/checks.mk
+-include tools/checks.mk
 
-export THREADS NETLIST SDC TECH
+export THREADS NETLIST SDC TECH PYTHON_EXE
 
-.PHONY: all tech synth floorplan pdn place picture check-floorplan check-floorplan-bad check-tools bench early signoff ci model FORCE
+.PHONY: all tech synth floorplan pdn place cts global_route detail_route eco finish congestion final-picture clock-report clock-report-bad picture check-floorplan check-floorplan-bad check-tools bench early signoff ci model FORCE
 
-all: place
+all: finish
 
 synth: $(NETLIST)
 
@@ -66,6 +69,79 @@ picture: $(LAYOUT)/place.png
 
 $(LAYOUT)/place.png: $(LAYOUT)/place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture.tcl 2>&1 | tee $(LAYOUT)/picture.log
+
+cts: $(LAYOUT)/cts.odb
+
+$(LAYOUT)/cts.inputs: FORCE $(LAYOUT)/place.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/cts.tcl
+	$(stamp)
+
+$(LAYOUT)/cts.odb $(LAYOUT)/cts.def &: $(LAYOUT)/cts.inputs
+	$(call layout_stage,cts)
+
+global_route: $(LAYOUT)/global_route.odb
+
+$(LAYOUT)/global_route.inputs: FORCE $(LAYOUT)/cts.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/global_route.tcl
+	$(stamp)
+
+$(LAYOUT)/global_route.odb $(LAYOUT)/global_route.def $(LAYOUT)/global_route.guide &: $(LAYOUT)/global_route.inputs
+	$(call layout_stage,global_route)
+
+detail_route: $(LAYOUT)/detail_route.odb
+
+$(LAYOUT)/detail_route.inputs: FORCE $(LAYOUT)/global_route.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/detail_route.tcl
+	$(stamp)
+
+$(LAYOUT)/detail_route.odb $(LAYOUT)/detail_route.def &: $(LAYOUT)/detail_route.inputs
+	$(call layout_stage,detail_route)
+
+eco: $(LAYOUT)/eco.odb
+
+$(LAYOUT)/eco.inputs: FORCE $(LAYOUT)/detail_route.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/eco.tcl
+	$(stamp)
+
+$(LAYOUT)/eco.odb $(LAYOUT)/eco.def &: $(LAYOUT)/eco.inputs
+	$(call layout_stage,eco)
+
+finish: $(LAYOUT)/final.gds
+
+$(LAYOUT)/finish.inputs: FORCE $(LAYOUT)/eco.odb $(TECH) $(TECH_DIR)/inputs.sha256 flow/settings.tcl flow/finish.tcl flow/merge_gds.py
+	$(stamp)
+
+$(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/final.gds &: $(LAYOUT)/finish.inputs
+	$(call layout_stage,finish)
+
+final-picture: $(LAYOUT)/final.png
+
+$(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
+	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture.tcl \
+	    2>&1 | tee $(LAYOUT)/final_picture.log
+
+congestion: $(LAYOUT)/global_route.png
+
+$(LAYOUT)/global_route.png: $(LAYOUT)/global_route.guide $(LAYOUT)/global_route.def flow/congestion_map.py
+	$(PYTHON_EXE) flow/congestion_map.py $(LAYOUT)/global_route.guide $(LAYOUT)/global_route.def $(TECH_DIR)/lef.txt \
+	    $(LAYOUT)/reports/global_route_congestion.rpt $@
+
+# insertion delay and skew of each clock at each corner, macro pins included
+CLOCK_DEF ?= $(LAYOUT)/final.def
+CLOCK_CORNERS ?= ss tt ff
+
+# reads the layout as it stands, and rebuilds nothing
+clock-report:
+	@test -f $(CLOCK_DEF) || { echo "clock-report: no $(CLOCK_DEF)"; exit 1; }
+	@mkdir -p $(LAYOUT)/reports
+	@for corner in $(CLOCK_CORNERS); do \
+	    CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/clock_report.tcl \
+	        > $(LAYOUT)/reports/clock_$$corner.log 2>&1 || { tail -3 $(LAYOUT)/reports/clock_$$corner.log; exit 1; }; \
+	    sed -n '/^clock /,$$p' $(LAYOUT)/reports/clock_$$corner.log; done
+
+# shows the report failing on a layout whose registers hang on the clock ports; a crash does not count
+clock-report-bad:
+	@test -f $(LAYOUT)/place.def || { echo "clock-report-bad: no $(LAYOUT)/place.def"; exit 1; }
+	@mkdir -p $(LAYOUT)/reports
+	CLOCK_DEF=$(LAYOUT)/place.def $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/clock_report.tcl \
+	    > $(LAYOUT)/reports/clock_bad.log 2>&1; status=$$?; grep '^clock_report' $(LAYOUT)/reports/clock_bad.log; \
+	    test $$status -ne 0 && grep -Eq '^clock_report: [0-9]+ register or macro clock pins hang on a clock port' $(LAYOUT)/reports/clock_bad.log
 
 check-floorplan: $(LAYOUT)/place.def $(TECH)
 	CHECK_DEF=$(LAYOUT)/place.def $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl

@@ -102,6 +102,8 @@ Clocks and resets
    * - scan_en
      - 0 in functional mode and 1 in shift mode. It opens every clock gate.
 
+At power-on both resets must be asserted, and core_rst_n must not be released before cfg_rst_n has been low for three cfg_clk edges with the clock running. The core side samples the register port's request level through a synchronizer, and until the cfg side has been reset that level is undefined. A core released first can therefore start a register access or an invalidation with an undefined address. The four-state simulation of the routed netlist applies the resets in this order, and shows unknown ready outputs when the order is reversed. Later resets of either domain alone have no order requirement.
+
 The two clocks stay asynchronous in shift mode, and chain 15 holds the cfg_clk registers alone, so the chip's scan control needs no lockup latch between them. In both modes the reset inputs are timed with a maximum delay of 1176 ps and no hold check, and so are the paths between the two clock domains inside the block. The chip's constraints must keep these exceptions rather than declare the two clocks as asynchronous groups, which would drop the bound.
 
 Views for chip integration

@@ -407,6 +407,8 @@ Reset
 
 No port accepts a transfer while the logic behind it is in reset. The table gives each port's state.
 
+At power-on both resets are asserted, and core_rst_n is released only after cfg_rst_n has been low for three cfg_clk edges. Until then the register port's request level, which the core side samples, is undefined.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 74
