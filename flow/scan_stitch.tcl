@@ -261,9 +261,9 @@ proc buffer_level {net fanout master level} {
   set buffers {}
   set index 0
   foreach cluster [split_pins [signal_inputs $net] $fanout] {
-    set name "scan_enable_tree_${level}_$index"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block $name]
+    # instance and net need different names, or a netlist reader sees one name declared twice
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "scan_enable_buffer_${level}_$index"]
+    set output [odb::dbNet_create $block "scan_enable_net_${level}_$index"]
     foreach pin $cluster {
       $pin disconnect
       $pin connect $output

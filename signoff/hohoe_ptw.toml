@@ -2,10 +2,13 @@ include = "signoff/hohoe_ptw.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/hohoe_ptw.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "$build/synth/hohoe_ptw.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
