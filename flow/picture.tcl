@@ -8,9 +8,10 @@ foreach line [split [read $lefs] "\n"] {
   }
 }
 close $lefs
-read_def $results/place.def
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "place"}]
+read_def $results/$stage.def
 
 foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Instances/Physical/*} {
   lappend options [list $control false]
 }
-save_image -width 800 {*}[concat {*}[lmap option $options {list -display_option $option}]] $results/place.png
+save_image -width 800 {*}[concat {*}[lmap option $options {list -display_option $option}]] $results/$stage.png

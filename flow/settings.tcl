@@ -75,3 +75,33 @@ set place(corner) ss
 # routing
 set route(signal_layers) M2-M7
 set route(clock_layers) M4-M7
+
+# clock tree
+set cts(wire_layer) M5
+# registers at the ports must stand within 5% of the period of the mean arrival, so the whole tree keeps
+# well inside that
+set cts(max_skew) 40
+# the clock pin slew limit at the typical corner, aimed at the slow one
+set cts(max_slew) 60
+set cts(cluster_size) 30
+set cts(ndr) half
+set cts(small_gate) 10
+set cts(setup_margin) 0
+set cts(hold_margin) 10
+
+# global and detailed route
+# M2 and M3 give tracks to the cells' pin access, the layers above only to vias
+set route(adjustment) {M2-M3 0.25 M4-M7 0.10}
+set route(congestion_iterations) 50
+set route(setup_margin) 0
+set route(hold_margin) 10
+set route(antenna_margin) 10
+set route(wns_limit) -25
+set route(corners) {ss ff}
+
+# eco
+# a round runs while any end is short of these margins
+set eco(rounds) 3
+set eco(setup_margin) 0
+set eco(hold_margin) 5
+set eco(setup_room) 100

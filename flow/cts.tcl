@@ -1,0 +1,254 @@
+source flow/settings.tcl
+source $::env(TECH)
+read_db $results/place.odb
+source [file join [file dirname $::env(TECH)] after_link.tcl]
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+file mkdir $results/reports
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# clock port behind a net, through buffers and inverters but not through clock gates
+proc tree_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inputs {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+      return NULL
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return NULL
+}
+
+# scan enable tree
+# The functional constraints hold scan_en at 0, so the repair takes the buffers of its tree for idle ones.
+# It removed some and left trunk nets driving some 250 scan enable pins, so the tree is kept as
+# placement built it.
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+set enable_cells 0
+while {$enable_nets ne {}} {
+  set enable_nets [lassign $enable_nets net]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    lappend enable_nets [$output getNet]
+    incr enable_cells
+  }
+}
+puts "cts: $enable_cells cells of the scan enable tree kept as they stand"
+
+# port buffers
+# Placement leaves many ports wired straight to logic. Each gets a buffer of its own, and a buffer
+# whose registers stand in a fence joins that fence.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+buffer_ports -inputs -outputs
+set added 0
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  incr added
+  set groups {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set group [[$other getInst] getGroup]
+      if {[$other getInst] ne $inst && $group ne "NULL"} {
+        dict set groups [$group getName] $group
+      }
+    }
+  }
+  if {[dict size $groups] == 1} {
+    [lindex [dict values $groups] 0] addInst $inst
+    incr fenced
+  }
+}
+puts "cts: $added port buffers, $fenced of them in a fence"
+detailed_placement
+
+# clock wires
+set_wire_rc -clock -layer $cts(wire_layer)
+
+# macro clock pins
+# The tree builder would put the memories on a macro tree of their own, which reached them well before the
+# registers. They leave the clock here and get a buffer on the register tree once it stands.
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [tree_root $net] in $clock_ports} {
+      dict set macro_clocks $iterm [tree_root $net]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [dict size $macro_clocks] macro clock pins held off the tree"
+
+# trees
+clock_tree_synthesis -buf_list $::tech_clock_buffers -root_buf $::tech_clock_root_buffer \
+  -max_skew $cts(max_skew) -max_slew $cts(max_slew) -sink_clustering_size $cts(cluster_size) \
+  -apply_ndr $cts(ndr)
+report_cts -out_file $results/reports/cts.rpt
+
+# small gated clocks
+# A gate of a few registers may be left driving them straight, with no tree cell, so each such
+# net gets one buffer.
+set mended 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [$inst findITerm GCLK] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      incr registers
+    }
+  }
+  if {$registers > 0 && $registers <= $cts(small_gate)} {
+    set name [$inst getName]
+    insert_buffer -net [$net getName] -buffer_cell [lindex $::tech_clock_buffers 0] \
+      -buffer_name clock_gate_buffer_$mended -net_name clock_gate_net_$mended
+    puts "cts: buffer behind $name, which drives $registers registers straight"
+    incr mended
+  }
+}
+puts "cts: $mended small gated clocks given a buffer"
+
+# macro clock pins onto the register tree
+# Each memory gets a copy of the nearest leaf buffer of its own clock, fed from that buffer's input,
+# so its pin sees about the same latency as the registers beside it.
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock] || [$inst findITerm A] eq "NULL" || [$inst findITerm Y] eq "NULL"} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set input [[$inst findITerm A] getNet]
+  if {$output eq "NULL" || $input eq "NULL"} {
+    continue
+  }
+  set root [tree_root $output]
+  if {$root eq "NULL" || $root ni $clock_ports} {
+    continue
+  }
+  set flops 0
+  set others 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$load getMaster] isSequential] && [$load findITerm GCLK] eq "NULL"} {
+      incr flops
+    } else {
+      incr others
+    }
+  }
+  if {$flops > 0 && $others == 0} {
+    dict lappend leaves $root $inst
+  }
+}
+set index 0
+dict for {iterm root} $macro_clocks {
+  set macro [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  set nearest NULL
+  set best Inf
+  foreach leaf [dict get $leaves $root] {
+    lassign [centre $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set feed [[$nearest findITerm A] getNet]
+  $iterm connect $feed
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  insert_buffer -load_pins [list [get_pins [$macro getName]/[[$iterm getMTerm] getName]]] \
+    -buffer_cell [[$nearest getMaster] getName] -location $location \
+    -buffer_name macro_clock_buffer_$index -net_name macro_clock_$index
+  puts [format "cts: %s/%s on %s, beside leaf %s, %.1f um away" [$macro getName] [[$iterm getMTerm] getName] \
+    [$feed getName] [$nearest getName] [expr {$best / double($dbu)}]]
+  incr index
+}
+
+# constraints against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew
+report_clock_latency
+
+# repair
+detailed_placement
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts(setup_margin)
+repair_timing -hold -hold_margin $cts(hold_margin)
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# figures
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/cts_electrical.rpt
+report_design_area
+
+write_db $results/cts.odb
+write_def $results/cts.def
