@@ -156,6 +156,7 @@ module hohoe_axi_memory #(
       if (presenting && rready === 1'b1) begin
         foreach (axi_pending[i])
           if (axi_pending[i].presented) begin
+            axi_return_cycles[axi_pending[i].address[39:6]] = cycle;
             axi_pending.delete(i);
             break;
           end

@@ -14,11 +14,17 @@ package hohoe_bench_pkg;
   localparam int FLAG_INVALIDATED = 0;
   localparam int FLAG_WRITTEN = 1;
 
+  // the plan names the random way's polynomial and reset value but not the register's form
+  localparam int RANDOM_FORMS = 4;
+
   // The sequencing shared by the runs sits in a class, so that the simulator builds each task once rather than
   // once for every call.
   class hohoe_bench;
 
     bit flags [2];
+
+    bit [15:0] random_state [RANDOM_FORMS] = '{default: 16'h0001};
+    longint    random_steps;
 
     // register port
 
@@ -306,6 +312,13 @@ package hohoe_bench_pkg;
       wait_cycles(2);
     endtask
 
+    function longint accepted_since(int log_from, int port, bit [35:0] vpn);
+      for (int i = log_from; i < response_log.size(); i++)
+        if (response_log[i].port == port && response_log[i].vpn == vpn)
+          return response_log[i].accepted;
+      return -1;
+    endfunction
+
     function bit answered_since(int log_from, int port, bit [35:0] vpn);
       for (int i = log_from; i < response_log.size(); i++)
         if (response_log[i].port == port && response_log[i].vpn == vpn)
@@ -404,6 +417,38 @@ package hohoe_bench_pkg;
       end
     endtask
 
+    // random way
+
+    function bit [15:0] random_next(int form, bit [15:0] state);
+      case (form)
+        0: return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
+        1: return {state[0] ^ state[2] ^ state[3] ^ state[5], state[15:1]};
+        2: return state[0] ? (state >> 1) ^ 16'hb400 : state >> 1;
+        default: return state[15] ? (state << 1) ^ 16'h6801 : state << 1;
+      endcase
+    endfunction
+
+    // The bit that a fill takes when its last line is transferred in the given cycle, or -1 where the forms
+    // disagree. The logic sees the release four edges after the reset input rises, so the register first steps
+    // at the fifth, and the fill unit takes the bit at the third edge after the transfer.
+    function int random_way(longint transfer);
+      longint steps;
+      steps = transfer - release_edge - 1;
+      if (steps < random_steps) begin
+        random_state = '{default: 16'h0001};
+        random_steps = 0;
+      end
+      while (random_steps < steps) begin
+        foreach (random_state[f])
+          random_state[f] = random_next(f, random_state[f]);
+        random_steps++;
+      end
+      foreach (random_state[f])
+        if (random_state[f][0] != random_state[0][0])
+          return -1;
+      return random_state[0][0];
+    endfunction
+
     // resets, with the requesters and the AXI subordinate reset along with the core
 
     task assert_core_reset();
@@ -425,6 +470,7 @@ package hohoe_bench_pkg;
       #(period_ns * (0.05 + 0.35 * $urandom_range(100) / 100.0));
       core_reset_drive = 1'b0;
       release_cycle = cycle;
+      release_edge = -1;
       ready_seen = '{default: 1'b0};
       core_phase = CORE_CLEARING;
       expire_all_stale(cycle);

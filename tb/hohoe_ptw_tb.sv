@@ -327,6 +327,8 @@ module hohoe_ptw_tb;
         if ($isunknown(req_ready) || $isunknown(rsp_valid))
           fail($sformatf("L1 control outputs unknown (ready %b, response %b)", req_ready, rsp_valid));
         if (core_phase == CORE_CLEARING) begin
+          if (release_edge < 0)
+            release_edge = cycle;
           clear_cycles = cycle - release_cycle;
           for (int p = 0; p < PORTS; p++) begin
             if (req_ready[p] === 1'b1 && clear_cycles <= CLEAR_MIN)
@@ -357,6 +359,7 @@ module hohoe_ptw_tb;
   end
 
   always @(posedge cfg_clk) begin
+    cfg_posedges = cfg_posedges + 1;
     if (cfg_phase == CORE_IN_RESET && reg_ack !== 1'b0)
       fail("reg_ack not low in cfg reset");
     if (cfg_phase == CORE_RUNNING) begin
@@ -394,11 +397,13 @@ module hohoe_ptw_tb;
     cycle = 1;
     cycle_limit = 200000;
     cfg_edges = 0;
+    cfg_posedges = 0;
     core_phase = CORE_ASSERTED;
     cfg_phase = CORE_ASSERTED;
     assert_cycle = 1;
     cfg_assert_edge = 1;
     release_cycle = 0;
+    release_edge = 0;
     clear_cycles = 0;
     error_count = 0;
     core_reset_count = 0;

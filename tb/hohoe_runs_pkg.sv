@@ -133,6 +133,96 @@ package hohoe_runs_pkg;
       $display("FIGURE bus_latency_cycles %0d", bus_latency);
     endtask
 
+    // walk-cache ways
+
+    function int cache_set(int context_id, int level, bit [35:0] vpn);
+      bit [26:0] prefix;
+      prefix = 27'(vpn >> level_span(shadow_setting(context_id), level));
+      return prefix[6:0] ^ prefix[13:7] ^ prefix[20:14] ^ {1'b0, prefix[26:21]} ^ {4'(context_id), 2'(level), 1'b0};
+    endfunction
+
+    // the vpn with its directory entries from level first down moved into the given sets
+    function bit [35:0] steer(int context_id, bit [35:0] vpn, int first, int sets [3]);
+      context_config_t setting;
+      bit [6:0] change;
+      setting = shadow_setting(context_id);
+      for (int level = first; level < setting.depth - 1; level++) begin
+        change = 7'(cache_set(context_id, level, vpn) ^ sets[level]);
+        vpn = vpn ^ (36'(change) << level_span(setting, level));
+      end
+      return vpn;
+    endfunction
+
+    function bit [35:0] steered_page(int context_id, bit [35:0] vpn, int first, int sets [3]);
+      vpn = steer(context_id, vpn, first, sets);
+      map_page(context_id, vpn, random_ppn(), random_perm());
+      return vpn;
+    endfunction
+
+    // the next page under the same last directory entry
+    function bit [35:0] neighbour_page(int context_id, bit [35:0] vpn);
+      map_page(context_id, vpn ^ 36'd1, random_ppn(), random_perm());
+      return vpn ^ 36'd1;
+    endfunction
+
+    // below the directory entry of the given level, with new entries under it in the spare set
+    function bit [35:0] page_below(int context_id, bit [35:0] vpn, int level, int spare);
+      int span;
+      span = level_span(shadow_setting(context_id), level);
+      vpn = (vpn & ~((36'd1 << span) - 36'd1)) | (random_vpn(context_id) & ((36'd1 << span) - 36'd1));
+      return steered_page(context_id, vpn, level + 1, '{spare, spare, spare});
+    endfunction
+
+    // A walk of depth 4 on each walker in turn fills way 1 of its root entry's set, which holds an entry in way 0,
+    // and way 0 of the two lower sets, which hold an entry in way 1 only. Contexts 12, 13 and 14 have depth 4 and
+    // the walk cache holds nothing else. Sets 0 to 95 take the tested entries; the other root entries take one of
+    // sets 96 to 119 each, since a set leaves a root only a few prefixes, and all other entries set 127.
+    task walk_cache_ways();
+      bit [35:0] second [WALKERS];
+      bit [35:0] third [WALKERS];
+      bit [35:0] tested [WALKERS];
+      int sets [WALKERS][3];
+      int spare;
+
+      spare = 127;
+      for (int busy = 0; busy < WALKERS; busy++) begin
+        sets[busy] = '{busy, 32 + busy, 64 + busy};
+        probe_walk(0, 12, steered_page(12, random_vpn(12), 0, sets[busy]), 4, 4, "walk into empty walk-cache sets");
+        second[busy] = steered_page(13, random_vpn(13), 0, '{96 + busy, sets[busy][1], sets[busy][2]});
+        probe_walk(1, 13, second[busy], 4, 4, "walk beside valid walk-cache ways 0");
+      end
+      invalidate(12);
+      for (int busy = 0; busy < WALKERS; busy++) begin
+        third[busy] = steered_page(14, random_vpn(14), 0, '{sets[busy][0], spare, spare});
+        probe_walk(2, 14, third[busy], 4, 4, "walk into walk-cache sets emptied by an invalidation");
+        axi_hold_context = 0;
+        for (int k = 0; k < busy; k++)
+          send(k % PORTS, 0, 36'(16 * k));
+        wait_reads_pending(busy);
+        tested[busy] = steered_page(12, random_vpn(12), 0, sets[busy]);
+        probe_walk(busy % PORTS, 12, tested[busy], 4, 4, "walk into walk-cache sets with one valid way each");
+        axi_release_context(0);
+        wait_quiet();
+      end
+
+      // the deepest entries first, so that the fills of these walks reach only the spare set
+      for (int busy = 0; busy < WALKERS; busy++) begin
+        probe_walk(0, 13, neighbour_page(13, second[busy]), 1, 1, "walk-cache way 1 of level 2");
+        probe_walk(1, 12, neighbour_page(12, tested[busy]), 1, 1, "walk-cache way 0 of level 2");
+      end
+      for (int busy = 0; busy < WALKERS; busy++) begin
+        probe_walk(2, 13, page_below(13, second[busy], 1, spare), 2, 2, "walk-cache way 1 of level 1");
+        probe_walk(3, 12, page_below(12, tested[busy], 1, spare), 2, 2, "walk-cache way 0 of level 1");
+      end
+      for (int busy = 0; busy < WALKERS; busy++) begin
+        probe_walk(0, 14, page_below(14, third[busy], 0, spare), 3, 3, "walk-cache way 0 of level 0");
+        probe_walk(1, 12, page_below(12, tested[busy], 0, spare), 3, 3, "walk-cache way 1 of level 0");
+      end
+      invalidate(12);
+      invalidate(13);
+      invalidate(14);
+    endtask
+
     // walks
 
     task run_walks();
@@ -151,6 +241,7 @@ package hohoe_runs_pkg;
       for (int depth = 1; depth <= 4; depth++)
         for (int size = 0; size < 4; size++)
           configure(4 * (depth - 1) + size, depth, size);
+      walk_cache_ways();
 
       for (int c = 0; c < 16; c++) begin
         setting = shadow_setting(c);
@@ -230,6 +321,140 @@ package hohoe_runs_pkg;
       wait_quiet();
     endtask
 
+    // fill ways
+
+    // walkers below busy held by misses of context 11, whose leaves have no permissions and install nothing
+    task occupy_walkers(int busy);
+      bit [35:0] vpn;
+      axi_hold_context = 11;
+      for (int k = 0; k < busy; k++) begin
+        vpn = 36'(16 * (32 * busy + k) + 8);
+        map_page(11, vpn, random_ppn(), 3'd0);
+        send(k % PORTS, 11, vpn);
+      end
+      wait_reads_pending(busy);
+    endtask
+
+    // Pages of one class in a given set, for contexts of depth 2 and size 3. Each page takes a root entry of its
+    // own, so that its walk misses the walk cache and steps once; 2 MB pages are last-level leaves of fragment 9.
+    bit root_used [int][int];
+
+    function int fresh_root(int context_id, int low_bits, int low_value);
+      int index;
+      for (int k = 0; k < 512; k++) begin
+        index = (k << low_bits) | low_value;
+        if (index < 512 && !root_used[context_id].exists(index)) begin
+          root_used[context_id][index] = 1'b1;
+          return index;
+        end
+      end
+      fail($sformatf("context %0d: no root entry left", context_id));
+      return 0;
+    endfunction
+
+    // a set of its own for each index, spread over the 2 MB sets' root entries
+    function int class_set(int size_class, int index);
+      return (size_class == 2) ? (index % 32) * 8 + index / 32 : index;
+    endfunction
+
+    function bit [35:0] class_page(int context_id, int size_class, int set);
+      case (size_class)
+        0: return {15'd0, 9'(fresh_root(context_id, 0, 0)), 4'($urandom), 8'(set)};
+        1: return {15'd0, 9'(fresh_root(context_id, 0, 0)), 8'(set), 4'($urandom)};
+        default: return {15'd0, 9'(fresh_root(context_id, 5, set >> 3)), 3'(set), 9'($urandom)};
+      endcase
+    endfunction
+
+    function bit [35:0] mapped_class_page(int context_id, int size_class, int set);
+      bit [35:0] vpn;
+      vpn = class_page(context_id, size_class, set);
+      case (size_class)
+        0: map_page(context_id, vpn, random_ppn(), random_perm());
+        1: map_fragment(context_id, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
+        default: map_leaf(context_id, vpn, 1, ppn_with_agreement(vpn, 9), random_perm(), 5'd9);
+      endcase
+      return vpn;
+    endfunction
+
+    // a fill into a set with both ways valid, its leaf line timed so that the random bit names the given way
+    task random_fill(int port, int context_id, bit [35:0] vpn, int way, string label);
+      bit [39:0] line;
+      longint transfer;
+      int latency_min;
+      int latency_max;
+      int log_before;
+      line = entry_address_of(context_id, vpn, 1);
+      wait_walks_done();
+      latency_min = axi_latency_min;
+      latency_max = axi_latency_max;
+      axi_latency_min = 20;
+      axi_latency_max = 20;
+      log_before = response_log.size();
+      send(port, context_id, vpn);
+      wait_read_of(line);
+      transfer = cycle + 3;
+      while (random_way(transfer) != way)
+        transfer++;
+      void'(axi_return_line_at(line, transfer - 1));
+      wait_answer(log_before, port, vpn);
+      wait_walks_done();
+      axi_latency_min = latency_min;
+      axi_latency_max = latency_max;
+      if (!axi_return_cycles.exists(line[39:6]) || axi_return_cycles[line[39:6]] != transfer)
+        fail($sformatf("%s: line %010h not returned in cycle %0d", label, line, transfer));
+    endtask
+
+    // Every class from each walker in turn: an empty set, one valid way, and two valid ways with the random bit
+    // at either value; then way 0 emptied by an invalidation beside a valid way 1. Contexts 10 (4 KB and 64 KB)
+    // and 12 (2 MB) are invalidated, context 9 keeps its entries.
+    task fill_ways();
+      bit [35:0] pages [4];
+      bit [35:0] kept [WALKERS][3];
+      int port;
+      int filled;
+
+      configure(9, 2, 3);
+      configure(10, 2, 3);
+      configure(11, 2, 0);
+      configure(12, 2, 3);
+      for (int busy = 0; busy < WALKERS; busy++) begin
+        port = busy % PORTS;
+        occupy_walkers(busy);
+        for (int size_class = 0; size_class < 3; size_class++) begin
+          filled = (size_class == 2) ? 12 : 10;
+          foreach (pages[k])
+            pages[k] = mapped_class_page(filled, size_class, class_set(size_class, 2 * busy));
+          probe_walk(port, filled, pages[0], 2, 2, "fill into an empty set");
+          probe_walk(port, filled, pages[1], 2, 2, "fill beside a valid way 0");
+          random_fill(port, filled, pages[2], 0, "fill on the random bit 0");
+          probe_hit(port, filled, pages[1], "way 1 after a fill on the random bit 0");
+          random_fill(port, filled, pages[3], 1, "fill on the random bit 1");
+          probe_hit(port, filled, pages[2], "way 0 after a fill on the random bit 1");
+
+          pages[0] = mapped_class_page(filled, size_class, class_set(size_class, 2 * busy + 1));
+          kept[busy][size_class] = mapped_class_page(9, size_class, class_set(size_class, 2 * busy + 1));
+          probe_walk(port, filled, pages[0], 2, 2, "fill into an empty set");
+          probe_walk(port, 9, kept[busy][size_class], 2, 2, "fill beside a valid way 0");
+        end
+        axi_release_context(11);
+        wait_quiet();
+      end
+
+      invalidate(10);
+      invalidate(12);
+      for (int busy = 0; busy < WALKERS; busy++) begin
+        port = busy % PORTS;
+        occupy_walkers(busy);
+        for (int size_class = 0; size_class < 3; size_class++) begin
+          pages[0] = mapped_class_page(9, size_class, class_set(size_class, 2 * busy + 1));
+          probe_walk(port, 9, pages[0], 2, 2, "fill beside a valid way 1");
+          probe_hit(port, 9, kept[busy][size_class], "way 1 after a fill into the invalid way 0");
+        end
+        axi_release_context(11);
+        wait_quiet();
+      end
+    endtask
+
     // fragments
 
     task run_fragments();
@@ -248,46 +473,7 @@ package hohoe_runs_pkg;
       configure(1, 3, 1);
       configure(2, 1, 3);
 
-      // A fill goes to the invalid way of its set, in every class and from each walker in turn, in three sets each.
-      // The held walks have leaves without permissions, so that they install nothing.
-      configure(10, 2, 0);
-      configure(11, 2, 0);
-      for (int busy = 0; busy < WALKERS; busy++) begin
-        for (int way = 0; way < 2; way++) begin
-          if (way == 1) begin
-            axi_hold_context = 11;
-            for (int k = 0; k < busy; k++) begin
-              vpn = 36'(16 * (32 * busy + k) + 8);
-              map_page(11, vpn, random_ppn(), 3'd0);
-              send(k % PORTS, 11, vpn);
-            end
-            wait_reads_pending(busy);
-          end
-          for (int set = busy; set < 96; set += 32) begin
-            vpn = 36'(set) + (way ? 36'h3f000 : 36'h0);
-            map_page(10, vpn, random_ppn(), random_perm());
-            probe_walk(busy % PORTS, 10, vpn, 1, 2, "4 KB fill");
-            vpn = 36'h01000 + 36'(16 * set) + (way ? 36'h20000 : 36'h0);
-            map_fragment(10, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
-            probe_walk(busy % PORTS, 10, vpn, 1, 2, "64 KB fill");
-            vpn = 36'(512 * (64 + set) + $urandom_range(511)) + (way ? 36'h20000 : 36'h0);
-            map_leaf(10, vpn, 0, random_ppn(), random_perm(), 5'd9);
-            probe_walk(busy % PORTS, 10, vpn, 1, 1, "2 MB fill");
-          end
-          if (way == 1) begin
-            axi_release_context(11);
-            wait_quiet();
-          end
-        end
-        for (int set = busy; set < 96; set += 32)
-          for (int way = 0; way < 2; way++) begin
-            probe_hit(busy % PORTS, 10, 36'(set) + (way ? 36'h3f000 : 36'h0), "4 KB way");
-            probe_hit(busy % PORTS, 10, 36'h01000 + 36'(16 * set + $urandom_range(15)) + (way ? 36'h20000 : 36'h0),
-                      "64 KB way");
-            probe_hit(busy % PORTS, 10, 36'(512 * (64 + set) + $urandom_range(511)) + (way ? 36'h20000 : 36'h0),
-                      "2 MB way");
-          end
-      end
+      fill_ways();
 
       // R8 fragments 0 to 27 and beyond, aligned and misaligned, answered by walks and by hits in every class
       index = 1;
@@ -360,6 +546,8 @@ package hohoe_runs_pkg;
       int log_before;
       longint first;
       longint last;
+      longint taken;
+      longint returned;
       int count;
       int rate;
 
@@ -519,6 +707,50 @@ package hohoe_runs_pkg;
             void'(axi_release_line(entry_address_of(5, vpn, 0)));
             wait_quiet();
           end
+      axi_arready_pct = 80;
+
+      // Each queue entry is taken again by a request transferred in the cycle of the R transfer that ends a walk
+      // whose range covers the entry's old content: an entry that answered a fault keeps a VPN of 0, and the walk
+      // ends in the 2 MB block at 0. The slots below it are held by walks of context 9.
+      configure(8, 1, 3);
+      configure(9, 1, 3);
+      map_fragment(8, 36'd0, 28'd0, 3'd0, 5'd9);
+      axi_arready_pct = 100;
+      axi_latency_min = 1;
+      axi_latency_max = 1;
+      for (int p = 0; p < PORTS; p++)
+        for (int slot = 0; slot < PORT_SHARE; slot++) begin
+          axi_hold_new = 1'b1;
+          for (int k = 0; k <= slot; k++)
+            send(p, 8, 36'(2048 + 16 * k));
+          wait_reads_pending(slot + 1);
+          axi_hold_new = 1'b0;
+          axi_release_all();
+          wait_quiet();
+
+          axi_hold_context = 9;
+          for (int k = 0; k < slot; k++)
+            send(p, 9, 36'(16 * k));
+          wait_reads_pending(slot);
+          axi_hold_new = 1'b1;
+          vpn = 36'(16 * $urandom_range(31) + $urandom_range(15));
+          send((p + 1) % PORTS, 8, vpn);
+          wait_read_of(entry_address_of(8, vpn, 0));
+          axi_hold_new = 1'b0;
+
+          wait_cycles(1);
+          log_before = response_log.size();
+          send(p, 8, 36'(1024 + 16 * slot + p));
+          void'(axi_return_line_at(entry_address_of(8, vpn, 0), cycle + 1));
+          wait_answer(log_before, p, 36'(1024 + 16 * slot + p));
+          taken = accepted_since(log_before, p, 36'(1024 + 16 * slot + p));
+          returned = axi_return_cycles[entry_address_of(8, vpn, 0) >> 6];
+          if (taken != returned)
+            fail($sformatf("port %0d slot %0d: request taken in cycle %0d, the line returned in cycle %0d", p, slot,
+                           taken, returned));
+          axi_release_context(9);
+          wait_quiet();
+        end
       axi_arready_pct = 80;
 
       // R10 one port missing on every request while three ports hit; the hit pages avoid the missing pages' sets
@@ -954,6 +1186,7 @@ package hohoe_runs_pkg;
       bit [27:0] saved_base;
       bit [31:0] saved_config;
       int log_before;
+      int blocked;
 
       cycle_limit = 150000;
 
@@ -1029,6 +1262,45 @@ package hohoe_runs_pkg;
           if (response_log[i].context_id == 8 && response_log[i].result.status != STATUS_FAULT)
             fail($sformatf("walker %0d: a walk of a context disabled while it ran answered %s", busy,
                            describe(response_log[i].result)));
+        set_enable(8, 1'b1);
+      end
+
+      // A walk that waits to read when its context is disabled ends without its read, on each walker in turn.
+      // arready stays low, so two walks of context 10 fill the address stage and the AR register.
+      configure(10, 1, 3);
+      for (int busy = 0; busy < WALKERS; busy++) begin
+        blocked = (busy >= 2) ? busy - 2 : busy + 1;
+        axi_hold_context = 10;
+        for (int k = 0; k < blocked; k++)
+          send(k % PORTS, 10, 36'(16 * k));
+        wait_reads_pending(blocked);
+        axi_arready_pct = 0;
+        wait_cycles(2);
+        for (int k = blocked; k < blocked + 2; k++)
+          send(k % PORTS, 10, 36'(16 * k));
+        wait_cycles(30);
+        if (busy < 2) begin
+          void'(axi_release_id(5'(busy)));
+          while (outstanding_of_context(10) > blocked + 1)
+            wait_cycles(1);
+        end
+        vpn = vpn_at_root(8, busy + 64);
+        map_page(8, vpn, random_ppn(), random_perm());
+        log_before = response_log.size();
+        send(busy % PORTS, 8, vpn);
+        wait_cycles(20);
+        set_enable(8, 1'b0);
+        for (int waited = 0; waited < 40 && !answered_since(log_before, busy % PORTS, vpn); waited++)
+          wait_cycles(1);
+        if (!answered_since(log_before, busy % PORTS, vpn))
+          fail($sformatf("walker %0d: a walk waiting to read did not end when its context was disabled", busy));
+        for (int i = log_before; i < response_log.size(); i++)
+          if (response_log[i].context_id == 8 && response_log[i].result.status != STATUS_FAULT)
+            fail($sformatf("walker %0d: a walk waiting to read when its context was disabled answered %s", busy,
+                           describe(response_log[i].result)));
+        axi_arready_pct = 80;
+        axi_release_context(10);
+        wait_quiet();
         set_enable(8, 1'b1);
       end
 
@@ -1156,6 +1428,7 @@ package hohoe_runs_pkg;
       bit [27:0] value;
       bit [31:0] readback;
       bit found;
+      longint edges;
 
       cycle_limit = 150000;
       configure(0, 2, 0);
@@ -1261,6 +1534,29 @@ package hohoe_runs_pkg;
       traffic_in_background(4'b1111, 1);
       wait_cycles(400);
       stop_traffic();
+
+      // A read still waiting when the core is reset returns the reset value, also where its answer is already
+      // crossing: the reset falls about 12 ns after the cfg edge that takes the request.
+      write_config(7, 1'b1, 3, 2);
+      flags[FLAG_WRITTEN] = 1'b0;
+      edges = cfg_posedges;
+      while (cfg_posedges == edges)
+        #0.1;
+      fork
+        begin
+          register_read(config_address(7), readback);
+          flags[FLAG_WRITTEN] = 1'b1;
+        end
+      join_none
+      while (cfg_posedges < edges + 3)
+        #0.1;
+      #12;
+      assert_core_reset();
+      wait_flag(FLAG_WRITTEN, 100, "read across a core reset");
+      if (readback != 32'd0)
+        fail($sformatf("R15: a read of CONFIG(7) across a core reset returned %08h", readback));
+      release_core_reset();
+      wait_clear();
     endtask
 
     // cfg reset

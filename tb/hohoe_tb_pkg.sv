@@ -41,10 +41,12 @@ package hohoe_tb_pkg;
   bit     cfg_reset_drive;
   longint assert_cycle;
   longint release_cycle;
+  longint release_edge;  // the first core edge after the reset input rises
   longint clear_cycles;
   int     core_reset_count;
   int     cfg_phase;
   longint cfg_edges;
+  longint cfg_posedges;
   longint cfg_assert_edge;
 
   // L1 requesters and the scoreboard
@@ -143,6 +145,7 @@ package hohoe_tb_pkg;
   longint        axi_reads_done;
   longint        axi_reads_by_context [16];
   longint        axi_request_cycles [$];
+  longint        axi_return_cycles [bit [33:0]];
 
   function automatic void axi_defaults();
     axi_pending.delete();
@@ -161,6 +164,31 @@ package hohoe_tb_pkg;
     released = 0;
     foreach (axi_pending[i])
       if (axi_pending[i].held && axi_pending[i].address[39:6] == address[39:6]) begin
+        axi_pending[i].held = 1'b0;
+        axi_pending[i].due = cycle;
+        released++;
+      end
+    return released;
+  endfunction
+
+  // held or not, so that the R transfer falls in the cycle after due
+  function automatic int axi_return_line_at(bit [39:0] address, longint due);
+    int released;
+    released = 0;
+    foreach (axi_pending[i])
+      if (!axi_pending[i].presented && axi_pending[i].address[39:6] == address[39:6]) begin
+        axi_pending[i].held = 1'b0;
+        axi_pending[i].due = due;
+        released++;
+      end
+    return released;
+  endfunction
+
+  function automatic int axi_release_id(bit [4:0] id);
+    int released;
+    released = 0;
+    foreach (axi_pending[i])
+      if (axi_pending[i].held && axi_pending[i].id == id) begin
         axi_pending[i].held = 1'b0;
         axi_pending[i].due = cycle;
         released++;
