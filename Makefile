@@ -22,6 +22,7 @@ export THREADS NETLIST SDC TECH PYTHON_EXE
 
 .PHONY: all tech synth floorplan pdn place cts global_route detail_route eco finish congestion final-picture clock-report clock-report-bad picture check-floorplan check-floorplan-bad check-tools bench early signoff ci model FORCE
 
+.DEFAULT_GOAL := all
 all: finish
 
 synth: $(NETLIST)
