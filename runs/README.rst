@@ -49,3 +49,13 @@ macros). A dash means the stage did not reach that figure.
      - -
      - 13,280
      - placement.rst
+   * - first full pass, clock tree to GDS, and the first whole sign-off run
+     - 13b5962 (flow at f198bce)
+     - GDS, ECO
+     - +68.4 (ECO stage, router's figure)
+     - 0
+     - -1.2 at FF (sign-off); +5.2 (ECO stage)
+     - 0 after repair (5 edges before)
+     - 0 (router); 105 M6.W.2 (kit deck)
+     - 13,856
+     - first_signoff.rst

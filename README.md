@@ -8,43 +8,59 @@ and walked by 24 walkers over an AXI4 read port. The block also carries the neig
 576-bit read-return bus from its west edge to its east edge through two register stages. It is built on
 ASAP7 for core_clk at 850 MHz at the SS corner, and is hardened as one level, `hohoe_ptw`.
 
-![placed layout](doc/images/hohoe_ptw_placed.png)
+![routed layout](doc/images/hohoe_ptw_routed.png)
 
-The block is **not signed off**. The RTL, testbench, constraints and flow through placement are in
-place and run in CI. Clock tree, routing, GDS and the whole sign-off run are open (see Status).
+The block is **not signed off**. The RTL, testbench, constraints and the flow from synthesis to GDS
+are in place, CI runs the checks up to placement, and the first whole sign-off run left two open items:
+a hold miss of 1.2 ps at the FF corner and 105 M6 width markers in the power grid (signoff/pending,
+runs/first_signoff.rst).
 
 ## Targets and results
 
+Figures of the whole sign-off run come from the layout of commit 13b5962 with the stage scripts of
+commit f198bce (runs/first_signoff.rst); bench figures from the CI run of commit 4fee4fa.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk at SS, placed setup slack | no worse than -59 ps before the first full pass | +129.2 ps | placement, WALKERS 24 (runs/placement.rst), commit 701361b |
-| lookup rate, four ports hitting | at least 99 per 100 cycles | 100 | bench workload run (`make bench`), commit 6cb1e91 |
-| hit latency | at most 5 cycles | 4 | bench workload run, commit 6cb1e91 |
-| through-bus latency | exactly 2 cycles | 2 | bench workload run, commit 6cb1e91 |
-| cells | about 48,000 (ceiling 96,000) | 45,716 at synthesis | walker-count synthesis (runs/sizing.rst), commit 2cebb05 |
-| outline | 1.5:1 at 50% utilization | 197.7 x 133.9 um die, 49.6% at floorplan | placement, WALKERS 24, commit 701361b |
-| setup and hold, every mode and corner, extracted | no negative slack | not run yet | |
-| static IR drop | at most 3% per rail | not run yet | |
-| SLVT share | at most 35% of cells | 1.1% at a trial placement (WALKERS 16) | flow front-end trial, not recorded in runs/ |
-| DRC, LVS | clean | not run yet | |
+| setup, func and shift, SS/TT/FF, extracted | no negative slack | met at every corner | whole sign-off run |
+| hold, func and shift, SS/TT/FF, extracted | no negative slack | -1.2 ps at FF, one endpoint; met at SS and TT | whole sign-off run (open) |
+| placed setup slack at SS | no worse than -59 ps | +116.9 ps | first full pass |
+| lookup rate, four ports hitting | at least 99 per 100 cycles | 100 | bench workload run |
+| hit latency | at most 5 cycles | 4 | bench workload run |
+| through-bus latency | exactly 2 cycles | 2 | bench workload run |
+| cells | about 48,000, ceiling 96,000 | 46,186 synthesized (WALKERS 24) | whole sign-off run, size check |
+| outline | about 1.5:1, 50% utilization | 198.4 x 133.9 um die (1.48:1), 49.6% at floorplan, 53.9% final | own outline check |
+| static IR drop | at most 3% per rail | passed | whole sign-off run, ir check |
+| SLVT share | at most 35% of cells | 0.7% | own Vt-mix check on the final netlist |
+| DRC | no class of error beyond a stock block's | 105 M6.W.2 markers | whole sign-off run (open) |
+| LVS | clean | passed (metal traced to cell pins; the kit has no LVS deck) | whole sign-off run |
+| coverage | 90% of lines and branches | 99.1% lines, 98.9% branches | CI |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | CI |
+| scan | 16 chains, chain 15 on cfg_clk alone | 15 chains of 739 to 740 flops, chain 15 of 84, all shifted | own scan shift simulation |
+| RC correlation, stage margins | within 5% and 25 ps; 20 ps | not run yet | |
 
 ## Status
 
 Closed:
 - Specification (doc/plan.rst), interface description (doc/interface.rst), plan review table
-  (doc/design_review.rst) and integration note (doc/integration.rst).
-- RTL at full size with WALKERS set to 24 from the first synthesis; the self-checking testbench with
-  twelve runs passes in the sign-off command's bench check.
+  (doc/design_review.rst), integration note (doc/integration.rst) and protocol model (doc/protocol_model.rst).
+- RTL at full size with WALKERS set to 24 from the first synthesis (runs/sizing.rst); the self-checking
+  testbench with twelve runs, mutants and coverage pass in CI.
 - Constraints for the func and shift modes; technology set-up generated from the installed kit.
-- Flow through floorplan, power grid, scan swap and stitch (16 chains, chain 15 on cfg_clk alone),
-  placement; floorplan check with a failing case.
+- Flow from synthesis to GDS, one script a stage, with an ECO stage on the routed database.
+- Own checks of the final layout: scan shift simulation, four-state simulation, Vt mix, outline
+  (`make checks`, each seen to fail on its bad case with `make checks-bad`).
 
-Open (also in signoff/pending where sign-off judges them):
-- Clock trees, routing, GDS, ECO stage, hand-off views (`make views`) and the whole sign-off run.
-- Mutants and coverage: being measured; RTL freeze follows coverage.
-- Protocol model (`make model`): written, results not yet recorded.
-- The project's own sign-off scripts (scan shift simulation, four-state simulation, Vt mix, RC
-  correlation, stage margins, IR) are not written yet.
+Open:
+- Hold at FF (-1.2 ps) and the M6 width markers of the power grid, in signoff/pending with their causes.
+- RC correlation against extraction, the stage-margin table, the hand-off views (`make views`) and RTL
+  freeze are not done.
+- One control mutant of the default draw survives (walker 8's table PPN on a root-level walk-cache
+  miss, which reloads a value the register already holds), and two general ones of the second draw; no
+  test can see them, since each only rewrites a register that nothing reads before it is written again.
+- The miss queue's two assertions fire in an RTL run that starts every flop at one, before reset has
+  acted. Netlists carry no assertions, and runs from zero and random starts pass.
+- Synthesis's own timing estimate meets 1176 ps by 3 ps only; the layout has more margin.
 
 ## Use
 
