@@ -16,12 +16,12 @@ Each row below is a failing case that was worked through the plan by hand before
      - Waiting misses were woken only by the end of a walk. Walks that ended during an invalidation sweep, when no replay can be granted, left their misses waiting for ever, and the invalidation acknowledge, which waits for them, never came. Two walk ends during one replay also lost a wake-up.
      - serious
      - Standing replay rule. Whenever a walker is free and an entry is waiting, the oldest waiting entry is replayed and the walker is held for it. A younger miss takes no walker while an older one waits.
-     - ``+test=replay_race``, ``+test=invalidate``. The protocol model's deadlock and replay-wait checks are not run yet, because the model target is not built.
+     - ``+test=replay_race``, ``+test=invalidate``. The protocol model (make model) finds the deadlock when the old wake-up rule is restored, and passes with the replay rule.
    * - R2
      - A replayed miss was also answered by a walk that ended while the replay was in the pipeline. The replay then started a second walk, and the tag was answered twice, the second time after the L1 had reused it.
      - serious
      - A replay carries its queue index and allocates no entry. It is dropped at the fourth edge if its entry was answered in the meantime.
-     - ``+test=replay_race``. The protocol model's one-answer check is not run yet.
+     - ``+test=replay_race``. The protocol model (make model) finds a second answer when the replay is not dropped, and passes with the fix.
    * - R3
      - A directory entry marked as leaf (a 2 MB page at the root of a depth-2 table) was installed in the 4 KB class with the entry's PPN unchanged, so all pages of the region mapped to its first frame. Range answers took the leaf's PPN unchanged, and a leaf could enter the walk cache and be used as a table pointer.
      - serious
@@ -31,7 +31,7 @@ Each row below is a failing case that was worked through the plan by hand before
      - A miss allocated at the edge at which its matching walk ended was merged into that walk after its answers had been chosen, and was never answered.
      - serious
      - A walk closes to merges at the edge that selects its last entry from the captured line, one edge after the capture and before its answers are chosen.
-     - ``+test=merge``. The protocol model is not run yet.
+     - ``+test=merge``. The protocol model (make model) finds an unanswered miss when merges stay open to the walk end, and passes with the fix.
    * - R5
      - After a cfg reset that interrupted an invalidation, a request raised in the first cfg_clk cycle received the acknowledge of the interrupted operation, and its write was never done.
      - serious
@@ -76,12 +76,12 @@ Each row below is a failing case that was worked through the plan by hand before
      - The south band held about 69% of the registers and the wide compares at 68% local density, against 28% in the north band.
      - moderate
      - Band heights moved, the south band to 54/132 of the core height with the macro band above it and the north band above that, to be set at RTL freeze from each unit's synthesized area.
-     - Placement at full size (runs/placement.rst). Its trial global route at 16 walkers showed no overflow. Congestion at 24 walkers has not been judged yet.
+     - Placement at full size (runs/placement.rst) and the first full pass (runs/first_signoff.rst). At 24 walkers global route left 5 gcell edges over capacity at the walk-cache pin edge before rerouting and none after it. Band heights are not yet set from the synthesized areas.
    * - R14
      - A lockup latch between cfg_clk and core_clk flops in one chain could not be timed, because the two clocks stay asynchronous in shift mode.
      - moderate
      - Chain 15 holds the cfg_clk flops alone, and chains 0 to 14 hold the core_clk flops.
-     - Scan shift simulation through every chain, not run yet (not built).
+     - Scan shift simulation through every chain of the routed netlist (make checks), which passed on the layout of the first whole sign-off run.
    * - R15
      - A core reset while the cfg side waits for an acknowledge makes the core run the pending write or invalidation again once it leaves reset.
      - moderate
@@ -96,7 +96,7 @@ Each row below is a failing case that was worked through the plan by hand before
      - The reset synchronizer's output fell as soon as core_rst_n or cfg_rst_n fell and reached the synchronous reset of the logic with no clock edge to be timed against, so registers could enter reset in different cycles.
      - moderate
      - Two plain flops without reset follow the synchronizer. The logic sees the reset assert two edges after the input falls and release four edges after it rises.
-     - ``+test=core_reset``, ``+test=cfg_reset``. The sign-off crossings check is not run yet.
+     - ``+test=core_reset``, ``+test=cfg_reset``. The sign-off crossings check passed on the routed netlist of the first whole sign-off run.
    * - S3
      - A last-level table larger than 4 KB (S of 1 to 3) at a base that is not a multiple of its size was read at the wrong line, because the index's upper bits were placed into the table PPN without a carry.
      - serious
