@@ -69,5 +69,8 @@ that difference. The M6 markers stand where the power grid's stacked vias from M
 0.64 um limit. M7 straps between M6 and M8, or via
 stacks no wider than 0.64 um, are the fix. Neither was tried in this run.
 
+The DRC deck ran on 56 of the die's 280 windows, as the command draws them, so the count of 105 markers
+covers a fifth of the die and is not the block's total. Other seeds draw other windows and were not run.
+
 Checks that were judged on a copy of the layout made before the crossings and structure entries were
 written were run again on the same copy with those entries: both passed (`--only crossings,structure`).
