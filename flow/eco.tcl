@@ -27,7 +27,20 @@ proc read_routed_parasitics {name} {
 
 proc misses {} {
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-  return [list [sta::worst_slack -max] [sta::worst_slack -min] $electrical]
+  return [list [sta::worst_slack -max] [sta::worst_slack -min] $electrical [llength [short_of_hold]]]
+}
+
+# ends short of their hold margin; those behind an input port keep a wider one
+proc short_of_hold {} {
+  global eco
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $eco(port_hold_margin) -group_path_count 10000 -endpoint_path_count 1] {
+    set margin [expr {[[get_property $path startpoint] is_top_level_port] ? $eco(port_hold_margin) : $eco(hold_margin)}]
+    if {[get_property $path slack] < $margin} {
+      lappend pins [get_property $path endpoint]
+    }
+  }
+  return $pins
 }
 
 proc fill_cells {} {
@@ -60,14 +73,15 @@ proc signal_nets {inst} {
 write_db $results/eco.odb
 write_def $results/eco.def
 read_routed_parasitics eco_before
-lassign [misses] setup hold electrical
-puts [format "eco: before, worst setup slack %.1f ps, worst hold slack %.1f ps, %d electrical violations" $setup $hold $electrical]
+lassign [misses] setup hold electrical short
+puts [format "eco: before, worst setup slack %.1f ps, worst hold slack %.1f ps, %d ends short of the hold margin, %d electrical violations" \
+  $setup $hold $short $electrical]
 report_checks -path_delay max -group_path_count 10 -format full_clock > $results/reports/eco_before_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock > $results/reports/eco_before_hold.rpt
 
 set rounds 0
 set delay_count 0
-while {($setup < $eco(setup_margin) || $hold < $eco(hold_margin) || $electrical > 0) && $rounds < $eco(rounds)} {
+while {($setup < $eco(setup_margin) || $short > 0 || $electrical > 0) && $rounds < $eco(rounds)} {
   incr rounds
 
   # cells and places before the edits
@@ -89,8 +103,7 @@ while {($setup < $eco(setup_margin) || $hold < $eco(hold_margin) || $electrical 
   # Hold repair pads every end near the margin too, some thousand cells for a dozen short ends. A delay
   # cell in front of each short end is the smallest change, where the end has setup slack to give.
   set delay_cell [lindex $::tech_hold_buffers 0]
-  foreach path [find_timing_paths -path_delay min -slack_max $eco(hold_margin) -group_path_count 10000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
+  foreach pin [short_of_hold] {
     if {[get_property $pin slack_max] < $eco(setup_room)} {
       puts "eco: [get_full_name $pin] is short of hold and has no setup slack to give"
       continue
@@ -145,9 +158,9 @@ while {($setup < $eco(setup_margin) || $hold < $eco(hold_margin) || $electrical 
   write_def $results/eco.def
 
   read_routed_parasitics eco_round_$rounds
-  lassign [misses] setup hold electrical
-  puts [format "eco: round %d, %d routing violations, worst setup slack %.1f ps, worst hold slack %.1f ps, %d electrical violations" \
-    $rounds $violations $setup $hold $electrical]
+  lassign [misses] setup hold electrical short
+  puts [format "eco: round %d, %d routing violations, worst setup slack %.1f ps, worst hold slack %.1f ps, %d ends short of the hold margin, %d electrical violations" \
+    $rounds $violations $setup $hold $short $electrical]
   if {$violations > 0} {
     error "eco: detailed routing left $violations violations"
   }

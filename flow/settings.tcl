@@ -100,8 +100,12 @@ set route(wns_limit) -25
 set route(corners) {ss ff}
 
 # eco
-# a round runs while any end is short of these margins
+# A round runs while any end is short of these margins. The router's extraction read hold up to 4 ps
+# better than sign-off's on short nets. Input ports also count from a reference register that a session
+# with both corners picks apart from sign-off's sessions of one corner each, 4 ps later at the fast
+# corner, so ends behind them keep a wider margin.
 set eco(rounds) 3
 set eco(setup_margin) 0
-set eco(hold_margin) 5
+set eco(hold_margin) 10
+set eco(port_hold_margin) 15
 set eco(setup_room) 100
