@@ -55,7 +55,8 @@ Sign-off result
 
 Passed: lock, design, bench, coverage, mutants, gatesim (24 of 24, synthesized and final netlists from
 random and all-ones starts), size, equiv, rtl, placement, macros, grid, routing, lvs (metal traced to the
-cells' pins, since the kit has no LVS deck), parasitics, electrical, corners, power and ir. Failed:
+cells' pins, since the kit has no LVS deck), parasitics, electrical, corners, power, ir, clocks, sdc,
+constrained, exceptions and goals. Failed:
 
     FAIL  slack  hold/func/FF: -0.001237 ns, axi_rdata[35] to u_axi_read.beat_entries[33]$_DFF_P_/D;
                  1 of 23040 endpoints miss
@@ -74,3 +75,19 @@ covers a fifth of the die and is not the block's total. Other seeds draw other w
 
 Checks that were judged on a copy of the layout made before the crossings and structure entries were
 written were run again on the same copy with those entries: both passed (`--only crossings,structure`).
+
+Figures of the run: setup slack +76.6 ps at SS (func), hold -1.2 ps at FF, +8.1 ps at TT and +15.4 ps
+at SS; clock latency 210 ps, skew 42 ps, port-register skew 21 ps, clock slew 41 ps at TT; static IR drop
+1.76% (12.3 mV); power 51.4 mW at TT on the workload run, 37.4 mW of it the macros' budgeted power;
+46,186 logic cells, 58,133 placed cells, utilization 53.6%. The record check failed because
+runs/signoff.csv has no row yet.
+
+Hold fix
+--------
+
+The missed end was read at +5.2 ps by the router. Its extraction gave the input buffer's output net
+6.0 fF against sign-off's 4.7 fF, and its reference register for the port delay was 3.9 ps later at FF.
+The ECO stage now keeps 15 ps of hold behind input ports and 10 ps elsewhere. On the routed database
+this took 279 delay cells in a first round and one in a second, with 0 routing violations, and a partial
+sign-off run of the result (slack only) read hold +5.9 ps at FF, +13.0 at TT and +15.4 at SS, and setup
++76.5 ps at SS. The whole run has not been repeated on that layout.

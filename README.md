@@ -12,8 +12,8 @@ ASAP7 for core_clk at 850 MHz at the SS corner, and is hardened as one level, `h
 
 The block is **not signed off**. The RTL, testbench, constraints and the flow from synthesis to GDS
 are in place, CI runs the checks up to placement, and the first whole sign-off run left two open items:
-a hold miss of 1.2 ps at the FF corner and 105 M6 width markers in the power grid (signoff/pending,
-runs/first_signoff.rst).
+a hold miss of 1.2 ps at the FF corner, since fixed in the ECO stage and passed in a partial run, and
+105 M6 width markers in the power grid, which stay open (signoff/pending, runs/first_signoff.rst).
 
 ## Targets and results
 
@@ -22,15 +22,15 @@ commit f198bce (runs/first_signoff.rst); bench figures from the CI run of commit
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, func and shift, SS/TT/FF, extracted | no negative slack | met at every corner | whole sign-off run |
-| hold, func and shift, SS/TT/FF, extracted | no negative slack | -1.2 ps at FF, one endpoint; met at SS and TT | whole sign-off run (open) |
+| setup, func and shift, SS/TT/FF, extracted | no negative slack | +76.6 ps at SS, met at every corner | whole sign-off run |
+| hold, func and shift, SS/TT/FF, extracted | no negative slack | -1.2 ps at FF in the whole run; +5.9 ps at FF after the ECO margin fix | whole sign-off run; partial run of the fixed ECO stage (commit 3ba9bb4) |
 | placed setup slack at SS | no worse than -59 ps | +116.9 ps | first full pass |
 | lookup rate, four ports hitting | at least 99 per 100 cycles | 100 | bench workload run |
 | hit latency | at most 5 cycles | 4 | bench workload run |
 | through-bus latency | exactly 2 cycles | 2 | bench workload run |
 | cells | about 48,000, ceiling 96,000 | 46,186 synthesized (WALKERS 24) | whole sign-off run, size check |
 | outline | about 1.5:1, 50% utilization | 198.4 x 133.9 um die (1.48:1), 49.6% at floorplan, 53.9% final | own outline check |
-| static IR drop | at most 3% per rail | passed | whole sign-off run, ir check |
+| static IR drop | at most 3% per rail | 1.76% (12.3 mV) | whole sign-off run, ir check |
 | SLVT share | at most 35% of cells | 0.7% | own Vt-mix check on the final netlist |
 | DRC | no class of error beyond a stock block's | 105 M6.W.2 markers | whole sign-off run (open) |
 | LVS | clean | passed (metal traced to cell pins; the kit has no LVS deck) | whole sign-off run |
@@ -52,7 +52,8 @@ Closed:
   (`make checks`, each seen to fail on its bad case with `make checks-bad`).
 
 Open:
-- Hold at FF (-1.2 ps) and the M6 width markers of the power grid, in signoff/pending with their causes.
+- The M6 width markers of the power grid, in signoff/pending with their cause. The hold fix has passed
+  only a partial sign-off run, and the whole run has not been repeated.
 - RC correlation against extraction, the stage-margin table, the hand-off views (`make views`) and RTL
   freeze are not done.
 - One control mutant of the default draw survives (walker 8's table PPN on a root-level walk-cache
