@@ -59,3 +59,13 @@ macros). A dash means the stage did not reach that figure.
      - 0 (router); 105 M6.W.2 (kit deck)
      - 13,856
      - first_signoff.rst
+   * - ECO stage with a wider hold margin behind input ports, partial sign-off (slack)
+     - 3ba9bb4
+     - ECO
+     - +76.5 (sign-off)
+     - 0
+     - +5.9 at FF (sign-off)
+     - -
+     - 0 (router)
+     - -
+     - first_signoff.rst
