@@ -113,3 +113,18 @@ FORCE:
 tools-present:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
 	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# synthesized area of each unit, for the band heights: logic is optimised across the units as in the
+# block's synthesis and then grouped back into them
+UNIT_AREA_DIR ?= build/unit_areas
+
+$(UNIT_AREA_DIR)/units.txt: $(SYNTH_DIR)/inputs.sha256 tools/unit_areas.tcl
+	@mkdir -p $(@D)
+	rm -rf $@ $(UNIT_AREA_DIR)/stages
+	$(SYNTH) tools/unit_areas.tcl $(TOP) $(SYNTH_DIR)/sources.f $(SYNTH_SDC) $(TECH_DIR) $(UNIT_AREA_DIR) $(SYNTH_THREADS) \
+	    "$(SYNTH_VTS)" > $(UNIT_AREA_DIR)/run.log 2>&1 || { tail -20 $(UNIT_AREA_DIR)/run.log; exit 1; }
+	@grep -h "FLOW-040" $(UNIT_AREA_DIR)/run.log
+
+.PHONY: unit-areas
+unit-areas: $(UNIT_AREA_DIR)/units.txt
+	$(PYTHON_EXE) scripts/unit_areas.py $< --csv flow/unit_areas.csv
