@@ -44,7 +44,7 @@ endef
 
 floorplan: $(LAYOUT)/floorplan.odb
 
-$(LAYOUT)/floorplan.inputs: FORCE $(NETLIST) $(TECH) $(TECH_DIR)/inputs.sha256 flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl
+$(LAYOUT)/floorplan.inputs: FORCE $(NETLIST) $(TECH) $(TECH_DIR)/inputs.sha256 flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/unit_areas.csv
 	$(stamp)
 
 $(LAYOUT)/floorplan.odb $(LAYOUT)/floorplan.def &: $(LAYOUT)/floorplan.inputs

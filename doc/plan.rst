@@ -551,40 +551,87 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a rectangle of about 1.5 to 1, wide along the through-bus. Its area is set from the synthesized netlist, counting each flop at the size of its scan twin, with macros and tap cells, so that they fill 50% of the core. The height is rounded up to 2.16 um, where the 0.27 um rows and the 0.048 um M4 tracks of the macro pins meet, and the core sits 1.08 um inside the die. At 24 walkers the placement run set the core to 195.6 x 131.8 um and the die to 197.7 x 133.9 um (Placement at full size, runs/placement.rst). The RTL has changed since that run, and the outline is set again at RTL freeze. The places below are derived from that outline.
+The outline is a rectangle of 1.5 to 1, wide along the through-bus, sized so that cells, taps and macros fill 50% of the core. It is fixed at RTL freeze from the frozen netlist (RTL of commit ec47f3d, 46,274 cells), whose cells the floorplan stage measures from their LEF sizes, each flop at the size of its scan twin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - standard cells, synthesized
+     - 6,995.5 um\ :sup:`2`
+   * - with flops at their scan twins' size
+     - 7,810.8 um\ :sup:`2`
+   * - macros
+     - 6 x 16.72 x 42.0 + 2 x 16.72 x 21.6 = 4,935.7 um\ :sup:`2`
+   * - tap cells
+     - 84.8 um\ :sup:`2`
+   * - core at 50%
+     - (7,810.8 + 4,935.7 + 84.8) / 0.5 = 25,662.6 um\ :sup:`2`
+   * - core at 1.5 to 1
+     - 196.20 x 130.80 um, rounded up to 196.236 x 131.760 um
+   * - die
+     - 198.396 x 133.920 um, 26,569 um\ :sup:`2` (1.48 to 1)
+
+The core height is rounded up to a multiple of 2.16 um, where the 0.27 um rows and the 0.048 um M4 tracks of the macro pins meet, and the width to a multiple of two sites. The core sits 1.08 um inside the die on every side. The floorplan stage prints these figures in its log, and the project's outline check (make outline) measures the final layout against the 1.5 to 1 ratio.
 
 Bands
 ~~~~~
+
+The macro band is 42.0 um tall and keeps 2 um from each of the other bands. The 85.76 um of core height left beside it is shared between the south and north bands in the ratio of their units' synthesized area, so that both are filled alike. Each unit's area comes from a synthesis of the frozen RTL in which logic is optimised across the unit borders as in the block's own synthesis and then grouped back into the units (make unit-areas). It gives the same 46,274 cells and 11,811.3 um\ :sup:`2` as the block's synthesis, and is kept in flow/unit_areas.csv, which the floorplan stage reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Band
+     - Units
+     - Synthesized area
+   * - north
+     - ingress (4), lookup arbiter, lookup check, responses (4), register port, register core with the context registers, reset synchronizers, and the top module's own logic, which holds the class select
+     - 1,367.3 um\ :sup:`2`
+   * - macro band
+     - six TLB ways with their read registers and compares in the channels
+     - 102.0 um\ :sup:`2` and 4,127.8 um\ :sup:`2` of macros
+   * - south
+     - miss queue, 24 walkers, walk cache with its two macros, AXI read port, walk step, fill unit, invalidation engine
+     - 5,165.1 um\ :sup:`2` and 688.0 um\ :sup:`2` of macros
+   * - fences
+     - through-bus, two stages of 576 registers
+     - 361.1 um\ :sup:`2`
+
+The south band therefore takes 85.76 x 5,853.0 / (5,853.0 + 1,367.3) = 69.52 um, and the macro band starts on the 2.16 um grid at or above 69.52 + 2 um.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 24 60
 
    * - Region
-     - Place (core, um)
+     - Place (die, um)
      - Contents
    * - west fence
-     - x 0 to 8
+     - x 1.08 to 9.08
      - through-bus stage 1 (576 registers)
    * - east fence
-     - x 187.6 to 195.6
+     - x 189.32 to 197.32
      - through-bus stage 2 (576 registers)
    * - north band
-     - y 99.2 to 131.8
+     - y 117.44 to 132.84
      - ingress, arbiter, class select, response registers, register port and context registers, with port 0 at the west end and port 3 at the east end
    * - macro band
-     - y 57.2 to 99.2
+     - y 73.44 to 115.44
      - the three TLB pairs, 4 KB, 64 KB and 2 MB from west to east, with their channels
    * - south band
-     - y 0 to 53.9
+     - y 1.08 to 71.44
      - walk-cache pair, walkers, miss queue, fill unit, invalidation engine, AXI registers along the south edge
 
-The south band holds most of the registers and the wide compares, since the walkers and the miss queue sit there, so it is the taller one. It takes 54/132 of the core height, and the macro band starts at least 2 um above it, on the 2.16 um grid. At RTL freeze the band heights are set again from each unit's synthesized area.
+The bands are not fenced. They set where the macros stand, and the placer spreads the logic of each band over the rows beside them.
 
 Macro pairs
 ~~~~~~~~~~~
 
-Each TLB class is one pair of macros. Way 0 is mirrored about the y axis so that its pins, which are all on one edge on M4, face east, and way 1 faces west. The channel between them is 16.2 um wide, so that after the 1.08 um halos its rows are at least 14 um long and take tap cells. It holds that class's read registers and tag compare, so the macro read reaches its register over a few microns. The class select sits north of the 64 KB pair. The three pairs are spaced evenly between the fences, with a gap at each fence and between the pairs. Each pair is 2 x 16.72 + 16.2 = 49.6 um wide, so at the 195.6 um core the gaps are (195.6 - 16 - 3 x 49.6) / 4 = 7.7 um. The rows beside the outer pairs reach the core edge through the fences and are long enough for taps, but the rows in the two gaps between pairs are about 5.5 um long after the halos and cannot take taps, so those gaps carry a placement blockage and only wires cross them. The walk-cache pair is built the same way and placed at the centre of the south band.
+Each TLB class is one pair of macros. Way 0 is mirrored about the y axis so that its pins, which are all on one edge on M4, face east, and way 1 faces west. The channel between them is 16.2 um wide, so that after the 1.08 um halos its rows are at least 14 um long and take tap cells. It holds that class's read registers and tag compare, so the macro read reaches its register over a few microns. The class select sits north of the 64 KB pair. The three pairs are spaced evenly between the fences, with a gap at each fence and between the pairs. Each pair is 2 x 16.72 + 16.2 = 49.6 um wide, so at the 196.24 um core the gaps are (196.24 - 16 - 3 x 49.6) / 4 = 7.83 um. The rows beside the outer pairs reach the core edge through the fences and are long enough for taps, but the rows in the two gaps between pairs are about 5.5 um long after the halos and cannot take taps, so those gaps carry a placement blockage and only wires cross them. The walk-cache pair is built the same way and placed at the centre of the south band.
 
 The macros block M1 to M4. The L1 and AXI wires cross the macro band on M5 and M7 and through the gaps. The through-bus runs on M6 over the macros, and on M4 where rows allow.
 
@@ -683,6 +730,11 @@ The RTL was synthesized at four walker counts with the same script, libraries an
      - 2,284
 
 Each added walker costs about 1,530 cells, most of them in its two queue entries. No count within the range reaches 48,000. 24 walkers come nearest it, 4.8% short, so WALKERS is 24. The outline is sized from the measured area, so the shortfall changes the die and not the function.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit ec47f3d, the last change to rtl/. The whole sign-off run on its layout asked for no change to the RTL: its failures were a hold miss, fixed in the ECO stage, the power grid's M6 markers, and structure and crossing items that the sign-off configuration now lists with their reasons (First full pass and whole sign-off run, runs/first_signoff.rst). The outline and the band heights above are set from this RTL's netlist. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is listed in this section with it.
 
 Area and latency
 ~~~~~~~~~~~~~~~~

@@ -128,7 +128,18 @@ set pair_gap [expr {($band_x1 - $band_x0 - $class_count * $pair_width) / ($class
 if {$pair_gap < 0} {
   error "three TLB pairs do not fit between the through-bus fences"
 }
-set south_height [expr {$floorplan(south_share) * $core_height}]
+set band_height [expr {$core_height - $way_height - 2 * $floorplan(band_gap)}]
+set channel [open $floorplan(unit_areas)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^band (north|south),,\w+,[0-9.]+,[0-9.]+,([0-9.]+)$} $line -> band area]} {
+    set ${band}_area $area
+  }
+}
+close $channel
+if {![info exists north_area] || ![info exists south_area]} {
+  error "$floorplan(unit_areas) lacks the north or south band's area"
+}
+set south_height [expr {$band_height * $south_area / ($north_area + $south_area)}]
 set macro_y [expr {ceil(($core_y0 + $south_height + $floorplan(band_gap)) / $floorplan(macro_step)) * $floorplan(macro_step)}]
 set index 0
 foreach class $floorplan(tlb_classes) {
@@ -138,6 +149,8 @@ foreach class $floorplan(tlb_classes) {
   incr index
 }
 puts [format "macro band y %.3f to %.3f, gap between pairs %.3f um" $macro_y [expr {$macro_y + $way_height}] $pair_gap]
+puts [format "bands: south y %.3f to %.3f, north y %.3f to %.3f" $core_y0 [expr {$macro_y - $floorplan(band_gap)}] \
+  [expr {$macro_y + $way_height + $floorplan(band_gap)}] $core_y1]
 
 set cache_master [[find_macro [format $floorplan(walk_cache_pattern) 0]] getMaster]
 set cache_width [microns [$cache_master getWidth]]

@@ -12,9 +12,11 @@ set floorplan(row_height) 0.27
 set floorplan(site_width) 0.054
 # macro origins step by 2.16 um, where the 0.27 um rows and the 0.048 um M4 tracks of the macro pins meet
 set floorplan(macro_step) 2.16
-# south band share of the core height, as planned until the unit areas are frozen
-set floorplan(south_share) [expr {54.0 / 132.0}]
+# The height beside the macro band is shared between the south and north bands in the ratio of their
+# units' synthesized area, cells and macros, measured at RTL freeze, so that both are filled alike.
+set floorplan(unit_areas) flow/unit_areas.csv
 set floorplan(band_gap) 2.0
+set floorplan(band_fill_tolerance) 10
 # rows in a pair's channel keep 14 um between the halos, enough for taps
 set floorplan(pair_channel) 16.2
 set floorplan(macro_halo) 1.08

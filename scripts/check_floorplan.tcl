@@ -98,6 +98,37 @@ if {$cache ne {} && $previous ne {}} {
   check {[lindex $cache 1] < [lindex $previous 1]} "walk-cache pair is not south of the macro band"
 }
 
+# band fill
+# The bands beside the macro band are sized from their units' areas, so both should come out about as full.
+set way [find_macro [format $floorplan(tlb_way_pattern) [lindex $floorplan(tlb_classes) 0] 0]]
+if {$way ne "NULL"} {
+  set band_bottom [[$way getBBox] yMin]
+  set band_top [[$way getBBox] yMax]
+  set band_used [dict create south 0.0 north 0.0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match FILLER* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set band [expr {$y < $band_bottom ? "south" : ($y > $band_top ? "north" : "")}]
+    if {$band ne ""} {
+      dict set band_used $band [expr {[dict get $band_used $band] + [$box getDX] * double([$box getDY])}]
+    }
+  }
+  set band_area [dict create \
+    south [expr {[$core dx] * double($band_bottom - [$core yMin])}] \
+    north [expr {[$core dx] * double([$core yMax] - $band_top)}]]
+  foreach band {south north} {
+    set fill($band) [expr {100 * [dict get $band_used $band] / [dict get $band_area $band]}]
+    puts [format "band %s: %.1f%% of %.0f um2" $band $fill($band) [microns [microns [dict get $band_area $band]]]]
+  }
+  check {abs($fill(south) - $fill(north)) <= $floorplan(band_fill_tolerance)} \
+    [format "south band %.1f%% and north band %.1f%% full, more than %.0f points apart" $fill(south) $fill(north) \
+      $floorplan(band_fill_tolerance)]
+}
+
 # pins
 set die [$block getDieArea]
 proc pin_side {bterm} {
