@@ -316,9 +316,10 @@ foreach sink $sinks {
   $sink connect $scan_enable
 }
 set level 0
-while {[llength [signal_inputs $scan_enable]] > $scan(enable_fanout)} {
+while {[llength [signal_inputs $scan_enable]] > 1} {
   set master [expr {$level == 0 ? $scan(enable_leaf_buffer) : $scan(enable_trunk_buffer)}]
-  set buffers [buffer_level $scan_enable $scan(enable_fanout) $master $level]
+  set fanout [expr {$level == 0 ? $scan(enable_fanout) : $scan(enable_trunk_fanout)}]
+  set buffers [buffer_level $scan_enable $fanout $master $level]
   puts "scan: scan_en tree level $level, [llength $buffers] buffers of $master"
   incr level
 }

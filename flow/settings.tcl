@@ -66,6 +66,8 @@ set scan(twins) {
 }
 set scan(balance) 0.10
 set scan(enable_fanout) 24
+# a trunk buffer with 24 loads spread over the die drove them at 329 ps, over the 320 ps limit
+set scan(enable_trunk_fanout) 8
 set scan(enable_leaf_buffer) BUFx4_ASAP7_75t_R
 set scan(enable_trunk_buffer) BUFx8_ASAP7_75t_R
 
