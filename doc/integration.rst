@@ -6,7 +6,7 @@ Hohoe-PTW is hardened as one level, ``hohoe_ptw``, and the chip places eight cop
 Outline and edges
 -----------------
 
-At 24 walkers the placement run set the die to 197.7 x 133.9 um, with the core 1.08 um inside it (Placement at full size, runs/placement.rst). The RTL has changed since that run, and the outline is fixed at RTL freeze.
+The outline is fixed at RTL freeze. The die is 198.396 x 133.920 um, with the core 1.08 um inside it on every side (the specification, Floorplan).
 
 .. list-table::
    :header-rows: 1

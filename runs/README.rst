@@ -69,3 +69,23 @@ macros). A dash means the stage did not reach that figure.
      - 0 (router)
      - -
      - first_signoff.rst
+   * - B1, band heights from the synthesized unit areas
+     - 5acad6e
+     - GDS, ECO
+     - +54.2 (router)
+     - 0
+     - +10.0 (router)
+     - 0
+     - 0 (router); 3 slew violations on the scan enable trunk
+     - 13,860
+     - band_heights.rst
+   * - B2, scan enable trunk of eight loads a buffer
+     - e209613
+     - GDS, ECO
+     - +72.3 (router)
+     - 0
+     - +10.1 (router)
+     - 0
+     - 0 (router)
+     - 13,833
+     - band_heights.rst
