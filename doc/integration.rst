@@ -109,28 +109,191 @@ The two clocks stay asynchronous in shift mode, and chain 15 holds the cfg_clk r
 Views for chip integration
 --------------------------
 
-Chip integration receives the following views of the block, all from ``make views``. That target is not built yet, so none of these views exists so far.
+Chip integration receives the block as the views below. ``make views`` writes them into ``build/views/`` from the final layout (``final.odb`` and ``final.gds`` of the finish stage), and ``make views-check`` reads every view back. Each view is content-stamped like a layout stage, so a view is written again only when the content of its inputs changes.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
-   * - View
+   * - File
      - Content
-   * - LEF abstract
-     - Outline, pins on their layers and the routing obstructions.
-   * - Liberty
-     - One timing model for each corner at which the block is timed (SS for setup, SS and FF for hold), written from constraints without the driving cells, so that these are not counted twice at the top.
-   * - netlist
-     - The routed gate-level netlist, with the scan chains stitched.
-   * - SPEF
-     - Parasitics of the routed block for each extraction corner.
-   * - SDC
-     - The block's functional and shift constraints, with the exceptions above.
-   * - GDS
-     - The merged layout.
+   * - ``hohoe_ptw.gds``
+     - The merged layout, a copy of the finish stage's GDS.
+   * - ``hohoe_ptw.lef``
+     - The abstract. Outline, signal pins on their layers at the edges, supply pins on the M9 straps, and obstructions over the whole outline on M1 to M9 and the implant layers.
+   * - ``hohoe_ptw_ss.lib``, ``hohoe_ptw_tt.lib``, ``hohoe_ptw_ff.lib``
+     - One timing model for each corner, cell ``hohoe_ptw`` in the libraries ``hohoe_ptw_ss``, ``hohoe_ptw_tt`` and ``hohoe_ptw_ff``.
+   * - ``hohoe_ptw.v``
+     - The routed gate-level netlist with the scan chains stitched, without tap and filler cells.
+   * - ``hohoe_ptw.spef``
+     - Parasitics of the routed block.
+   * - ``hohoe_ptw.sdc``, ``hohoe_ptw_shift.sdc``
+     - The functional and shift constraints, derived at build time from ``constraints/func.sdc`` and ``constraints/shift.sdc`` without their ``set_driving_cell`` lines.
 
-The SRAM macros have a typical view only, so every timing view that includes their arcs rests on that view with a 10% derate and stays an estimate.
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own, with only that corner's cell libraries loaded, from the routed database with the extracted parasitics of ``hohoe_ptw.spef``, the functional constraints of ``hohoe_ptw.sdc`` and propagated clocks. A model written with several corners loaded can carry the slow corner's clock-to-output into the fast view, which hides hold misses at the top. The extraction uses the kit's rules and the kit's via resistances, as the detailed route and ECO stages do.
+
+The models contain the block's clock insertion delay. Every clock-to-output arc counts from the edge at the block's clock pin and includes the delay of the block's tree, and every setup and hold arc is taken against the clock at the block's registers. The tree itself appears as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``core_clk`` and ``cfg_clk``. The top must propagate its clocks up to the block's pins. With an ideal clock at the pin, OpenSTA takes the block's insertion out of every arc: ``l1_0_rsp_valid`` then reads 80.3 ps at FF instead of 221.1 ps. The top's clock tree must reach the block's clock pins earlier than its own registers by about the block's mean insertion (see the figures below), or the budgets do not hold.
+
+The models carry no driving cell, and the top times its own drivers into the block's pins. The block's SDC drives the inputs through BUFx4_ASAP7_75t_R and the clocks through BUFx8_ASAP7_75t_R to stand for the top's cells. A model writer can count the clock port's driver into every arc, so the models are written from constraints without these lines. A trial build of the SS model from the constraints with the drivers gave the same model, so the router's writer does not count them, but the rule stands for any other writer.
+
+In a trial build of the SS model without the ``set_timing_derate`` lines, the setup and hold arcs changed (``l1_0_req_valid`` setup from 112.6 to 90.6 ps) and the clock-to-output and clock-tree arcs did not. The setup and hold arcs therefore already carry the block's derates, 5% on cells and nets. The top applies its own cell-delay derate to the block's instance, which covers the clock-to-output arcs, and sets no check derate on it.
+
+The exceptions between ``core_clk`` and ``cfg_clk`` name clocks on both sides and are left out of the models. They cover only paths inside the block, because no port of the models is timed against both clocks. The reset inputs have setup arcs and no hold arcs in the models, and the chip's constraints must keep the reset and crossing exceptions described under Clocks and resets.
+
+Use of the corner views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 16 40
+
+   * - Corner
+     - View
+     - Nominal
+     - Cell libraries at the top
+   * - SS
+     - ``hohoe_ptw_ss.lib``
+     - 0.63 V
+     - the kit's SS libraries
+   * - TT
+     - ``hohoe_ptw_tt.lib``
+     - 0.70 V
+     - the kit's TT libraries
+   * - FF
+     - ``hohoe_ptw_ff.lib``
+     - 0.77 V
+     - the kit's FF libraries
+
+The block's sign-off times setup and hold at all three corners, and the top does the same with the view of each corner. A top session loads one corner's view together with that corner's cell libraries, as the block's own sessions do.
+
+The port budgets of the block are those under Port timing. They count from the mean clock arrival at the block's registers, so a top path that meets its budget against the top's mean register arrival meets the models once the two trees are balanced. As an example at SS, an L1 input that arrives at the end of its budget, 640 ps after the block's mean register arrival of 193.7 ps, comes 194.7 ps before the setup requirement of ``l1_0_req_valid`` in the model (1176 ps less 35 ps of uncertainty and 112.6 ps of setup, counted from the pin).
+
+Flat timing
+~~~~~~~~~~~
+
+For flat timing the top reads ``hohoe_ptw.v`` as the module of the block's instance and annotates it with ``hohoe_ptw.spef`` (``read_spef -path`` with the instance's name). ASAP7 has one set of extraction rules, so the one SPEF serves every corner and is read once for each. The SPEF holds 60,245 nets and all 2,250 signal ports. In this build the netlist is the finish stage's netlist, byte for byte. The block's SDC names the block's own ports and sources the sign-off command's helper for the mean clock arrival, so at the top it serves as the reference for budgets and exceptions rather than as a file to read as it stands.
+
+Abstract and GDS
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Outline
+     - 198.396 x 133.920 um, class BLOCK
+   * - Signal pins
+     - 2,250, on M5 and M7 at the north and south edges and on M4 and M6 at the west and east edges
+   * - Supply pins
+     - VDD and VSS, nine M9 straps each, 1.6 um wide at a pitch of 21.6 um, VSS from x = 2.28 um and VDD from x = 13.08 um, starting 1.071 um above the south edge
+   * - Obstructions
+     - The whole outline on M1 to M9 and on the implant layers
+
+The top cannot route over the block. The GDS has one top cell, ``hohoe_ptw``, whose extent equals the abstract's outline. It holds 265 cells: the standard cells from the kit's GDS, 24 via cells named by the router, and the two memory cells ``fakeram_256x64`` and ``fakeram7_128x64``, which are empty because the kit has no layout for them. At the chip's GDS merge, cells of the same name must be identical or renamed, and the memories stay black boxes there as well.
+
+Figures
+~~~~~~~
+
+The figures come from ``make views`` and ``make views-check`` on the routed layout whose ``final.odb`` has the SHA-256 prefix 35561e7ed4dc7a1a. The layout will be rebuilt, so they serve as an order of magnitude. The mean register arrival is the block session's own, printed by ``make views``. The other figures are read from the models in OpenSTA, with the clocks propagated to the block's pins, 10 fF on every output and no slew on the clock edge or the inputs. Setup and hold count from the clock edge at the pin, and a negative setup means that the data may arrive after that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+   * - core_clk mean register arrival
+     - 193.7
+     - 147.1
+     - 121.7
+   * - core_clk clock-tree path, earliest to latest
+     - 161.1 to 215.4
+     - 121.5 to 165.1
+     - 100.6 to 140.9
+   * - cfg_clk mean register arrival
+     - 48.4
+     - 37.0
+     - 30.7
+   * - cfg_clk clock-tree path, earliest to latest
+     - 45.9 to 50.9
+     - 35.0 to 39.0
+     - 29.0 to 32.5
+   * - ``l1_0_rsp_valid`` clock-to-output, early to late
+     - 377.8 to 411.9
+     - 269.7 to 289.8
+     - 208.4 to 221.1
+   * - ``l1_0_req_valid`` setup, hold
+     - 112.6, 130.6
+     - 67.3, 103.7
+     - 45.5, 90.7
+   * - ``bus_out[0]`` clock-to-output, early to late
+     - 323.8 to 352.8
+     - 237.3 to 255.7
+     - 189.1 to 201.8
+   * - ``bus_in[0]`` setup, hold
+     - -30.6, 104.4
+     - -40.3, 93.8
+     - -44.1, 88.1
+   * - Latest clock-to-output
+     - 530.6 (``l1_1_rsp_ppn[10]``)
+     - 377.7 (``l1_1_rsp_tag[6]``)
+     - 293.6 (``l1_1_rsp_tag[6]``)
+   * - Largest setup (``reg_req``, cfg_clk)
+     - 402.7
+     - 258.7
+     - 180.7
+   * - Largest hold
+     - 156.2
+     - 122.8
+     - 103.3
+   * - core_clk minimum period, estimate
+     - 1107.7
+     - 799.9
+     - 638.5
+
+The memories have a typical view only. In every model session, no port's worst path, early or late, starts or ends at a memory (0 of 2,221 late and 0 of 2,217 early paths), so the port arcs above do not rest on that view. The minimum period comes from the block's internal paths, which include the memories' paths, and is an estimate. It also includes the block's 35 ps of setup uncertainty, as a trial build of the SS model without the uncertainty lines showed (1072.7 ps). The ``area`` attribute of the models (13,626 um²) is not the footprint, which the abstract gives.
+
+Checks
+~~~~~~
+
+``make views-check`` reads the views as they stand and rebuilds nothing. It fails on any of the conditions below, and a view that is missing or cannot be read fails every item that needs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Fails when
+   * - all
+     - A view is missing or empty.
+   * - abstract
+     - The class is not BLOCK, the signal pins differ from the netlist's ports in name or direction, a signal pin lies off M4 to M7 or off the edge, a supply pin lies off M9, or a layer from M1 to M9 has no obstruction.
+   * - GDS
+     - The top cell is not ``hohoe_ptw`` alone, or its extent exceeds the abstract's outline.
+   * - SPEF
+     - It names another design or another number of ports than the netlist.
+   * - SDC
+     - A derived file keeps a ``set_driving_cell``, lacks one of the two clocks, or lacks its generated-by line.
+   * - Liberty
+     - OpenSTA does not load a model, or the model's library, cell or pin count is wrong.
+   * - corners
+     - The nominal voltage does not rise from SS to FF, an output's clock-to-output is not below the next slower corner's, or a clock's latest insertion is not below the next slower corner's.
+
+``make views-check-bad`` builds an FF model whose outputs carry the SS model's clock-to-output (``tests/cases/liberty_slow_outputs.py``), and passes only when the check fails on the corner order and on nothing else. In the run above the check passed its 17 items, and on the bad model it failed at 865 of 865 outputs.
+
+Open points
+~~~~~~~~~~~
+
+- The models cover the functional mode only. The shift constraints are handed over, and no shift-mode model is written.
+- How the chip's grid joins the M9 straps has not been tried. The abstract obstructs all of M9 over the outline, the straps included, and the straps stop 1.071 um inside the south edge and 0.44 um (VSS) or 1.071 um (VDD) inside the north edge.
+- The memories' cells in the GDS are empty, so the chip's GDS has no memory layout either.
 
 IR drop
 -------
