@@ -75,8 +75,8 @@ Each row below is a failing case that was worked through the plan by hand before
    * - R13
      - The south band held about 69% of the registers and the wide compares at 68% local density, against 28% in the north band.
      - moderate
-     - Band heights moved, the south band to 54/132 of the core height with the macro band above it and the north band above that, to be set at RTL freeze from each unit's synthesized area.
-     - Placement at full size (runs/placement.rst) and the first full pass (runs/first_signoff.rst). At 24 walkers global route left 5 gcell edges over capacity at the walk-cache pin edge before rerouting and none after it. Band heights are not yet set from the synthesized areas.
+     - Band heights set at RTL freeze from each unit's synthesized area: the south band takes 70.4 um of the 131.76 um core, the macro band 42 um above it and the north band the 15.4 um above that.
+     - Band heights from the synthesized unit areas (runs/band_heights.rst): the floorplan check reads 45.8% fill in the south band and 41.1% in the north band at placement (46.5% and 41.6% with the earlier heights, since the placer spreads each band's logic), and global route leaves no gcell edge over the adjusted capacity. The floorplan check in CI holds the two bands within 10 points of each other.
    * - R14
      - A lockup latch between cfg_clk and core_clk flops in one chain could not be timed, because the two clocks stay asynchronous in shift mode.
      - moderate
