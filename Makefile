@@ -16,6 +16,7 @@ TOOL_THREADS ?= $(THREADS)
 include flow/tech/tech.mk
 -include tools/tools.mk
 -include scripts/checks.mk
+include scripts/rc.mk
 -include tools/checks.mk
 include flow/views.mk
 

@@ -3,6 +3,8 @@ source $::env(TECH)
 read_db $results/place.odb
 source [file join [file dirname $::env(TECH)] after_link.tcl]
 read_sdc $::env(SDC)
+source scripts/stage_margin.tcl
+add_setup_uncertainty core_clk [stage_margin cts]
 
 set block [ord::get_db_block]
 file mkdir $results/reports
@@ -223,6 +225,7 @@ dict for {iterm root} $macro_clocks {
 # constraints against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+add_setup_uncertainty core_clk [stage_margin cts]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

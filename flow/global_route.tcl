@@ -5,6 +5,8 @@ source [file join [file dirname $::env(TECH)] after_link.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+source scripts/stage_margin.tcl
+add_setup_uncertainty core_clk [stage_margin global_route]
 
 file mkdir $results/reports
 

@@ -3,6 +3,8 @@ source $::env(TECH)
 read_db $results/pdn.odb
 source [file join [file dirname $::env(TECH)] after_link.tcl]
 read_sdc $::env(SDC)
+source scripts/stage_margin.tcl
+add_setup_uncertainty core_clk [stage_margin place]
 
 set block [ord::get_db_block]
 file mkdir $results/reports

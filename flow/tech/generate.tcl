@@ -167,7 +167,6 @@ foreach name [concat $tap_cell $fill_cells] {
 }
 
 # routing layers
-set lef_text [read_text $tech_lef]
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set power_only_layers {M8 M9}
 # M1 holds the cells' pins, so the router starts on M2 as the kit's own flow does
@@ -175,88 +174,53 @@ set route_bottom M2
 set route_top M7
 set clock_bottom M4
 
-# layer geometry from the technology lef
-set layers {}
-set layer ""
-foreach line [split $lef_text \n] {
-    set line [string trim [regsub {#.*} $line ""]]
-    if {[regexp {^LAYER\s+(\S+)$} $line -> name]} { set layer $name; continue }
-    if {$layer eq ""} continue
-    if {[regexp {^END\s+(\S+)$} $line -> name] && $name eq $layer} { set layer ""; continue }
-    if {[regexp {^TYPE\s+(\S+)\s*;} $line -> type]} { dict set layers $layer type $type }
-    if {[regexp {^DIRECTION\s+(\S+)\s*;} $line -> direction]} { dict set layers $layer direction $direction }
-    if {[regexp {^WIDTH\s+([0-9.]+)\s*;} $line -> width] && ![dict exists $layers $layer width]} {
-        dict set layers $layer width $width
-    }
-    if {[regexp {^PITCH\s+([0-9.]+)} $line -> pitch] && ![dict exists $layers $layer pitch]} {
-        dict set layers $layer pitch $pitch
-    }
-    # M2 keeps a wider first and last track beside the rails, and 36 nm between the others
-    if {[regexp {^PITCH\s+([0-9.]+)\s+FIRSTLASTPITCH} $line -> pitch]} { dict set layers $layer pitch $pitch }
+# layer rc from the correlation table, fitted to the kit's extraction of a routed layout of this block
+package require csv
+set rc_table [file join [file dirname [file normalize [info script]]] rc_table.csv]
+if {![file exists $rc_table]} { fail "missing RC table $rc_table" }
+set rc {}
+set table_lines {}
+foreach line [split [read_text $rc_table] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lappend table_lines $line
+}
+set header [csv::split [lindex $table_lines 0]]
+foreach line [lrange $table_lines 1 end] {
+    set row {}
+    foreach key $header value [csv::split $line] { dict set row $key $value }
+    dict set rc [dict get $row layer] $row
 }
 
-# cut sizes from the default vias
-set cuts {}
-foreach {- cut x0 y0 x1 y1} [regexp -all -inline {LAYER (V[0-9]) ;\s*RECT (\S+) (\S+) (\S+) (\S+) ;\s*END VIA[0-9]+} $lef_text] {
-    dict set cuts $cut [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+proc table_value {name key} {
+    global rc rc_table
+    if {![dict exists $rc $name]} { fail "RC table $rc_table has no row for $name" }
+    set value [dict get $rc $name $key]
+    if {![string is double -strict $value] || $value <= 0} { fail "RC table $rc_table has no $key for $name" }
+    return $value
 }
 
-# stack model: metal thickness twice the minimum width, dielectric to the next layer as thick as the metal,
-# effective copper resistivity with its barrier, low-k dielectric; the correlation run refits each layer
-set resistivity 0.020
-set aspect 2.0
-set permittivity [expr {2.5 * 8.854e-3}]
-
-set rc_rows [list "layer,kind,direction,width_um,pitch_um,thickness_um,resistance_ohm_per_um,capacitance_ff_per_um,via_resistance_ohm"]
 set rc_commands {}
+# M8 and M9 carry only the power grid, which needs their resistance alone
 foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-    if {![dict exists $layers $name width] || ![dict exists $layers $name pitch]} { fail "layer $name lacks width or pitch" }
-    set width [dict get $layers $name width]
-    set pitch [dict get $layers $name pitch]
-    set spacing [expr {$pitch - $width}]
-    set thickness [expr {$aspect * $width}]
-    set height $thickness
-    set resistance [expr {$resistivity / ($width * $thickness)}]
-    # a neighbour on one side at minimum spacing, the layers above and below taken as planes
-    set ground [expr {1.15 * $width / $height + 2.80 * pow($thickness / $height, 0.222)}]
-    set coupling [expr {(0.03 * $width / $height + 0.83 * $thickness / $height - 0.07 * pow($thickness / $height, 0.222))
-                        * pow($spacing / $height, -1.34)}]
-    set capacitance [expr {$permittivity * (2 * $ground + $coupling)}]
-    dict set rc $name [list $resistance $capacitance]
-    lappend rc_rows [format "%s,routing,%s,%.4f,%.4f,%.4f,%.3f,%.4f," $name [string tolower [dict get $layers $name direction]] \
-        $width $pitch $thickness $resistance $capacitance]
-    lappend rc_commands [format "set_layer_rc -layer %s -resistance %.4e -capacitance %.4e" $name [expr {$resistance / 1000.0}] $capacitance]
+    set resistance [table_value $name resistance_ohm_per_um]
+    if {$name in {M8 M9}} {
+        lappend rc_commands [format "set_layer_rc -layer %s -resistance %.4e" $name [expr {$resistance / 1000.0}]]
+        continue
+    }
+    set capacitance [table_value $name capacitance_ff_per_um]
+    lappend rc_commands [format "set_layer_rc -layer %s -resistance %.4e -capacitance %.4e" $name \
+        [expr {$resistance / 1000.0}] $capacitance]
 }
 foreach name {V1 V2 V3 V4 V5 V6 V7 V8} {
-    if {![dict exists $cuts $name]} { fail "no default via has a $name cut" }
-    lassign [dict get $cuts $name] x y
-    set below [dict get $layers M[string index $name 1] width]
-    set resistance [expr {$resistivity * $aspect * $below / ($x * $y)}]
-    lappend rc_rows [format "%s,cut,,%.4f,,%.4f,,,%.3f" $name $x [expr {$aspect * $below}] $resistance]
-    lappend rc_commands [format "set_layer_rc -via %s -resistance %.4e" $name [expr {$resistance / 1000.0}]]
+    lappend rc_commands [format "set_layer_rc -via %s -resistance %.4e" $name [expr {[table_value $name via_resistance_ohm] / 1000.0}]]
+}
+set wire_commands {}
+foreach kind {signal clock} {
+    lappend wire_commands [format "set_wire_rc -%s -resistance %.4e -capacitance %.4e" $kind \
+        [expr {[table_value $kind resistance_ohm_per_um] / 1000.0}] [table_value $kind capacitance_ff_per_um]]
 }
 
-# signal wires average the lower routing layers, clock wires run on M5 and M6
-proc mean_rc {names} {
-    global rc
-    set r 0.0
-    set c 0.0
-    foreach name $names {
-        lassign [dict get $rc $name] resistance capacitance
-        set r [expr {$r + $resistance / [llength $names]}]
-        set c [expr {$c + $capacitance / [llength $names]}]
-    }
-    return [list $r $c]
-}
-lassign [mean_rc {M2 M3 M4 M5}] signal_r signal_c
-lassign [mean_rc {M5 M6}] clock_r clock_c
-set wire_commands [list \
-    [format "set_wire_rc -signal -resistance %.4e -capacitance %.4e" [expr {$signal_r / 1000.0}] $signal_c] \
-    [format "set_wire_rc -clock -resistance %.4e -capacitance %.4e" [expr {$clock_r / 1000.0}] $clock_c]]
-lappend rc_rows [format "signal,mean,,,,,%.3f,%.4f," $signal_r $signal_c]
-lappend rc_rows [format "clock,mean,,,,,%.3f,%.4f," $clock_r $clock_c]
-
-write_if_changed [file join $out rc.csv] "[join $rc_rows \n]\n"
+write_if_changed [file join $out rc.csv] "# $generated, values of flow/tech/rc_table.csv\n[join $table_lines \n]\n"
 write_if_changed [file join $out rc.tcl] "# $generated\n[join [concat $rc_commands $wire_commands] \n]\n"
 
 # the layout's set-up

@@ -1,0 +1,115 @@
+RC_DIR ?= $(BUILD)/rc
+RC_TABLE ?= flow/tech/rc_table.csv
+RC_ROUTED ?= $(LAYOUT)/detail_route.odb
+MARGIN_ROUTED ?= $(LAYOUT)/final.odb
+RC_ENDPOINTS ?= 200
+RC_RUN ?= $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
+STAGE_MARGINS ?= flow/stage_margins.tcl
+RC_KIT_DIR = $(FLOW_HOME)/platforms/asap7
+RC_LEFS = $(RC_KIT_DIR)/lef/asap7_tech_1x_201209.lef
+
+# the three stages repair with their margins
+$(LAYOUT)/place.inputs $(LAYOUT)/cts.inputs $(LAYOUT)/global_route.inputs: $(STAGE_MARGINS) scripts/stage_margin.tcl
+
+.PHONY: rc-table rc-check rc-check-bad stage-margins margin-check margin-check-bad
+
+# Extraction of a routed database, with its worst endpoints. It reads the layout as it stands and builds
+# nothing, and runs again whenever the database or the set-up is newer than its last result.
+define rc_extract
+	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
+	@test -f $(1) || { echo "rc: no $(1)"; exit 1; }
+	@test -f $(TECH) || { echo "rc: no $(TECH)"; exit 1; }
+	@mkdir -p $(2)
+	@if test $(2)/routed.spef -nt $(1) -a $(2)/routed.spef -nt $(TECH) -a $(2)/routed.spef -nt scripts/rc_extract.tcl; then \
+	    echo "rc: extraction of $(1) is up to date"; \
+	else \
+	    rm -f $(2)/routed.spef; \
+	    echo "RC_ROUTED=$(1) RC_OUT=$(2) $(PNR) scripts/rc_extract.tcl"; \
+	    RC_ROUTED=$(1) RC_OUT=$(2) RC_ENDPOINTS=$(RC_ENDPOINTS) $(PNR) scripts/rc_extract.tcl > $(2)/extract.log 2>&1 || \
+	        { tail -5 $(2)/extract.log; rm -f $(2)/routed.spef; exit 1; }; \
+	fi
+	@grep '^rc_extract:' $(2)/extract.log
+endef
+
+# slack of the listed endpoints at the end of a stage; $(3) is the added uncertainty
+define stage_slack
+	@mkdir -p $(RC_DIR)/stages
+	STAGE=$(1) STAGE_DB=$(LAYOUT)/$(1).odb STAGE_ENDPOINTS=$(2)/endpoints.tsv STAGE_MARGIN=$(3) \
+	    STAGE_OUT=$(RC_DIR)/stages/$(1)_$(3).tsv $(PNR) scripts/stage_slack.tcl > $(RC_DIR)/stages/$(1)_$(3).log 2>&1 || \
+	    { tail -5 $(RC_DIR)/stages/$(1)_$(3).log; exit 1; }
+	@grep '^stage_slack:' $(RC_DIR)/stages/$(1)_$(3).log
+endef
+
+margin_of = $(shell sed -n 's/^set stage_margins($(1)) \([0-9.]*\)$$/\1/p' $(STAGE_MARGINS))
+
+.PHONY: rc-extract-routed rc-extract-final
+rc-extract-routed:
+	$(call rc_extract,$(RC_ROUTED),$(RC_DIR)/routed)
+
+rc-extract-final:
+	$(call rc_extract,$(MARGIN_ROUTED),$(RC_DIR)/final)
+
+# Writes the committed RC table from this build's routed layout and the extractions kept in RC_TABLE_POOL
+# (folders of routed.def and routed.spef from earlier layouts), fitted together.
+RC_TABLE_POOL ?=
+rc-table: rc-extract-routed
+	$(PYTHON_EXE) scripts/rc_fit.py table --layout $(RC_DIR)/routed/routed.def $(RC_DIR)/routed/routed.spef \
+	    $(foreach folder,$(RC_TABLE_POOL),--layout $(folder)/routed.def $(folder)/routed.spef) --lef $(RC_LEFS) \
+	    --rules $(RC_KIT_DIR)/rcx_patterns.rules --set-rc $(RC_KIT_DIR)/setRC.tcl \
+	    --run "$(notdir $(RC_ROUTED)) of $(RC_RUN)" --output $(RC_TABLE)
+
+# the build's layer values against a fresh fit, then global-route slack against extracted slack
+rc-check: rc-extract-routed
+	@status=0; \
+	$(PYTHON_EXE) scripts/rc_fit.py check --layout $(RC_DIR)/routed/routed.def $(RC_DIR)/routed/routed.spef --lef $(RC_LEFS) \
+	    --table $(TECH_DIR)/rc.csv || status=1; \
+	$(MAKE) --no-print-directory rc-gr-slack || status=1; \
+	test $$status -eq 0
+
+.PHONY: rc-gr-slack
+rc-gr-slack: rc-extract-routed
+	$(call stage_slack,global_route,$(RC_DIR)/routed,0)
+	$(PYTHON_EXE) scripts/stage_margins.py correlate --extracted $(RC_DIR)/routed/endpoints.tsv \
+	    --stage global_route=$(RC_DIR)/stages/global_route_0.tsv
+
+# a table with every capacitance 20% high must fail the layer comparison
+rc-check-bad: rc-extract-routed
+	@mkdir -p $(RC_DIR)/bad
+	$(PYTHON_EXE) tests/cases/rc_table_scaled.py $(TECH_DIR)/rc.csv $(RC_DIR)/bad/rc_table.csv 1.2
+	@$(PYTHON_EXE) scripts/rc_fit.py check --layout $(RC_DIR)/routed/routed.def $(RC_DIR)/routed/routed.spef --lef $(RC_LEFS) \
+	    --table $(RC_DIR)/bad/rc_table.csv > $(RC_DIR)/bad/rc_check.log 2>&1; status=$$?; \
+	grep '^rc_fit: \(PASS\|FAIL\)' $(RC_DIR)/bad/rc_check.log; \
+	test $$status -ne 0 && grep -Eq '^rc_fit: FAIL, [0-9]+ figures outside 5%: M2 C fF/um \+[0-9.]+%' $(RC_DIR)/bad/rc_check.log
+
+# measures each stage's shift against the routed layout and writes the committed margin table
+stage-margins: rc-extract-final
+	$(call stage_slack,place,$(RC_DIR)/final,0)
+	$(call stage_slack,cts,$(RC_DIR)/final,0)
+	$(call stage_slack,global_route,$(RC_DIR)/final,0)
+	$(PYTHON_EXE) scripts/stage_margins.py table --extracted $(RC_DIR)/final/endpoints.tsv \
+	    --stage place=$(RC_DIR)/stages/place_0.tsv --stage cts=$(RC_DIR)/stages/cts_0.tsv \
+	    --stage global_route=$(RC_DIR)/stages/global_route_0.tsv --run "$(notdir $(MARGIN_ROUTED)) of $(RC_RUN)" \
+	    --output $(STAGE_MARGINS)
+
+# each stage with its margin, against the routed layout
+margin-check: rc-extract-final
+	@test -f $(STAGE_MARGINS) || { echo "margin-check: no $(STAGE_MARGINS)"; exit 1; }
+	@for stage in place cts global_route; do \
+	    grep -Eq "^set stage_margins\($$stage\) [0-9.]+$$" $(STAGE_MARGINS) || \
+	        { echo "margin-check: $(STAGE_MARGINS) has no margin for $$stage"; exit 1; }; done
+	$(call stage_slack,place,$(RC_DIR)/final,$(call margin_of,place))
+	$(call stage_slack,cts,$(RC_DIR)/final,$(call margin_of,cts))
+	$(call stage_slack,global_route,$(RC_DIR)/final,$(call margin_of,global_route))
+	$(PYTHON_EXE) scripts/stage_margins.py check --extracted $(RC_DIR)/final/endpoints.tsv \
+	    --stage place=$(RC_DIR)/stages/place_$(call margin_of,place).tsv \
+	    --stage cts=$(RC_DIR)/stages/cts_$(call margin_of,cts).tsv \
+	    --stage global_route=$(RC_DIR)/stages/global_route_$(call margin_of,global_route).tsv
+
+# a table of zero margins must fail where a stage reads more than 20 ps better than extraction
+margin-check-bad: rc-extract-final
+	@mkdir -p $(RC_DIR)/bad
+	@$(MAKE) --no-print-directory margin-check STAGE_MARGINS=tests/cases/stage_margins_zero.tcl \
+	    > $(RC_DIR)/bad/margin_check.log 2>&1; status=$$?; \
+	grep '^stage_margins: \(PASS\|FAIL\)' $(RC_DIR)/bad/margin_check.log; \
+	test $$status -ne 0 && grep -Eq '^stage_margins: FAIL, [0-9]+ endpoints more than 20 ps better than extraction' \
+	    $(RC_DIR)/bad/margin_check.log

@@ -1,0 +1,397 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import re
+import sys
+
+import numpy
+
+METALS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+CUTS = ["V1", "V2", "V3", "V4", "V5", "V6"]
+KIT_METALS = ["M1", "M8", "M9"]
+KIT_CUTS = ["V7", "V8"]
+LIMIT_PCT = 5.0
+
+
+def fail(message):
+    print(f"rc_fit: FAIL, {message}")
+    sys.exit(1)
+
+
+def lef_vias(paths):
+    vias = {}
+    for path in paths:
+        name = None
+        layer = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "VIA" and len(words) >= 2:
+                    name, layer = words[1], None
+                    vias[name] = [None, 0]
+                elif name and words[0] == "LAYER":
+                    layer = words[1]
+                elif name and words[0] == "RECT" and layer and re.fullmatch(r"V\d", layer):
+                    vias[name] = [layer, vias[name][1] + 1]
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return {name: tuple(value) for name, value in vias.items() if value[0]}
+
+
+def def_vias(text):
+    vias = {}
+    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
+    if not section:
+        return vias
+    for entry in section.group(1).split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        name = words[1]
+        cut = None
+        count = 0
+        if "LAYERS" in words:
+            cut = words[words.index("LAYERS") + 2]
+            count = 1
+            if "ROWCOL" in words:
+                index = words.index("ROWCOL")
+                count = int(words[index + 1]) * int(words[index + 2])
+        else:
+            for index, word in enumerate(words):
+                if word == "RECT" and re.fullmatch(r"V\d", words[index + 1]):
+                    cut = words[index + 1]
+                    count += 1
+        if cut:
+            vias[name] = (cut, count)
+    return vias
+
+
+def read_def(path, lefs):
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    vias = lef_vias(lefs)
+    vias.update(def_vias(text))
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        fail(f"no NETS section in {path}")
+    nets = {}
+    unknown = set()
+    for entry in section.group(1).split(" ;\n"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        net = {"name": words[1], "use": "SIGNAL", "ndr": False,
+               "length": dict.fromkeys(METALS + KIT_METALS, 0.0), "vias": dict.fromkeys(CUTS + KIT_CUTS, 0.0)}
+        layer = None
+        last = None
+        index = 2
+        while index < len(words):
+            word = words[index]
+            if word == "+" and index + 1 < len(words):
+                key = words[index + 1]
+                if key == "USE":
+                    net["use"] = words[index + 2]
+                elif key == "NONDEFAULTRULE":
+                    net["ndr"] = True
+                if key in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                    layer = words[index + 2]
+                    last = None
+                    index += 3
+                    continue
+                index += 2
+                continue
+            if word == "NEW":
+                layer = words[index + 1]
+                last = None
+                index += 2
+                continue
+            if word == "RECT":
+                # patches, which extraction leaves out
+                index += 7
+                continue
+            if word == "(" and layer:
+                x, y = words[index + 1], words[index + 2]
+                close = words.index(")", index)
+                x = last[0] if x == "*" else float(x)
+                y = last[1] if y == "*" else float(y)
+                if last is not None and layer in net["length"]:
+                    net["length"][layer] += (abs(x - last[0]) + abs(y - last[1])) / units
+                last = (x, y)
+                index = close + 1
+                continue
+            if layer and last is not None and word not in ("MASK", "TAPER", "STYLE", "TAPERRULE", "VIRTUAL"):
+                if word in vias:
+                    cut, count = vias[word]
+                    if cut in net["vias"]:
+                        net["vias"][cut] += 1.0 / count
+                elif not re.fullmatch(r"[-\d.]+", word):
+                    unknown.add(word)
+            index += 1
+        nets[net["name"]] = net
+    if unknown:
+        fail(f"unknown via or keyword in {path}: {' '.join(sorted(unknown)[:5])}")
+    return nets
+
+
+def read_spef(path):
+    names = {}
+    totals = {}
+    scale_c = {"PF": 1000.0, "FF": 1.0}
+    scale_r = {"OHM": 1.0, "KOHM": 1000.0}
+    c_unit = r_unit = None
+    with open(path) as spef:
+        net = None
+        section = None
+        for line in spef:
+            if line.startswith("*C_UNIT"):
+                words = line.split()
+                c_unit = float(words[1]) * scale_c[words[2].upper()]
+            elif line.startswith("*R_UNIT"):
+                words = line.split()
+                r_unit = float(words[1]) * scale_r[words[2].upper()]
+            elif line.startswith("*D_NET"):
+                words = line.split()
+                name = words[1]
+                net = names.get(name[1:], name) if name.startswith("*") else name
+                totals[net] = [float(words[2]) * c_unit, 0.0]
+            elif line.startswith("*RES"):
+                section = "res"
+            elif line.startswith("*END"):
+                net = section = None
+            elif line.startswith("*CONN") or line.startswith("*CAP"):
+                section = None
+            elif line.startswith("*") and net is None and re.match(r"\*\d+ ", line):
+                key, value = line.split(None, 1)
+                names[key[1:]] = value.strip()
+            elif section == "res" and net is not None:
+                words = line.split()
+                if len(words) == 4:
+                    totals[net][1] += float(words[3]) * r_unit
+    if c_unit is None or r_unit is None:
+        fail(f"no units in {path}")
+    return totals
+
+
+def solve(rows, values, weights):
+    matrix = numpy.array(rows) * weights[:, None]
+    target = numpy.array(values) * weights
+    solution, residual, rank, _ = numpy.linalg.lstsq(matrix, target, rcond=None)
+    if rank < matrix.shape[1]:
+        fail(f"the fit is underdetermined (rank {rank} of {matrix.shape[1]})")
+    # standard error of each coefficient
+    dof = max(1, matrix.shape[0] - matrix.shape[1])
+    sigma2 = float(numpy.sum((matrix @ solution - target) ** 2)) / dof
+    covariance = sigma2 * numpy.linalg.inv(matrix.T @ matrix)
+    return solution, numpy.sqrt(numpy.diag(covariance))
+
+
+def fit(layouts, lefs):
+    signal = []
+    clock_length = dict.fromkeys(METALS, 0.0)
+    for def_path, spef_path in layouts:
+        nets = read_def(def_path, lefs)
+        totals = read_spef(spef_path)
+        unmatched = 0
+        for name, net in nets.items():
+            wire = sum(net["length"][layer] for layer in METALS)
+            if net["use"] in ("POWER", "GROUND") or wire <= 0:
+                continue
+            if name not in totals:
+                unmatched += 1
+                continue
+            if net["use"] == "CLOCK" or net["ndr"]:
+                for layer in METALS:
+                    clock_length[layer] += net["length"][layer]
+                continue
+            signal.append((net, totals[name]))
+        if unmatched:
+            fail(f"{unmatched} routed nets of {def_path} have no parasitics in {spef_path}")
+    if len(signal) < 10 * (len(METALS) + len(CUTS)):
+        fail(f"only {len(signal)} signal nets to fit")
+    lengths = numpy.array([[net["length"][layer] for layer in METALS] for net, _ in signal])
+    cuts = numpy.array([[net["vias"][cut] for cut in CUTS] for net, _ in signal])
+    capacitance = numpy.array([total[0] for _, total in signal])
+    resistance = numpy.array([total[1] for _, total in signal])
+    used = lengths.sum(axis=0)
+    for layer, length in zip(METALS, used):
+        if length <= 0:
+            fail(f"no signal wire on {layer} to fit")
+    for cut, count in zip(CUTS, cuts.sum(axis=0)):
+        if count <= 0:
+            fail(f"no signal via on {cut} to fit")
+
+    # variance of a net's total grows with its length, so each net weighs by the inverse
+    weights = 1.0 / numpy.sqrt(lengths.sum(axis=1))
+    c_fit, c_error = solve(lengths, capacitance, weights)
+    r_fit, r_error = solve(numpy.hstack([lengths, cuts]), resistance, weights)
+    result = {"nets": len(signal), "layers": {}}
+    for index, layer in enumerate(METALS):
+        result["layers"][layer] = {"r": r_fit[index], "r_error": r_error[index], "c": c_fit[index],
+                                   "c_error": c_error[index], "length": used[index]}
+    for index, cut in enumerate(CUTS):
+        column = len(METALS) + index
+        result["layers"][cut] = {"via": r_fit[column], "via_error": r_error[column],
+                                 "count": float(cuts[:, index].sum())}
+    result["usage"] = {"signal": dict(zip(METALS, used)), "clock": clock_length}
+    result["m1"] = sum(net["length"]["M1"] for net, _ in signal)
+    result["extracted"] = {"c": float(capacitance.sum()), "r": float(resistance.sum())}
+    result["lengths"] = lengths
+    result["cuts"] = cuts
+    return result
+
+
+def kit_values(rules, set_rc):
+    values = {}
+    text = open(rules).read()
+    for layer in KIT_METALS:
+        number = layer[1:]
+        match = re.search(rf"^Metal {number} RESOVER 0\s*\nDIST count \d+ width \S+\s*\n\S+ \S+ \S+ (\S+)", text, re.M)
+        if not match:
+            fail(f"no resistance of {layer} in {rules}")
+        values[layer] = float(match.group(1)) * 1000.0
+    text = open(set_rc).read()
+    for cut in KIT_CUTS:
+        match = re.search(rf"^set_layer_rc -via {cut} -resistance (\S+)", text, re.M)
+        if not match:
+            fail(f"no resistance of {cut} in {set_rc}")
+        values[cut] = float(match.group(1)) * 1000.0
+    return values
+
+
+def usage_mean(result, usage):
+    total = sum(usage.values())
+    if total <= 0:
+        fail("no wire to average")
+    r = sum(result["layers"][layer]["r"] * length for layer, length in usage.items()) / total
+    c = sum(result["layers"][layer]["c"] * length for layer, length in usage.items()) / total
+    return r, c
+
+
+def write_table(args):
+    result = fit(args.layout, args.lef)
+    kit = kit_values(args.rules, args.set_rc)
+    rows = []
+    for layer in METALS:
+        value = result["layers"][layer]
+        rows.append([layer, "routing", f"{value['r']:.3f}", f"{value['c']:.4f}", "", "fit",
+                     f"{value['length']:.0f}", f"{100 * value['r_error'] / value['r']:.2f}",
+                     f"{100 * value['c_error'] / value['c']:.2f}"])
+    for cut in CUTS:
+        value = result["layers"][cut]
+        rows.append([cut, "cut", "", "", f"{value['via']:.3f}", "fit", f"{value['count']:.0f}",
+                     f"{100 * value['via_error'] / value['via']:.2f}", ""])
+    # the router starts on M2, so M1 holds pins alone and takes M2's capacitance, at the same width and pitch
+    if result["m1"] > 0:
+        fail(f"{result['m1']:.1f} um of signal wire on M1, which the table does not fit")
+    for layer in KIT_METALS:
+        capacitance = f"{result['layers']['M2']['c']:.4f}" if layer == "M1" else ""
+        source = "kit rules (C as M2)" if layer == "M1" else "kit rules"
+        rows.append([layer, "routing", f"{kit[layer]:.3f}", capacitance, "", source, "0", "", ""])
+    for cut in KIT_CUTS:
+        rows.append([cut, "cut", "", "", f"{kit[cut]:.3f}", "kit setRC", "", "", ""])
+    for kind in ("signal", "clock"):
+        r, c = usage_mean(result, result["usage"][kind])
+        rows.append([kind, "mean", f"{r:.3f}", f"{c:.4f}", "", f"{kind} net usage",
+                     f"{sum(result['usage'][kind].values()):.0f}", "", ""])
+    with open(args.output, "w", newline="") as handle:
+        handle.write(f"# generated by scripts/rc_fit.py from the OpenRCX extraction of {args.run}, "
+                     f"{result['nets']} signal nets in {len(args.layout)} layouts; do not edit\n")
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(["layer", "kind", "resistance_ohm_per_um", "capacitance_ff_per_um", "via_resistance_ohm",
+                         "source", "length_um_or_vias", "r_error_pct", "c_error_pct"])
+        writer.writerows(rows)
+    print(f"rc_fit: {args.output} written from {result['nets']} signal nets in {len(args.layout)} layouts")
+
+
+def read_table(path):
+    table = {}
+    with open(path) as handle:
+        lines = [line for line in handle if not line.startswith("#")]
+    for row in csv.DictReader(lines):
+        table[row["layer"]] = row
+    return table
+
+
+def number(row, key, path, layer):
+    try:
+        return float(row[key])
+    except (KeyError, TypeError, ValueError):
+        fail(f"{path} has no {key} for {layer}")
+
+
+def check(args):
+    table = read_table(args.table)
+    for name in METALS + CUTS + KIT_METALS + KIT_CUTS:
+        if name not in table:
+            fail(f"{args.table} has no row for {name}")
+    if len(args.layout) != 1:
+        fail("the check takes one layout")
+    result = fit(args.layout, args.lef)
+    misses = []
+    print(f"rc_fit: {result['nets']} signal nets of {args.layout[0][0]} fitted against {args.table}")
+    if result["m1"] > 0:
+        misses.append(f"M1 carries {result['m1']:.1f} um of signal wire, not fitted")
+    else:
+        print("rc_fit: M1 not compared, it carries no signal wire in this layout")
+    print(f"{'layer':6} {'quantity':18} {'table':>10} {'extracted':>10} {'error':>8} {'diff':>8}")
+    for layer in METALS:
+        fitted = result["layers"][layer]
+        for key, label, unit, error in (("resistance_ohm_per_um", "R ohm/um", "r", "r_error"),
+                                        ("capacitance_ff_per_um", "C fF/um", "c", "c_error")):
+            flow = number(table[layer], key, args.table, layer)
+            diff = 100.0 * (flow - fitted[unit]) / fitted[unit]
+            print(f"{layer:6} {label:18} {flow:10.4f} {fitted[unit]:10.4f} {100 * fitted[error] / fitted[unit]:7.2f}% "
+                  f"{diff:+7.2f}%")
+            if abs(diff) > LIMIT_PCT:
+                misses.append(f"{layer} {label} {diff:+.1f}%")
+    for cut in CUTS:
+        fitted = result["layers"][cut]
+        flow = number(table[cut], "via_resistance_ohm", args.table, cut)
+        diff = 100.0 * (flow - fitted["via"]) / fitted["via"]
+        print(f"{cut:6} {'R ohm/via':18} {flow:10.3f} {fitted['via']:10.3f} "
+              f"{100 * fitted['via_error'] / fitted['via']:7.2f}% {diff:+7.2f}%")
+        if abs(diff) > LIMIT_PCT:
+            misses.append(f"{cut} R ohm/via {diff:+.1f}%")
+
+    # whole-design totals with the table's values on this layout's wires
+    c_table = numpy.array([number(table[layer], "capacitance_ff_per_um", args.table, layer) for layer in METALS])
+    r_table = numpy.array([number(table[layer], "resistance_ohm_per_um", args.table, layer) for layer in METALS]
+                          + [number(table[cut], "via_resistance_ohm", args.table, cut) for cut in CUTS])
+    c_total = float((result["lengths"] @ c_table).sum())
+    r_total = float((numpy.hstack([result["lengths"], result["cuts"]]) @ r_table).sum())
+    for label, estimate, extracted in (("total C fF", c_total, result["extracted"]["c"]),
+                                       ("total R ohm", r_total, result["extracted"]["r"])):
+        diff = 100.0 * (estimate - extracted) / extracted
+        print(f"{'all':6} {label:18} {estimate:10.4g} {extracted:10.4g} {'':8} {diff:+7.2f}%")
+        if abs(diff) > LIMIT_PCT:
+            misses.append(f"{label} {diff:+.1f}%")
+    if misses:
+        print(f"rc_fit: FAIL, {len(misses)} figures outside {LIMIT_PCT:.0f}%: {', '.join(misses)}")
+        sys.exit(1)
+    print(f"rc_fit: PASS, every layer within {LIMIT_PCT:.0f}% of extraction")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="per-layer wire RC fitted to an OpenRCX extraction")
+    commands = parser.add_subparsers(dest="command", required=True)
+    for name in ("table", "check"):
+        command = commands.add_parser(name)
+        command.add_argument("--layout", nargs=2, action="append", required=True, metavar=("DEF", "SPEF"))
+        command.add_argument("--lef", nargs="+", required=True)
+    commands.choices["table"].add_argument("--rules", required=True)
+    commands.choices["table"].add_argument("--set-rc", required=True)
+    commands.choices["table"].add_argument("--run", required=True)
+    commands.choices["table"].add_argument("--output", required=True)
+    commands.choices["check"].add_argument("--table", required=True)
+    args = parser.parse_args()
+    try:
+        write_table(args) if args.command == "table" else check(args)
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        fail(f"{type(error).__name__}: {error}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,70 @@
+source flow/settings.tcl
+source $::env(TECH)
+
+set stage $::env(STAGE)
+set database $::env(STAGE_DB)
+set endpoints $::env(STAGE_ENDPOINTS)
+set out $::env(STAGE_OUT)
+set margin [expr {[info exists ::env(STAGE_MARGIN)] ? $::env(STAGE_MARGIN) : 0}]
+if {$stage ni {place cts global_route}} {
+  error "stage_slack: unknown stage $stage"
+}
+
+read_db $database
+source [file join [file dirname $::env(TECH)] after_link.tcl]
+
+# timing as the stage sees it at its end
+if {$stage eq "place"} {
+  read_sdc $::env(SDC)
+  set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+} else {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+source scripts/stage_margin.tcl
+add_setup_uncertainty core_clk $margin
+if {$stage eq "cts"} {
+  set_wire_rc -clock -layer $cts(wire_layer)
+}
+if {$stage eq "global_route"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+puts [format "stage_slack: %s with %.1f ps added uncertainty, worst setup slack %.1f ps at ss" \
+  $stage $margin [sta::worst_slack -max -corner ss]]
+
+# each listed endpoint by its exact name
+set input [open $endpoints]
+set output [open $out w]
+puts $output "# setup slack at ss at the end of $stage ($database, $margin ps added uncertainty), written by scripts/stage_slack.tcl"
+set missing 0
+foreach line [split [read $input] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set name [lindex [split $line \t] 0]
+  set objects [get_pins -quiet $name]
+  if {[llength $objects] == 0} {
+    set objects [get_ports -quiet $name]
+  }
+  set found [lmap object $objects {expr {[get_full_name $object] eq $name ? $object : [continue]}}]
+  set slack missing
+  if {[llength $found] == 1} {
+    set paths [find_timing_paths -to [lindex $found 0] -path_delay max -corner ss -group_path_count 1]
+    if {$paths eq {}} {
+      set slack unconstrained
+    } else {
+      set slack [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+      set slack [format %.3f $slack]
+    }
+  }
+  if {![string is double $slack]} {
+    incr missing
+  }
+  puts $output "$name\t$slack"
+}
+close $input
+close $output
+puts "stage_slack: $missing endpoints not found or not constrained in $stage"
