@@ -171,8 +171,27 @@ bench:
 early: $(LAYOUT)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/place.def
 
+# The whole sign-off: the layout from synthesis to GDS, the sign-off command over every mode and corner, and the
+# project's own checks with their bad cases. Every step runs, and the summary counts the ones that failed.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+SIGNOFF_OWN_CHECKS ?= checks checks-bad clock-report clock-report-bad check-floorplan check-floorplan-bad \
+    rc-check rc-check-bad margin-check margin-check-bad views views-check views-check-bad
+
 signoff:
-	signoff run $(SIGNOFF_CONFIG)
+	@$(MAKE) --no-print-directory finish final-picture || { echo "signoff: the layout did not build"; exit 1; }
+	@passed=0; failed=0; failures=""; \
+	echo "== signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log; \
+	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(BUILD)/signoff.log | tail -1); \
+	if test "$${verdict%% *}" = SIGNOFF -a "$$(echo $$verdict | cut -d' ' -f2)" = PASS; then passed=1; \
+	else failed=1; failures="\n  sign-off command: $${verdict:-no verdict}"; fi; \
+	for step in $(foreach check,$(SIGNOFF_OWN_CHECKS),"$(MAKE) --no-print-directory $(check)"); do \
+	    echo "== $$step"; \
+	    if $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures\n  $$step"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 || { printf "signoff: failed:$$failures\n"; exit 1; }
 
 ci:
 	@passed=0; failed=0; \
