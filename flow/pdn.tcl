@@ -26,12 +26,12 @@ dict for {layer_name strap} $pdn(strap) {
     -width [dict get $strap width] -spacing [dict get $strap spacing] \
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-# wider cut pitches keep the stacked vias to M8 and M9 within the via spacing rules
-dict for {layers cut_pitch} $pdn(cut_pitch) {
-  add_pdn_connect -grid core -layers $layers -cut_pitch $cut_pitch
+foreach layers $pdn(connect) {
+  set options {}
+  if {[dict exists $pdn(cut_pitch) $layers]} {
+    set options [list -cut_pitch [dict get $pdn(cut_pitch) $layers]]
+  }
+  add_pdn_connect -grid core -layers $layers {*}$options
 }
 
 # macro pins

@@ -40,16 +40,20 @@ set pins(track_share) 0.25
 
 # power grid
 set pdn(rail_width) 0.018
-# M8 straps of either net fall in the same place of the 5.4 um M6 pattern, clear of its straps, so
-# the stacked vias from M5 never cross an M6 strap of the other net
+# M7 carries signals too, so its straps come as one adjacent pair every 21.6 um
 set pdn(strap) {
   M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
   M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+  M7 {width 0.544 spacing 0.096 pitch 21.6 offset 2.504}
   M8 {width 1.6 spacing 9.2 pitch 21.6 offset 2.0}
   M9 {width 1.6 spacing 9.2 pitch 21.6 offset 2.0}
 }
+# layer pairs joined by vias, from the rails to the pins
+set pdn(connect) {{M1 M2} {M2 M5} {M5 M6} {M6 M7} {M7 M8} {M8 M9}}
+# The default V6 arrays leave 34 nm between cuts, and the rules ask for 45. The wider V8 pitch keeps
+# every via of the database in the GDS.
 set pdn(cut_pitch) {
-  {M5 M8} {0.32 0.32}
+  {M6 M7} 0.078
   {M8 M9} 0.114
 }
 # values of the kit's extraction rules, used only where the technology set-up gives M8 and M9 none
