@@ -7,6 +7,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source scripts/stage_margin.tcl
 add_setup_uncertainty core_clk [stage_margin global_route]
+source scripts/rc_gr_correction.tcl
 
 file mkdir $results/reports
 
@@ -21,6 +22,12 @@ dict for {layers adjustment} $route(adjustment) {
 # Edges over the adjusted capacity that still have free tracks are counted below and let pass.
 global_route -congestion_iterations $route(congestion_iterations) \
   -congestion_report_file $results/reports/global_route_first.rpt
+
+# estimate
+# The global routes are some 10% longer than the routed wires and lie on other layers, so the estimate
+# scales each layer's values by its routed length over its global-route length. set_layer_rc also writes
+# the layers of the database, where the routers read them, so both routers work with the set-up's values.
+estimate_layer_values flow/gr_length_table.csv
 estimate_parasitics -global_routing
 puts [format "global route: worst setup slack %.1f ps, worst hold slack %.1f ps before repair" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
@@ -43,8 +50,10 @@ if {$markers ne "NULL"} {
   odb::dbMarkerCategory_destroy $markers
 }
 file delete $results/reports/global_route_congestion.rpt
+estimate_layer_values
 global_route -congestion_iterations $route(congestion_iterations) \
   -congestion_report_file $results/reports/global_route_congestion.rpt
+estimate_layer_values flow/gr_length_table.csv
 set overflow 0
 if {[file exists $results/reports/global_route_congestion.rpt]} {
   set report [open $results/reports/global_route_congestion.rpt]
@@ -85,6 +94,9 @@ report_checks -path_delay max -group_path_count 20 -format full_clock -fields {s
 report_checks -path_delay min -group_path_count 20 -format full_clock > $results/reports/global_route_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/global_route_electrical.rpt
 report_design_area
+
+# set-up values for the detailed router
+estimate_layer_values
 
 write_guides $results/global_route.guide
 write_db $results/global_route.odb

@@ -349,3 +349,327 @@ clock tree stage prices its wires by M5's row. Hold slack was not correlated. Th
 checked at the one corner that the kit's rules describe, and the fast corner reads the same SPEF. Extracted
 slack in this record is the flow's own OpenRCX extraction of the final database. Sign-off's extraction is
 compared with it only through the worst slack above.
+
+Clock gate advance and global-route lengths, runs 5 to 11
+----------------------------------------------------------
+
+Runs 5 to 11 used the flow of 92f2c79 (band heights from unit areas, scan trunk fix, fitted RC table) at
+four threads. Run 5 is that flow as committed, with the margins of run 3. Each later run changes only the
+margin table, the clock gate advances and the global-route estimate. Run 8 is a trial whose placement and
+clock tree margins were set by hand. Runs 9 and 11 share placement and clock tree with run 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - margins (ps), place, cts, global route
+     - clock gate advances
+     - global-route estimate
+   * - 5
+     - 235, 35, 5
+     - none
+     - set-up values
+   * - 6
+     - 300, 85, 0 (generated on run 5)
+     - measured on run 5
+     - set-up values
+   * - 7
+     - 355, 110, 0 (generated on run 6)
+     - measured on run 6
+     - length factors of run 6, left in the database
+   * - 8
+     - 0, 35, 0 (trial)
+     - measured on run 6
+     - as run 7
+   * - 9
+     - 355, 110, 0
+     - as run 7
+     - as run 7, global router given the set-up's values
+   * - 10
+     - 330, 50, 0 (generated on run 7)
+     - measured on run 7
+     - as run 9
+   * - 11
+     - 355, 110, 0 (the committed table)
+     - as run 7
+     - length factors of run 6, estimate only
+
+Clock gate advance
+~~~~~~~~~~~~~~~~~~
+
+``make rc-clock-gates`` times the extracted final database with propagated clocks at SS and reads the late
+rising arrival of core_clk at every register (gates and macros left out) and at each gate's CLK pin. On
+run 5 the 11,109 registers had a mean arrival of 239.6 ps, and the 94 gates were ahead of it by 52.0 to
+105.8 ps (mean 73.3 ps, standard deviation 18.6 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - count
+     - advance on run 5 (ps)
+   * - walkers
+     - 24
+     - 94.3 to 105.8
+   * - miss queue entries
+     - 48
+     - 56.5 to 100.1
+   * - context registers
+     - 16
+     - 52.0 to 59.4
+   * - TLB ways
+     - 6
+     - 56.4 to 64.0
+
+The spread of 54 ps is wider than the 20 ps that a stage may read better than extraction, so each gate
+keeps its own figure. The margin generator writes them into the margin table, and placement gives each
+gate's CLK pin a clock latency of minus its advance. Latency on a pin also carries on to the pins behind
+it, so the gated output GCLK gets a latency of 0. A probe on the placed database of run 5 with ideal clocks
+and -100 ps on every CLK pin moved 8,312 endpoints and 5 ports without the GCLK setting. With it, exactly
+the 94 gate-enable checks moved, each by -100.0 ps, and no port or other endpoint moved. The committed
+advances, measured on run 6, run from 45.8 to 115.4 ps.
+
+Stage shifts
+~~~~~~~~~~~~
+
+Each stage was timed at its own margin against the final extraction of the same run (``make
+margin-check``), in ps. Run 5 was measured at zero margin with the advances of run 5, as the generator
+does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placement, mean and range
+     - clock tree, mean and range
+     - global route, mean and range
+     - endpoints over 20 ps
+   * - 5 (at 0)
+     - +250.1, +201.4 to +312.5
+     - +31.5, -83.3 to +95.9
+     - -22.9, -66.9 to +4.7
+     - not checked
+   * - 6
+     - -13.0, -74.4 to +67.3
+     - -37.4, -97.8 to +36.5
+     - -30.6, -76.2 to -11.5
+     - 27 (FAIL)
+   * - 7
+     - -128.0, -174.5 to -11.1
+     - -101.9, -134.8 to -47.6
+     - -12.8, -48.2 to +6.7
+     - 0 (PASS)
+   * - 8
+     - +136.5, +48.0 to +285.8
+     - -8.9, -61.3 to +51.1
+     - +5.1, -17.5 to +34.7
+     - 243 (FAIL)
+   * - 9
+     - -133.1, -169.9 to -66.5
+     - -101.1, -127.2 to -74.3
+     - -14.5, -46.4 to +2.5
+     - 0 (PASS)
+   * - 10
+     - -57.9, -109.8 to +75.2
+     - +1.8, -110.3 to +68.9
+     - -6.8, -35.9 to +22.0
+     - 48 (FAIL)
+   * - 11
+     - -133.3, -168.7 to -65.5
+     - -100.8, -128.5 to -73.5
+     - -14.1, -47.3 to +2.9
+     - 0 (PASS)
+
+On run 6 the check failed at u_way_2m_0.u_way.u_macro/ce_in (+67.3 ps at placement) and at the ingress
+head registers (+36.5 ps after the clock tree). The generator on run 6 gave 355, 110 and 0 ps, which passed
+on runs 7, 9 and 11. On run 7 it gave 330, 50 and 0 ps, which failed on run 10 at a walk cache address pin
+(+75.2 ps at placement), the ingress spare registers (+68.9 ps after the clock tree) and a lookup check
+register (+22.0 ps at global route).
+
+The gate model alone does not bring the placement margin down. With no placement margin (run 8) every one
+of the 200 worst endpoints read more than 20 ps better at placement, and the largest shifts were at data
+pins, not at gate enables. The cause is the repair of the later stages. Placement repairs to its margin
+with fast cells, and the clock tree stage's repair then swaps cells that have slack back to slower ones.
+On run 9 placement left 5,084 SLVT and 8,391 LVT cells, and the clock tree stage 351 and 3,513. The
+extracted slack of the worst endpoints therefore follows the clock tree stage's target, whatever placement
+reached, and the placement shift grows with the placement margin (mean +250 ps at zero margin on run 5,
+which was placed at 235 ps). The generated table does not settle: 235, 300, 355, 330 ps at placement and
+35, 85, 110, 50 ps after the clock tree. The committed table passes, and it leaves the final setup slack at
++138.8 ps on run 11, against +52.0 ps on run 5.
+
+Global-route slack
+~~~~~~~~~~~~~~~~~~
+
+On run 5 the worst paths were split into launch clock, data path (wire and cell delay) and required time,
+once on the global-route estimate and once on the extraction. Over the 200 endpoints the estimate gave the
+data path 34.6 ps more delay (4.2 ps of it in wires and 30.5 ps in cells), the launch clock 15.0 ps more
+and the required time 26.8 ps more. The estimate loads the cells more heavily, and both clock arrivals
+are later by about the same amount.
+
+``make rc-gr-lengths`` gives each layer 1 fF/um in turn, every other layer none, and reads each net's
+capacitance from the global-route estimate as its length on that layer. Against the routed lengths of the
+same run's signal nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global route, run 6 (um)
+     - routed, run 6 (um)
+     - routed over global route, runs 5, 6, 11
+   * - M2
+     - 110,192
+     - 93,780
+     - 0.844, 0.851, 0.854
+   * - M3
+     - 110,902
+     - 120,663
+     - 1.091, 1.088, 1.083
+   * - M4
+     - 192,940
+     - 170,086
+     - 0.874, 0.882, 0.867
+   * - M5
+     - 57,554
+     - 75,351
+     - 1.284, 1.309, 1.283
+   * - M6
+     - 147,049
+     - 120,027
+     - 0.832, 0.816, 0.831
+   * - M7
+     - 45,299
+     - 23,205
+     - 0.513, 0.512, 0.546
+
+The global routes are 9% longer in all and put twice the routed length on M7. The global-route stage
+now scales each layer's resistance and capacitance by its factor from run 6 (flow/gr_length_table.csv)
+for its estimate and its repair. Re-timing the global-route database of run 5 with its own factors moved the
+mean shift from -22.9 to -7.2 ps and the range to -45.5 to +13.3 ps (24 endpoints beyond 25 ps), against
+-10.2 ps and 30 endpoints with one factor of 0.908 on every layer.
+
+set_layer_rc in the router also writes the layer values of the database. In runs 7 to 10 the scaled values
+stayed in global_route.odb, and the detailed router, which reads them, moved wire from M5 to M7 (routed M7
+length 39,320, 44,838, 38,758 and 33,492 um, against 23,205 um on run 6), while the global routes kept
+about the same M7 length. Since run 11 both routers work with the set-up's values, the factors apply to
+the estimate alone, and the database is written with the set-up's values. Run 11 routed 23,555 um on M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mean shift (ps)
+     - standard deviation (ps)
+     - range (ps)
+     - endpoints beyond 25 ps
+   * - 5
+     - -22.9
+     - 16.9
+     - -66.9 to +4.7
+     - 48
+   * - 6
+     - -30.6
+     - 13.2
+     - -76.2 to -11.5
+     - 117
+   * - 7
+     - -12.8
+     - 11.8
+     - -48.2 to +6.7
+     - 28
+   * - 8
+     - +5.1
+     - 11.5
+     - -17.5 to +34.7
+     - 21
+   * - 9
+     - -14.5
+     - 10.6
+     - -46.4 to +2.5
+     - 33
+   * - 10
+     - -6.8
+     - 13.5
+     - -35.9 to +22.0
+     - 26
+   * - 11
+     - -14.1
+     - 11.0
+     - -47.3 to +2.9
+     - 39
+
+The target of 25 ps is still missed. The fewest endpoints beyond 25 ps were 21 on run 8 (trial margins)
+and 28 on run 7, and the routing of both was changed by the scaled layer values. On run 11, with the
+committed table, 39 remain. The remaining
+outliers are the paths from one walker's state to the walker fields of all 48 queue entries and the
+memories' address pins. On run 5 with the factors, their launch clock was still 35 to 49 ps later on the
+estimate and their capture 19 to 30 ps later. Clock nets carry a non-default rule that the estimate does
+not see, and they are longer on M6 and M7 than their global routes (routed over global route 1.28 and 1.41
+on run 6), which the signal factors do not cover.
+
+Checks on run 11
+~~~~~~~~~~~~~~~~
+
+``make rc-check margin-check rc-check-bad margin-check-bad`` on run 11:
+
+    rc_fit: FAIL, 1 figures outside 5%: M7 C fF/um +7.2%
+    global_route    200       0    -14.1    11.0    -47.3     +2.9  g_ingress[3].u_ingress.spare[44]$_DFFE_PP_/D
+    stage_margins: FAIL, 39 endpoints more than 25 ps from extracted slack or not timed
+    stage_margins: PASS, no stage more than 20 ps better than extraction
+    rc_fit: FAIL, 7 figures outside 5%: M2 C fF/um +20.8%, M3 C fF/um +21.5%, ...
+    stage_margins: FAIL, 256 endpoints more than 20 ps better than extraction or not timed
+
+``make rc-check`` fails on both parts. The layer comparison fails at M7 capacitance, where the committed
+table (0.1498 fF/um) is 7.2% above the extraction (0.1397 fF/um). The table failed in the same way on run
+6, which had no global-route change (M6 +6.9%, M7 +7.6%), and passed on run 5 (M6 +4.3%, M7 +4.5%). It
+needs a fit that includes layouts of the current flow. ``margin-check`` passes, and both bad cases fail as
+they should. ``margin-check-bad`` now writes a copy of the committed table with every margin and advance at
+0.
+
+Stage figures of runs 11 and 10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slack at SS in ps as each stage log gives it, with the stage's margin. Hold is the worst at either
+corner. TNS was 0 at every stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 11 setup
+     - run 11 hold
+     - run 10 setup
+     - run 10 hold
+   * - placement
+     - +18.3
+     - not timed
+     - +22.5
+     - not timed
+   * - clock tree
+     - +37.3
+     - +10.0
+     - +19.2
+     - +10.0
+   * - global route, before repair
+     - +129.1
+     - -11.1
+     - +49.4
+     - -5.4
+   * - global route, after repair
+     - +131.3
+     - +7.4
+     - +59.4
+     - +8.2
+   * - detailed route, extracted
+     - +138.8
+     - +7.7
+     - +71.8
+     - +6.6
+   * - ECO stage
+     - +138.8 (one round, 44 cells)
+     - +10.0
+     - +71.8 (two rounds, 41 cells)
+     - +10.1
+
+Design area after the ECO stage was 13,947 um2 on run 11 and 13,920 um2 on run 10, against 13,903 um2 on
+run 5. No sign-off run was made on runs 5 to 11.

@@ -5,11 +5,14 @@ MARGIN_ROUTED ?= $(LAYOUT)/final.odb
 RC_ENDPOINTS ?= 200
 RC_RUN ?= $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
 STAGE_MARGINS ?= flow/stage_margins.tcl
+GR_LENGTHS ?= flow/gr_length_table.csv
+RC_GLOBAL_ROUTED ?= $(LAYOUT)/global_route.odb
 RC_KIT_DIR = $(FLOW_HOME)/platforms/asap7
 RC_LEFS = $(RC_KIT_DIR)/lef/asap7_tech_1x_201209.lef
 
-# the three stages repair with their margins
+# the three stages repair with their margins, and global route with its length correction
 $(LAYOUT)/place.inputs $(LAYOUT)/cts.inputs $(LAYOUT)/global_route.inputs: $(STAGE_MARGINS) scripts/stage_margin.tcl
+$(LAYOUT)/global_route.inputs: $(GR_LENGTHS) scripts/rc_gr_correction.tcl
 
 .PHONY: rc-table rc-check rc-check-bad stage-margins margin-check margin-check-bad
 
@@ -31,10 +34,11 @@ define rc_extract
 	@grep '^rc_extract:' $(2)/extract.log
 endef
 
-# slack of the listed endpoints at the end of a stage; $(3) is the added uncertainty
+# slack of the listed endpoints at the end of a stage; $(3) is the added uncertainty, $(4) the file of
+# clock gate advances that placement times with
 define stage_slack
 	@mkdir -p $(RC_DIR)/stages
-	STAGE=$(1) STAGE_DB=$(LAYOUT)/$(1).odb STAGE_ENDPOINTS=$(2)/endpoints.tsv STAGE_MARGIN=$(3) \
+	STAGE=$(1) STAGE_DB=$(LAYOUT)/$(1).odb STAGE_ENDPOINTS=$(2)/endpoints.tsv STAGE_MARGIN=$(3) STAGE_ADVANCES=$(4) \
 	    STAGE_OUT=$(RC_DIR)/stages/$(1)_$(3).tsv $(PNR) scripts/stage_slack.tcl > $(RC_DIR)/stages/$(1)_$(3).log 2>&1 || \
 	    { tail -5 $(RC_DIR)/stages/$(1)_$(3).log; exit 1; }
 	@grep '^stage_slack:' $(RC_DIR)/stages/$(1)_$(3).log
@@ -72,6 +76,16 @@ rc-gr-slack: rc-extract-routed
 	$(PYTHON_EXE) scripts/stage_margins.py correlate --extracted $(RC_DIR)/routed/endpoints.tsv \
 	    --stage global_route=$(RC_DIR)/stages/global_route_0.tsv
 
+# Writes the committed length correction of the global-route estimate: each layer's routed length over
+# its length in the estimate, on the signal nets of this build's routed layout.
+.PHONY: rc-gr-lengths
+rc-gr-lengths: rc-extract-routed
+	@mkdir -p $(RC_DIR)/gr_lengths
+	RC_GLOBAL_ROUTED=$(RC_GLOBAL_ROUTED) RC_OUT=$(RC_DIR)/gr_lengths $(PNR) scripts/rc_gr_lengths.tcl \
+	    > $(RC_DIR)/gr_lengths/estimate.log 2>&1 || { tail -5 $(RC_DIR)/gr_lengths/estimate.log; exit 1; }
+	$(PYTHON_EXE) scripts/rc_gr_lengths.py --estimates $(RC_DIR)/gr_lengths --layout $(RC_DIR)/routed/routed.def \
+	    --lef $(RC_LEFS) --run "$(notdir $(RC_GLOBAL_ROUTED)) and $(notdir $(RC_ROUTED)) of $(RC_RUN)" --output $(GR_LENGTHS)
+
 # a table with every capacitance 20% high must fail the layer comparison
 rc-check-bad: rc-extract-routed
 	@mkdir -p $(RC_DIR)/bad
@@ -81,15 +95,26 @@ rc-check-bad: rc-extract-routed
 	grep '^rc_fit: \(PASS\|FAIL\)' $(RC_DIR)/bad/rc_check.log; \
 	test $$status -ne 0 && grep -Eq '^rc_fit: FAIL, [0-9]+ figures outside 5%: M2 C fF/um \+[0-9.]+%' $(RC_DIR)/bad/rc_check.log
 
-# measures each stage's shift against the routed layout and writes the committed margin table
-stage-margins: rc-extract-final
-	$(call stage_slack,place,$(RC_DIR)/final,0)
+# clock arrival at each clock gate against the registers, on the extracted final layout
+.PHONY: rc-clock-gates
+rc-clock-gates: rc-extract-final
+	STAGE_DB=$(MARGIN_ROUTED) STAGE_SPEF=$(RC_DIR)/final/routed.spef STAGE_OUT=$(RC_DIR)/final/clock_gates.tsv \
+	    $(PNR) scripts/stage_clock_gates.tcl > $(RC_DIR)/final/clock_gates.log 2>&1 || \
+	    { tail -5 $(RC_DIR)/final/clock_gates.log; exit 1; }
+	@grep '^stage_clock_gates:' $(RC_DIR)/final/clock_gates.log
+	$(PYTHON_EXE) scripts/stage_margins.py advance --gates $(RC_DIR)/final/clock_gates.tsv \
+	    --output $(RC_DIR)/final/clock_gates.tcl
+
+# measures each stage's shift against the routed layout and writes the committed margin table, placement
+# with the clock gate advances of the same layout
+stage-margins: rc-clock-gates
+	$(call stage_slack,place,$(RC_DIR)/final,0,$(RC_DIR)/final/clock_gates.tcl)
 	$(call stage_slack,cts,$(RC_DIR)/final,0)
 	$(call stage_slack,global_route,$(RC_DIR)/final,0)
 	$(PYTHON_EXE) scripts/stage_margins.py table --extracted $(RC_DIR)/final/endpoints.tsv \
 	    --stage place=$(RC_DIR)/stages/place_0.tsv --stage cts=$(RC_DIR)/stages/cts_0.tsv \
 	    --stage global_route=$(RC_DIR)/stages/global_route_0.tsv --run "$(notdir $(MARGIN_ROUTED)) of $(RC_RUN)" \
-	    --output $(STAGE_MARGINS)
+	    --gates $(RC_DIR)/final/clock_gates.tsv --output $(STAGE_MARGINS)
 
 # each stage with its margin, against the routed layout
 margin-check: rc-extract-final
@@ -97,7 +122,7 @@ margin-check: rc-extract-final
 	@for stage in place cts global_route; do \
 	    grep -Eq "^set stage_margins\($$stage\) [0-9.]+$$" $(STAGE_MARGINS) || \
 	        { echo "margin-check: $(STAGE_MARGINS) has no margin for $$stage"; exit 1; }; done
-	$(call stage_slack,place,$(RC_DIR)/final,$(call margin_of,place))
+	$(call stage_slack,place,$(RC_DIR)/final,$(call margin_of,place),$(STAGE_MARGINS))
 	$(call stage_slack,cts,$(RC_DIR)/final,$(call margin_of,cts))
 	$(call stage_slack,global_route,$(RC_DIR)/final,$(call margin_of,global_route))
 	$(PYTHON_EXE) scripts/stage_margins.py check --extracted $(RC_DIR)/final/endpoints.tsv \
@@ -105,10 +130,12 @@ margin-check: rc-extract-final
 	    --stage cts=$(RC_DIR)/stages/cts_$(call margin_of,cts).tsv \
 	    --stage global_route=$(RC_DIR)/stages/global_route_$(call margin_of,global_route).tsv
 
-# a table of zero margins must fail where a stage reads more than 20 ps better than extraction
+# the table with every margin and clock gate advance at 0 must fail where a stage reads more than 20 ps
+# better than extraction
 margin-check-bad: rc-extract-final
 	@mkdir -p $(RC_DIR)/bad
-	@$(MAKE) --no-print-directory margin-check STAGE_MARGINS=tests/cases/stage_margins_zero.tcl \
+	$(PYTHON_EXE) tests/cases/stage_margins_zeroed.py $(STAGE_MARGINS) $(RC_DIR)/bad/stage_margins_zero.tcl
+	@$(MAKE) --no-print-directory margin-check STAGE_MARGINS=$(RC_DIR)/bad/stage_margins_zero.tcl \
 	    > $(RC_DIR)/bad/margin_check.log 2>&1; status=$$?; \
 	grep '^stage_margins: \(PASS\|FAIL\)' $(RC_DIR)/bad/margin_check.log; \
 	test $$status -ne 0 && grep -Eq '^stage_margins: FAIL, [0-9]+ endpoints more than 20 ps better than extraction' \

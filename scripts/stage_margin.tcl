@@ -1,6 +1,5 @@
 # stage_margin STAGE gives the stage's setup margin in ps from the margin table
-proc stage_margin {stage} {
-  set table flow/stage_margins.tcl
+proc stage_margin {stage {table flow/stage_margins.tcl}} {
   if {![file exists $table]} {
     error "no margin table $table"
   }
@@ -33,4 +32,52 @@ proc add_setup_uncertainty {clock margin} {
   set_clock_uncertainty -setup [expr {$base + $margin}] [get_clocks $clock]
   puts [format "setup uncertainty on %s: %.1f ps from the constraints, %.1f ps with the stage margin" \
     $clock $base [expr {$base + $margin}]]
+}
+
+# clock gate cells, by their gated output
+proc clock_gate_cells {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isSequential] && [$inst findITerm GCLK] ne "NULL"} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# clock_gate_advances gives each clock gate's advance in ps from the margin table
+proc clock_gate_advances {{table flow/stage_margins.tcl}} {
+  if {![file exists $table]} {
+    error "no margin table $table"
+  }
+  source $table
+  if {![info exists clock_gate_advance]} {
+    error "the margin table $table has no clock gate advance"
+  }
+  return [array get clock_gate_advance]
+}
+
+# model_clock_gate_advance ADVANCES moves the ideal clock at each gate's clock pin earlier by its advance.
+# Latency on a pin also carries on to the pins behind it, so the gated output is set back to 0 and the
+# gated registers keep the ideal clock.
+proc model_clock_gate_advance {advances} {
+  set gates [clock_gate_cells]
+  set missing {}
+  foreach gate $gates {
+    set name [$gate getName]
+    if {![dict exists $advances $name]} {
+      lappend missing $name
+      continue
+    }
+    set_clock_latency [expr {-[dict get $advances $name]}] [get_pins $name/CLK]
+    set_clock_latency 0 [get_pins $name/GCLK]
+  }
+  if {$missing ne {}} {
+    error "no clock gate advance for [llength $missing] gates, [lrange $missing 0 2]"
+  }
+  if {[dict size $advances] != [llength $gates]} {
+    error "the clock gate advances name [dict size $advances] gates, the design has [llength $gates]"
+  }
+  puts [format "clock gates: %d clock pins ahead of the registers by %.1f to %.1f ps" [llength $gates] \
+    [tcl::mathfunc::min {*}[dict values $advances]] [tcl::mathfunc::max {*}[dict values $advances]]]
 }

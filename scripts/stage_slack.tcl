@@ -24,10 +24,15 @@ if {$stage eq "place"} {
 }
 source scripts/stage_margin.tcl
 add_setup_uncertainty core_clk $margin
+if {$stage eq "place"} {
+  model_clock_gate_advance [clock_gate_advances $::env(STAGE_ADVANCES)]
+}
 if {$stage eq "cts"} {
   set_wire_rc -clock -layer $cts(wire_layer)
 }
 if {$stage eq "global_route"} {
+  source scripts/rc_gr_correction.tcl
+  estimate_layer_values flow/gr_length_table.csv
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
