@@ -208,7 +208,9 @@ proc strap_blocks {layer low high} {
   set clearance 0.1
   set span [expr {2 * [dict get $strap width] + [dict get $strap spacing]}]
   set blocks {}
-  for {set start [expr {$low + [dict get $strap offset]}]} {$start < $high} {set start [expr {$start + [dict get $strap pitch]}]} {
+  # the grid centres the first strap of a pair on the offset
+  set first [expr {$low + [dict get $strap offset] - [dict get $strap width] / 2.0}]
+  for {set start $first} {$start < $high} {set start [expr {$start + [dict get $strap pitch]}]} {
     lappend blocks [list [expr {$start - $clearance}] [expr {$start + $span + $clearance}]]
   }
   return $blocks
