@@ -685,19 +685,28 @@ Power grid
      - vertical straps, 0.12 um wide, 0.072 um apart, a pair every 5.4 um, also reaching the macros' M4 pins
    * - M6
      - horizontal straps, 0.288 um wide, 0.096 um apart, a pair every 5.4 um
+   * - M7
+     - vertical straps, 0.544 um wide, 0.096 um apart, a pair every 21.6 um, joined to M6 at a 0.078 um cut pitch
    * - M8
-     - straps 1.6 um wide, 9.2 um apart, a pair every 21.6 um, joined to M5 by via stacks at a 0.32 um cut pitch
+     - horizontal straps 1.6 um wide, 9.2 um apart, a pair every 21.6 um, joined to M7
    * - M9
-     - straps as M8, joined to it at a 0.114 um cut pitch, and the block's supply pins
+     - vertical straps as M8, joined to it at a 0.114 um cut pitch, and the block's supply pins
 
-No signal or clock net runs above M7. M7 is left to signals except for the via stacks that pass through it. The flow gives M8 and M9 the extraction rules' resistance, since the platform has none for them.
+The supply enters at the M9 straps, which are the block's pins, so the chip's grid can drop onto them anywhere along the block. Each layer is joined only to the next, so that no via stack leaves a wide pad on a layer that it passes. An M5 to M8 stack under the 1.6 um M8 straps left M6 pads 1.33 um tall, over the 0.64 um width limit of rule M6.W.2, and the M7 straps were added to step between them. They cover about 6% of the M7 tracks. The cut pitch between M6 and M7 keeps the V6 cuts 45 nm apart, and the one between M8 and M9 keeps every via of the database in the GDS. No signal or clock net runs above M7. The flow gives M8 and M9 the extraction rules' resistance, since the platform has none for them.
 
 Sizes and margins
 -----------------
 
 The figures in this section are derived by hand from the numbers in this document, the slow-corner Liberty tables and the platform's layer RC, except those that name the run they come from. The derived figures are estimates until the placed design is timed. Those that rest on the SRAM macros use their typical-only view and stay estimates at sign-off.
 
-Placed timing at SS, with scan flops, clock gates, the 5% derates and the 35 ps uncertainty, must come within 5% of the period (59 ps) of closure before the first full pass. The placement run at 24 walkers, with ideal clocks, met this with 129.2 ps of setup slack (Placement at full size, runs/placement.rst). That run used the RTL from before the changes for disabled contexts and the invalidation acknowledge, and the RTL as it stands has not been placed. The extra setup uncertainty at placement, after the clock tree and at global route is measured on this block against extraction and kept with the runs.
+Placed timing at SS, with scan flops, clock gates, the 5% derates and the 35 ps uncertainty, must come within 5% of the period (59 ps) of closure before the first full pass. The placement run at 24 walkers, with ideal clocks, met this with 129.2 ps of setup slack (Placement at full size, runs/placement.rst). The frozen RTL placed with +150.0 ps before the stage margins were added (Band heights from the synthesized unit areas, runs/band_heights.rst).
+
+Stage margins and RC table
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimates before routing take their layer values from flow/tech/rc_table.csv, which is fitted by least squares to an OpenRCX extraction of this block with the kit's rules (make rc-table). Each signal net's extracted resistance and capacitance are fitted against its routed length on each layer and its vias on each cut layer. The global-route estimate also scales each layer's values by its routed length over its global-route length (flow/gr_length_table.csv, make rc-gr-lengths), from 0.51 on M7 to 1.31 on M5, because global routes are about 9% longer than the routed wires and lie on other layers.
+
+The added setup uncertainty on core_clk is 355 ps at placement, 110 ps after the clock tree and 10 ps at global route (flow/stage_margins.tcl, make stage-margins). Each stage is timed on the 200 worst setup endpoints of the extracted final layout at SS, and its margin is its largest shift to extraction less 20 ps, plus 5 ps, rounded up to 5 ps. Because the margins do not settle from run to run, the generator never sets one below the table that it replaces. Placement gives each clock gate's clock pin a latency of minus its measured advance over the registers (46 to 115 ps), because the gates sit high in the tree. The placement and tree margins are large because the tree stage's repair gives back to slower cells the slack that placement gains under its margin, and they do not settle from run to run. The figures, the runs behind them and the endpoints that still miss are in runs/rc_correlation.rst.
 
 Walker count
 ~~~~~~~~~~~~

@@ -114,7 +114,8 @@ stage-margins: rc-clock-gates
 	$(PYTHON_EXE) scripts/stage_margins.py table --extracted $(RC_DIR)/final/endpoints.tsv \
 	    --stage place=$(RC_DIR)/stages/place_0.tsv --stage cts=$(RC_DIR)/stages/cts_0.tsv \
 	    --stage global_route=$(RC_DIR)/stages/global_route_0.tsv --run "$(notdir $(MARGIN_ROUTED)) of $(RC_RUN)" \
-	    --gates $(RC_DIR)/final/clock_gates.tsv --output $(STAGE_MARGINS)
+	    --gates $(RC_DIR)/final/clock_gates.tsv $(if $(wildcard $(STAGE_MARGINS)),--floor $(STAGE_MARGINS)) \
+	    --output $(STAGE_MARGINS)
 
 # each stage with its margin, against the routed layout
 margin-check: rc-extract-final
