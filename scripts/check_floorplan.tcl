@@ -270,25 +270,37 @@ proc first_stage {inst} {
   return 0
 }
 
-# scan inputs and ports that a net reaches through the buffers that repair puts on a chain
+# scan inputs and ports that a net reaches through the buffers and inverter pairs that repair puts on a
+# chain; one reached through an odd number of inverters would flip the chain and counts as broken
 proc scan_reach {net} {
+  global inverted_reach
   set found {}
-  set nets [list $net]
+  set nets [list [list $net 0]]
   for {set depth 0} {$depth < 8 && $nets ne {}} {incr depth} {
     set next_nets {}
-    foreach net $nets {
+    foreach item $nets {
+      lassign $item net parity
       foreach bterm [$net getBTerms] {
-        lappend found $bterm
+        if {!$parity} {
+          lappend found $bterm
+        } elseif {[string match scan_out* [$bterm getName]]} {
+          incr inverted_reach
+        }
       }
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
           continue
         }
         set cell [$iterm getInst]
+        set master [[$cell getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SI"} {
-          lappend found $iterm
-        } elseif {[regexp {^(BUF|HB)} [[$cell getMaster] getName]] && [[$cell findITerm Y] getNet] ne "NULL"} {
-          lappend next_nets [[$cell findITerm Y] getNet]
+          if {$parity} {
+            incr inverted_reach
+          } else {
+            lappend found $iterm
+          }
+        } elseif {[regexp {^(BUF|HB|INV)} $master -> kind] && [[$cell findITerm Y] getNet] ne "NULL"} {
+          lappend next_nets [list [[$cell findITerm Y] getNet] [expr {$kind eq "INV" ? !$parity : $parity}]]
         }
       }
     }
@@ -297,6 +309,7 @@ proc scan_reach {net} {
   return $found
 }
 
+set inverted_reach 0
 set on_chain [dict create]
 set lengths {}
 for {set k 0} {$k < $scan(chains)} {incr k} {
@@ -348,6 +361,7 @@ if {[llength $lengths] == $scan(chains) - 1} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
   check {$longest <= (1 + $scan(balance)) * $shortest} "core scan chains run from $shortest to $longest flops"
+check {$inverted_reach == 0} "$inverted_reach scan inputs or ports hang behind an odd number of inverters"
 }
 
 # routing layers
