@@ -135,7 +135,7 @@ Timing models
 
 Each model is written in a session of its own, with only that corner's cell libraries loaded, from the routed database with the extracted parasitics of ``hohoe_ptw.spef``, the functional constraints of ``hohoe_ptw.sdc`` and propagated clocks. A model written with several corners loaded can carry the slow corner's clock-to-output into the fast view, which hides hold misses at the top. The extraction uses the kit's rules and the kit's via resistances, as the detailed route and ECO stages do.
 
-The models contain the block's clock insertion delay. Every clock-to-output arc counts from the edge at the block's clock pin and includes the delay of the block's tree, and every setup and hold arc is taken against the clock at the block's registers. The tree itself appears as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``core_clk`` and ``cfg_clk``. The top must propagate its clocks up to the block's pins. With an ideal clock at the pin, OpenSTA takes the block's insertion out of every arc: ``l1_0_rsp_valid`` then reads 80.3 ps at FF instead of 221.1 ps. The top's clock tree must reach the block's clock pins earlier than its own registers by about the block's mean insertion (see the figures below), or the budgets do not hold.
+The models contain the block's clock insertion delay. Every clock-to-output arc counts from the edge at the block's clock pin and includes the delay of the block's tree, and every setup and hold arc is taken against the clock at the block's registers. The tree itself appears as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``core_clk`` and ``cfg_clk``. The top must propagate its clocks up to the block's pins. With an ideal clock at the pin, OpenSTA takes the block's insertion out of every arc: ``l1_0_rsp_valid`` then reads 95.0 ps at FF instead of 224.1 ps. The top's clock tree must reach the block's clock pins earlier than its own registers by about the block's mean insertion (see the figures below), or the budgets do not hold.
 
 The models carry no driving cell, and the top times its own drivers into the block's pins. The block's SDC drives the inputs through BUFx4_ASAP7_75t_R and the clocks through BUFx8_ASAP7_75t_R to stand for the top's cells. A model writer can count the clock port's driver into every arc, so the models are written from constraints without these lines. A trial build of the SS model from the constraints with the drivers gave the same model, so the router's writer does not count them, but the rule stands for any other writer.
 
@@ -169,12 +169,12 @@ Use of the corner views
 
 The block's sign-off times setup and hold at all three corners, and the top does the same with the view of each corner. A top session loads one corner's view together with that corner's cell libraries, as the block's own sessions do.
 
-The port budgets of the block are those under Port timing. They count from the mean clock arrival at the block's registers, so a top path that meets its budget against the top's mean register arrival meets the models once the two trees are balanced. As an example at SS, an L1 input that arrives at the end of its budget, 640 ps after the block's mean register arrival of 193.7 ps, comes 194.7 ps before the setup requirement of ``l1_0_req_valid`` in the model (1176 ps less 35 ps of uncertainty and 112.6 ps of setup, counted from the pin).
+The port budgets of the block are those under Port timing. They count from the mean clock arrival at the block's registers, so a top path that meets its budget against the top's mean register arrival meets the models once the two trees are balanced. As an example at SS, an L1 input that arrives at the end of its budget, 640 ps after the block's mean register arrival of 187.8 ps, comes 215.9 ps before the setup requirement of ``l1_0_req_valid`` in the model (1176 ps less 35 ps of uncertainty and 97.3 ps of setup, counted from the pin).
 
 Flat timing
 ~~~~~~~~~~~
 
-For flat timing the top reads ``hohoe_ptw.v`` as the module of the block's instance and annotates it with ``hohoe_ptw.spef`` (``read_spef -path`` with the instance's name). ASAP7 has one set of extraction rules, so the one SPEF serves every corner and is read once for each. The SPEF holds 60,245 nets and all 2,250 signal ports. In this build the netlist is the finish stage's netlist, byte for byte. The block's SDC names the block's own ports and sources the sign-off command's helper for the mean clock arrival, so at the top it serves as the reference for budgets and exceptions rather than as a file to read as it stands.
+For flat timing the top reads ``hohoe_ptw.v`` as the module of the block's instance and annotates it with ``hohoe_ptw.spef`` (``read_spef -path`` with the instance's name). ASAP7 has one set of extraction rules, so the one SPEF serves every corner and is read once for each. The SPEF holds 60,005 nets and all 2,250 signal ports. In this build the netlist is the finish stage's netlist, byte for byte. The block's SDC names the block's own ports and sources the sign-off command's helper for the mean clock arrival, so at the top it serves as the reference for budgets and exceptions rather than as a file to read as it stands.
 
 Abstract and GDS
 ~~~~~~~~~~~~~~~~
@@ -194,12 +194,12 @@ Abstract and GDS
    * - Obstructions
      - The whole outline on M1 to M9 and on the implant layers
 
-The top cannot route over the block. The GDS has one top cell, ``hohoe_ptw``, whose extent equals the abstract's outline. It holds 265 cells: the standard cells from the kit's GDS, 24 via cells named by the router, and the two memory cells ``fakeram_256x64`` and ``fakeram7_128x64``, which are empty because the kit has no layout for them. At the chip's GDS merge, cells of the same name must be identical or renamed, and the memories stay black boxes there as well.
+The top cannot route over the block. The GDS has one top cell, ``hohoe_ptw``, whose extent equals the abstract's outline. In the release run it holds 264 cells: the standard cells from the kit's GDS, the via cells named by the router, and the two memory cells ``fakeram_256x64`` and ``fakeram7_128x64``, which are empty because the kit has no layout for them. At the chip's GDS merge, cells of the same name must be identical or renamed, and the memories stay black boxes there as well.
 
 Figures
 ~~~~~~~
 
-The figures come from ``make views`` and ``make views-check`` on the routed layout whose ``final.odb`` has the SHA-256 prefix 35561e7ed4dc7a1a. The layout will be rebuilt, so they serve as an order of magnitude. The mean register arrival is the block session's own, printed by ``make views``. The other figures are read from the models in OpenSTA, with the clocks propagated to the block's pins, 10 fF on every output and no slew on the clock edge or the inputs. Setup and hold count from the clock edge at the pin, and a negative setup means that the data may arrive after that edge.
+The figures come from ``make views`` and ``make views-check`` on the layout of the release run (Whole sign-off from a clean checkout, runs/release_signoff.rst). The mean register arrival is the block session's own, printed by ``make views``. The other figures are read from the models in OpenSTA, with the clocks propagated to the block's pins, 10 fF on every output and no slew on the clock edge or the inputs. Setup and hold count from the clock edge at the pin, and a negative setup means that the data may arrive after that edge.
 
 .. list-table::
    :header-rows: 1
@@ -210,55 +210,55 @@ The figures come from ``make views`` and ``make views-check`` on the routed layo
      - TT
      - FF
    * - core_clk mean register arrival
-     - 193.7
-     - 147.1
-     - 121.7
+     - 187.8
+     - 142.2
+     - 116.7
    * - core_clk clock-tree path, earliest to latest
-     - 161.1 to 215.4
-     - 121.5 to 165.1
-     - 100.6 to 140.9
+     - 164.1 to 206.9
+     - 124.7 to 155.8
+     - 102.8 to 129.0
    * - cfg_clk mean register arrival
-     - 48.4
-     - 37.0
-     - 30.7
+     - 49.0
+     - 37.6
+     - 31.2
    * - cfg_clk clock-tree path, earliest to latest
-     - 45.9 to 50.9
-     - 35.0 to 39.0
-     - 29.0 to 32.5
+     - 46.2 to 51.8
+     - 34.9 to 39.6
+     - 28.6 to 33.1
    * - ``l1_0_rsp_valid`` clock-to-output, early to late
-     - 377.8 to 411.9
-     - 269.7 to 289.8
-     - 208.4 to 221.1
+     - 392.3 to 422.9
+     - 277.8 to 295.0
+     - 213.5 to 224.1
    * - ``l1_0_req_valid`` setup, hold
-     - 112.6, 130.6
-     - 67.3, 103.7
-     - 45.5, 90.7
+     - 97.3, 83.2
+     - 44.2, 68.8
+     - 20.4, 67.7
+   * - ``axi_rvalid`` setup, hold
+     - 59.5, 50.9
+     - 19.8, 56.7
+     - -0.2, 58.7
    * - ``bus_out[0]`` clock-to-output, early to late
-     - 323.8 to 352.8
-     - 237.3 to 255.7
-     - 189.1 to 201.8
+     - 311.9 to 334.2
+     - 227.6 to 240.8
+     - 180.2 to 188.9
    * - ``bus_in[0]`` setup, hold
-     - -30.6, 104.4
-     - -40.3, 93.8
-     - -44.1, 88.1
+     - 26.6, 60.1
+     - -4.4, 60.0
+     - -18.4, 63.0
    * - Latest clock-to-output
-     - 530.6 (``l1_1_rsp_ppn[10]``)
-     - 377.7 (``l1_1_rsp_tag[6]``)
-     - 293.6 (``l1_1_rsp_tag[6]``)
+     - 539.3 (``bus_out[294]``)
+     - 373.6 (``bus_out[294]``)
+     - 280.0 (``bus_out[294]``)
    * - Largest setup (``reg_req``, cfg_clk)
-     - 402.7
-     - 258.7
-     - 180.7
+     - 482.2
+     - 308.5
+     - 216.8
    * - Largest hold
-     - 156.2
-     - 122.8
-     - 103.3
-   * - core_clk minimum period, estimate
-     - 1107.7
-     - 799.9
-     - 638.5
+     - 114.4
+     - 92.2
+     - 82.7
 
-The memories have a typical view only. In every model session, no port's worst path, early or late, starts or ends at a memory (0 of 2,221 late and 0 of 2,217 early paths), so the port arcs above do not rest on that view. The minimum period comes from the block's internal paths, which include the memories' paths, and is an estimate. It also includes the block's 35 ps of setup uncertainty, as a trial build of the SS model without the uncertainty lines showed (1072.7 ps). The ``area`` attribute of the models (13,626 um²) is not the footprint, which the abstract gives.
+The memories have a typical view only. In every model session, no port's worst path, early or late, starts or ends at a memory (0 of 2,221 late and 0 of 2,217 early paths), so the port arcs above do not rest on that view. The ``area`` attribute of the models is not the footprint, which the abstract gives.
 
 Checks
 ~~~~~~
@@ -298,4 +298,4 @@ Open points
 IR drop
 -------
 
-The specification's limit of 3% of the 0.7 V supply, 21 mV on each rail, covers the whole path from the chip's supply to the cells, and is shared between the block and the chip. The block's drop counts from its own M9 pins. The estimate in the specification (Sizes and margins, Power and IR drop) gives about 12 mV on the M5 straps at the worst spot, a TLB macro, and under 1 mV each in the M8 and M9 mesh and in the rails, about 13 mV in all. That would leave about 8 mV (1.1%) for the chip's grid down to the block's M9 pins. These figures are estimates until the workload run's activity gives the power and the sign-off IR check has run on the routed block, and no split between the two levels is fixed before then.
+The specification's limit of 3% of the 0.7 V supply, 21 mV on each rail, covers the whole path from the chip's supply to the cells, and is shared between the block and the chip. The block's drop counts from its own M9 pins. The sign-off command's static analysis of the release layout, with the workload's power (51.5 mW at TT) and the macros at their budgeted 2.5 and 1.5 mW, reads 1.45% (10.1 mV) on VDD and 1.19% (8.3 mV) on VSS, both worst at walk-cache macro 0 (Whole sign-off from a clean checkout, runs/release_signoff.rst). That leaves about 11 mV (1.55%) on VDD and 12.7 mV (1.8%) on VSS for the chip's grid down to the block's M9 pins. The memories' power is the budget, not a model, so these figures are estimates.

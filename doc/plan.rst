@@ -755,7 +755,7 @@ Area and latency
    * - Figure
      - Derivation
    * - utilization
-     - The outline is aimed at 50% from the measured cell area, with flops at their scan twins' size. After placement at 24 walkers the cells, taps and macros take 13,280 / (195.6 x 131.8) = 13,280 / 25,780 = 51.5% (Placement at full size, runs/placement.rst).
+     - The outline is aimed at 50% from the measured cell area, with flops at their scan twins' size. After placement of the frozen netlist the cells, taps and macros take 52.0% of the 196.236 x 131.760 = 25,856 um\ :sup:`2` core, and 53.9% after the clock tree, repair and the ECO stage (Whole sign-off from a clean checkout, runs/release_signoff.rst).
    * - macro area
      - 6 x 16.72 x 42.0 + 2 x 16.72 x 21.6 = 4,213 + 722 = 4,936 um\ :sup:`2`.
    * - hit latency
@@ -845,4 +845,4 @@ Power and IR drop
 
 The macros are budgeted at 2.5 mW each for the TLB and 1.5 mW each for the walk cache, 18 mW together. The standard cells are estimated at about 15 mW at the typical corner, of which the ungated through-bus registers and their long wires take about 5 mW. At 0.7 V the block draws about 50 mA, and the 3% limit allows 21 mV on each rail.
 
-With the power delivered from the M9 pins, the M8 and M9 mesh drops under 1 mV and the rails well under 1 mV. The worst spot is a TLB macro, whose 3.6 mA reach it over about three M5 straps, so each strap carries about 1.2 mA along 21.6 um between M8 straps and drops about 12 mV, under 2% of the supply. The block's figure counts from its own M9 pins. The drop of the chip's grid above them adds to it, so the chip's limit is shared between the two levels and the chip's grid must stay within what the block leaves. All of these figures are estimates until the activity of the workload run gives the power.
+With the power delivered from the M9 pins, the M8 and M9 mesh drops under 1 mV and the rails well under 1 mV. The worst spot was expected at a TLB macro, whose 3.6 mA reach it over about three M5 straps, so that each strap carries about 1.2 mA along 21.6 um between M7 straps and drops about 12 mV, under 2% of the supply. The sign-off command's static analysis of the release layout, with the workload's power of 51.5 mW and the macros at their budgets, reads 1.45% (10.1 mV) on VDD and 1.19% (8.3 mV) on VSS, worst at walk-cache macro 0 (Whole sign-off from a clean checkout, runs/release_signoff.rst). The block's figure counts from its own M9 pins. The drop of the chip's grid above them adds to it, so the chip's limit is shared between the two levels and the chip's grid must stay within what the block leaves. The memories' power is their budget rather than a model, so the figures stay estimates.

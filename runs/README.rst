@@ -89,3 +89,23 @@ macros). A dash means the stage did not reach that figure.
      - 0 (router)
      - 13,833
      - band_heights.rst
+   * - L2, M7 power straps, fitted RC table and stage margins
+     - e22a9b7
+     - GDS, ECO
+     - +121.0 (router)
+     - 0
+     - +10.0 (router)
+     - 3 edges over the adjusted capacity, none short of tracks
+     - 0 (router)
+     - 13,952
+     - rc_correlation.rst
+   * - release run from a clean checkout, whole sign-off
+     - a9541d3
+     - GDS, ECO, sign-off
+     - +148.9 (sign-off)
+     - 0
+     - +9.0 at FF (sign-off)
+     - 1 edge over the adjusted capacity, none short of tracks
+     - 0 (router); none judged by the kit's deck
+     - 13,930
+     - release_signoff.rst

@@ -673,3 +673,65 @@ corner. TNS was 0 at every stage.
 
 Design area after the ECO stage was 13,947 um2 on run 11 and 13,920 um2 on run 10, against 13,903 um2 on
 run 5. No sign-off run was made on runs 5 to 11.
+
+Layout L2, with the M7 power straps
+-----------------------------------
+
+Layout L2 was built in the main build folder from commit e22a9b7, which adds the M7 power straps to
+run 11's flow and fits the layer table to run 11. The straps add capacitance to the wires beside them,
+and the table missed a fresh extraction of L2 on three layers::
+
+    M5     C fF/um                0.1628     0.1696    0.30%   -4.01%
+    M6     C fF/um                0.1940     0.2023    0.17%   -4.10%
+    M7     C fF/um                0.1397     0.1493    0.56%   -6.44%
+    rc_fit: FAIL, 1 figures outside 5%: M7 C fF/um -6.4%
+
+The table was refitted on L2 (make rc-table). Global-route slack on L2 read 18.7 ps pessimistic on average
+(standard deviation 9.0 ps, -52.6 to +23.2 ps), with 40 of the 200 endpoints beyond 25 ps. At the
+margins of run 6, placement and the clock tree stayed pessimistic on every endpoint (at most +3.5 and
+-72.2 ps), and global route read one endpoint 23.2 ps better than extraction
+(u_lookup_check.check_key_match[12]). The generator, run on L2, asked for 345, 25 and 10 ps. Since the
+margins do not settle, it now never sets a margin below the table that it replaces, so the committed
+margins are 355, 110 and 10 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - L2
+   * - setup and hold slack at the ECO stage, router's extraction
+     - +121.0 and +10.0 ps
+   * - global route, gcell edges over the adjusted capacity
+     - 3 (none short of tracks)
+   * - layer check, table of run 11
+     - M7 C -6.4%, M5 and M6 C -4.0 and -4.1%
+   * - global-route slack against extracted, mean and range
+     - -18.7 ps, -52.6 to +23.2 ps
+   * - endpoints beyond 25 ps
+     - 40 of 200
+   * - margin check at 355, 110 and 0 ps
+     - 1 endpoint more than 20 ps better (global route, +23.2 ps)
+
+The release run from a clean checkout builds with the refitted table and the new margins, and its
+rc-check and margin-check give the figures of the finished layout (Whole sign-off from a clean checkout,
+runs/release_signoff.rst).
+
+Release run
+-----------
+
+The release run of commit a9541d3 (Whole sign-off from a clean checkout, runs/release_signoff.rst) built
+with the table fitted on L2 and the margins of 355, 110 and 10 ps::
+
+    rc_fit: FAIL, 1 figures outside 5%: M5 C fF/um +6.1%
+    global_route    200       0    -13.8    14.0    -43.6    +20.2  u_axi_read.beat_disabled$_DFF_P_/D
+    stage_margins: FAIL, 47 endpoints more than 25 ps from extracted slack or not timed
+    place           200       0   -134.8    33.1   -184.6     +6.5  u_miss_queue.g_entry[35].u_entry.request[7]$_DFFE_PP_/D
+    cts             200       0   -101.3    18.1   -146.2    -52.5  g_ingress[2].u_ingress.spare[35]$_DFFE_PP_/D
+    global_route    200       0    -23.8    14.0    -53.6    +10.2  u_axi_read.beat_disabled$_DFF_P_/D
+    stage_margins: PASS, no stage more than 20 ps better than extraction
+
+The margin check passed. The layer check failed on M5 alone, although the table had been fitted to a
+layout of nearly the same flow: a fit to a single layout moves by up to 6% on M5 to M7 from one layout
+to the next. A table fitted to several layouts of the final flow is the next step, and it was not made
+here, since it changes the layout that the release run signed off. Global-route slack stays outside
+25 ps on 47 endpoints.

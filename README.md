@@ -10,58 +10,74 @@ ASAP7 for core_clk at 850 MHz at the SS corner, and is hardened as one level, `h
 
 ![routed layout](doc/images/hohoe_ptw_routed.png)
 
-The block is **not signed off**. The RTL, testbench, constraints and the flow from synthesis to GDS
-are in place, CI runs the checks up to placement, and the first whole sign-off run left two open items:
-a hold miss of 1.2 ps at the FF corner, since fixed in the ECO stage and passed in a partial run, and
-105 M6 width markers in the power grid, which stay open (signoff/pending, runs/first_signoff.rst).
+The sign-off command passes on the layout rebuilt from a clean checkout: `make signoff` on commit
+a9541d3 ended with **SIGNOFF PASS** over both modes and all three corners (runs/release_signoff.rst). The
+block is **not signed off as a whole**, because one of the project's own checks still fails: the RC
+correlation with extraction (signoff/pending, `rc_correlation`). The RTL is frozen as of commit ec47f3d
+(the specification, RTL freeze).
 
 ## Targets and results
 
-Figures of the whole sign-off run come from the layout of commit 13b5962 with the stage scripts of
-commit f198bce (runs/first_signoff.rst); bench figures from the CI run of commit 4fee4fa.
+Sign-off figures come from the release run of commit a9541d3 (runs/release_signoff.rst, recorded in
+runs/signoff.csv); own-check figures from the same run's `make signoff`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, func and shift, SS/TT/FF, extracted | no negative slack | +76.6 ps at SS, met at every corner | whole sign-off run |
-| hold, func and shift, SS/TT/FF, extracted | no negative slack | -1.2 ps at FF in the whole run; +5.9 ps at FF after the ECO margin fix | whole sign-off run; partial run of the fixed ECO stage (commit 3ba9bb4) |
-| placed setup slack at SS | no worse than -59 ps | +116.9 ps | first full pass |
-| lookup rate, four ports hitting | at least 99 per 100 cycles | 100 | bench workload run |
-| hit latency | at most 5 cycles | 4 | bench workload run |
-| through-bus latency | exactly 2 cycles | 2 | bench workload run |
-| cells | about 48,000, ceiling 96,000 | 46,186 synthesized (WALKERS 24) | whole sign-off run, size check |
-| outline | about 1.5:1, 50% utilization | 198.4 x 133.9 um die (1.48:1), 49.6% at floorplan, 53.9% final | own outline check |
-| static IR drop | at most 3% per rail | 1.76% (12.3 mV) | whole sign-off run, ir check |
-| SLVT share | at most 35% of cells | 0.7% | own Vt-mix check on the final netlist |
-| DRC | no class of error beyond a stock block's | 105 M6.W.2 markers | whole sign-off run (open) |
-| LVS | clean | passed (metal traced to cell pins; the kit has no LVS deck) | whole sign-off run |
-| coverage | 90% of lines and branches | 99.1% lines, 98.9% branches | CI |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | CI |
-| scan | 16 chains, chain 15 on cfg_clk alone | 15 chains of 739 to 740 flops, chain 15 of 84, all shifted | own scan shift simulation |
-| RC correlation, stage margins | within 5% and 25 ps; 20 ps | not run yet | |
+| setup, func and shift, SS/TT/FF, extracted | no negative slack | +148.9 ps at SS, met at every corner | release run, slack |
+| hold, func and shift, SS/TT/FF, extracted | no negative slack | +9.0 ps at FF | release run, slack |
+| port skew, clock slew | 58.8 ps; 60 ps | 13.5 ps (core_clk, SS); 47 ps (TT) | release run, clocks |
+| clock insertion and skew at the registers | measured by own script | core_clk at SS 186.2 to 217.2 ps, skew 31.1 ps | release run, clock report |
+| lookup rate, four ports hitting | at least 99 per 100 cycles | 100 | release run, bench |
+| hit latency | at most 5 cycles | 4 | release run, bench |
+| through-bus latency | exactly 2 cycles | 2 | release run, bench |
+| cells | about 48,000 | 46,292 synthesized, 46,171 without buffers and ties (WALKERS 24) | release run, size |
+| outline | about 1.5:1 at 50% utilization, fixed at RTL freeze | 198.396 x 133.920 um die (1.481:1), 52.0% placed, 53.9% final | release run, outline check |
+| static IR drop | at most 3% per rail | 1.45% VDD, 1.19% VSS | release run, ir |
+| power, workload at TT | reported | 51.5 mW | release run, power |
+| SLVT share | at most 35% of cells | 0.8% | release run, Vt-mix check |
+| DRC | no class of error beyond a stock block's | no judged marker | release run, drc |
+| LVS | clean | passed (metal traced to cell pins; the kit has no LVS deck) | release run, lvs |
+| coverage | 90% of lines and branches | 99.1% lines, 98.9% branches | release run, coverage (also in CI) |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | release run, mutants (also in CI) |
+| scan | 16 chains, chain 15 on cfg_clk alone | 15 chains of 739 to 740 flops, chain 15 of 84, all shifted at 100 MHz | release run, scan shift simulation |
+| RC correlation, per layer | within 5% of extraction | M2 to M7 and V1 to V6 within 5% but M5 capacitance (6.1%) | release run, rc-check (**open**) |
+| RC correlation, global-route slack | within 25 ps on the 200 worst endpoints | 47 of 200 beyond 25 ps, mean -13.8 ps | release run, rc-check (**open**) |
+| stage margins | no stage more than 20 ps better than sign-off | at most +10.2 ps (global route) with margins of 355, 110 and 10 ps | release run, margin-check |
+| global route | no overflow | none short of tracks; 1 gcell edge over the adjusted capacity | release run, global route log |
 
 ## Status
 
 Closed:
-- Specification (doc/plan.rst), interface description (doc/interface.rst), plan review table
-  (doc/design_review.rst), integration note (doc/integration.rst) and protocol model (doc/protocol_model.rst).
-- RTL at full size with WALKERS set to 24 from the first synthesis (runs/sizing.rst); the self-checking
-  testbench with twelve runs, mutants and coverage pass in CI.
-- Constraints for the func and shift modes; technology set-up generated from the installed kit.
-- Flow from synthesis to GDS, one script a stage, with an ECO stage on the routed database.
-- Own checks of the final layout: scan shift simulation, four-state simulation, Vt mix, outline
-  (`make checks`, each seen to fail on its bad case with `make checks-bad`).
+- Specification (doc/plan.rst) with the outline and band heights set at RTL freeze from the frozen
+  netlist, interface description, plan review table, integration note with the hand-off views, and
+  protocol model.
+- RTL frozen at 24 walkers; testbench, mutants and coverage pass in CI and in the release run.
+- Constraints for func and shift; technology set-up generated from the kit with an RC table fitted to
+  this block's extraction.
+- Flow from synthesis to GDS, one script a stage, with scan, clock trees, routing on M1 to M7, an ECO
+  stage and the GDS merge; the power grid with M7 straps clears the M6 width rule.
+- `make signoff` from a clean checkout: SIGNOFF PASS from the sign-off command, and the own checks
+  (scan shift and four-state simulation, Vt mix, outline, clock report, floorplan, stage margins,
+  views), each seen to fail on its bad case.
+- `make views`: GDS, LEF, Liberty for SS, TT and FF (one corner a session, no driving cell), netlist,
+  SPEF, SDC.
 
 Open:
-- The M6 width markers of the power grid, in signoff/pending with their cause. The hold fix has passed
-  only a partial sign-off run, and the whole run has not been repeated.
-- RC correlation against extraction, the stage-margin table, the hand-off views (`make views`) and RTL
-  freeze are not done.
-- One control mutant of the default draw survives (walker 8's table PPN on a root-level walk-cache
-  miss, which reloads a value the register already holds), and two general ones of the second draw; no
-  test can see them, since each only rewrites a register that nothing reads before it is written again.
-- The miss queue's two assertions fire in an RTL run that starts every flop at one, before reset has
-  acted. Netlists carry no assertions, and runs from zero and random starts pass.
-- Synthesis's own timing estimate meets 1176 ps by 3 ps only; the layout has more margin.
+- RC correlation (`rc_correlation` in signoff/pending): the global-route estimate stays more than 25 ps
+  from extracted slack on 47 of the 200 worst endpoints, and a layer table fitted to one layout moves
+  by more than 5% on M5 to M7 from one layout to the next. Three attempts are recorded in
+  runs/rc_correlation.rst.
+- The stage margins (355 ps at placement, 110 ps after the tree) do not settle from run to run,
+  because the tree stage's repair gives back the slack that placement gains; the margin check passes.
+- In the release run the floorplan check failed on a tracing fault of the check itself (chains through
+  inverter pairs); it was fixed in commit 3b443b5 and passed on that run's placement. A full
+  `make signoff` has not been repeated since.
+- One control mutant survives (walker 8's table PPN on a root-level walk-cache miss, which reloads a
+  value the register already holds).
+- The router's hold repair pads ends that already meet their margin, and the scan-enable tree and port
+  buffering are set up in the clock-tree stage rather than at placement.
+- Timing, power and drop that rest on the SRAM macros are estimates: the kit gives them a typical view
+  and no layout.
 
 ## Use
 
@@ -69,12 +85,16 @@ Test command: `make ci`
 
 | command | does |
 |---|---|
-| `make ci` | what CI runs: lock, design and bench checks of the sign-off command, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and the floorplan check with its failing case |
-| `make synth`, `make floorplan`, `make pdn`, `make place`, `make picture` | flow stages; each is redone when its inputs' content changes |
-| `make bench` | the testbench's twelve runs through the sign-off command |
-| `make equiv` | equivalence of the flow's last netlist with the RTL |
-| `make model` | the protocol model check (outside CI) |
-| `make signoff` | the whole sign-off run |
+| `make ci` | what CI runs: lock, design, bench, mutant and coverage checks of the sign-off command, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and the floorplan check with its failing case |
+| `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make global_route`, `make detail_route`, `make eco`, `make finish` | flow stages; each is redone when its inputs' content changes, and `make` alone builds to GDS |
+| `make picture`, `make final-picture`, `make congestion` | layout pictures and the global-route congestion map |
+| `make signoff` | rebuilds every stage, runs the whole sign-off command, then the project's own checks with their failing cases; it fails unless the verdict is SIGNOFF PASS and every own check passes |
+| `make views`, `make views-check`, `make views-check-bad` | the hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) in build/views/, and their check |
+| `make checks`, `make checks-bad` | scan shift simulation, four-state simulation, Vt mix and outline on the final layout, and their failing cases |
+| `make clock-report`, `make check-floorplan` | clock insertion and skew at each corner; floorplan and scan rules on the placed DEF |
+| `make rc-check`, `make margin-check` (and `-bad`) | RC correlation with extraction, and the stage margins; `make rc-table`, `make rc-gr-lengths`, `make stage-margins` regenerate their committed tables |
+| `make unit-areas` | unit areas of the synthesized netlist, which set the band heights (flow/unit_areas.csv) |
+| `make bench`, `make equiv`, `make model` | the testbench's runs through the sign-off command, equivalence of the last netlist with the RTL, the protocol models (outside CI) |
 
 Tools the project needs: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed
 off), OpenROAD, Verilator, KLayout, Python 3, Tcl, and the synthesis, layout, simulation and equivalence
@@ -93,9 +113,9 @@ clean checkout builds into a plain `build/` folder.
 | model/ | reference model (the testbench's scoreboard) and the protocol models |
 | tb/ | the self-checking testbench |
 | constraints/ | SDC by mode |
-| flow/ | technology set-up generator and one Tcl script per layout stage |
-| tools/ | the make include, synthesis script and equivalence jobs of the tools in use |
-| scripts/ | the project's own checks |
+| flow/ | technology set-up generator, RC, length and margin tables, one Tcl script per layout stage, the view scripts |
+| tools/ | the make include, synthesis scripts and equivalence jobs of the tools in use |
+| scripts/ | the project's own checks and the generators of the RC, length and margin tables |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | specification, interface, plan review, integration |
-| runs/ | run table and run records |
+| runs/ | run table, run records and the sign-off record (runs/signoff.csv) |
