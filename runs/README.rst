@@ -109,3 +109,13 @@ macros). A dash means the stage did not reach that figure.
      - 0 (router); none judged by the kit's deck
      - 13,930
      - release_signoff.rst
+   * - second release run, after the floorplan check's fix
+     - a71c299
+     - GDS, ECO, sign-off
+     - +148.9 (sign-off)
+     - 0
+     - +9.0 at FF (sign-off)
+     - 1 edge over the adjusted capacity, none short of tracks
+     - 0 (router); none judged by the kit's deck
+     - 13,930
+     - release_signoff.rst

@@ -11,15 +11,17 @@ ASAP7 for core_clk at 850 MHz at the SS corner, and is hardened as one level, `h
 ![routed layout](doc/images/hohoe_ptw_routed.png)
 
 The sign-off command passes on the layout rebuilt from a clean checkout: `make signoff` on commit
-a9541d3 ended with **SIGNOFF PASS** over both modes and all three corners (runs/release_signoff.rst). The
-block is **not signed off as a whole**, because one of the project's own checks still fails: the RC
+a71c299 ended with **SIGNOFF PASS** over both modes and all three corners, record check included, and
+rebuilt the layout of the recorded run on a9541d3 byte for byte (runs/release_signoff.rst). The block
+is **not signed off as a whole**, because one of the project's own checks still fails: the RC
 correlation with extraction (signoff/pending, `rc_correlation`). The RTL is frozen as of commit ec47f3d
 (the specification, RTL freeze).
 
 ## Targets and results
 
 Sign-off figures come from the release run of commit a9541d3 (runs/release_signoff.rst, recorded in
-runs/signoff.csv); own-check figures from the same run's `make signoff`.
+runs/signoff.csv), and own-check figures from the same run's `make signoff`. The second release run,
+on commit a71c299, gave the same figures on the same layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -69,9 +71,8 @@ Open:
   runs/rc_correlation.rst.
 - The stage margins (355 ps at placement, 110 ps after the tree) do not settle from run to run,
   because the tree stage's repair gives back the slack that placement gains; the margin check passes.
-- In the release run the floorplan check failed on a tracing fault of the check itself (chains through
-  inverter pairs); it was fixed in commit 3b443b5 and passed on that run's placement. A full
-  `make signoff` has not been repeated since.
+- In the first release run the floorplan check failed on a tracing fault of the check itself (chains
+  through inverter pairs); it was fixed in commit 3b443b5 and passed in the second release run.
 - One control mutant survives (walker 8's table PPN on a root-level walk-cache miss, which reloads a
   value the register already holds).
 - The router's hold repair pads ends that already meet their margin, and the scan-enable tree and port
