@@ -63,6 +63,12 @@ modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# outline fixed at RTL freeze: 198.396 x 133.920 um, 50% utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 26500
+max = 26640
+
 # figures printed by the workload run
 [[goal]]
 figure = "bench_lookup_rate_pct"
