@@ -22,7 +22,7 @@ include flow/views.mk
 
 export THREADS NETLIST SDC TECH PYTHON_EXE
 
-.PHONY: all tech synth floorplan pdn place cts global_route detail_route eco finish congestion final-picture clock-report clock-report-bad picture check-floorplan check-floorplan-bad check-tools bench early signoff ci model FORCE
+.PHONY: all tech synth floorplan pdn place cts global_route detail_route eco finish congestion final-picture clock-report clock-report-bad picture check-floorplan check-floorplan-bad outline-derivation outline-derivation-bad check-tools bench early signoff ci model FORCE
 
 .DEFAULT_GOAL := all
 all: finish
@@ -46,7 +46,8 @@ endef
 
 floorplan: $(LAYOUT)/floorplan.odb
 
-$(LAYOUT)/floorplan.inputs: FORCE $(NETLIST) $(TECH) $(TECH_DIR)/inputs.sha256 flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/unit_areas.csv
+$(LAYOUT)/floorplan.inputs: FORCE $(NETLIST) $(TECH) $(TECH_DIR)/inputs.sha256 flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/unit_areas.csv \
+    scripts/outline_derivation.tcl
 	$(stamp)
 
 $(LAYOUT)/floorplan.odb $(LAYOUT)/floorplan.def &: $(LAYOUT)/floorplan.inputs
@@ -156,6 +157,18 @@ check-floorplan-bad: $(TECH)
 	    > $(LAYOUT)/check_floorplan_bad.log 2>&1; status=$$?; grep -E '^(FAIL|check_floorplan)' $(LAYOUT)/check_floorplan_bad.log; \
 	    test $$status -ne 0 && grep -Eq '^check_floorplan: [0-9]+ checks, [1-9][0-9]* failed$$' $(LAYOUT)/check_floorplan_bad.log
 
+# the synthesized netlist against the fixed outline, and a shrunk outline that it must fail on
+outline-derivation: $(NETLIST) $(TECH)
+	$(OPENROAD) -no_init -threads $(THREADS) -exit scripts/outline_derivation_run.tcl 2>&1 | grep '^outline'
+
+outline-derivation-bad: $(NETLIST) $(TECH)
+	@mkdir -p $(LAYOUT)
+	OUTLINE_SETTINGS=tests/cases/outline_shrunk.tcl $(OPENROAD) -no_init -threads $(THREADS) -exit \
+	    scripts/outline_derivation_run.tcl > $(LAYOUT)/outline_derivation_bad.log 2>&1; status=$$?; \
+	grep '^outline' $(LAYOUT)/outline_derivation_bad.log; \
+	test $$status -ne 0 && grep -Eq '^outline_derivation: FAIL, outline: the netlist fills [0-9.]+% of the fixed core' \
+	    $(LAYOUT)/outline_derivation_bad.log
+
 # sign-off and continuous integration
 SIGNOFF_CONFIG := signoff/hohoe_ptw.toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
@@ -176,6 +189,7 @@ early: $(LAYOUT)/place.def
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS ?= checks checks-bad clock-report clock-report-bad check-floorplan check-floorplan-bad \
+    outline-derivation outline-derivation-bad \
     rc-check rc-check-bad margin-check margin-check-bad views views-check views-check-bad
 
 signoff:

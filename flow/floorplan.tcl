@@ -21,53 +21,18 @@ proc master_area {master} {
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# measured area
-# flops are counted at the size of their scan twins, which they become at the end of this stage
-set cell_area 0.0
-set macro_area 0.0
-set scan_growth 0.0
-set inverter_area [master_area [$db findMaster INVx2_ASAP7_75t_R]]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + [master_area $master]}]
-    continue
-  }
-  set cell_area [expr {$cell_area + [master_area $master]}]
-  if {[regexp {^([^_]+)_(.+)$} [$master getName] -> base flavor] && [dict exists $scan(twins) $base]} {
-    set twin [$db findMaster "[dict get $scan(twins) $base]_$flavor"]
-    set scan_growth [expr {$scan_growth + [master_area $twin] - [master_area $master]}]
-    if {[$master findMTerm QN] eq "NULL"} {
-      set scan_growth [expr {$scan_growth + $inverter_area}]
-    }
-  }
-}
-
 # outline
-# taps grow with the number of rows, so the core is found by a few rounds of the estimate
-set tap_area [master_area [$db findMaster $::tech_tap_cell]]
-set tap_total 0.0
-for {set round 0} {$round < 5} {incr round} {
-  set core_area [expr {($cell_area + $scan_growth + $macro_area + $tap_total) / $floorplan(utilization)}]
-  set core_height [expr {sqrt($core_area / $floorplan(aspect))}]
-  set core_width [expr {$core_area / $core_height}]
-  set rows [expr {$core_height / $floorplan(row_height)}]
-  set taps_per_row [expr {ceil($core_width / (2.0 * $floorplan(tap_distance))) + 2}]
-  set tap_total [expr {$rows * $taps_per_row * $tap_area}]
-}
-set core_height [expr {ceil($core_height / $floorplan(macro_step)) * $floorplan(macro_step)}]
-set core_width [expr {ceil($core_width / (2 * $floorplan(site_width))) * 2 * $floorplan(site_width)}]
-set margin $floorplan(core_margin)
-set core_x0 $margin
-set core_y0 $margin
-set core_x1 [expr {$margin + $core_width}]
-set core_y1 [expr {$margin + $core_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: cells %.1f um2 (%.1f with scan twins), macros %.1f um2, taps about %.1f um2" \
-  $cell_area [expr {$cell_area + $scan_growth}] $macro_area $tap_total]
-puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um, aimed at %.0f%%" \
-  $core_width $core_height $die_width $die_height [expr {100 * $floorplan(utilization)}]]
+# The die is fixed at RTL freeze. The area of this netlist is measured again and must still fill the fixed
+# core to the aimed utilization, so that a change of synthesis or cell list shows here instead of moving
+# the outline.
+lassign $floorplan(die) die_width die_height
+lassign $floorplan(core) core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um, fixed at RTL freeze" \
+  $core_width $core_height $die_width $die_height]
+source scripts/outline_derivation.tcl
+check_outline_derivation $core_width $core_height
 
 initialize_floorplan -site $::tech_site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -4,10 +4,13 @@ set results build/layout
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # floorplan
+# The outline was fixed at RTL freeze from the frozen netlist (the specification, RTL freeze): the core
+# is a whole number of 2.16 um macro steps high and of site pairs wide, 1.08 um inside the die.
+set floorplan(die) {198.396 133.920}
+set floorplan(core) {1.08 1.08 197.316 132.840}
 set floorplan(utilization) 0.50
 set floorplan(utilization_tolerance) 0.05
 set floorplan(aspect) 1.5
-set floorplan(core_margin) 1.08
 set floorplan(row_height) 0.27
 set floorplan(site_width) 0.054
 # macro origins step by 2.16 um, where the 0.27 um rows and the 0.048 um M4 tracks of the macro pins meet
