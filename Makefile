@@ -63,7 +63,7 @@ $(LAYOUT)/pdn.odb $(LAYOUT)/pdn.def &: $(LAYOUT)/pdn.inputs
 
 place: $(LAYOUT)/place.odb
 
-$(LAYOUT)/place.inputs: FORCE $(LAYOUT)/pdn.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
+$(LAYOUT)/place.inputs: FORCE $(LAYOUT)/pdn.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/structures.tcl
 	$(stamp)
 
 $(LAYOUT)/place.odb $(LAYOUT)/place.def $(LAYOUT)/place.v &: $(LAYOUT)/place.inputs
@@ -76,7 +76,7 @@ $(LAYOUT)/place.png: $(LAYOUT)/place.def flow/picture.tcl
 
 cts: $(LAYOUT)/cts.odb
 
-$(LAYOUT)/cts.inputs: FORCE $(LAYOUT)/place.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/cts.tcl
+$(LAYOUT)/cts.inputs: FORCE $(LAYOUT)/place.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/cts.tcl flow/structures.tcl
 	$(stamp)
 
 $(LAYOUT)/cts.odb $(LAYOUT)/cts.def &: $(LAYOUT)/cts.inputs
@@ -84,7 +84,7 @@ $(LAYOUT)/cts.odb $(LAYOUT)/cts.def &: $(LAYOUT)/cts.inputs
 
 global_route: $(LAYOUT)/global_route.odb
 
-$(LAYOUT)/global_route.inputs: FORCE $(LAYOUT)/cts.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/global_route.tcl
+$(LAYOUT)/global_route.inputs: FORCE $(LAYOUT)/cts.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/global_route.tcl flow/structures.tcl
 	$(stamp)
 
 $(LAYOUT)/global_route.odb $(LAYOUT)/global_route.def $(LAYOUT)/global_route.guide &: $(LAYOUT)/global_route.inputs

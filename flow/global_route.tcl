@@ -10,6 +10,8 @@ add_setup_uncertainty core_clk [stage_margin global_route]
 source scripts/rc_gr_correction.tcl
 
 file mkdir $results/reports
+source flow/structures.tcl
+set kept_before [kept_structures]
 
 # routing layers
 set_routing_layers -signal $::tech_route_bottom-$::tech_route_top -clock $::tech_clock_bottom-$::tech_route_top
@@ -41,6 +43,7 @@ detailed_placement
 global_route -end_incremental
 global_connect
 check_placement -verbose
+report_kept_structures "global route" $kept_before [kept_structures]
 
 # final global route
 # The incremental update after repair can leave a few edges over the adjusted capacity, which a full

@@ -41,6 +41,64 @@ global_placement -timing_driven -density $density
 
 source flow/scan_stitch.tcl
 
+# scan enable tree
+# The functional constraints hold scan_en at 0, so a repair takes the buffers of its tree for idle ones.
+# One removed some and left trunk nets driving some 250 scan enable pins, so the tree stays as it was built.
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+set enable_cells 0
+while {$enable_nets ne {}} {
+  set enable_nets [lassign $enable_nets net]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    lappend enable_nets [$output getNet]
+    incr enable_cells
+  }
+}
+puts "placement: $enable_cells cells of the scan enable tree kept as they stand"
+
+# port buffers
+# Global placement leaves many ports wired straight to logic. Each gets a buffer of its own, and a buffer
+# whose registers stand in a fence joins that fence.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+buffer_ports -inputs -outputs
+set added 0
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  incr added
+  set groups {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set group [[$other getInst] getGroup]
+      if {[$other getInst] ne $inst && $group ne "NULL"} {
+        dict set groups [$group getName] $group
+      }
+    }
+  }
+  if {[dict size $groups] == 1} {
+    [lindex [dict values $groups] 0] addInst $inst
+    incr fenced
+  }
+}
+puts "placement: $added port buffers, $fenced of them in a fence"
+source flow/structures.tcl
+set kept_before [kept_structures]
+
 # repair
 estimate_parasitics -placement
 repair_design
@@ -56,6 +114,7 @@ detailed_placement
 improve_placement
 check_placement -verbose
 estimate_parasitics -placement
+report_kept_structures placement $kept_before [kept_structures]
 
 # supply pins
 set open_supplies 0
