@@ -22,7 +22,7 @@ include flow/views.mk
 
 export THREADS NETLIST SDC TECH PYTHON_EXE
 
-.PHONY: all tech synth floorplan pdn place cts global_route detail_route eco finish congestion final-picture clock-report clock-report-bad picture check-floorplan check-floorplan-bad outline-derivation outline-derivation-bad check-tools bench early signoff ci model FORCE
+.PHONY: all tech synth floorplan pdn place cts global_route detail_route eco finish congestion final-picture clock-report clock-report-bad hold-buffers picture check-floorplan check-floorplan-bad outline-derivation outline-derivation-bad check-tools bench early signoff ci model FORCE
 
 .DEFAULT_GOAL := all
 all: finish
@@ -138,6 +138,11 @@ clock-report:
 	    CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/clock_report.tcl \
 	        > $(LAYOUT)/reports/clock_$$corner.log 2>&1 || { tail -3 $(LAYOUT)/reports/clock_$$corner.log; exit 1; }; \
 	    sed -n '/^clock /,$$p' $(LAYOUT)/reports/clock_$$corner.log; done
+
+# delay cells of hold repair in the final layout, by the kind of path that each serves
+hold-buffers:
+	@test -f $(CLOCK_DEF) || { echo "hold-buffers: no $(CLOCK_DEF)"; exit 1; }
+	HOLD_DEF=$(CLOCK_DEF) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/hold_buffers.tcl 2>&1 | grep '^hold_buffers'
 
 # shows the report failing on a layout whose registers hang on the clock ports; a crash does not count
 clock-report-bad:

@@ -184,7 +184,7 @@ estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts(setup_margin)
-repair_timing -hold -hold_margin $cts(hold_margin)
+repair_timing -hold -hold_margin $cts(hold_margin) -hold_missed_only
 detailed_placement
 check_placement -verbose
 global_connect

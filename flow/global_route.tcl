@@ -38,7 +38,7 @@ puts [format "global route: worst setup slack %.1f ps, worst hold slack %.1f ps 
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin)
-repair_timing -hold -hold_margin $route(hold_margin)
+repair_timing -hold -hold_margin $route(hold_margin) -hold_missed_only
 detailed_placement
 global_route -end_incremental
 global_connect
