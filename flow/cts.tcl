@@ -183,7 +183,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $cts(setup_margin)
+repair_timing -setup -setup_margin $cts(setup_margin) -few_cells
 repair_timing -hold -hold_margin $cts(hold_margin) -hold_missed_only
 detailed_placement
 check_placement -verbose

@@ -96,7 +96,7 @@ while {($setup < $eco(setup_margin) || $short > 0 || $electrical > 0) && $rounds
     repair_design
   }
   if {$setup < $eco(setup_margin)} {
-    repair_timing -setup -setup_margin $eco(setup_margin)
+    repair_timing -setup -setup_margin $eco(setup_margin) -few_cells
   }
 
   # hold

@@ -5,7 +5,7 @@ source [file join [file dirname $::env(TECH)] after_link.tcl]
 read_sdc $::env(SDC)
 source scripts/stage_margin.tcl
 add_setup_uncertainty core_clk [stage_margin place]
-model_clock_gate_advance [clock_gate_advances]
+model_placement_clock
 
 set block [ord::get_db_block]
 file mkdir $results/reports

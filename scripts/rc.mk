@@ -114,7 +114,7 @@ stage-margins: rc-clock-gates
 	$(PYTHON_EXE) scripts/stage_margins.py table --extracted $(RC_DIR)/final/endpoints.tsv \
 	    --stage place=$(RC_DIR)/stages/place_0.tsv --stage cts=$(RC_DIR)/stages/cts_0.tsv \
 	    --stage global_route=$(RC_DIR)/stages/global_route_0.tsv --run "$(notdir $(MARGIN_ROUTED)) of $(RC_RUN)" \
-	    --gates $(RC_DIR)/final/clock_gates.tsv $(if $(wildcard $(STAGE_MARGINS)),--floor $(STAGE_MARGINS)) \
+	    --gates $(RC_DIR)/final/clock_gates.tsv \
 	    --output $(STAGE_MARGINS)
 
 # each stage with its margin, against the routed layout
@@ -141,3 +141,19 @@ margin-check-bad: rc-extract-final
 	grep '^stage_margins: \(PASS\|FAIL\)' $(RC_DIR)/bad/margin_check.log; \
 	test $$status -ne 0 && grep -Eq '^stage_margins: FAIL, [0-9]+ endpoints more than 20 ps better than extraction' \
 	    $(RC_DIR)/bad/margin_check.log
+
+# each stage's shift from extraction on the worst endpoints of the final layout, split into clock
+# arrival, wire and the cells on the path: the same cells, resized, added or removed after the stage
+.PHONY: stage-shift
+stage-shift: rc-extract-final
+	@mkdir -p $(RC_DIR)/shift
+	STAGE_DB=$(MARGIN_ROUTED) STAGE_SPEF=$(RC_DIR)/final/routed.spef STAGE_ENDPOINTS=$(RC_DIR)/final/endpoints.tsv \
+	    STAGE_PATHS=$(RC_DIR)/shift/extracted.tsv $(PNR) scripts/stage_paths_routed.tcl > $(RC_DIR)/shift/extracted.log 2>&1 || \
+	    { tail -5 $(RC_DIR)/shift/extracted.log; exit 1; }
+	@for stage in place cts global_route; do \
+	    STAGE=$$stage STAGE_DB=$(LAYOUT)/$$stage.odb STAGE_ENDPOINTS=$(RC_DIR)/final/endpoints.tsv STAGE_MARGIN=0 \
+	        STAGE_ADVANCES=$(STAGE_MARGINS) STAGE_OUT=$(RC_DIR)/shift/$${stage}_slack.tsv STAGE_PATHS=$(RC_DIR)/shift/$$stage.tsv \
+	        STAGE_FROM=$(RC_DIR)/shift/extracted.tsv \
+	        $(PNR) scripts/stage_slack.tcl > $(RC_DIR)/shift/$$stage.log 2>&1 || { tail -5 $(RC_DIR)/shift/$$stage.log; exit 1; }; \
+	    $(PYTHON_EXE) scripts/stage_shift.py --stage $(RC_DIR)/shift/$$stage.tsv --extracted $(RC_DIR)/shift/extracted.tsv \
+	        --label $$stage --output $(RC_DIR)/shift/$${stage}_shares.tsv || exit 1; done

@@ -36,26 +36,29 @@ proc rise_arrival {pin} {
 set gate_names [lmap gate $gates {$gate getName}]
 set timer_names [lmap name $gate_names {string map {\\ {}} $name}]
 set registers {}
+set slews {}
 foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
   set cell [get_full_name [$pin instance]]
   if {$cell in $timer_names || [get_property [$pin instance] is_macro]} {
     continue
   }
   lappend registers [rise_arrival $pin]
+  lappend slews [get_property $pin slew_max_rise]
 }
 if {[llength $registers] == 0} {
   error "stage_clock_gates: no register of $clock"
 }
 set mean [expr {[tcl::mathop::+ {*}$registers] / double([llength $registers])}]
+set mean_slew [expr {[tcl::mathop::+ {*}$slews] / double([llength $slews])}]
 
 set output [open $out w]
-puts $output "# advance of each clock gate's clock pin on the mean register arrival of $clock at ss"
-puts $output "# ($database, extracted), written by scripts/stage_clock_gates.tcl"
-puts $output [format "# registers\t%d\t%.3f" [llength $registers] $mean]
+puts $output "# advance of each clock gate's clock pin on the mean register arrival of $clock at ss, and the"
+puts $output "# registers' mean rising clock slew ($database, extracted), written by scripts/stage_clock_gates.tcl"
+puts $output [format "# registers\t%d\t%.3f\t%.3f" [llength $registers] $mean $mean_slew]
 foreach name $gate_names {
   set arrival [rise_arrival [get_pins $name/CLK]]
   puts $output [format "%s\t%.3f\t%.3f" $name $arrival [expr {$mean - $arrival}]]
 }
 close $output
-puts [format "stage_clock_gates: %d gates, %d registers at a mean arrival of %.1f ps" \
-  [llength $gate_names] [llength $registers] $mean]
+puts [format "stage_clock_gates: %d gates, %d registers at a mean arrival of %.1f ps and a mean slew of %.1f ps" \
+  [llength $gate_names] [llength $registers] $mean $mean_slew]

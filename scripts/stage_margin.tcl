@@ -57,10 +57,21 @@ proc clock_gate_advances {{table flow/stage_margins.tcl}} {
   return [array get clock_gate_advance]
 }
 
-# model_clock_gate_advance ADVANCES moves the ideal clock at each gate's clock pin earlier by its advance.
-# Latency on a pin also carries on to the pins behind it, so the gated output is set back to 0 and the
-# gated registers keep the ideal clock.
-proc model_clock_gate_advance {advances} {
+# model_placement_clock TABLE gives the ideal core_clk the latency and slew that the registers see once the
+# tree is built, and each clock gate's clock pin its own earlier arrival. Latency on a pin also carries on
+# to the pins behind it, so each gated output is set back to the registers' latency.
+proc model_placement_clock {{table flow/stage_margins.tcl}} {
+  source $table
+  foreach key {latency transition} {
+    if {![info exists clock_model($key)]} {
+      error "the margin table $table has no clock $key"
+    }
+  }
+  set latency $clock_model(latency)
+  set_clock_latency $latency [get_clocks core_clk]
+  set_clock_transition $clock_model(transition) [get_clocks core_clk]
+
+  set advances [clock_gate_advances $table]
   set gates [clock_gate_cells]
   set missing {}
   foreach gate $gates {
@@ -69,8 +80,8 @@ proc model_clock_gate_advance {advances} {
       lappend missing $name
       continue
     }
-    set_clock_latency [expr {-[dict get $advances $name]}] [get_pins $name/CLK]
-    set_clock_latency 0 [get_pins $name/GCLK]
+    set_clock_latency [expr {$latency - [dict get $advances $name]}] [get_pins $name/CLK]
+    set_clock_latency $latency [get_pins $name/GCLK]
   }
   if {$missing ne {}} {
     error "no clock gate advance for [llength $missing] gates, [lrange $missing 0 2]"
@@ -78,6 +89,7 @@ proc model_clock_gate_advance {advances} {
   if {[dict size $advances] != [llength $gates]} {
     error "the clock gate advances name [dict size $advances] gates, the design has [llength $gates]"
   }
-  puts [format "clock gates: %d clock pins ahead of the registers by %.1f to %.1f ps" [llength $gates] \
+  puts [format "clock model: core_clk at %.1f ps with a %.1f ps slew, %d clock gates ahead by %.1f to %.1f ps" \
+    $latency $clock_model(transition) [llength $gates] \
     [tcl::mathfunc::min {*}[dict values $advances]] [tcl::mathfunc::max {*}[dict values $advances]]]
 }

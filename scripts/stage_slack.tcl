@@ -25,7 +25,7 @@ if {$stage eq "place"} {
 source scripts/stage_margin.tcl
 add_setup_uncertainty core_clk $margin
 if {$stage eq "place"} {
-  model_clock_gate_advance [clock_gate_advances $::env(STAGE_ADVANCES)]
+  model_placement_clock $::env(STAGE_ADVANCES)
 }
 if {$stage eq "cts"} {
   set_wire_rc -clock -layer $cts(wire_layer)
@@ -73,3 +73,9 @@ foreach line [split [read $input] \n] {
 close $input
 close $output
 puts "stage_slack: $missing endpoints not found or not constrained in $stage"
+
+# the same endpoints' paths, cell by cell
+if {[info exists ::env(STAGE_PATHS)]} {
+  source scripts/stage_paths.tcl
+  write_stage_paths $endpoints $::env(STAGE_PATHS) [expr {[info exists ::env(STAGE_FROM)] ? $::env(STAGE_FROM) : {}}]
+}
