@@ -18,7 +18,7 @@ a6a384c from a flow/settings.tcl that differs from that commit's. Runs 1 to 4 us
 with a fitted table, at four threads. Each reran synthesis, since synthesis reads the wire values.
 
 A table fitted to one layout moved M6 and M7 capacitance by about 5% in the next (M6 from 0.1971 to 0.2067
-and back to 0.1956 fF/um, M7 from 0.1540 to 0.1448 and back to 0.1540). The committed table was therefore
+and back to 0.1956 fF/um, M7 from 0.1540 to 0.1448 and back to 0.1540). The table committed then was therefore
 fitted to runs 1 and 2 together (118,556 nets, ``make rc-table`` on run 2 with ``RC_TABLE_POOL`` naming run
 1's extraction), and run 3 checked it on a layout that it did not come from. Run 4 added the margins
 measured on run 3.
