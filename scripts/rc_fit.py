@@ -336,7 +336,7 @@ def check(args):
         misses.append(f"M1 carries {result['m1']:.1f} um of signal wire, not fitted")
     else:
         print("rc_fit: M1 not compared, it carries no signal wire in this layout")
-    print(f"{'layer':6} {'quantity':18} {'table':>10} {'extracted':>10} {'error':>8} {'diff':>8}")
+    print(f"{'layer':6} {'quantity':18} {'table':>10} {'extracted':>10} {'error':>8} {'diff':>8} {'wire um/vias':>12}")
     for layer in METALS:
         fitted = result["layers"][layer]
         for key, label, unit, error in (("resistance_ohm_per_um", "R ohm/um", "r", "r_error"),
@@ -344,7 +344,7 @@ def check(args):
             flow = number(table[layer], key, args.table, layer)
             diff = 100.0 * (flow - fitted[unit]) / fitted[unit]
             print(f"{layer:6} {label:18} {flow:10.4f} {fitted[unit]:10.4f} {100 * fitted[error] / fitted[unit]:7.2f}% "
-                  f"{diff:+7.2f}%")
+                  f"{diff:+7.2f}% {fitted['length']:12.0f}")
             if abs(diff) > LIMIT_PCT:
                 misses.append(f"{layer} {label} {diff:+.1f}%")
     for cut in CUTS:
@@ -352,7 +352,7 @@ def check(args):
         flow = number(table[cut], "via_resistance_ohm", args.table, cut)
         diff = 100.0 * (flow - fitted["via"]) / fitted["via"]
         print(f"{cut:6} {'R ohm/via':18} {flow:10.3f} {fitted['via']:10.3f} "
-              f"{100 * fitted['via_error'] / fitted['via']:7.2f}% {diff:+7.2f}%")
+              f"{100 * fitted['via_error'] / fitted['via']:7.2f}% {diff:+7.2f}% {fitted['count']:12.0f}")
         if abs(diff) > LIMIT_PCT:
             misses.append(f"{cut} R ohm/via {diff:+.1f}%")
 
