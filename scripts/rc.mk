@@ -76,15 +76,31 @@ rc-gr-slack: rc-extract-routed
 	$(PYTHON_EXE) scripts/stage_margins.py correlate --extracted $(RC_DIR)/routed/endpoints.tsv \
 	    --stage global_route=$(RC_DIR)/stages/global_route_0.tsv
 
-# Writes the committed length correction of the global-route estimate: each layer's routed length over
-# its length in the estimate, on the signal nets of this build's routed layout.
-.PHONY: rc-gr-lengths
-rc-gr-lengths: rc-extract-routed
+# each layer's length in the global-route estimate, for the length correction
+.PHONY: rc-gr-estimates
+rc-gr-estimates:
+	@test -f $(RC_GLOBAL_ROUTED) || { echo "rc: no $(RC_GLOBAL_ROUTED)"; exit 1; }
 	@mkdir -p $(RC_DIR)/gr_lengths
 	RC_GLOBAL_ROUTED=$(RC_GLOBAL_ROUTED) RC_OUT=$(RC_DIR)/gr_lengths $(PNR) scripts/rc_gr_lengths.tcl \
 	    > $(RC_DIR)/gr_lengths/estimate.log 2>&1 || { tail -5 $(RC_DIR)/gr_lengths/estimate.log; exit 1; }
+
+# Writes the committed length correction of the global-route estimate: each layer's routed length over
+# its length in the estimate, on the signal nets and on the clock nets of this build's routed layout.
+.PHONY: rc-gr-lengths
+rc-gr-lengths: rc-extract-routed rc-gr-estimates
 	$(PYTHON_EXE) scripts/rc_gr_lengths.py --estimates $(RC_DIR)/gr_lengths --layout $(RC_DIR)/routed/routed.def \
 	    --lef $(RC_LEFS) --run "$(notdir $(RC_GLOBAL_ROUTED)) and $(notdir $(RC_ROUTED)) of $(RC_RUN)" --output $(GR_LENGTHS)
+
+# Writes the clock rows of the committed RC table and the clock factors of the length table from this
+# build's layout, and keeps their signal rows.
+.PHONY: rc-clock-tables
+rc-clock-tables: rc-extract-routed rc-gr-estimates
+	$(PYTHON_EXE) scripts/rc_fit.py table --part clock --layout $(RC_DIR)/routed/routed.def $(RC_DIR)/routed/routed.spef \
+	    --lef $(RC_LEFS) --rules $(RC_KIT_DIR)/rcx_patterns.rules --set-rc $(RC_KIT_DIR)/setRC.tcl \
+	    --run "$(notdir $(RC_ROUTED)) of $(RC_RUN)" --output $(RC_TABLE)
+	$(PYTHON_EXE) scripts/rc_gr_lengths.py --part clock --estimates $(RC_DIR)/gr_lengths \
+	    --layout $(RC_DIR)/routed/routed.def --lef $(RC_LEFS) \
+	    --run "$(notdir $(RC_GLOBAL_ROUTED)) and $(notdir $(RC_ROUTED)) of $(RC_RUN)" --output $(GR_LENGTHS)
 
 # a table with every capacitance 20% high must fail the layer comparison
 rc-check-bad: rc-extract-routed

@@ -188,9 +188,31 @@ def solve(rows, values, weights):
     return solution, numpy.sqrt(numpy.diag(covariance))
 
 
+def fit_nets(nets):
+    """per-layer R and C of a group of nets, with their errors, wire lengths and via counts"""
+    lengths = numpy.array([[net["length"][layer] for layer in METALS] for net, _ in nets])
+    cuts = numpy.array([[net["vias"][cut] for cut in CUTS] for net, _ in nets])
+    capacitance = numpy.array([total[0] for _, total in nets])
+    resistance = numpy.array([total[1] for _, total in nets])
+    used = lengths.sum(axis=0)
+    # variance of a net's total grows with its length, so each net weighs by the inverse
+    weights = 1.0 / numpy.sqrt(lengths.sum(axis=1))
+    c_fit, c_error = solve(lengths, capacitance, weights)
+    r_fit, r_error = solve(numpy.hstack([lengths, cuts]), resistance, weights)
+    layers = {}
+    for index, layer in enumerate(METALS):
+        layers[layer] = {"r": r_fit[index], "r_error": r_error[index], "c": c_fit[index],
+                         "c_error": c_error[index], "length": used[index]}
+    for index, cut in enumerate(CUTS):
+        column = len(METALS) + index
+        layers[cut] = {"via": r_fit[column], "via_error": r_error[column], "count": float(cuts[:, index].sum())}
+    return {"nets": len(nets), "layers": layers, "lengths": lengths, "cuts": cuts,
+            "extracted": {"c": float(capacitance.sum()), "r": float(resistance.sum())}}
+
+
 def fit(layouts, lefs):
     signal = []
-    clock_length = dict.fromkeys(METALS, 0.0)
+    clock = []
     for def_path, spef_path in layouts:
         nets = read_def(def_path, lefs)
         totals = read_spef(spef_path)
@@ -202,44 +224,26 @@ def fit(layouts, lefs):
             if name not in totals:
                 unmatched += 1
                 continue
-            if net["use"] == "CLOCK" or net["ndr"]:
-                for layer in METALS:
-                    clock_length[layer] += net["length"][layer]
-                continue
-            signal.append((net, totals[name]))
+            (clock if net["use"] == "CLOCK" or net["ndr"] else signal).append((net, totals[name]))
         if unmatched:
             fail(f"{unmatched} routed nets of {def_path} have no parasitics in {spef_path}")
-    if len(signal) < 10 * (len(METALS) + len(CUTS)):
-        fail(f"only {len(signal)} signal nets to fit")
-    lengths = numpy.array([[net["length"][layer] for layer in METALS] for net, _ in signal])
-    cuts = numpy.array([[net["vias"][cut] for cut in CUTS] for net, _ in signal])
-    capacitance = numpy.array([total[0] for _, total in signal])
-    resistance = numpy.array([total[1] for _, total in signal])
-    used = lengths.sum(axis=0)
-    for layer, length in zip(METALS, used):
-        if length <= 0:
-            fail(f"no signal wire on {layer} to fit")
-    for cut, count in zip(CUTS, cuts.sum(axis=0)):
-        if count <= 0:
-            fail(f"no signal via on {cut} to fit")
+    for kind, nets in (("signal", signal), ("clock", clock)):
+        if len(nets) < 10 * (len(METALS) + len(CUTS)):
+            fail(f"only {len(nets)} {kind} nets to fit")
+        lengths = numpy.array([[net["length"][layer] for layer in METALS] for net, _ in nets]).sum(axis=0)
+        for layer, length in zip(METALS, lengths):
+            if length <= 0:
+                fail(f"no {kind} wire on {layer} to fit")
+        vias = numpy.array([[net["vias"][cut] for cut in CUTS] for net, _ in nets]).sum(axis=0)
+        for cut, count in zip(CUTS, vias):
+            if count <= 0:
+                fail(f"no {kind} via on {cut} to fit")
 
-    # variance of a net's total grows with its length, so each net weighs by the inverse
-    weights = 1.0 / numpy.sqrt(lengths.sum(axis=1))
-    c_fit, c_error = solve(lengths, capacitance, weights)
-    r_fit, r_error = solve(numpy.hstack([lengths, cuts]), resistance, weights)
-    result = {"nets": len(signal), "layers": {}}
-    for index, layer in enumerate(METALS):
-        result["layers"][layer] = {"r": r_fit[index], "r_error": r_error[index], "c": c_fit[index],
-                                   "c_error": c_error[index], "length": used[index]}
-    for index, cut in enumerate(CUTS):
-        column = len(METALS) + index
-        result["layers"][cut] = {"via": r_fit[column], "via_error": r_error[column],
-                                 "count": float(cuts[:, index].sum())}
-    result["usage"] = {"signal": dict(zip(METALS, used)), "clock": clock_length}
+    result = fit_nets(signal)
+    result["clock"] = fit_nets(clock)
+    result["usage"] = {kind: {layer: part["layers"][layer]["length"] for layer in METALS}
+                       for kind, part in (("signal", result), ("clock", result["clock"]))}
     result["m1"] = sum(net["length"]["M1"] for net, _ in signal)
-    result["extracted"] = {"c": float(capacitance.sum()), "r": float(resistance.sum())}
-    result["lengths"] = lengths
-    result["cuts"] = cuts
     return result
 
 
@@ -270,8 +274,40 @@ def usage_mean(result, usage):
     return r, c
 
 
+def clock_rows(result):
+    rows = []
+    for layer in METALS:
+        value = result["clock"]["layers"][layer]
+        rows.append([f"{layer}_clock", "clock", f"{value['r']:.3f}", f"{value['c']:.4f}", "", "fit clock nets",
+                     f"{value['length']:.0f}", f"{100 * value['r_error'] / value['r']:.2f}",
+                     f"{100 * value['c_error'] / value['c']:.2f}"])
+    return rows
+
+
 def write_table(args):
     result = fit(args.layout, args.lef)
+    header = ["layer", "kind", "resistance_ohm_per_um", "capacitance_ff_per_um", "via_resistance_ohm", "source",
+              "length_um_or_vias", "r_error_pct", "c_error_pct"]
+    clock_note = (f"# clock rows from the OpenRCX extraction of {args.run}, {result['clock']['nets']} clock nets in "
+                  f"{len(args.layout)} layouts, each layer's R and C of the clock nets alone\n")
+    if args.part == "clock":
+        # the other rows stay as they are
+        with open(args.output) as handle:
+            lines = handle.readlines()
+        comments = [line for line in lines if line.startswith("#") and not line.startswith("# clock rows ")]
+        table = list(csv.reader(line for line in lines if not line.startswith("#")))
+        if not table or table[0] != header:
+            fail(f"{args.output} has no table header")
+        rows = [row for row in table[1:] if row and row[1] != "clock"] + clock_rows(result)
+        with open(args.output, "w", newline="") as handle:
+            handle.writelines(comments)
+            handle.write(clock_note)
+            writer = csv.writer(handle, lineterminator="\n")
+            writer.writerow(header)
+            writer.writerows(rows)
+        print(f"rc_fit: clock rows of {args.output} written from {result['clock']['nets']} clock nets")
+        return
+
     kit = kit_values(args.rules, args.set_rc)
     rows = []
     for layer in METALS:
@@ -299,11 +335,12 @@ def write_table(args):
     with open(args.output, "w", newline="") as handle:
         handle.write(f"# generated by scripts/rc_fit.py from the OpenRCX extraction of {args.run}, "
                      f"{result['nets']} signal nets in {len(args.layout)} layouts; do not edit\n")
+        handle.write(clock_note)
         writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(["layer", "kind", "resistance_ohm_per_um", "capacitance_ff_per_um", "via_resistance_ohm",
-                         "source", "length_um_or_vias", "r_error_pct", "c_error_pct"])
-        writer.writerows(rows)
-    print(f"rc_fit: {args.output} written from {result['nets']} signal nets in {len(args.layout)} layouts")
+        writer.writerow(header)
+        writer.writerows(rows + clock_rows(result))
+    print(f"rc_fit: {args.output} written from {result['nets']} signal nets and {result['clock']['nets']} clock nets "
+          f"in {len(args.layout)} layouts")
 
 
 def read_table(path):
@@ -322,52 +359,57 @@ def number(row, key, path, layer):
         fail(f"{path} has no {key} for {layer}")
 
 
+def compare(name, quantity, flow, fitted, error, length, misses):
+    diff = 100.0 * (flow - fitted) / fitted
+    print(f"{name:9} {quantity:14} {flow:10.4f} {fitted:10.4f} {100 * error / fitted:7.2f}% {diff:+7.2f}% "
+          f"{length:10.0f}")
+    if abs(diff) > LIMIT_PCT:
+        misses.append(f"{name} {quantity} {diff:+.1f}%")
+
+
 def check(args):
     table = read_table(args.table)
-    for name in METALS + CUTS + KIT_METALS + KIT_CUTS:
+    clock_layers = [f"{layer}_clock" for layer in METALS]
+    for name in METALS + CUTS + KIT_METALS + KIT_CUTS + clock_layers:
         if name not in table:
             fail(f"{args.table} has no row for {name}")
     if len(args.layout) != 1:
         fail("the check takes one layout")
     result = fit(args.layout, args.lef)
     misses = []
-    print(f"rc_fit: {result['nets']} signal nets of {args.layout[0][0]} fitted against {args.table}")
+    print(f"rc_fit: {result['nets']} signal nets and {result['clock']['nets']} clock nets of {args.layout[0][0]} "
+          f"fitted against {args.table}")
     if result["m1"] > 0:
         misses.append(f"M1 carries {result['m1']:.1f} um of signal wire, not fitted")
     else:
         print("rc_fit: M1 not compared, it carries no signal wire in this layout")
-    print(f"{'layer':6} {'quantity':18} {'table':>10} {'extracted':>10} {'error':>8} {'diff':>8} {'wire um/vias':>12}")
-    for layer in METALS:
-        fitted = result["layers"][layer]
-        for key, label, unit, error in (("resistance_ohm_per_um", "R ohm/um", "r", "r_error"),
-                                        ("capacitance_ff_per_um", "C fF/um", "c", "c_error")):
-            flow = number(table[layer], key, args.table, layer)
-            diff = 100.0 * (flow - fitted[unit]) / fitted[unit]
-            print(f"{layer:6} {label:18} {flow:10.4f} {fitted[unit]:10.4f} {100 * fitted[error] / fitted[unit]:7.2f}% "
-                  f"{diff:+7.2f}% {fitted['length']:12.0f}")
-            if abs(diff) > LIMIT_PCT:
-                misses.append(f"{layer} {label} {diff:+.1f}%")
-    for cut in CUTS:
-        fitted = result["layers"][cut]
-        flow = number(table[cut], "via_resistance_ohm", args.table, cut)
-        diff = 100.0 * (flow - fitted["via"]) / fitted["via"]
-        print(f"{cut:6} {'R ohm/via':18} {flow:10.3f} {fitted['via']:10.3f} "
-              f"{100 * fitted['via_error'] / fitted['via']:7.2f}% {diff:+7.2f}% {fitted['count']:12.0f}")
-        if abs(diff) > LIMIT_PCT:
-            misses.append(f"{cut} R ohm/via {diff:+.1f}%")
+    print(f"{'layer':9} {'quantity':14} {'table':>10} {'extracted':>10} {'error':>8} {'diff':>8} {'wire um/vias':>12}")
+    for nets, names in ((result, METALS), (result["clock"], clock_layers)):
+        for layer, name in zip(METALS, names):
+            fitted = nets["layers"][layer]
+            for key, label, unit, error in (("resistance_ohm_per_um", "R ohm/um", "r", "r_error"),
+                                            ("capacitance_ff_per_um", "C fF/um", "c", "c_error")):
+                compare(name, label, number(table[name], key, args.table, name), fitted[unit],
+                        fitted[error], fitted["length"], misses)
+        if nets is result:
+            for cut in CUTS:
+                fitted = result["layers"][cut]
+                compare(cut, "R ohm/via", number(table[cut], "via_resistance_ohm", args.table, cut),
+                        fitted["via"], fitted["via_error"], fitted["count"], misses)
 
-    # whole-design totals with the table's values on this layout's wires
-    c_table = numpy.array([number(table[layer], "capacitance_ff_per_um", args.table, layer) for layer in METALS])
-    r_table = numpy.array([number(table[layer], "resistance_ohm_per_um", args.table, layer) for layer in METALS]
-                          + [number(table[cut], "via_resistance_ohm", args.table, cut) for cut in CUTS])
-    c_total = float((result["lengths"] @ c_table).sum())
-    r_total = float((numpy.hstack([result["lengths"], result["cuts"]]) @ r_table).sum())
-    for label, estimate, extracted in (("total C fF", c_total, result["extracted"]["c"]),
-                                       ("total R ohm", r_total, result["extracted"]["r"])):
-        diff = 100.0 * (estimate - extracted) / extracted
-        print(f"{'all':6} {label:18} {estimate:10.4g} {extracted:10.4g} {'':8} {diff:+7.2f}%")
-        if abs(diff) > LIMIT_PCT:
-            misses.append(f"{label} {diff:+.1f}%")
+    # totals of each kind with the table's values on this layout's wires
+    for kind, nets, names in (("signal", result, METALS), ("clock", result["clock"], clock_layers)):
+        c_table = numpy.array([number(table[name], "capacitance_ff_per_um", args.table, name) for name in names])
+        r_table = numpy.array([number(table[name], "resistance_ohm_per_um", args.table, name) for name in names]
+                              + [number(table[cut], "via_resistance_ohm", args.table, cut) for cut in CUTS])
+        c_total = float((nets["lengths"] @ c_table).sum())
+        r_total = float((numpy.hstack([nets["lengths"], nets["cuts"]]) @ r_table).sum())
+        for label, estimate, extracted in ((f"{kind} total C fF", c_total, nets["extracted"]["c"]),
+                                           (f"{kind} total R ohm", r_total, nets["extracted"]["r"])):
+            diff = 100.0 * (estimate - extracted) / extracted
+            print(f"{label:24} {estimate:10.4g} {extracted:10.4g} {'':8} {diff:+7.2f}%")
+            if abs(diff) > LIMIT_PCT:
+                misses.append(f"{label} {diff:+.1f}%")
     if misses:
         print(f"rc_fit: FAIL, {len(misses)} figures outside {LIMIT_PCT:.0f}%: {', '.join(misses)}")
         sys.exit(1)
@@ -385,6 +427,8 @@ def main():
     commands.choices["table"].add_argument("--set-rc", required=True)
     commands.choices["table"].add_argument("--run", required=True)
     commands.choices["table"].add_argument("--output", required=True)
+    commands.choices["table"].add_argument("--part", choices=("all", "clock"), default="all",
+                                           help="clock: replace the clock rows of the table and keep the others")
     commands.choices["check"].add_argument("--table", required=True)
     args = parser.parse_args()
     try:
