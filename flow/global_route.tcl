@@ -27,10 +27,11 @@ global_route -congestion_iterations $route(congestion_iterations) \
 
 # estimate
 # The global routes are some 10% longer than the routed wires and lie on other layers, so the estimate
-# scales each layer's values by its routed length over its global-route length. set_layer_rc also writes
-# the layers of the database, where the routers read them, so both routers work with the set-up's values.
-estimate_layer_values flow/gr_length_table.csv
-estimate_parasitics -global_routing
+# scales each layer's values by its routed length over its global-route length. Clock nets get rows and
+# factors of their own, because their wires carry less capacitance per um than signal wires and route
+# longer on M6 and M7 than their global routes. set_layer_rc also writes the layers of the database, where
+# the routers read them, so both routers work with the set-up's values.
+global_route_estimate flow/gr_length_table.csv $results/global_route_estimate
 puts [format "global route: worst setup slack %.1f ps, worst hold slack %.1f ps before repair" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
@@ -84,7 +85,7 @@ set antenna_violations [check_antennas -report_file $results/reports/global_rout
 puts "antennas: [llength $diodes] diode cells in the libraries, $antenna_violations violations on global routes"
 
 # figures
-estimate_parasitics -global_routing
+global_route_estimate flow/gr_length_table.csv $results/global_route_estimate
 report_tns
 report_wns
 report_worst_slack -max

@@ -1,7 +1,12 @@
-# estimate_layer_values TABLE sets each layer's resistance and capacitance per um to the technology
+# estimate_layer_values TABLE KIND sets each layer's resistance and capacitance per um to the technology
 # set-up's values (rc.csv) times the layer's factor in TABLE, the routed length over the length that the
-# global-route estimate gives. With no TABLE the set-up's values are put back.
-proc estimate_layer_values {{table {}}} {
+# global-route estimate gives. KIND clock takes the rows and factors fitted to the clock nets alone
+# (M2_clock and so on). With no TABLE the set-up's signal values are put back.
+proc estimate_layer_values {{table {}} {kind signal}} {
+  if {$kind ni {signal clock}} {
+    error "estimate_layer_values: unknown kind $kind"
+  }
+  set suffix [expr {$kind eq "clock" ? "_clock" : ""}]
   set values [file join [file dirname $::env(TECH)] rc.csv]
   foreach file [concat $table [list $values]] {
     if {![file exists $file]} {
@@ -9,14 +14,35 @@ proc estimate_layer_values {{table {}}} {
     }
   }
   set rc {}
+  set rows {}
   set channel [open $values]
   foreach line [split [read $channel] \n] {
     set fields [split $line ,]
-    if {[lindex $fields 1] eq "routing" && [lindex $fields 3] ne ""} {
+    if {[lindex $fields 3] eq ""} {
+      continue
+    }
+    if {[lindex $fields 1] eq "routing"} {
       dict set rc [lindex $fields 0] [list [lindex $fields 2] [lindex $fields 3] 1.0]
+    } elseif {[lindex $fields 1] eq "clock"} {
+      dict set rows [lindex $fields 0] [list [lindex $fields 2] [lindex $fields 3]]
     }
   }
   close $channel
+
+  # clock rows replace the signal rows of their layers; a layer without one keeps its signal values
+  if {$kind eq "clock"} {
+    if {[dict size $rows] == 0} {
+      error "no clock rows in $values"
+    }
+    dict for {name row} $rows {
+      set layer [string range $name 0 end-[string length $suffix]]
+      if {![dict exists $rc $layer] || ![string is double -strict [lindex $row 0]]
+          || ![string is double -strict [lindex $row 1]]} {
+        error "unreadable clock row $name in $values"
+      }
+      dict set rc $layer [concat $row 1.0]
+    }
+  }
 
   if {$table ne {}} {
     set channel [open $table]
@@ -27,7 +53,12 @@ proc estimate_layer_values {{table {}}} {
       if {$line eq "" || [string index $line 0] eq "#" || [string match layer,* $line]} {
         continue
       }
-      lassign [split $line ,] layer - - factor
+      lassign [split $line ,] name - - factor
+      set clock_row [string match *_clock $name]
+      if {$clock_row != ($kind eq "clock")} {
+        continue
+      }
+      set layer [string range $name 0 end-[string length $suffix]]
       if {![dict exists $rc $layer] || ![string is double -strict $factor] || $factor <= 0} {
         error "unreadable line in $table: $line"
       }
@@ -35,7 +66,7 @@ proc estimate_layer_values {{table {}}} {
       incr found
     }
     if {$found == 0} {
-      error "no layer in $table"
+      error "no $kind layer in $table"
     }
   }
 
@@ -47,5 +78,97 @@ proc estimate_layer_values {{table {}}} {
       -capacitance [expr {$capacitance * $factor}]
     lappend applied [format "%s %.3f" $layer $factor]
   }
-  puts "estimate: layer values of the set-up times [join $applied {, }]"
+  puts "estimate: $kind layer values of the set-up times [join $applied {, }]"
+}
+
+# clock_nets gives the names of the nets that the clock rows price, as the layer fit takes them
+proc clock_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+      dict set names [$net getName] 1
+    }
+  }
+  return $names
+}
+
+# spef_nets copies the header and the name map of SPEF and the nets of NAMES into OUT, and gives the
+# number copied and the name and wire capacitance (fF) of the largest
+proc spef_nets {spef names out} {
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  set first [string first "\n*D_NET " $text]
+  if {$first < 0} {
+    error "no nets in $spef"
+  }
+  if {![regexp {\*C_UNIT\s+(\S+)\s+(PF|FF)} $text -> unit scale]} {
+    error "no capacitance unit in $spef"
+  }
+  set unit [expr {$unit * ($scale eq "PF" ? 1000.0 : 1.0)}]
+  set map {}
+  foreach {- index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} [string range $text 0 $first]] {
+    dict set map $index $name
+  }
+  set output [open $out w]
+  puts -nonewline $output [string range $text 0 $first]
+  set count 0
+  set largest {{} 0.0}
+  set position [expr {$first + 1}]
+  while {$position >= 0} {
+    set next [string first "\n*D_NET " $text $position]
+    set block [string range $text $position [expr {$next < 0 ? "end" : $next}]]
+    regexp {^\*D_NET (\S+) (\S+)} $block -> key capacitance
+    set name [expr {[string index $key 0] eq "*" && [dict exists $map [string range $key 1 end]] ?
+                    [dict get $map [string range $key 1 end]] : $key}]
+    if {[dict exists $names $name]} {
+      puts -nonewline $output $block
+      incr count
+      if {$capacitance * $unit > [lindex $largest 1]} {
+        set largest [list $name [expr {$capacitance * $unit}]]
+      }
+    }
+    set position [expr {$next < 0 ? -1 : $next + 1}]
+  }
+  close $output
+  return [concat $count $largest]
+}
+
+# global_route_estimate TABLE FOLDER times the global routes with the signal rows and factors of TABLE on
+# signal nets and the clock rows and factors on clock nets. The estimate takes one set of layer values
+# for every net, so the clock nets are estimated alone first and read back over the signal estimate as
+# a SPEF in FOLDER.
+proc global_route_estimate {table folder} {
+  file mkdir $folder
+  set corners $::route(corners)
+  set stem [file join $folder clock_estimate]
+  file delete {*}[glob -nocomplain ${stem}*.spef]
+  estimate_layer_values $table clock
+  estimate_parasitics -global_routing -spef_file $stem.spef
+  set names [clock_nets]
+  foreach corner $corners {
+    set full ${stem}_$corner.spef
+    if {![file exists $full]} {
+      error "global_route_estimate: the estimate wrote no $full"
+    }
+    set figures [spef_nets $full $names ${stem}_clock_$corner.spef]
+    file delete $full
+  }
+  lassign $figures count net capacitance
+  if {$count != [dict size $names]} {
+    error "global_route_estimate: [dict size $names] clock nets, $count of them in the estimate"
+  }
+
+  estimate_layer_values $table signal
+  estimate_parasitics -global_routing
+  foreach corner $corners {
+    read_spef -corner $corner ${stem}_clock_$corner.spef
+  }
+
+  # the timer must see the clock estimate, not the signal one, on the largest clock net
+  with_output_to_variable report {report_net -corner [lindex $corners 0] -digits 4 $net}
+  if {![regexp {Wire capacitance: ([-0-9.e]+)} $report -> timed] || abs($timed - $capacitance) > 0.01 * $capacitance} {
+    error "global_route_estimate: $net carries [expr {[info exists timed] ? $timed : {no}}] fF in the timer, $capacitance fF in the clock estimate"
+  }
+  puts [format "estimate: %d clock nets with the clock rows, %s %.2f fF of wire" $count $net $capacitance]
 }

@@ -32,8 +32,7 @@ if {$stage eq "cts"} {
 }
 if {$stage eq "global_route"} {
   source scripts/rc_gr_correction.tcl
-  estimate_layer_values flow/gr_length_table.csv
-  estimate_parasitics -global_routing
+  global_route_estimate flow/gr_length_table.csv [file dirname $out]
 } else {
   estimate_parasitics -placement
 }
