@@ -151,12 +151,11 @@ proc global_route_estimate {table folder} {
     if {![file exists $full]} {
       error "global_route_estimate: the estimate wrote no $full"
     }
-    set figures [spef_nets $full $names ${stem}_clock_$corner.spef]
+    lassign [spef_nets $full $names ${stem}_clock_$corner.spef] count net capacitance
     file delete $full
-  }
-  lassign $figures count net capacitance
-  if {$count != [dict size $names]} {
-    error "global_route_estimate: [dict size $names] clock nets, $count of them in the estimate"
+    if {$count != [dict size $names]} {
+      error "global_route_estimate: [dict size $names] clock nets, $count of them in $full"
+    }
   }
 
   estimate_layer_values $table signal
