@@ -39,7 +39,7 @@ puts [format "global route: worst setup slack %.1f ps, worst hold slack %.1f ps 
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin) -few_cells
-repair_timing -hold -hold_margin $route(hold_margin) -hold_missed_only
+repair_timing -hold -hold_margin $route(hold_margin) -hold_missed_only -hold_beyond $route(hold_beyond)
 detailed_placement
 global_route -end_incremental
 global_connect

@@ -106,6 +106,9 @@ set route(adjustment) {M2-M3 0.25 M4-M7 0.10}
 set route(congestion_iterations) 50
 set route(setup_margin) 0
 set route(hold_margin) 10
+# The full global route after repair moves hold by up to some 10 ps, so ends that miss the margin are
+# aimed a little past it. Ends that meet it are left alone.
+set route(hold_beyond) 5
 set route(antenna_margin) 10
 set route(wns_limit) -25
 set route(corners) {ss ff}
