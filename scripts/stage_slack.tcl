@@ -30,6 +30,15 @@ if {$stage eq "place"} {
 if {$stage eq "cts"} {
   set_wire_rc -clock -layer $cts(wire_layer)
 }
+# A routed database is given global routes of its own, so that the estimate of global route can be
+# compared with extraction on the same cells.
+if {$stage eq "global_route" && [info exists ::env(STAGE_ROUTE_AGAIN)]} {
+  set_routing_layers -signal $::tech_route_bottom-$::tech_route_top -clock $::tech_clock_bottom-$::tech_route_top
+  dict for {layers adjustment} $route(adjustment) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  global_route -congestion_iterations $route(congestion_iterations) -allow_congestion
+}
 if {$stage eq "global_route"} {
   source scripts/rc_gr_correction.tcl
   global_route_estimate flow/gr_length_table.csv [file dirname $out]
