@@ -351,6 +351,8 @@ Walk-cache probe
 
 A walk of depth 1 reads its only level at once. A deeper walk first probes the walk cache, starting at the deepest directory level (D - 2) and moving up a level after each miss. The key of level L is the context, L, and the VPN shifted down by the span of level L. A hit at level L gives the PPN of the level L + 1 table, and the walk reads from there. A miss at the root starts the walk at the context's base. Each probe also records, for its level, the way that a later fill takes, which is an invalid way if the probe saw one (way 0 first) and otherwise the free-running random bit.
 
+The walker loads its table PPN with the context's base at the start edge, from the same snapshot as the walk's depth and size. A miss above the root changes only the level, the index and the recorded way, so the table PPN still holds the base when the root misses, and the walker's reload of the base at that edge writes the value already held. This holds while scan_en is low. With scan_en high the walker's clock gate is open in every cycle, and a walker that waits for a probe grant loads the walk step's table instead. Because dropping the reload changes no output in function mode, no bench run can catch a mutant that drops it, and the testbench's walker checker asserts instead that the table PPN equals the base at every root-level miss of every walker. The checker is bound inside the walkers, so it runs in a simulation of its own, apart from the sign-off bench, which reaches the design through its ports only.
+
 The walk-cache macros serve, in order of priority, a fill, an invalidation step and a probe. The walkers' probes are granted in round-robin order.
 
 Line reads
