@@ -119,3 +119,13 @@ macros). A dash means the stage did not reach that figure.
      - 0 (router); none judged by the kit's deck
      - 13,930
      - release_signoff.rst
+   * - mutant check and walker checker, control mutant 102
+     - 013498f
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutant_102.rst
