@@ -98,3 +98,60 @@ vt-mix-bad: $(CHECKS_BAD)/slvt_swap.v $(TECH_DIR)/tech.tcl
 
 outline-bad: $(TECH_DIR)/tech.tcl
 	$(call expect_failure,outline,$(PYTHON_EXE) scripts/outline --def tests/cases/outline_square.def --lef-list $(CHECKS_LEF_LIST))
+
+# walker checker over the bench runs, bound into every walker; it stays out of the sign-off bench, whose
+# design check allows no reach past the ports
+WALKER_CHECK_DIR ?= build/walker_check
+WALKER_CHECK_TIMEOUT_S ?= 600
+WALKER_SOURCES ?= $(SYNTH_SOURCES)
+WALKER_RUNS ?= $(patsubst +test=%,%,$(shell $(PYTHON_EXE) -c \
+    'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))'))
+
+.PHONY: walker-check walker-check-bad
+
+# a run passes on exit 0, BENCH PASS and one count line for each walker; a round that checked no
+# root-level miss fails, since it proved nothing
+walker-check:
+	@test -n "$(WALKER_RUNS)" || { echo "walker_check: FAIL, no bench runs in design.json"; exit 1; }
+	@test -n "$(WALKER_SOURCES)" -a -n "$(BENCH_SOURCES)" || { echo "walker_check: FAIL, no RTL or bench sources"; exit 1; }
+	@failed=0; checked=0; began=$$(date +%s); \
+	for run in $(WALKER_RUNS); do \
+	    folder=$(WALKER_CHECK_DIR)/$$run; mkdir -p $$folder; start=$$(date +%s); \
+	    timeout $(WALKER_CHECK_TIMEOUT_S) $(MAKE) --no-print-directory sim-rtl SIM_DIR=$$folder SIM_ARGS=+test=$$run \
+	        SYNTH_SOURCES="$(WALKER_SOURCES)" BENCH_SOURCES="$(BENCH_SOURCES) tb/hohoe_walker_checker.sv" \
+	        > $$folder/run.log 2>&1; \
+	    status=$$?; seconds=$$(($$(date +%s) - start)); \
+	    walkers=$$(sed -n "s/^run $$run, \([0-9]*\) walkers$$/\1/p" $$folder/run.log); \
+	    counts=$$(grep -Ec 'u_walker_checker: [0-9]+ root-level misses checked$$' $$folder/run.log); \
+	    misses=$$(awk '/u_walker_checker: [0-9]+ root-level misses checked$$/ { sum += $$(NF - 3) } END { print sum + 0 }' \
+	        $$folder/run.log); \
+	    problems=""; \
+	    test $$status -ne 124 || problems="$$problems, timed out after $(WALKER_CHECK_TIMEOUT_S) s"; \
+	    test $$status -eq 0 -o $$status -eq 124 || problems="$$problems, exit status $$status"; \
+	    grep -qx 'BENCH PASS' $$folder/run.log || problems="$$problems, no BENCH PASS"; \
+	    test -n "$$walkers" -a "$$counts" = "$$walkers" || problems="$$problems, $$counts count lines for $${walkers:-unknown} walkers"; \
+	    if test -z "$$problems"; then \
+	        echo "walker_check: run $$run passed, $$misses root-level misses checked, $$seconds s"; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        errors=$$(grep -c 'u_walker_checker: table PPN' $$folder/run.log); \
+	        echo "walker_check: run $$run failed$$problems, $$errors checker errors in $$misses root-level misses, $$seconds s"; \
+	        grep -m 3 'u_walker_checker: table PPN' $$folder/run.log | sed 's/^.*\(\[[0-9]*\] \)/  \1/'; \
+	    fi; \
+	    checked=$$((checked + misses)); \
+	done; \
+	runs=$$(echo $(WALKER_RUNS) | wc -w); seconds=$$(($$(date +%s) - began)); \
+	if test $$failed -ne 0; then echo "walker_check: FAIL, $$failed of $$runs runs failed, $$seconds s"; exit 1; fi; \
+	if test $$checked -eq 0; then echo "walker_check: FAIL, no root-level miss checked in $$runs runs"; exit 1; fi; \
+	echo "walker_check: PASS, $$runs runs, $$checked root-level misses checked, $$seconds s"
+
+bad_walker_check = u_walker_checker: table PPN [0-9a-f]+ at a root-level walk-cache miss, context base [0-9a-f]+
+
+$(CHECKS_BAD)/walker_probe_reload.sv: rtl/hohoe_walker.sv tests/cases/walker_probe_reload.py
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) tests/cases/walker_probe_reload.py $< $@
+
+# the faults run is the shortest that reaches the fault
+walker-check-bad: $(CHECKS_BAD)/walker_probe_reload.sv
+	$(call expect_failure,walker_check,$(MAKE) --no-print-directory walker-check WALKER_RUNS=faults \
+	    WALKER_CHECK_DIR=$(CHECKS_BAD)/walker_check WALKER_SOURCES="$(patsubst rtl/hohoe_walker.sv,$<,$(SYNTH_SOURCES))")
