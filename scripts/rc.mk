@@ -140,8 +140,20 @@ stage-margins: rc-clock-gates
 	$(PYTHON_EXE) scripts/stage_margins.py table --extracted $(RC_DIR)/final/endpoints.tsv \
 	    --stage place=$(RC_DIR)/stages/place_0_final.tsv --stage cts=$(RC_DIR)/stages/cts_0_final.tsv \
 	    --stage global_route=$(RC_DIR)/stages/global_route_0_final.tsv --run "$(notdir $(MARGIN_ROUTED)) of $(RC_RUN)" \
-	    --gates $(RC_DIR)/final/clock_gates.tsv \
+	    --gates $(RC_DIR)/final/clock_gates.tsv $(foreach build,$(MARGIN_POOL),--pool "$(build)") \
 	    --output $(STAGE_MARGINS)
+
+# Keeps this build's measurement for the margin table of a later build: make margin-keep
+# MARGIN_KEEP=FOLDER, then make stage-margins MARGIN_POOL="NAME=FOLDER ...", whose margins cover the
+# largest shift of every build named.
+MARGIN_POOL ?=
+.PHONY: margin-keep
+margin-keep:
+	@test -n "$(MARGIN_KEEP)" || { echo "margin-keep: MARGIN_KEEP names no folder"; exit 1; }
+	@for file in $(RC_DIR)/final/endpoints.tsv $(foreach stage,place cts global_route,$(RC_DIR)/stages/$(stage)_0_final.tsv); do \
+	    test -f $$file || { echo "margin-keep: no $$file; run make stage-margins first"; exit 1; }; done
+	mkdir -p $(MARGIN_KEEP)
+	cp $(RC_DIR)/final/endpoints.tsv $(foreach stage,place cts global_route,$(RC_DIR)/stages/$(stage)_0_final.tsv) $(MARGIN_KEEP)/
 
 # Each stage's estimate with its margin against extraction, on the final layout's cells. The stages'
 # own databases are compared too and printed, cells added or resized later included, but not judged.
