@@ -10,6 +10,10 @@ PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 SIM = poppy sim --threads $(SIM_THREADS)
 EQUIV = tclsh tools/equiv.tcl
 
+# the router's own repair options, which the layout stages after placement take
+export REPAIR_HOOK = tools/repair_hook.tcl
+$(LAYOUT)/cts.inputs $(LAYOUT)/global_route.inputs $(LAYOUT)/eco.inputs: tools/repair_hook.tcl
+
 # design
 TOP ?= hohoe_ptw
 DESIGN_JSON ?= design.json
