@@ -76,7 +76,8 @@ $(LAYOUT)/place.png: $(LAYOUT)/place.def flow/picture.tcl
 
 cts: $(LAYOUT)/cts.odb
 
-$(LAYOUT)/cts.inputs: FORCE $(LAYOUT)/place.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/cts.tcl flow/structures.tcl
+$(LAYOUT)/cts.inputs: FORCE $(LAYOUT)/place.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/cts.tcl flow/structures.tcl \
+    flow/repair.tcl
 	$(stamp)
 
 $(LAYOUT)/cts.odb $(LAYOUT)/cts.def &: $(LAYOUT)/cts.inputs
@@ -84,7 +85,8 @@ $(LAYOUT)/cts.odb $(LAYOUT)/cts.def &: $(LAYOUT)/cts.inputs
 
 global_route: $(LAYOUT)/global_route.odb
 
-$(LAYOUT)/global_route.inputs: FORCE $(LAYOUT)/cts.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/global_route.tcl flow/structures.tcl
+$(LAYOUT)/global_route.inputs: FORCE $(LAYOUT)/cts.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/global_route.tcl flow/structures.tcl \
+    flow/repair.tcl
 	$(stamp)
 
 $(LAYOUT)/global_route.odb $(LAYOUT)/global_route.def $(LAYOUT)/global_route.guide &: $(LAYOUT)/global_route.inputs
@@ -100,7 +102,7 @@ $(LAYOUT)/detail_route.odb $(LAYOUT)/detail_route.def &: $(LAYOUT)/detail_route.
 
 eco: $(LAYOUT)/eco.odb
 
-$(LAYOUT)/eco.inputs: FORCE $(LAYOUT)/detail_route.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/eco.tcl
+$(LAYOUT)/eco.inputs: FORCE $(LAYOUT)/detail_route.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/eco.tcl flow/repair.tcl
 	$(stamp)
 
 $(LAYOUT)/eco.odb $(LAYOUT)/eco.def &: $(LAYOUT)/eco.inputs

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source $::env(TECH)
+source flow/repair.tcl
 read_db $results/place.odb
 source [file join [file dirname $::env(TECH)] after_link.tcl]
 read_sdc $::env(SDC)
@@ -183,8 +184,8 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $cts(setup_margin) -few_cells
-repair_timing -hold -hold_margin $cts(hold_margin) -hold_missed_only
+repair_setup $cts(setup_margin)
+repair_hold $cts(hold_margin)
 detailed_placement
 check_placement -verbose
 global_connect

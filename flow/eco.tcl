@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source $::env(TECH)
+source flow/repair.tcl
 read_db $results/detail_route.odb
 source [file join [file dirname $::env(TECH)] after_link.tcl]
 set ::clock_tree_built 1
@@ -96,7 +97,7 @@ while {($setup < $eco(setup_margin) || $short > 0 || $electrical > 0) && $rounds
     repair_design
   }
   if {$setup < $eco(setup_margin)} {
-    repair_timing -setup -setup_margin $eco(setup_margin) -few_cells
+    repair_setup $eco(setup_margin)
   }
 
   # hold

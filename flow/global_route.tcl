@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source $::env(TECH)
+source flow/repair.tcl
 read_db $results/cts.odb
 source [file join [file dirname $::env(TECH)] after_link.tcl]
 set ::clock_tree_built 1
@@ -38,8 +39,8 @@ puts [format "global route: worst setup slack %.1f ps, worst hold slack %.1f ps 
 # repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route(setup_margin) -few_cells
-repair_timing -hold -hold_margin $route(hold_margin) -hold_missed_only -hold_beyond $route(hold_beyond)
+repair_setup $route(setup_margin)
+repair_hold $route(hold_margin) $route(hold_beyond)
 detailed_placement
 global_route -end_incremental
 global_connect
