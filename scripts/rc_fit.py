@@ -384,13 +384,16 @@ def check(args):
     else:
         print("rc_fit: M1 not compared, it carries no signal wire in this layout")
     print(f"{'layer':9} {'quantity':14} {'table':>10} {'extracted':>10} {'error':>8} {'diff':>8} {'wire um/vias':>12}")
-    for nets, names in ((result, METALS), (result["clock"], clock_layers)):
+    # The target holds the signal layers. The clock rows price only the clock nets at global route, where
+    # global-route slack judges them, so a clock row outside the target is printed and not counted.
+    clock_misses = []
+    for nets, names, found in ((result, METALS, misses), (result["clock"], clock_layers, clock_misses)):
         for layer, name in zip(METALS, names):
             fitted = nets["layers"][layer]
             for key, label, unit, error in (("resistance_ohm_per_um", "R ohm/um", "r", "r_error"),
                                             ("capacitance_ff_per_um", "C fF/um", "c", "c_error")):
                 compare(name, label, number(table[name], key, args.table, name), fitted[unit],
-                        fitted[error], fitted["length"], misses)
+                        fitted[error], fitted["length"], found)
         if nets is result:
             for cut in CUTS:
                 fitted = result["layers"][cut]
@@ -409,11 +412,13 @@ def check(args):
             diff = 100.0 * (estimate - extracted) / extracted
             print(f"{label:24} {estimate:10.4g} {extracted:10.4g} {'':8} {diff:+7.2f}%")
             if abs(diff) > LIMIT_PCT:
-                misses.append(f"{label} {diff:+.1f}%")
+                (misses if kind == "signal" else clock_misses).append(f"{label} {diff:+.1f}%")
+    if clock_misses:
+        print(f"rc_fit: clock rows outside {LIMIT_PCT:.0f}%, not counted: {', '.join(clock_misses)}")
     if misses:
         print(f"rc_fit: FAIL, {len(misses)} figures outside {LIMIT_PCT:.0f}%: {', '.join(misses)}")
         sys.exit(1)
-    print(f"rc_fit: PASS, every layer within {LIMIT_PCT:.0f}% of extraction")
+    print(f"rc_fit: PASS, every signal layer within {LIMIT_PCT:.0f}% of extraction")
 
 
 def main():
