@@ -36,7 +36,7 @@ constraint that matches no object.
      - build/synth/hohoe_ptw.v and .sdc
    * - floorplan and scan swap
      - ``make floorplan``
-     - flow/floorplan.tcl, flow/scan_swap.tcl
+     - flow/floorplan.tcl, flow/scan_swap.tcl, scripts/outline_derivation.tcl
      - synthesized netlist, flow/settings.tcl, flow/unit_areas.csv
      - floorplan.odb, floorplan.def
    * - power grid
@@ -46,18 +46,18 @@ constraint that matches no object.
      - pdn.odb, pdn.def
    * - placement and scan stitching
      - ``make place``
-     - flow/place.tcl, flow/scan_stitch.tcl
+     - flow/place.tcl, flow/scan_stitch.tcl, flow/structures.tcl
      - pdn.odb, constraints, flow/stage_margins.tcl
      - place.odb, place.def, place.v
    * - clock tree
      - ``make cts``
-     - flow/cts.tcl
+     - flow/cts.tcl, flow/structures.tcl
      - place.odb, constraints, flow/stage_margins.tcl
      - cts.odb, cts.def
    * - global route
      - ``make global_route``
-     - flow/global_route.tcl
-     - cts.odb, flow/stage_margins.tcl, flow/gr_length_table.csv
+     - flow/global_route.tcl, flow/structures.tcl, scripts/rc_gr_correction.tcl
+     - cts.odb, flow/stage_margins.tcl, flow/gr_length_table.csv, build/tech/rc.csv
      - global_route.odb, global_route.def, global_route.guide
    * - detailed route
      - ``make detail_route``
@@ -80,9 +80,11 @@ constraint that matches no object.
      - final.odb, final.gds, constraints
      - build/views/
 
-Every layout stage sources flow/settings.tcl, where the settings are arranged by stage, and the
-generated build/tech/tech.tcl. Figures quoted for a stage below come from the release run of commit
-a9541d3 (Whole sign-off from a clean checkout), unless another run is named.
+Every layout stage sources flow/settings.tcl, where the settings are arranged by stage, and the generated
+build/tech/tech.tcl. Figures quoted for a stage below come from the release run of commit a9541d3 (Whole
+sign-off from a clean checkout), unless another run is named. That run predates the clock model at
+placement, the narrower repairs after placement and the clock nets' own estimate at global route, and
+gives no figures for them.
 
 Synthesis
 ~~~~~~~~~
@@ -99,11 +101,20 @@ synthesized netlist, or the one named in ``EQUIV_NETLIST``, against the RTL.
 Floorplan and scan swap
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The die and core are fixed figures in flow/settings.tcl, a 198.396 x 133.920 um die with the core
-1.08 um inside it on every side. They were set at RTL freeze from the area of the frozen netlist
-(the specification, Floorplan). The stage measures the area of the netlist it reads again, flops at the
-size of their scan twins, and fails when the fixed core would be filled more than the tolerance away
-from the aimed 50%. The derivation of the outline from that area is kept only as this check.
+The die and core are fixed in flow/settings.tcl (``floorplan(die)`` and ``floorplan(core)``), a
+198.396 x 133.920 um die with the core 1.08 um inside it on every side. The core is a whole number of
+2.16 um macro steps high and of site pairs wide. The outline was set at RTL freeze from the area of the
+frozen netlist (the specification, Floorplan), and a change of synthesis or of the cell lists must not
+move it.
+
+The derivation of the outline is kept as a check (scripts/outline_derivation.tcl), which the stage runs
+before it builds the floorplan. It measures the netlist it reads, flops at the size of their scan twins
+(with an inverter where the flop drove Q) and taps by the rows of the fixed core. It prints the core that
+this netlist would be given at 50% utilization and an aspect of 1.5, and the share of the fixed core that
+it fills. The stage fails when that share is more than 5 points away from 50%
+(``floorplan(utilization_tolerance)``). ``make outline-derivation`` runs the same check alone on the
+synthesized netlist, and ``make outline-derivation-bad`` passes only when it fails on the outline shrunk
+by a tenth on each side (tests/cases/outline_shrunk.tcl), which the netlist fills to about 61%.
 
 The stage then decides the following.
 
@@ -136,10 +147,18 @@ straps are the block's supply pins. The grid is derived in the specification (Po
 Placement and scan stitching
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Placement adds its stage margin to the setup uncertainty of core_clk and times each clock gate's clock
-pin early by its measured advance (RC correlation and stage margins, below). The density target is the
-share of the room beside the macros that the movable cells need, plus 0.10 of headroom, and not above
-0.9. A stock target would pack the cells into part of the core. Global placement is timing driven.
+Placement adds its stage margin to the setup uncertainty of core_clk and times with an ideal clock that
+models the tree to come, from the clock model in flow/stage_margins.tcl (RC correlation and stage margins,
+below). The ideal core_clk is given the registers' mean clock arrival as its latency and their mean rising
+clock slew as its transition, so that the ports and macros see the tree's latency against their budgets.
+The CLK pin of each clock gate arrives earlier by the gate's measured advance, and its GCLK pin is set
+back to the registers' latency, which keeps the gated registers on the same clock as the others. The stage
+stops when the table has no clock model, has no advance for a clock gate of the design, or names more
+gates than the design has.
+
+The density target is the share of the room beside the macros that the movable cells need, plus 0.10 of
+headroom, and not above 0.9. A stock target would pack the cells into part of the core. Global placement
+is timing driven.
 
 flow/scan_stitch.tcl then stitches 16 chains by location. The core_clk flops are cut into 15 strips by
 x, and each chain runs south down the west half of its strip and back north up the east half, so both
@@ -149,11 +168,21 @@ length. The tie cell that the RTL drives each scan_out with is removed. The scan
 because the functional constraints hold scan_en at 0 and repair leaves such a net alone. Each leaf
 buffer (BUFx4_ASAP7_75t_R) drives up to 24 scan enable pins and each trunk buffer (BUFx8_ASAP7_75t_R)
 up to 8 buffers. A trunk buffer with 24 loads spread over the die drove them at 329 ps, over the 320 ps
-slew limit. The tree is protected against the later repair, and the ports are buffered, at this stage.
+slew limit.
 
-Repair follows on placement estimates, then legal placement. The stage fails when a supply pin is open or
-an endpoint is unconstrained. It reports the worst setup path of each interface class in
-place_classes.rpt and writes place.v, which CI proves against the RTL and the early sign-off run reads.
+Every net and cell of the scan_en tree is marked dont-touch right after stitching. A repair takes the
+buffers of a net held at a constant for idle ones, and one that did removed some of them and left trunk
+nets driving some 250 scan enable pins. The tree held 585 cells in the release run. Each input and output
+port then gets a buffer of its own, and a buffer whose registers stand in one fence joins that fence.
+flow/structures.tcl counts both structures before placement's repair: the dont-touch cells of the scan_en
+tree, and the signal ports whose net inside holds one buffer or delay cell and nothing else. Placement,
+the clock tree stage and global route count them again after their repair, print both counts, and stop
+when either has fallen.
+
+Repair follows on placement estimates. Placement repairs slew and capacitance, and setup on the whole
+design when setup is negative, then legalizes. The stage fails when a supply pin is open or an endpoint
+is unconstrained. It reports the worst setup path of each interface class in place_classes.rpt and writes
+place.v, which CI proves against the RTL and the early sign-off run reads.
 
 Clock tree
 ~~~~~~~~~~
@@ -164,25 +193,35 @@ the registers. The trees are built from the set-up's clock buffers with BUFx16f_
 a skew bound of 40 ps, a slew bound of 60 ps, clusters of 30 sinks and a half non-default rule, with
 clock wire priced at M5's values. A gate that drives ten registers or fewer without a tree cell gets one
 buffer. Each macro clock pin then gets a copy of the nearest leaf buffer of its clock, fed from that
-buffer's input, so that it sees about the latency of the registers beside it. With propagated clocks the
-stage repairs slew and capacitance, setup, and hold with a 10 ps margin.
+buffer's input, so that it sees about the latency of the registers beside it.
 
-In the release run the tree stage also kept the 585 cells of the scan_en tree from repair and added 1,998
-port buffers. It inserted 1,756 hold buffers, and the global-route stage 1,995 more. Hold repair is
-being narrowed to the ends that need it.
+With propagated clocks the stage repairs slew and capacitance, then setup and hold. Setup repair changes
+only the cells of failing paths. A repair of the whole design resized cells on paths that did not fail,
+many of them back to the slower cells that placement had replaced, and so gave back the slack that
+placement's margin had bought. Hold repair pads only the ends that miss the 10 ps margin. The router's
+hold repair otherwise also pads ends that already meet the margin, to keep slack in hand. The stage then
+checks the scan_en tree and the port buffers as described under placement.
 
 Global route
 ~~~~~~~~~~~~
 
-Signals are routed on M2 to M7 and clocks on M4 to M7. M2 and M3 give up 25% of their tracks to pin
-access and the layers above 10% to vias. The estimate after the first route scales each layer's values
-by its routed length over its global-route length (flow/gr_length_table.csv), and clock nets get an RC
-estimate of their own. Setup and hold (10 ps margin) are repaired on the global routes with incremental
-routing. A full route of the repaired netlist then clears the edges that the incremental update leaves
-over the adjusted capacity, and the remaining ones are counted. The set-up's layer values are put back
-before each route and before the database is written, because both routers read the layer values of the
-database. The kit has no antenna rules and no diode cell, so antennas are only checked. The stage fails
-when setup is worse than -25 ps or hold is negative.
+Signals are routed on M2 to M7 and clocks on M4 to M7. M2 and M3 give up 25% of their tracks to pin access
+and the layers above 10% to vias. The estimate after the first route scales each layer's values by its
+routed length over its global-route length (flow/gr_length_table.csv). Clock nets are estimated with layer
+rows and length factors of their own, because on most layers their wires carry less capacitance per um
+than signal wires, and they route longer on M6 and M7 than their global routes. The estimate takes one set
+of layer values for every net. The clock nets are therefore estimated first and read back over the signal
+estimate as a SPEF (Global-route estimate, below).
+
+Setup and hold are repaired on the global routes with incremental routing. Setup repair changes only the
+cells of failing paths. Hold repair pads only the ends that miss the 10 ps margin, and aims them 5 ps
+past it (``route(hold_beyond)``), because the full route after repair moves hold by up to some 10 ps and
+the stage fails on negative hold. Ends that meet the margin are left alone. The scan_en tree and the port
+buffers are then checked as at placement. A full route of the repaired netlist clears the edges that the
+incremental update leaves over the adjusted capacity, and the remaining ones are counted. The set-up's
+layer values are put back before each route and before the database is written, because both routers
+read the layer values of the database. The kit has no antenna rules and no diode cell, so antennas are
+only checked. The stage fails when setup is worse than -25 ps or hold is negative.
 
 Detailed route
 ~~~~~~~~~~~~~~
@@ -201,10 +240,16 @@ The ECO stage runs up to three rounds while setup is negative, an end is short o
 electrical limit is broken. The hold margin is 10 ps, because the router's extraction read hold up to
 4 ps better than sign-off's on short nets. Ends behind an input port keep 15 ps, because their reference
 register, picked in a session with both corners, arrives 4 ps later at FF than in sign-off's sessions of
-one corner each. A round puts one delay cell (the first cell of hold_cells.txt) in
-front of each short end that has at least 100 ps of setup slack, moves only new and resized cells,
-reroutes the nets they touch, places fill again and extracts anew. A round that leaves a routing
-violation stops the stage. In the release run one round added 21 delay cells.
+one corner each. A round repairs electrical violations where there are any, and setup where it is
+negative, changing only the cells of failing paths. It puts one delay cell (the first cell of
+hold_cells.txt) in front of each short end that has at least 100 ps of setup slack, moves only new and
+resized cells, reroutes the nets they touch, places fill again and extracts anew. A round that leaves a
+routing violation stops the stage. In the release run one round added 21 delay cells.
+
+``make hold-buffers`` counts the delay cells of hold repair in final.def, those of the repairs (named
+``hold``) and those of the ECO stage (named ``eco_hold``), with their area, by the path that each serves:
+from an input port, on the through-bus hops in, middle and out, to an output port, into a scan input,
+into or out of a memory, or register to register.
 
 Finish and GDS merge
 ~~~~~~~~~~~~~~~~~~~~
@@ -245,7 +290,7 @@ files change. A file is written only when its content changes, so an unchanged s
    * - lef.txt, gds.txt, macro_lib.txt
      - LEF files (technology, cells, macros), cell GDS files, macro Liberty
    * - rc.csv, rc.tcl
-     - The RC table as read, and the ``set_layer_rc`` and ``set_wire_rc`` commands made from it
+     - The RC table as read, clock rows included, and the ``set_layer_rc`` and ``set_wire_rc`` commands made from it
    * - dont_use.txt, dont_use_synthesis.txt, clock_cells.txt, hold_cells.txt
      - The cell lists below
 
@@ -290,10 +335,12 @@ RC correlation and stage margins
 
 The estimates before routing take their layer values from flow/tech/rc_table.csv, which is fitted to
 extractions of this block, and the global-route estimate corrects each layer's length with
-flow/gr_length_table.csv. Placement, the clock tree stage and global route each add a measured setup margin
-on core_clk from flow/stage_margins.tcl. All three tables are generated by scripts and committed with a
-header that names the generator and the layout it was measured on. Their targets are in scripts/rc.mk.
-The runs behind the committed tables are recorded in RC correlation and stage margins (the run record).
+flow/gr_length_table.csv. Both tables hold rows for the signal nets and rows for the clock nets.
+Placement, the clock tree stage and global route each add a measured setup margin on core_clk from
+flow/stage_margins.tcl, which also holds placement's clock model. All three tables are generated by
+scripts and committed with a header that names the generator and the layouts it was measured on. Their
+targets are in scripts/rc.mk. The earlier attempts at the correlation are recorded in RC correlation and
+stage margins (the run record).
 
 Extraction
 ~~~~~~~~~~
@@ -301,52 +348,144 @@ Extraction
 Every generator and check starts from an extraction of a routed database (scripts/rc_extract.tcl). It
 sets the kit's cut resistances, writes the DEF before extraction, extracts with the kit's rules as the
 routed stages do, and lists the worst setup endpoints at SS, 200 by default. An extraction is reused
-while it is newer than the database, the set-up and the script.
+while it is newer than the database, the set-up and the script. The extraction of detail_route.odb is
+kept in build/rc/routed/ and that of final.odb in build/rc/final/.
 
 Layer table
 ~~~~~~~~~~~
 
-``make rc-table`` extracts detail_route.odb and fits the table (scripts/rc_fit.py). For every signal net
+``make rc-table`` extracts detail_route.odb and fits the table (scripts/rc_fit.py). For every routed net
 it reads the routed length on each metal layer and the vias on each cut layer from the DEF, and the total
 resistance and capacitance from the SPEF. A weighted least-squares fit of the totals against the lengths
 and via counts gives ohm/um and fF/um for M2 to M7 and ohm a via for V1 to V6. Each net's squared residual
-weighs by the inverse of its length, since the variance of a net's total grows with its length. Clock nets
-and nets with a non-default rule are left out. No signal wire lies on M1, so its row carries the rules'
-resistance and M2's capacitance, since both layers have the same width and pitch. M8, M9, V7 and V8 carry
-only the power grid and keep the kit's values. The signal and clock rows average the metal layers by the
-routed length of signal and clock nets and feed ``set_wire_rc``. The fit stops when it is underdetermined,
-when a layer or cut has no signal wire, or when a routed net has no parasitics. ``RC_TABLE_POOL`` names
-the folders of earlier extractions to fit together with this build's.
+weighs by the inverse of its length, since the variance of a net's total grows with its length.
+
+The signal rows are fitted to the signal nets. Clock nets and nets with a non-default rule are fitted on
+their own into the clock rows, M2_clock to M7_clock, because on M3 to M7 their wires carry less
+capacitance per um than signal wires at the same resistance. No signal wire lies on M1, so its row carries
+the rules' resistance and M2's capacitance, since both layers have the same width and pitch. M8, M9, V7
+and V8 carry only the power grid and keep the kit's values. The signal and clock mean rows average the
+metal layers by the routed length of signal and clock nets and feed ``set_wire_rc``. The fit stops when it
+is underdetermined, when either kind has fewer than ten nets for each fitted value, when a layer or cut
+has no wire or via of either kind, or when a routed net has no parasitics.
+
+Because a fit to one layout moves by more than 5% on M5 to M7 from one layout to the next, the table is
+fitted to several layouts together. ``RC_TABLE_POOL`` names folders of earlier extractions, each holding
+the routed.def and routed.spef that ``make rc-table`` left in build/rc/routed/, and their nets join this
+build's in one fit, signal and clock rows alike. ``make rc-clock-tables`` rewrites only the clock rows of
+the table, and the clock factors of the length table, from this build alone, and keeps the signal rows.
 
 Global-route length table
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make rc-gr-lengths`` measures each layer's length in the global-route estimate. scripts/rc_gr_lengths.tcl
 gives one layer 1 fF/um and every other layer none, and reads each net's capacitance from the estimate as
-its length on that layer. scripts/rc_gr_lengths.py divides the routed length of the same signal nets by it,
-layer by layer. The global-route stage multiplies each layer's resistance and capacitance by this factor
-for its estimate only, and puts the set-up's values back before each route.
+its length on that layer. scripts/rc_gr_lengths.py divides the routed length of the same nets by it,
+layer by layer, once for the signal nets and once for the clock nets alone (rows M2_clock to M7_clock).
+It stops when a layer has no length of either kind in the global routes or in the routed layout.
 
-Stage margins and clock gate advance
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Global-route estimate
+~~~~~~~~~~~~~~~~~~~~~
 
-``make stage-margins`` times the worst setup endpoints of the extracted final.odb at SS, and the same
-endpoints, matched by name, on place.odb (ideal clocks, placement estimate), cts.odb (propagated clocks,
-placement estimate, clock wires at M5's values) and global_route.odb (global-route estimate with the
-length table), each with the constraints of its stage (scripts/stage_slack.tcl). The shift is the stage
-slack less the extracted slack. A stage's margin is its largest shift less the 20 ps allowed, plus 5 ps,
-rounded up to 5 ps and never below 0. Because the margins do not settle from run to run, the generator
-never sets a margin below the one in the table it replaces. An endpoint missing from a stage, or
+scripts/rc_gr_correction.tcl gives the global-route stage, the RC check and the margin measurement one
+estimate. The clock nets are those with a clock signal type or a non-default rule, as the layer fit takes
+them.
+
+1. The set-up's clock rows (from build/tech/rc.csv), times the clock factors of the length table, are set
+   as the layer values. A layer without a clock row keeps its signal values.
+2. The global routes are estimated and written as a SPEF for each corner of ``route(corners)``, and only
+   the clock nets are kept from it.
+3. The signal rows, times the signal factors, are set and the global routes are estimated again.
+4. The clock SPEF of each corner is read back over the signal estimate.
+
+The procedure stops when a corner's clock SPEF does not hold every clock net, or when the timer does not
+carry the clock estimate on the largest clock net, within 1%. The global-route stage leaves its clock
+SPEFs in build/layout/global_route_estimate/.
+
+Stage margins
+~~~~~~~~~~~~~
+
+``make stage-margins`` measures how much better each stage reads setup than extraction, on the cells of
+the final layout. It extracts final.odb and lists its 200 worst setup endpoints at SS, then times the same
+endpoints, matched by name, on final.odb as each stage times them (scripts/stage_slack.tcl), each with
+the constraints of its stage and no margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - final.odb is timed with
+   * - placement
+     - Ideal clocks with the clock model below, placement estimate
+   * - clock tree
+     - Propagated clocks, placement estimate, clock wires at M5's values
+   * - global route
+     - Propagated clocks, global routes made again on the routed database (``STAGE_ROUTE_AGAIN``) with the stage's layers and adjustments, and the global-route estimate above
+
+The shift is the stage slack less the extracted slack. A stage's margin is its largest shift less the
+20 ps allowed, plus 5 ps, rounded up to 5 ps and never below 0. An endpoint missing from a stage, or
 unconstrained there, stops the table.
 
-Placement times with ideal clocks, but the clock gates sit high in the tree. ``make rc-clock-gates``
-reads the late arrival of core_clk at every register and at each gate's CLK pin on the extracted final
-layout, and the advance of a gate is the mean register arrival less its own. The advances are written
-into the margin table. Placement gives each gate's CLK pin a latency of minus its advance and its GCLK pin
-a latency of 0, so that the gated registers keep the ideal clock.
+The shift is measured on the final layout's cells because a margin can cover a stage's estimate, but not
+the cells that later stages add or resize, such as hold delay cells put on a path at global route. The
+repairs after placement change only the cells of failing paths and pad only the ends that miss the hold
+margin, to keep that part small, and ``make stage-shift`` shows what is left of it.
 
-The margins are being derived again by cause, for the repair that the clock tree stage gives back and for
-the clock arrivals, in place of one figure for each stage.
+A table from one build is not settled, because the largest shift of a stage moves from build to build with
+the skew on the worst paths. After ``make stage-margins``, ``make margin-keep MARGIN_KEEP=FOLDER`` saves
+the build's measurement, the extracted endpoints and the three stage slack files.
+``make stage-margins MARGIN_POOL="NAME=FOLDER ..."`` then takes, for each stage, the largest shift over
+this build and every build named. The table gives, for each margin, the shift, the endpoint and the build
+that set it. The table that the generator replaces plays no part in the new one.
+
+Clock model
+~~~~~~~~~~~
+
+Placement times with ideal clocks, but the registers see the latency of the built tree, and the clock
+gates sit high in the tree. ``make rc-clock-gates``, which ``make stage-margins`` runs first, reads on the
+extracted final layout the late rising arrival of core_clk and its slew at every register clock pin, and
+the arrival at each clock gate's CLK pin. The margin table takes the registers' mean arrival as
+``clock_model(latency)``, their mean rising slew as ``clock_model(transition)``, and for each gate the mean
+register arrival less its own as its advance. The clock model and the advances come from this build
+alone, not from the pool. Placement applies them as described under Placement and scan stitching.
+
+Shift by cause
+~~~~~~~~~~~~~~
+
+``make stage-shift`` splits each stage's shift on the 200 worst endpoints of the extracted final layout
+into its causes. It writes the worst path to each endpoint on the extracted layout, cell by cell
+(scripts/stage_paths_routed.tcl). Each stage then times the path from the same start point twice, on its
+own database and on the final layout's cells as in the margin measurement (scripts/stage_paths.tcl).
+scripts/stage_shift.py splits each difference into the shares below, which must add up to the shift
+within 0.5 ps. It prints each share's mean, least and largest value, the number of paths that start at
+the same point in both sessions, and the five largest shifts, and writes a table for each stage to
+build/rc/shift/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Share
+     - Is
+   * - capture clock
+     - The stage's required time less the extracted one
+   * - launch clock
+     - The extracted launch arrival less the stage's
+   * - wire
+     - The extracted wire delay on the path less the stage's
+   * - same cells
+     - The change in delay of cells on both paths with the same master
+   * - resized cells
+     - The change in delay of cells on both paths with another master
+   * - added cells
+     - The delay of cells on the extracted path only
+   * - removed cells
+     - Less the delay of cells on the stage's path only
+
+On the stage's own database the last three shares show what later stages changed. On the final layout's
+cells both sessions time the same cells, and the shift is left to the clocks, the wires and the cells' own
+delays, which is what the margin covers.
 
 Checks
 ~~~~~~
@@ -358,9 +497,9 @@ Checks
    * - Target
      - Fails when
    * - ``make rc-check``
-     - A fresh fit to this build's detail_route.odb differs from the set-up's table by more than 5% on any wire resistance, capacitance or via of M2 to M7 and V1 to V6, or on the whole design's total resistance or capacitance, or one of the 200 worst endpoints reads more than 25 ps from its extracted slack on global_route.odb, or is not timed there
+     - A fresh fit to this build's detail_route.odb differs from the set-up's table by more than 5% on any wire resistance or capacitance of M2 to M7, in the signal or the clock rows, on any via of V1 to V6, or on the total resistance or capacitance of the signal or of the clock nets, or one of the 200 worst endpoints of the extracted detail_route.odb reads more than 25 ps from its extracted slack on global_route.odb, or is not timed there
    * - ``make margin-check``
-     - One of the 200 worst endpoints of the extracted final.odb reads more than 20 ps better at placement, after the clock tree or at global route, each with its margin, or is not timed there
+     - One of the 200 worst endpoints of the extracted final.odb reads more than 20 ps better than extraction when the final layout's cells are timed as placement, the clock tree stage or global route times them, each with its margin, or is not timed there. The same comparison on each stage's own database, later cells included, is printed first and not judged.
    * - ``make rc-check-bad``
      - Passes only when the layer comparison fails on a table with every capacitance 20% high
    * - ``make margin-check-bad``
@@ -368,6 +507,8 @@ Checks
 
 Committed tables
 ~~~~~~~~~~~~~~~~
+
+The sources and figures below are those of the tables' own header lines.
 
 .. list-table::
    :header-rows: 1
@@ -377,17 +518,17 @@ Committed tables
      - Generator
      - Measured on
    * - flow/tech/rc_table.csv
-     - ``make rc-table``
-     - detail_route.odb of layout L2 (commit e22a9b7), 59,541 signal nets
+     - ``make rc-table`` with ``RC_TABLE_POOL``
+     - detail_route.odb of closure build 4, pooled with closure builds 2 and 3, 173,409 signal nets and 2,293 clock nets in 3 layouts
    * - flow/gr_length_table.csv
      - ``make rc-gr-lengths``
-     - global_route.odb and detail_route.odb of correlation run 6 (flow of 92f2c79), 59,159 signal nets
+     - global_route.odb and detail_route.odb of closure build 4, 57,747 signal nets and 720 clock nets
    * - flow/stage_margins.tcl
      - ``make stage-margins``
-     - final.odb of layout L2, with 94 clock gate advances. The generator asked for 345, 25 and 10 ps, and the floor of the table it replaced gave 355, 110 and 10 ps.
+     - final.odb of closure build 4 alone, 200 worst extracted setup endpoints. Margins of 50, 10 and 25 ps at placement, after the clock tree and at global route, from largest shifts of +64.0, +24.5 and +36.3 ps. A clock model of 235.6 ps latency and 39.5 ps slew from 11,109 registers, and 94 clock gate advances.
 
-The release run of a9541d3 passed the margin check and failed the RC check on M5 capacitance and on
-global-route slack. Both misses stay open in the sign-off command's pending list.
+The runs behind the committed tables are closure builds 2 to N, runs/closure.rst. The RC correlation stays
+open in the sign-off command's pending list (``rc_correlation``).
 
 Targets and content stamps
 --------------------------
@@ -413,10 +554,22 @@ the same is not run.
      - Pictures of the placed and final layouts, and the global-route congestion map
    * - ``make equiv``, ``make sim-rtl``, ``make sim-synth``
      - Equivalence with the RTL, and the testbench on the RTL or the synthesized netlist
+   * - ``make walker-check``, ``make walker-check-bad``
+     - The twelve testbench runs with a walker checker bound into every walker, which asserts that the table PPN holds the context base at each root-level walk-cache miss. A run fails on a non-zero exit, a time-out, no BENCH PASS or a missing count line for a walker, and the check fails when no root-level miss was checked in any run. The bad case passes only when the check fails on a walker copy that loads the probe's table into the table PPN above the root.
+   * - ``make outline-derivation``, ``make outline-derivation-bad``
+     - The synthesized netlist against the fixed outline, and its failing case on a shrunk outline
    * - ``make check-floorplan``, ``make clock-report``, ``make checks``
      - Floorplan and scan rules on place.def, clock insertion and skew at each corner, and the own checks of the final layout, each with a ``-bad`` case
+   * - ``make hold-buffers``
+     - Delay cells of hold repair in final.def by the path that each serves
    * - ``make rc-table``, ``make rc-gr-lengths``, ``make stage-margins``
-     - Regenerate the committed RC, length and margin tables from this build
+     - Regenerate the committed RC, length and margin tables from this build, the RC table with the builds of ``RC_TABLE_POOL`` and the margins with those of ``MARGIN_POOL``
+   * - ``make rc-clock-tables``
+     - Regenerates only the clock rows of the RC and length tables from this build
+   * - ``make margin-keep``
+     - Keeps this build's margin measurement in ``MARGIN_KEEP`` for the pool of a later table
+   * - ``make stage-shift``
+     - Splits each stage's shift from extraction into clocks, wire and cells
    * - ``make rc-check``, ``make margin-check``
      - The correlation checks above, each with a ``-bad`` case
    * - ``make unit-areas``
@@ -429,7 +582,8 @@ the same is not run.
 To redo one stage with the same inputs, its database or its stamp is deleted (``rm build/layout/cts.inputs``)
 and the stage is made again. Later stages follow only if its database changes. ``THREADS`` is part of
 every layout stage's stamp, so a change of thread count reruns the layout, and results of different
-thread counts are not mixed. The rc and margin targets read the layout as it stands and build nothing.
+thread counts are not mixed. The rc, margin, shift and hold-buffer targets read the layout as it stands
+and build nothing.
 
 Bringing up a new block
 -----------------------
@@ -453,8 +607,10 @@ technology set-up and the stage scripts.
      - The macro arrangement and the pin groups of each edge, which follow the block's own floorplan
    * - signoff/
      - The configuration (files, macros with their models, modes, inserted scan, crossings, port drivers and budgets, allowed items), the locked limits from the specification, and the pending list
-   * - flow/stage_margins.tcl, flow/gr_length_table.csv, flow/tech/rc_table.csv
-     - Start at zero margins with an advance of 0 for every clock gate (placement stops on a gate without one), factors of 1 and the current table, and are then generated from the block's own layouts
+   * - flow/stage_margins.tcl
+     - Zero margins, a clock model with a latency and a transition of 0, and an advance of 0 for every clock gate of the block. Placement stops without the clock model or on a gate without an advance, and with these values it times the plain ideal clock.
+   * - flow/gr_length_table.csv, flow/tech/rc_table.csv
+     - Factors of 1 for every signal and clock row, and the current layer table with its clock rows. The global-route estimate stops without clock rows and clock factors.
 
 The top name also appears in the make include in tools/, in flow/views.mk and in the Makefile's
 sign-off configuration.
@@ -463,9 +619,14 @@ The first runs go in this order.
 
 1. ``make tech``, then ``make synth`` and ``make equiv`` on the synthesized netlist.
 2. ``make bench``, which runs the sign-off command's lock, design and testbench checks, until they pass.
-3. ``make place`` with zero margins, ``make check-floorplan`` and ``make early`` on place.def. The die and
-   core are first set from the area that the floorplan stage measures, and are fixed at RTL freeze.
-4. The rest of the flow to ``make finish``, then ``make rc-table`` on the routed layout and a rebuild.
-5. ``make rc-clock-gates``, ``make stage-margins`` and ``make rc-gr-lengths`` on the finished layout, a
-   rebuild, and ``make rc-check margin-check``.
-6. ``make views`` and ``make signoff``.
+3. A trial die and core in flow/settings.tcl and ``make outline-derivation``, which prints the core that
+   the netlist needs at the aimed utilization. The die and core are set from it, the core a whole number
+   of macro steps high and of site pairs wide, and are fixed at RTL freeze.
+4. ``make place`` with the first margin table, ``make check-floorplan`` and ``make early`` on place.def.
+5. The rest of the flow to ``make finish``, then ``make rc-table`` on the routed layout and a rebuild.
+6. ``make stage-margins``, which measures the clock model and the gate advances first, and
+   ``make rc-gr-lengths`` on the finished layout, ``make margin-keep`` to save the measurement, a rebuild,
+   and ``make rc-check margin-check``. Later builds fit the layer table with ``RC_TABLE_POOL`` and the
+   margins with ``MARGIN_POOL`` over the builds kept, and ``make stage-shift`` shows where a large shift
+   comes from.
+7. ``make views`` and ``make signoff``.
