@@ -5,8 +5,9 @@ The estimates at placement, after the clock tree and at global route took their 
 model in the technology set-up, while the routed stages and sign-off extract with OpenRCX and the kit's
 rules. The model's cut resistance was 1.3 to 2.2 ohm against the kit's 6.3 to 17.2 ohm, and its wire values
 were fitted to nothing. The specification asks for each layer's values within 5% of extraction and for
-global-route slack within 25 ps of extracted slack on the 200 worst endpoints. Three attempts on the
-global-route slack missed, and the stage margins measured along the way do not settle. The method of the
+global-route slack within 25 ps of extracted slack on the 200 worst endpoints. Four attempts on the
+global-route slack missed. The stage margins measured in the first three did not settle, and were
+derived again by cause in the closure builds (Closure builds, Stage margins). The method of the
 fit, the length correction and the margins is given in the flow's reference (Hohoe-PTW flow, RC
 correlation and stage margins).
 
@@ -358,12 +359,134 @@ that the release run signed off. Global-route slack stays outside 25 ps on 47 en
 the gap is in the clock arrivals, whose nets carry a non-default rule and route longer on M6 and M7 than
 their global routes.
 
-Open after the three attempts
------------------------------
+Attempt 4, clock nets estimated apart (closure builds 4 to 7)
+-------------------------------------------------------------
 
-- ``make rc-check`` fails on the layer table (M5 capacitance +6.1%) and on global-route slack (47 of 200
-  endpoints beyond 25 ps). Both stay in the sign-off command's pending list.
-- The placement and clock-tree margins (355 and 110 ps) rest on the floor of earlier tables, not on a
-  measurement of the current layout.
-- Clock nets are not fitted and hold slack is not correlated. The table is fitted at the one corner that
-  the kit's rules describe, and the fast corner reads the same SPEF.
+The clock nets took the signal rows and length factors at global route, although their wires carry 11
+to 22% less capacitance per um on M3 to M7 and route longer on M6 and M7 than their global routes. The
+layer fit now also fits the clock nets alone into clock rows of the table, and the length table gains
+clock factors (``make rc-table``, ``make rc-gr-lengths``). set_wire_rc -clock does not reach the
+global-route estimate (a probe with 10 fF/um on clock wires left a clock net and the worst slack
+unchanged), so the stage and the check estimate the clock nets alone with the clock rows and factors,
+write them as a SPEF and read it over the signal estimate. The procedure stops unless every clock net
+is in the SPEF at both corners and the timer carries its value. The fit on the release layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - signal row C (fF/um)
+     - clock row C (fF/um)
+     - clock wire (um)
+     - routed over global route, clock nets
+   * - M2
+     - 0.2153
+     - 0.2114
+     - 3,696
+     - 0.681
+   * - M3
+     - 0.1726
+     - 0.1405
+     - 7,942
+     - 0.871
+   * - M4
+     - 0.2029
+     - 0.1591
+     - 4,920
+     - 0.699
+   * - M5
+     - 0.1696
+     - 0.1434
+     - 3,563
+     - 0.718
+   * - M6
+     - 0.2023
+     - 0.1587
+     - 5,431
+     - 1.441
+   * - M7
+     - 0.1493
+     - 0.1331
+     - 9,485
+     - 1.568
+
+``make stage-shift`` splits each endpoint's global-route shift, path by path from the same startpoint,
+into capture clock, launch clock, wire and the cells on the path (Closure builds). Means over the 200
+worst endpoints of the final layout, on each build's global-route database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share (ps)
+     - build 0, release flow
+     - build 7, clock nets apart
+   * - capture clock
+     - +25.7
+     - -0.5
+   * - launch clock
+     - -28.2
+     - -3.7
+   * - wire
+     - -2.1
+     - -2.0
+   * - cells present in both
+     - -7.6
+     - -7.4
+   * - shift
+     - -11.5
+     - -7.7
+
+The two clock errors had cancelled on register-to-register paths and misled the port paths. Both now
+agree within 4 ps on average, and the gap left is the cells' delay on the estimate, which loads them
+more heavily than extraction does. ``make rc-check`` on the closing layout (build 5, rebuilt as
+build 7)::
+
+    rc_fit: clock rows outside 5%, not counted: M5_clock C fF/um -6.6%, M6_clock C fF/um -5.4%
+    rc_fit: PASS, every signal layer within 5% of extraction
+    global_route    200       0    -13.0    10.4    -44.8    +23.2  l1_0_rsp_ppn[21]
+    stage_margins: FAIL, 10 endpoints more than 25 ps from extracted slack or not timed
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - endpoints beyond 25 ps
+     - mean (ps)
+     - range (ps)
+   * - release run (a9541d3), before
+     - 47
+     - -13.8
+     - -43.6 to +20.2
+   * - release layout, clock rows fitted on it
+     - 16
+     - -10.8
+     - -40.4 to +23.1
+   * - closure build 4
+     - 37
+     - -12.5
+     - -54.7 to +36.3
+   * - closure build 5, the closing layout
+     - 10
+     - -13.0
+     - -44.8 to +23.2
+   * - closure build 6
+     - 45
+     - -13.2
+     - -35.5 to +23.3
+
+On the release layout the worst endpoint left (a walk-cache address pin, -44.5 ps) took 36.5 ps of its
+extra cell delay in one cell whose output net the estimate loads with 9.3 fF against 6.8 fF extracted.
+Signal length factors refitted to that layout left 15 endpoints beyond 25 ps, so the length factors are
+not the cause. The count moves between 10 and 45 from build to build of the same flow.
+
+Open after the four attempts
+----------------------------
+
+- Global-route slack stays more than 25 ps from extracted slack on 10 of the 200 worst endpoints of the
+  closing layout. The clock arrivals now agree, and the rest is the estimate's cell loads. The miss
+  stays in the sign-off command's pending list as ``rc_correlation``.
+- The layer table met 5% on every signal layer of the closing layout in the third round of refitting
+  (Closure builds, Layer table), and missed M7 by 0.9 points on the next build. The clock rows, which
+  rest on a few thousand um of wire a layer, are printed and not counted.
+- Hold slack is not correlated. The table is fitted at the one corner that the kit's rules describe,
+  and the fast corner reads the same SPEF.
