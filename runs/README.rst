@@ -5,6 +5,7 @@ One row for each run that decided something. Slack is at the SS corner in func m
 constraints of its commit. Hold is at the FF corner. Overflow is global-route overflow, and DRC is the
 router's violation count. Area is the design area that the layout tool reports (standard cells, taps and
 macros). A dash means the stage did not reach that figure.
+The DRC deck's draws over the whole die, seed by seed, have a record of their own (DRC over the whole die).
 
 .. list-table::
    :header-rows: 1

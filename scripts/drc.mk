@@ -3,7 +3,7 @@ DRC_PARALLEL ?= 3
 DRC_MAX_SEEDS ?= 60
 DRC_WINDOWS_DIR = $(BUILD)/drc_windows
 
-.PHONY: drc-windows
+.PHONY: drc-windows drc-windows-bad
 
 # further draws of the sign-off DRC check, seeds 1, 2, 3 and on, until every window of the die has been
 # drawn once; each draw is a whole run of the command with its own folder, so the folder is cleared first
@@ -24,3 +24,13 @@ drc-windows:
 	done; \
 	test $$status -ne 3 || echo "drc-windows: stopped after seed $(DRC_MAX_SEEDS)"
 	@$(PYTHON_EXE) scripts/drc_windows.py $(DRC_WINDOWS_DIR)
+
+# the reader must fail on a draw whose log ends in no verdict; it borrows the clips of seed 1
+drc-windows-bad:
+	@test -f $(DRC_WINDOWS_DIR)/seed_1/report.json || { echo "drc-windows-bad: run make drc-windows first"; exit 1; }
+	@rm -rf $(DRC_WINDOWS_DIR)_bad && mkdir -p $(DRC_WINDOWS_DIR)_bad/seed_1
+	@ln -s $(abspath $(DRC_WINDOWS_DIR))/seed_1/drc $(DRC_WINDOWS_DIR)_bad/seed_1/drc
+	@cp $(DRC_WINDOWS_DIR)/seed_1/report.json $(DRC_WINDOWS_DIR)_bad/seed_1/
+	@grep -v '^SIGNOFF ' $(DRC_WINDOWS_DIR)/seed_1.log > $(DRC_WINDOWS_DIR)_bad/seed_1.log
+	@$(PYTHON_EXE) scripts/drc_windows.py $(DRC_WINDOWS_DIR)_bad; status=$$?; \
+	test $$status -eq 2 || { echo "drc-windows-bad: the reader ended with $$status"; exit 1; }
