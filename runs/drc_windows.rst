@@ -79,7 +79,8 @@ windows, where independent draws of 56 from 280 share 11 on average, and window 
 every draw so far. With independent draws a window stays undrawn after k seeds with a chance of 0.8 to
 the power k, so all 280 are drawn with even odds after 27 seeds and with 95% odds after 39. At 38
 minutes a round of three, full cover takes 9 to 13 rounds, that is 6 to 8 hours, and the run was
-stopped after the first round.
+stopped after the first round. Every draw keeps its window clips, about 0.56 GB a seed, so full cover
+needs 15 to 22 GB free under build/.
 
 Not checked
 -----------
