@@ -9,12 +9,12 @@ VIEWS_FILES := $(addprefix $(VIEWS)/$(VIEWS_DESIGN),.gds .lef .v .spef .sdc _shi
 
 views: $(VIEWS_FILES)
 
-# views_session SCRIPT LOG ENVIRONMENT
+# views_session TOOL SCRIPT LOG ENVIRONMENT
 define views_session
-	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
-	VIEWS_DIR=$(VIEWS) $(3)$(PNR) flow/$(1).tcl 2>&1 | tee $(VIEWS)/$(2).log
-	@! grep -E '^\[WARNING STA-[0-9]+\] .*( not found\.|does nothing)' $(VIEWS)/$(2).log || \
-	    { echo "$(2): a constraint matches nothing"; exit 1; }
+	@test -n "$(1)" || { echo "the tool of $(3) is not set: tools/tools.mk names the router"; exit 1; }
+	VIEWS_DIR=$(VIEWS) VIEWS_DESIGN=$(VIEWS_DESIGN) $(4)$(1) $(2) 2>&1 | tee $(VIEWS)/$(3).log
+	@! grep -E '^(\[WARNING STA-[0-9]+\]|Warning( [0-9]+)?:) .*( not found\.?|does nothing)' $(VIEWS)/$(3).log || \
+	    { echo "$(3): a constraint matches nothing"; exit 1; }
 endef
 
 # constraints
@@ -32,11 +32,26 @@ endef
 $(VIEWS)/sdc.inputs: FORCE $(SDC) constraints/shift.sdc flow/views.mk
 	$(stamp)
 
-$(VIEWS)/$(VIEWS_DESIGN).sdc: $(VIEWS)/sdc.inputs
+$(VIEWS)/flow_func.sdc: $(VIEWS)/sdc.inputs
 	$(call views_sdc,$(SDC))
 
-$(VIEWS)/$(VIEWS_DESIGN)_shift.sdc: $(VIEWS)/sdc.inputs
+$(VIEWS)/flow_shift.sdc: $(VIEWS)/sdc.inputs
 	$(call views_sdc,constraints/shift.sdc)
+
+# The constraints look up the mean clock arrival with the sign-off command's helper. The hand-off files
+# are written back after reading them on the routed block, so that they name the chosen register and
+# need nothing else.
+$(VIEWS)/handoff_%.inputs: FORCE $(VIEWS)/flow_%.sdc $(LAYOUT)/final.odb $(TECH) $(TECH_DIR)/inputs.sha256 \
+    $(VIEWS)/$(VIEWS_DESIGN).spef flow/settings.tcl scripts/views_sdc.tcl
+	$(stamp)
+
+$(VIEWS)/$(VIEWS_DESIGN).sdc: $(VIEWS)/handoff_func.inputs
+	$(call views_session,$(PNR),scripts/views_sdc.tcl,sdc_func,VIEWS_MODE=func VIEWS_SDC_SOURCE=$(VIEWS)/flow_func.sdc \
+	    VIEWS_SDC_ORIGIN=$(SDC) VIEWS_SDC_OUT=$@ )
+
+$(VIEWS)/$(VIEWS_DESIGN)_shift.sdc: $(VIEWS)/handoff_shift.inputs
+	$(call views_session,$(PNR),scripts/views_sdc.tcl,sdc_shift,VIEWS_MODE=shift VIEWS_SDC_SOURCE=$(VIEWS)/flow_shift.sdc \
+	    VIEWS_SDC_ORIGIN=constraints/shift.sdc VIEWS_SDC_OUT=$@ )
 
 # layout
 $(VIEWS)/gds.inputs: FORCE $(LAYOUT)/final.gds
@@ -50,15 +65,19 @@ $(VIEWS)/abstract.inputs: FORCE $(LAYOUT)/final.odb $(TECH) $(TECH_DIR)/inputs.s
 	$(stamp)
 
 $(addprefix $(VIEWS)/$(VIEWS_DESIGN),.lef .v .spef) &: $(VIEWS)/abstract.inputs
-	$(call views_session,views_abstract,abstract)
+	$(call views_session,$(PNR),flow/views_abstract.tcl,abstract)
 
 # timing models, one session a corner
 $(VIEWS_LIBERTY_INPUTS): $(VIEWS)/liberty_%.inputs: FORCE $(LAYOUT)/final.odb $(TECH_DIR)/lib_%.txt $(TECH_DIR)/inputs.sha256 \
-    $(VIEWS)/$(VIEWS_DESIGN).spef $(VIEWS)/$(VIEWS_DESIGN).sdc flow/settings.tcl flow/views_liberty.tcl
+    $(VIEWS)/$(VIEWS_DESIGN).spef $(VIEWS)/$(VIEWS_DESIGN).sdc flow/settings.tcl flow/views_liberty.tcl \
+    scripts/views_reset_arcs.py
 	$(stamp)
 
 $(VIEWS_LIBERTY): $(VIEWS)/$(VIEWS_DESIGN)_%.lib: $(VIEWS)/liberty_%.inputs
-	$(call views_session,views_liberty,liberty_$*,VIEWS_CORNER=$* )
+	$(call views_session,$(PNR),flow/views_liberty.tcl,liberty_$*,VIEWS_CORNER=$* )
+	$(PYTHON_EXE) scripts/views_reset_arcs.py $@ $(VIEWS)/$(VIEWS_DESIGN)_$*_ideal.lib $(VIEWS)/$(VIEWS_DESIGN).sdc \
+	    | tee -a $(VIEWS)/liberty_$*.log
+	rm $(VIEWS)/$(VIEWS_DESIGN)_$*_ideal.lib
 
 # checks of the views as they stand; nothing is rebuilt
 VIEWS_CHECK = $(PYTHON_EXE) scripts/views_check --views $(VIEWS) --design $(VIEWS_DESIGN)

@@ -22,17 +22,38 @@ foreach lib [list_file $tech_dir/lib_$corner.txt] {
   read_liberty $lib
 }
 
-# parasitics and constraints
+# parasitics and the hand-off constraints
 read_spef $views/$design.spef
-set ::clock_tree_built 1
-read_sdc $views/$design.sdc
-set_propagated_clock [all_clocks]
+set sdc $views/$design.sdc
+read_sdc $sdc
 
 # model
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
-foreach clock {core_clk cfg_clk} {
-  puts [format "views: %s %s mean clock arrival at the registers %.1f ps" $corner $clock [mean_clock_arrival $clock]]
+# The reset ports are bounded with the clock latency ignored, which a setup arc against the block's
+# clock pin cannot express, so their arcs are also written with ideal clocks for the splice after this.
+unset_propagated_clock [all_clocks]
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_${corner}_ideal.lib
+set_propagated_clock [all_clocks]
+
+# budget references
+set channel [open $sdc]
+set text [read $channel]
+close $channel
+set seen {}
+foreach {- clock pin} [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\] [^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+  if {[dict exists $seen $clock $pin]} {
+    continue
+  }
+  dict set seen $clock $pin 1
+  with_output_to_variable arrival [list report_arrival [get_pins $pin]]
+  if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $arrival -> early late]} {
+    error "views: no rising $clock arrival at the reference pin $pin"
+  }
+  puts [format "views: %s %s budget reference %s, clock arrival %.2f to %.2f ps" $corner $clock $pin $early $late]
+}
+if {![dict size $seen]} {
+  error "views: $sdc has no port delay with a reference pin"
 }
 
 # port paths on the macros
