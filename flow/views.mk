@@ -80,25 +80,43 @@ $(VIEWS_LIBERTY): $(VIEWS)/$(VIEWS_DESIGN)_%.lib: $(VIEWS)/liberty_%.inputs
 	rm $(VIEWS)/$(VIEWS_DESIGN)_$*_ideal.lib
 
 # checks of the views as they stand; nothing is rebuilt
-VIEWS_CHECK = $(PYTHON_EXE) scripts/views_check --views $(VIEWS) --design $(VIEWS_DESIGN)
+VIEWS_CHECK = $(PYTHON_EXE) scripts/views_check --views $(VIEWS) --design $(VIEWS_DESIGN) --def $(LAYOUT)/final.def \
+    --tech $(TECH_DIR) --constraints func=$(SDC),shift=constraints/shift.sdc
 
 views-check:
 	@mkdir -p $(VIEWS)
 	$(VIEWS_CHECK) 2>&1 | tee $(VIEWS)/check.log
 
-# a fast view that carries the slow corner's clock-to-output must fail the corner order, and nothing else
+# Three bad views, each of which must fail its own items and nothing else: a fast model that carries the
+# slow corner's clock-to-output, an abstract with M8 and M9 closed and one pin moved, and functional
+# constraints that read the helper and give one port another budget.
 VIEWS_BAD := $(BUILD)/views_bad
-VIEWS_BAD_REASON := ^views_check: FAIL, clock-to-output at ff is not below tt at [0-9]+ of [0-9]+ outputs
+VIEWS_BAD_PIN := bus_in[7]
+VIEWS_BAD_PORT := axi_rvalid
+# one quoted expression a failure
+VIEWS_BAD_REASONS := \
+    '^views_check: FAIL, clock-to-output at ff is not below tt at [0-9]+ of [0-9]+ outputs' \
+    '^views_check: FAIL, abstract: M8 and M9 open over the block,.*closed over the outline on \[.M8., .M9.\]' \
+    '^views_check: FAIL, abstract against the layout: [0-9]+ pins against [0-9]+ in the DEF,.*differ at 1 pins' \
+    '^views_check: FAIL, abstract against the layout: [0-9]+ M8 obstructions against [0-9]+ M8 shapes.*, 1 not in the grid, 0 not obstructed' \
+    '^views_check: FAIL, sdc: [^,]*, clocks .*, reads source' \
+    '^views_check: FAIL, sdc: \S+ carries the constraints of .*differs in .*set_input_delay' \
+    '^views_check: FAIL, sdc: \S+ gives the specification.s budgets at [0-9]+ ports,.*1 off'
 
 views-check-bad:
 	@mkdir -p $(VIEWS_BAD)
 	$(PYTHON_EXE) tests/cases/liberty_slow_outputs.py $(VIEWS)/$(VIEWS_DESIGN)_ff.lib $(VIEWS)/$(VIEWS_DESIGN)_ss.lib \
 	    $(VIEWS_BAD)/$(VIEWS_DESIGN)_ff.lib
-	@$(VIEWS_CHECK) --liberty ff=$(VIEWS_BAD)/$(VIEWS_DESIGN)_ff.lib > $(VIEWS_BAD)/check.log 2>&1; status=$$?; \
+	$(PYTHON_EXE) tests/cases/abstract_closed_top.py $(VIEWS)/$(VIEWS_DESIGN).lef '$(VIEWS_BAD_PIN)' $(VIEWS_BAD)/$(VIEWS_DESIGN).lef
+	$(PYTHON_EXE) tests/cases/sdc_helper_kept.py $(VIEWS)/$(VIEWS_DESIGN).sdc $(VIEWS_BAD_PORT) 500 $(VIEWS_BAD)/$(VIEWS_DESIGN).sdc
+	@$(VIEWS_CHECK) --liberty ff=$(VIEWS_BAD)/$(VIEWS_DESIGN)_ff.lib --abstract $(VIEWS_BAD)/$(VIEWS_DESIGN).lef \
+	    --handoff func=$(VIEWS_BAD)/$(VIEWS_DESIGN).sdc > $(VIEWS_BAD)/check.log 2>&1; status=$$?; \
 	grep -E '^views_check: FAIL' $(VIEWS_BAD)/check.log; \
-	if test $$status -eq 0; then echo "views-check-bad: the bad view passed"; exit 1; fi; \
-	grep -Eq '$(VIEWS_BAD_REASON)' $(VIEWS_BAD)/check.log || \
-	    { echo "views-check-bad: failed for another reason, see $(VIEWS_BAD)/check.log"; exit 1; }; \
-	test $$(grep -c '^views_check: FAIL' $(VIEWS_BAD)/check.log) -eq 1 || \
-	    { echo "views-check-bad: more failed than the corner order, see $(VIEWS_BAD)/check.log"; exit 1; }; \
-	echo "views-check-bad: the check failed on the corner order, as it must"
+	if test $$status -eq 0; then echo "views-check-bad: the bad views passed"; exit 1; fi; \
+	count=0; for reason in $(VIEWS_BAD_REASONS); do count=$$((count + 1)); \
+	    grep -Eq "$$reason" $(VIEWS_BAD)/check.log || \
+	        { echo "views-check-bad: no failure matching '$$reason', see $(VIEWS_BAD)/check.log"; exit 1; }; done; \
+	test $$(grep -c '^views_check: FAIL' $(VIEWS_BAD)/check.log) -eq $$count || \
+	    { echo "views-check-bad: more failed than the bad views' own items, see $(VIEWS_BAD)/check.log"; exit 1; }; \
+	echo "views-check-bad: the check failed on each bad view's own items, as it must"
+
