@@ -1,4 +1,4 @@
-.PHONY: views views-check views-check-bad
+.PHONY: views views-check views-check-bad views-timing views-timing-bad
 
 VIEWS := $(BUILD)/views
 VIEWS_DESIGN := hohoe_ptw
@@ -120,3 +120,27 @@ views-check-bad:
 	    { echo "views-check-bad: more failed than the bad views' own items, see $(VIEWS_BAD)/check.log"; exit 1; }; \
 	echo "views-check-bad: the check failed on each bad view's own items, as it must"
 
+# the models' port timing against flat timing of the netlist and parasitics, one session a corner and side
+VIEWS_TIMING = $(PYTHON_EXE) scripts/views_timing.py --views $(VIEWS) --design $(VIEWS_DESIGN) --tech $(TECH_DIR) \
+    --jobs $(THREADS)
+
+views-timing:
+	@mkdir -p $(VIEWS)/timing
+	$(VIEWS_TIMING) --out $(VIEWS)/timing 2>&1 | tee $(VIEWS)/timing/check.log
+
+# an SS model whose bus_out[0] leaves 20 ps late must fail there and add no other failure
+VIEWS_TIMING_BAD_PORT := bus_out[0]
+
+views-timing-bad:
+	@mkdir -p $(VIEWS_BAD)/timing
+	$(PYTHON_EXE) tests/cases/liberty_shifted_arc.py $(VIEWS)/$(VIEWS_DESIGN)_ss.lib '$(VIEWS_TIMING_BAD_PORT)' 20 \
+	    $(VIEWS_BAD)/timing/$(VIEWS_DESIGN)_ss.lib
+	@$(VIEWS_TIMING) --corners ss --bad ss=$(VIEWS_BAD)/timing/$(VIEWS_DESIGN)_ss.lib --out $(VIEWS_BAD)/timing \
+	    > $(VIEWS_BAD)/timing/check.log 2>&1; status=$$?; grep -E '^(added|views_timing: the second)' $(VIEWS_BAD)/timing/check.log; \
+	if test $$status -eq 0; then echo "views-timing-bad: the bad model passed"; exit 1; fi; \
+	added=$$(grep -c '^added: ' $(VIEWS_BAD)/timing/check.log); \
+	port=$$(grep -cF 'added: ss $(VIEWS_TIMING_BAD_PORT) clock-to-output late' $(VIEWS_BAD)/timing/check.log); \
+	others=$$(grep '^added: ' $(VIEWS_BAD)/timing/check.log | grep -vcF 'added: ss $(VIEWS_TIMING_BAD_PORT) '); \
+	if test $$port -ne 1 -o $$others -ne 0; then \
+	    echo "views-timing-bad: failed for another reason, see $(VIEWS_BAD)/timing/check.log"; exit 1; fi; \
+	echo "views-timing-bad: the check failed on $(VIEWS_TIMING_BAD_PORT) alone ($$added added failures), as it must"
