@@ -6,6 +6,8 @@ constraints of its commit. Hold is at the FF corner. Overflow is global-route ov
 router's violation count. Area is the design area that the layout tool reports (standard cells, taps and
 macros). A dash means the stage did not reach that figure.
 The DRC deck's draws over the whole die, seed by seed, have a record of their own (DRC over the whole die).
+The hand-off timing models are compared with flat timing in a record of their own (Timing models against
+flat timing).
 
 .. list-table::
    :header-rows: 1
