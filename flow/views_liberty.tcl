@@ -32,14 +32,37 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 
 # The reset ports are bounded with the clock latency ignored, which a setup arc against the block's
 # clock pin cannot express, so their arcs are also written with ideal clocks for the splice after this.
+# The ideal clocks keep the tree's slew at the registers that the resets reach, since the recovery time
+# depends on it (17.3 ps at a sharp edge against 25.4 ps at SS).
+set channel [open $sdc]
+set text [read $channel]
+close $channel
+set slews {}
+foreach command [split [string map [list "\\\n" " "] $text] "\n"] {
+  if {![regexp {^set_max_delay -ignore_clock_latency\s+-from (.*) [0-9.]+$} $command -> sources]} {
+    continue
+  }
+  foreach {- port} [regexp -all -inline {get_ports \{([^\}]+)\}} $sources] {
+    foreach path [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+      foreach pin [get_pins -of_objects [[get_property $path endpoint] instance]] {
+        if {[get_property $pin is_register_clock]} {
+          set clock [get_name [get_property $pin clocks]]
+          set slew [get_property $pin slew_max]
+          dict set slews $clock [expr {[dict exists $slews $clock] ? max($slew, [dict get $slews $clock]) : $slew}]
+        }
+      }
+    }
+  }
+}
 unset_propagated_clock [all_clocks]
+dict for {clock slew} $slews {
+  set_clock_transition $slew [get_clocks $clock]
+  puts [format "views: %s %s clock slew %.1f ps at the reset registers" $corner $clock $slew]
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_${corner}_ideal.lib
 set_propagated_clock [all_clocks]
 
 # budget references
-set channel [open $sdc]
-set text [read $channel]
-close $channel
 set seen {}
 foreach {- clock pin} [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\] [^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
   if {[dict exists $seen $clock $pin]} {
