@@ -37,14 +37,16 @@ model's arc). The bound follows from what the model carries and what it cannot c
 
 What the model cannot carry is a bound that ignores the clock latency, as the reset ports have. A setup
 arc against the block's clock pin already contains the latency to the register, so the reset arcs are
-written with ideal clocks and taken into the model (``scripts/views_reset_arcs.py``).
+written with ideal clocks and taken into the model (``scripts/views_reset_arcs.py``). The ideal clocks
+keep the tree's slew at the reset registers, because the recovery time depends on it.
 
 Result
 ------
 
-``make views-timing`` misses the bound at 116 comparisons, 46 at SS, 39 at TT and 31 at FF. Every miss
-is on the safe side: the model's slack is smaller than the flat slack. The through-bus, the scan ports
-and every clock-to-output stay within 0.6 ps. Differences are model less flat, in ps.
+``make views-timing`` misses the bound at 113 comparisons, 44 at SS, 38 at TT and 31 at FF, all at L1,
+register port and AXI inputs. Every miss is on the safe side: the model's slack is smaller than the flat
+slack. The through-bus, the scan ports, the resets and every clock-to-output stay within 1.2 ps.
+Differences are model less flat, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -85,10 +87,10 @@ and every clock-to-output stay within 0.6 ps. Differences are model less flat, i
      - -0.44 (``scan_out[11]`` setup)
      - 0, 0, 0
    * - resets
-     - -8.06 (``core_rst_n`` setup)
-     - -8.43 (``core_rst_n`` setup)
-     - -2.35 (``core_rst_n`` setup)
-     - 2, 1, 0
+     - +1.14 (``core_rst_n`` setup)
+     - +0.57 (``core_rst_n`` setup)
+     - +0.31 (``cfg_rst_n`` setup)
+     - 0, 0, 0
 
 The misses at the L1, register and AXI inputs come from the two timers, not from the model's
 construction. The models are written by the layout tool's timer, and in a trial at SS that timer's own
@@ -97,10 +99,6 @@ OpenSTA gives other delays on some cells with state-dependent arcs. On the hold 
 ``l1_1_req_vpn[12]`` the AO32x1_ASAP7_75t_R from A1 to Y takes 33.1 ps in the layout tool and 49.0 ps
 in OpenSTA, which is the 17.9 ps of the table. The layout tool appears to take the worst of the
 state-dependent arcs and OpenSTA the cell's default arc.
-
-The reset misses come from the ideal clocks of the reset arcs. The recovery time of the reset
-synchronizer at ``core_rst_n`` is 17.27 ps with an ideal clock edge and 25.35 ps with the tree's slew,
-8.1 ps at SS.
 
 Changes on the way
 ------------------
@@ -119,6 +117,11 @@ Changes on the way
      - +178.2 ps (``core_rst_n``) and +47.0 ps (``cfg_rst_n``) at SS, model optimistic
      - The arcs hold the clock insertion, which the reset bound ignores. They are now written with ideal
        clocks.
+   * - reset arcs with ideal clocks at a sharp edge
+     - -8.1 ps (``core_rst_n``) and -5.8 ps (``cfg_rst_n``) at SS, model pessimistic
+     - The synchronizers' recovery time is 17.27 ps at a sharp clock edge and 25.35 ps at the tree's
+       43.9 ps slew. The ideal clocks now take the largest slew at the reset registers, and the resets
+       are within 1.2 ps.
    * - models written by OpenSTA in place of the layout tool
      - earliest clock-to-output +7.6 to +27.6 ps over the three corners (model optimistic), setup slack up
        to +30.5 ps at SS
@@ -140,7 +143,7 @@ The comparison runs on the layout of the finish stage built at 23:56 on 20 Decem
 
    make views THREADS=4
    make views-check views-check-bad THREADS=4
-   make views-timing THREADS=4        # fails, 116 differences over the bound
+   make views-timing THREADS=4        # fails, 113 differences over the bound
    make views-timing-bad THREADS=4
 
 ``make views-timing-bad`` shifts the clock-to-output of ``bus_out[0]`` in the SS model by 20 ps
