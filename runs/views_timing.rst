@@ -97,7 +97,7 @@ construction. The models are written by the layout tool's timer, and in a trial 
 flat timing of the same netlist, SPEF and budgets agreed with the model within 0.53 ps at every port.
 OpenSTA gives other delays on some cells with state-dependent arcs. On the hold path of
 ``l1_1_req_vpn[12]`` the AO32x1_ASAP7_75t_R from A1 to Y takes 33.1 ps in the layout tool and 49.0 ps
-in OpenSTA, which is the 17.9 ps of the table. The layout tool appears to take the worst of the
+in OpenSTA, 15.9 ps of the 17.9 ps in the table. The layout tool appears to take the worst of the
 state-dependent arcs and OpenSTA the cell's default arc.
 
 Changes on the way
