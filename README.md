@@ -90,10 +90,14 @@ Test command: `make ci`
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make global_route`, `make detail_route`, `make eco`, `make finish` | flow stages; each is redone when its inputs' content changes, and `make` alone builds to GDS |
 | `make picture`, `make final-picture`, `make congestion` | layout pictures and the global-route congestion map |
 | `make signoff` | rebuilds every stage, runs the whole sign-off command, then the project's own checks with their failing cases; it fails unless the verdict is SIGNOFF PASS and every own check passes |
-| `make views`, `make views-check`, `make views-check-bad` | the hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) in build/views/, and their check |
+| `make views`, `make views-check`, `make views-check-bad` | the hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC for each mode) in build/views/, and their check against the final DEF and the constraints |
+| `make views-timing`, `make views-timing-bad` | the timing models against flat timing of the netlist and SPEF at every port and corner |
 | `make checks`, `make checks-bad` | scan shift simulation, four-state simulation, Vt mix and outline on the final layout, and their failing cases |
-| `make clock-report`, `make check-floorplan` | clock insertion and skew at each corner; floorplan and scan rules on the placed DEF |
-| `make rc-check`, `make margin-check` (and `-bad`) | RC correlation with extraction, and the stage margins; `make rc-table`, `make rc-gr-lengths`, `make stage-margins` regenerate their committed tables |
+| `make walker-check`, `make walker-check-bad` | the twelve bench runs with a checker bound into every walker (the reload that control mutant 102 removes), and its failing case |
+| `make clock-report`, `make check-floorplan`, `make hold-buffers` | clock insertion and skew at each corner; floorplan and scan rules on the placed DEF; hold delay cells by the path that each serves |
+| `make outline-derivation` (and `-bad`) | the synthesized netlist against the fixed outline |
+| `make rc-check`, `make margin-check` (and `-bad`) | RC correlation with extraction, and the stage margins on the final layout's cells; `make rc-table` (with `RC_TABLE_POOL`), `make rc-gr-lengths` and `make stage-margins` (with `MARGIN_POOL`, builds kept by `make margin-keep`) regenerate the committed tables, and `make stage-shift` splits each stage's shift into clock, wire and cells |
+| `make drc-windows` | further draws of the sign-off command's DRC check, seed after seed, and the windows that they covered |
 | `make unit-areas` | unit areas of the synthesized netlist, which set the band heights (flow/unit_areas.csv) |
 | `make bench`, `make equiv`, `make model` | the testbench's runs through the sign-off command, equivalence of the last netlist with the RTL, the protocol models (outside CI) |
 
@@ -115,8 +119,8 @@ clean checkout builds into a plain `build/` folder.
 | tb/ | the self-checking testbench |
 | constraints/ | SDC by mode |
 | flow/ | technology set-up generator, RC, length and margin tables, one Tcl script per layout stage, the view scripts |
-| tools/ | the make include, synthesis scripts and equivalence jobs of the tools in use |
+| tools/ | the make include, synthesis scripts, repair hook and equivalence jobs of the tools in use |
 | scripts/ | the project's own checks and the generators of the RC, length and margin tables |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| doc/ | specification, interface, plan review, integration |
+| doc/ | specification, interface, plan review, integration, flow reference |
 | runs/ | run table, run records and the sign-off record (runs/signoff.csv) |
