@@ -72,20 +72,20 @@ set_output_delay {*}$cfg -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$cfg -min 0 [get_ports {scan_out[15]}]
 
 # resets
-# core_rst_n and cfg_rst_n assert asynchronously and reach only the first two stages of their reset synchronizers:
-# one core cycle bounds the wire from the pin, and the synchronizers take care of the release
+# The resets assert asynchronously and reach only the first two stages of their synchronizers, so one
+# core cycle bounds the wire from the pin. The synchronizers take care of the release.
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}] 1176
-# removal is not timed for the same reason; the release reaches the logic only through the synchronizers
+# removal is not timed, since the release reaches the logic only through the synchronizers
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # crossings between core_clk and cfg_clk
-# the register request passes a two-flop synchronizer into core_clk, and its write, address and data stay
-# stable while it is high; one core cycle is less than the synchronizer's delay, so it bounds every path
+# The register request passes a two-flop synchronizer into core_clk, and its write, address and data
+# stay stable while it is high. One core cycle is less than the synchronizer's delay and bounds every path.
 set_max_delay -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk] 1176
 # the two clocks are asynchronous, so no edge pair gives a hold requirement
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-# the done level passes a two-flop synchronizer into cfg_clk, and the read data and error stay stable
-# while it is high; the same bound of one core cycle holds
+# The done level passes a two-flop synchronizer into cfg_clk, and the read data and error stay stable
+# while it is high, so the same bound of one core cycle holds.
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk] 1176
 # as above, asynchronous clocks give no hold requirement
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

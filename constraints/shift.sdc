@@ -74,15 +74,15 @@ set_output_delay {*}$cfg -max 4000 $reg_outputs
 set_output_delay {*}$cfg -min 0 $reg_outputs
 
 # resets
-# core_rst_n and cfg_rst_n assert asynchronously and reach only the first two stages of their reset synchronizers:
-# the functional core period bounds the wire from the pin, and the synchronizers take care of the release
+# The resets assert asynchronously and reach only the first two stages of their synchronizers, so the
+# functional core period bounds the wire from the pin. The synchronizers take care of the release.
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}] 1176
-# removal is not timed for the same reason; the release reaches the logic only through the synchronizers
+# removal is not timed, since the release reaches the logic only through the synchronizers
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # crossings between core_clk and cfg_clk
-# the clocks stay asynchronous in shift, and chain 15 keeps the cfg_clk flops apart, so only the register
-# handshake crosses; its bound is the one of functional mode
+# The clocks stay asynchronous in shift, and chain 15 keeps the cfg_clk flops apart, so only the register
+# handshake crosses, with the bound of functional mode.
 set_max_delay -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk] 1176
 # the two clocks are asynchronous, so no edge pair gives a hold requirement
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]

@@ -48,8 +48,8 @@ for match in re.finditer(r"^(\d+) (\d+) (\d+) (\d+) (M\d)$", open(guide_path).re
         usage = {name: np.zeros((rows, columns)) for name in layers}
     row0, row1 = bottom // gcell, -(-top // gcell)
     column0, column1 = left // gcell, -(-right // gcell)
-    # a guide takes a track on each gcell edge that it crosses along its layer's direction, shared over
-    # the gcells that it spans across it; a guide of one gcell only reaches a pin
+    # A guide takes a track on each gcell edge that it crosses along its layer, shared over the gcells
+    # that it spans across it. A guide of one gcell only reaches a pin.
     if directions[layer] == "HORIZONTAL":
         usage[layer][row0:row1, column0:column1 - 1] += 1 / (row1 - row0)
     else:
@@ -72,7 +72,7 @@ def share(direction):
 
 heat = np.maximum(share("HORIZONTAL"), share("VERTICAL"))
 
-# colours: dark blue empty, through green and yellow to red at full use; overflow marked white
+# colours, from dark blue when empty through green and yellow to red when full, overflow white
 scale = np.clip(heat, 0, 1)
 red = np.clip(2 * scale, 0, 1)
 green = np.clip(2 - 2 * scale, 0, 1) * np.clip(3 * scale, 0, 1)

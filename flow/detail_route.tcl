@@ -42,9 +42,8 @@ write_db $results/detail_route.odb
 write_def $results/detail_route.def
 
 # timing on extracted wires
-# Extraction drops the router's patches, so the database is written before it. It takes each cut's
-# resistance from the database, where the set-up leaves its own estimate of 1 to 2 ohm; the kit's
-# values (6.3 to 17.2 ohm) come from the platform's RC script, as in sign-off.
+# Extraction drops the router's patches, so the database is written before it. The set-up leaves 1 to
+# 2 ohm on each cut, so the kit's values (6.3 to 17.2 ohm) are read from the platform's RC script.
 set channel [open [file join [file dirname $::tech_rcx_rules] setRC.tcl]]
 foreach {- cut resistance} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $channel]] {
   [[ord::get_db_tech] findLayer $cut] setResistance [expr {1000.0 * $resistance}]

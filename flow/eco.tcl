@@ -31,7 +31,7 @@ proc misses {} {
   return [list [sta::worst_slack -max] [sta::worst_slack -min] $electrical [llength [short_of_hold]]]
 }
 
-# ends short of their hold margin; those behind an input port keep a wider one
+# ends short of their hold margin, a wider one behind input ports
 proc short_of_hold {} {
   global eco
   set pins {}
@@ -70,7 +70,7 @@ proc signal_nets {inst} {
   return $nets
 }
 
-# Extraction drops the router's patches, so the database is written each time before it.
+# extraction drops the router's patches, so write the database first
 write_db $results/eco.odb
 write_def $results/eco.def
 read_routed_parasitics eco_before

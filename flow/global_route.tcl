@@ -27,11 +27,10 @@ global_route -congestion_iterations $route(congestion_iterations) \
   -congestion_report_file $results/reports/global_route_first.rpt
 
 # estimate
-# The global routes are some 10% longer than the routed wires and lie on other layers, so the estimate
-# scales each layer's values by its routed length over its global-route length. Clock nets get rows and
-# factors of their own, because their wires carry less capacitance per um than signal wires and route
-# longer on M6 and M7 than their global routes. set_layer_rc also writes the layers of the database, where
-# the routers read them, so both routers work with the set-up's values.
+# Each layer's values are scaled by its routed length over its global-route length, because global
+# routes are some 10% longer than the routed wires and lie on other layers. Clock nets have their own
+# rows and factors, since they carry less capacitance per um and route longer on M6 and M7.
+# set_layer_rc also writes the database's layers, which the routers read, so both see the set-up's values.
 global_route_estimate flow/gr_length_table.csv $results/global_route_estimate
 puts [format "global route: worst setup slack %.1f ps, worst hold slack %.1f ps before repair" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
@@ -68,7 +67,7 @@ if {[file exists $results/reports/global_route_congestion.rpt]} {
 puts "global route: $overflow gcell edges over the adjusted capacity, none short of tracks"
 
 # antennas
-# The kit has no antenna rules and no diode cell; a kit with them gets diodes here.
+# The kit has no antenna rules and no diode cell, but a kit with them gets diodes here.
 set diodes {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

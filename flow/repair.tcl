@@ -1,4 +1,4 @@
-# repairs that the stages after placement share; the router's hook may give them further options
+# repairs shared by the stages after placement, which the router's hook may extend
 proc repair_setup {margin} {
   repair_timing -setup -setup_margin $margin
 }

@@ -4,8 +4,8 @@ set results build/layout
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # floorplan
-# The outline was fixed at RTL freeze from the frozen netlist (the specification, RTL freeze): the core
-# is a whole number of 2.16 um macro steps high and of site pairs wide, 1.08 um inside the die.
+# The outline was fixed at RTL freeze. The core is a whole number of 2.16 um macro steps high and of
+# site pairs wide, 1.08 um inside the die.
 set floorplan(die) {198.396 133.920}
 set floorplan(core) {1.08 1.08 197.316 132.840}
 set floorplan(utilization) 0.50
@@ -89,8 +89,7 @@ set route(clock_layers) M4-M7
 
 # clock tree
 set cts(wire_layer) M5
-# registers at the ports must stand within 5% of the period of the mean arrival, so the whole tree keeps
-# well inside that
+# port registers must be within 5% of the period of the mean arrival
 set cts(max_skew) 40
 # the clock pin slew limit at the typical corner, aimed at the slow one
 set cts(max_slew) 60
@@ -114,10 +113,9 @@ set route(wns_limit) -25
 set route(corners) {ss ff}
 
 # eco
-# A round runs while any end is short of these margins. The router's extraction read hold up to 4 ps
-# better than sign-off's on short nets. Input ports also count from a reference register that a session
-# with both corners picks apart from sign-off's sessions of one corner each, 4 ps later at the fast
-# corner, so ends behind them keep a wider margin.
+# A round runs while any end is short of these margins. The router's extraction reads hold up to 4 ps
+# better than sign-off's on short nets. Ends behind input ports get a wider margin, because a session with
+# both corners picks another reference register than sign-off does, 4 ps later at the fast corner.
 set eco(rounds) 3
 set eco(setup_margin) 0
 set eco(hold_margin) 10

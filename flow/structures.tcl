@@ -1,6 +1,4 @@
-# kept_structures counts what placement built for scan and the ports: the cells of the scan enable tree,
-# which placement marks dont-touch, and the signal ports whose net inside holds one buffer or delay cell and
-# nothing else
+# cells of the dont-touch scan enable tree, and signal ports buffered by exactly one buffer or delay cell
 proc kept_structures {} {
   set block [ord::get_db_block]
   set tree 0

@@ -79,7 +79,7 @@ $(VIEWS_LIBERTY): $(VIEWS)/$(VIEWS_DESIGN)_%.lib: $(VIEWS)/liberty_%.inputs
 	    | tee -a $(VIEWS)/liberty_$*.log
 	rm $(VIEWS)/$(VIEWS_DESIGN)_$*_ideal.lib
 
-# checks of the views as they stand; nothing is rebuilt
+# checks of the views as they stand, without a rebuild
 VIEWS_CHECK = $(PYTHON_EXE) scripts/views_check --views $(VIEWS) --design $(VIEWS_DESIGN) --def $(LAYOUT)/final.def \
     --tech $(TECH_DIR) --constraints func=$(SDC),shift=constraints/shift.sdc
 
