@@ -270,8 +270,8 @@ proc first_stage {inst} {
   return 0
 }
 
-# scan inputs and ports that a net reaches through the buffers and inverter pairs that repair puts on a
-# chain; one reached through an odd number of inverters would flip the chain and counts as broken
+# scan inputs and ports behind buffers and inverter pairs
+# One reached through an odd number of inverters would flip the chain, so it counts as broken.
 proc scan_reach {net} {
   global inverted_reach
   set found {}

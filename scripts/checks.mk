@@ -10,9 +10,8 @@ CHECKS_BAD_CASES = scan-shift-sim-bad four-state-sim-bad vt-mix-bad outline-bad
 
 .PHONY: checks checks-bad checks-layout vt-mix outline vt-mix-bad outline-bad
 
-# the layout is copied once for a round of checks, so that all of them read one run while the flow goes
-# on in its own folder; the netlist and the DEF must come from one finish run, written within a minute of
-# each other, and the stitch report from before it
+# The layout is copied once for a round of checks, so that all of them read one run while the flow goes
+# on. The netlist and the DEF must come from one finish run, and the stitch report from before it.
 checks-layout:
 	@rm -f $(CHECKS_LAYOUT)/run.txt
 	@$(MAKE) --no-print-directory $(CHECKS_LAYOUT)/run.txt
@@ -46,7 +45,7 @@ checks: checks-layout
 	done; \
 	echo "checks: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# every bad case must fail its check; a pass, a crash or a failure for another reason counts against it
+# every bad case must fail its own check for its own reason
 checks-bad: checks-layout
 	@passed=0; failed=0; \
 	for check in $(CHECKS_BAD_CASES); do \
@@ -99,8 +98,8 @@ vt-mix-bad: $(CHECKS_BAD)/slvt_swap.v $(TECH_DIR)/tech.tcl
 outline-bad: $(TECH_DIR)/tech.tcl
 	$(call expect_failure,outline,$(PYTHON_EXE) scripts/outline --def tests/cases/outline_square.def --lef-list $(CHECKS_LEF_LIST))
 
-# walker checker over the bench runs, bound into every walker; it stays out of the sign-off bench, whose
-# design check allows no reach past the ports
+# The walker checker is bound into every walker, so it runs apart from the sign-off bench, whose design
+# check allows no reach past the ports.
 WALKER_CHECK_DIR ?= build/walker_check
 WALKER_CHECK_TIMEOUT_S ?= 600
 WALKER_SOURCES ?= $(SYNTH_SOURCES)
@@ -109,8 +108,8 @@ WALKER_RUNS ?= $(patsubst +test=%,%,$(shell $(PYTHON_EXE) -c \
 
 .PHONY: walker-check walker-check-bad
 
-# a run passes on exit 0, BENCH PASS and one count line for each walker; a round that checked no
-# root-level miss fails, since it proved nothing
+# A run passes on exit 0, BENCH PASS and one count line a walker. A round that checked no root-level
+# miss fails, since it proved nothing.
 walker-check:
 	@test -n "$(WALKER_RUNS)" || { echo "walker_check: FAIL, no bench runs in design.json"; exit 1; }
 	@test -n "$(WALKER_SOURCES)" -a -n "$(BENCH_SOURCES)" || { echo "walker_check: FAIL, no RTL or bench sources"; exit 1; }

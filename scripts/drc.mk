@@ -5,9 +5,9 @@ DRC_WINDOWS_DIR = $(BUILD)/drc_windows
 
 .PHONY: drc-windows drc-windows-bad
 
-# further draws of the sign-off DRC check, seeds 1, 2, 3 and on, until every window of the die has been
-# drawn once; each draw is a whole run of the command with its own folder, so the folder is cleared first
-# and the union belongs to the layout as it stands
+# further draws of the sign-off DRC check until every window has been drawn
+# Each draw is a whole run of the command in its own folder. The folder is cleared first, so that the
+# union belongs to the layout as it stands.
 drc-windows:
 	@test -f $(LAYOUT)/final.gds || { echo "drc-windows: no $(LAYOUT)/final.gds"; exit 1; }
 	@rm -rf $(DRC_WINDOWS_DIR) && mkdir -p $(DRC_WINDOWS_DIR)
@@ -25,7 +25,7 @@ drc-windows:
 	test $$status -ne 3 || echo "drc-windows: stopped after seed $(DRC_MAX_SEEDS)"
 	@$(PYTHON_EXE) scripts/drc_windows.py $(DRC_WINDOWS_DIR)
 
-# the reader must fail on a draw whose log ends in no verdict; it borrows the clips of seed 1
+# a draw whose log ends in no verdict, with the clips of seed 1
 drc-windows-bad:
 	@test -f $(DRC_WINDOWS_DIR)/seed_1/report.json || { echo "drc-windows-bad: run make drc-windows first"; exit 1; }
 	@rm -rf $(DRC_WINDOWS_DIR)_bad && mkdir -p $(DRC_WINDOWS_DIR)_bad/seed_1

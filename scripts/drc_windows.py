@@ -19,8 +19,8 @@ class RecordError(Exception):
 
 
 def window_print(path):
-    # the dates of each stream differ from run to run, so they are blanked and the rest of the clip
-    # is hashed; the same window of the same layout then gives the same print in every run
+    # Stream dates differ from run to run, so they are blanked before the clip is hashed. The same
+    # window of the same layout then gives the same print in every run.
     with open(path, "rb") as handle:
         data = bytearray(handle.read())
     offset = 0

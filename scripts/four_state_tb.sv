@@ -50,7 +50,7 @@ module four_state_tb;
                                       "axi_arvalid", "axi_rready"};
   string cfg_names[CFG_OUTPUTS] = '{"reg_ack", "reg_error"};
 
-  // func periods; cfg_clk starts 1.3 ns late, as the two clocks are unrelated
+  // func periods, cfg_clk 1.3 ns late since the clocks are unrelated
   initial forever #(CORE_HALF) core_clk = ~core_clk;
   initial #1.3 forever #(CFG_HALF) cfg_clk = ~cfg_clk;
 
@@ -127,10 +127,9 @@ module four_state_tb;
       $finish;
     end
 
-    // both resets fall soon after the start from X and rise away from any edge, the cfg reset after 4
-    // cfg_clk cycles; the specification does not order the releases, so the core reset follows 8 core_clk
-    // cycles later, as at power-on in the project's bench, or with +core_first after 16 core_clk cycles,
-    // before the cfg reset has acted
+    // Both resets fall soon after the start from X and rise away from any edge, the cfg reset after 4
+    // cfg_clk cycles. The releases may come in either order, so the core reset follows 8 core_clk cycles
+    // later as in the bench, or with +core_first after 16 core_clk cycles, before the cfg reset has acted.
     core_first = $test$plusargs("core_first");
     fork
       begin

@@ -1,6 +1,3 @@
-# Counts the delay cells of hold repair (hold*, and eco_hold* of the ECO stage) of a layout by the path that
-# each serves: from an input port, on one of the through-bus hops, into a scan input, into a memory, or
-# register to register.
 set lefs [open [file join [file dirname $::env(TECH)] lef.txt]]
 foreach line [split [read $lefs] "\n"] {
   if {$line ne "" && ![string match #* $line]} {

@@ -40,7 +40,7 @@ class Netlist:
         return bits
 
 
-# tokens carry their offset; a line number is counted only for a message
+# tokens carry their offset, and a line number is counted only for a message
 class Reader:
     def __init__(self, text, path):
         self.text = text

@@ -1,6 +1,4 @@
-# check_outline_derivation WIDTH HEIGHT measures the linked netlist against a core of that size. Flops
-# count at the size of their scan twins, which they become at the floorplan, and taps by the rows of
-# that core. It fails when the utilization leaves the aimed one by more than its tolerance.
+# utilization of the linked netlist in a core of the given size, flops at their scan twins' size
 proc check_outline_derivation {core_width core_height} {
   global floorplan scan
   set db [ord::get_db]

@@ -16,8 +16,8 @@ $(LAYOUT)/global_route.inputs: $(GR_LENGTHS) scripts/rc_gr_correction.tcl
 
 .PHONY: rc-table rc-check rc-check-bad stage-margins margin-check margin-check-bad
 
-# Extraction of a routed database, with its worst endpoints. It reads the layout as it stands and builds
-# nothing, and runs again whenever the database or the set-up is newer than its last result.
+# extraction of a routed database and its worst endpoints
+# It builds nothing and runs again whenever the database or the set-up is newer than its last result.
 define rc_extract
 	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
 	@test -f $(1) || { echo "rc: no $(1)"; exit 1; }
@@ -34,7 +34,7 @@ define rc_extract
 	@grep '^rc_extract:' $(2)/extract.log
 endef
 
-# slack of the listed endpoints at the end of a stage; $(3) is the added uncertainty, $(4) the file of
+# slack of the listed endpoints at the end of a stage, with $(3) the added uncertainty and $(4) the
 # clock gate advances that placement times with
 define stage_slack
 	@mkdir -p $(RC_DIR)/stages
@@ -62,8 +62,7 @@ rc-extract-routed:
 rc-extract-final:
 	$(call rc_extract,$(MARGIN_ROUTED),$(RC_DIR)/final)
 
-# Writes the committed RC table from this build's routed layout and the extractions kept in RC_TABLE_POOL
-# (folders of routed.def and routed.spef from earlier layouts), fitted together.
+# committed RC table, fitted to this build's routed layout and the earlier extractions in RC_TABLE_POOL
 RC_TABLE_POOL ?=
 rc-table: rc-extract-routed
 	$(PYTHON_EXE) scripts/rc_fit.py table --layout $(RC_DIR)/routed/routed.def $(RC_DIR)/routed/routed.spef \
@@ -93,15 +92,13 @@ rc-gr-estimates:
 	RC_GLOBAL_ROUTED=$(RC_GLOBAL_ROUTED) RC_OUT=$(RC_DIR)/gr_lengths $(PNR) scripts/rc_gr_lengths.tcl \
 	    > $(RC_DIR)/gr_lengths/estimate.log 2>&1 || { tail -5 $(RC_DIR)/gr_lengths/estimate.log; exit 1; }
 
-# Writes the committed length correction of the global-route estimate: each layer's routed length over
-# its length in the estimate, on the signal nets and on the clock nets of this build's routed layout.
+# committed length correction, routed length over estimated length by layer, signal and clock nets
 .PHONY: rc-gr-lengths
 rc-gr-lengths: rc-extract-routed rc-gr-estimates
 	$(PYTHON_EXE) scripts/rc_gr_lengths.py --estimates $(RC_DIR)/gr_lengths --layout $(RC_DIR)/routed/routed.def \
 	    --lef $(RC_LEFS) --run "$(notdir $(RC_GLOBAL_ROUTED)) and $(notdir $(RC_ROUTED)) of $(RC_RUN)" --output $(GR_LENGTHS)
 
-# Writes the clock rows of the committed RC table and the clock factors of the length table from this
-# build's layout, and keeps their signal rows.
+# clock rows and clock factors of the committed tables, signal rows kept
 .PHONY: rc-clock-tables
 rc-clock-tables: rc-extract-routed rc-gr-estimates
 	$(PYTHON_EXE) scripts/rc_fit.py table --part clock --layout $(RC_DIR)/routed/routed.def $(RC_DIR)/routed/routed.spef \
@@ -130,9 +127,9 @@ rc-clock-gates: rc-extract-final
 	$(PYTHON_EXE) scripts/stage_margins.py advance --gates $(RC_DIR)/final/clock_gates.tsv \
 	    --output $(RC_DIR)/final/clock_gates.tcl
 
-# Measures each stage's estimate against extraction on the final layout's cells, and writes the committed
-# margin table, with the clock model of the same layout. Cells that later stages add or resize are left
-# out of the comparison, since a margin cannot foresee them: stage-shift splits them out.
+# committed margin table and clock model from the final layout
+# Cells that later stages add or resize are left out, since a margin cannot foresee them. stage-shift
+# splits them out.
 stage-margins: rc-clock-gates
 	$(call stage_slack_final,place,$(RC_DIR)/final,0,$(RC_DIR)/final/clock_gates.tcl)
 	$(call stage_slack_final,cts,$(RC_DIR)/final,0)
@@ -143,9 +140,9 @@ stage-margins: rc-clock-gates
 	    --gates $(RC_DIR)/final/clock_gates.tsv $(foreach build,$(MARGIN_POOL),--pool "$(build)") \
 	    --output $(STAGE_MARGINS)
 
-# Keeps this build's measurement for the margin table of a later build: make margin-keep
-# MARGIN_KEEP=FOLDER, then make stage-margins MARGIN_POOL="NAME=FOLDER ...", whose margins cover the
-# largest shift of every build named.
+# this build's measurement, kept for a later margin table
+# After make margin-keep MARGIN_KEEP=FOLDER, make stage-margins MARGIN_POOL="NAME=FOLDER ..." gives
+# margins that cover the largest shift of every build named.
 MARGIN_POOL ?=
 .PHONY: margin-keep
 margin-keep:
@@ -155,8 +152,8 @@ margin-keep:
 	mkdir -p $(MARGIN_KEEP)
 	cp $(RC_DIR)/final/endpoints.tsv $(foreach stage,place cts global_route,$(RC_DIR)/stages/$(stage)_0_final.tsv) $(MARGIN_KEEP)/
 
-# Each stage's estimate with its margin against extraction, on the final layout's cells. The stages'
-# own databases are compared too and printed, cells added or resized later included, but not judged.
+# each stage's estimate with its margin against extraction on the final layout's cells
+# The stages' own databases, with the cells added or resized later, are printed but not judged.
 margin-check: rc-extract-final
 	@test -f $(STAGE_MARGINS) || { echo "margin-check: no $(STAGE_MARGINS)"; exit 1; }
 	@for stage in place cts global_route; do \
@@ -191,9 +188,9 @@ margin-check-bad: rc-extract-final
 	test $$status -ne 0 && grep -Eq '^stage_margins: FAIL, [0-9]+ endpoints more than 20 ps better than extraction' \
 	    $(RC_DIR)/bad/margin_check.log
 
-# each stage's shift from extraction on the worst endpoints of the final layout, split into clock
-# arrival, wire and the cells on the path: the same cells, resized, added or removed after the stage;
-# then the same on the final layout's cells, timed as the stage times them
+# each stage's shift from extraction on the worst endpoints, by clock arrival, wire and path cells
+# The path cells are split into those kept, resized, added and removed after the stage. The same split
+# is then made on the final layout's cells, timed as the stage times them.
 .PHONY: stage-shift
 stage-shift: rc-extract-final
 	@mkdir -p $(RC_DIR)/shift

@@ -1,7 +1,4 @@
-# estimate_layer_values TABLE KIND sets each layer's resistance and capacitance per um to the technology
-# set-up's values (rc.csv) times the layer's factor in TABLE, the routed length over the length that the
-# global-route estimate gives. KIND clock takes the rows and factors fitted to the clock nets alone
-# (M2_clock and so on). With no TABLE the set-up's signal values are put back.
+# set-up layer values times the length factors of TABLE, or the set-up values alone without TABLE
 proc estimate_layer_values {{table {}} {kind signal}} {
   if {$kind ni {signal clock}} {
     error "estimate_layer_values: unknown kind $kind"
@@ -29,7 +26,7 @@ proc estimate_layer_values {{table {}} {kind signal}} {
   }
   close $channel
 
-  # clock rows replace the signal rows of their layers; a layer without one keeps its signal values
+  # clock rows replace the signal rows of their layers, where they exist
   if {$kind eq "clock"} {
     if {[dict size $rows] == 0} {
       error "no clock rows in $values"
@@ -92,8 +89,7 @@ proc clock_nets {} {
   return $names
 }
 
-# spef_nets copies the header and the name map of SPEF and the nets of NAMES into OUT, and gives the
-# number copied and the name and wire capacitance (fF) of the largest
+# SPEF header, name map and the named nets, with the count and the largest net
 proc spef_nets {spef names out} {
   set channel [open $spef]
   set text [read $channel]
@@ -134,10 +130,9 @@ proc spef_nets {spef names out} {
   return [concat $count $largest]
 }
 
-# global_route_estimate TABLE FOLDER times the global routes with the signal rows and factors of TABLE on
-# signal nets and the clock rows and factors on clock nets. The estimate takes one set of layer values
-# for every net, so the clock nets are estimated alone first and read back over the signal estimate as
-# a SPEF in FOLDER.
+# global-route estimate with clock and signal layer values
+# The estimate takes one set of layer values for every net, so the clock nets are estimated alone first
+# and read back over the signal estimate as a SPEF.
 proc global_route_estimate {table folder} {
   file mkdir $folder
   set corners $::route(corners)

@@ -37,8 +37,8 @@ module scan_shift_tb;
   int cycles;
   int seed;
 
-  // both clocks at 100 MHz, cfg_clk 2 ns behind; each chain is read and driven while its clock is low,
-  // so a chain of N flops shows the bit driven in cycle c at the read of cycle c + N
+  // Both clocks run at 100 MHz with cfg_clk 2 ns behind. Each chain is read and driven while its clock
+  // is low, so a chain of N flops shows the bit driven in cycle c at the read of cycle c + N.
   task automatic shift(input string phase, input bit core_on, input bit cfg_on);
     string sent[CHAINS];
     string seen[CHAINS];
@@ -78,7 +78,7 @@ module scan_shift_tb;
       seed = 1;
     void'($urandom(seed));
 
-    // both clocks, then each clock alone: a chain must shift on its own clock and stand still without it
+    // both clocks, then each alone, so a chain must shift on its own clock and stand still without it
     shift("both", 1'b1, 1'b1);
     shift("cfg_clk", 1'b0, 1'b1);
     shift("core_clk", 1'b1, 1'b0);

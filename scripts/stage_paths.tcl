@@ -1,7 +1,4 @@
-# write_stage_paths ENDPOINTS OUT ?FROM? writes, for each listed endpoint, the worst setup path at ss as
-# the current session times it: slack, required time, launch and end arrival, and each cell on the data
-# path with its delay, so that two sessions can be compared cell by cell. With FROM, a file that this
-# proc wrote in another session, each path starts where that session's path started.
+# worst setup path of each endpoint at ss, cell by cell, from the starts of FROM where given
 proc write_stage_paths {endpoints out {from {}}} {
   set starts {}
   if {$from ne {}} {

@@ -1,8 +1,8 @@
 import re
 import sys
 
-# a walk-cache miss above the root also loads the probe's table output into the table PPN; the base reload
-# at the root then repairs it, so only the walker checker sees the fault
+# A walk-cache miss above the root also loads the probe's table output into the table PPN. The base
+# reload at the root then repairs it, so only the walker checker sees the fault.
 source, target = sys.argv[1], sys.argv[2]
 with open(source) as handle:
     text = handle.read()
