@@ -14,7 +14,7 @@ package hohoe_bench_pkg;
   localparam int FLAG_INVALIDATED = 0;
   localparam int FLAG_WRITTEN = 1;
 
-  // the plan names the random way's polynomial and reset value but not the register's form
+  // the random way's polynomial and reset value are fixed, its register form is not
   localparam int RANDOM_FORMS = 4;
 
   // The sequencing shared by the runs sits in a class, so that the simulator builds each task once rather than

@@ -175,7 +175,7 @@ package hohoe_runs_pkg;
 
     // A walk of depth 4 on each walker in turn fills way 1 of its root entry's set, which holds an entry in way 0,
     // and way 0 of the two lower sets, which hold an entry in way 1 only. Contexts 12, 13 and 14 have depth 4 and
-    // the walk cache holds nothing else. Sets 0 to 95 take the tested entries; the other root entries take one of
+    // the walk cache holds nothing else. Sets 0 to 95 take the tested entries. The other root entries take one of
     // sets 96 to 119 each, since a set leaves a root only a few prefixes, and all other entries set 127.
     task walk_cache_ways();
       bit [35:0] second [WALKERS];
@@ -336,7 +336,7 @@ package hohoe_runs_pkg;
     endtask
 
     // Pages of one class in a given set, for contexts of depth 2 and size 3. Each page takes a root entry of its
-    // own, so that its walk misses the walk cache and steps once; 2 MB pages are last-level leaves of fragment 9.
+    // own, so that its walk misses the walk cache and steps once. 2 MB pages are last-level leaves of fragment 9.
     bit root_used [int][int];
 
     function int fresh_root(int context_id, int low_bits, int low_value);
@@ -404,8 +404,8 @@ package hohoe_runs_pkg;
         fail($sformatf("%s: line %010h not returned in cycle %0d", label, line, transfer));
     endtask
 
-    // Every class from each walker in turn: an empty set, one valid way, and two valid ways with the random bit
-    // at either value; then way 0 emptied by an invalidation beside a valid way 1. Contexts 10 (4 KB and 64 KB)
+    // Every class from each walker in turn, with an empty set, one valid way, two valid ways with the random bit
+    // at either value, then way 0 emptied by an invalidation beside a valid way 1. Contexts 10 (4 KB and 64 KB)
     // and 12 (2 MB) are invalidated, context 9 keeps its entries.
     task fill_ways();
       bit [35:0] pages [4];
@@ -710,7 +710,7 @@ package hohoe_runs_pkg;
       axi_arready_pct = 80;
 
       // Each queue entry is taken again by a request transferred in the cycle of the R transfer that ends a walk
-      // whose range covers the entry's old content: an entry that answered a fault keeps a VPN of 0, and the walk
+      // whose range covers the entry's old content. An entry that answered a fault keeps a VPN of 0, and the walk
       // ends in the 2 MB block at 0. The slots below it are held by walks of context 9.
       configure(8, 1, 3);
       configure(9, 1, 3);
@@ -753,7 +753,7 @@ package hohoe_runs_pkg;
         end
       axi_arready_pct = 80;
 
-      // R10 one port missing on every request while three ports hit; the hit pages avoid the missing pages' sets
+      // R10 one port missing on every request while three ports hit pages outside its sets
       for (int k = 0; k < 256; k++)
         map_page(2, 36'(16 * k + 8), random_ppn(), random_perm());
       clear_traffic();
@@ -1063,7 +1063,7 @@ package hohoe_runs_pkg;
       map_page(1, neighbour, random_ppn(), random_perm());
       probe_twice(0, 1, neighbour, 2, 2, "other context before invalidation");
 
-      // tables changed, then one context invalidated; the other keeps its entries
+      // tables changed, then one context invalidated while the other keeps its entries
       stale_tracking = 1'b1;
       foreach (pages[k])
         if (k < 16)
@@ -1536,7 +1536,7 @@ package hohoe_runs_pkg;
       stop_traffic();
 
       // A read still waiting when the core is reset returns the reset value, also where its answer is already
-      // crossing: the reset falls about 12 ns after the cfg edge that takes the request.
+      // crossing. The reset falls about 12 ns after the cfg edge that takes the request.
       write_config(7, 1'b1, 3, 2);
       flags[FLAG_WRITTEN] = 1'b0;
       edges = cfg_posedges;

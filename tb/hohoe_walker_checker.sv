@@ -11,8 +11,8 @@ module hohoe_walker_checker (
 
   initial root_misses = 0;
 
-  // The reload of the context base on a root-level miss writes the value that the table PPN already holds:
-  // the start edge loads both from one snapshot, and a miss above the root leaves the PPN alone.
+  // The base reload at a root-level miss writes what the table PPN already holds, because the start edge
+  // loads both from one snapshot and a miss above the root leaves the PPN alone.
   always @(posedge clock) begin
     if (root_miss === 1'b1) begin
       root_misses++;
