@@ -2,8 +2,9 @@ CHECKS_DIR ?= build/checks
 CHECKS_LEF_LIST ?= $(TECH_DIR)/lef.txt
 CHECKS_TIMEOUT_S ?= 1200
 
-# zero-delay cells from an unknown start: the kit's RVT models, the LVT and SLVT ones from their
-# Liberty, and the LVT and SLVT clock gates, which the Liberty models leave out
+# zero-delay cells from an unknown start
+# RVT cells take the kit's models and LVT and SLVT cells models from their Liberty. Their clock gates,
+# which the Liberty models leave out, have models of their own.
 CHECKS_CELLS = -nospecify -v $(abspath $(SIM_DIR)/cells.v) -v $(abspath sim/clock_gates.v) \
     $(addprefix -v ,$(KIT_MODELS)) $(abspath $(SIM_MODELS))
 

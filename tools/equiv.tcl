@@ -24,7 +24,8 @@ proc write_file {path text} {
     close $channel
 }
 
-# the checker refuses links and inputs in its own folder, so each job runs in a real folder with its inputs one below
+# The checker refuses links and inputs in its own folder, so each job runs in a real folder with its
+# inputs one below.
 proc real {path} {
     return [exec realpath $path]
 }
@@ -54,7 +55,7 @@ proc without_scan_out {top source target} {
     write_file $target $text
 }
 
-# the job takes each x of the RTL as any value, so the places where the RTL leaves one are listed with every run
+# The job takes each x of the RTL as any value, so every place where the RTL leaves one is listed.
 proc open_values {findings} {
     set places {}
     foreach line [read_list $findings] {

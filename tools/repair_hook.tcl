@@ -1,6 +1,5 @@
-# The router's setup repair otherwise sizes every cell again for area and gives back slack that an earlier
-# stage bought, and its hold repair pads ends that already meet the margin. Only failing paths and ends
-# that miss the margin are changed here.
+# Only failing paths and ends short of the margin are repaired. Otherwise the router sizes every cell
+# again for area, giving back slack that an earlier stage bought, and pads ends that already meet the margin.
 proc repair_setup {margin} {
   repair_timing -setup -setup_margin $margin -few_cells
 }

@@ -112,14 +112,14 @@ synth: $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).sdc
 equiv: $(EQUIV_DIR)/proved
 FORCE:
 
-# the four tools must be installed; nothing stands in for them
+# the four tools must be installed, with nothing standing in
 .PHONY: tools-present
 tools-present:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
 	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
-# synthesized area of each unit, for the band heights: logic is optimised across the units as in the
-# block's synthesis and then grouped back into them
+# synthesized area of each unit, for the band heights
+# Logic is optimised across the units as in the block's synthesis, then grouped back into them.
 UNIT_AREA_DIR ?= build/unit_areas
 
 $(UNIT_AREA_DIR)/units.txt: $(SYNTH_DIR)/inputs.sha256 tools/unit_areas.tcl
