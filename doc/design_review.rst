@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row below is a failing case that was worked through the plan by hand before design work, together with the fix that was made to the plan and the test or run that covers it. R1 to R15 come from the plan review and S1 to S4 from a second review of the plan, and nothing was run for either when the cases were raised.
+Each row below is a failing case that was worked through the specification by hand before design work, with the fix made to the specification and the test or run that covers it. R1 to R15 come from the first review and S1 to S4 from a second one, and nothing was run for either when the cases were raised.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ Each row below is a failing case that was worked through the plan by hand before
      - The through-bus stages have no reset, and the bus keeps its two-cycle latency through a core reset.
      - ``+test=core_reset``
    * - R7
-     - The hit path counted four edges after the accepting edge, which the ports see as five cycles, so the spare cycle that the plan claimed did not exist.
+     - The hit path counted four edges after the accepting edge, which the ports see as five cycles, so the spare cycle that the specification claimed did not exist.
      - serious
      - Four register stages (ingress, macro read, way register, response), with arbitration and set-index formation in the cycle before the macro read. Latency is counted from the handshake cycle to the rsp_valid cycle, as for the through-bus.
      - ``+test=workload`` (FIGURE hit_latency_cycles, held to at most 5 by sign-off, 4 expected)
@@ -68,7 +68,7 @@ Each row below is a failing case that was worked through the plan by hand before
      - A miss whose context and 64 KB block match an open walk waits on that walk, and is answered by it when covered.
      - ``+test=merge`` (AXI read count)
    * - R12
-     - A single leaf could answer many queued misses of one port at once, so a completion waited longer than the plan claimed.
+     - A single leaf could answer many queued misses of one port at once, so a completion waited longer than the specification claimed.
      - moderate
      - Answered misses are marked done and sent one a cycle in cycles without a hit on their port, and the port is granted nothing while it has done entries. The drain bound is given in the interface specification.
      - ``+test=merge`` (done-entry drain)
@@ -76,7 +76,7 @@ Each row below is a failing case that was worked through the plan by hand before
      - The south band held about 69% of the registers and the wide compares at 68% local density, against 28% in the north band.
      - moderate
      - Band heights set at RTL freeze from each unit's synthesized area: the south band takes 70.4 um of the 131.76 um core, the macro band 42 um above it and the north band the 15.4 um above that.
-     - Band heights from the synthesized unit areas (runs/band_heights.rst): the floorplan check reads 45.8% fill in the south band and 41.1% in the north band at placement (46.5% and 41.6% with the earlier heights, since the placer spreads each band's logic), and global route leaves no gcell edge over the adjusted capacity. The floorplan check in CI holds the two bands within 10 points of each other.
+     - Band heights from the synthesized unit areas (Band heights from the synthesized unit areas): the floorplan check reads 45.8% fill in the south band and 41.1% in the north band at placement (46.5% and 41.6% with the earlier heights, since the placer spreads each band's logic), and global route leaves no gcell edge over the adjusted capacity. The floorplan check in CI holds the two bands within 10 points of each other.
    * - R14
      - A lockup latch between cfg_clk and core_clk flops in one chain could not be timed, because the two clocks stay asynchronous in shift mode.
      - moderate

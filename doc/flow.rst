@@ -527,7 +527,7 @@ The sources and figures below are those of the tables' own header lines.
      - ``make stage-margins``
      - final.odb of closure build 4 alone, 200 worst extracted setup endpoints. Margins of 50, 10 and 25 ps at placement, after the clock tree and at global route, from largest shifts of +64.0, +24.5 and +36.3 ps. A clock model of 235.6 ps latency and 39.5 ps slew from 11,109 registers, and 94 clock gate advances.
 
-The runs behind the committed tables are closure builds 2 to N, runs/closure.rst. The RC correlation stays
+The runs behind the committed tables are closure builds 2 to 4 (Closure builds). The RC correlation stays
 open in the sign-off command's pending list (``rc_correlation``).
 
 Targets and content stamps

@@ -545,7 +545,7 @@ Every register except the first two flops of each reset synchronizer, which have
 - No chain ends on a synchronizer's first stage, which would hand an unsynchronized node to scan_out.
 - Clock gates pass the clock in shift mode through their test enable.
 
-At 24 walkers the placement run (Placement at full size, runs/placement.rst) stitched chains 0 to 14 with 739 or 740 flops each, about 11,100 core_clk registers, so a chain load takes about 7.4 us at 100 MHz. Chain 15 holds the 84 scanned cfg_clk registers, those of the register port and of its reset synchronizer.
+At 24 walkers the placement run (Placement at full size) stitched chains 0 to 14 with 739 or 740 flops each, about 11,100 core_clk registers, so a chain load takes about 7.4 us at 100 MHz. Chain 15 holds the 84 scanned cfg_clk registers, those of the register port and of its reset synchronizer.
 
 Floorplan
 ---------
@@ -701,19 +701,19 @@ Sizes and margins
 
 The figures in this section are derived by hand from the numbers in this document, the slow-corner Liberty tables and the platform's layer RC, except those that name the run they come from. The derived figures are estimates until the placed design is timed. Those that rest on the SRAM macros use their typical-only view and stay estimates at sign-off.
 
-Placed timing at SS, with scan flops, clock gates, the 5% derates and the 35 ps uncertainty, must come within 5% of the period (59 ps) of closure before the first full pass. The placement run at 24 walkers, with ideal clocks, met this with 129.2 ps of setup slack (Placement at full size, runs/placement.rst). The frozen RTL placed with +150.0 ps before the stage margins were added (Band heights from the synthesized unit areas, runs/band_heights.rst).
+Placed timing at SS, with scan flops, clock gates, the 5% derates and the 35 ps uncertainty, must come within 5% of the period (59 ps) of closure before the first full pass. The placement run at 24 walkers, with ideal clocks, met this with 129.2 ps of setup slack (Placement at full size). The frozen RTL placed with +150.0 ps before the stage margins were added (Band heights from the synthesized unit areas).
 
 Stage margins and RC table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The estimates before routing take their layer values from flow/tech/rc_table.csv, which is fitted by least squares to an OpenRCX extraction of this block with the kit's rules (make rc-table). Each signal net's extracted resistance and capacitance are fitted against its routed length on each layer and its vias on each cut layer. The global-route estimate also scales each layer's values by its routed length over its global-route length (flow/gr_length_table.csv, make rc-gr-lengths), from 0.51 on M7 to 1.31 on M5, because global routes are about 9% longer than the routed wires and lie on other layers.
 
-The added setup uncertainty on core_clk is 355 ps at placement, 110 ps after the clock tree and 10 ps at global route (flow/stage_margins.tcl, make stage-margins). Each stage is timed on the 200 worst setup endpoints of the extracted final layout at SS, and its margin is its largest shift to extraction less 20 ps, plus 5 ps, rounded up to 5 ps. Because the margins do not settle from run to run, the generator never sets one below the table that it replaces. Placement gives each clock gate's clock pin a latency of minus its measured advance over the registers (46 to 115 ps), because the gates sit high in the tree. The placement and tree margins are large because the tree stage's repair gives back to slower cells the slack that placement gains under its margin, and they do not settle from run to run. The figures, the runs behind them and the endpoints that still miss are in runs/rc_correlation.rst.
+The added setup uncertainty on core_clk is 355 ps at placement, 110 ps after the clock tree and 10 ps at global route (flow/stage_margins.tcl, make stage-margins). Each stage is timed on the 200 worst setup endpoints of the extracted final layout at SS, and its margin is its largest shift to extraction less 20 ps, plus 5 ps, rounded up to 5 ps. Because the margins do not settle from run to run, the generator never sets one below the table that it replaces. Placement gives each clock gate's clock pin a latency of minus its measured advance over the registers (46 to 115 ps), because the gates sit high in the tree. The placement and tree margins are large because the tree stage's repair gives back to slower cells the slack that placement gains under its margin, and they do not settle from run to run. The figures, the runs behind them and the endpoints that still miss are in the run record RC correlation and stage margins.
 
 Walker count
 ~~~~~~~~~~~~
 
-The RTL was synthesized at four walker counts with the same script, libraries and constraints (Walker count from the first synthesis, runs/sizing.rst).
+The RTL was synthesized at four walker counts with the same script, libraries and constraints (Walker count from the first synthesis).
 
 .. list-table::
    :header-rows: 1
@@ -745,7 +745,7 @@ Each added walker costs about 1,530 cells, most of them in its two queue entries
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as of commit ec47f3d, the last change to rtl/. The whole sign-off run on its layout asked for no change to the RTL: its failures were a hold miss, fixed in the ECO stage, the power grid's M6 markers, and structure and crossing items that the sign-off configuration now lists with their reasons (First full pass and whole sign-off run, runs/first_signoff.rst). The outline and the band heights above are set from this RTL's netlist. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is listed in this section with it.
+The RTL is frozen as of commit ec47f3d, the last change to rtl/. The whole sign-off run on its layout asked for no change to the RTL: its failures were a hold miss, fixed in the ECO stage, the power grid's M6 markers, and structure and crossing items that the sign-off configuration now lists with their reasons (First full pass and whole sign-off run). The outline and the band heights above are set from this RTL's netlist. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is listed in this section with it.
 
 Area and latency
 ~~~~~~~~~~~~~~~~
@@ -757,7 +757,7 @@ Area and latency
    * - Figure
      - Derivation
    * - utilization
-     - The outline is aimed at 50% from the measured cell area, with flops at their scan twins' size. After placement of the frozen netlist the cells, taps and macros take 52.0% of the 196.236 x 131.760 = 25,856 um\ :sup:`2` core, and 53.9% after the clock tree, repair and the ECO stage (Whole sign-off from a clean checkout, runs/release_signoff.rst).
+     - The outline is aimed at 50% from the measured cell area, with flops at their scan twins' size. After placement of the frozen netlist the cells, taps and macros take 52.0% of the 196.236 x 131.760 = 25,856 um\ :sup:`2` core, and 53.9% after the clock tree, repair and the ECO stage (Whole sign-off from a clean checkout).
    * - macro area
      - 6 x 16.72 x 42.0 + 2 x 16.72 x 21.6 = 4,213 + 722 = 4,936 um\ :sup:`2`.
    * - hit latency
@@ -792,10 +792,10 @@ Port budgets count from the mean clock arrival at the port registers. Each leave
      - About 450 ps of cell and wire delay after setup and derate. The path is an input buffer (about 26 ps), a load select and the wire, about 100 ps.
    * - response register to L1 output
      - 501 ps
-     - Response register clock-to-output and an output buffer driving the 10 fF load. This class had 141.0 ps of slack in the placement run at 24 walkers (runs/placement.rst).
+     - Response register clock-to-output and an output buffer driving the 10 fF load. This class had 141.0 ps of slack in the placement run at 24 walkers (Placement at full size).
    * - AXI R input to capture register
      - 1176 - 470 - 35 = 671 ps
-     - The data path is a wire and a buffer. The capture register keeps the 38 decoded bits (valid, permissions, leaf, fragment and PPN) of each of the line's eight entries, 304 registers, which sit along the south edge under their pins, so that the line does not converge before the entry select in the next cycle. RID selects the walker's entry index, last-level flag and enable through a 24-to-1 select before their registers. The worst path of the class had 169.2 ps of slack in the placement run at 24 walkers (runs/placement.rst).
+     - The data path is a wire and a buffer. The capture register keeps the 38 decoded bits (valid, permissions, leaf, fragment and PPN) of each of the line's eight entries, 304 registers, which sit along the south edge under their pins, so that the line does not converge before the entry select in the next cycle. RID selects the walker's entry index, last-level flag and enable through a 24-to-1 select before their registers. The worst path of the class had 169.2 ps of slack in the placement run at 24 walkers (Placement at full size).
    * - AXI AR output, arready input
      - 671 ps
      - AR signals leave registers, and arready feeds only the AR issue stage.
@@ -847,4 +847,4 @@ Power and IR drop
 
 The macros are budgeted at 2.5 mW each for the TLB and 1.5 mW each for the walk cache, 18 mW together. The standard cells are estimated at about 15 mW at the typical corner, of which the ungated through-bus registers and their long wires take about 5 mW. At 0.7 V the block draws about 50 mA, and the 3% limit allows 21 mV on each rail.
 
-With the power delivered from the M9 pins, the M8 and M9 mesh drops under 1 mV and the rails well under 1 mV. The worst spot was expected at a TLB macro, whose 3.6 mA reach it over about three M5 straps, so that each strap carries about 1.2 mA along 21.6 um between M7 straps and drops about 12 mV, under 2% of the supply. The sign-off command's static analysis of the release layout, with the workload's power of 51.5 mW and the macros at their budgets, reads 1.45% (10.1 mV) on VDD and 1.19% (8.3 mV) on VSS, worst at walk-cache macro 0 (Whole sign-off from a clean checkout, runs/release_signoff.rst). The block's figure counts from its own M9 pins. The drop of the chip's grid above them adds to it, so the chip's limit is shared between the two levels and the chip's grid must stay within what the block leaves. The memories' power is their budget rather than a model, so the figures stay estimates.
+With the power delivered from the M9 pins, the M8 and M9 mesh drops under 1 mV and the rails well under 1 mV. The worst spot was expected at a TLB macro, whose 3.6 mA reach it over about three M5 straps, so that each strap carries about 1.2 mA along 21.6 um between M7 straps and drops about 12 mV, under 2% of the supply. The sign-off command's static analysis of the release layout, with the workload's power of 51.5 mW and the macros at their budgets, reads 1.45% (10.1 mV) on VDD and 1.19% (8.3 mV) on VSS, worst at walk-cache macro 0 (Whole sign-off from a clean checkout). The block's figure counts from its own M9 pins. The drop of the chip's grid above them adds to it, so the chip's limit is shared between the two levels and the chip's grid must stay within what the block leaves. The memories' power is their budget rather than a model, so the figures stay estimates.

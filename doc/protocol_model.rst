@@ -5,9 +5,9 @@ The miss-handling protocol of Hohoe-PTW, between the miss queue, the walkers, th
 fill unit and the invalidation engine, is checked by two Murphi models in
 ``model/protocol``. ``messages.m`` treats each unit as a state machine that
 exchanges messages, with free delays between the units, so it checks that the
-protocol does not depend on a timing the plan does not promise. ``pipeline.m``
+protocol does not depend on a timing the specification does not promise. ``pipeline.m``
 follows the lookup pipeline one core_clk edge at a time, so it checks the
-timing that the plan does promise, in which the decisions of the fourth edge
+timing that the specification does promise, in which the decisions of the fourth edge
 are taken on the queue state before that edge while walks end, replays are
 granted and entries drain at the same edge. Both are run by ``make model`` with Rumur, the
 Debian package ``rumur``, outside CI.
@@ -121,7 +121,7 @@ Pipeline model
 
 ``pipeline.m`` has one rule for a core_clk edge, and environment rules that act
 between edges (an L1 request into its ingress register, read data returning for
-a walker, a software register write). The stages are those of the plan's lookup
+a walker, a software register write). The stages are those of the specification's lookup
 pipeline. The request is in its ingress register after the end of cycle 0. The
 arbiter grants it in cycle 1 and the macros read at the end of cycle 1. At the
 end of cycle 2 the way results are registered together with the lookup check,
@@ -149,7 +149,7 @@ fixed priorities, in this order:
 #. The lookup check of the operation in the first pipeline register is
    registered. The compare covers the walks open before the edge and also the
    walk that the operation at its fourth edge starts at this same edge (the
-   plan's compare with the lookup one stage ahead).
+   specification's compare with the lookup one stage ahead).
 #. The arbiter grants one operation for the cycle that the edge ends. Fills
    come first, then invalidation sweep steps, then the replay of the oldest
    waiting entry with a free walker, then the ports' lookups. A port with an
@@ -290,7 +290,7 @@ minutes for each run.
 Faulty rules
 ------------
 
-Each faulty rule of the plan that the design review found (R1, R2 and R4, and
+Each faulty rule of the specification that the design review found (R1, R2 and R4, and
 the fault that an ownerless walk sent in the second review) can be restored by
 a constant at the top of each model. ``make model`` runs each restored rule and
 fails unless the verifier reports the expected error. These runs use one
@@ -357,7 +357,7 @@ run. States and times are those explored until the error, from the same
      - second answer to one request
      - The same collision, with both misses to page 0 on port 0.
 
-The rules that the modelling added to the plan (see Decisions) can be switched
+The rules that the modelling added to the specification (see Decisions) can be switched
 off the same way, and each then fails.
 
 .. list-table::
@@ -409,29 +409,29 @@ off the same way, and each then fails.
 Decisions
 ---------
 
-The models needed the following rules. The plan has since taken in the first
+The models needed the following rules. The specification has since taken in the first
 four in its sections Allocation, Replay and Invalidation, and the models check
-them as the plan words them. The others are proposed for the plan.
+them as the specification words them. The others are proposed for the specification.
 
 #. The merge compare is registered a cycle before the allocation edge, so a
    walk must close at least two edges before it ends, or a miss registered
    against a walk that then ends at its allocation edge is lost (the shape of
    the pipeline_r4 counterexample). The model closes a walk at the capture of
    the line that ends it, fault and bus error included, and ends it two edges
-   later. The plan closes one edge after the capture and ends three edges
+   later. The specification closes one edge after the capture and ends three edges
    after closing.
 #. The compare must also cover the walk that the operation one stage ahead
    starts at the registering edge (pipeline_bypass). Replays need the same
    registered compare and bypass, which the model gives them.
 #. When a walk end meets a replay at its fourth edge, one of the two must give
-   way (pipeline_replay_edge). The plan lets the replay keep its own result.
+   way (pipeline_replay_edge). The specification lets the replay keep its own result.
    When a walk end answers an entry at the edge at which its replay is granted,
    the answer wins and the replay is dropped at its fourth edge.
 #. Fills take priority over invalidation sweep steps, so that a leaf handed to
    the fill unit before or at the marking edge is written before the sweep
    passes its set (pipeline_fill_sweep, messages_fill_sweep).
 #. The acknowledge waits for the answers read from the old tables to leave the
-   queue (pipeline_ack_drain, messages_ack_drain). The plan waits for every
+   queue (pipeline_ack_drain, messages_ack_drain). The specification waits for every
    done entry of the context, which a series of new answers can hold off
    without bound. The models flag only the answered entries of the context
    that are in the queue at the marking edge and the answers of marked walks,
@@ -468,7 +468,7 @@ The models leave the following to the testbench and the reference model:
   probe's own cycle and its arbitration among walkers (the model probes at the
   start edge), and TLB replacement beyond one way for each class and set,
 * the queue's division into port shares (the model shares three entries with
-  limits of 2 and 1 and sends a port's oldest answered entry, where the plan
+  limits of 2 and 1 and sends a port's oldest answered entry, where the specification
   gives each port its own entries and sends the lowest index), and the
   registered replay pick (the model picks at the grant edge),
 * the 2 MB class and fragment sizes other than 4 KB and 64 KB, and leaves with
@@ -490,7 +490,7 @@ Running
 ``make model`` generates each run's model from ``model/protocol`` into
 ``build/model``, translates it with Rumur, compiles it with ``cc -O2 -mcx16``,
 runs it and writes one line for each run to ``build/model/summary.txt``. It
-fails when Rumur is missing, when a run with the plan's rules reports an error,
+fails when Rumur is missing, when a run with the specification's rules reports an error,
 does not report ``No error found`` or runs past five minutes, and when a run
 with a restored faulty rule finds no error or a different one. The verifier's
 log, with the full counterexample, is ``build/model/RUN.log``. ``make

@@ -97,8 +97,8 @@ Hold repair
 -----------
 
 On build 0 the global-route stage found 457 ends under the 10 ps hold margin, the worst 0.06 ps short,
-and inserted 1,876 delay cells: by default the router's hold repair also keeps slack in hand at ends
-that meet the margin. Both hold repairs now pad only the ends that miss the margin, and the one at
+and inserted 1,876 delay cells, because by default the router's hold repair also keeps slack in hand at
+ends that meet the margin. Both hold repairs now pad only the ends that miss the margin, and the one at
 global route aims 5 ps past it, since the full global route after repair moved one end of build 3 from
 the margin to -0.3 ps. ``make hold-buffers`` counts the delay cells of the final layout by the path that
 each serves.
@@ -137,11 +137,11 @@ each serves.
      - 3,813, 256.1 um2
      - 2,528, 175.9 um2
 
-The through-bus out hop has none. Most of what remains is needed: every minimum input delay is 0 ps
-while the registers behind the ports see the clock some 120 ps later at FF, and a scan input is loaded
-straight from the neighbouring flop's output. The count still moves by some 600 cells from build to
+The through-bus out hop has none. Most of what remains is needed, because every minimum input delay is
+0 ps while the registers behind the ports see the clock some 120 ps later at FF, and a scan input is
+loaded straight from the neighbouring flop's output. The count still moves by some 600 cells from build to
 build with the clock tree (2,128 on build 2, 3,066 on build 3). Workload power was 51.5 mW on build 0
-(sign-off command, power only); the closing run gives build 5's figure (Whole sign-off, below). Hold
+(sign-off command, power only), and the closing run gives build 5's figure (Whole sign-off, below). Hold
 at FF is met in both modes in that run.
 
 Stage margins
@@ -149,8 +149,8 @@ Stage margins
 
 ``make stage-shift`` times each of the 200 worst extracted endpoints from the same startpoint on both
 sides and splits the shift (stage slack less extracted slack) into capture clock, launch clock, wire, and
-the cells on the path: the same cells, cells resized after the stage, and cells added or removed. On
-build 0, at no margin, placement read +224 ps better on average (+361.5 ps at most):
+the cells on the path, which are split into the same cells, cells resized after the stage, and cells
+added or removed. On build 0, at no margin, placement read +224 ps better on average (+361.5 ps at most).
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +234,7 @@ names.
      - 25
 
 The tables of consecutive builds differ by 5 ps at most. Each margin has one cause. At placement it is
-the clock: the worst end of build 4 (u_walk_step.vpn[31]) is captured 37.6 ps earlier than the
+the clock. The worst end of build 4 (u_walk_step.vpn[31]) is captured 37.6 ps earlier than the
 registers' mean arrival and its wires read 14.5 ps long, and the placement shift averages +28.9 ps, of
 which the capture clock is +28.3 ps. After the tree the same end keeps +14.6 ps of capture clock and the
 wire. At global route it is one path's cell delays (+33.2 ps at g_response[2].u_response.response[24]),
@@ -242,7 +242,7 @@ while the clock arrivals agree within 5 ps on average since the clock nets have 
 
 ``make margin-check`` on build 7 passes on the final layout's cells (placement +5.8 ps, clock tree
 +18.5 ps, global route -1.8 ps at most). Its comparison of each stage's own database is printed and
-not judged: 73 of the 200 ends read more than 20 ps better there, up to +96.3 ps at placement on the L1
+not judged. There, 73 of the 200 ends read more than 20 ps better there, up to +96.3 ps at placement on the L1
 ingress registers, whose input paths get their hold delay cells only after the tree.
 
 Structures built at placement
@@ -260,8 +260,8 @@ Layer table
 -----------
 
 The layer target is met when the table and a fresh fit of the layout that it built agree within 5% on
-every signal layer. Resistance agreed within 0.2% and the cuts within 1% in every round; capacitance,
-with each layer's routed signal wire (um) of the layout checked:
+every signal layer. Resistance agreed within 0.2% and the cuts within 1% in every round. Capacitance
+agreed as below, with each layer's routed signal wire (um) of the layout checked.
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,7 @@ with its own folder, until every window of the die has been drawn once::
 
 Runs go three side by side at two jobs each (DRC_PARALLEL, DRC_JOBS), and the target stops after seed 60
 (DRC_MAX_SEEDS). It clears build/drc_windows first, so that every draw belongs to the layout as it
-stands. The seeds are fixed, and a seed repeats its draw: seeds 1 and 2, run twice on the same layout,
+stands. The seeds are fixed, and a seed repeats its draw. Seeds 1 and 2, run twice on the same layout,
 gave the same 56 windows in the same order both times.
 
 Reading the draws

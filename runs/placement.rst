@@ -1,9 +1,9 @@
 Placement at full size
 ======================
 
-The first placements were judged against the plan's bound for placed timing: setup at SS, with scan flops,
-clock gates, 5% derates on cells and nets and 35 ps of setup uncertainty, no worse than -59 ps (5% of the
-1176 ps period). Clocks are ideal at this stage.
+The first placements were judged against the specification's bound for placed timing. Setup at SS,
+with scan flops, clock gates, 5% derates on cells and nets and 35 ps of setup uncertainty, must be no
+worse than -59 ps (5% of the 1176 ps period). Clocks are ideal at this stage.
 
 First run, WALKERS 16 (commit d90d81e)
 --------------------------------------

@@ -136,8 +136,9 @@ scan output reached through an odd number. Run again on this build's place.def, 
 
 The RC correlation misses stay open in signoff/pending. The layer table was fitted to layout L2 of the
 commit before, and a fresh fit to this layout reads M5 capacitance 6.1% below the table, so a fit to a
-single layout moves by more than the 5% allowed from one layout to the next. Global-route slack read 13.8 ps pessimistic on average (-43.6 to +20.2 ps).
-The correlation record (RC correlation and stage margins, runs/rc_correlation.rst) gives the attempts.
+single layout moves by more than the 5% allowed from one layout to the next. Global-route slack read
+13.8 ps pessimistic on average (-43.6 to +20.2 ps). The record RC correlation and stage margins gives
+the attempts.
 
 Not checked
 -----------

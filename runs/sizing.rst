@@ -1,7 +1,7 @@
 Walker count from the first synthesis
 =====================================
 
-The plan sets WALKERS, between 12 and 24, to the value whose synthesized cell count comes nearest
+The specification sets WALKERS, between 12 and 24, to the value whose synthesized cell count comes nearest
 48,000, and the miss queue follows it at 2 x WALKERS entries. The RTL was synthesized at four values with
 the project's synthesis step (`make synth` with the package's WALKERS changed, SS libraries, LVT with
 SLVT on late paths, 4 threads) at commit 2cebb05. Counts include registers, clock gates and the eight
@@ -37,8 +37,8 @@ macros, and exclude nothing.
      - +2
 
 Each added walker costs about 1,530 cells, of which the walker itself is about a fifth and its two
-queue entries most of the rest. 48,000 is out of reach inside the range: 24 walkers give 45,716 cells,
-4.8% short, and is the value nearest the target, so WALKERS is 24 and the miss queue holds 48 entries
+queue entries most of the rest. 48,000 is out of reach inside the range. 24 walkers give 45,716 cells,
+4.8% short, which is the value nearest the target, so WALKERS is 24 and the miss queue holds 48 entries
 (12 per port). No logic was added to reach the planned size. The planned 48,000 was an estimate before
 synthesis, and the outline is sized from the measured area, so the shortfall changes the die and not
 the function.

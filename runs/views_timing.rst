@@ -2,7 +2,7 @@ Timing models against flat timing
 =================================
 
 The timing models of the hand-off views are compared with flat timing of the routed netlist. At each
-corner, OpenSTA times every port of ``hohoe_ptw`` twice under the same constraints: once through the
+corner, OpenSTA times every port of ``hohoe_ptw`` twice under the same constraints, once through the
 model (``hohoe_ptw_ss.lib``, ``_tt.lib`` or ``_ff.lib``) as the one cell of a wrapper with the block's
 ports, and once flat through ``hohoe_ptw.v`` annotated with ``hohoe_ptw.spef``. Each session reads one
 corner's cell libraries. The constraints are the hand-off constraints ``hohoe_ptw.sdc`` with every port
@@ -22,7 +22,7 @@ A difference may be at most 5 ps or 2% of the quantity, whichever is larger. The
 clock-to-output for an output, and the setup or hold time at the pin for an input (the value of the
 model's arc). The bound follows from what the model carries and what it cannot carry.
 
-- Clock tree. The model carries the tree inside every arc: a clock-to-output arc starts at the block's
+- Clock tree. The model carries the tree inside every arc. A clock-to-output arc starts at the block's
   clock pin, and a setup or hold arc is taken against the clock at the registers. With the clock
   propagated to the pin and a sharp edge there, the latency is the same as in flat timing. The model's
   clock-to-output arcs carry no derate, and the 5% cell derate on the instance scales the whole arc as
@@ -44,8 +44,8 @@ Result
 ------
 
 ``make views-timing`` misses the bound at 113 comparisons, 44 at SS, 38 at TT and 31 at FF, all at L1,
-register port and AXI inputs. Every miss is on the safe side: the model's slack is smaller than the flat
-slack. The through-bus, the scan ports, the resets and every clock-to-output stay within 1.2 ps.
+register port and AXI inputs. Every miss is on the safe side, with the model's slack smaller than the
+flat slack. The through-bus, the scan ports, the resets and every clock-to-output stay within 1.2 ps.
 Differences are model less flat, in ps.
 
 .. list-table::
@@ -151,6 +151,9 @@ The comparison runs on the layout of the finish stage built at 23:56 on 20 Decem
 no other failure. In the run above it added four failures, all at ``bus_out[0]``: setup -21.1 ps, hold
 +18.8 ps, latest clock-to-output +21.1 ps and earliest +18.8 ps.
 
-Not checked: the shift-mode constraints have no model, so only functional mode is compared. The clock
+Not checked
+-----------
+
+The shift-mode constraints have no model, so only functional mode is compared. The clock
 edge at the pin is sharp in both views, so the clock-slew axis of the tables is read only at its first
 point. Inputs are sharp, so the data-slew axis is not exercised either.
