@@ -22,9 +22,8 @@ proc master_area {master} {
 }
 
 # outline
-# The die is fixed at RTL freeze. The area of this netlist is measured again and must still fill the fixed
-# core to the aimed utilization, so that a change of synthesis or cell list shows here instead of moving
-# the outline.
+# The die is fixed at RTL freeze. This netlist must still fill the core to the aimed utilization, so
+# that a change of synthesis or cell list fails here instead of moving the outline.
 lassign $floorplan(die) die_width die_height
 lassign $floorplan(core) core_x0 core_y0 core_x1 core_y1
 set core_width [expr {$core_x1 - $core_x0}]
