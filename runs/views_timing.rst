@@ -43,10 +43,11 @@ keep the tree's slew at the reset registers, because the recovery time depends o
 Result
 ------
 
-``make views-timing`` misses the bound at 113 comparisons, 44 at SS, 38 at TT and 31 at FF, all at L1,
-register port and AXI inputs. Every miss is on the safe side, with the model's slack smaller than the
-flat slack. The through-bus, the scan ports, the resets and every clock-to-output stay within 1.2 ps.
-Differences are model less flat, in ps.
+On the release 1.0 layout (closure build 7, the layout of the release run of f1917fb) ``make
+views-timing`` misses the bound at 82 comparisons, 34 at SS, 26 at TT and 22 at FF, all at L1, register
+port and AXI inputs. Every miss is on the safe side, with the model's slack smaller than the flat slack.
+The through-bus, the scan ports, the resets and every clock-to-output stay within 0.8 ps. Differences
+are model less flat, in ps, out of 17,262 comparisons.
 
 .. list-table::
    :header-rows: 1
@@ -57,40 +58,43 @@ Differences are model less flat, in ps.
      - FF
      - Over the bound (SS, TT, FF)
    * - L1 ports
-     - -17.92 (``l1_1_req_vpn[12]`` hold)
-     - -12.43 (``l1_1_req_vpn[12]`` hold)
-     - -9.12 (``l1_1_req_vpn[12]`` hold)
-     - 12, 8, 7
+     - -18.39 (``l1_0_req_vpn[17]`` hold)
+     - -13.16 (``l1_0_req_vpn[27]`` hold)
+     - -9.87 (``l1_0_req_vpn[17]`` hold)
+     - 26, 18, 15
    * - register port
-     - -17.59 (``reg_wdata[16]`` hold)
-     - -12.16 (``reg_wdata[16]`` hold)
-     - -8.93 (``reg_wdata[21]`` hold)
-     - 30, 27, 22
+     - -18.47 (``reg_wdata[5]`` hold)
+     - -13.16 (``reg_wdata[5]`` hold)
+     - -9.68 (``reg_wdata[5]`` hold)
+     - 6, 6, 5
    * - AXI
-     - -12.07 (``axi_rid[2]`` setup)
-     - -8.01 (``axi_rid[1]`` setup)
-     - -6.02 (``axi_rid[2]`` setup)
-     - 2, 3, 2
+     - -9.80 (``axi_rid[2]`` setup)
+     - -7.03 (``axi_rid[4]`` setup)
+     - -5.32 (``axi_rid[4]`` setup)
+     - 2, 2, 2
    * - through-bus in
-     - -0.22 (``bus_in[409]`` setup)
-     - -0.09 (``bus_in[469]`` setup)
-     - +0.08 (``bus_in[118]`` hold)
+     - -0.21 (``bus_in[308]`` setup)
+     - -0.15 (``bus_in[325]`` hold)
+     - +0.10 (``bus_in[391]`` setup)
      - 0, 0, 0
    * - through-bus out
-     - +0.48 (``bus_out[381]`` late clock-to-output)
-     - -0.58 (``bus_out[452]`` setup)
-     - -0.49 (``bus_out[397]`` setup)
+     - -0.63 (``bus_out[172]`` setup)
+     - -0.55 (``bus_out[172]`` setup)
+     - -0.37 (``bus_out[334]`` setup)
      - 0, 0, 0
    * - scan
-     - -0.47 (``scan_out[9]`` setup)
-     - -0.53 (``scan_out[11]`` setup)
-     - -0.44 (``scan_out[11]`` setup)
+     - -0.72 (``scan_out[0]`` setup)
+     - -0.52 (``scan_out[2]`` setup)
+     - -0.50 (``scan_out[2]`` setup)
      - 0, 0, 0
    * - resets
-     - +1.14 (``core_rst_n`` setup)
-     - +0.57 (``core_rst_n`` setup)
-     - +0.31 (``cfg_rst_n`` setup)
+     - +0.68 (``core_rst_n`` setup)
+     - +0.72 (``core_rst_n`` setup)
+     - +0.37 (``core_rst_n`` setup)
      - 0, 0, 0
+
+An earlier layout (finish stage of 20 December, die 198.504 x 133.920 um) gave 113 misses and the same
+pattern, up to -17.92 ps at ``l1_1_req_vpn[12]``.
 
 The misses at the L1, register and AXI inputs come from the two timers, not from the model's
 construction. The models are written by the layout tool's timer, and in a trial at SS that timer's own
@@ -136,20 +140,20 @@ Changes on the way
 Checks and commands
 -------------------
 
-The comparison runs on the layout of the finish stage built at 23:56 on 20 December in the shared build
-(die 198.504 x 133.920 um), copied into a working build. It is not the release run's layout.
+The figures of the result come from the release 1.0 layout in the main build (closure build 7), whose
+final.def is byte for byte the release run's. The changes on the way were found on the earlier layout.
 
 .. code-block:: text
 
    make views THREADS=4
    make views-check views-check-bad THREADS=4
-   make views-timing THREADS=4        # fails, 113 differences over the bound
+   make views-timing THREADS=4        # fails, 82 differences over the bound
    make views-timing-bad THREADS=4
 
 ``make views-timing-bad`` shifts the clock-to-output of ``bus_out[0]`` in the SS model by 20 ps
 (``tests/cases/liberty_shifted_arc.py``) and passes only when the comparison fails on that port and adds
-no other failure. In the run above it added four failures, all at ``bus_out[0]``: setup -21.1 ps, hold
-+18.8 ps, latest clock-to-output +21.1 ps and earliest +18.8 ps.
+no other failure. On the release 1.0 layout it added four failures, all at ``bus_out[0]``: setup
+-21.2 ps, hold +18.9 ps, latest clock-to-output +21.2 ps and earliest +18.9 ps.
 
 Not checked
 -----------
