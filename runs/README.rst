@@ -132,3 +132,53 @@ flat timing).
      - -
      - -
      - mutant_102.rst
+   * - closure build 2, repairs after placement change only failing paths, clock model at placement
+     - f0b7cdb with trial margins
+     - GDS, ECO
+     - +170.2 (router)
+     - 0
+     - +10.0 (router)
+     - 1 edge over the adjusted capacity, none short of tracks
+     - 0 (router)
+     - 13,827
+     - closure.rst
+   * - closure build 3, global-route hold repair aimed 5 ps past its margin
+     - 90b4040 with the hold aim of bafee53
+     - GDS, ECO
+     - +145.9 (router)
+     - 0
+     - +10.0 (router)
+     - 1 edge over the adjusted capacity, none short of tracks
+     - 0 (router)
+     - 13,865
+     - closure.rst
+   * - closure build 4, clock nets estimated apart at global route
+     - 503cdd5
+     - GDS, ECO
+     - +119.5 (router)
+     - 0
+     - +10.0 (router)
+     - 0
+     - 0 (router)
+     - 13,817
+     - closure.rst
+   * - closure build 5, the release 1.0 layout (rebuilt as build 7 at 90b61ac)
+     - 7b2caaa
+     - GDS, ECO
+     - +130.0 (router)
+     - 0
+     - +10.0 (router)
+     - 3 edges over the adjusted capacity, none short of tracks
+     - 0 (router)
+     - 13,817
+     - closure.rst
+   * - closure build 6, margins of builds 4 and 5
+     - 801bdac
+     - GDS, ECO
+     - +112.5 (router)
+     - 0
+     - +10.0 (router)
+     - 3 edges over the adjusted capacity, none short of tracks
+     - 0 (router)
+     - 13,833
+     - closure.rst
