@@ -1,7 +1,7 @@
 Hohoe-PTW integration
 =====================
 
-Hohoe-PTW is hardened as one level, ``hohoe_ptw``, and the chip places eight copies. Each copy serves four L1 TLBs and one AXI4 read port, and carries the neighbouring L2 slice's 576-bit read-return bus from its west edge to its east edge. The function of every port is given in the interface specification, and the floorplan, budgets and margins are derived in the specification. Figures in this note come from the release run of commit a9541d3 (Whole sign-off from a clean checkout) and from ``make views`` on its layout, unless another run is named.
+Hohoe-PTW is hardened as one level, ``hohoe_ptw``, and the chip places eight copies. Each copy serves four L1 TLBs and one AXI4 read port, and carries the neighbouring L2 slice's 576-bit read-return bus from its west edge to its east edge. The function of every port is given in the interface specification, and the floorplan, budgets and margins are derived in the specification. Figures in this note come from the release run of commit f1917fb, release 1.0, and from ``make views``, ``make views-check`` and ``make views-timing`` on its layout, unless another run is named.
 
 Ports
 -----
@@ -94,9 +94,9 @@ The block has 2,250 signal ports and the two supply pins VDD and VSS. ``N`` is 0
 Outline and edges
 -----------------
 
-The outline is fixed at RTL freeze. The die is 198.396 x 133.920 um, with the core 1.08 um inside it on every side (the specification, Floorplan). Signals are routed on M2 to M7 inside the block, and M8 and M9 carry its power grid.
+The outline is fixed at RTL freeze. The die is 198.396 x 133.920 um, with the core 1.08 um inside it on every side (the specification, Floorplan). Signals are routed on M2 to M7 inside the block. M8 and M9 carry its power grid, and the chip can route over the block on both layers between the grid's straps (see Abstract and GDS).
 
-Pins lie on the die edge and alternate between the two layers of their edge. They keep 8 um from the corners and skip the tracks under the power straps. The groups stand in the order below, measured as pin centres in the release layout's final.def.
+Pins lie on the die edge and alternate between the two layers of their edge. They keep 8 um from the corners and skip the tracks under the power straps. The groups stand in the order below, measured as pin centres in the release run's final.def.
 
 .. list-table::
    :header-rows: 1
@@ -136,17 +136,17 @@ Pins lie on the die edge and alternate between the two layers of their edge. The
      - bus_out[0] to bus_out[575]
      - y 9.180 to 124.752
 
-Within each port the bits follow their index along the edge. A pin moved off a power strap can stand out of order with its neighbour, which happens at 18 places on the north and south edges of the release layout (10 of them in axi_rdata). The north edge holds 509 pins (257 on M5, 252 on M7) and the south edge 589 (295 on M5, 294 on M7). The pins of the release layout's final.def are those that its floorplan stage placed.
+Within each port the bits follow their index along the edge. A pin moved off a power strap can stand out of order with its neighbour, which happens at 18 places in the release run, 7 on the north edge and 11 on the south edge (10 of them in axi_rdata). The north edge holds 509 pins (257 on M5, 252 on M7), the south edge 589 (295 on M5, 294 on M7), and the west and east edges 576 each (288 on M4, 288 on M6). The signal pins of the release run's final.def are those that its floorplan stage placed, shape for shape.
 
 Through-bus bit order
 ~~~~~~~~~~~~~~~~~~~~~
 
-Bit k of ``bus_in`` and bit k of ``bus_out`` stand at the same height and on the same layer, for all 576 bits, so that copies placed side by side line up. Even bits are on M4 and odd bits on M6. Bit 0 is the lowest, at y = 9.180 um, and bit 575 the highest, at y = 124.752 um, with pins about 0.2 um apart. The M4 pins rise strictly with the bit number. Where an M6 pin was moved off a power strap, it can stand out of order with its neighbour, at 27 places on each edge and by at most 0.292 um (bit 17 at y = 13.072 um above bit 18 at 12.780 um). No bit stands more than two places from its rank in height. The order was measured on the pin centres of the release layout's final.def.
+Bit k of ``bus_in`` and bit k of ``bus_out`` stand at the same height and on the same layer, for all 576 bits, so that copies placed side by side line up. Even bits are on M4 and odd bits on M6. Bit 0 is the lowest, at y = 9.180 um, and bit 575 the highest, at y = 124.752 um, with pins about 0.2 um apart. The M4 pins rise strictly with the bit number. Where an M6 pin was moved off a power strap, it can stand above the next bit or below the previous one. This happens at the same 27 odd bits on both edges: 17, 43, 45, 71, 97, 125, 151, 177, 179, 205, 231, 233, 259, 285, 313, 339, 365, 367, 393, 419, 421, 447, 473, 475, 501, 527 and 555. The largest inversion is 0.292 um (bit 17 at y = 13.072 um above bit 18 at 12.780 um), and no bit stands more than two places from its rank in height. The order was measured on the pin centres of the release run's final.def.
 
 Port timing
 -----------
 
-The budgets count from the mean clock arrival at the block's port registers. Every minimum input delay and every minimum output delay is 0 ps. Inputs are driven through BUFx4_ASAP7_75t_R, and the two clocks through BUFx8_ASAP7_75t_R.
+The budgets count from the mean clock arrival at the block's registers. The hand-off constraints fix that point as the clock pin of one register whose arrival is the mean (see Hand-off constraints). Every minimum input delay and every minimum output delay is 0 ps. Inputs are driven through BUFx4_ASAP7_75t_R, and the two clocks through BUFx8_ASAP7_75t_R.
 
 .. list-table::
    :header-rows: 1
@@ -260,14 +260,14 @@ The specification's limit of 3% of the 0.7 V supply, 21 mV on each rail, covers 
    * - Figure
      - VDD
      - VSS
-   * - block's static drop, release run
+   * - block's static drop, release run of a9541d3
      - 1.45% (10.1 mV)
      - 1.19% (8.3 mV)
    * - left to the chip's grid down to the M9 pins
      - 1.55% (10.9 mV)
      - 1.81% (12.7 mV)
 
-The sign-off command's static analysis took the workload's power (51.5 mW at TT) with the macros at their budgeted 2.5 and 1.5 mW. Both rails are worst at walk-cache macro 0.
+In that run the sign-off command's static analysis took the workload's power (51.5 mW at TT) with the macros at their budgeted 2.5 and 1.5 mW. Both rails are worst at walk-cache macro 0.
 
 What rests on the memories' typical view
 ----------------------------------------
@@ -293,36 +293,74 @@ Chip integration receives the block as the views below. ``make views`` writes th
      - Content
      - How the top reads it
    * - ``hohoe_ptw.lef``
-     - The abstract, class BLOCK: outline, signal pins on their layers at the edges, supply pins on the M9 straps, and obstructions over the whole outline on M1 to M9 and the implant layers.
-     - After the technology LEF and the cell LEFs. The top cannot route over the block.
+     - The abstract, class BLOCK: outline, signal pins on their layers at the edges, supply pins on the M9 straps, obstructions over the whole outline on M1 to M7 and the implant layers, and the grid's M8 straps as obstructions.
+     - After the technology LEF and the cell LEFs. The top can route over the block on M8 and M9 outside the grid's shapes.
    * - ``hohoe_ptw_ss.lib``, ``hohoe_ptw_tt.lib``, ``hohoe_ptw_ff.lib``
      - One timing model for each corner, cell ``hohoe_ptw`` in the libraries ``hohoe_ptw_ss``, ``hohoe_ptw_tt`` and ``hohoe_ptw_ff``.
      - One corner a session, with only that corner's cell libraries, and clocks propagated up to the block's pins.
    * - ``hohoe_ptw.v``
-     - The routed gate-level netlist with the scan chains stitched, without tap and filler cells. In the release run it is the finish stage's netlist byte for byte.
+     - The routed gate-level netlist with the scan chains stitched, without tap and filler cells. In the release run it is the finish stage's netlist byte for byte, with 57,193 instances.
      - For flat timing, as the module of the block's instance, and for the test program.
    * - ``hohoe_ptw.spef``
-     - Parasitics of the routed block, 60,005 nets and all 2,250 signal ports in the release run.
-     - With ``read_spef -path`` and the instance's name, once for each corner.
+     - Parasitics of the routed block, 59,026 nets and all 2,250 signal ports in the release run.
+     - With ``read_spef -path`` and the instance's name, once for each corner. The block's port nets need parasitics from the top (see Timing model against flat timing).
    * - ``hohoe_ptw.sdc``, ``hohoe_ptw_shift.sdc``
-     - The functional and shift constraints, derived at build time from ``constraints/func.sdc`` and ``constraints/shift.sdc`` without their ``set_driving_cell`` lines.
-     - As the reference for budgets and exceptions. They name the block's own ports and source the sign-off command's SDC procedures for the mean clock arrival, so they are not read at the top as they stand.
+     - The functional and shift constraints of the routed block, with every port budget counted from a named register. They need no other file.
+     - In a session whose top is ``hohoe_ptw``, as the reference for budgets and exceptions (see Hand-off constraints).
    * - ``hohoe_ptw.gds``
      - The merged layout, a copy of the finish stage's GDS.
      - At the chip's GDS merge. Cells of the same name must be identical or renamed.
+
+The views are read as follows in OpenSTA, one corner a session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Use
+     - Commands, in this order
+   * - top timed with the model
+     - ``read_liberty`` for the kit's libraries of the corner, ``read_liberty hohoe_ptw_ss.lib`` (or ``_tt``, ``_ff``), ``read_verilog`` and ``link_design`` for the top, the top's constraints with ``set_propagated_clock`` on both clocks.
+   * - top timed flat
+     - ``read_liberty`` for the kit's libraries of the corner, ``read_verilog hohoe_ptw.v`` with the top's netlist, ``link_design``, ``read_spef -path`` with the instance's name and ``hohoe_ptw.spef``, the top's own SPEF, the top's constraints.
+   * - block alone against its budgets
+     - ``read_liberty`` for the kit's libraries of the corner, ``read_verilog hohoe_ptw.v``, ``link_design hohoe_ptw``, ``read_spef hohoe_ptw.spef``, ``read_sdc hohoe_ptw.sdc`` (or ``hohoe_ptw_shift.sdc``).
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The flow's constraints find the mean clock arrival at the registers with a procedure of the sign-off command, which is not part of the hand-off. ``make views`` therefore reads ``constraints/func.sdc`` and ``constraints/shift.sdc``, without their ``set_driving_cell`` lines, on the routed block with its SPEF, and writes them back as ``hohoe_ptw.sdc`` and ``hohoe_ptw_shift.sdc``. Each port delay then names its budget reference as ``-reference_pin``, the clock pin of a register whose arrival, midway between early and late, is the mean arrival of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Clock
+     - Budget reference
+     - Arrival at SS, TT and FF (ps)
+   * - core_clk
+     - ``g_walker[5].u_walker.cache_way[2]$_DFFE_PP_/CLK``, 4,318 port delays
+     - 195.2, 147.2, 121.7
+   * - cfg_clk
+     - ``u_reg_port.reg_rdata[13]$_DFFE_PP_/CLK``, 172 port delays
+     - 49.6, 38.2, 32.0
+
+Both files start with a generated-by line and contain no ``source`` or ``package`` command. They carry the two clocks, propagated and with their uncertainty, the port delays and loads, the output transition limit, the case on scan_en, the reset and crossing exceptions and the derates. The shift file differs from the functional one only in the period of core_clk (10 ns), the budgets of scan ports 0 to 14 (4.0 ns) and the case on scan_en. The reference register is part of the netlist and not of the timing models. A top timed with the models therefore counts the budgets from the block's clock pin plus the arrival in the table above, as ``make views-timing`` does.
 
 Timing models
 ~~~~~~~~~~~~~
 
 Each model is written in a session of its own, with only that corner's cell libraries loaded, from the routed database with the extracted parasitics of ``hohoe_ptw.spef``, the functional constraints of ``hohoe_ptw.sdc`` and propagated clocks. A model written with several corners loaded can carry the slow corner's clock-to-output into the fast view, which hides hold misses at the top. The extraction uses the kit's rules and the kit's via resistances, as the detailed route and ECO stages do.
 
-The models contain the block's clock insertion delay. Every clock-to-output arc counts from the edge at the block's clock pin and includes the delay of the block's tree, and every setup and hold arc is taken against the clock at the block's registers. The tree itself appears as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``core_clk`` and ``cfg_clk``. The top must propagate its clocks up to the block's pins. With an ideal clock at the pin, OpenSTA takes the block's insertion out of every arc, and in the release run's FF model ``l1_0_rsp_valid`` then reads 95.0 ps instead of 224.1 ps. The top's clock tree must reach the block's clock pins earlier than its own registers by about the block's mean insertion (see the figures below), or the budgets do not hold.
+The models contain the block's clock insertion delay. Every clock-to-output arc counts from the edge at the block's clock pin and includes the delay of the block's tree, and every setup and hold arc is taken against the clock at the block's registers. The tree itself appears as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``core_clk`` and ``cfg_clk``. The top must propagate its clocks up to the block's pins. With an ideal clock at the pin, OpenSTA takes the block's insertion out of every arc, and in the release run's FF model ``l1_0_rsp_valid`` then reads 89.3 ps instead of 227.2 ps. The top's clock tree must reach the block's clock pins earlier than its own registers by about the block's mean insertion (see the figures below), or the budgets do not hold.
 
-The models carry no driving cell, and the top times its own drivers into the block's pins. The block's SDC drives the inputs through BUFx4_ASAP7_75t_R and the clocks through BUFx8_ASAP7_75t_R to stand for the top's cells. A model writer can count the clock port's driver into every arc, so the models are written from constraints without these lines. A trial build of the SS model at commit 86c445d from the constraints with the drivers gave the same model, so the router's writer does not count them, but the rule stands for any other writer.
+The models carry no driving cell, and the top times its own drivers into the block's pins. The block's constraints drive the inputs through BUFx4_ASAP7_75t_R and the clocks through BUFx8_ASAP7_75t_R to stand for the top's cells. A model writer can count the clock port's driver into every arc, so the models are written from constraints without these lines. In a trial on the release run's layout, the SS model written from the hand-off constraints with the two driver lines added was identical byte for byte to the released one, although the drivers delayed the clock at the reference register by 16 to 18 ps in that session. The layout tool's writer therefore does not count them, but the rule stands for any other writer.
 
-In a trial build of the SS model at commit 86c445d without the ``set_timing_derate`` lines, the setup and hold arcs changed (``l1_0_req_valid`` setup from 112.6 to 90.6 ps) and the clock-to-output and clock-tree arcs did not. The setup and hold arcs therefore already carry the block's derates, 5% on cells and nets. The top applies its own cell-delay derate to the block's instance, which covers the clock-to-output arcs, and sets no check derate on it.
+In a second trial on the same layout, without the ``set_timing_derate`` lines, the SS model's setup and hold arcs changed (``l1_0_req_valid`` setup from 69.8 to 49.8 ps and hold from 121.7 to 106.5 ps), and none of its clock-to-output or clock-tree arcs did. The setup and hold arcs therefore already carry the block's derates, 5% on cells and nets. The top applies its own cell-delay derate to the block's instance, which covers the clock-to-output arcs, and sets no check derate on it.
 
-The exceptions between ``core_clk`` and ``cfg_clk`` name clocks on both sides and are left out of the models. They cover only paths inside the block, because no port of the models is timed against both clocks. The reset inputs have setup arcs and no hold arcs in the models, and the chip's constraints must keep the reset and crossing exceptions described under Clocks and resets. The models cover the functional mode only.
+The reset inputs are bounded with the clock latency ignored, which a setup arc against the block's clock pin cannot express. Their arcs are therefore written a second time with ideal clocks and taken into the model in place of the first ones. The ideal clocks keep the tree's largest slew at the reset registers, because the recovery time depends on it (34.6 ps on core_clk and 19.4 ps on cfg_clk at SS). The reset inputs have setup arcs and no hold arcs in the models.
+
+The exceptions between ``core_clk`` and ``cfg_clk`` name clocks on both sides and are left out of the models. They cover only paths inside the block, because no port of the models is timed against both clocks. The chip's constraints must keep the reset and crossing exceptions described under Clocks and resets. The models cover the functional mode only.
 
 .. list-table::
    :header-rows: 1
@@ -345,12 +383,12 @@ The exceptions between ``core_clk`` and ``cfg_clk`` name clocks on both sides an
      - 0.77 V
      - the kit's FF libraries
 
-The block's sign-off times setup and hold at all three corners, and the top does the same with the view of each corner. A top path that meets its budget against the top's mean register arrival meets the models once the two trees are balanced. As an example at SS, an L1 input that arrives at the end of its budget, 640 ps after the block's mean register arrival of 187.8 ps, comes 215.9 ps before the setup requirement of ``l1_0_req_valid`` in the model (1176 ps less 35 ps of uncertainty and 97.3 ps of setup, counted from the pin).
+The block's sign-off times setup and hold at all three corners, and the top does the same with the view of each corner. A top path that meets its budget against the top's mean register arrival meets the models once the two trees are balanced. As an example at SS, an L1 input that arrives at the end of its budget, 640 ps after the reference arrival of 195.2 ps, comes 236.0 ps before the setup requirement of ``l1_0_req_valid`` in the model (1176 ps less 35 ps of uncertainty and 69.8 ps of setup, counted from the pin). Flat timing gives 236.7 ps of slack on the same input.
 
 Figures
 ~~~~~~~
 
-The mean register arrival is the block session's own, printed by ``make views``. The other figures are read from the models in OpenSTA by ``make views-check``, with the clocks propagated to the block's pins, 10 fF on every output and no slew on the clock edge or the inputs. Setup and hold count from the clock edge at the pin, and a negative setup means that the data may arrive after that edge. The ``area`` attribute of the models is not the footprint, which the abstract gives.
+The reference arrival is that of the budget reference register, midway between early and late, as ``make views`` prints it for each corner. The other figures are read from the models in OpenSTA by ``make views-check``, with the clocks propagated to the block's pins, 10 fF on every output and no slew on the clock edge or the inputs. Setup and hold count from the clock edge at the pin, and a negative setup means that the data may arrive after that edge. No derate is set in that session. The ``area`` attribute of the models is not the footprint, which the abstract gives.
 
 .. list-table::
    :header-rows: 1
@@ -360,62 +398,139 @@ The mean register arrival is the block session's own, printed by ``make views``.
      - SS
      - TT
      - FF
-   * - core_clk mean register arrival
-     - 187.8
-     - 142.2
-     - 116.7
+   * - core_clk reference arrival
+     - 195.2
+     - 147.2
+     - 121.7
    * - core_clk clock-tree path, earliest to latest
-     - 164.1 to 206.9
-     - 124.7 to 155.8
-     - 102.8 to 129.0
-   * - cfg_clk mean register arrival
-     - 49.0
-     - 37.6
-     - 31.2
+     - 169.5 to 219.8
+     - 128.9 to 166.1
+     - 105.6 to 137.8
+   * - cfg_clk reference arrival
+     - 49.6
+     - 38.2
+     - 32.0
    * - cfg_clk clock-tree path, earliest to latest
-     - 46.2 to 51.8
-     - 34.9 to 39.6
-     - 28.6 to 33.1
+     - 47.1 to 52.0
+     - 36.1 to 40.1
+     - 30.1 to 33.5
    * - ``l1_0_rsp_valid`` clock-to-output, early to late
-     - 392.3 to 422.9
-     - 277.8 to 295.0
-     - 213.5 to 224.1
+     - 373.7 to 414.0
+     - 270.4 to 294.4
+     - 210.8 to 227.2
    * - ``l1_0_req_valid`` setup, hold
-     - 97.3, 83.2
-     - 44.2, 68.8
-     - 20.4, 67.7
+     - 69.8, 121.7
+     - 40.5, 94.0
+     - 28.2, 82.3
+   * - ``axi_arvalid`` clock-to-output, early to late
+     - 389.4 to 429.0
+     - 279.0 to 301.7
+     - 215.7 to 230.7
    * - ``axi_rvalid`` setup, hold
-     - 59.5, 50.9
-     - 19.8, 56.7
-     - -0.2, 58.7
+     - -15.8, 124.9
+     - -25.7, 96.6
+     - -29.3, 84.7
    * - ``bus_out[0]`` clock-to-output, early to late
-     - 311.9 to 334.2
-     - 227.6 to 240.8
-     - 180.2 to 188.9
+     - 330.1 to 362.2
+     - 244.6 to 262.7
+     - 194.9 to 206.0
    * - ``bus_in[0]`` setup, hold
-     - 26.6, 60.1
-     - -4.4, 60.0
-     - -18.4, 63.0
+     - -53.0, 123.9
+     - -53.1, 101.5
+     - -51.1, 92.8
+   * - ``reg_ack`` clock-to-output, early to late
+     - 248.0 to 269.8
+     - 172.5 to 184.2
+     - 129.4 to 136.4
+   * - ``reg_req`` setup, hold
+     - 354.7, -21.9
+     - 236.8, -11.7
+     - 170.8, -6.0
    * - Latest clock-to-output
-     - 539.3 (``bus_out[294]``)
-     - 373.6 (``bus_out[294]``)
-     - 280.0 (``bus_out[294]``)
+     - 546.5 (``bus_out[172]``)
+     - 385.6 (``bus_out[172]``)
+     - 292.8 (``bus_out[172]``)
    * - Largest setup (``reg_req``, cfg_clk)
-     - 482.2
-     - 308.5
-     - 216.8
+     - 354.7
+     - 236.8
+     - 170.8
    * - Largest hold
-     - 114.4
-     - 92.2
-     - 82.7
+     - 155.3
+     - 119.0
+     - 100.8
 
 Timing model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The comparison of the timing models with flat timing of the routed netlist is recorded in runs/views_timing.rst.
+``make views-timing`` times every port of the block in OpenSTA twice at each corner, under the same constraints. One session reads the model as the one cell of a wrapper with the block's ports, and the other reads ``hohoe_ptw.v`` with ``hohoe_ptw.spef`` as its own top. Each session reads one corner's cell libraries. The constraints are those of ``hohoe_ptw.sdc`` with every budget counted from the reference arrival of its clock, so that the wrapper needs no pin inside the block. Clocks are propagated, and the clock edge and the inputs have no slew.
+
+For every port the worst setup and hold slack are compared, and for every output also the latest and earliest clock-to-output. The clock ports and ``scan_en``, which is set by case analysis, are left out. Inputs that drive nothing and outputs driven by constants have no path in either view, 234 ports at each corner. That leaves 5,754 comparisons at each corner.
+
+A difference may be at most 5 ps or 2% of the arc, whichever is larger. The arc is the clock-to-output for an output, and the setup or hold time at the pin for an input. The bound follows from what the model carries.
+
+- Clock tree. The model carries the tree inside every arc. A clock-to-output arc starts at the block's clock pin, and a setup or hold arc is taken against the clock at the registers. With the clock propagated to the pin and a sharp edge there, the latency is the same as in flat timing. The clock-to-output arcs carry no derate, and the 5% cell derate on the instance scales the whole arc as flat timing scales each cell and net, so the derate adds no difference.
+- Table interpolation. At a sharp clock edge and sharp inputs every table is read at its first index point, so only the output load is interpolated. Between two load points (2.88 and 11.52 fF around the 10 fF of the L1 outputs) a driver's delay bends by well under 2% of the arc.
+- Parasitics. The output arcs contain the block's own wire from the driver to the pin, taken from the same SPEF. Flat timing computes that wire with the outside load in place, and the change in resistive shielding over the short pin wires stays within the 5 ps floor. The floor also covers rounding between two delay calculations of the same network.
+
+The reset ports have no arc against the clock pin that could meet the bound, since their bound ignores the clock latency. Their arcs written with ideal clocks, as described under Timing models, make the chip's maximum delay of 1176 ps on the resets hold on the model as it does flat.
+
+In the release run the comparison keeps every output, the through-bus, the scan ports and the resets within 0.8 ps of flat timing, well inside the bound. It misses the bound at 82 comparisons, 34 at SS, 26 at TT and 22 at FF, all at L1, register port and AXI inputs. At every miss the model's slack is below the flat slack. The largest is 18.5 ps, on the hold of ``reg_wdata[5]`` at SS, and the largest at an L1 port is 18.4 ps, on the hold of ``l1_0_req_vpn[17]`` at SS. Differences below are model less flat, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 24 12
+
+   * - Interface
+     - SS
+     - TT
+     - FF
+     - Over the bound (SS, TT, FF)
+   * - L1 ports
+     - -18.39 (``l1_0_req_vpn[17]`` hold)
+     - -13.16 (``l1_0_req_vpn[27]`` hold)
+     - -9.87 (``l1_0_req_vpn[17]`` hold)
+     - 26, 18, 15
+   * - register port
+     - -18.47 (``reg_wdata[5]`` hold)
+     - -13.16 (``reg_wdata[5]`` hold)
+     - -9.68 (``reg_wdata[5]`` hold)
+     - 6, 6, 5
+   * - AXI
+     - -9.80 (``axi_rid[2]`` setup)
+     - -7.03 (``axi_rid[4]`` setup)
+     - -5.32 (``axi_rid[4]`` setup)
+     - 2, 2, 2
+   * - through-bus in
+     - -0.21 (``bus_in[308]`` setup)
+     - -0.15 (``bus_in[325]`` hold)
+     - +0.10 (``bus_in[391]`` setup)
+     - 0, 0, 0
+   * - through-bus out
+     - +0.63 (``bus_out[172]`` late clock-to-output)
+     - -0.55 (``bus_out[172]`` setup)
+     - -0.37 (``bus_out[334]`` setup)
+     - 0, 0, 0
+   * - scan
+     - -0.72 (``scan_out[0]`` setup)
+     - -0.52 (``scan_out[2]`` setup)
+     - -0.50 (``scan_out[2]`` setup)
+     - 0, 0, 0
+   * - resets
+     - +0.68 (``core_rst_n`` setup)
+     - +0.72 (``core_rst_n`` setup)
+     - +0.37 (``core_rst_n`` setup)
+     - 0, 0, 0
+
+The misses come from the two timers and not from the way the model is built. The models are written by the layout tool's timer, and OpenSTA takes other delays on some cells with state-dependent arcs. In a trial on the release run's layout at SS, the layout tool's own flat timing of the netlist, SPEF and budgets gave the model's hold slack to within 0.01 ps at ``reg_wdata[5]`` (68.71 ps) and ``l1_0_req_vpn[17]`` (61.81 ps). On the hold path of ``reg_wdata[5]`` the AO32x1_ASAP7_75t_R from A2 to Y takes 34.4 ps in the layout tool and 52.3 ps in OpenSTA, 17.9 ps of the 18.5 ps in the table.
+
+At the L1, register port and AXI inputs the models are therefore pessimistic by up to 18.5 ps, and a top path that meets the models there also meets flat timing. A path that misses at one of these inputs by less than the table's difference must be timed flat before the top is changed for it. Flat timing with ``hohoe_ptw.v`` and ``hohoe_ptw.spef`` is the reference at every port, and at all other ports the models can be used as they stand.
+
+OpenSTA's ``read_spef -path`` on the block's instance leaves the nets of the block's ports without parasitics. In a trial on the release run's layout at SS, the core_clk root net read with 2.3 fF of pin load and no wire, against 11.2 fF as the block's own top. The clock arrived 7.7 to 9.4 ps early at the reference register, and the clock-to-output of ``l1_0_rsp_valid``, ``reg_ack`` and ``bus_out[172]`` came out 11.4, 13.0 and 16.0 ps short. Flat timing of the top in OpenSTA must therefore take those nets from the top's own parasitics. ``make views-timing`` reads the block as its own top for this reason.
 
 Abstract and GDS
 ~~~~~~~~~~~~~~~~
+
+The abstract closes M1 to M7 over the whole outline and leaves M8 and M9 open to the top except for the block's grid. The grid's M8 straps and via pads stand in it as obstructions, and its M9 straps are the supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -428,16 +543,22 @@ Abstract and GDS
    * - Signal pins
      - 2,250, on M5 and M7 at the north and south edges and on M4 and M6 at the west and east edges
    * - Supply pins
-     - VDD and VSS on the M9 straps, as under Power
-   * - Obstructions
-     - The whole outline on M1 to M9 and on the implant layers
+     - VDD and VSS, nine M9 straps each, as under Power
+   * - Obstructions over the whole outline
+     - M1 to M7, and the implant layers LVTN, LVTP, RVTN, RVTP, SLVTN and SLVTP
+   * - M8 obstructions
+     - 247 shapes: 13 horizontal grid straps 1.6 um wide (7 VSS from y = 2.28 um, 6 VDD from y = 13.08 um, each net at a pitch of 21.6 um) and 234 via pads that lie within them
+   * - M9 obstructions
+     - none
+   * - Open to the top
+     - M8 between the grid's straps (9.2 um gaps), and M9 between the supply straps
 
-The GDS has one top cell, ``hohoe_ptw``, whose extent equals the abstract's outline. In the release run it holds 264 cells: the standard cells from the kit's GDS, the via cells named by the router, and the two memory cells, which are empty because the kit has no layout for them. The memories stay black boxes at the chip's GDS merge as well.
+The GDS has one top cell, ``hohoe_ptw``, whose extent equals the abstract's outline. In the release run it holds 261 cells: the top cell, 238 standard cells from the kit's GDS, 20 via cells named by the router, and the two memory cells, which are empty because the kit has no layout for them. The memories stay black boxes at the chip's GDS merge as well.
 
 Checks
 ~~~~~~
 
-``make views-check`` reads the views as they stand and rebuilds nothing. It fails on any of the conditions below, and a view that is missing or cannot be read fails every item that needs it.
+``make views-check`` reads the views as they stand and rebuilds nothing. It checks the abstract against the final DEF, reads each constraint file and each model in an OpenSTA session of its own, and fails on any of the conditions below. A view that is missing or cannot be read fails every item that needs it.
 
 .. list-table::
    :header-rows: 1
@@ -446,25 +567,32 @@ Checks
    * - View
      - Fails when
    * - all
-     - A view is missing or empty.
+     - One of the nine views is missing or empty.
    * - abstract
-     - The class is not BLOCK, the signal pins differ from the netlist's ports in name or direction, a signal pin lies off M4 to M7 or off the edge, a supply pin lies off M9, or a layer from M1 to M9 has no obstruction.
+     - The class is not BLOCK, the signal pins differ from the netlist's ports in name or direction, a signal pin lies off M4 to M7 or off the edge, the supply pins are not a power and a ground pin on M9 alone, a layer from M1 to M7 is not obstructed over the whole outline, or M8 or M9 is obstructed over the whole outline or M9 carries any obstruction.
+   * - abstract against the final DEF
+     - The size differs from the die, a pin differs in layer, rectangle, direction or use, a signal pin stands off the edge and layers of its group, the supply pins lie on other M9 straps, or the M8 obstructions differ from the M8 shapes of the DEF's supply grid.
    * - GDS
      - The top cell is not ``hohoe_ptw`` alone, or its extent exceeds the abstract's outline.
    * - SPEF
      - It names another design or another number of ports than the netlist.
-   * - SDC
-     - A derived file keeps a ``set_driving_cell``, lacks one of the two clocks, or lacks its generated-by line.
+   * - SDC, each mode
+     - The file lacks its generated-by line, reads another file, keeps a ``set_driving_cell`` or lacks one of the two clocks. It does not read alone with the netlist in a fresh OpenSTA session without an error or warning, or a budget reference is not a register's clock pin. Read back, it differs from the flow's constraints read on the routed block in any of eleven kinds of command, or counts other ports from a register. A port delay differs from the specification's budget, or the case on scan_en is not that of the mode.
    * - Liberty
      - OpenSTA does not load a model, or the model's library, cell or pin count is wrong.
    * - corners
      - The nominal voltage does not rise from SS to FF, an output's clock-to-output is not below the next slower corner's, or a clock's latest insertion is not below the next slower corner's.
 
-``make views-check-bad`` builds an FF model whose outputs carry the SS model's clock-to-output (``tests/cases/liberty_slow_outputs.py``), and passes only when the check fails on the corner order and on nothing else. In the release run the check passed its 17 items, and on the bad model it failed at 865 of 865 outputs.
+``make views-timing`` fails when a difference exceeds its bound. It also fails when a view or the budget reference is missing, when a session exits with an error, times out, does not finish or prints an error or a warning other than about the cell libraries, when a line of its report cannot be read, or when a port is timed in one view and not in the other.
+
+In the release run ``make views-check`` passed its 29 items. ``make views-timing`` failed on the 82 differences above, and it stays open as a pending item of the sign-off.
+
+Each check is seen to fail on bad views. ``make views-check-bad`` writes three of them: an FF model whose outputs carry the SS model's clock-to-output (``tests/cases/liberty_slow_outputs.py``), an abstract with M8 and M9 closed over the outline and ``bus_in[7]`` moved by 0.096 um (``tests/cases/abstract_closed_top.py``), and functional constraints that read the sign-off command's procedures and give ``axi_rvalid`` a late input delay of 500 ps (``tests/cases/sdc_helper_kept.py``). It passes only when the check fails on exactly the seven items that these views break and on nothing else. In the release run it did: the corner order at 865 of 865 outputs, the open M8 and M9, the moved pin, one M8 obstruction not in the grid, the sourced file, the changed input delay against the flow's constraints, and one port off its budget. ``make views-timing-bad`` moves the clock-to-output of ``bus_out[0]`` in the SS model by 20 ps (``tests/cases/liberty_shifted_arc.py``), and passes only when the comparison adds a late clock-to-output failure at that port and none at any other. In the release run it added four failures, all at ``bus_out[0]``: setup -21.2 ps, hold +18.9 ps, latest clock-to-output +21.2 ps and earliest +18.9 ps.
 
 Open points
 -----------
 
 - The models cover the functional mode only. The shift constraints are handed over, and no shift-mode model is written.
-- How the chip's grid joins the M9 straps has not been tried. The abstract obstructs all of M9 over the outline, the straps included.
+- The models miss the bound against flat timing at 82 input comparisons, all pessimistic (see Timing model against flat timing). The comparison stays open as a pending item of the sign-off.
+- Routing of the chip over the block on M8 and M9 has not been tried, and neither has the way the chip's grid joins the M9 straps. The block's SPEF holds no coupling to wires that the top routes over it on M8.
 - The memories' cells in the GDS are empty, so the chip's GDS has no memory layout either.
