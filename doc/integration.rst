@@ -260,14 +260,14 @@ The specification's limit of 3% of the 0.7 V supply, 21 mV on each rail, covers 
    * - Figure
      - VDD
      - VSS
-   * - block's static drop, release run of a9541d3
-     - 1.45% (10.1 mV)
-     - 1.19% (8.3 mV)
+   * - block's static drop, release run
+     - 1.45% (10.2 mV)
+     - 1.20% (8.4 mV)
    * - left to the chip's grid down to the M9 pins
-     - 1.55% (10.9 mV)
-     - 1.81% (12.7 mV)
+     - 1.55% (10.8 mV)
+     - 1.80% (12.6 mV)
 
-In that run the sign-off command's static analysis took the workload's power (51.5 mW at TT) with the macros at their budgeted 2.5 and 1.5 mW. Both rails are worst at walk-cache macro 0.
+The sign-off command's static analysis took the workload's power (51.3 mW at TT) with the macros at their budgeted 2.5 and 1.5 mW. Both rails are worst at walk-cache macro 0.
 
 What rests on the memories' typical view
 ----------------------------------------
