@@ -182,3 +182,13 @@ flat timing).
      - 0 (router)
      - 13,833
      - closure.rst
+   * - release 1.0 from a clean checkout, whole sign-off and release bars
+     - f1917fb
+     - GDS, ECO, sign-off
+     - +136.6 (sign-off)
+     - 0
+     - +6.2 at FF (sign-off)
+     - 3 edges over the adjusted capacity, none short of tracks
+     - 0 (router); none judged by the kit's deck
+     - 13,817
+     - release_1_0.rst

@@ -141,8 +141,8 @@ The through-bus out hop has none. Most of what remains is needed, because every 
 0 ps while the registers behind the ports see the clock some 120 ps later at FF, and a scan input is
 loaded straight from the neighbouring flop's output. The count still moves by some 600 cells from build to
 build with the clock tree (2,128 on build 2, 3,066 on build 3). Workload power was 51.5 mW on build 0
-(sign-off command, power only), and the closing run gives build 5's figure (Whole sign-off, below). Hold
-at FF is met in both modes in that run.
+(sign-off command, power only) and 51.3 mW on build 5 in the release 1.0 run, whose hold slack at FF
+is +6.2 ps in both modes (Release 1.0). The design area fell from 13,930 to 13,817 um2.
 
 Stage margins
 -------------
