@@ -30,13 +30,14 @@ database is missing or unreadable, when the runs read different GDS files, or wh
 place in drc/violations.txt. A judged marker is printed with its box in um. ``make drc-windows-bad``
 shows the reader failing on a run whose verdict line was removed.
 
-Release layout
---------------
+Release 1.0 layout
+------------------
 
-The figures below come from ``make drc-windows DRC_MAX_SEEDS=3`` on the release layout (final.gds
-sha256 fee061bfd2c7aaa0, built by the release run of a9541d3 and again byte for byte by that of
-a71c299, recorded in 013498f). The three runs shared the machine with other work (load average 17 to 19 on 15 cores), and
-the round took 38 minutes of wall time.
+Seeds 1 to 18 were drawn on the release 1.0 layout (final.gds sha256 505131e189fcafee, the same file in
+the main build and in the release run of f1917fb). ``make drc-windows DRC_PARALLEL=3 DRC_JOBS=2
+DRC_MAX_SEEDS=15`` ran seeds 1 to 12 in rounds of three, and seeds 13 to 18 were run by the same command
+line, three side by side, after the release run had freed the machine. The loop stopped after seed 12,
+because the reader found the later seeds still running, and the reader was then run over all 18.
 
 .. list-table::
    :header-rows: 1
@@ -52,41 +53,144 @@ the round took 38 minutes of wall time.
      - 56
      - 56
      - 56
-     - 2098
-     - 31,363 in 12 rules
+     - 2277
+     - 31,447 in 13 rules
      - none
    * - 2
      - 56
-     - 43
-     - 99
-     - 2160
-     - 30,612 in 14 rules
+     - 44
+     - 100
+     - 2324
+     - 31,292 in 16 rules
      - none
    * - 3
      - 56
-     - 28
-     - 127
-     - 2221
-     - 30,696 in 14 rules
+     - 26
+     - 126
+     - 2407
+     - 31,693 in 13 rules
+     - none
+   * - 4
+     - 56
+     - 15
+     - 141
+     - 1906
+     - 31,792 in 13 rules
+     - none
+   * - 5
+     - 56
+     - 19
+     - 160
+     - 1948
+     - 31,585 in 14 rules
+     - none
+   * - 6
+     - 56
+     - 17
+     - 177
+     - 1902
+     - 30,522 in 14 rules
+     - none
+   * - 7
+     - 56
+     - 15
+     - 192
+     - 2259
+     - 32,044 in 14 rules
+     - none
+   * - 8
+     - 56
+     - 8
+     - 200
+     - 2274
+     - 32,750 in 16 rules
+     - none
+   * - 9
+     - 56
+     - 5
+     - 205
+     - 2205
+     - 29,791 in 16 rules
+     - none
+   * - 10
+     - 56
+     - 5
+     - 210
+     - 2233
+     - 31,288 in 12 rules
+     - none
+   * - 11
+     - 56
+     - 3
+     - 213
+     - 2142
+     - 31,670 in 16 rules
+     - none
+   * - 12
+     - 56
+     - 6
+     - 219
+     - 2130
+     - 32,023 in 13 rules
+     - none
+   * - 13
+     - 56
+     - 5
+     - 224
+     - 2052
+     - 32,166 in 14 rules
+     - none
+   * - 14
+     - 56
+     - 4
+     - 228
+     - 2045
+     - 30,995 in 15 rules
+     - none
+   * - 15
+     - 56
+     - 1
+     - 229
+     - 2050
+     - 30,289 in 14 rules
+     - none
+   * - 16
+     - 56
+     - 2
+     - 231
+     - 2020
+     - 29,684 in 14 rules
+     - none
+   * - 17
+     - 56
+     - 1
+     - 232
+     - 2073
+     - 31,161 in 13 rules
+     - none
+   * - 18
+     - 56
+     - 2
+     - 234
+     - 2091
+     - 32,633 in 14 rules
      - none
 
 ::
 
-    drc_windows: FAIL, 127 of 280 windows drawn in 3 seeds, 153 never
+    drc_windows: FAIL, 234 of 280 windows drawn in 18 seeds, 46 never
 
-The draws are independent samples, not a partition of the die. Each pair of seeds shares 13 to 16
-windows, where independent draws of 56 from 280 share 11 on average, and window 0 is the same clip in
-every draw so far. With independent draws a window stays undrawn after k seeds with a chance of 0.8 to
-the power k, so all 280 are drawn with even odds after 27 seeds and with 95% odds after 39. At 38
-minutes a round of three, full cover takes 9 to 13 rounds, that is 6 to 8 hours, and the run was
-stopped after the first round. Every draw keeps its window clips, about 0.56 GB a seed, so full cover
-needs 15 to 22 GB free under build/.
+No draw had a judged marker. Each run also counted 29,684 to 32,750 markers in 12 to 16 rules that stock
+blocks break, which are not judged. The union grows far more slowly than independent draws would make it:
+18 seeds drew 234 windows, where independent draws of 56 from 280 would leave about 5 undrawn, and the
+last six seeds added 1 to 5 new windows each. The draw favours some windows, and the remaining 46 may need
+many more seeds. On the layout of a9541d3 three seeds had drawn 127 windows, also with no judged marker.
 
 Not checked
 -----------
 
-153 of the 280 windows of the release layout were not drawn, and the deck has not run on them. Which
+46 of the 280 windows of the release 1.0 layout were not drawn, and the deck has not run on them. Which
 windows they are cannot be named, because the command gives no window positions. A window is known only
 by its clip, so two windows that gave the same clip would be counted once. The memories are taken as
-their LEF pins, and markers in the rules that stock blocks break are counted and not judged. The
-figures are to be replaced by a full ``make drc-windows`` on the closing layout.
+their LEF pins, and markers in the rules that stock blocks break are counted and not judged. Full cover
+was not reached in this release.

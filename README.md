@@ -10,73 +10,89 @@ ASAP7 for core_clk at 850 MHz at the SS corner, and is hardened as one level, `h
 
 ![routed layout](doc/images/hohoe_ptw_routed.png)
 
-The sign-off command passes on the layout rebuilt from a clean checkout: `make signoff` on commit
-a71c299 ended with **SIGNOFF PASS** over both modes and all three corners, record check included, and
-rebuilt the layout of the recorded run on a9541d3 byte for byte (runs/release_signoff.rst). The block
-is **not signed off as a whole**, because one of the project's own checks still fails: the RC
-correlation with extraction (signoff/pending, `rc_correlation`). The RTL is frozen as of commit ec47f3d
-(the specification, RTL freeze).
+This README describes **release 1.0** of `hohoe_ptw`, commit f1917fb: the routed block with its
+abstract and timing models, and the flow that rebuilds it from a clean checkout. `make signoff` on an
+empty clone of that commit rebuilt the layout from synthesis to GDS and ended with **SIGNOFF PASS** from
+the sign-off command over both modes and all three corners (Release 1.0, runs/release_1_0.rst). The
+block is **not signed off as a whole**, because two of the project's own checks fail on it: global-route
+slack against extracted slack (`rc_correlation`) and the timing models against flat timing
+(`views_timing`), both listed with their figures and causes in signoff/pending. The sign-off command's
+release bars passed on the same build (29 checks), since it does not judge these two checks of the
+project's own. Later commits change only documents, records and the wording of the pending list. The
+RTL is frozen as of commit ec47f3d (the specification, RTL freeze).
 
 ## Targets and results
 
-Sign-off figures come from the release run of commit a9541d3 (runs/release_signoff.rst, recorded in
-runs/signoff.csv), and own-check figures from the same run's `make signoff`. The second release run,
-on commit a71c299, gave the same figures on the same layout.
+Every figure comes from the release 1.0 run of commit f1917fb (Release 1.0, runs/release_1_0.rst):
+sign-off figures from the sign-off command's report, recorded in runs/signoff.csv, and the others from
+the same run's own checks. The layout of that run is byte for byte closure build 5 (Closure builds).
 
-| target | specification | measured | run |
+| target | specification | measured | check |
 |---|---|---|---|
-| setup, func and shift, SS/TT/FF, extracted | no negative slack | +148.9 ps at SS, met at every corner | release run, slack |
-| hold, func and shift, SS/TT/FF, extracted | no negative slack | +9.0 ps at FF | release run, slack |
-| port skew, clock slew | 58.8 ps; 60 ps | 13.5 ps (core_clk, SS); 47 ps (TT) | release run, clocks |
-| clock insertion and skew at the registers | measured by own script | core_clk at SS 186.2 to 217.2 ps, skew 31.1 ps | release run, clock report |
-| lookup rate, four ports hitting | at least 99 per 100 cycles | 100 | release run, bench |
-| hit latency | at most 5 cycles | 4 | release run, bench |
-| through-bus latency | exactly 2 cycles | 2 | release run, bench |
-| cells | about 48,000 | 46,292 synthesized, 46,171 without buffers and ties (WALKERS 24) | release run, size |
-| outline | about 1.5:1 at 50% utilization, fixed at RTL freeze | 198.396 x 133.920 um die (1.481:1), 52.0% placed, 53.9% final | release run, outline check |
-| static IR drop | at most 3% per rail | 1.45% VDD, 1.19% VSS | release run, ir |
-| power, workload at TT | reported | 51.5 mW | release run, power |
-| SLVT share | at most 35% of cells | 0.8% | release run, Vt-mix check |
-| DRC | no class of error beyond a stock block's | no judged marker | release run, drc |
-| LVS | clean | passed (metal traced to cell pins; the kit has no LVS deck) | release run, lvs |
-| coverage | 90% of lines and branches | 99.1% lines, 98.9% branches | release run, coverage (also in CI) |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | release run, mutants (also in CI) |
-| scan | 16 chains, chain 15 on cfg_clk alone | 15 chains of 739 to 740 flops, chain 15 of 84, all shifted at 100 MHz | release run, scan shift simulation |
-| RC correlation, per layer | within 5% of extraction | M2 to M7 and V1 to V6 within 5% but M5 capacitance (6.1%) | release run, rc-check (**open**) |
-| RC correlation, global-route slack | within 25 ps on the 200 worst endpoints | 47 of 200 beyond 25 ps, mean -13.8 ps | release run, rc-check (**open**) |
-| stage margins | no stage more than 20 ps better than sign-off | at most +10.2 ps (global route) with margins of 355, 110 and 10 ps | release run, margin-check |
-| global route | no overflow | none short of tracks; 1 gcell edge over the adjusted capacity | release run, global route log |
+| setup, func and shift, SS/TT/FF, extracted | no negative slack | +136.6 ps at SS, +250.6 ps at TT, +311.1 ps at FF (func) | sign-off, slack |
+| hold, func and shift, SS/TT/FF, extracted | no negative slack | +6.2 ps at FF, +15.5 ps at TT, +22.4 ps at SS | sign-off, slack |
+| port skew, clock slew | 58.8 ps; 60 ps | 16.5 ps (core_clk, SS); 42.4 ps | sign-off, clocks |
+| clock insertion and skew at the registers | measured by own script | core_clk at SS 195.7 to 228.9 ps, mean 212.9 ps, skew 33.3 ps | clock report |
+| lookup rate, four ports hitting | at least 99 per 100 cycles | 100 | sign-off, bench |
+| hit latency | at most 5 cycles | 4 | sign-off, bench |
+| through-bus latency | exactly 2 cycles | 2 | sign-off, bench |
+| cells | about 48,000 | 46,303 synthesized, 46,177 without buffers and ties (WALKERS 24) | sign-off, size |
+| outline | about 1.5:1 at 50% utilization, fixed at RTL freeze | 198.396 x 133.920 um die (26,569 um2, 1.481:1) fixed in the settings; the netlist fills 49.7% of the core, 52.2% placed, 53.4% routed | outline derivation, floorplan check, sign-off goals |
+| static IR drop | at most 3% per rail | 1.45% VDD, 1.20% VSS | sign-off, ir |
+| power, workload at TT | reported | 51.3 mW (macros 37.4 mW at their budget) | sign-off, power |
+| SLVT share | at most 35% of cells | 6.1% of 57,185 cells (LVT 9.7%, RVT 84.2%) | Vt-mix check |
+| DRC | no class of error beyond a stock block's | no judged marker in the run's 56 windows, nor in 234 of 280 windows drawn by 18 further seeds | sign-off, drc; DRC draws |
+| LVS | clean | passed (metal traced to cell pins; the kit has no LVS deck) | sign-off, lvs |
+| coverage | 90% of lines and branches | 99.1% lines, 98.9% branches | sign-off, coverage (also in CI) |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (survivor 102 equivalent in function mode, asserted by the walker check) | sign-off, mutants; walker check |
+| scan | 16 chains, chain 15 on cfg_clk alone | 15 chains of 739 to 740 flops, chain 15 of 84, all shifted at 100 MHz | scan shift simulation |
+| RC correlation, per layer | within 5% of extraction | every signal layer within 5% (M7 capacitance -3.9% at most) | rc-check |
+| RC correlation, global-route slack | within 25 ps on the 200 worst endpoints | 10 of 200 beyond 25 ps, mean -13.0 ps (**open**) | rc-check |
+| stage margins | no stage more than 20 ps better than sign-off | at most +18.5 ps (clock tree) on the final layout's cells, with margins of 50, 10 and 25 ps | margin-check |
+| timing models | agree with flat timing (5 ps or 2%) | every output, the through-bus, scan and resets within 0.8 ps; 82 of 17,262 input comparisons beyond, all pessimistic, up to 18.5 ps (**open**) | views-timing |
+| global route | no overflow | none short of tracks; 3 gcell edges over the adjusted capacity | global route log |
+| hold delay cells | only where needed | 2,528 cells, 175.9 um2 (3,813 before this release) | hold-buffers |
 
 ## Status
 
 Closed:
-- Specification (doc/plan.rst) with the outline and band heights set at RTL freeze from the frozen
-  netlist, interface description, plan review table, integration note with the hand-off views, and
-  protocol model.
-- RTL frozen at 24 walkers; testbench, mutants and coverage pass in CI and in the release run.
-- Constraints for func and shift; technology set-up generated from the kit with an RC table fitted to
-  this block's extraction.
-- Flow from synthesis to GDS, one script a stage, with scan, clock trees, routing on M1 to M7, an ECO
-  stage and the GDS merge; the power grid with M7 straps clears the M6 width rule.
-- `make signoff` from a clean checkout: SIGNOFF PASS from the sign-off command, and the own checks
-  (scan shift and four-state simulation, Vt mix, outline, clock report, floorplan, stage margins,
-  views), each seen to fail on its bad case.
-- `make views`: GDS, LEF, Liberty for SS, TT and FF (one corner a session, no driving cell), netlist,
-  SPEF, SDC.
+- Specification (doc/plan.rst) with the outline and band heights set at RTL freeze, interface
+  description, plan review table, integration note with the hand-off views, the flow's reference
+  (doc/flow.rst), and protocol model.
+- RTL frozen at 24 walkers; testbench, mutants and coverage pass in CI and in the release run. The one
+  surviving control mutant is equivalent in function mode, and a checker bound into every walker asserts
+  the value that it would reload (`make walker-check`).
+- The outline is fixed in the floorplan settings, and the area derivation stands as a check with its
+  failing case.
+- Flow from synthesis to GDS, one script a stage, with scan, clock trees, routing on M2 to M7, an ECO
+  stage and the GDS merge. The scan enable tree's protection and the port buffers are built at
+  placement, and the later stages stop if their repair takes either apart.
+- Repairs after placement change only the cells of failing paths, and hold repair pads only the ends
+  that miss the margin (3,813 delay cells before, 2,528 now).
+- Stage margins of 50, 10 and 25 ps, measured on the final layout's cells and explained by cause, moved
+  by 5 ps at most from build to build (Closure builds).
+- Layer RC table within 5% of extraction on every signal layer of the release layout, after three
+  rounds of refitting; the clock nets have their own rows and length factors at global route.
+- `make signoff` from a clean checkout: SIGNOFF PASS from the sign-off command; the own checks and
+  their failing cases as listed in the release record.
+- `make views`: GDS, an abstract open on M8 and M9, Liberty for SS, TT and FF, netlist, SPEF, and a
+  self-contained SDC for each mode, checked against the final DEF and the constraints.
 
 Open:
-- RC correlation (`rc_correlation` in signoff/pending): the global-route estimate stays more than 25 ps
-  from extracted slack on 47 of the 200 worst endpoints, and a layer table fitted to one layout moves
-  by more than 5% on M5 to M7 from one layout to the next. Three attempts are recorded in
-  runs/rc_correlation.rst.
-- The stage margins (355 ps at placement, 110 ps after the tree) do not settle from run to run,
-  because the tree stage's repair gives back the slack that placement gains; the margin check passes.
-- In the first release run the floorplan check failed on a tracing fault of the check itself (chains
-  through inverter pairs); it was fixed in commit 3b443b5 and passed in the second release run.
-- One control mutant survives (walker 8's table PPN on a root-level walk-cache miss, which reloads a
-  value the register already holds).
-- The router's hold repair pads ends that already meet their margin, and the scan-enable tree and port
-  buffering are set up in the clock-tree stage rather than at placement.
+- Global-route slack (`rc_correlation` in signoff/pending): 10 of the 200 worst endpoints stay more
+  than 25 ps from extracted slack after four attempts. The clock arrivals now agree, and the rest is
+  the estimate's cell loads (RC correlation and stage margins, runs/rc_correlation.rst).
+- Timing models against flat timing (`views_timing` in signoff/pending): 82 input comparisons miss the
+  bound, all on the safe side, because the router's timer writes some state-dependent arcs faster than
+  OpenSTA (Timing models against flat timing, runs/views_timing.rst).
+- DRC over the whole die: 18 further draws of the sign-off command's DRC check covered 234 of the
+  die's 280 windows with no judged marker; 46 windows were never drawn (DRC over the whole die,
+  runs/drc_windows.rst).
+- Each stage's own database, judged before later stages add hold delay cells, reads up to 96 ps better
+  than extraction on 73 of the 200 worst endpoints (the L1 ingress registers); the margin check judges
+  the final layout's cells (Closure builds, Stage margins).
+- The layer table met M7 within 5% on the release layout and missed it by 0.9 points on the next build,
+  where M7 carries under 5% of the signal wire.
 - Timing, power and drop that rest on the SRAM macros are estimates: the kit gives them a typical view
   and no layout.
 
