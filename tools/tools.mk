@@ -14,6 +14,9 @@ EQUIV = tclsh tools/equiv.tcl
 export REPAIR_HOOK = tools/repair_hook.tcl
 $(LAYOUT)/cts.inputs $(LAYOUT)/global_route.inputs $(LAYOUT)/eco.inputs: tools/repair_hook.tcl
 
+# the router's timer settings for the hand-off timing models
+export VIEWS_HOOK = tools/views_hook.tcl
+
 # design
 TOP ?= hohoe_ptw
 DESIGN_JSON ?= design.json
