@@ -199,7 +199,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS ?= checks checks-bad clock-report clock-report-bad check-floorplan check-floorplan-bad \
     outline-derivation outline-derivation-bad \
     rc-check rc-check-bad margin-check margin-check-bad views views-check views-check-bad views-timing \
-    views-timing-bad walker-check walker-check-bad
+    views-timing-bad walker-check walker-check-bad drc-rest drc-rest-bad
 
 signoff:
 	@$(MAKE) --no-print-directory finish final-picture || { echo "signoff: the layout did not build"; exit 1; }

@@ -34,3 +34,49 @@ drc-windows-bad:
 	@grep -v '^SIGNOFF ' $(DRC_WINDOWS_DIR)/seed_1.log > $(DRC_WINDOWS_DIR)_bad/seed_1.log
 	@$(PYTHON_EXE) scripts/drc_windows.py $(DRC_WINDOWS_DIR)_bad; status=$$?; \
 	test $$status -eq 2 || { echo "drc-windows-bad: the reader ended with $$status"; exit 1; }
+
+# The draw never reaches windows with few or no cells, such as those over the memories. The flow's deck
+# then runs on each window that no run drew, and markers in rules that the runs judged fail the check.
+DRC_DECK ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_REST_JOBS ?= 8
+DRC_REST_DIR = $(BUILD)/drc_rest
+DRC_RUN ?= $(BUILD)/signoff/hohoe_ptw $(BUILD)/signoff.log
+# a window over a memory, clear of M1 to M4
+DRC_BAD_WINDOW ?= c05r09
+
+.PHONY: drc-rest drc-rest-bad drc-windows-rest
+
+# the windows that the last whole sign-off run did not draw
+drc-rest:
+	@test -f $(LAYOUT)/final.gds || { echo "drc-rest: no $(LAYOUT)/final.gds"; exit 1; }
+	@rm -rf $(DRC_REST_DIR) && mkdir -p $(DRC_REST_DIR)
+	@$(PYTHON_EXE) scripts/drc_windows.py --run $(DRC_RUN) --drawn $(DRC_REST_DIR)/drawn.json \
+	    > $(DRC_REST_DIR)/draws.log; status=$$?; tail -1 $(DRC_REST_DIR)/draws.log; test $$status -ne 2
+	$(PYTHON_EXE) scripts/drc_rest.py --drawn $(DRC_REST_DIR)/drawn.json --gds $(LAYOUT)/final.gds --deck $(DRC_DECK) \
+	    --out $(DRC_REST_DIR)/windows --jobs $(DRC_REST_JOBS) 2>&1 | tee $(DRC_REST_DIR)/check.log
+
+# the windows that no seed of make drc-windows drew
+drc-windows-rest:
+	@rm -rf $(DRC_WINDOWS_DIR)_rest && mkdir -p $(DRC_WINDOWS_DIR)_rest
+	@$(PYTHON_EXE) scripts/drc_windows.py $(DRC_WINDOWS_DIR) --drawn $(DRC_WINDOWS_DIR)_rest/drawn.json \
+	    > $(DRC_WINDOWS_DIR)_rest/draws.log; status=$$?; tail -1 $(DRC_WINDOWS_DIR)_rest/draws.log; test $$status -ne 2
+	$(PYTHON_EXE) scripts/drc_rest.py --drawn $(DRC_WINDOWS_DIR)_rest/drawn.json --gds $(LAYOUT)/final.gds \
+	    --deck $(DRC_DECK) --out $(DRC_WINDOWS_DIR)_rest/windows --jobs $(DRC_REST_JOBS) 2>&1 \
+	    | tee $(DRC_WINDOWS_DIR)_rest/check.log
+
+# a 10 nm M2 wire over a memory must fail there, in M2 rules alone
+drc-rest-bad:
+	@test -f $(DRC_REST_DIR)/drawn.json || { echo "drc-rest-bad: run make drc-rest first"; exit 1; }
+	@rm -rf $(DRC_REST_DIR)_bad && mkdir -p $(DRC_REST_DIR)_bad
+	@box=$$($(PYTHON_EXE) -c 'import json, sys; sys.path.insert(0, "scripts"); import drc_rest; \
+	    print(*drc_rest.window_box(json.load(open("$(DRC_REST_DIR)/drawn.json")), "$(DRC_BAD_WINDOW)"))') && \
+	$(PYTHON_EXE) tests/cases/gds_narrow_wire.py $(LAYOUT)/final.gds $$box $(DRC_REST_DIR)_bad/final.gds
+	@$(PYTHON_EXE) scripts/drc_rest.py --drawn $(DRC_REST_DIR)/drawn.json --gds $(DRC_REST_DIR)_bad/final.gds \
+	    --deck $(DRC_DECK) --out $(DRC_REST_DIR)_bad/windows --windows $(DRC_BAD_WINDOW) > $(DRC_REST_DIR)_bad/check.log 2>&1; \
+	status=$$?; grep -E '^(judged|drc_rest: FAIL)' $(DRC_REST_DIR)_bad/check.log; \
+	test $$status -eq 1 || { echo "drc-rest-bad: the check ended with $$status, see $(DRC_REST_DIR)_bad/check.log"; exit 1; }; \
+	grep -q '^judged: $(DRC_BAD_WINDOW) M2\.W\.1 ' $(DRC_REST_DIR)_bad/check.log || \
+	    { echo "drc-rest-bad: no M2.W.1 marker in $(DRC_BAD_WINDOW)"; exit 1; }; \
+	! grep '^judged: ' $(DRC_REST_DIR)_bad/check.log | grep -v '^judged: $(DRC_BAD_WINDOW) M2\.' || \
+	    { echo "drc-rest-bad: failed for another reason"; exit 1; }; \
+	echo "drc-rest-bad: the check failed on the narrow M2 wire in $(DRC_BAD_WINDOW) alone, as it must"
