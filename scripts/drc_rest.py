@@ -14,9 +14,9 @@ import klayout.db as kdb
 # shapes that touch a window and its halo are kept whole, as in the sign-off command's clips
 HALO_UM = 1.0
 DECK_TIMEOUT_S = 3600
-# Rules whose reach passes the halo see shapes cut off at the clip's edge. Their markers are printed and
-# counted, and not judged here.
-BEYOND_HALO = {"ACTIVE.LUP.1": "30 um from a device to a tap"}
+# Rules whose reach passes the halo see shapes cut off at the clip's edge. With a smaller halo their
+# markers are printed and counted, and not judged.
+REACH_UM = {"ACTIVE.LUP.1": 30.0}
 NUMBER_PAIR = re.compile(r"(-?[0-9.]+(?:e-?[0-9]+)?),(-?[0-9.]+(?:e-?[0-9]+)?)")
 WINDOW_NAME = re.compile(r"^c(\d{2})r(\d{2})$")
 
@@ -46,7 +46,7 @@ def window_box(draws, name):
     return [left + column * width, bottom + row * height, left + (column + 1) * width, bottom + (row + 1) * height]
 
 
-def write_clips(gds, boxes, out):
+def write_clips(gds, boxes, out, halo):
     layout = kdb.Layout()
     layout.read(gds)
     tops = layout.top_cells()
@@ -54,7 +54,7 @@ def write_clips(gds, boxes, out):
         raise CheckError(f"{gds}: {len(tops)} top cells")
     top = tops[0]
     for name, box in boxes.items():
-        search = kdb.DBox(box[0] - HALO_UM, box[1] - HALO_UM, box[2] + HALO_UM, box[3] + HALO_UM)
+        search = kdb.DBox(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
         search = search.to_itype(layout.dbu)
         clip = kdb.Layout()
         clip.dbu = layout.dbu
@@ -133,6 +133,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--windows", help="these windows alone, by name (c05r09), drawn or not")
+    parser.add_argument("--halo", type=float, default=HALO_UM, help="um around each window, 1 by default")
     arguments = parser.parse_args()
 
     try:
@@ -154,7 +155,7 @@ def main():
         os.makedirs(arguments.out, exist_ok=True)
         print(f"drc_rest: {len(names)} windows, {len(draws['drawn'])} drawn by the sign-off runs")
         if boxes:
-            write_clips(arguments.gds, boxes, arguments.out)
+            write_clips(arguments.gds, boxes, arguments.out, arguments.halo)
     except (CheckError, OSError, ValueError) as error:
         print(f"drc_rest: FAIL, {error}")
         sys.exit(2)
@@ -178,7 +179,7 @@ def main():
             for rule, places in sorted(markers.items()):
                 if rule in unjudged:
                     counted[rule] = counted.get(rule, 0) + len(places)
-                elif rule in BEYOND_HALO:
+                elif REACH_UM.get(rule, 0) > arguments.halo:
                     beyond[rule] = beyond.get(rule, 0) + len(places)
                 else:
                     judged.extend((name, rule, place) for place in places)
@@ -189,7 +190,7 @@ def main():
     for rule, count in sorted(counted.items()):
         print(f"not judged: {rule} {count}")
     for rule, count in sorted(beyond.items()):
-        print(f"beyond the halo, not judged: {rule} {count} ({BEYOND_HALO[rule]})")
+        print(f"beyond the halo, not judged: {rule} {count} (reach {REACH_UM[rule]:g} um, halo {arguments.halo:g} um)")
     for name, rule, place in judged:
         print(f"judged: {name} {rule} at ({place[0]:.3f}, {place[1]:.3f}) to ({place[2]:.3f}, {place[3]:.3f}) um")
     summary = (f"{len(names)} windows, {sum(counted.values())} markers in {len(counted)} rules that the sign-off "

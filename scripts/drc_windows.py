@@ -69,6 +69,28 @@ def window_of(path, die, vias, grid):
     return window_name(column, row)
 
 
+def window_cells(def_path, grid, die):
+    # standard cells of each window by their origin, from the layout's DEF
+    columns, rows, width, height = grid
+    with open(def_path) as handle:
+        text = handle.read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    start = text.find("\nCOMPONENTS ")
+    end = text.find("END COMPONENTS", start)
+    if not units or start < 0 or end < 0:
+        raise RecordError(f"{def_path}: no units or no components")
+    cells = {}
+    for master, x, y in re.findall(r"^\s*- \S+ (\S+).*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
+                                   text[start:end], re.M | re.S):
+        if master.startswith(("TAPCELL", "FILLER", "DECAP")) or "fakeram" in master:
+            continue
+        column = int((int(x) / int(units.group(1)) - die[0]) // width)
+        row = int((int(y) / int(units.group(1)) - die[1]) // height)
+        name = window_name(min(column, columns - 1), min(row, rows - 1))
+        cells[name] = cells.get(name, 0) + 1
+    return cells
+
+
 def clip_places(drc_folder, numbers, cache_path):
     # places are kept beside the run and taken again only while each clip keeps its size and date
     try:
@@ -192,6 +214,8 @@ def main():
     parser.add_argument("--covered", action="store_true",
                         help="print nothing; exit 0 once every window is drawn, 3 before, 2 on a broken record")
     parser.add_argument("--drawn", metavar="JSON", help="write the windows drawn and the rules not judged")
+    parser.add_argument("--def", dest="def_path", metavar="DEF",
+                        help="the layout's DEF, to give the draws by the windows' standard cells")
     arguments = parser.parse_args()
     if (arguments.folder is None) == (arguments.run is None):
         parser.error("give either a folder of seeds or --run")
@@ -267,6 +291,22 @@ def main():
              if window_name(column, row) not in seen]
     if never:
         print(f"never drawn: {' '.join(never)}")
+    if arguments.def_path:
+        try:
+            cells = window_cells(arguments.def_path, first["grid"], first["die_box"])
+        except (RecordError, OSError) as error:
+            print(f"drc_windows: FAIL, {error}")
+            sys.exit(2)
+        print("draws by the window's standard cells")
+        bands = ((0, 0), (1, 49), (50, 99), (100, 199), (200, 299), (300, 10 ** 6))
+        for low, high in bands:
+            names = [window_name(column, row) for row in range(rows_count) for column in range(columns)
+                     if low <= cells.get(window_name(column, row), 0) <= high]
+            if names:
+                draws = [len(seen.get(name, [])) for name in names]
+                label = f"{low}" if low == high else (f"{low} and more" if high >= 10 ** 6 else f"{low} to {high}")
+                print(f"  {label:>12} cells: {len(names):3d} windows, {sum(draws) / len(names):5.2f} draws a window, "
+                      f"{draws.count(0):3d} never drawn")
 
     count = f"{len(labels)} run{'s' if len(labels) != 1 else ''}"
     if judged or any(run["failed"] for run in runs.values()):
