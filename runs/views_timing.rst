@@ -43,66 +43,75 @@ keep the tree's slew at the reset registers, because the recovery time depends o
 Result
 ------
 
-On the release 1.0 layout (closure build 7, the layout of the release run of f1917fb) ``make
-views-timing`` misses the bound at 82 comparisons, 34 at SS, 26 at TT and 22 at FF, all at L1, register
-port and AXI inputs. Every miss is on the safe side, with the model's slack smaller than the flat slack.
-The through-bus, the scan ports, the resets and every clock-to-output stay within 0.8 ps. Differences
-are model less flat, in ps, out of 17,262 comparisons.
+On the release 1.0 layout (closure build 7, byte for byte the layout of the release runs of f1917fb and
+cadc93e) the models of release 1.0 missed the bound at 82 comparisons, 34 at SS, 26 at TT and 22 at FF,
+all at L1, register port and AXI inputs and all on the safe side. The models of release 1.1 miss it
+nowhere. Differences are model less flat, in ps, out of 17,262 comparisons.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - SS
-     - TT
-     - FF
-     - Over the bound (SS, TT, FF)
+     - Release 1.0, worst over SS, TT, FF
+     - Over the bound
+     - Release 1.1, worst over SS, TT, FF
+     - Over the bound
    * - L1 ports
-     - -18.39 (``l1_0_req_vpn[17]`` hold)
-     - -13.16 (``l1_0_req_vpn[27]`` hold)
-     - -9.87 (``l1_0_req_vpn[17]`` hold)
-     - 26, 18, 15
+     - -18.39 (``l1_0_req_vpn[17]`` hold, SS)
+     - 59
+     - -0.65 (``l1_0_rsp_tag[0]`` setup, SS)
+     - 0
    * - register port
-     - -18.47 (``reg_wdata[5]`` hold)
-     - -13.16 (``reg_wdata[5]`` hold)
-     - -9.68 (``reg_wdata[5]`` hold)
-     - 6, 6, 5
+     - -18.47 (``reg_wdata[5]`` hold, SS)
+     - 17
+     - -0.35 (``reg_rdata[3]`` setup, TT)
+     - 0
    * - AXI
-     - -9.80 (``axi_rid[2]`` setup)
-     - -7.03 (``axi_rid[4]`` setup)
-     - -5.32 (``axi_rid[4]`` setup)
-     - 2, 2, 2
+     - -9.80 (``axi_rid[2]`` setup, SS)
+     - 6
+     - -0.43 (``axi_araddr[10]`` hold, SS)
+     - 0
    * - through-bus in
-     - -0.21 (``bus_in[308]`` setup)
-     - -0.15 (``bus_in[325]`` hold)
-     - +0.10 (``bus_in[391]`` setup)
-     - 0, 0, 0
+     - -0.21 (``bus_in[308]`` setup, SS)
+     - 0
+     - -0.21 (``bus_in[308]`` setup, SS)
+     - 0
    * - through-bus out
-     - -0.63 (``bus_out[172]`` setup)
-     - -0.55 (``bus_out[172]`` setup)
-     - -0.37 (``bus_out[334]`` setup)
-     - 0, 0, 0
+     - +0.63 (``bus_out[172]`` late clock-to-output, SS)
+     - 0
+     - +0.63 (``bus_out[172]`` late clock-to-output, SS)
+     - 0
    * - scan
-     - -0.72 (``scan_out[0]`` setup)
-     - -0.52 (``scan_out[2]`` setup)
-     - -0.50 (``scan_out[2]`` setup)
-     - 0, 0, 0
+     - -0.72 (``scan_out[0]`` setup, SS)
+     - 0
+     - -0.72 (``scan_out[0]`` setup, SS)
+     - 0
    * - resets
-     - +0.68 (``core_rst_n`` setup)
-     - +0.72 (``core_rst_n`` setup)
-     - +0.37 (``core_rst_n`` setup)
-     - 0, 0, 0
+     - +0.72 (``core_rst_n`` setup, TT)
+     - 0
+     - +0.72 (``core_rst_n`` setup, TT)
+     - 0
 
-An earlier layout (finish stage of 20 December, die 198.504 x 133.920 um) gave 113 misses and the same
-pattern, up to -17.92 ps at ``l1_1_req_vpn[12]``.
+The misses came from the two timers. The models are written by the layout tool's timer, which by default
+times two inputs of a gate that carry one net as switching together, where OpenSTA takes each input on
+its own arc. About 10,800 cells of the routed netlist have one net on two inputs. On the hold path of
+``reg_wdata[5]`` the AO32x1_ASAP7_75t_R from A2 to Y, with A2 and A3 joined, took 34.4 ps in the layout
+tool and 52.3 ps in OpenSTA, 17.9 ps of the 18.5 ps in the table, and the layout tool's own flat timing
+agreed with the model within 0.53 ps at every port. The model sessions now set the layout tool's timer to
+take each input alone (tools/views_hook.tcl). A trial at all three corners with that setting gave the
+figures of release 1.1 above, and ``make views`` then wrote the same models byte for byte::
 
-The misses at the L1, register and AXI inputs come from the two timers, not from the model's
-construction. The models are written by the layout tool's timer, and in a trial at SS that timer's own
-flat timing of the same netlist, SPEF and budgets agreed with the model within 0.53 ps at every port.
-OpenSTA gives other delays on some cells with state-dependent arcs. On the hold path of
-``l1_1_req_vpn[12]`` the AO32x1_ASAP7_75t_R from A1 to Y takes 33.1 ps in the layout tool and 49.0 ps
-in OpenSTA, 15.9 ps of the 17.9 ps in the table. The layout tool appears to take the worst of the
-state-dependent arcs and OpenSTA the cell's default arc.
+    worst: model ss L1 ports: -0.65 ps at l1_0_rsp_tag[0] setup (flat 199.02, model 198.38, bound 5.00), 0 over the bound
+    worst: model ss AXI: -0.43 ps at axi_araddr[10] hold (flat 180.23, model 179.80, bound 5.00), 0 over the bound
+    worst: model ff L1 ports: +0.52 ps at l1_0_rsp_ppn[6] clock-to-output late (flat 278.91, model 279.43, bound 5.58), 0 over the bound
+    views_timing: 0 failures, table in build/views/timing/differences_model.csv
+
+The setting changed no clock-to-output of the comparison and no clock-tree figure of ``make views-check``.
+It moved the model's setup slack at 454 comparisons (up to 12.4 ps) and its hold slack at 649 (up to
+18.5 ps), and the setup and hold of ``l1_0_req_valid`` and ``reg_req`` among the figures of ``make
+views-check`` by 0.1 to 1.1 ps.
+The router's layout stages keep their default, so their own timing of such gates differs from the
+sign-off command's; the sign-off figures are the command's.
 
 Changes on the way
 ------------------
@@ -132,6 +141,10 @@ Changes on the way
      - OpenSTA writes one clock-to-output arc an output, from the latest path, so the earliest one is
        lost. In a session that had timed a path before writing, its clock-to-output also grew by 46 ps.
        Not taken.
+   * - models timed with inputs one by one
+     - every comparison within 0.8 ps
+     - The layout tool's timer took inputs that carry one net as switching together. The model sessions
+       now time each input alone, as OpenSTA does (release 1.1).
    * - models from the hand-off constraints
      - as in the result above
      - The models are written from the self-contained hand-off constraints rather than from a copy that
@@ -141,18 +154,19 @@ Checks and commands
 -------------------
 
 The figures of the result come from the release 1.0 layout in the main build (closure build 7), whose
-final.def is byte for byte the release run's. The changes on the way were found on the earlier layout.
+final.def is byte for byte that of both release runs. The changes on the way were found on the earlier
+layout.
 
 .. code-block:: text
 
    make views THREADS=4
    make views-check views-check-bad THREADS=4
-   make views-timing THREADS=4        # fails, 82 differences over the bound
-   make views-timing-bad THREADS=4
+   make views-timing THREADS=8        # release 1.0 models: 82 differences over the bound; release 1.1: none
+   make views-timing-bad THREADS=8
 
 ``make views-timing-bad`` shifts the clock-to-output of ``bus_out[0]`` in the SS model by 20 ps
 (``tests/cases/liberty_shifted_arc.py``) and passes only when the comparison fails on that port and adds
-no other failure. On the release 1.0 layout it added four failures, all at ``bus_out[0]``: setup
+no other failure. With the models of release 1.1 it added four failures, all at ``bus_out[0]``: setup
 -21.2 ps, hold +18.9 ps, latest clock-to-output +21.2 ps and earliest +18.9 ps.
 
 Not checked
