@@ -41,10 +41,18 @@ DRC_DECK ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_REST_JOBS ?= 8
 DRC_REST_DIR = $(BUILD)/drc_rest
 DRC_RUN ?= $(BUILD)/signoff/hohoe_ptw $(BUILD)/signoff.log
+# One run draws too few windows to meet every rule that the check leaves unjudged, so the rules of the
+# seeds' runs on the release layout are added (make drc-unjudged-rules writes them).
+DRC_UNJUDGED = scripts/drc_unjudged_rules.txt
 # a window over a memory, clear of M1 to M4
 DRC_BAD_WINDOW ?= c05r09
 
-.PHONY: drc-rest drc-rest-bad drc-windows-rest
+.PHONY: drc-rest drc-rest-bad drc-windows-rest drc-unjudged-rules
+
+# the rules that the seeds' runs left unjudged
+drc-unjudged-rules:
+	@$(PYTHON_EXE) scripts/drc_windows.py $(DRC_WINDOWS_DIR) --rules $(DRC_UNJUDGED) > $(DRC_WINDOWS_DIR)/rules.log; \
+	status=$$?; tail -1 $(DRC_WINDOWS_DIR)/rules.log; test $$status -ne 2
 
 # the windows that the last whole sign-off run did not draw
 drc-rest:
@@ -53,7 +61,7 @@ drc-rest:
 	@$(PYTHON_EXE) scripts/drc_windows.py --run $(DRC_RUN) --drawn $(DRC_REST_DIR)/drawn.json \
 	    > $(DRC_REST_DIR)/draws.log; status=$$?; tail -1 $(DRC_REST_DIR)/draws.log; test $$status -ne 2
 	$(PYTHON_EXE) scripts/drc_rest.py --drawn $(DRC_REST_DIR)/drawn.json --gds $(LAYOUT)/final.gds --deck $(DRC_DECK) \
-	    --out $(DRC_REST_DIR)/windows --jobs $(DRC_REST_JOBS) 2>&1 | tee $(DRC_REST_DIR)/check.log
+	    --unjudged $(DRC_UNJUDGED) --out $(DRC_REST_DIR)/windows --jobs $(DRC_REST_JOBS) 2>&1 | tee $(DRC_REST_DIR)/check.log
 
 # the windows that no seed of make drc-windows drew
 drc-windows-rest:
@@ -61,7 +69,7 @@ drc-windows-rest:
 	@$(PYTHON_EXE) scripts/drc_windows.py $(DRC_WINDOWS_DIR) --drawn $(DRC_WINDOWS_DIR)_rest/drawn.json \
 	    > $(DRC_WINDOWS_DIR)_rest/draws.log; status=$$?; tail -1 $(DRC_WINDOWS_DIR)_rest/draws.log; test $$status -ne 2
 	$(PYTHON_EXE) scripts/drc_rest.py --drawn $(DRC_WINDOWS_DIR)_rest/drawn.json --gds $(LAYOUT)/final.gds \
-	    --deck $(DRC_DECK) --out $(DRC_WINDOWS_DIR)_rest/windows --jobs $(DRC_REST_JOBS) 2>&1 \
+	    --deck $(DRC_DECK) --unjudged $(DRC_UNJUDGED) --out $(DRC_WINDOWS_DIR)_rest/windows --jobs $(DRC_REST_JOBS) 2>&1 \
 	    | tee $(DRC_WINDOWS_DIR)_rest/check.log
 
 # a 10 nm M2 wire over a memory must fail there, in M2 rules alone
@@ -72,7 +80,7 @@ drc-rest-bad:
 	    print(*drc_rest.window_box(json.load(open("$(DRC_REST_DIR)/drawn.json")), "$(DRC_BAD_WINDOW)"))') && \
 	$(PYTHON_EXE) tests/cases/gds_narrow_wire.py $(LAYOUT)/final.gds $$box $(DRC_REST_DIR)_bad/final.gds
 	@$(PYTHON_EXE) scripts/drc_rest.py --drawn $(DRC_REST_DIR)/drawn.json --gds $(DRC_REST_DIR)_bad/final.gds \
-	    --deck $(DRC_DECK) --out $(DRC_REST_DIR)_bad/windows --windows $(DRC_BAD_WINDOW) > $(DRC_REST_DIR)_bad/check.log 2>&1; \
+	    --deck $(DRC_DECK) --unjudged $(DRC_UNJUDGED) --out $(DRC_REST_DIR)_bad/windows --windows $(DRC_BAD_WINDOW) > $(DRC_REST_DIR)_bad/check.log 2>&1; \
 	status=$$?; grep -E '^(judged|drc_rest: FAIL)' $(DRC_REST_DIR)_bad/check.log; \
 	test $$status -eq 1 || { echo "drc-rest-bad: the check ended with $$status, see $(DRC_REST_DIR)_bad/check.log"; exit 1; }; \
 	grep -q '^judged: $(DRC_BAD_WINDOW) M2\.W\.1 ' $(DRC_REST_DIR)_bad/check.log || \

@@ -133,6 +133,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--windows", help="these windows alone, by name (c05r09), drawn or not")
+    parser.add_argument("--unjudged", metavar="FILE",
+                        help="more rules that sign-off runs left unjudged, one a line, as drc_windows.py --rules writes")
     parser.add_argument("--halo", type=float, default=HALO_UM, help="um around each window, 1 by default")
     arguments = parser.parse_args()
 
@@ -142,6 +144,10 @@ def main():
         for key in ("gds_sha256", "die", "columns", "rows", "drawn", "unjudged_rules"):
             if key not in draws:
                 raise CheckError(f"{arguments.drawn}: no {key}")
+        unjudged = set(draws["unjudged_rules"])
+        if arguments.unjudged:
+            with open(arguments.unjudged) as handle:
+                unjudged |= {line.strip() for line in handle if line.strip() and not line.startswith("#")}
         if not os.path.isfile(arguments.deck):
             raise CheckError(f"{arguments.deck}: no deck")
         if arguments.windows is None and file_sha256(arguments.gds) != draws["gds_sha256"]:
@@ -169,7 +175,6 @@ def main():
         print(f"drc_rest: FAIL, the deck did not finish on {len(errors)} of {len(names)} windows")
         sys.exit(2)
 
-    unjudged = set(draws["unjudged_rules"])
     counted = {}
     beyond = {}
     judged = []
