@@ -1,7 +1,7 @@
 Hohoe-PTW integration
 =====================
 
-Hohoe-PTW is hardened as one level, ``hohoe_ptw``, and the chip places eight copies. Each copy serves four L1 TLBs and one AXI4 read port, and carries the neighbouring L2 slice's 576-bit read-return bus from its west edge to its east edge. The function of every port is given in the interface specification, and the floorplan, budgets and margins are derived in the specification. Figures in this note come from the release run of commit f1917fb, release 1.0, and from ``make views``, ``make views-check`` and ``make views-timing`` on its layout, unless another run is named.
+Hohoe-PTW is hardened as one level, ``hohoe_ptw``, and the chip places eight copies. Each copy serves four L1 TLBs and one AXI4 read port, and carries the neighbouring L2 slice's 576-bit read-return bus from its west edge to its east edge. The function of every port is given in the interface specification, and the floorplan, budgets and margins are derived in the specification. Figures in this note come from the release run of commit cadc93e, release 1.1, and from ``make views``, ``make views-check`` and ``make views-timing`` on its layout, unless another run is named. Its layout is byte for byte that of release 1.0 (commit f1917fb), and only the timing models differ.
 
 Ports
 -----
@@ -352,6 +352,8 @@ Timing models
 
 Each model is written in a session of its own, with only that corner's cell libraries loaded, from the routed database with the extracted parasitics of ``hohoe_ptw.spef``, the functional constraints of ``hohoe_ptw.sdc`` and propagated clocks. A model written with several corners loaded can carry the slow corner's clock-to-output into the fast view, which hides hold misses at the top. The extraction uses the kit's rules and the kit's via resistances, as the detailed route and ECO stages do.
 
+The layout tool's timer writes the models. By default it times two inputs of a gate that carry one net as switching together, and OpenSTA times each input on its own arc. About 10,800 cells of the block have one net on two inputs (AO32x1 with A2 and A3 joined, for example), and on some of them the two timers differ by up to 18 ps. The models are therefore written with the layout tool's timer set to take each input alone, as OpenSTA does at the top.
+
 The models contain the block's clock insertion delay. Every clock-to-output arc counts from the edge at the block's clock pin and includes the delay of the block's tree, and every setup and hold arc is taken against the clock at the block's registers. The tree itself appears as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``core_clk`` and ``cfg_clk``. The top must propagate its clocks up to the block's pins. With an ideal clock at the pin, OpenSTA takes the block's insertion out of every arc, and in the release run's FF model ``l1_0_rsp_valid`` then reads 89.3 ps instead of 227.2 ps. The top's clock tree must reach the block's clock pins earlier than its own registers by about the block's mean insertion (see the figures below), or the budgets do not hold.
 
 The models carry no driving cell, and the top times its own drivers into the block's pins. The block's constraints drive the inputs through BUFx4_ASAP7_75t_R and the clocks through BUFx8_ASAP7_75t_R to stand for the top's cells. A model writer can count the clock port's driver into every arc, so the models are written from constraints without these lines. In a trial on the release run's layout, the SS model written from the hand-off constraints with the two driver lines added was identical byte for byte to the released one, although the drivers delayed the clock at the reference register by 16 to 18 ps in that session. The layout tool's writer therefore does not count them, but the rule stands for any other writer.
@@ -383,7 +385,7 @@ The exceptions between ``core_clk`` and ``cfg_clk`` name clocks on both sides an
      - 0.77 V
      - the kit's FF libraries
 
-The block's sign-off times setup and hold at all three corners, and the top does the same with the view of each corner. A top path that meets its budget against the top's mean register arrival meets the models once the two trees are balanced. As an example at SS, an L1 input that arrives at the end of its budget, 640 ps after the reference arrival of 195.2 ps, comes 236.0 ps before the setup requirement of ``l1_0_req_valid`` in the model (1176 ps less 35 ps of uncertainty and 69.8 ps of setup, counted from the pin). Flat timing gives 236.7 ps of slack on the same input.
+The block's sign-off times setup and hold at all three corners, and the top does the same with the view of each corner. A top path that meets its budget against the top's mean register arrival meets the models once the two trees are balanced. As an example at SS, an L1 input that arrives at the end of its budget, 640 ps after the reference arrival of 195.2 ps, comes 236.5 ps before the setup requirement of ``l1_0_req_valid`` in the model (1176 ps less 35 ps of uncertainty and 69.3 ps of setup, counted from the pin). Flat timing gives 236.7 ps of slack on the same input.
 
 Figures
 ~~~~~~~
@@ -394,7 +396,7 @@ The reference arrival is that of the budget reference register, midway between e
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (ps), release run
+   * - Figure (ps), release 1.1 run
      - SS
      - TT
      - FF
@@ -419,9 +421,9 @@ The reference arrival is that of the budget reference register, midway between e
      - 270.4 to 294.4
      - 210.8 to 227.2
    * - ``l1_0_req_valid`` setup, hold
-     - 69.8, 121.7
-     - 40.5, 94.0
-     - 28.2, 82.3
+     - 69.3, 121.1
+     - 40.2, 93.5
+     - 28.0, 82.2
    * - ``axi_arvalid`` clock-to-output, early to late
      - 389.4 to 429.0
      - 279.0 to 301.7
@@ -443,17 +445,17 @@ The reference arrival is that of the budget reference register, midway between e
      - 172.5 to 184.2
      - 129.4 to 136.4
    * - ``reg_req`` setup, hold
-     - 354.7, -21.9
-     - 236.8, -11.7
-     - 170.8, -6.0
+     - 354.4, -23.0
+     - 236.5, -12.6
+     - 170.6, -6.3
    * - Latest clock-to-output
      - 546.5 (``bus_out[172]``)
      - 385.6 (``bus_out[172]``)
      - 292.8 (``bus_out[172]``)
    * - Largest setup (``reg_req``, cfg_clk)
-     - 354.7
-     - 236.8
-     - 170.8
+     - 354.4
+     - 236.5
+     - 170.6
    * - Largest hold
      - 155.3
      - 119.0
@@ -474,7 +476,7 @@ A difference may be at most 5 ps or 2% of the arc, whichever is larger. The arc 
 
 The reset ports have no arc against the clock pin that could meet the bound, since their bound ignores the clock latency. Their arcs written with ideal clocks, as described under Timing models, make the chip's maximum delay of 1176 ps on the resets hold on the model as it does flat.
 
-In the release run the comparison keeps every output, the through-bus, the scan ports and the resets within 0.8 ps of flat timing, well inside the bound. It misses the bound at 82 comparisons, 34 at SS, 26 at TT and 22 at FF, all at L1, register port and AXI inputs. At every miss the model's slack is below the flat slack. The largest is 18.5 ps, on the hold of ``reg_wdata[5]`` at SS, and the largest at an L1 port is 18.4 ps, on the hold of ``l1_0_req_vpn[17]`` at SS. Differences below are model less flat, in ps.
+With the models of release 1.1 every comparison is within 0.8 ps, against a bound of at least 5 ps. The largest differences are on setup at the scan and L1 outputs, where the model reads up to 0.72 ps less slack than flat timing. Differences below are model less flat, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -486,20 +488,20 @@ In the release run the comparison keeps every output, the through-bus, the scan 
      - FF
      - Over the bound (SS, TT, FF)
    * - L1 ports
-     - -18.39 (``l1_0_req_vpn[17]`` hold)
-     - -13.16 (``l1_0_req_vpn[27]`` hold)
-     - -9.87 (``l1_0_req_vpn[17]`` hold)
-     - 26, 18, 15
+     - -0.65 (``l1_0_rsp_tag[0]`` setup)
+     - -0.63 (``l1_0_rsp_tag[2]`` setup)
+     - +0.52 (``l1_0_rsp_ppn[6]`` late clock-to-output)
+     - 0, 0, 0
    * - register port
-     - -18.47 (``reg_wdata[5]`` hold)
-     - -13.16 (``reg_wdata[5]`` hold)
-     - -9.68 (``reg_wdata[5]`` hold)
-     - 6, 6, 5
+     - -0.26 (``reg_rdata[5]`` setup)
+     - -0.35 (``reg_rdata[3]`` setup)
+     - -0.21 (``reg_rdata[27]`` setup)
+     - 0, 0, 0
    * - AXI
-     - -9.80 (``axi_rid[2]`` setup)
-     - -7.03 (``axi_rid[4]`` setup)
-     - -5.32 (``axi_rid[4]`` setup)
-     - 2, 2, 2
+     - -0.43 (``axi_araddr[10]`` hold)
+     - -0.42 (``axi_rready`` setup)
+     - +0.41 (``axi_rready`` late clock-to-output)
+     - 0, 0, 0
    * - through-bus in
      - -0.21 (``bus_in[308]`` setup)
      - -0.15 (``bus_in[325]`` hold)
@@ -521,9 +523,7 @@ In the release run the comparison keeps every output, the through-bus, the scan 
      - +0.37 (``core_rst_n`` setup)
      - 0, 0, 0
 
-The misses come from the two timers and not from the way the model is built. The models are written by the layout tool's timer, and OpenSTA takes other delays on some cells with state-dependent arcs. In a trial on the release run's layout at SS, the layout tool's own flat timing of the netlist, SPEF and budgets gave the model's hold slack to within 0.01 ps at ``reg_wdata[5]`` (68.71 ps) and ``l1_0_req_vpn[17]`` (61.81 ps). On the hold path of ``reg_wdata[5]`` the AO32x1_ASAP7_75t_R from A2 to Y takes 34.4 ps in the layout tool and 52.3 ps in OpenSTA, 17.9 ps of the 18.5 ps in the table.
-
-At the L1, register port and AXI inputs the models are therefore pessimistic by up to 18.5 ps, and a top path that meets the models there also meets flat timing. A path that misses at one of these inputs by less than the table's difference must be timed flat before the top is changed for it. Flat timing with ``hohoe_ptw.v`` and ``hohoe_ptw.spef`` is the reference at every port, and at all other ports the models can be used as they stand.
+The models of release 1.0 were written with the layout tool's default, and missed the bound at 82 input comparisons (34 at SS, 26 at TT and 22 at FF), all with the model's slack below the flat slack, by up to 18.5 ps on the hold of ``reg_wdata[5]`` at SS. On that path the AO32x1_ASAP7_75t_R from A2 to Y took 34.4 ps in the layout tool, with A2 and A3 switching together, and 52.3 ps in OpenSTA. Release 1.0's models remain safe to use but are pessimistic at those inputs.
 
 OpenSTA's ``read_spef -path`` on the block's instance leaves the nets of the block's ports without parasitics. In a trial on the release run's layout at SS, the core_clk root net read with 2.3 fF of pin load and no wire, against 11.2 fF as the block's own top. The clock arrived 7.7 to 9.4 ps early at the reference register, and the clock-to-output of ``l1_0_rsp_valid``, ``reg_ack`` and ``bus_out[172]`` came out 11.4, 13.0 and 16.0 ps short. Flat timing of the top in OpenSTA must therefore take those nets from the top's own parasitics. ``make views-timing`` reads the block as its own top for this reason.
 
@@ -585,7 +585,7 @@ Checks
 
 ``make views-timing`` fails when a difference exceeds its bound. It also fails when a view or the budget reference is missing, when a session exits with an error, times out, does not finish or prints an error or a warning other than about the cell libraries, when a line of its report cannot be read, or when a port is timed in one view and not in the other.
 
-In the release run ``make views-check`` passed its 29 items. ``make views-timing`` failed on the 82 differences above, and it stays open as a pending item of the sign-off.
+In the release 1.1 run ``make views-check`` passed its 29 items and ``make views-timing`` passed.
 
 Each check is seen to fail on bad views. ``make views-check-bad`` writes three of them: an FF model whose outputs carry the SS model's clock-to-output (``tests/cases/liberty_slow_outputs.py``), an abstract with M8 and M9 closed over the outline and ``bus_in[7]`` moved by 0.096 um (``tests/cases/abstract_closed_top.py``), and functional constraints that read the sign-off command's procedures and give ``axi_rvalid`` a late input delay of 500 ps (``tests/cases/sdc_helper_kept.py``). It passes only when the check fails on exactly the seven items that these views break and on nothing else. In the release run it did: the corner order at 865 of 865 outputs, the open M8 and M9, the moved pin, one M8 obstruction not in the grid, the sourced file, the changed input delay against the flow's constraints, and one port off its budget. ``make views-timing-bad`` moves the clock-to-output of ``bus_out[0]`` in the SS model by 20 ps (``tests/cases/liberty_shifted_arc.py``), and passes only when the comparison adds a late clock-to-output failure at that port and none at any other. In the release run it added four failures, all at ``bus_out[0]``: setup -21.2 ps, hold +18.9 ps, latest clock-to-output +21.2 ps and earliest +18.9 ps.
 
@@ -593,6 +593,5 @@ Open points
 -----------
 
 - The models cover the functional mode only. The shift constraints are handed over, and no shift-mode model is written.
-- The models miss the bound against flat timing at 82 input comparisons, all pessimistic (see Timing model against flat timing). The comparison stays open as a pending item of the sign-off.
 - Routing of the chip over the block on M8 and M9 has not been tried, and neither has the way the chip's grid joins the M9 straps. The block's SPEF holds no coupling to wires that the top routes over it on M8.
 - The memories' cells in the GDS are empty, so the chip's GDS has no memory layout either.
