@@ -264,8 +264,23 @@ Views
 
 ``make views`` writes the hand-off views into build/views/ from final.odb and final.gds: the GDS, a LEF
 abstract, the routed netlist and its SPEF, one timing model a corner, each in a session of its own, and
-the constraints without their driving cells. ``make views-check`` reads them back. The views and their
-use are described in the integration note (Hohoe-PTW integration, Views for chip integration).
+the constraints without their driving cells. The model sessions set the router's timer to take each
+input of a gate on its own arc, as OpenSTA does at the top, through the hook named in ``VIEWS_HOOK``
+(tools/README.rst). ``make views-check`` reads the views back, and ``make views-timing`` compares the
+models with flat timing. The views and their use are described in the integration note (Hohoe-PTW
+integration, Views for chip integration).
+
+DRC windows
+~~~~~~~~~~~
+
+The sign-off command's DRC check runs the flow's KLayout deck on a fifth of the die's 280 windows of
+about 10 um, drawn by a seed. The draw favours windows with many cells and does not reach those over the
+memories. ``make drc-rest`` therefore reads which windows the last sign-off run drew, clips every other
+window from final.gds with a halo of 1 um, and runs the same deck on each clip. A marker that touches the
+window fails the check when its rule is one that the sign-off runs judge, that is, any rule other than
+those under which the runs' own markers stood unjudged. ACTIVE.LUP.1 reaches 30 um from a device to a
+tap, past the halo, so its markers in a clip are counted and not judged. ``make drc-windows`` runs further
+seeds of the command, and ``make drc-windows-rest`` runs the deck on the windows that none of them drew.
 
 Technology set-up
 -----------------
