@@ -23,12 +23,17 @@ Reading the draws
 
 The command does not record where the windows it drew lie. Its report gives their number in the note
 above, and its drc folder holds one GDS clip for each window (window0.gds to window55.gds, in drawing
-order) with the deck's marker database beside it. scripts/drc_windows.py therefore takes a print of each
-clip, the SHA-256 of the stream with its dates blanked, and counts a window as new when no earlier seed
-gave the same print. It fails when a run's log ends in no verdict, when its report, a clip or a marker
-database is missing or unreadable, when the runs read different GDS files, or when a judged rule has no
-place in drc/violations.txt. A judged marker is printed with its box in um. ``make drc-windows-bad``
-shows the reader failing on a run whose verdict line was removed.
+order) with the deck's marker database beside it. A clip holds every shape that touches its window,
+whole and in place. scripts/drc_windows.py lays the die's grid of 20 columns of 9.920 um and 14 rows of
+9.566 um, and names each clip's window (``c05r09`` is column 5 from the west, row 9 from the south) by
+the middle of its vias, which must lie within 1 um of that window. On the 1,008 clips of 18 seeds the
+vias reached at most 0.81 um past their window. An earlier version of the reader told windows apart by
+a hash of the clip, and both gave the same 234 windows.
+
+The reader fails when a run's log ends in no verdict, when its report, a clip or a marker database is
+missing or unreadable, when a clip lies in no one window, when the runs read different GDS files, or
+when a judged rule has no place in drc/violations.txt. A judged marker is printed with its box in um.
+``make drc-windows-bad`` shows the reader failing on a run whose verdict line was removed.
 
 Release 1.0 layout
 ------------------
@@ -183,14 +188,111 @@ because the reader found the later seeds still running, and the reader was then 
 No draw had a judged marker. Each run also counted 29,684 to 32,750 markers in 12 to 16 rules that stock
 blocks break, which are not judged. The union grows far more slowly than independent draws would make it:
 18 seeds drew 234 windows, where independent draws of 56 from 280 would leave about 5 undrawn, and the
-last six seeds added 1 to 5 new windows each. The draw favours some windows, and the remaining 46 may need
-many more seeds. On the layout of a9541d3 three seeds had drawn 127 windows, also with no judged marker.
+last six seeds added 1 to 5 new windows each. On the layout of a9541d3 three seeds had drawn 127 windows,
+also with no judged marker.
+
+Where the draw falls
+--------------------
+
+``scripts/drc_windows.py build/drc_windows --def build/layout/final.def`` maps the draws of the 18 seeds
+and counts each window's standard cells in the final DEF. Row 13 is the north edge and column 0 the west
+edge, and the memories stand in rows 7 to 12::
+
+    draws by window, row 0 at the south edge
+      r13  0  3  5  3  3  5  4  5  4  5  2  5  5  9  8  6  3  3  2  1
+      r12  5  2  2  5  6  3  3  2  5  5  7  7  8  4  5  8  7  5  2  1
+      r11  2  0  0  2  4  0  1  0  0  2  3  0  1  1  0  3  2  0  0  2
+      r10  2  0  0  1  0  1  0  0  0  3  6  0  5  2  0  5  1  0  0  2
+      r09  2  0  0  0  4  0  1  0  0  2  3  0  5  3  0  7  1  0  2  2
+      r08  2  0  0  1  5  0  1  3  0  3  6  0  1  0  0  6  3  0  2  3
+      r07  3  4  8  2  8  7  3  6  2  0  9  6  6  7  4  7  1  2  4  1
+      r06  3  4  6  8  9 10  7  6  5  5  4  4  6  7  6  8  5  4  3  5
+      r05  5  5  7  4  5  7  7  9  7  2  2  5  7  7  7  4  7  2  6  2
+      r04  1  4  4  5  7  6  6  3  2  4  3  1  4  5  7  9  5  2  2  3
+      r03  1  1  7  5  3  3  6  0  0  6  2  0  2  7  7  4  2  6  3  2
+      r02  6  3  6  4  7  9  5  1  1 10  0  0  3  8  8  6  3  8  6  3
+      r01  5  2  6  7  9  8  6  2  3  6  0  2  1  9  4 10  6  4  2  4
+      r00  0  1  7  6  4  7  1  2  5  3  3  4  3  1  5  4  1  2  2  0
+    draws by the window's standard cells
+                 0 cells:  28 windows,  0.04 draws a window,  27 never drawn
+           1 to 49 cells:  18 windows,  0.56 draws a window,  12 never drawn
+          50 to 99 cells:  15 windows,  1.27 draws a window,   4 never drawn
+        100 to 199 cells:  62 windows,  2.77 draws a window,   2 never drawn
+        200 to 299 cells:  91 windows,  4.30 draws a window,   1 never drawn
+      300 and more cells:  66 windows,  6.29 draws a window,   0 never drawn
+
+The draw follows the windows' standard cells. Of the 46 windows never drawn, 22 lie wholly over the
+memories and hold no cell at all, and the rest lie along the memories' edges, around the walk cache and
+at three corners of the die. A window without a cell was drawn once in 504 chances, so more seeds cannot
+cover the die in any time that a sign-off allows. The command cannot serve this item, which stands in
+signoff/pending as ``drc_windows`` with a reason that starts with 'tool:', and the deck is run on the
+remaining windows by the project's own check below.
+
+The deck on the remaining windows
+---------------------------------
+
+``make drc-windows-rest`` and ``make drc-rest`` run the flow's KLayout deck
+(``$FLOW_HOME/platforms/asap7/drc/asap7.lydrc``) on every window that the sign-off runs did not draw:
+after the seeds, and after the last whole sign-off run. scripts/drc_rest.py clips each window from
+final.gds with every shape that touches it or its 1 um halo, whole, as the command's clips are, and runs
+the deck on the clip. A marker that touches the window fails the check when its rule is not one that the
+sign-off runs left unjudged. Those rules are the runs' own, together with the 16 that the 18 seeds' runs
+left unjudged on the release layout (scripts/drc_unjudged_rules.txt, written by ``make
+drc-unjudged-rules``). Markers in the halo are left out, since shapes cut off at the clip's edge make
+them. ACTIVE.LUP.1 asks for a tap within 30 um of every device, farther than the halo reaches, so a
+window whose clip holds no tap shows it. Its markers are counted and not judged, unless the halo
+is wider than 30 um (``--halo``). The check fails when a clip has no shape, when the deck ends with an
+error, runs past an hour or writes no marker database, and when a marker has no rule or place.
+``make drc-rest-bad`` adds a 10 nm M2 wire over a memory (window c05r09, ``tests/cases/gds_narrow_wire.py``)
+and passes only when the check fails there on M2.W.1 and on no other rule::
+
+    judged: c05r09 M2.W.1 at (54.554, 90.374) to (54.564, 91.374) um
+    drc_rest: FAIL, 1 markers in M2.W.1; 1 windows, 136 markers in 2 rules that the sign-off runs did not judge
+    drc-rest-bad: the check failed on the narrow M2 wire in c05r09 alone, as it must
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - windows
+     - markers in unjudged rules
+     - ACTIVE.LUP.1, not judged
+     - judged markers
+   * - the 46 windows that no seed drew (``make drc-windows-rest``)
+     - 46
+     - 13,154 in 15 rules
+     - 2, at c11r02
+     - none
+   * - the 224 windows that the release 1.0 run did not draw, with that run's rules alone
+     - 224
+     - 102,734 in 14 rules
+     - 136, in 68 windows
+     - 12, in V1.S.4 and LIG.SDT.S.8 at c07r11 and c07r13
+   * - the same, with the rules of the seeds' runs added
+     - 224
+     - 102,746 in 16 rules
+     - 136, in 68 windows
+     - none
+   * - the 224 windows that the release 1.1 run did not draw (``make drc-rest`` in ``make signoff``)
+     - 224
+     - 102,746 in 16 rules
+     - 136, in 68 windows
+     - none
+
+The first reading of the release 1.0 run's windows failed on two rules that its 56 windows had not met.
+Both stood unjudged in the seeds' runs, so the seeds' rules were added to every reading. ACTIVE.LUP.1
+came out as two markers (one for each well) in each of 68 windows, which is what a clip shows when no tap
+lies within it. The taps stand 25 um apart in every row.
+A halo past 30 um, which would let the deck judge ACTIVE.LUP.1, did not serve. The clip of window c11r02
+with a halo of 31 um (72 x 71 um) ran past an hour in the deck when flat (208 MB), and past 50 minutes
+when kept hierarchical (18 MB), both in the ACTIVE rules that precede the latch-up rule.
 
 Not checked
 -----------
 
-46 of the 280 windows of the release 1.0 layout were not drawn, and the deck has not run on them. Which
-windows they are cannot be named, because the command gives no window positions. A window is known only
-by its clip, so two windows that gave the same clip would be counted once. The memories are taken as
-their LEF pins, and markers in the rules that stock blocks break are counted and not judged. Full cover
-was not reached in this release.
+The memories are black boxes, taken as their LEF pins, so the deck sees no memory layout. Markers in
+the rules that stock blocks break are counted and not judged, by the sign-off command and by the own
+check alike. The deck on the remaining windows is the flow's copy, in which two rules file their markers
+under other names (M1.S.2 under a blank name, LIG.LISD.S.7 and LIG.SDT.S.8 run into their
+descriptions); the reader names them as the sign-off command's markers do. ACTIVE.LUP.1 is judged on a
+window only with a halo past 30 um.
