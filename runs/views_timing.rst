@@ -44,7 +44,7 @@ Result
 ------
 
 On the release 1.0 layout (closure build 7, byte for byte the layout of the release runs of f1917fb and
-cadc93e) the models of release 1.0 missed the bound at 82 comparisons, 34 at SS, 26 at TT and 22 at FF,
+d4e07cc) the models of release 1.0 missed the bound at 82 comparisons, 34 at SS, 26 at TT and 22 at FF,
 all at L1, register port and AXI inputs and all on the safe side. The models of release 1.1 miss it
 nowhere. Differences are model less flat, in ps, out of 17,262 comparisons.
 
