@@ -192,3 +192,13 @@ flat timing).
      - 0 (router); none judged by the kit's deck
      - 13,817
      - release_1_0.rst
+   * - release 1.1 from a clean checkout, whole sign-off, DRC deck on the other windows, release bars
+     - d4e07cc
+     - GDS, ECO, sign-off
+     - +136.6 (sign-off)
+     - 0
+     - +6.2 at FF (sign-off)
+     - 3 edges over the adjusted capacity, none short of tracks
+     - 0 (router); none judged by the kit's deck in the run's 56 windows or the flow's deck in the other 224
+     - 13,817
+     - release_1_1.rst

@@ -10,22 +10,27 @@ ASAP7 for core_clk at 850 MHz at the SS corner, and is hardened as one level, `h
 
 ![routed layout](doc/images/hohoe_ptw_routed.png)
 
-This README describes **release 1.0** of `hohoe_ptw`, commit f1917fb: the routed block with its
-abstract and timing models, and the flow that rebuilds it from a clean checkout. `make signoff` on an
-empty clone of that commit rebuilt the layout from synthesis to GDS and ended with **SIGNOFF PASS** from
-the sign-off command over both modes and all three corners (Release 1.0, runs/release_1_0.rst). The
-block is **not signed off as a whole**, because two of the project's own checks fail on it: global-route
-slack against extracted slack (`rc_correlation`) and the timing models against flat timing
-(`views_timing`), both listed with their figures and causes in signoff/pending. The sign-off command's
-release bars passed on the same build (29 checks), since it does not judge these two checks of the
-project's own. Later commits change only documents, records and the wording of the pending list. The
-RTL is frozen as of commit ec47f3d (the specification, RTL freeze).
+This README describes **release 1.1** of `hohoe_ptw`, commit d4e07cc: the routed block with its
+abstract and timing models, and the flow that rebuilds it from a clean checkout. Its layout is byte for
+byte that of release 1.0 (commit f1917fb). Release 1.1 brings timing models that agree with flat timing,
+and runs the flow's DRC deck on every window of the die that the sign-off command's draw leaves out.
+`make signoff` on an empty clone of d4e07cc rebuilt the layout from synthesis to GDS and ended with
+**SIGNOFF PASS** from the sign-off command over both modes and all three corners (Release 1.1,
+runs/release_1_1.rst). The block is **not signed off as a whole**, because one of the project's own
+checks fails on it: global-route slack against extracted slack (`rc_correlation` in signoff/pending).
+The sign-off command's DRC check cannot draw every window of the die, which stands in signoff/pending as
+a fault of the command (`drc_windows`), and the project's own run of the deck on the other windows passes.
+The sign-off command's release bars passed on the same build (29 checks), since it does not judge these
+two items under the project's own keys.
+Later commits change only documents and records. The RTL is frozen as of commit ec47f3d (the
+specification, RTL freeze).
 
 ## Targets and results
 
-Every figure comes from the release 1.0 run of commit f1917fb (Release 1.0, runs/release_1_0.rst):
+Every figure comes from the release 1.1 run of commit d4e07cc (Release 1.1, runs/release_1_1.rst):
 sign-off figures from the sign-off command's report, recorded in runs/signoff.csv, and the others from
-the same run's own checks. The layout of that run is byte for byte closure build 5 (Closure builds).
+the same run's own checks. The layout of that run is byte for byte closure build 5 and release 1.0
+(Closure builds).
 
 | target | specification | measured | check |
 |---|---|---|---|
@@ -41,7 +46,7 @@ the same run's own checks. The layout of that run is byte for byte closure build
 | static IR drop | at most 3% per rail | 1.45% VDD, 1.20% VSS | sign-off, ir |
 | power, workload at TT | reported | 51.3 mW (macros 37.4 mW at their budget) | sign-off, power |
 | SLVT share | at most 35% of cells | 6.1% of 57,185 cells (LVT 9.7%, RVT 84.2%) | Vt-mix check |
-| DRC | no class of error beyond a stock block's | no judged marker in the run's 56 windows, nor in 234 of 280 windows drawn by 18 further seeds | sign-off, drc; DRC draws |
+| DRC | no class of error beyond a stock block's | no judged marker in the run's 56 windows; the flow's deck on the other 224 windows found none in a judged rule, so all 280 windows are checked (18 further seeds of the sign-off check drew 234 of 280, none judged) | sign-off, drc; drc-rest; DRC draws |
 | LVS | clean | passed (metal traced to cell pins; the kit has no LVS deck) | sign-off, lvs |
 | coverage | 90% of lines and branches | 99.1% lines, 98.9% branches | sign-off, coverage (also in CI) |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (survivor 102 equivalent in function mode, asserted by the walker check) | sign-off, mutants; walker check |
@@ -49,9 +54,9 @@ the same run's own checks. The layout of that run is byte for byte closure build
 | RC correlation, per layer | within 5% of extraction | every signal layer within 5% (M7 capacitance -3.9% at most) | rc-check |
 | RC correlation, global-route slack | within 25 ps on the 200 worst endpoints | 10 of 200 beyond 25 ps, mean -13.0 ps (**open**) | rc-check |
 | stage margins | no stage more than 20 ps better than sign-off | at most +18.5 ps (clock tree) on the final layout's cells, with margins of 50, 10 and 25 ps | margin-check |
-| timing models | agree with flat timing (5 ps or 2%) | every output, the through-bus, scan and resets within 0.8 ps; 82 of 17,262 input comparisons beyond, all pessimistic, up to 18.5 ps (**open**) | views-timing |
+| timing models | agree with flat timing (5 ps or 2%) | all 17,262 comparisons within 0.8 ps (release 1.0: 82 beyond, all pessimistic, up to 18.5 ps) | views-timing |
 | global route | no overflow | none short of tracks; 3 gcell edges over the adjusted capacity | global route log |
-| hold delay cells | only where needed | 2,528 cells, 175.9 um2 (3,813 before this release) | hold-buffers |
+| hold delay cells | only where needed | 2,528 cells, 175.9 um2 (3,813 before release 1.0) | hold-buffers |
 
 ## Status
 
@@ -73,26 +78,32 @@ Closed:
   by 5 ps at most from build to build (Closure builds).
 - Layer RC table within 5% of extraction on every signal layer of the release layout, after three
   rounds of refitting; the clock nets have their own rows and length factors at global route.
-- `make signoff` from a clean checkout: SIGNOFF PASS from the sign-off command; the own checks and
-  their failing cases as listed in the release record.
+- `make signoff` from a clean checkout: SIGNOFF PASS from the sign-off command; every own check and
+  failing case passes except `rc-check`, as listed in the release record.
 - `make views`: GDS, an abstract open on M8 and M9, Liberty for SS, TT and FF, netlist, SPEF, and a
-  self-contained SDC for each mode, checked against the final DEF and the constraints.
+  self-contained SDC for each mode, checked against the final DEF and the constraints. The timing models
+  agree with flat timing within 0.8 ps at every port and corner, since the router's timer now takes each
+  input of a gate alone when it writes them, as OpenSTA does (Timing models against flat timing,
+  runs/views_timing.rst).
+- DRC over the whole die: the flow's deck runs on every window that the sign-off run did not draw
+  (`make drc-rest`) and found no marker in a rule that the sign-off command judges (DRC over the whole
+  die, runs/drc_windows.rst).
 
 Open:
 - Global-route slack (`rc_correlation` in signoff/pending): 10 of the 200 worst endpoints stay more
   than 25 ps from extracted slack after four attempts. The clock arrivals now agree, and the rest is
   the estimate's cell loads (RC correlation and stage margins, runs/rc_correlation.rst).
-- Timing models against flat timing (`views_timing` in signoff/pending): 82 input comparisons miss the
-  bound, all on the safe side, because the router's timer writes some state-dependent arcs faster than
-  OpenSTA (Timing models against flat timing, runs/views_timing.rst).
-- DRC over the whole die: 18 further draws of the sign-off command's DRC check covered 234 of the
-  die's 280 windows with no judged marker; 46 windows were never drawn (DRC over the whole die,
-  runs/drc_windows.rst).
+- The sign-off command's DRC draw (`drc_windows` in signoff/pending, a fault of the command): its draw
+  follows the windows' standard cells, and 18 further seeds drew 234 of the 280 windows; 27 of the 28
+  windows without a cell were never drawn. The project's own run of the flow's deck stands in for the
+  rest. ACTIVE.LUP.1, whose reach of 30 um passes a window's halo, is counted and not judged there.
 - Each stage's own database, judged before later stages add hold delay cells, reads up to 96 ps better
   than extraction on 73 of the 200 worst endpoints (the L1 ingress registers); the margin check judges
   the final layout's cells (Closure builds, Stage margins).
 - The layer table met M7 within 5% on the release layout and missed it by 0.9 points on the next build,
   where M7 carries under 5% of the signal wire.
+- The router's layout stages time two inputs of a gate that carry one net as switching together, which
+  the sign-off command does not; the layout's figures are the command's.
 - Timing, power and drop that rest on the SRAM macros are estimates: the kit gives them a typical view
   and no layout.
 
@@ -113,7 +124,8 @@ Test command: `make ci`
 | `make clock-report`, `make check-floorplan`, `make hold-buffers` | clock insertion and skew at each corner; floorplan and scan rules on the placed DEF; hold delay cells by the path that each serves |
 | `make outline-derivation` (and `-bad`) | the synthesized netlist against the fixed outline |
 | `make rc-check`, `make margin-check` (and `-bad`) | RC correlation with extraction, and the stage margins on the final layout's cells; `make rc-table` (with `RC_TABLE_POOL`), `make rc-gr-lengths` and `make stage-margins` (with `MARGIN_POOL`, builds kept by `make margin-keep`) regenerate the committed tables, and `make stage-shift` splits each stage's shift into clock, wire and cells |
-| `make drc-windows` | further draws of the sign-off command's DRC check, seed after seed, and the windows that they covered |
+| `make drc-rest`, `make drc-rest-bad` | the flow's DRC deck on every window that the last sign-off run did not draw, and its failing case |
+| `make drc-windows`, `make drc-windows-rest`, `make drc-unjudged-rules` | further draws of the sign-off command's DRC check, seed after seed, the windows that they covered, the deck on the windows that none drew, and the rules that the draws left unjudged (scripts/drc_unjudged_rules.txt) |
 | `make unit-areas` | unit areas of the synthesized netlist, which set the band heights (flow/unit_areas.csv) |
 | `make bench`, `make equiv`, `make model` | the testbench's runs through the sign-off command, equivalence of the last netlist with the RTL, the protocol models (outside CI) |
 
