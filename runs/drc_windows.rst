@@ -281,8 +281,10 @@ and passes only when the check fails there on M2.W.1 and on no other rule::
 
 The first reading of the release 1.0 run's windows failed on two rules that its 56 windows had not met.
 Both stood unjudged in the seeds' runs, so the seeds' rules were added to every reading. ACTIVE.LUP.1
-came out as two markers (one for each well) in each of 68 windows, which is what a clip shows when no tap
-lies within it. The taps stand 25 um apart in every row.
+came out as two markers (one from each of the deck's two latch-up checks) in each of 68 windows, which
+is what a clip shows when no tap lies within it, since the flow places taps 25 um apart in alternate rows
+and 50 um apart along one row.
+
 A halo past 30 um, which would let the deck judge ACTIVE.LUP.1, did not serve. The clip of window c11r02
 with a halo of 31 um (72 x 71 um) ran past an hour in the deck when flat (208 MB), and past 50 minutes
 when kept hierarchical (18 MB), both in the ACTIVE rules that precede the latch-up rule.
@@ -292,7 +294,6 @@ Not checked
 
 The memories are black boxes, taken as their LEF pins, so the deck sees no memory layout. Markers in
 the rules that stock blocks break are counted and not judged, by the sign-off command and by the own
-check alike. The deck on the remaining windows is the flow's copy, in which two rules file their markers
-under other names (M1.S.2 under a blank name, LIG.LISD.S.7 and LIG.SDT.S.8 run into their
+check alike. The deck on the remaining windows is the flow's copy, in which three rules file their markers under other names (M1.S.2 under a blank name, LIG.LISD.S.7 and LIG.SDT.S.8 run into their
 descriptions); the reader names them as the sign-off command's markers do. ACTIVE.LUP.1 is judged on a
 window only with a halo past 30 um.
