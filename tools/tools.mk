@@ -14,8 +14,10 @@ EQUIV = tclsh tools/equiv.tcl
 export REPAIR_HOOK = tools/repair_hook.tcl
 $(LAYOUT)/cts.inputs $(LAYOUT)/global_route.inputs $(LAYOUT)/eco.inputs: tools/repair_hook.tcl
 
-# the router's timer settings for the hand-off timing models
-export VIEWS_HOOK = tools/views_hook.tcl
+# the router's timer settings for every layout stage, the stage analyses and the timing models
+export TIMING_HOOK = tools/timing_hook.tcl
+$(LAYOUT)/place.inputs $(LAYOUT)/cts.inputs $(LAYOUT)/global_route.inputs $(LAYOUT)/detail_route.inputs \
+    $(LAYOUT)/eco.inputs: tools/timing_hook.tcl
 
 # design
 TOP ?= hohoe_ptw
