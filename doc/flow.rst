@@ -81,7 +81,9 @@ constraint that matches no object.
      - build/views/
 
 Every layout stage sources flow/settings.tcl, where the settings are arranged by stage, and the generated
-build/tech/tech.tcl. Figures quoted for a stage below come from the release run of commit a9541d3 (Whole
+build/tech/tech.tcl. Once its database is read, each stage, each stage analysis of scripts/ and each
+timing-model session sources the router's timing hook (``TIMING_HOOK``, tools/README.rst), which makes the
+timer take each input of a gate on its own arc, as sign-off and the top do. Figures quoted for a stage below come from the release run of commit a9541d3 (Whole
 sign-off from a clean checkout), unless another run is named. That run predates the clock model at
 placement, the narrower repairs after placement and the clock nets' own estimate at global route, and
 gives no figures for them.
@@ -264,9 +266,8 @@ Views
 
 ``make views`` writes the hand-off views into build/views/ from final.odb and final.gds: the GDS, a LEF
 abstract, the routed netlist and its SPEF, one timing model a corner, each in a session of its own, and
-the constraints without their driving cells. The model sessions set the router's timer to take each
-input of a gate on its own arc, as OpenSTA does at the top, through the hook named in ``VIEWS_HOOK``
-(tools/README.rst). ``make views-check`` reads the views back, and ``make views-timing`` compares the
+the constraints without their driving cells. The model sessions time as every layout stage does
+(Stages). ``make views-check`` reads the views back, and ``make views-timing`` compares the
 models with flat timing. The views and their use are described in the integration note (Hohoe-PTW
 integration, Views for chip integration).
 

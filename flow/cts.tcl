@@ -3,6 +3,7 @@ source $::env(TECH)
 source flow/repair.tcl
 read_db $results/place.odb
 source [file join [file dirname $::env(TECH)] after_link.tcl]
+source_timing_hook
 read_sdc $::env(SDC)
 source scripts/stage_margin.tcl
 add_setup_uncertainty core_clk [stage_margin cts]

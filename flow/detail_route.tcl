@@ -2,6 +2,7 @@ source flow/settings.tcl
 source $::env(TECH)
 read_db $results/global_route.odb
 source [file join [file dirname $::env(TECH)] after_link.tcl]
+source_timing_hook
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -3,6 +3,7 @@ source $::env(TECH)
 source flow/repair.tcl
 read_db $results/cts.odb
 source [file join [file dirname $::env(TECH)] after_link.tcl]
+source_timing_hook
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

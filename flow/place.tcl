@@ -2,6 +2,7 @@ source flow/settings.tcl
 source $::env(TECH)
 read_db $results/pdn.odb
 source [file join [file dirname $::env(TECH)] after_link.tcl]
+source_timing_hook
 read_sdc $::env(SDC)
 source scripts/stage_margin.tcl
 add_setup_uncertainty core_clk [stage_margin place]

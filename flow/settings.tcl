@@ -3,6 +3,15 @@ set design hohoe_ptw
 set results build/layout
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
+# The router's timer settings, named by the make include of the tools, are sourced once the database is
+# read, so that every stage times each input of a gate on its own arc, as sign-off does.
+proc source_timing_hook {} {
+  if {![info exists ::env(TIMING_HOOK)] || $::env(TIMING_HOOK) eq ""} {
+    error "TIMING_HOOK is not set: the make include of the tools names the router's timing hook"
+  }
+  uplevel #0 [list source $::env(TIMING_HOOK)]
+}
+
 # floorplan
 # The outline was fixed at RTL freeze. The core is a whole number of 2.16 um macro steps high and of
 # site pairs wide, 1.08 um inside the die.

@@ -70,7 +70,7 @@ $(addprefix $(VIEWS)/$(VIEWS_DESIGN),.lef .v .spef) &: $(VIEWS)/abstract.inputs
 # timing models, one session a corner
 $(VIEWS_LIBERTY_INPUTS): $(VIEWS)/liberty_%.inputs: FORCE $(LAYOUT)/final.odb $(TECH_DIR)/lib_%.txt $(TECH_DIR)/inputs.sha256 \
     $(VIEWS)/$(VIEWS_DESIGN).spef $(VIEWS)/$(VIEWS_DESIGN).sdc flow/settings.tcl flow/views_liberty.tcl \
-    scripts/views_reset_arcs.py $(VIEWS_HOOK)
+    scripts/views_reset_arcs.py $(TIMING_HOOK)
 	$(stamp)
 
 $(VIEWS_LIBERTY): $(VIEWS)/$(VIEWS_DESIGN)_%.lib: $(VIEWS)/liberty_%.inputs

@@ -27,10 +27,8 @@ read_spef $views/$design.spef
 set sdc $views/$design.sdc
 read_sdc $sdc
 
-# The models are timed at the top by OpenSTA, so the router's hook sets its timer to time as OpenSTA does.
-if {[info exists ::env(VIEWS_HOOK)] && $::env(VIEWS_HOOK) ne ""} {
-  source $::env(VIEWS_HOOK)
-}
+# the top times the models with OpenSTA
+source_timing_hook
 
 # model
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib

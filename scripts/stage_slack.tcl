@@ -12,6 +12,7 @@ if {$stage ni {place cts global_route}} {
 
 read_db $database
 source [file join [file dirname $::env(TECH)] after_link.tcl]
+source_timing_hook
 
 # timing as the stage sees it at its end
 if {$stage eq "place"} {
