@@ -64,7 +64,8 @@ $(LAYOUT)/pdn.odb $(LAYOUT)/pdn.def &: $(LAYOUT)/pdn.inputs
 
 place: $(LAYOUT)/place.odb
 
-$(LAYOUT)/place.inputs: FORCE $(LAYOUT)/pdn.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/structures.tcl
+$(LAYOUT)/place.inputs: FORCE $(LAYOUT)/pdn.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/structures.tcl \
+    flow/hold.tcl
 	$(stamp)
 
 $(LAYOUT)/place.odb $(LAYOUT)/place.def $(LAYOUT)/place.v &: $(LAYOUT)/place.inputs
@@ -78,7 +79,7 @@ $(LAYOUT)/place.png: $(LAYOUT)/place.def flow/picture.tcl
 cts: $(LAYOUT)/cts.odb
 
 $(LAYOUT)/cts.inputs: FORCE $(LAYOUT)/place.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/cts.tcl flow/structures.tcl \
-    flow/repair.tcl
+    flow/repair.tcl flow/hold.tcl
 	$(stamp)
 
 $(LAYOUT)/cts.odb $(LAYOUT)/cts.def &: $(LAYOUT)/cts.inputs
@@ -87,7 +88,7 @@ $(LAYOUT)/cts.odb $(LAYOUT)/cts.def &: $(LAYOUT)/cts.inputs
 global_route: $(LAYOUT)/global_route.odb
 
 $(LAYOUT)/global_route.inputs: FORCE $(LAYOUT)/cts.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/global_route.tcl flow/structures.tcl \
-    flow/repair.tcl
+    flow/repair.tcl flow/hold.tcl
 	$(stamp)
 
 $(LAYOUT)/global_route.odb $(LAYOUT)/global_route.def $(LAYOUT)/global_route.guide &: $(LAYOUT)/global_route.inputs
@@ -103,7 +104,7 @@ $(LAYOUT)/detail_route.odb $(LAYOUT)/detail_route.def &: $(LAYOUT)/detail_route.
 
 eco: $(LAYOUT)/eco.odb
 
-$(LAYOUT)/eco.inputs: FORCE $(LAYOUT)/detail_route.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/eco.tcl flow/repair.tcl
+$(LAYOUT)/eco.inputs: FORCE $(LAYOUT)/detail_route.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/eco.tcl flow/repair.tcl flow/hold.tcl
 	$(stamp)
 
 $(LAYOUT)/eco.odb $(LAYOUT)/eco.def &: $(LAYOUT)/eco.inputs

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source $::env(TECH)
 source flow/repair.tcl
+source flow/hold.tcl
 read_db $results/place.odb
 source [file join [file dirname $::env(TECH)] after_link.tcl]
 source_timing_hook
@@ -186,6 +187,8 @@ estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 repair_setup $cts(setup_margin)
+pad_hold_branches $cts(hold_margin) $cts(hold_room)
+estimate_parasitics -placement
 repair_hold $cts(hold_margin)
 detailed_placement
 check_placement -verbose

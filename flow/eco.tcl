@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source $::env(TECH)
 source flow/repair.tcl
+source flow/hold.tcl
 read_db $results/detail_route.odb
 source [file join [file dirname $::env(TECH)] after_link.tcl]
 source_timing_hook
@@ -102,15 +103,20 @@ while {($setup < $eco(setup_margin) || $short > 0 || $electrical > 0) && $rounds
   }
 
   # hold
-  # Hold repair pads every end near the margin too, some thousand cells for a dozen short ends. A delay
-  # cell in front of each short end is the smallest change, where the end has setup slack to give.
+  # Hold repair pads every end near the margin too, some thousand cells for a dozen short ends. One delay
+  # cell for each short end is the smallest change. It goes on the branch of the short path, or in front
+  # of the end where the end has setup slack to give.
   set delay_cell [lindex $::tech_hold_buffers 0]
   foreach pin [short_of_hold] {
-    if {[get_property $pin slack_max] < $eco(setup_room)} {
+    set path [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
+    set target [expr {[[get_property $path startpoint] is_top_level_port] ? $eco(port_hold_margin) : $eco(hold_margin)}]
+    set need [expr {$target - [get_property $path slack]}]
+    set branch [hold_branch_pin $path [expr {2.0 * $need + 5.0}] $eco(setup_room)]
+    if {$branch eq {}} {
       puts "eco: [get_full_name $pin] is short of hold and has no setup slack to give"
       continue
     }
-    insert_buffer -load_pins [list $pin] -buffer_cell $delay_cell \
+    insert_buffer -load_pins [list $branch] -buffer_cell $delay_cell \
       -buffer_name eco_hold_${rounds}_$delay_count -net_name eco_hold_${rounds}_$delay_count
     incr delay_count
   }

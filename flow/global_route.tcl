@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source $::env(TECH)
 source flow/repair.tcl
+source flow/hold.tcl
 read_db $results/cts.odb
 source [file join [file dirname $::env(TECH)] after_link.tcl]
 source_timing_hook
@@ -40,6 +41,7 @@ puts [format "global route: worst setup slack %.1f ps, worst hold slack %.1f ps 
 global_route -start_incremental
 repair_design
 repair_setup $route(setup_margin)
+pad_hold_branches [expr {$route(hold_margin) + $route(hold_beyond)}] $route(hold_room)
 repair_hold $route(hold_margin) $route(hold_beyond)
 detailed_placement
 global_route -end_incremental

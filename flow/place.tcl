@@ -97,6 +97,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "placement: $added port buffers, $fenced of them in a fence"
+
+# hold delay at input ports
+source flow/hold.tcl
+source flow/hold_allowance.tcl
+estimate_parasitics -placement
+set port_delays [pad_input_ports [array get hold_ports] [array get hold_allowance] $place(hold_target) $place(hold_setup_room)]
+puts "placement: $port_delays hold delay cells at input ports"
+
 source flow/structures.tcl
 set kept_before [kept_structures]
 

@@ -90,6 +90,11 @@ set scan(enable_trunk_buffer) BUFx8_ASAP7_75t_R
 # placement
 set place(density_headroom) 0.10
 set place(wns_limit) -59
+# Each input port gets its hold delay at placement, on its own net beside its port buffer, timed at ff with
+# its class's allowance (flow/hold_allowance.tcl) added to the hold uncertainty. It is aimed at the ECO
+# stage's margin for ports, and a port keeps this much setup slack at ss on its own paths.
+set place(hold_target) 15
+set place(hold_setup_room) 20
 set place(corner) ss
 
 # routing
@@ -107,6 +112,9 @@ set cts(ndr) half
 set cts(small_gate) 10
 set cts(setup_margin) 0
 set cts(hold_margin) 10
+# A top-up of hold goes on the branch of the short path, or onto the end itself where that keeps this
+# much setup slack.
+set cts(hold_room) 100
 
 # global and detailed route
 # M2 and M3 give tracks to the cells' pin access, the layers above only to vias
@@ -117,6 +125,7 @@ set route(hold_margin) 10
 # The full global route after repair moves hold by up to some 10 ps, so ends that miss the margin are
 # aimed a little past it. Ends that meet it are left alone.
 set route(hold_beyond) 5
+set route(hold_room) 100
 set route(antenna_margin) 10
 set route(wns_limit) -25
 set route(corners) {ss ff}

@@ -99,7 +99,7 @@ set areas {}
 set total 0
 set total_area 0.0
 foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]] && ![string match eco_hold* [$inst getName]]} {
+  if {![regexp {^(hold|eco_hold|port_hold)} [$inst getName]]} {
     continue
   }
   incr total

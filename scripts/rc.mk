@@ -34,14 +34,14 @@ define rc_extract
 	@grep '^rc_extract:' $(2)/extract.log
 endef
 
-# slack of the listed endpoints at the end of a stage, with $(3) the added uncertainty and $(4) the
-# clock gate advances that placement times with
+# slack of the listed endpoints at the end of a stage, with $(3) the added uncertainty, $(4) the clock gate
+# advances that placement times with and $(5) a suffix of the output's name
 define stage_slack
 	@mkdir -p $(RC_DIR)/stages
 	STAGE=$(1) STAGE_DB=$(LAYOUT)/$(1).odb STAGE_ENDPOINTS=$(2)/endpoints.tsv STAGE_MARGIN=$(3) STAGE_ADVANCES=$(4) \
-	    STAGE_OUT=$(RC_DIR)/stages/$(1)_$(3).tsv $(PNR) scripts/stage_slack.tcl > $(RC_DIR)/stages/$(1)_$(3).log 2>&1 || \
-	    { tail -5 $(RC_DIR)/stages/$(1)_$(3).log; exit 1; }
-	@grep '^stage_slack:' $(RC_DIR)/stages/$(1)_$(3).log
+	    STAGE_OUT=$(RC_DIR)/stages/$(1)_$(3)$(5).tsv $(PNR) scripts/stage_slack.tcl > $(RC_DIR)/stages/$(1)_$(3)$(5).log 2>&1 || \
+	    { tail -5 $(RC_DIR)/stages/$(1)_$(3)$(5).log; exit 1; }
+	@grep '^stage_slack:' $(RC_DIR)/stages/$(1)_$(3)$(5).log
 endef
 
 # the same on the final layout's cells, timed as the stage times them
@@ -80,9 +80,9 @@ rc-check: rc-extract-routed
 
 .PHONY: rc-gr-slack
 rc-gr-slack: rc-extract-routed
-	$(call stage_slack,global_route,$(RC_DIR)/routed,0)
+	$(call stage_slack,global_route,$(RC_DIR)/routed,0,,_routed)
 	$(PYTHON_EXE) scripts/stage_margins.py correlate --extracted $(RC_DIR)/routed/endpoints.tsv \
-	    --stage global_route=$(RC_DIR)/stages/global_route_0.tsv
+	    --stage global_route=$(RC_DIR)/stages/global_route_0_routed.tsv
 
 # each layer's length in the global-route estimate, for the length correction
 .PHONY: rc-gr-estimates
@@ -108,6 +108,12 @@ rc-clock-tables: rc-extract-routed rc-gr-estimates
 	    --layout $(RC_DIR)/routed/routed.def --lef $(RC_LEFS) \
 	    --run "$(notdir $(RC_GLOBAL_ROUTED)) and $(notdir $(RC_ROUTED)) of $(RC_RUN)" --output $(GR_LENGTHS)
 
+# the layer values against a fresh fit on the released layout, each with its routed signal length
+.PHONY: rc-layers-final
+rc-layers-final: rc-extract-final
+	$(PYTHON_EXE) scripts/rc_fit.py check --layout $(RC_DIR)/final/routed.def $(RC_DIR)/final/routed.spef --lef $(RC_LEFS) \
+	    --table $(TECH_DIR)/rc.csv
+
 # a table with every capacitance 20% high must fail the layer comparison
 rc-check-bad: rc-extract-routed
 	@mkdir -p $(RC_DIR)/bad
@@ -127,18 +133,39 @@ rc-clock-gates: rc-extract-final
 	$(PYTHON_EXE) scripts/stage_margins.py advance --gates $(RC_DIR)/final/clock_gates.tsv \
 	    --output $(RC_DIR)/final/clock_gates.tcl
 
-# committed margin table and clock model from the final layout
-# Cells that later stages add or resize are left out, since a margin cannot foresee them. stage-shift
-# splits them out.
+# committed margin table and clock model, from each stage's own database against the final layout's
+# extraction
+# The cells that later stages add or resize are part of each stage's shift, since the table is judged
+# on the stages' own databases. stage-shift splits them out.
 stage-margins: rc-clock-gates
-	$(call stage_slack_final,place,$(RC_DIR)/final,0,$(RC_DIR)/final/clock_gates.tcl)
-	$(call stage_slack_final,cts,$(RC_DIR)/final,0)
-	$(call stage_slack_final,global_route,$(RC_DIR)/final,0)
+	$(call stage_slack,place,$(RC_DIR)/final,0,$(RC_DIR)/final/clock_gates.tcl)
+	$(call stage_slack,cts,$(RC_DIR)/final,0)
+	$(call stage_slack,global_route,$(RC_DIR)/final,0)
 	$(PYTHON_EXE) scripts/stage_margins.py table --extracted $(RC_DIR)/final/endpoints.tsv \
-	    --stage place=$(RC_DIR)/stages/place_0_final.tsv --stage cts=$(RC_DIR)/stages/cts_0_final.tsv \
-	    --stage global_route=$(RC_DIR)/stages/global_route_0_final.tsv --run "$(notdir $(MARGIN_ROUTED)) of $(RC_RUN)" \
+	    --stage place=$(RC_DIR)/stages/place_0.tsv --stage cts=$(RC_DIR)/stages/cts_0.tsv \
+	    --stage global_route=$(RC_DIR)/stages/global_route_0.tsv --run "$(notdir $(MARGIN_ROUTED)) of $(RC_RUN)" \
 	    --gates $(RC_DIR)/final/clock_gates.tsv $(foreach build,$(MARGIN_POOL),--pool "$(build)") \
 	    --output $(STAGE_MARGINS)
+
+# hold allowance of each input port class, from the final layout
+# Placement pads each input port on its own net with this allowance added to the hold uncertainty.
+HOLD_ALLOWANCE ?= flow/hold_allowance.tcl
+HOLD_CLASSES ?= l1=l1_* axi=axi_* bus=bus_in* register=reg_* scan=scan_in*
+$(LAYOUT)/place.inputs: $(HOLD_ALLOWANCE)
+.PHONY: hold-allowance
+hold-allowance: rc-extract-final
+	HOLD_DB=$(MARGIN_ROUTED) HOLD_SPEF=$(RC_DIR)/final/routed.spef HOLD_OUT=$(RC_DIR)/final/port_hold.tsv \
+	    $(PNR) scripts/port_hold.tcl > $(RC_DIR)/final/port_hold.log 2>&1 || { tail -5 $(RC_DIR)/final/port_hold.log; exit 1; }
+	@grep '^port_hold:' $(RC_DIR)/final/port_hold.log
+	$(PYTHON_EXE) scripts/port_hold.py $(RC_DIR)/final/port_hold.tsv $(foreach class,$(HOLD_CLASSES),--class '$(class)') \
+	    --run "$(notdir $(MARGIN_ROUTED)) of $(RC_RUN)" --output $(HOLD_ALLOWANCE)
+
+# the worst setup paths at ss on the extracted final layout, with the delay cells on each
+.PHONY: worst-paths
+worst-paths: rc-extract-final
+	WORST_DB=$(MARGIN_ROUTED) WORST_SPEF=$(RC_DIR)/final/routed.spef WORST_OUT=$(RC_DIR)/final/worst_paths.tsv \
+	    $(PNR) scripts/worst_paths.tcl > $(RC_DIR)/final/worst_paths.log 2>&1 || { tail -5 $(RC_DIR)/final/worst_paths.log; exit 1; }
+	@cat $(RC_DIR)/final/worst_paths.tsv
 
 # this build's measurement, kept for a later margin table
 # After make margin-keep MARGIN_KEEP=FOLDER, make stage-margins MARGIN_POOL="NAME=FOLDER ..." gives
@@ -147,35 +174,35 @@ MARGIN_POOL ?=
 .PHONY: margin-keep
 margin-keep:
 	@test -n "$(MARGIN_KEEP)" || { echo "margin-keep: MARGIN_KEEP names no folder"; exit 1; }
-	@for file in $(RC_DIR)/final/endpoints.tsv $(foreach stage,place cts global_route,$(RC_DIR)/stages/$(stage)_0_final.tsv); do \
+	@for file in $(RC_DIR)/final/endpoints.tsv $(foreach stage,place cts global_route,$(RC_DIR)/stages/$(stage)_0.tsv); do \
 	    test -f $$file || { echo "margin-keep: no $$file; run make stage-margins first"; exit 1; }; done
 	mkdir -p $(MARGIN_KEEP)
-	cp $(RC_DIR)/final/endpoints.tsv $(foreach stage,place cts global_route,$(RC_DIR)/stages/$(stage)_0_final.tsv) $(MARGIN_KEEP)/
+	cp $(RC_DIR)/final/endpoints.tsv $(foreach stage,place cts global_route,$(RC_DIR)/stages/$(stage)_0.tsv) $(MARGIN_KEEP)/
 
-# each stage's estimate with its margin against extraction on the final layout's cells
-# The stages' own databases, with the cells added or resized later, are printed but not judged.
+# each stage's own database with its margin against extraction on the final layout
+# The same estimate on the final layout's cells is printed after it as a diagnosis, and not judged.
 margin-check: rc-extract-final
 	@test -f $(STAGE_MARGINS) || { echo "margin-check: no $(STAGE_MARGINS)"; exit 1; }
 	@for stage in place cts global_route; do \
 	    grep -Eq "^set stage_margins\($$stage\) [0-9.]+$$" $(STAGE_MARGINS) || \
 	        { echo "margin-check: $(STAGE_MARGINS) has no margin for $$stage"; exit 1; }; done
-	$(call stage_slack,place,$(RC_DIR)/final,$(call margin_of,place),$(STAGE_MARGINS))
-	$(call stage_slack,cts,$(RC_DIR)/final,$(call margin_of,cts))
-	$(call stage_slack,global_route,$(RC_DIR)/final,$(call margin_of,global_route))
-	@echo "margin-check: each stage's own database, later cells included, not judged"
-	@$(PYTHON_EXE) scripts/stage_margins.py check --extracted $(RC_DIR)/final/endpoints.tsv \
-	    --stage place=$(RC_DIR)/stages/place_$(call margin_of,place).tsv \
-	    --stage cts=$(RC_DIR)/stages/cts_$(call margin_of,cts).tsv \
-	    --stage global_route=$(RC_DIR)/stages/global_route_$(call margin_of,global_route).tsv \
-	    | sed 's/^stage_margins: /stage_margins, not judged: /'; true
 	$(call stage_slack_final,place,$(RC_DIR)/final,$(call margin_of,place),$(STAGE_MARGINS))
 	$(call stage_slack_final,cts,$(RC_DIR)/final,$(call margin_of,cts))
 	$(call stage_slack_final,global_route,$(RC_DIR)/final,$(call margin_of,global_route))
-	@echo "margin-check: each stage's estimate on the final layout's cells"
-	$(PYTHON_EXE) scripts/stage_margins.py check --extracted $(RC_DIR)/final/endpoints.tsv \
+	@echo "margin-check: each stage's estimate on the final layout's cells, not judged"
+	@$(PYTHON_EXE) scripts/stage_margins.py check --extracted $(RC_DIR)/final/endpoints.tsv \
 	    --stage place=$(RC_DIR)/stages/place_$(call margin_of,place)_final.tsv \
 	    --stage cts=$(RC_DIR)/stages/cts_$(call margin_of,cts)_final.tsv \
-	    --stage global_route=$(RC_DIR)/stages/global_route_$(call margin_of,global_route)_final.tsv
+	    --stage global_route=$(RC_DIR)/stages/global_route_$(call margin_of,global_route)_final.tsv \
+	    | sed 's/^stage_margins: /stage_margins, not judged: /'; true
+	$(call stage_slack,place,$(RC_DIR)/final,$(call margin_of,place),$(STAGE_MARGINS))
+	$(call stage_slack,cts,$(RC_DIR)/final,$(call margin_of,cts))
+	$(call stage_slack,global_route,$(RC_DIR)/final,$(call margin_of,global_route))
+	@echo "margin-check: each stage's own database"
+	$(PYTHON_EXE) scripts/stage_margins.py check --extracted $(RC_DIR)/final/endpoints.tsv \
+	    --stage place=$(RC_DIR)/stages/place_$(call margin_of,place).tsv \
+	    --stage cts=$(RC_DIR)/stages/cts_$(call margin_of,cts).tsv \
+	    --stage global_route=$(RC_DIR)/stages/global_route_$(call margin_of,global_route).tsv
 
 # the table with every margin and clock gate advance at 0 must fail where a stage reads more than 20 ps
 # better than extraction

@@ -130,7 +130,7 @@ def read_pool(item):
     if not label or not folder:
         fail(f"bad --pool {item}")
     extracted = read_slacks(f"{folder}/endpoints.tsv")
-    stages = {name: f"{folder}/{name}_0_final.tsv" for name in STAGES}
+    stages = {name: f"{folder}/{name}_0.tsv" for name in STAGES}
     return largest_shifts(label, extracted, stages, False)
 
 
