@@ -69,6 +69,30 @@ if {[file exists $results/reports/global_route_congestion.rpt]} {
 }
 puts "global route: $overflow gcell edges over the adjusted capacity, none short of tracks"
 
+# hold after the full route
+# The full route moves hold by up to some 20 ps from the incremental one, clock arrivals included, so the
+# ends that it leaves short of the margin are topped up once more on incremental routes.
+global_route_estimate flow/gr_length_table.csv $results/global_route_estimate
+set hold [sta::worst_slack -min]
+if {$hold < $route(hold_margin)} {
+  puts [format "global route: worst hold slack %.1f ps after the full route, topped up again" $hold]
+  file delete $results/reports/global_route_top_up.rpt
+  global_route -start_incremental
+  pad_hold_branches [expr {$route(hold_margin) + $route(hold_beyond)}] $route(hold_room) hold_after_route
+  repair_hold $route(hold_margin) $route(hold_beyond)
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $results/reports/global_route_top_up.rpt
+  global_connect
+  check_placement -verbose
+  report_kept_structures "global route top-up" $kept_before [kept_structures]
+  if {[file exists $results/reports/global_route_top_up.rpt]} {
+    set report [open $results/reports/global_route_top_up.rpt]
+    incr overflow [regexp -all -line {^violation type:} [read $report]]
+    close $report
+  }
+  puts "global route: $overflow gcell edges over the adjusted capacity after the top-up"
+}
+
 # antennas
 # The kit has no antenna rules and no diode cell, but a kit with them gets diodes here.
 set diodes {}
