@@ -181,6 +181,19 @@ tree, and the signal ports whose net inside holds one buffer or delay cell and n
 the clock tree stage and global route count them again after their repair, print both counts, and stop
 when either has fallen.
 
+Each input port then gets its hold delay on its own net, between the port and its port buffer, so that
+no delay for the hold of one input lands on logic that another input's setup path shares (flow/hold.tcl).
+The port registers see the built tree later than the reference register of the input delays, which
+placement's ideal clock cannot show. Each class of input port (L1, AXI, through-bus, register port and
+scan) therefore has a hold allowance, the latest capture clock arrival less the reference register's
+arrival with the derates, measured at FF on the extracted final layout (flow/hold_allowance.tcl,
+``make hold-allowance``). With the allowance added to the hold uncertainty, delay cells go on the port's
+net, beside its port buffer, until the port's worst hold slack at FF reaches the 15 ps margin that the ECO
+stage keeps for ports (``place(hold_target)``). Each cell is the smallest that covers what is missing, by
+the delay and setup cost that earlier insertions showed, and a port keeps 20 ps of setup slack at SS
+after each cell (``place(hold_setup_room)``). The later stages then top up only the ends that still miss
+their margin.
+
 Repair follows on placement estimates. Placement repairs slew and capacitance, and setup on the whole
 design when setup is negative, then legalizes. The stage fails when a supply pin is open or an endpoint
 is unconstrained. It reports the worst setup path of each interface class in place_classes.rpt and writes
@@ -200,9 +213,14 @@ buffer's input, so that it sees about the latency of the registers beside it.
 With propagated clocks the stage repairs slew and capacitance, then setup and hold. Setup repair changes
 only the cells of failing paths. A repair of the whole design resized cells on paths that did not fail,
 many of them back to the slower cells that placement had replaced, and so gave back the slack that
-placement's margin had bought. Hold repair pads only the ends that miss the 10 ps margin. The router's
-hold repair otherwise also pads ends that already meet the margin, to keep slack in hand. The stage then
-checks the scan_en tree and the port buffers as described under placement.
+placement's margin had bought. Hold is topped up at the ends that miss the 10 ps margin at FF, on the
+branch of the short path: the delay goes on the latest pin of that path whose worst setup path is not the
+end's own and has twice the missing delay plus 5 ps to spare, or in front of the end where the end keeps
+100 ps of setup slack (``cts(hold_room)``). A delay therefore never lands on a segment that a
+setup-critical path shares. Scan inputs are their own branch and are left, with any end that found no
+place, to the router's hold repair, which pads only the ends that miss the margin. The router's hold
+repair otherwise also pads ends that already meet the margin, to keep slack in hand. The stage then checks
+the scan_en tree and the port buffers as described under placement.
 
 Global route
 ~~~~~~~~~~~~
@@ -216,11 +234,13 @@ of layer values for every net. The clock nets are therefore estimated first and 
 estimate as a SPEF (Global-route estimate, below).
 
 Setup and hold are repaired on the global routes with incremental routing. Setup repair changes only the
-cells of failing paths. Hold repair pads only the ends that miss the 10 ps margin, and aims them 5 ps
-past it (``route(hold_beyond)``), because the full route after repair moves hold by up to some 10 ps and
-the stage fails on negative hold. Ends that meet the margin are left alone. The scan_en tree and the port
-buffers are then checked as at placement. A full route of the repaired netlist clears the edges that the
-incremental update leaves over the adjusted capacity, and the remaining ones are counted. The set-up's
+cells of failing paths. Hold is topped up as after the clock tree, at the ends that miss the 10 ps
+margin, aimed 5 ps past it (``route(hold_beyond)``), because the full route after repair moves hold by up
+to some 20 ps and the stage fails on negative hold. Ends that meet the margin are left alone. The scan_en
+tree and the port buffers are then checked as at placement. A full route of the repaired netlist clears
+the edges that the incremental update leaves over the adjusted capacity, and the remaining ones are
+counted. When the full route leaves an end short of the hold margin, the stage tops it up once more on
+incremental routes and counts the edges that this route leaves over the adjusted capacity too. The set-up's
 layer values are put back before each route and before the database is written, because both routers
 read the layer values of the database. The kit has no antenna rules and no diode cell, so antennas are
 only checked. The stage fails when setup is worse than -25 ps or hold is negative.
@@ -244,12 +264,13 @@ electrical limit is broken. The hold margin is 10 ps, because the router's extra
 register, picked in a session with both corners, arrives 4 ps later at FF than in sign-off's sessions of
 one corner each. A round repairs electrical violations where there are any, and setup where it is
 negative, changing only the cells of failing paths. It puts one delay cell (the first cell of
-hold_cells.txt) in front of each short end that has at least 100 ps of setup slack, moves only new and
-resized cells, reroutes the nets they touch, places fill again and extracts anew. A round that leaves a
+hold_cells.txt) on the branch of each short end's path, as the clock tree stage does, or in front of the
+end where the end keeps 100 ps of setup slack, moves only new and resized cells, reroutes the nets they touch, places fill again and extracts anew. A round that leaves a
 routing violation stops the stage. In the release run one round added 21 delay cells.
 
-``make hold-buffers`` counts the delay cells of hold repair in final.def, those of the repairs (named
-``hold``) and those of the ECO stage (named ``eco_hold``), with their area, by the path that each serves:
+``make hold-buffers`` counts the delay cells of hold repair in final.def, those of placement (named
+``port_hold``), of the repairs and top-ups (named ``hold``) and of the ECO stage (named ``eco_hold``),
+with their area, by the path that each serves:
 from an input port, on the through-bus hops in, middle and out, to an output port, into a scan input,
 into or out of a memory, or register to register.
 
@@ -421,32 +442,36 @@ SPEFs in build/layout/global_route_estimate/.
 Stage margins
 ~~~~~~~~~~~~~
 
-``make stage-margins`` measures how much better each stage reads setup than extraction, on the cells of
-the final layout. It extracts final.odb and lists its 200 worst setup endpoints at SS, then times the same
-endpoints, matched by name, on final.odb as each stage times them (scripts/stage_slack.tcl), each with
-the constraints of its stage and no margin.
+``make stage-margins`` measures how much better each stage reads setup than extraction, on each stage's
+own database. It extracts final.odb and lists its 200 worst setup endpoints at SS, then times the same
+endpoints, matched by name, on place.odb, cts.odb and global_route.odb as each stage times them
+(scripts/stage_slack.tcl), each with the constraints of its stage and no margin. Placement is timed with
+the clock model that the same measurement gives (Clock model, below).
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Stage
-     - final.odb is timed with
+     - Its database is timed with
    * - placement
      - Ideal clocks with the clock model below, placement estimate
    * - clock tree
      - Propagated clocks, placement estimate, clock wires at M5's values
    * - global route
-     - Propagated clocks, global routes made again on the routed database (``STAGE_ROUTE_AGAIN``) with the stage's layers and adjustments, and the global-route estimate above
+     - Propagated clocks, the database's own global routes and the global-route estimate above
 
 The shift is the stage slack less the extracted slack. A stage's margin is its largest shift less the
 20 ps allowed, plus 5 ps, rounded up to 5 ps and never below 0. An endpoint missing from a stage, or
 unconstrained there, stops the table.
 
-The shift is measured on the final layout's cells because a margin can cover a stage's estimate, but not
-the cells that later stages add or resize, such as hold delay cells put on a path at global route. The
-repairs after placement change only the cells of failing paths and pad only the ends that miss the hold
-margin, to keep that part small, and ``make stage-shift`` shows what is left of it.
+The shift on a stage's own database holds what the stage's estimate misses and what later stages change
+on the path, such as cells resized for setup or delay cells added for hold. The hold delay of the input
+ports is therefore built at placement (Placement and scan stitching), and the repairs after placement
+change only the cells of failing paths and top up only the ends that miss the hold margin, on the branch
+of the short path. ``make stage-shift`` splits the shift into these causes. The same estimate timed on
+the final layout's cells (``STAGE_ROUTE_AGAIN`` for global route) is printed by ``make margin-check`` as a
+diagnosis.
 
 A table from one build is not settled, because the largest shift of a stage moves from build to build with
 the skew on the worst paths. After ``make stage-margins``, ``make margin-keep MARGIN_KEEP=FOLDER`` saves
@@ -515,7 +540,9 @@ Checks
    * - ``make rc-check``
      - A fresh fit to this build's detail_route.odb differs from the set-up's table by more than 5% on any wire resistance or capacitance of M2 to M7, in the signal or the clock rows, on any via of V1 to V6, or on the total resistance or capacitance of the signal or of the clock nets, or one of the 200 worst endpoints of the extracted detail_route.odb reads more than 25 ps from its extracted slack on global_route.odb, or is not timed there
    * - ``make margin-check``
-     - One of the 200 worst endpoints of the extracted final.odb reads more than 20 ps better than extraction when the final layout's cells are timed as placement, the clock tree stage or global route times them, each with its margin, or is not timed there. The same comparison on each stage's own database, later cells included, is printed first and not judged.
+     - One of the 200 worst endpoints of the extracted final.odb reads more than 20 ps better than extraction on the database of placement, the clock tree stage or global route, each timed as its stage times it with its margin, or is not timed there. The same comparison on the final layout's cells is printed first and not judged.
+   * - ``make rc-layers-final``
+     - A fresh fit to the extracted final.odb, the released layout, differs from the set-up's table by more than 5% on any signal layer, via or total, as in ``make rc-check``. Each layer is printed with its routed signal length.
    * - ``make rc-check-bad``
      - Passes only when the layer comparison fails on a table with every capacitance 20% high
    * - ``make margin-check-bad``

@@ -145,7 +145,7 @@ stage-margins: rc-clock-gates
 	    --stage place=$(RC_DIR)/stages/place_0.tsv --stage cts=$(RC_DIR)/stages/cts_0.tsv \
 	    --stage global_route=$(RC_DIR)/stages/global_route_0.tsv --run "$(notdir $(MARGIN_ROUTED)) of $(RC_RUN)" \
 	    --gates $(RC_DIR)/final/clock_gates.tsv $(foreach build,$(MARGIN_POOL),--pool "$(build)") \
-	    --output $(STAGE_MARGINS)
+	    --used $(MARGINS_USED) --output $(STAGE_MARGINS)
 
 # hold allowance of each input port class, from the final layout
 # Placement pads each input port on its own net with this allowance added to the hold uncertainty.
@@ -168,9 +168,11 @@ worst-paths: rc-extract-final
 	@cat $(RC_DIR)/final/worst_paths.tsv
 
 # this build's measurement, kept for a later margin table
-# After make margin-keep MARGIN_KEEP=FOLDER, make stage-margins MARGIN_POOL="NAME=FOLDER ..." gives
-# margins that cover the largest shift of every build named.
+# After make margin-keep MARGIN_KEEP=FOLDER, make stage-margins MARGIN_POOL="NAME=FOLDER ..." derives
+# the margins from this build and every build named, with the margins that each was made with.
 MARGIN_POOL ?=
+# the table this build was made with, the committed one unless named
+MARGINS_USED ?= $(STAGE_MARGINS)
 .PHONY: margin-keep
 margin-keep:
 	@test -n "$(MARGIN_KEEP)" || { echo "margin-keep: MARGIN_KEEP names no folder"; exit 1; }
@@ -178,6 +180,7 @@ margin-keep:
 	    test -f $$file || { echo "margin-keep: no $$file; run make stage-margins first"; exit 1; }; done
 	mkdir -p $(MARGIN_KEEP)
 	cp $(RC_DIR)/final/endpoints.tsv $(foreach stage,place cts global_route,$(RC_DIR)/stages/$(stage)_0.tsv) $(MARGIN_KEEP)/
+	cp $(MARGINS_USED) $(MARGIN_KEEP)/margins.tcl
 
 # each stage's own database with its margin against extraction on the final layout
 # The same estimate on the final layout's cells is printed after it as a diagnosis, and not judged.
