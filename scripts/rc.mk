@@ -124,6 +124,9 @@ rc-check-bad: rc-extract-routed
 	test $$status -ne 0 && grep -Eq '^rc_fit: FAIL, [0-9]+ figures outside 5%: M2 C fF/um \+[0-9.]+%' $(RC_DIR)/bad/rc_check.log
 
 # clock arrival at each clock gate against the registers, on the extracted final layout
+# GATE_POOL names the clock_gates.tsv of earlier builds, kept by margin-keep, and each gate takes its
+# largest advance over them and this build.
+GATE_POOL ?=
 .PHONY: rc-clock-gates
 rc-clock-gates: rc-extract-final
 	STAGE_DB=$(MARGIN_ROUTED) STAGE_SPEF=$(RC_DIR)/final/routed.spef STAGE_OUT=$(RC_DIR)/final/clock_gates.tsv \
@@ -131,7 +134,7 @@ rc-clock-gates: rc-extract-final
 	    { tail -5 $(RC_DIR)/final/clock_gates.log; exit 1; }
 	@grep '^stage_clock_gates:' $(RC_DIR)/final/clock_gates.log
 	$(PYTHON_EXE) scripts/stage_margins.py advance --gates $(RC_DIR)/final/clock_gates.tsv \
-	    --output $(RC_DIR)/final/clock_gates.tcl
+	    $(foreach file,$(GATE_POOL),--gates $(file)) --output $(RC_DIR)/final/clock_gates.tcl
 
 # committed margin table and clock model, from each stage's own database against the final layout's
 # extraction
@@ -144,8 +147,8 @@ stage-margins: rc-clock-gates
 	$(PYTHON_EXE) scripts/stage_margins.py table --extracted $(RC_DIR)/final/endpoints.tsv \
 	    --stage place=$(RC_DIR)/stages/place_0.tsv --stage cts=$(RC_DIR)/stages/cts_0.tsv \
 	    --stage global_route=$(RC_DIR)/stages/global_route_0.tsv --run "$(notdir $(MARGIN_ROUTED)) of $(RC_RUN)" \
-	    --gates $(RC_DIR)/final/clock_gates.tsv $(foreach build,$(MARGIN_POOL),--pool "$(build)") \
-	    --used $(MARGINS_USED) --output $(STAGE_MARGINS)
+	    --gates $(RC_DIR)/final/clock_gates.tsv $(foreach file,$(GATE_POOL),--gates $(file)) \
+	    $(foreach build,$(MARGIN_POOL),--pool "$(build)") --output $(STAGE_MARGINS)
 
 # hold allowance of each input port class, from the final layout
 # Placement pads each input port on its own net with this allowance added to the hold uncertainty.
@@ -168,11 +171,10 @@ worst-paths: rc-extract-final
 	@cat $(RC_DIR)/final/worst_paths.tsv
 
 # this build's measurement, kept for a later margin table
-# After make margin-keep MARGIN_KEEP=FOLDER, make stage-margins MARGIN_POOL="NAME=FOLDER ..." derives
-# the margins from this build and every build named, with the margins that each was made with.
+# After make margin-keep MARGIN_KEEP=FOLDER, make stage-margins MARGIN_POOL="NAME=FOLDER ..." gives
+# margins that cover the largest shift of every build named, and GATE_POOL=FOLDER/clock_gates.tsv the
+# largest advance of each clock gate.
 MARGIN_POOL ?=
-# the table this build was made with, the committed one unless named
-MARGINS_USED ?= $(STAGE_MARGINS)
 .PHONY: margin-keep
 margin-keep:
 	@test -n "$(MARGIN_KEEP)" || { echo "margin-keep: MARGIN_KEEP names no folder"; exit 1; }
@@ -180,7 +182,7 @@ margin-keep:
 	    test -f $$file || { echo "margin-keep: no $$file; run make stage-margins first"; exit 1; }; done
 	mkdir -p $(MARGIN_KEEP)
 	cp $(RC_DIR)/final/endpoints.tsv $(foreach stage,place cts global_route,$(RC_DIR)/stages/$(stage)_0.tsv) $(MARGIN_KEEP)/
-	cp $(MARGINS_USED) $(MARGIN_KEEP)/margins.tcl
+	cp $(RC_DIR)/final/clock_gates.tsv $(MARGIN_KEEP)/
 
 # each stage's own database with its margin against extraction on the final layout
 # The same estimate on the final layout's cells is printed after it as a diagnosis, and not judged.

@@ -83,15 +83,31 @@ def read_gates(path):
     return gates, registers
 
 
+# The tree builder places a gate higher or lower in the tree from one build to the next (one gate's advance
+# was 74.9, 52.4 and 98.6 ps on three builds), and placement must not read a gate enable better than the
+# tree will give it. Each gate therefore takes its largest advance over this build and the earlier builds
+# named, while the registers' latency and slew come from this build alone.
+def read_gate_pool(paths):
+    gates, registers = read_gates(paths[0])
+    for path in paths[1:]:
+        earlier, _ = read_gates(path)
+        if set(earlier) != set(gates):
+            fail(f"{path} names other clock gates than {paths[0]}")
+        for name, value in earlier.items():
+            gates[name] = max(gates[name], value)
+    return gates, registers
+
+
 def advance_lines(gates):
     return [f"set {{clock_gate_advance({name})}} {gates[name]:.1f}\n" for name in sorted(gates)]
 
 
 def advance(args):
-    gates, (count, mean, slew) = read_gates(args.gates)
+    gates, (count, mean, slew) = read_gate_pool(args.gates)
     values = sorted(gates.values())
     with open(args.output, "w") as handle:
-        handle.write(f"# clock model measured on {args.gates}, written by scripts/stage_margins.py\n")
+        handle.write(f"# clock model measured on {', '.join(args.gates)}, each gate at its largest advance, "
+                     "written by scripts/stage_margins.py\n")
         handle.write(f"set clock_model(latency) {mean:.1f}\n")
         handle.write(f"set clock_model(transition) {slew:.1f}\n")
         handle.writelines(advance_lines(gates))
@@ -124,20 +140,6 @@ def largest_shifts(label, extracted, stages, report):
     return found
 
 
-# the margins that a build was made with, from the table it used
-def read_used(path):
-    used = {}
-    with open(path) as handle:
-        for line in handle:
-            fields = line.split()
-            if len(fields) == 3 and fields[0] == "set" and fields[1].startswith("stage_margins("):
-                used[fields[1][len("stage_margins("):-1]] = float(fields[2])
-    for name in STAGES:
-        if name not in used:
-            fail(f"{path} gives no margin for {name}")
-    return used
-
-
 # an earlier build's measurement, kept by make margin-keep: NAME=FOLDER
 def read_pool(item):
     label, _, folder = item.partition("=")
@@ -145,28 +147,7 @@ def read_pool(item):
         fail(f"bad --pool {item}")
     extracted = read_slacks(f"{folder}/endpoints.tsv")
     stages = {name: f"{folder}/{name}_0.tsv" for name in STAGES}
-    return largest_shifts(label, extracted, stages, False), read_used(f"{folder}/margins.tcl")
-
-
-# A stage's margin moves its own shift, because a stage with more margin repairs more and leaves less to
-# the stages after it. Where the builds used different margins for a stage, the residual (largest shift
-# less the margin used) is fitted as a line in the margin, and the margin is the least at which the line
-# comes within the allowed shift less the guard. Otherwise the largest shift sets it.
-def margin_for(name, builds):
-    largest, worst, over, label = max((found[name] for found, _ in builds), key=lambda item: item[0])
-    plain = largest - OPTIMISM_PS + GUARD_PS
-    points = [(used[name], found[name][0] - used[name]) for found, used in builds]
-    margins = sorted({margin for margin, _ in points})
-    if len(margins) < 2:
-        return plain, largest, worst, over, label, "largest shift"
-    mean_margin = statistics.mean(margin for margin, _ in points)
-    mean_residual = statistics.mean(residual for _, residual in points)
-    spread = sum((margin - mean_margin) ** 2 for margin, _ in points)
-    slope = sum((margin - mean_margin) * (residual - mean_residual) for margin, residual in points) / spread
-    if slope >= 0:
-        return plain, largest, worst, over, label, "largest shift, residual not falling with the margin"
-    needed = mean_margin + (OPTIMISM_PS - GUARD_PS - mean_residual) / slope
-    return needed, largest, worst, over, label, f"residual line {slope:+.2f} ps a ps of margin"
+    return largest_shifts(label, extracted, stages, False)
 
 
 def table(args):
@@ -175,33 +156,29 @@ def table(args):
     if set(stages) != set(STAGES):
         fail(f"the table needs every stage: {', '.join(STAGES)}")
     header()
-    builds = [(largest_shifts(args.run, extracted, stages, True), read_used(args.used))]
-    builds += [read_pool(item) for item in args.pool or []]
+    builds = [largest_shifts(args.run, extracted, stages, True)] + [read_pool(item) for item in args.pool or []]
     margins = {}
     for name in STAGES:
-        needed, largest, worst, over, label, rule = margin_for(name, builds)
-        margins[name] = (max(0.0, STEP_PS * math.ceil(needed / STEP_PS)), largest, worst, over, label, rule)
-        for found, used in builds:
-            print(f"stage_margins: {name} largest shift {found[name][0]:+.1f} ps on {found[name][3]}, "
-                  f"built with {used[name]:.0f} ps")
-        print(f"stage_margins: {name} needs {needed:.1f} ps by the {rule}")
-    gates, (count, mean, slew) = read_gates(args.gates)
+        largest, worst, over, label = max((build[name] for build in builds), key=lambda found: found[0])
+        needed = largest - OPTIMISM_PS + GUARD_PS
+        margins[name] = (max(0.0, STEP_PS * math.ceil(needed / STEP_PS)), largest, worst, over, label)
+        for build in builds:
+            print(f"stage_margins: {name} largest shift {build[name][0]:+.1f} ps on {build[name][3]}")
+    gates, (count, mean, slew) = read_gate_pool(args.gates)
     labels = ", ".join([args.run] + [item.partition("=")[0] for item in args.pool or []])
     with open(args.output, "w") as handle:
         handle.write(f"# generated by scripts/stage_margins.py from {labels}, {len(extracted)} worst "
                      "extracted setup endpoints at ss each; do not edit\n")
-        handle.write(f"# margin = largest shift on the stage's own database less {OPTIMISM_PS:.0f} ps, plus "
-                     f"{GUARD_PS:.0f} ps, or where the builds used different margins the least margin at which "
-                     "the fitted residual does the same, rounded up to "
-                     f"{STEP_PS:.0f} ps, never below 0\n")
+        handle.write(f"# margin = largest shift over these builds less {OPTIMISM_PS:.0f} ps, plus {GUARD_PS:.0f} ps, "
+                     f"rounded up to {STEP_PS:.0f} ps, never below 0\n")
         for name in STAGES:
-            margin, largest, worst, over, label, rule = margins[name]
+            margin, largest, worst, over, label = margins[name]
             handle.write(f"# {name}: largest shift {largest:+.1f} ps at {worst} on {label}, {over} endpoints over "
-                         f"{OPTIMISM_PS:.0f} ps there; by the {rule}\n")
+                         f"{OPTIMISM_PS:.0f} ps there\n")
             handle.write(f"set stage_margins({name}) {margin:.0f}\n")
         handle.write(f"# placement gives the ideal clock the mean arrival and rising slew of {count} registers of "
                      f"{args.run}, and each clock gate's clock pin an arrival this much earlier, at ss on extracted "
-                     "wires\n")
+                     f"wires, the largest of {len(args.gates)} builds\n")
         handle.write(f"set clock_model(latency) {mean:.1f}\n")
         handle.write(f"set clock_model(transition) {slew:.1f}\n")
         handle.writelines(advance_lines(gates))
@@ -256,12 +233,11 @@ def main():
         command.add_argument("--extracted", required=True)
         command.add_argument("--stage", action="append", required=True)
     commands.choices["table"].add_argument("--run", required=True)
-    commands.choices["table"].add_argument("--used", required=True, help="the table that this build was made with")
-    commands.choices["table"].add_argument("--gates", required=True)
+    commands.choices["table"].add_argument("--gates", action="append", required=True)
     commands.choices["table"].add_argument("--pool", action="append",
                                            help="NAME=FOLDER of an earlier build's measurement, from make margin-keep")
     command = commands.add_parser("advance")
-    command.add_argument("--gates", required=True)
+    command.add_argument("--gates", action="append", required=True)
     command.add_argument("--output", required=True)
     commands.choices["table"].add_argument("--output", required=True)
     args = parser.parse_args()
