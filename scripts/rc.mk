@@ -244,3 +244,43 @@ stage-shift: rc-extract-final
 	    $(PYTHON_EXE) scripts/stage_shift.py --stage $(RC_DIR)/shift/$${stage}_final.tsv \
 	        --extracted $(RC_DIR)/shift/extracted.tsv --label "$$stage, on the final cells" \
 	        --output $(RC_DIR)/shift/$${stage}_final_shares.tsv || exit 1; done
+
+# load split of the worst paths' nets, global-route estimate against extraction
+# It times the endpoints of the routed extraction on global_route.odb and compares with the stage slack
+# of the last make rc-gr-slack. Each term is then taken out of the estimate of those nets and timed.
+RC_SPLIT_DIR ?= $(RC_DIR)/load_split
+
+.PHONY: rc-load-split
+rc-load-split: rc-extract-routed
+	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
+	@test -f $(RC_GLOBAL_ROUTED) || { echo "rc: no $(RC_GLOBAL_ROUTED)"; exit 1; }
+	@test -f $(RC_DIR)/stages/global_route_0.tsv || { echo "rc: no global-route slack; run make rc-gr-slack first"; exit 1; }
+	@rm -rf $(RC_SPLIT_DIR) && mkdir -p $(RC_SPLIT_DIR)
+	RC_GLOBAL_ROUTED=$(RC_GLOBAL_ROUTED) RC_SPEF=$(RC_DIR)/routed/routed.spef RC_ENDPOINTS=$(RC_DIR)/routed/endpoints.tsv \
+	    RC_GR_LENGTHS=$(GR_LENGTHS) RC_OUT=$(RC_SPLIT_DIR) $(PNR) scripts/rc_load_split.tcl > $(RC_SPLIT_DIR)/split.log 2>&1 || \
+	    { tail -5 $(RC_SPLIT_DIR)/split.log; exit 1; }
+	@grep '^rc_load_split:' $(RC_SPLIT_DIR)/split.log
+	$(PYTHON_EXE) scripts/rc_load_split.py split --split $(RC_SPLIT_DIR) --layout $(RC_DIR)/routed/routed.def \
+	    $(RC_DIR)/routed/routed.spef --lef $(RC_LEFS) --table $(TECH_DIR)/rc.csv --lengths $(GR_LENGTHS) \
+	    --stage-slack $(RC_DIR)/stages/global_route_0.tsv --run "$(notdir $(RC_GLOBAL_ROUTED)) and $(notdir $(RC_ROUTED)) of $(RC_RUN)" \
+	    --output $(RC_SPLIT_DIR)/nets.tsv
+	RC_GLOBAL_ROUTED=$(RC_GLOBAL_ROUTED) RC_SPEF=$(RC_DIR)/routed/routed.spef RC_ENDPOINTS=$(RC_DIR)/routed/endpoints.tsv \
+	    RC_GR_LENGTHS=$(GR_LENGTHS) RC_OUT=$(RC_SPLIT_DIR) RC_SPLIT_VARIANTS=$(RC_SPLIT_DIR)/variants $(PNR) scripts/rc_load_split.tcl \
+	    > $(RC_SPLIT_DIR)/variants.log 2>&1 || { tail -5 $(RC_SPLIT_DIR)/variants.log; exit 1; }
+	@grep '^rc_load_split:' $(RC_SPLIT_DIR)/variants.log
+	$(PYTHON_EXE) scripts/rc_load_split.py table --split $(RC_SPLIT_DIR) --nets $(RC_SPLIT_DIR)/nets.tsv
+
+# a length table with every signal factor 20% high must fail the rebuild of the estimate from its probes
+.PHONY: rc-load-split-bad
+rc-load-split-bad:
+	@test -f $(RC_SPLIT_DIR)/nets.tsv || { echo "rc: no $(RC_SPLIT_DIR)/nets.tsv; run make rc-load-split first"; exit 1; }
+	@mkdir -p $(RC_DIR)/bad
+	awk -F, 'BEGIN { OFS = "," } /^M[0-9],/ { $$4 = sprintf("%.4f", 1.2 * $$4) } { print }' $(GR_LENGTHS) \
+	    > $(RC_DIR)/bad/gr_length_table.csv
+	@$(PYTHON_EXE) scripts/rc_load_split.py split --split $(RC_SPLIT_DIR) --layout $(RC_DIR)/routed/routed.def \
+	    $(RC_DIR)/routed/routed.spef --lef $(RC_LEFS) --table $(TECH_DIR)/rc.csv --lengths $(RC_DIR)/bad/gr_length_table.csv \
+	    --stage-slack $(RC_DIR)/stages/global_route_0.tsv --run "bad length table" --output $(RC_DIR)/bad/load_split.tsv \
+	    > $(RC_DIR)/bad/load_split.log 2>&1; status=$$?; \
+	grep '^rc_load_split: FAIL' $(RC_DIR)/bad/load_split.log; \
+	test $$status -ne 0 && grep -Eq '^rc_load_split: FAIL, the probes rebuild the estimate.s wire capacitance \+[0-9.]+% off' \
+	    $(RC_DIR)/bad/load_split.log
