@@ -284,3 +284,10 @@ rc-load-split-bad:
 	grep '^rc_load_split: FAIL' $(RC_DIR)/bad/load_split.log; \
 	test $$status -ne 0 && grep -Eq '^rc_load_split: FAIL, the probes rebuild the estimate.s wire capacitance \+[0-9.]+% off' \
 	    $(RC_DIR)/bad/load_split.log
+
+# critical factor of the length table, from the last load split
+.PHONY: rc-gr-critical
+rc-gr-critical:
+	@test -f $(RC_SPLIT_DIR)/nets.tsv || { echo "rc: no $(RC_SPLIT_DIR)/nets.tsv; run make rc-load-split first"; exit 1; }
+	$(PYTHON_EXE) scripts/rc_gr_lengths.py --part critical --split-nets $(RC_SPLIT_DIR)/nets.tsv --endpoints $(RC_ENDPOINTS) \
+	    --run "$(notdir $(RC_GLOBAL_ROUTED)) and $(notdir $(RC_ROUTED)) of $(RC_RUN)" --output $(GR_LENGTHS)

@@ -1,7 +1,15 @@
 # set-up layer values times the length factors of TABLE, or the set-up values alone without TABLE
+# The critical kind takes the signal factors times the table's critical factor.
 proc estimate_layer_values {{table {}} {kind signal}} {
-  if {$kind ni {signal clock}} {
+  if {$kind ni {signal clock critical}} {
     error "estimate_layer_values: unknown kind $kind"
+  }
+  set critical 1.0
+  if {$kind eq "critical"} {
+    if {$table eq {} || [critical_row $table] eq {}} {
+      error "estimate_layer_values: no critical row in [expr {$table eq {} ? {the set-up} : $table}]"
+    }
+    set critical [lindex [critical_row $table] 1]
   }
   set suffix [expr {$kind eq "clock" ? "_clock" : ""}]
   set values [file join [file dirname $::env(TECH)] rc.csv]
@@ -51,6 +59,9 @@ proc estimate_layer_values {{table {}} {kind signal}} {
         continue
       }
       lassign [split $line ,] name - - factor
+      if {$name eq "critical"} {
+        continue
+      }
       set clock_row [string match *_clock $name]
       if {$clock_row != ($kind eq "clock")} {
         continue
@@ -71,11 +82,56 @@ proc estimate_layer_values {{table {}} {kind signal}} {
   set applied {}
   dict for {layer row} $rc {
     lassign $row resistance capacitance factor
+    set factor [expr {$factor * $critical}]
     set_layer_rc -layer $layer -resistance [expr {$resistance * $factor / 1000.0}] \
       -capacitance [expr {$capacitance * $factor}]
     lappend applied [format "%s %.3f" $layer $factor]
   }
   puts "estimate: $kind layer values of the set-up times [join $applied {, }]"
+}
+
+# critical_row gives the endpoint count and the length factor of TABLE's critical row, or nothing
+proc critical_row {table} {
+  set channel [open $table]
+  set lines [split [read $channel] \n]
+  close $channel
+  foreach line $lines {
+    lassign [split $line ,] name endpoints - factor
+    if {$name eq "critical"} {
+      if {![string is integer -strict $endpoints] || $endpoints <= 0 || ![string is double -strict $factor]
+          || $factor <= 0} {
+        error "unreadable line in $table: $line"
+      }
+      return [list $endpoints $factor]
+    }
+  }
+  return {}
+}
+
+# worst_path_nets gives the data nets on the worst path to each of the COUNT worst endpoints
+proc worst_path_nets {count} {
+  set clocks [clock_nets]
+  set paths [find_timing_paths -path_delay max -corner [lindex $::route(corners) 0] \
+    -group_path_count [expr {4 * $count}] -endpoint_path_count 1 -sort_by_slack]
+  set ends {}
+  set names {}
+  foreach path $paths {
+    set end [get_full_name [get_property $path endpoint]]
+    if {[dict exists $ends $end] || [dict size $ends] >= $count} {
+      continue
+    }
+    dict set ends $end 1
+    foreach point [get_property $path points] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {[llength $net] == 1 && ![dict exists $clocks [get_full_name $net]]} {
+        dict set names [get_full_name $net] 1
+      }
+    }
+  }
+  if {[dict size $ends] < $count} {
+    error "worst_path_nets: [dict size $ends] constrained endpoints, $count wanted"
+  }
+  return $names
 }
 
 # clock_nets gives the names of the nets that the clock rows price, as the layer fit takes them
@@ -160,9 +216,52 @@ proc global_route_estimate {table folder} {
   }
 
   # the timer must see the clock estimate, not the signal one, on the largest clock net
-  with_output_to_variable report {report_net -corner [lindex $corners 0] -digits 4 $net}
-  if {![regexp {Wire capacitance: ([-0-9.e]+)} $report -> timed] || abs($timed - $capacitance) > 0.01 * $capacitance} {
-    error "global_route_estimate: $net carries [expr {[info exists timed] ? $timed : {no}}] fF in the timer, $capacitance fF in the clock estimate"
-  }
+  check_timed_net $net $capacitance clock
   puts [format "estimate: %d clock nets with the clock rows, %s %.2f fF of wire" $count $net $capacitance]
+
+  # nets of the worst paths with the critical factor
+  # The layer factors hold for the average net, and the nets of the worst paths are routed shorter than
+  # the length that the estimate prices for them. They are chosen on the estimate above, estimated again
+  # with the critical factor on every layer and read back over it, as the clock nets are.
+  set ::estimate_critical {}
+  set critical [critical_row $table]
+  if {$critical eq {}} {
+    return
+  }
+  lassign $critical endpoints factor
+  set names [worst_path_nets $endpoints]
+  set critical_stem [file join $folder critical_estimate]
+  file delete {*}[glob -nocomplain ${critical_stem}*.spef]
+  estimate_layer_values $table critical
+  estimate_parasitics -global_routing -spef_file $critical_stem.spef
+  foreach corner $corners {
+    set full ${critical_stem}_$corner.spef
+    if {![file exists $full]} {
+      error "global_route_estimate: the estimate wrote no $full"
+    }
+    lassign [spef_nets $full $names ${critical_stem}_nets_$corner.spef] critical_count critical_net critical_capacitance
+    file delete $full
+    if {$critical_count != [dict size $names]} {
+      error "global_route_estimate: [dict size $names] critical nets, $critical_count of them in $full"
+    }
+  }
+  estimate_layer_values $table signal
+  estimate_parasitics -global_routing
+  foreach corner $corners {
+    read_spef -corner $corner ${stem}_clock_$corner.spef
+    read_spef -corner $corner ${critical_stem}_nets_$corner.spef
+  }
+  check_timed_net $net $capacitance clock
+  check_timed_net $critical_net $critical_capacitance critical
+  set ::estimate_critical [dict create names $names factor $factor]
+  puts [format "estimate: %d nets on the worst paths of %d endpoints with lengths times %.4f, %s %.2f fF of wire" \
+    $critical_count $endpoints $factor $critical_net $critical_capacitance]
+}
+
+# the timer must carry the wire capacitance that the KIND estimate gave NET
+proc check_timed_net {net capacitance kind} {
+  with_output_to_variable report {report_net -corner [lindex $::route(corners) 0] -digits 4 $net}
+  if {![regexp {Wire capacitance: ([-0-9.e]+)} $report -> timed] || abs($timed - $capacitance) > 0.01 * $capacitance} {
+    error "global_route_estimate: $net carries [expr {[info exists timed] ? $timed : {no}}] fF in the timer, $capacitance fF in the $kind estimate"
+  }
 }
