@@ -254,7 +254,7 @@ RC_SPLIT_DIR ?= $(RC_DIR)/load_split
 rc-load-split: rc-extract-routed
 	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
 	@test -f $(RC_GLOBAL_ROUTED) || { echo "rc: no $(RC_GLOBAL_ROUTED)"; exit 1; }
-	@test -f $(RC_DIR)/stages/global_route_0.tsv || { echo "rc: no global-route slack; run make rc-gr-slack first"; exit 1; }
+	@test -f $(RC_DIR)/stages/global_route_0_routed.tsv || { echo "rc: no global-route slack; run make rc-gr-slack first"; exit 1; }
 	@rm -rf $(RC_SPLIT_DIR) && mkdir -p $(RC_SPLIT_DIR)
 	RC_GLOBAL_ROUTED=$(RC_GLOBAL_ROUTED) RC_SPEF=$(RC_DIR)/routed/routed.spef RC_ENDPOINTS=$(RC_DIR)/routed/endpoints.tsv \
 	    RC_GR_LENGTHS=$(GR_LENGTHS) RC_OUT=$(RC_SPLIT_DIR) $(PNR) scripts/rc_load_split.tcl > $(RC_SPLIT_DIR)/split.log 2>&1 || \
@@ -262,7 +262,7 @@ rc-load-split: rc-extract-routed
 	@grep '^rc_load_split:' $(RC_SPLIT_DIR)/split.log
 	$(PYTHON_EXE) scripts/rc_load_split.py split --split $(RC_SPLIT_DIR) --layout $(RC_DIR)/routed/routed.def \
 	    $(RC_DIR)/routed/routed.spef --lef $(RC_LEFS) --table $(TECH_DIR)/rc.csv --lengths $(GR_LENGTHS) \
-	    --stage-slack $(RC_DIR)/stages/global_route_0.tsv --run "$(notdir $(RC_GLOBAL_ROUTED)) and $(notdir $(RC_ROUTED)) of $(RC_RUN)" \
+	    --stage-slack $(RC_DIR)/stages/global_route_0_routed.tsv --run "$(notdir $(RC_GLOBAL_ROUTED)) and $(notdir $(RC_ROUTED)) of $(RC_RUN)" \
 	    --output $(RC_SPLIT_DIR)/nets.tsv
 	RC_GLOBAL_ROUTED=$(RC_GLOBAL_ROUTED) RC_SPEF=$(RC_DIR)/routed/routed.spef RC_ENDPOINTS=$(RC_DIR)/routed/endpoints.tsv \
 	    RC_GR_LENGTHS=$(GR_LENGTHS) RC_OUT=$(RC_SPLIT_DIR) RC_SPLIT_VARIANTS=$(RC_SPLIT_DIR)/variants $(PNR) scripts/rc_load_split.tcl \
@@ -279,7 +279,7 @@ rc-load-split-bad:
 	    > $(RC_DIR)/bad/gr_length_table.csv
 	@$(PYTHON_EXE) scripts/rc_load_split.py split --split $(RC_SPLIT_DIR) --layout $(RC_DIR)/routed/routed.def \
 	    $(RC_DIR)/routed/routed.spef --lef $(RC_LEFS) --table $(TECH_DIR)/rc.csv --lengths $(RC_DIR)/bad/gr_length_table.csv \
-	    --stage-slack $(RC_DIR)/stages/global_route_0.tsv --run "bad length table" --output $(RC_DIR)/bad/load_split.tsv \
+	    --stage-slack $(RC_DIR)/stages/global_route_0_routed.tsv --run "bad length table" --output $(RC_DIR)/bad/load_split.tsv \
 	    > $(RC_DIR)/bad/load_split.log 2>&1; status=$$?; \
 	grep '^rc_load_split: FAIL' $(RC_DIR)/bad/load_split.log; \
 	test $$status -ne 0 && grep -Eq '^rc_load_split: FAIL, the probes rebuild the estimate.s wire capacitance \+[0-9.]+% off' \

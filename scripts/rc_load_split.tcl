@@ -16,6 +16,7 @@ foreach file [list $database $spef $endpoints $lengths] {
 
 read_db $database
 source [file join [file dirname $::env(TECH)] after_link.tcl]
+source_timing_hook
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
