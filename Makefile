@@ -18,6 +18,7 @@ include flow/tech/tech.mk
 -include scripts/checks.mk
 include scripts/rc.mk
 include scripts/drc.mk
+include scripts/latchup.mk
 -include tools/checks.mk
 include flow/views.mk
 
@@ -199,8 +200,8 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS ?= checks checks-bad clock-report clock-report-bad check-floorplan check-floorplan-bad \
     outline-derivation outline-derivation-bad \
-    rc-check rc-check-bad margin-check margin-check-bad views views-check views-check-bad views-timing \
-    views-timing-bad walker-check walker-check-bad drc-rest drc-rest-bad
+    rc-check rc-check-bad rc-layers-final margin-check margin-check-bad views views-check views-check-bad views-timing \
+    views-timing-bad walker-check walker-check-bad drc-rest drc-rest-bad drc-latchup drc-latchup-bad
 
 signoff:
 	@$(MAKE) --no-print-directory finish final-picture || { echo "signoff: the layout did not build"; exit 1; }
