@@ -434,6 +434,16 @@ them.
    the clock nets are kept from it.
 3. The signal rows, times the signal factors, are set and the global routes are estimated again.
 4. The clock SPEF of each corner is read back over the signal estimate.
+5. Where the length table has a critical row, the nets on the worst path of each of the estimate's own 200
+   worst endpoints at SS are estimated again with every signal factor times the critical factor, and
+   read back in the same way.
+
+The critical factor comes from ``make rc-load-split``, which splits the estimated load of each net on the
+worst paths against its extracted load into pin capacitance, length by layer as the estimate prices it,
+capacitance per um and vias, and times the endpoints again with each term taken out. These nets get fewer
+neighbours than the average net at their global-route density, so the layer factors price them too long
+(Release 1.2, Global-route slack, the fifth attempt). ``make rc-gr-critical`` writes the factor, their
+routed length over their priced length weighted by the set-up's capacitance per um.
 
 The procedure stops when a corner's clock SPEF does not hold every clock net, or when the timer does not
 carry the clock estimate on the largest clock net, within 1%. The global-route stage leaves its clock
@@ -541,6 +551,8 @@ Checks
      - A fresh fit to this build's detail_route.odb differs from the set-up's table by more than 5% on any wire resistance or capacitance of M2 to M7, in the signal or the clock rows, on any via of V1 to V6, or on the total resistance or capacitance of the signal or of the clock nets, or one of the 200 worst endpoints of the extracted detail_route.odb reads more than 25 ps from its extracted slack on global_route.odb, or is not timed there
    * - ``make margin-check``
      - One of the 200 worst endpoints of the extracted final.odb reads more than 20 ps better than extraction on the database of placement, the clock tree stage or global route, each timed as its stage times it with its margin, or is not timed there. The same comparison on the final layout's cells is printed first and not judged.
+   * - ``make rc-load-split-bad``
+     - Passes only when the load split fails on a length table with every signal factor 20% high
    * - ``make rc-layers-final``
      - A fresh fit to the extracted final.odb, the released layout, differs from the set-up's table by more than 5% on any signal layer, via or total, as in ``make rc-check``. Each layer is printed with its routed signal length.
    * - ``make rc-check-bad``
@@ -564,14 +576,18 @@ The sources and figures below are those of the tables' own header lines.
      - ``make rc-table`` with ``RC_TABLE_POOL``
      - detail_route.odb of closure build 4, pooled with closure builds 2 and 3, 173,409 signal nets and 2,293 clock nets in 3 layouts
    * - flow/gr_length_table.csv
-     - ``make rc-gr-lengths``
-     - global_route.odb and detail_route.odb of closure build 4, 57,747 signal nets and 720 clock nets
+     - ``make rc-gr-lengths``, and ``make rc-gr-critical`` for the critical row
+     - global_route.odb and detail_route.odb of closure build 4, 57,747 signal nets and 720 clock nets. The critical factor of 0.9710 from the 667 nets on the worst paths of the 200 worst endpoints of release 1.2 build E (2ee72d2).
    * - flow/stage_margins.tcl
-     - ``make stage-margins``
-     - final.odb of closure build 4 alone, 200 worst extracted setup endpoints. Margins of 50, 10 and 25 ps at placement, after the clock tree and at global route, from largest shifts of +64.0, +24.5 and +36.3 ps. A clock model of 235.6 ps latency and 39.5 ps slew from 11,109 registers, and 94 clock gate advances.
+     - ``make stage-margins`` with ``MARGIN_POOL`` and ``GATE_POOL``
+     - Each stage's own database of release 1.2 builds D (6ca566a) and C (46d1026), 200 worst extracted setup endpoints of each. Margins of 65, 20 and 10 ps at placement, after the clock tree and at global route, from largest shifts of +79.0 (D), +30.7 (C) and +20.1 ps (D). A clock model of 231.7 ps latency and 42.7 ps slew from 11,109 registers of D, and 94 clock gate advances, each the largest of builds B to D.
+   * - flow/hold_allowance.tcl
+     - ``make hold-allowance``
+     - final.odb of release 1.2 build D, 1,611 hold paths from input ports at FF. Allowances of 36.5, 27.0, 29.0, 5.5 and 27.0 ps for the L1, AXI, through-bus, register and scan ports.
 
-The runs behind the committed tables are closure builds 2 to 4 (Closure builds). The RC correlation stays
-open in the sign-off command's pending list (``rc_correlation``).
+The runs behind the committed tables are closure builds 2 to 4 (Closure builds) and release 1.2 builds
+B to E (Release 1.2). The global-route slack and the M7 layer value stay open in the sign-off command's
+pending list (``rc_correlation``, ``rc_layers``).
 
 Targets and content stamps
 --------------------------
