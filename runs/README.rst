@@ -202,3 +202,83 @@ flat timing).
      - 0 (router); none judged by the kit's deck in the run's 56 windows or the flow's deck in the other 224
      - 13,817
      - release_1_1.rst
+   * - release 1.2 trial, every stage timing each gate input alone, release 1.1 netlist
+     - 137c609
+     - global route (stopped)
+     - +115.6 (global route)
+     - 0
+     - -4.1 at FF (global route)
+     - 0 edges over the adjusted capacity
+     - -
+     - 13,826
+     - release_1_2.rst
+   * - release 1.2 build B, input ports' hold delay at placement, margins 50, 10, 25
+     - cc23f87
+     - GDS, ECO
+     - +145.4 (router)
+     - 0
+     - +10.1 (router)
+     - 1 edge over the adjusted capacity, none short of tracks
+     - 0 (router)
+     - 13,859
+     - release_1_2.rst
+   * - release 1.2 build C, margins 70, 10, 5 and allowances of B
+     - 46d1026
+     - GDS, ECO
+     - +137.8 (router)
+     - 0
+     - +10.0 (router)
+     - 5 edges over the adjusted capacity after the top-up
+     - 0 (router)
+     - 13,870
+     - release_1_2.rst
+   * - release 1.2 build D, margins 60, 20, 0
+     - 6ca566a
+     - GDS, ECO
+     - +132.1 (router)
+     - 0
+     - +10.1 (router)
+     - 2 edges over the adjusted capacity after the top-up
+     - 0 (router)
+     - 13,896
+     - release_1_2.rst
+   * - release 1.2 build E, margins 65, 20, 10, clock gates at their largest advance
+     - 2ee72d2
+     - GDS, ECO
+     - +135.4 (router)
+     - 0
+     - +10.0 (router)
+     - 4 edges over the adjusted capacity after the top-up
+     - 0 (router)
+     - 13,861
+     - release_1_2.rst
+   * - release 1.2 build F, layer table refitted to E and B (not kept)
+     - 764f67a
+     - GDS, ECO
+     - +116.3 (router)
+     - 0
+     - +10.0 (router)
+     - 0 edges over the adjusted capacity
+     - 0 (router)
+     - 13,802
+     - release_1_2.rst
+   * - release 1.2 build G, critical length factor at global route, the release 1.2 layout
+     - b1c4536
+     - GDS, ECO
+     - +135.8 (router)
+     - 0
+     - +10.0 (router)
+     - 2 edges over the adjusted capacity after the top-up
+     - 0 (router)
+     - 13,860
+     - release_1_2.rst
+   * - release 1.2 from a clean checkout, whole sign-off, own checks, release bars
+     - 9a51eab
+     - GDS, ECO, sign-off
+     - +143.0 (sign-off)
+     - 0
+     - +8.5 at FF (sign-off)
+     - 2 edges over the adjusted capacity after the top-up
+     - 0 (router); none judged by the kit's deck in the run's 56 windows or the flow's deck in the other 224; no latch-up marker over the whole die
+     - 13,860
+     - release_1_2.rst

@@ -10,53 +10,54 @@ ASAP7 for core_clk at 850 MHz at the SS corner, and is hardened as one level, `h
 
 ![routed layout](doc/images/hohoe_ptw_routed.png)
 
-This README describes **release 1.1** of `hohoe_ptw`, commit d4e07cc: the routed block with its
-abstract and timing models, and the flow that rebuilds it from a clean checkout. Its layout is byte for
-byte that of release 1.0 (commit f1917fb). Release 1.1 brings timing models that agree with flat timing,
-and runs the flow's DRC deck on every window of the die that the sign-off command's draw leaves out.
-`make signoff` on an empty clone of d4e07cc rebuilt the layout from synthesis to GDS and ended with
-**SIGNOFF PASS** from the sign-off command over both modes and all three corners (Release 1.1,
-runs/release_1_1.rst). The block is **not signed off as a whole**, because one of the project's own
-checks fails on it: global-route slack against extracted slack (`rc_correlation` in signoff/pending).
-The sign-off command's DRC check cannot draw every window of the die, which stands in signoff/pending as
-a fault of the command (`drc_windows`), and the project's own run of the deck on the other windows passes.
-The sign-off command's release bars passed on the same build (29 checks), since it does not judge these
-two items under the project's own keys.
-Later commits change only documents and records. The RTL is frozen as of commit ec47f3d (the
-specification, RTL freeze).
+This README describes **release 1.2** of `hohoe_ptw`, commit 9a51eab: the routed block with its
+abstract and timing models, and the flow that rebuilds it from a clean checkout. The RTL is that of
+release 1.1 and frozen as of commit ec47f3d (the specification, RTL freeze), and the layout is new.
+Every layout stage now times each input of a gate on its own arc, as sign-off does, the input ports get
+their hold delay at placement on their own nets, and the stage margins are set and judged on each stage's
+own database (Release 1.2, runs/release_1_2.rst). `make signoff` on an empty clone of 9a51eab rebuilt the
+layout from synthesis to GDS, byte for byte that of build G (final.def sha256 a73dc71d), and ended with
+**SIGNOFF PASS** from the sign-off command over both modes and all three corners. The block is **not
+signed off as a whole**, because two of the project's own checks fail on it: global-route slack against
+extracted slack, 1 of the 200 worst endpoints beyond 25 ps after five attempts (`rc_correlation` in
+signoff/pending), and the layer table's M7 capacitance on the released layout, -5.0% against the 5%
+allowed (`rc_layers`). The sign-off command's DRC check cannot draw every window of the die, which
+stands in signoff/pending as a fault of the command (`drc_windows`); the project's own runs of the deck
+on the other windows, and of the latch-up rule over the whole die, pass. The sign-off command's release bars passed on the same build (29 checks), since it does not judge these items under the project's own keys.
+Later commits change only documents and records.
 
 ## Targets and results
 
-Every figure comes from the release 1.1 run of commit d4e07cc (Release 1.1, runs/release_1_1.rst):
+Every figure comes from the release 1.2 run of commit 9a51eab (Release 1.2, runs/release_1_2.rst):
 sign-off figures from the sign-off command's report, recorded in runs/signoff.csv, and the others from
-the same run's own checks. The layout of that run is byte for byte closure build 5 and release 1.0
-(Closure builds).
+the same run's own checks. The layout of that run is byte for byte build G of the release record.
 
 | target | specification | measured | check |
 |---|---|---|---|
-| setup, func and shift, SS/TT/FF, extracted | no negative slack | +136.6 ps at SS, +250.6 ps at TT, +311.1 ps at FF (func) | sign-off, slack |
-| hold, func and shift, SS/TT/FF, extracted | no negative slack | +6.2 ps at FF, +15.5 ps at TT, +22.4 ps at SS | sign-off, slack |
-| port skew, clock slew | 58.8 ps; 60 ps | 16.5 ps (core_clk, SS); 42.4 ps | sign-off, clocks |
-| clock insertion and skew at the registers | measured by own script | core_clk at SS 195.7 to 228.9 ps, mean 212.9 ps, skew 33.3 ps | clock report |
+| setup, func and shift, SS/TT/FF, extracted | no negative slack | +143.0 ps at SS, +260.1 ps at TT, +317.6 ps at FF (func); release 1.1: +136.6 ps at SS | sign-off, slack |
+| hold, func and shift, SS/TT/FF, extracted | no negative slack | +8.5 ps at FF, +16.3 ps at TT, +26.5 ps at SS; release 1.1: +6.2 ps at FF | sign-off, slack |
+| port skew, clock slew | 58.8 ps; 60 ps | 21.1 ps (core_clk, SS); 46.0 ps | sign-off, clocks |
+| clock insertion and skew at the registers | measured by own script | core_clk at SS 185.0 to 226.2 ps, mean 206.1 ps, skew 41.2 ps | clock report |
 | lookup rate, four ports hitting | at least 99 per 100 cycles | 100 | sign-off, bench |
 | hit latency | at most 5 cycles | 4 | sign-off, bench |
 | through-bus latency | exactly 2 cycles | 2 | sign-off, bench |
 | cells | about 48,000 | 46,303 synthesized, 46,177 without buffers and ties (WALKERS 24) | sign-off, size |
-| outline | about 1.5:1 at 50% utilization, fixed at RTL freeze | 198.396 x 133.920 um die (26,569 um2, 1.481:1) fixed in the settings; the netlist fills 49.7% of the core, 52.2% placed, 53.4% routed | outline derivation, floorplan check, sign-off goals |
+| outline | about 1.5:1 at 50% utilization, fixed at RTL freeze | 198.396 x 133.920 um die (26,569 um2, 1.481:1) fixed in the settings; the netlist fills 49.7% of the core, 53.6% routed | outline derivation, floorplan check, sign-off goals |
 | static IR drop | at most 3% per rail | 1.45% VDD, 1.20% VSS | sign-off, ir |
-| power, workload at TT | reported | 51.3 mW (macros 37.4 mW at their budget) | sign-off, power |
-| SLVT share | at most 35% of cells | 6.1% of 57,185 cells (LVT 9.7%, RVT 84.2%) | Vt-mix check |
-| DRC | no class of error beyond a stock block's | no judged marker in the run's 56 windows; the flow's deck on the other 224 windows found none in a judged rule, so all 280 windows are checked (18 further seeds of the sign-off check drew 234 of 280, none judged) | sign-off, drc; drc-rest; DRC draws |
+| power, workload at TT | reported | 51.6 mW (macros 37.4 mW at their budget; release 1.1: 51.3 mW) | sign-off, power |
+| SLVT share | at most 35% of cells | 6.4% of 57,559 cells (LVT 10.2%, RVT 83.4%) | Vt-mix check |
+| DRC | no class of error beyond a stock block's | no judged marker in the run's 56 windows; the flow's deck on the other 224 windows found none in a judged rule, so all 280 windows are checked (ACTIVE.LUP.1, counted there, is checked over the whole die below) | sign-off, drc; drc-rest |
+| latch-up, ACTIVE.LUP.1 over the whole die | no marker | none; every device within 12.4 um of a tap of its well or substrate | drc-latchup |
 | LVS | clean | passed (metal traced to cell pins; the kit has no LVS deck) | sign-off, lvs |
 | coverage | 90% of lines and branches | 99.1% lines, 98.9% branches | sign-off, coverage (also in CI) |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (survivor 102 equivalent in function mode, asserted by the walker check) | sign-off, mutants; walker check |
 | scan | 16 chains, chain 15 on cfg_clk alone | 15 chains of 739 to 740 flops, chain 15 of 84, all shifted at 100 MHz | scan shift simulation |
-| RC correlation, per layer | within 5% of extraction | every signal layer within 5% (M7 capacitance -3.9% at most) | rc-check |
-| RC correlation, global-route slack | within 25 ps on the 200 worst endpoints | 10 of 200 beyond 25 ps, mean -13.0 ps (**open**) | rc-check |
-| stage margins | no stage more than 20 ps better than sign-off | at most +18.5 ps (clock tree) on the final layout's cells, with margins of 50, 10 and 25 ps | margin-check |
-| timing models | agree with flat timing (5 ps or 2%) | all 17,262 comparisons within 0.8 ps (release 1.0: 82 beyond, all pessimistic, up to 18.5 ps) | views-timing |
-| global route | no overflow | none short of tracks; 3 gcell edges over the adjusted capacity | global route log |
-| hold delay cells | only where needed | 2,528 cells, 175.9 um2 (3,813 before release 1.0) | hold-buffers |
+| RC correlation, per layer | within 5% of extraction | every layer within 3.9% except M7 capacitance, -5.0% on 27,817 um (4.5% of the signal wire) on the released layout (**open**) | rc-check, rc-layers-final |
+| RC correlation, global-route slack | within 25 ps on the 200 worst endpoints | 1 of 200 beyond 25 ps (l1_3_rsp_ppn[26], -33.1 ps), mean -4.8 ps (**open**; release 1.1: 10, mean -13.0 ps) | rc-check |
+| stage margins | no stage more than 20 ps better than sign-off | at most -5.2, -8.5 and +9.5 ps on the databases of placement, the clock tree and global route, with margins of 65, 20 and 10 ps | margin-check |
+| timing models | agree with flat timing (5 ps or 2%) | all 17,262 comparisons within 0.9 ps at SS, TT and FF | views-timing |
+| global route | no overflow | none short of tracks; 2 gcell edges over the adjusted capacity | global route log |
+| hold delay cells | only where needed | 2,950 cells, 214.1 um2 (release 1.1: 2,528, 175.9 um2), 1,713 of them on paths from input ports | hold-buffers |
 
 ## Status
 
@@ -72,38 +73,38 @@ Closed:
 - Flow from synthesis to GDS, one script a stage, with scan, clock trees, routing on M2 to M7, an ECO
   stage and the GDS merge. The scan enable tree's protection and the port buffers are built at
   placement, and the later stages stop if their repair takes either apart.
-- Repairs after placement change only the cells of failing paths, and hold repair pads only the ends
-  that miss the margin (3,813 delay cells before, 2,528 now).
-- Stage margins of 50, 10 and 25 ps, measured on the final layout's cells and explained by cause, moved
-  by 5 ps at most from build to build (Closure builds).
-- Layer RC table within 5% of extraction on every signal layer of the release layout, after three
-  rounds of refitting; the clock nets have their own rows and length factors at global route.
+- Every layout stage, extraction and stage analysis times each input of a gate on its own arc, as
+  sign-off does (tools/README.rst, Timing), and the layout stages' setup figures rose by 19 to 39 ps.
+- The input ports get their hold delay at placement, on their own nets beside their port buffers, from
+  a hold allowance measured on this block for each port class. Later stages top up only the ends that
+  miss their margin, on the branch of the short path, and the worst setup path no longer carries delay
+  cells for another input's hold.
+- Stage margins of 65, 20 and 10 ps, set from the shifts of each stage's own database over builds C and D
+  with each clock gate at its largest advance; margin-check judges the own databases and passed on builds
+  E, F and G in a row (Release 1.2, Stage margins on each stage's own database).
 - `make signoff` from a clean checkout: SIGNOFF PASS from the sign-off command; every own check and
-  failing case passes except `rc-check`, as listed in the release record.
+  failing case passes except `rc-check` and `rc-layers-final`, as listed in the release record.
 - `make views`: GDS, an abstract open on M8 and M9, Liberty for SS, TT and FF, netlist, SPEF, and a
-  self-contained SDC for each mode, checked against the final DEF and the constraints. The timing models
-  agree with flat timing within 0.8 ps at every port and corner, since the router's timer now takes each
-  input of a gate alone when it writes them, as OpenSTA does (Timing models against flat timing,
-  runs/views_timing.rst).
+  self-contained SDC for each mode, checked against the final DEF and the constraints, and the timing
+  models against flat timing.
 - DRC over the whole die: the flow's deck runs on every window that the sign-off run did not draw
-  (`make drc-rest`) and found no marker in a rule that the sign-off command judges (DRC over the whole
-  die, runs/drc_windows.rst).
+  (`make drc-rest`), and the latch-up rule, whose 30 um reach passes a window's halo, runs alone over the
+  whole die (`make drc-latchup`). Neither found a marker in a rule that the sign-off command judges.
 
 Open:
-- Global-route slack (`rc_correlation` in signoff/pending): 10 of the 200 worst endpoints stay more
-  than 25 ps from extracted slack after four attempts. The clock arrivals now agree, and the rest is
-  the estimate's cell loads (RC correlation and stage margins, runs/rc_correlation.rst).
+- Global-route slack (`rc_correlation` in signoff/pending): 1 of the 200 worst endpoints stays more than
+  25 ps from extracted slack after five attempts, the last a length factor for the nets of the worst
+  paths measured by a split of their loads. What remains is the estimate's capacitance per um on nets
+  with fewer neighbours than the average (Release 1.2, Global-route slack, the fifth attempt).
+- M7 capacitance of the layer table (`rc_layers` in signoff/pending): -5.0% on the released layout, on
+  4.5% of the signal wire. A refit to two layouts of this flow moved M6 past 5% and the global-route
+  slack to 49 misses on the next build, so the table of the closure builds stands.
 - The sign-off command's DRC draw (`drc_windows` in signoff/pending, a fault of the command): its draw
-  follows the windows' standard cells, and 18 further seeds drew 234 of the 280 windows; 27 of the 28
-  windows without a cell were never drawn. The project's own run of the flow's deck stands in for the
-  rest. ACTIVE.LUP.1, whose reach of 30 um passes a window's halo, is counted and not judged there.
-- Each stage's own database, judged before later stages add hold delay cells, reads up to 96 ps better
-  than extraction on 73 of the 200 worst endpoints (the L1 ingress registers); the margin check judges
-  the final layout's cells (Closure builds, Stage margins).
-- The layer table met M7 within 5% on the release layout and missed it by 0.9 points on the next build,
-  where M7 carries under 5% of the signal wire.
-- The router's layout stages time two inputs of a gate that carry one net as switching together, which
-  the sign-off command does not; the layout's figures are the command's.
+  follows the windows' standard cells and leaves the windows over the memories out. The release run of signoff 1.6d drew 56 of the 280 windows again, so the row, tried again, stands; the project's own run of the flow's deck covers the other windows.
+- The input ports carry more hold delay cells than in release 1.1 (1,713 against 1,167), because each
+  port is padded for the latest register of its class. A port whose registers see the clock early is
+  padded past its margin: l1_3_req_valid ends at +39.9 ps of hold slack for a 15 ps margin, and its cell
+  costs the block's worst setup path 73.7 ps at SS (which still meets timing by 135.8 ps).
 - Timing, power and drop that rest on the SRAM macros are estimates: the kit gives them a typical view
   and no layout.
 
@@ -123,8 +124,11 @@ Test command: `make ci`
 | `make walker-check`, `make walker-check-bad` | the twelve bench runs with a checker bound into every walker (the reload that control mutant 102 removes), and its failing case |
 | `make clock-report`, `make check-floorplan`, `make hold-buffers` | clock insertion and skew at each corner; floorplan and scan rules on the placed DEF; hold delay cells by the path that each serves |
 | `make outline-derivation` (and `-bad`) | the synthesized netlist against the fixed outline |
-| `make rc-check`, `make margin-check` (and `-bad`) | RC correlation with extraction, and the stage margins on the final layout's cells; `make rc-table` (with `RC_TABLE_POOL`), `make rc-gr-lengths` and `make stage-margins` (with `MARGIN_POOL`, builds kept by `make margin-keep`) regenerate the committed tables, and `make stage-shift` splits each stage's shift into clock, wire and cells |
+| `make rc-check`, `make margin-check` (and `-bad`) | RC correlation with extraction, and the stage margins on each stage's own database; `make rc-table` (with `RC_TABLE_POOL`), `make rc-gr-lengths`, `make rc-gr-critical`, `make stage-margins` (with `MARGIN_POOL` and `GATE_POOL`, builds kept by `make margin-keep`) and `make hold-allowance` regenerate the committed tables, and `make stage-shift` splits each stage's shift into clock, wire and cells |
+| `make rc-layers-final`, `make rc-load-split` (and `-bad`) | the layer table against a fresh fit on the released layout, with each layer's routed length; the split of the worst paths' estimated loads against extraction by term |
+| `make worst-paths` | the worst setup paths at SS on the extracted final layout, with the delay cells on each |
 | `make drc-rest`, `make drc-rest-bad` | the flow's DRC deck on every window that the last sign-off run did not draw, and its failing case |
+| `make drc-latchup`, `make drc-latchup-bad`, `make drc-latchup-deck` | ACTIVE.LUP.1 alone over the whole die, its failing case, and its comparison with the deck on one window |
 | `make drc-windows`, `make drc-windows-rest`, `make drc-unjudged-rules` | further draws of the sign-off command's DRC check, seed after seed, the windows that they covered, the deck on the windows that none drew, and the rules that the draws left unjudged (scripts/drc_unjudged_rules.txt) |
 | `make unit-areas` | unit areas of the synthesized netlist, which set the band heights (flow/unit_areas.csv) |
 | `make bench`, `make equiv`, `make model` | the testbench's runs through the sign-off command, equivalence of the last netlist with the RTL, the protocol models (outside CI) |
