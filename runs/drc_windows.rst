@@ -287,7 +287,9 @@ and 50 um apart along one row.
 
 A halo past 30 um, which would let the deck judge ACTIVE.LUP.1, did not serve. The clip of window c11r02
 with a halo of 31 um (72 x 71 um) ran past an hour in the deck when flat (208 MB), and past 50 minutes
-when kept hierarchical (18 MB), both in the ACTIVE rules that precede the latch-up rule.
+when kept hierarchical (18 MB), both in the latch-up rule itself. The deck's log counts lines from the
+start of the macro's text, which begins on line 18 of asap7.lydrc, so its lines 186 and 187 are the two
+latch-up lines, 203 and 204 of the file.
 
 Not checked
 -----------

@@ -419,6 +419,17 @@ in the release 1.1 layout, and passes only when every marker lies in that box::
 No marker remained, so nothing was fixed. The farthest device, 12.4 um from its tap, agrees with the
 flow's tap placement, 25 um apart in alternate rows and at both ends of every row segment.
 
+The deck's form of the rule was compared with the unchanged deck on the release 1.1 layout
+(``make drc-latchup-deck``). On the clips of the 280 windows with a 1 um halo, 254 were compared and both
+gave the same 174 markers (11,457.3 um2, two in each of 87 windows in the columns that no tap column
+crosses) to 0 um2. The other 26 lie over the memories and hold no devices. On c05r09 with a 31 um halo,
+which holds every tap that can reach the window's devices, the deck ran for 3,647 s at 18.1 GB and found
+no marker, as did the deck's form, so that comparison agrees on an empty result alone. Over the whole
+die the deck's form is weak: every standard cell merges into one group, so one tap anywhere clears it,
+and with the 483 taps of the bad case removed it still gave no marker. The distance form is what finds
+that case, and it was checked against a second computation with KLayout region operations
+(``--cross-check``), with no difference on the release 1.1 layout or its bad copy.
+
 Release run
 -----------
 
@@ -535,11 +546,10 @@ as ``rc_correlation`` and ``rc_layers``.
 Not checked
 -----------
 
-A comparison of the deck's own ACTIVE.LUP.1 with the whole-die check on two clips with a 31 um halo
-(c11r02 and c05r09) was stopped after 36 minutes, with one of the deck runs at 21 GB, because it would
-have taken the memory that the release run needed. The whole-die check's deck form was compared with the
-deck (``make drc-latchup-deck``) on the release 1.1 layout, on the clips of 255 of the 280 windows with a
-1 um halo, where both gave the same 174 markers to 0 um2; the other 25 windows and the release 1.2 layout
-were not compared. Timing, power and drop that rest on the memories are estimates from their typical
+The deck itself was never run on the whole die. Its comparison with the whole-die check ran on the
+release 1.1 layout only (The latch-up rule over the whole die, above), and the release 1.2 layout was not
+compared. A 31 um halo clip of c11r02 was stopped after 36 minutes at 21 GB, because it would have taken
+the memory that the release run needed, and only c05r09 was compared with a halo past 30 um. The deck
+names its NMOS and PMOS markers alike, so only their union was compared. Timing, power and drop that rest on the memories are estimates from their typical
 view. The scan-input hold cells that the router's repair adds moved by up to 750 cells from
 build to build, and no build shows how many of them a fixed clock tree would need.

@@ -105,6 +105,10 @@ Open:
   port is padded for the latest register of its class. A port whose registers see the clock early is
   padded past its margin: l1_3_req_valid ends at +39.9 ps of hold slack for a 15 ps margin, and its cell
   costs the block's worst setup path 73.7 ps at SS (which still meets timing by 135.8 ps).
+- The latch-up check's deck form merges every standard cell into one group over the whole die, so only
+  its distance form would find a region without taps (it does, in the failing case). The deck itself was
+  compared with it on clips of the release 1.1 layout only, and with a halo past 30 um on one window whose
+  result was empty.
 - Timing, power and drop that rest on the SRAM macros are estimates: the kit gives them a typical view
   and no layout.
 
