@@ -21,6 +21,7 @@ include scripts/drc.mk
 include scripts/latchup.mk
 -include tools/checks.mk
 include flow/views.mk
+include eco/eco.mk
 
 export THREADS NETLIST SDC TECH PYTHON_EXE
 
