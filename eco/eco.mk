@@ -27,3 +27,79 @@ ifndef ECO_SYNTHESIS
 $(ECO_NETLIST): $(ECO_SRC)/inputs.sha256 FORCE
 	@$(MAKE) --no-print-directory ECO_SYNTHESIS=1 DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO)/synth $@
 endif
+
+# the patch: the cones of the registers that the change adds or reads the new ones
+ECO_PATCH := $(ECO)/patch/patch.tsv
+
+eco-cones: $(ECO_PATCH)
+
+$(ECO_PATCH): $(NETLIST) $(ECO_NETLIST) scripts/eco_cones.py scripts/netlist.py scripts/lef.py $(TECH)
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/eco_cones.py $(TECH_DIR)/lef.txt $(NETLIST) $(ECO_NETLIST) $@ | tee $(ECO)/patch/cones.log
+
+# layout stages on release 1.2's final database, each saving its own
+ECO_LAYOUT := $(ECO)/layout
+ECO_STAGES := eco_patch eco_scan eco_place eco_route eco_repair eco_finish
+ECO_COMMON := $(TECH) $(TECH_DIR)/inputs.sha256 flow/settings.tcl eco/settings.tcl
+
+define eco_stage
+	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
+	@mkdir -p $(ECO_LAYOUT)
+	$(PNR) eco/$(1).tcl 2>&1 | tee $(ECO_LAYOUT)/eco_$(1).log
+endef
+
+.PHONY: eco-cones eco-layout eco-frozen eco-signoff $(ECO_STAGES)
+
+eco_patch: $(ECO_LAYOUT)/eco_patch.odb
+$(ECO_LAYOUT)/eco_patch.inputs: FORCE $(LAYOUT)/final.odb $(ECO_PATCH) $(ECO_COMMON) eco/patch.tcl
+	$(stamp)
+$(ECO_LAYOUT)/eco_patch.odb: $(ECO_LAYOUT)/eco_patch.inputs
+	$(call eco_stage,patch)
+
+eco_scan: $(ECO_LAYOUT)/eco_scan.odb
+$(ECO_LAYOUT)/eco_scan.inputs: FORCE $(ECO_LAYOUT)/eco_patch.odb $(ECO_COMMON) eco/scan.tcl
+	$(stamp)
+$(ECO_LAYOUT)/eco_scan.odb: $(ECO_LAYOUT)/eco_scan.inputs
+	$(call eco_stage,scan)
+
+eco_place: $(ECO_LAYOUT)/eco_place.odb
+$(ECO_LAYOUT)/eco_place.inputs: FORCE $(ECO_LAYOUT)/eco_scan.odb $(ECO_COMMON) eco/place.tcl eco/cells.tcl
+	$(stamp)
+$(ECO_LAYOUT)/eco_place.odb: $(ECO_LAYOUT)/eco_place.inputs
+	$(call eco_stage,place)
+
+eco_route: $(ECO_LAYOUT)/eco_route.odb
+$(ECO_LAYOUT)/eco_route.inputs: FORCE $(ECO_LAYOUT)/eco_place.odb $(ECO_COMMON) eco/route.tcl
+	$(stamp)
+$(ECO_LAYOUT)/eco_route.odb: $(ECO_LAYOUT)/eco_route.inputs
+	$(call eco_stage,route)
+
+# release 1.2 timed as the repair stage times the changed block
+$(ECO_LAYOUT)/eco_base.inputs: FORCE $(LAYOUT)/final.odb $(ECO_COMMON) $(SDC) $(TIMING_HOOK) eco/base_timing.tcl
+	$(stamp)
+$(ECO_LAYOUT)/eco_base.timing: $(ECO_LAYOUT)/eco_base.inputs
+	$(call eco_stage,base_timing)
+
+eco_repair: $(ECO_LAYOUT)/eco_repair.odb
+$(ECO_LAYOUT)/eco_repair.inputs: FORCE $(ECO_LAYOUT)/eco_route.odb $(ECO_LAYOUT)/eco_base.timing $(ECO_COMMON) $(SDC) \
+    $(TIMING_HOOK) $(REPAIR_HOOK) eco/repair.tcl eco/cells.tcl flow/repair.tcl flow/hold.tcl
+	$(stamp)
+$(ECO_LAYOUT)/eco_repair.odb: $(ECO_LAYOUT)/eco_repair.inputs
+	$(call eco_stage,repair)
+
+eco_finish: $(ECO_LAYOUT)/final.gds
+$(ECO_LAYOUT)/eco_finish.inputs: FORCE $(ECO_LAYOUT)/eco_repair.odb $(ECO_COMMON) eco/finish.tcl eco/cells.tcl flow/merge_gds.py
+	$(stamp)
+$(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.gds &: $(ECO_LAYOUT)/eco_finish.inputs
+	$(call eco_stage,finish)
+
+eco-layout: $(ECO_LAYOUT)/final.gds eco-frozen
+
+# The frozen check's exceptions follow from the stages' records; the committed list must be the one that
+# this layout gives.
+ECO_FROZEN := signoff/hohoe_ptw_frag_off.frozen.toml
+
+eco-frozen: $(ECO_LAYOUT)/final.gds scripts/eco_frozen.py
+	@$(PYTHON_EXE) scripts/eco_frozen.py $(ECO_LAYOUT) $(ECO)/frozen.toml
+	@cmp -s $(ECO)/frozen.toml $(ECO_FROZEN) || { diff $(ECO_FROZEN) $(ECO)/frozen.toml | head -20; \
+	    echo "eco-frozen: $(ECO_FROZEN) differs from the one this layout gives ($(ECO)/frozen.toml)"; exit 1; }

@@ -1,4 +1,4 @@
-include = "signoff/hohoe_ptw.limits.toml"
+include = ["signoff/hohoe_ptw.limits.toml", "signoff/hohoe_ptw_frag_off.frozen.toml"]
 name = "hohoe_ptw-frag_off"
 design = "eco/design.json"
 patience = 3
@@ -156,3 +156,33 @@ reason = "held stable while done is high, and loaded on the cfg side only once t
 scheme = "qualified"
 from = ["u_reg_port.held_low", "u_reg_port.held_address", "u_reg_port.held_write"]
 reason = "held stable while the request is high, and used on the core side only once the synchronized request is seen"
+
+
+# the change's own goals, set before the ECO run
+# The patch is 173 copied cells of the changed registers' cones (50 more are already in the database) and
+# 16 new registers (make eco-cones, eco_patch.log). The base's ECO stage added 28 hold cells to release
+# 1.2, so 40 more are allowed for the whole-block repair.
+[[goal]]
+figure = "cells_added"
+max = 229
+
+# the 33 cells of the old cones that drive nothing once the patch is in
+[[goal]]
+figure = "cells_removed"
+max = 33
+
+# new cells go into gaps, and start cells keep their place
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# A start cell on a path that the change slowed may take the next drive strength, in place only.
+[[goal]]
+figure = "cells_resized"
+max = 4
+
+# A trial round of the ECO route rerouted 455 nets: the patch's 378 and those that the router moved
+# beside them. The bound leaves a third more for the repair's cells and a second route.
+[[goal]]
+figure = "nets_rerouted"
+max = 600
