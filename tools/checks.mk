@@ -14,7 +14,7 @@ checks_simulation = mkdir -p $(1) && cd $(1) && $(SIM) $(CHECKS_CELLS) $(abspath
 .PHONY: scan-shift-sim four-state-sim scan-shift-sim-bad four-state-sim-bad
 
 scan_shift = $(PYTHON_EXE) scripts/scan_shift_sim --netlist $(1) --lef-list $(CHECKS_LEF_LIST) \
-    --stitch-report $(CHECKS_DIR)/layout/place.log --log $(2)/run.log --timeout $(CHECKS_TIMEOUT_S) \
+    --stitch-report $(CHECKS_DIR)/layout/$(CHECKS_STITCH) --log $(2)/run.log --timeout $(CHECKS_TIMEOUT_S) \
     --simulator '$(call checks_simulation,$(2),$(1),scan_shift_tb)'
 
 # +core_first releases the core reset before the cfg reset has acted
