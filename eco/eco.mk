@@ -50,6 +50,9 @@ endef
 
 .PHONY: eco-cones eco-layout eco-frozen eco-signoff $(ECO_STAGES)
 
+# the checks' own make calls name the changed layout as theirs and make none of it
+ifndef ECO_CHECKING
+
 eco_patch: $(ECO_LAYOUT)/eco_patch.odb
 $(ECO_LAYOUT)/eco_patch.inputs: FORCE $(LAYOUT)/final.odb $(ECO_PATCH) $(ECO_COMMON) eco/patch.tcl
 	$(stamp)
@@ -93,6 +96,8 @@ $(ECO_LAYOUT)/eco_finish.inputs: FORCE $(ECO_LAYOUT)/eco_repair.odb $(ECO_COMMON
 $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.gds &: $(ECO_LAYOUT)/eco_finish.inputs
 	$(call eco_stage,finish)
 
+endif
+
 eco-layout: $(ECO_LAYOUT)/final.gds eco-frozen
 
 # The frozen check's exceptions follow from the stages' records; the committed list must be the one that
@@ -103,3 +108,45 @@ eco-frozen: $(ECO_LAYOUT)/final.gds scripts/eco_frozen.py
 	@$(PYTHON_EXE) scripts/eco_frozen.py $(ECO_LAYOUT) $(ECO)/frozen.toml
 	@cmp -s $(ECO)/frozen.toml $(ECO_FROZEN) || { diff $(ECO_FROZEN) $(ECO)/frozen.toml | head -20; \
 	    echo "eco-frozen: $(ECO_FROZEN) differs from the one this layout gives ($(ECO)/frozen.toml)"; exit 1; }
+
+# the sign-off command on the changed block, then the project's own checks that judge a final layout
+ECO_CONFIG := signoff/hohoe_ptw_frag_off.toml
+ECO_SIGNOFF_RUN = $(BUILD)/signoff/hohoe_ptw-frag_off $(ECO)/signoff.log
+ECO_CHECK_VARS = LAYOUT=$(ECO_LAYOUT) CHECKS_FROM=$(ECO_LAYOUT) CHECKS_DIR=$(ECO)/checks CHECKS_STITCH=eco_scan.log \
+    RC_DIR=$(ECO)/rc MARGIN_ROUTED=$(ECO_LAYOUT)/final.odb VIEWS=$(ECO)/views VIEWS_BAD=$(ECO)/views_bad \
+    DRC_REST_DIR=$(ECO)/drc_rest LATCHUP_DIR=$(ECO)/latchup
+# the changed block's final files are the ECO stages' and are never made by the base's rules
+ECO_HELD = $(addprefix -o $(ECO_LAYOUT)/,final.odb final.def final.v final.gds)
+ECO_OWN_CHECKS ?= checks checks-bad drc-rest drc-rest-bad drc-latchup drc-latchup-bad rc-layers-final \
+    views views-check views-check-bad views-timing views-timing-bad
+
+.PHONY: eco-checks eco-check-floorplan
+
+eco-check-floorplan: $(ECO_LAYOUT)/final.def $(TECH)
+	CHECK_DEF=$(ECO_LAYOUT)/final.def $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
+# one of the base's checks on the changed block
+eco-check-%:
+	@$(MAKE) --no-print-directory ECO_CHECKING=1 $(ECO_HELD) $(ECO_CHECK_VARS) DRC_RUN='$(ECO_SIGNOFF_RUN)' $*
+
+eco-checks:
+	@passed=0; failed=0; failures=""; \
+	for step in eco-check-floorplan $(addprefix eco-check-,$(ECO_OWN_CHECKS)); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures\n  $$step"; fi; \
+	done; \
+	echo "eco-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 || { printf "eco-checks: failed:$$failures\n"; exit 1; }
+
+eco-signoff:
+	@$(MAKE) --no-print-directory eco-layout || { echo "eco-signoff: the changed layout did not build"; exit 1; }
+	@passed=0; failed=0; failures=""; \
+	echo "== signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)"; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO)/signoff.log; \
+	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(ECO)/signoff.log | tail -1); \
+	if test "$$(echo $$verdict | cut -d' ' -f2)" = PASS; then passed=1; \
+	else failed=1; failures="\n  sign-off command: $${verdict:-no verdict}"; fi; \
+	if $(MAKE) --no-print-directory eco-checks; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); failures="$$failures\n  eco-checks"; fi; \
+	echo "eco-signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 || { printf "eco-signoff: failed:$$failures\n"; exit 1; }

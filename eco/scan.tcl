@@ -149,6 +149,12 @@ set core_lengths [lmap chain $eco(scan_chains) {dict get $lengths $chain}]
 set shortest [tcl::mathfunc::min {*}$core_lengths]
 set longest [tcl::mathfunc::max {*}$core_lengths]
 puts "eco scan: chains after, [join [lmap chain $all_chains {dict get $lengths $chain}] { }] flops"
+# the stitch report, in the form of the base's placement stage, for the scan shift simulation
+foreach chain $all_chains {
+  set flops [chain_flops $chain]
+  puts [format "scan: chain %2d, %4d flops, from %s to %s" $chain [llength $flops] [[lindex $flops 0] getName] \
+    [[lindex $flops end] getName]]
+}
 puts "eco scan: core chains $shortest to $longest flops"
 if {$longest > (1 + $scan(balance)) * $shortest} {
   error "eco scan: chains differ by more than [expr {100 * $scan(balance)}]%"

@@ -12,7 +12,7 @@ views: $(VIEWS_FILES)
 # views_session TOOL SCRIPT LOG ENVIRONMENT
 define views_session
 	@test -n "$(1)" || { echo "the tool of $(3) is not set: tools/tools.mk names the router"; exit 1; }
-	VIEWS_DIR=$(VIEWS) VIEWS_DESIGN=$(VIEWS_DESIGN) $(4)$(1) $(2) 2>&1 | tee $(VIEWS)/$(3).log
+	VIEWS_DIR=$(VIEWS) VIEWS_DESIGN=$(VIEWS_DESIGN) VIEWS_LAYOUT=$(LAYOUT) $(4)$(1) $(2) 2>&1 | tee $(VIEWS)/$(3).log
 	@! grep -E '^(\[WARNING STA-[0-9]+\]|Warning( [0-9]+)?:) .*( not found\.?|does nothing)' $(VIEWS)/$(3).log || \
 	    { echo "$(3): a constraint matches nothing"; exit 1; }
 endef

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source $::env(TECH)
-read_db $results/final.odb
+# the release layout, or the changed block's where make names another
+read_db $::env(VIEWS_LAYOUT)/final.odb
 
 set block [ord::get_db_block]
 set views $::env(VIEWS_DIR)

@@ -17,7 +17,8 @@ proc list_file {path} {
 # one corner
 # The technology set-up loads the slow and fast corners together. With both loaded the fast model gets
 # the slow clock-to-output, so only this corner's libraries are read here.
-read_db $results/final.odb
+# the release layout, or the changed block's where make names another
+read_db $::env(VIEWS_LAYOUT)/final.odb
 foreach lib [list_file $tech_dir/lib_$corner.txt] {
   read_liberty $lib
 }

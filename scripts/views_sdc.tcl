@@ -4,7 +4,8 @@ source $::env(TECH)
 set views $::env(VIEWS_DIR)
 set mode $::env(VIEWS_MODE)
 
-read_db $results/final.odb
+# the release layout, or the changed block's where make names another
+read_db $::env(VIEWS_LAYOUT)/final.odb
 read_spef $views/$design.spef
 
 # The budgets count from the mean clock arrival at the registers, which the constraints look up in the
