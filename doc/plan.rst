@@ -60,7 +60,7 @@ A page-table entry is 64 bits, and a 64-byte line holds eight of them (entry k i
      - At a directory level, marks the entry as a leaf. At the last level every valid entry is a leaf and the bit is ignored.
    * - 11:7
      - fragment
-     - log2 of the fragment size in pages.
+     - log2 of the fragment size in pages. Taken as 0 when the walk's context has frag_off set.
    * - 39:12
      - PPN
      - The next table's PPN in a directory entry, the page's PPN in a leaf.
@@ -68,7 +68,7 @@ A page-table entry is 64 bits, and a 64-byte line holds eight of them (entry k i
      - unused
      - Ignored.
 
-The block assumes that every entry inside one fragment describes that fragment with the same fragment field, permissions and PPN offset. One walk answers all queued requests that its installed entry covers, so a request is answered from whichever entry of its fragment was walked.
+The block assumes that every entry inside one fragment describes that fragment with the same fragment field, permissions and PPN offset. One walk answers all queued requests that its installed entry covers, so a request is answered from whichever entry of its fragment was walked. For tables whose fragment fields software cannot trust, it sets frag_off in the context's CTX_CONFIG, and each walk of that context then installs only its leaf's own span (Line reads).
 
 TLB words
 ~~~~~~~~~
@@ -192,7 +192,7 @@ Structure
    * - AXI read
      - AR issue, R capture of the decoded entry fields, and entry select.
    * - walk step
-     - Descends a directory level, fills the walk cache, or passes a leaf, fault or bus error on.
+     - Descends a directory level, fills the walk cache, or passes a leaf, fault or bus error on. For a leaf it reads frag_off of the walk's context from the register core.
    * - fill unit
      - Finds the effective fragment and the class, forms the TLB word and ends the walk.
    * - invalidation engine
@@ -305,7 +305,7 @@ A walk's last line passes four registers before the queue acts on it: the captur
 Page walks
 ----------
 
-Each context has a table base (the root table's PPN), a depth D of one to four levels, a last-level size S of 0 to 3 and an enable. A walk takes the base, depth and size that its lookup read in cycle 2 and keeps them to its end, so a write of these registers does not change a walk in flight. The enable, in contrast, is followed while the walk runs (Disabled context, below). A lookup that found its context disabled starts no walk.
+Each context has a table base (the root table's PPN), a depth D of one to four levels, a last-level size S of 0 to 3, an enable and a fragment-off bit, frag_off. A walk takes the base, depth and size that its lookup read in cycle 2 and keeps them to its end, so a write of these registers does not change a walk in flight. The enable, in contrast, is followed while the walk runs (Disabled context, below), and frag_off is read only when the walk reaches its leaf (Line reads, below). A lookup that found its context disabled starts no walk.
 
 Levels are numbered from 0 (the root) to D - 1 (the last). The last level is indexed by the 9 + S lowest VPN bits, each level above it by the next nine bits, and the root by what remains, at most nine bits. A VPN with a set bit at or above 9D + S faults without a walk.
 
@@ -365,6 +365,10 @@ The R data is captured in registers along the south edge. In the next cycle the 
 - A valid directory entry that is not a leaf moves the walker down a level and is written into the walk cache (at the way that the probe recorded), unless the walk is marked.
 - A leaf at level L gives the page's PPN, which is the entry's PPN with its bits below the span of L (all of them where the span is 28 or more) replaced by the VPN's. The fragment limit is the larger of the entry's fragment field and the span, cut to 27. Leaves never enter the walk cache.
 - An entry with valid clear ends the walk with a translation fault, and a line returned with SLVERR or DECERR ends it with a bus error. Neither installs anything.
+
+When the walk step acts on a leaf, it reads the current frag_off of the walk's context from the register core, and the fragment limit formed with it is registered at the end of that cycle. With frag_off at 1 the leaf's fragment field is taken as 0, so the limit is the span. The installed entry then covers the leaf's own span, which is 4 KB for a leaf at the last level and the level's span for a directory entry marked as leaf. The class, the range answer and the fragment in the responses follow from that span exactly as for a leaf whose field is 0 (Fill and alignment). Requests merged into the walk that the smaller entry does not cover return to waiting and walk again (Walk end and answers). Walk-cache fills, permissions and faults do not depend on frag_off.
+
+frag_off is not taken with the walk like base, depth and size. That would add a bit to the context registers of the lookup check and of every walker, which sit behind other clock gates, and renumber about 800 register bits by whose names the layout patch finds its logic. A walk whose leaf reaches the walk step while a write of frag_off is crossing may use either value, and every walk whose leaf reaches it after reg_ack rises uses the new one. A write of frag_off does not touch the entries already in the TLB, which are removed by the invalidation that follows it in the software sequence of the interface specification (Context registers in use).
 
 Disabled context
 ~~~~~~~~~~~~~~~~
@@ -429,7 +433,7 @@ The registers are held in the register core, in the core_clk domain. Fields, acc
      - 28 flops for each context, behind the context's clock gate.
    * - 0x0104 + 16 C
      - CTX_CONFIG(C)
-     - Enable, depth minus one and S, 5 flops for each context, behind the same gate.
+     - Enable, frag_off, depth minus one and S, 6 flops for each context, behind the same gate.
 
 Every access is decoded on the core side, so errors make the full round trip as well.
 
@@ -438,9 +442,9 @@ Resets
 
 Each reset input passes a ``hohoe_reset_sync`` in its own domain: two flops with asynchronous reset for the release, then two plain flops. The logic, which resets synchronously, sees the reset two edges after the input falls (it is reset at the third edge) and sees the release four edges after the input rises. A pulse shorter than a cycle still gives two cycles of reset. The two plain flops keep an asynchronous assertion from reaching the synchronous reset of the logic untimed.
 
-A core reset clears every core_clk register, the context registers included, and then the clear described under Invalidation runs. The through-bus has no reset, so the neighbour's words pass through a core reset with their two-cycle latency. The L1 requesters and the AXI subordinate must be reset with the core, since their outstanding requests and reads are abandoned.
+A core reset clears every core_clk register, the context registers included (every context disabled, with frag_off 0), and then the clear described under Invalidation runs. The through-bus has no reset, so the neighbour's words pass through a core reset with their two-cycle latency. The L1 requesters and the AXI subordinate must be reset with the core, since their outstanding requests and reads are abandoned.
 
-A cfg reset clears the cfg side of the register port only. It must last at least two cfg_clk cycles, so that the core side always sees the request level drop. The core side notes a drop that comes while an invalidation is running, lets the invalidation finish without raising done, and returns to idle. A request that is high afterwards is taken as a new one. The cfg side takes a new request only once its synchronized done is low, so a request after a cfg reset is not acknowledged by the interrupted operation. The held address and data registers have no reset.
+A cfg reset clears the cfg side of the register port only, and the context registers, frag_off among them, keep their values. It must last at least two cfg_clk cycles, so that the core side always sees the request level drop. The core side notes a drop that comes while an invalidation is running, lets the invalidation finish without raising done, and returns to idle. A request that is high afterwards is taken as a new one. The cfg side takes a new request only once its synchronized done is low, so a request after a cfg reset is not acknowledged by the interrupted operation. The held address and data registers have no reset.
 
 A core reset while the cfg side waits for an acknowledge makes the core side run the access once it leaves reset. This is accepted, because a rerun write stores the value asked for and a rerun invalidation has nothing left to clear. The outcomes at each port are given in the interface specification (Reset).
 
@@ -747,6 +751,8 @@ RTL freeze
 
 The RTL is frozen as of commit ec47f3d, the last change to rtl/. The whole sign-off run on its layout asked for no change to the RTL: its failures were a hold miss, fixed in the ECO stage, the power grid's M6 markers, and structure and crossing items that the sign-off configuration now lists with their reasons (First full pass and whole sign-off run). The outline and the band heights above are set from this RTL's netlist. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is listed in this section with it.
 
+Release 1.3 changes the RTL for one function, frag_off in CTX_CONFIG (Page walks, Register map). Its reason is a new need of software rather than a report or a failing test. The walks of a context must be able to ignore page-table fragment fields that software cannot trust. The change adds one flop for each context in the register core and, in the walk step, a select of the walk's context's frag_off in front of the fragment limit. It is kept as a patch to a copy of the frozen RTL (eco/frag_off_rtl.patch), so rtl/ stays that of release 1.2, and the changed block is built as a functional ECO on the routed release 1.2 database. The findings of the review of its plan are listed in Design review (Plan review of release 1.3).
+
 Area and latency
 ~~~~~~~~~~~~~~~~
 
@@ -848,3 +854,15 @@ Power and IR drop
 The macros are budgeted at 2.5 mW each for the TLB and 1.5 mW each for the walk cache, 18 mW together. The standard cells are estimated at about 15 mW at the typical corner, of which the ungated through-bus registers and their long wires take about 5 mW. At 0.7 V the block draws about 50 mA, and the 3% limit allows 21 mV on each rail.
 
 With the power delivered from the M9 pins, the M8 and M9 mesh drops under 1 mV and the rails well under 1 mV. The worst spot was expected at a TLB macro, whose 3.6 mA reach it over about three M5 straps, so that each strap carries about 1.2 mA along 21.6 um between M7 straps and drops about 12 mV, under 2% of the supply. The sign-off command's static analysis of the release layout, with the workload's power of 51.5 mW and the macros at their budgets, reads 1.45% (10.1 mV) on VDD and 1.19% (8.3 mV) on VSS, worst at walk-cache macro 0 (Whole sign-off from a clean checkout). The block's figure counts from its own M9 pins. The drop of the chip's grid above them adds to it, so the chip's limit is shared between the two levels and the chip's grid must stay within what the block leaves. The memories' power is their budget rather than a model, so the figures stay estimates.
+
+Revision history
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Revision
+     - Change
+   * - 1.3
+     - CTX_CONFIG bit 1 becomes frag_off, held with the other context fields in the register core (6 flops of CTX_CONFIG for each context). A walk of a context with frag_off set takes its leaf's fragment field as 0 and installs the leaf's own span (Line reads). The walk step reads frag_off when it takes the leaf, and walks do not carry it. The RTL change is listed under RTL freeze.
