@@ -270,7 +270,7 @@ Each access crosses into core_clk and back. reg_ack rises at the third cfg_clk e
 Register map
 ~~~~~~~~~~~~
 
-Registers are 32 bits wide. An address with bits [1:0] not zero, an address not in the table, and a write to ID give reg_error = 1, reg_rdata = 0 and have no effect. Bits not listed read as 0 and are ignored on writes. All registers reset to 0 (every context disabled), except ID.
+Registers are 32 bits wide. An address with bits [1:0] not zero, an address not in the table, and a write to ID give reg_error = 1, reg_rdata = 0 and have no effect. Bits not listed read as 0 and are ignored on writes. All registers are reset to 0 by core_rst_n (every context disabled, with frag_off 0), except ID, and cfg_rst_n leaves them as they are.
 
 .. list-table::
    :header-rows: 1
@@ -295,9 +295,13 @@ Registers are 32 bits wide. An address with bits [1:0] not zero, an address not 
    * - 0x0104 + 16 C
      - CTX_CONFIG(C)
      - RW
-     - [0] enable, [5:4] depth minus one (depth 1 to 4), [9:8] last-level size S (0 to 3).
+     - [0] enable, [1] frag_off, [5:4] depth minus one (depth 1 to 4), [9:8] last-level size S (0 to 3).
 
 C is 0 to 15. The addresses 0x0108 + 16 C and 0x010C + 16 C are not mapped.
+
+With frag_off at 1, the walks of the context take the fragment field of every leaf as 0, for page tables whose fragment fields software cannot trust. The installed entry then covers the leaf's own span, 4 KB for a last-level leaf and the directory level's span for a directory entry marked as leaf, and l1_N_rsp_frag carries that span, at most 27. Read-back of CTX_CONFIG returns frag_off in bit 1.
+
+Bit 1 of CTX_CONFIG was not listed before revision 1.3 and was ignored on writes. It now sets frag_off, so software that writes ones to unlisted bits must write 0 to bit 1 to keep fragments in use.
 
 Context registers in use
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,6 +309,8 @@ Context registers in use
 Every lookup reads its context's registers in the cycle after it is granted. A lookup that sees the context disabled faults, and a walk started by a lookup keeps the base, depth and size that the lookup read until it ends. A write of CTX_BASE, or of the depth or size, therefore affects lookups granted after the write has reached the core side, and never changes a walk in flight. Lookups and walks that start while the write is crossing may see either value, and the order between them is free. All lookups whose request is transferred after reg_ack rises see the new value.
 
 The enable is different, because walks follow it while they run. A walk whose context is disabled issues no further read and ends with a translation fault for the request that started it. Requests merged into it are looked up again, and fault while the context stays disabled. A read already issued is awaited, and its line is dropped if the context is still disabled when it arrives. A line captured before the enable fell is still used, so such a walk may answer from the old tables and install its entry.
+
+frag_off is read neither by the lookup nor at the start of the walk, but when the walk's leaf is selected. A walk whose leaf is selected while a write of frag_off is crossing may use either value, and every walk whose leaf is selected after reg_ack rises uses the new one. The write leaves the entries already in the TLB as they are, and hits keep returning the fragment with which they were installed until the context is invalidated.
 
 Because base, depth and size take more than one write, software changes a context in this order:
 
@@ -314,6 +320,13 @@ Because base, depth and size take more than one write, software changes a contex
 #. Write CTX_CONFIG(C) with enable = 1.
 
 Step 3 also serves alone, with the context enabled, after software has changed page tables in memory. The block does not watch memory, and a translation that it holds stays in use until the context is invalidated.
+
+frag_off alone can be changed with the context enabled:
+
+#. Write CTX_CONFIG(C) with the new frag_off and the other fields as they are, and wait for reg_ack.
+#. Write INVALIDATE with C and wait for reg_ack.
+
+Until the invalidation's reg_ack, requests of C may still be answered from entries installed with the old setting. Where that is not acceptable, the context is changed with the sequence above, and frag_off is written with the other fields while the context is disabled.
 
 Invalidation
 ~~~~~~~~~~~~
@@ -396,7 +409,7 @@ Where two requests can meet on one address or one resource, the outcome is given
    * - Invalidation of C against merges
      - A marked walk accepts no merges. Requests of C that are looked up after the sweep start new walks.
    * - A register write during walks
-     - Walks in flight keep the base, depth and size that their lookups read. A walk whose context is disabled ends with a translation fault. See Context registers in use.
+     - Walks in flight keep the base, depth and size that their lookups read. A walk whose context is disabled ends with a translation fault. A walk takes frag_off as it stands when its leaf is selected. See Context registers in use.
    * - A page table changed in memory while a walk reads it
      - The walk uses whatever the line read returns. Translations already held stay in use until the context is invalidated.
    * - A request of a port whose answered misses are waiting
@@ -431,14 +444,14 @@ Transfers in the two cycles between the fall of core_rst_n and the reset of the 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-core_rst_n resets every core_clk register, the context registers included, so after a core reset all contexts are disabled. The L1 requesters and the AXI subordinate must be reset with it. Requests that were outstanding on the L1 ports receive no response, and reads outstanding on the AXI port are abandoned. After the reset the block clears the TLB and the walk cache, and the L1 ports and axi_rready stay low until the clear ends. The through-bus keeps its traffic and its latency. The cfg side of the register port is not reset. A register access that waits for its acknowledge during a core reset is performed by the core side once it leaves reset, and is acknowledged then. Such an access may run a second time if it had already been performed before the reset. This is harmless, because a write stores the value asked for into the cleared register, an invalidation finds nothing left after the clear, and a read returns the reset value.
+core_rst_n resets every core_clk register, the context registers included, so after a core reset all contexts are disabled and have frag_off at 0. The L1 requesters and the AXI subordinate must be reset with it. Requests that were outstanding on the L1 ports receive no response, and reads outstanding on the AXI port are abandoned. After the reset the block clears the TLB and the walk cache, and the L1 ports and axi_rready stay low until the clear ends. The through-bus keeps its traffic and its latency. The cfg side of the register port is not reset. A register access that waits for its acknowledge during a core reset is performed by the core side once it leaves reset, and is acknowledged then. Such an access may run a second time if it had already been performed before the reset. This is harmless, because a write stores the value asked for into the cleared register, an invalidation finds nothing left after the clear, and a read returns the reset value.
 
 Registers can be written during the clear. A request transferred after the clear is looked up with the context registers as they are then, so software must enable a context before its requests are transferred, or they get a translation fault.
 
 cfg reset alone
 ~~~~~~~~~~~~~~~
 
-cfg_rst_n resets the cfg side of the register port only, and the L1 ports, the AXI port and the through-bus are not affected. A register access in flight when the reset falls is not acknowledged. An invalidation that the core side has already started runs to its end, without an acknowledge. A register write may or may not have taken effect, so software repeats it after the reset.
+cfg_rst_n resets the cfg side of the register port only, and the L1 ports, the AXI port and the through-bus are not affected. The context registers, frag_off included, keep their values. A register access in flight when the reset falls is not acknowledged. An invalidation that the core side has already started runs to its end, without an acknowledge. A register write may or may not have taken effect, so software repeats it after the reset.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -446,3 +459,15 @@ First access after a reset
 An L1 request raised in the first cycle after core_rst_n rises sees ready low. The requester holds it, and it is transferred in the first cycle in which ready is high and answered as any other request. The first AR is issued only after a miss, and a beat returned in the cycle after its AR transfer is accepted.
 
 A register request raised in the first cfg_clk cycle after cfg_rst_n rises is held by the requester until the cfg side has left reset and the core side has finished any access that the reset interrupted. It is then performed and acknowledged as usual, and not with the interrupted access's acknowledge.
+
+Revision history
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Revision
+     - Change
+   * - 1.3
+     - CTX_CONFIG bit 1 is frag_off, read/write, 0 after core_rst_n and kept through cfg_rst_n. Up to revision 1.2 the bit was ignored on writes. Context registers in use gives when a write of frag_off takes effect and how software changes it.
