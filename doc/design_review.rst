@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row below is a failing case that was worked through the specification by hand before design work, with the fix made to the specification and the test or run that covers it. R1 to R15 come from the first review and S1 to S4 from a second one, and nothing was run for either when the cases were raised.
+Each row of the table below is a failing case that was worked through the specification by hand before design work, with the fix made to the specification and the test or run that covers it. R1 to R15 come from the first review and S1 to S4 from a second one, and nothing was run for either when the cases were raised.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,43 @@ Each row below is a failing case that was worked through the specification by ha
      - moderate
      - The lookup checks the context's enable. A lookup of a disabled context gets a translation fault whatever the TLB holds, and is never merged or queued.
      - ``+test=context_change``
+
+Plan review of release 1.3
+--------------------------
+
+The plan of release 1.3, which adds frag_off to CTX_CONFIG and builds the changed block as a functional ECO on the routed release 1.2 database, was reviewed before any layout work. The reviewer read the specification, the interface specification, the RTL with its change, the flow and the release 1.2 record. Each row is a case in which the plan as first written would have failed, with the fix made to the plan and the test or run that is to cover it. None of these tests or runs had been made when the findings were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - E1
+     - The testbench's CTX_CONFIG write ORs random ones into every bit that the register map left unlisted, as the map allowed. On the changed RTL bit 1 is frag_off, so about half of the contexts would ignore their fragment fields, and the reference model and the read-back check would fail before any frag_off run started. Software that writes ones to unlisted bits would change behaviour in the same way.
+     - serious
+     - The changed testbench keeps bit 1 out of its random bits, tracks frag_off for each context and checks it on read-back. The register map and the integration note say that bit 1 is no longer ignored on writes.
+     - The sign-off command's bench check on each configuration: every run of the changed testbench on the changed RTL, with random ones kept in the other unlisted bits, and the base testbench on the frozen RTL.
+   * - E2
+     - The plan sampled frag_off at the lookup, with base, depth and size. That adds a bit to the context registers of the lookup check and of every walker, which are clocked behind other clock gates, and renumbers about 800 register bits. The layout patch finds its logic cones by register name, so it would miss them, and equivalence would fail on the clocks of the new flops.
+     - serious
+     - frag_off stays in the register core, and the walk step reads the value of the walk's context when it takes the leaf. A walk whose leaf is selected while the write crosses may use either value, and every walk whose leaf is selected after reg_ack uses the new one.
+     - Runs of the changed testbench that write frag_off while walks of the context are in flight and while the write is crossing. The sign-off command's equiv check of the patched layout's netlist against the synthesized netlist of the changed RTL.
+   * - E3
+     - Stitching each new flop into the chain that passes nearest puts 5 to 8 of them into the few short chains beside the register core, against the plan's own bound of 2 added flops a chain. The nearest chain there can be chain 15, which must hold the cfg_clk registers alone.
+     - serious
+     - The new flops are stitched by place into chains 0 to 14 only. Chain balance is judged by the specification's bound of 10% between the lengths of chains 0 to 14 (Scan).
+     - The floorplan and scan rules check (``make check-floorplan``) on the changed layout, and the scan shift simulation through every chain.
+   * - E4
+     - The plan kept placement frozen, which allows no cell of the start database to be moved or removed. The fill step removes the start database's fillers and places them again, a resized cell that does not fit where it stands is moved, and the router reroutes nets that the patch did not touch, also after it stops on pin access. A goal for rerouted nets taken from the patch's net count fails for the same reason.
+     - serious
+     - Fillers are taken out only where new cells go, and are listed as exceptions. Cells are resized only in place. The goals hold moved cells at 0 and bound the rerouted nets by a trial route, with the reason written beside the bound.
+     - The sign-off command's frozen check on the changed layout, with its figures and goals.
+   * - E5
+     - Release 1.2 meets hold at FF by 8.5 ps in its release run. The ECO route moves wires near the patch, and each context clock gate gains a sink, so a path outside the patch can lose that margin. Repair confined to the patch, with hold reported only on paths through it, would neither fix such a miss nor show it.
+     - serious
+     - After the ECO route the whole block is timed at SS and FF in both modes. Every end short of its margin is repaired wherever it lies, the repair cells are counted as exceptions and in the goals, and the worst paths of the whole block are reported before and after.
+     - The ECO stage's timing report of the whole block, and the sign-off command's slack check on the changed layout.
