@@ -112,7 +112,7 @@ eco-frozen: $(ECO_LAYOUT)/final.gds scripts/eco_frozen.py
 # the sign-off command on the changed block, then the project's own checks that judge a final layout
 ECO_CONFIG := signoff/hohoe_ptw_frag_off.toml
 ECO_SIGNOFF_RUN = $(BUILD)/signoff/hohoe_ptw-frag_off $(ECO)/signoff.log
-ECO_CHECK_VARS = LAYOUT=$(ECO_LAYOUT) CHECKS_FROM=$(ECO_LAYOUT) CHECKS_DIR=$(ECO)/checks CHECKS_STITCH=eco_scan.log \
+ECO_CHECK_VARS = LAYOUT=$(ECO_LAYOUT) CHECKS_FROM=$(ECO_LAYOUT) CHECKS_DIR=$(ECO)/checks CHECKS_STITCH=eco_scan.chains \
     RC_DIR=$(ECO)/rc MARGIN_ROUTED=$(ECO_LAYOUT)/final.odb VIEWS=$(ECO)/views VIEWS_BAD=$(ECO)/views_bad \
     DRC_REST_DIR=$(ECO)/drc_rest LATCHUP_DIR=$(ECO)/latchup
 # the changed block's final files are the ECO stages' and are never made by the base's rules

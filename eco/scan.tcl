@@ -149,11 +149,25 @@ set core_lengths [lmap chain $eco(scan_chains) {dict get $lengths $chain}]
 set shortest [tcl::mathfunc::min {*}$core_lengths]
 set longest [tcl::mathfunc::max {*}$core_lengths]
 puts "eco scan: chains after, [join [lmap chain $all_chains {dict get $lengths $chain}] { }] flops"
-# the stitch report, in the form of the base's placement stage, for the scan shift simulation
+# The stitch report, in the form of the base's placement stage, for the scan shift simulation. It is
+# rewritten only when it changes, so that it stays older than a final layout that it describes.
+set report {}
 foreach chain $all_chains {
   set flops [chain_flops $chain]
-  puts [format "scan: chain %2d, %4d flops, from %s to %s" $chain [llength $flops] [[lindex $flops 0] getName] \
+  lappend report [format "scan: chain %2d, %4d flops, from %s to %s" $chain [llength $flops] [[lindex $flops 0] getName] \
     [[lindex $flops end] getName]]
+}
+puts [join $report \n]
+set old {}
+if {[file exists $results/eco_scan.chains]} {
+  set channel [open $results/eco_scan.chains]
+  set old [read $channel]
+  close $channel
+}
+if {$old ne "[join $report \n]\n"} {
+  set channel [open $results/eco_scan.chains w]
+  puts $channel [join $report \n]
+  close $channel
 }
 puts "eco scan: core chains $shortest to $longest flops"
 if {$longest > (1 + $scan(balance)) * $shortest} {
