@@ -196,7 +196,8 @@ early: $(LAYOUT)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/place.def
 
 # The whole sign-off: the layout from synthesis to GDS, the sign-off command over every mode and corner, and the
-# project's own checks with their bad cases. Every step runs, and the summary counts the ones that failed.
+# project's own checks with their bad cases, then the same for the changed block of release 1.3 (make
+# eco-signoff). Every step runs, and the summary counts the ones that failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS ?= checks checks-bad clock-report clock-report-bad check-floorplan check-floorplan-bad \
@@ -212,7 +213,8 @@ signoff:
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(BUILD)/signoff.log | tail -1); \
 	if test "$${verdict%% *}" = SIGNOFF -a "$$(echo $$verdict | cut -d' ' -f2)" = PASS; then passed=1; \
 	else failed=1; failures="\n  sign-off command: $${verdict:-no verdict}"; fi; \
-	for step in $(foreach check,$(SIGNOFF_OWN_CHECKS),"$(MAKE) --no-print-directory $(check)"); do \
+	for step in $(foreach check,$(SIGNOFF_OWN_CHECKS),"$(MAKE) --no-print-directory $(check)") \
+	    "$(MAKE) --no-print-directory eco-signoff"; do \
 	    echo "== $$step"; \
 	    if $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures\n  $$step"; fi; \
 	done; \

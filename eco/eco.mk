@@ -139,7 +139,7 @@ eco-checks:
 	test $$failed -eq 0 || { printf "eco-checks: failed:$$failures\n"; exit 1; }
 
 eco-signoff:
-	@$(MAKE) --no-print-directory eco-layout || { echo "eco-signoff: the changed layout did not build"; exit 1; }
+	@$(MAKE) --no-print-directory eco-layout eco-picture || { echo "eco-signoff: the changed layout did not build"; exit 1; }
 	@passed=0; failed=0; failures=""; \
 	echo "== signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)"; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO)/signoff.log; \
@@ -150,3 +150,26 @@ eco-signoff:
 	else failed=$$((failed + 1)); failures="$$failures\n  eco-checks"; fi; \
 	echo "eco-signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 || { printf "eco-signoff: failed:$$failures\n"; exit 1; }
+
+# the whole block in both modes at ss and ff, before and after the change, for the run record
+.PHONY: eco-timing eco-picture
+eco-timing: $(ECO_LAYOUT)/final.odb
+	@for layout in $(LAYOUT) $(ECO_LAYOUT); do for mode in func shift; do \
+	    ECO_TIMING_LAYOUT=$$layout ECO_TIMING_MODE=$$mode ECO_TIMING_OUT=$(ECO)/timing/$$(basename $$(dirname $$layout))_$$mode \
+	    $(PNR) eco/timing.tcl > $(ECO)/timing_$$mode.log 2>&1 || { tail -5 $(ECO)/timing_$$mode.log; exit 1; }; \
+	    grep '^eco timing' $(ECO)/timing_$$mode.log; done; done
+
+# the changed block with the patch's and the repair's cells marked
+eco-picture: $(ECO_LAYOUT)/final.png
+
+ifndef ECO_CHECKING
+$(ECO_LAYOUT)/final.png: $(ECO_LAYOUT)/final.def eco/picture.tcl scripts/png_mark.py
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads $(THREADS) -exit eco/picture.tcl 2>&1 | tee $(ECO_LAYOUT)/picture.log
+	$(PYTHON_EXE) scripts/png_mark.py --def $(ECO_LAYOUT)/final.def --picture $(ECO_LAYOUT)/final_plain.png --out $@ \
+	    --pattern 'frag_off_eco_[0-9]*' --pattern 'frag_off_eco_hold*' --pattern 'u_reg_core.context_slot*frag_off*'
+endif
+
+# the release bars on the changed block, in a folder of its own
+.PHONY: eco-release
+eco-release:
+	signoff run $(ECO_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(ECO)/release 2>&1 | tee $(ECO)/release.log

@@ -64,6 +64,7 @@ foreach register $registers {
   }
 }
 set net_of {}
+set leaf_nets {}
 foreach leaf $leaves {
   lassign $leaf net kind name pin
   if {[dict exists $new_registers $name]} {
@@ -78,6 +79,7 @@ foreach leaf $leaves {
     error "eco patch: $name/$pin drives no net in the database"
   }
   dict set net_of $net [$iterm getNet]
+  dict set leaf_nets [[$iterm getNet] getName] [$iterm getNet]
 }
 
 proc patch_net {name} {
@@ -220,6 +222,32 @@ while {[llength $pending] > 0} {
   set pending $waiting
 }
 puts "eco patch: $reused cells of the cones are already in the database, $count copied"
+
+# A net of the base that the copied cells load several times drives them through a buffer of their own, so
+# that its old loads keep their timing.
+set isolated 0
+dict for {name net} $leaf_nets {
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ([string match $eco(prefix)* [$inst getName]] || [$inst getPlacementStatus] eq "NONE")} {
+      lappend new_loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $new_loads] < $eco(isolate_loads)} {
+    continue
+  }
+  set buffer "$eco(prefix)isolate_$isolated"
+  insert_buffer -load_pins $new_loads -buffer_cell $eco(isolate_buffer) -buffer_name $buffer -net_name $buffer
+  set driver [[lindex [sta::sta_to_db_pin [lindex $new_loads 0]] 0] getNet]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setPlacementStatus NONE
+    }
+  }
+  puts "eco patch: [llength $new_loads] new loads of $name behind a buffer"
+  incr isolated
+}
 
 # Gates that no longer drive anything go, back from the registers' old inputs. Registers, macros, taps
 # and fillers stay.
