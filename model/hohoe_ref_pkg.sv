@@ -28,6 +28,16 @@ package hohoe_ref_pkg;
     longint          valid_to;
   } config_epoch_t;
 
+  // A frag_off value stays in the TLB's entries after it is replaced, until an invalidation of the context that
+  // starts after the replacing write has been acknowledged.
+  typedef struct {
+    int unsigned context_id;
+    bit          frag_off;
+    longint      valid_from;
+    longint      replaced;
+    longint      valid_to;
+  } frag_off_epoch_t;
+
   // an overwritten table word that the TLB or the walk cache may still hold
   typedef struct {
     bit [36:0]   word_address;
@@ -40,6 +50,7 @@ package hohoe_ref_pkg;
   bit [63:0]     memory_words [bit [36:0]];
   bit [1:0]      line_errors [bit [33:0]];
   config_epoch_t config_history [$];
+  frag_off_epoch_t frag_off_history [$];
   stale_word_t   stale_words [$];
   bit            stale_tracking;
 
@@ -87,6 +98,10 @@ package hohoe_ref_pkg;
     foreach (stale_words[i])
       if (stale_words[i].context_id == context_id && stale_words[i].created < started && stale_words[i].expiry == FOREVER)
         stale_words[i].expiry = finished;
+    foreach (frag_off_history[i])
+      if (frag_off_history[i].context_id == context_id && frag_off_history[i].replaced < started &&
+          frag_off_history[i].valid_to == FOREVER)
+        frag_off_history[i].valid_to = finished;
   endfunction
 
   function automatic void expire_all_stale(longint now);
@@ -116,6 +131,7 @@ package hohoe_ref_pkg;
       epoch.valid_to = FOREVER;
       config_history.push_back(epoch);
     end
+    reset_frag_off(now);
   endfunction
 
   // a register write is in effect somewhere between its request and its acknowledge
@@ -143,6 +159,63 @@ package hohoe_ref_pkg;
     for (int i = config_history.size() - 1; i >= 0; i--)
       if (config_history[i].valid_to < oldest_open)
         config_history.delete(i);
+    for (int i = frag_off_history.size() - 1; i >= 0; i--)
+      if (frag_off_history[i].valid_to < oldest_open)
+        frag_off_history.delete(i);
+  endfunction
+
+  // frag_off history
+
+  // a core reset clears frag_off and the TLB together
+  function automatic void reset_frag_off(longint now);
+    frag_off_epoch_t epoch;
+    foreach (frag_off_history[i]) begin
+      if (frag_off_history[i].replaced == FOREVER)
+        frag_off_history[i].replaced = now;
+      if (frag_off_history[i].valid_to == FOREVER)
+        frag_off_history[i].valid_to = now;
+    end
+    for (int c = 0; c < 16; c++) begin
+      epoch.context_id = c;
+      epoch.frag_off = 1'b0;
+      epoch.valid_from = now;
+      epoch.replaced = FOREVER;
+      epoch.valid_to = FOREVER;
+      frag_off_history.push_back(epoch);
+    end
+  endfunction
+
+  // a CTX_CONFIG write is in effect somewhere between its request and its acknowledge
+  function automatic void begin_frag_off(int unsigned context_id, bit frag_off, longint now);
+    frag_off_epoch_t epoch;
+    epoch.context_id = context_id;
+    epoch.frag_off = frag_off;
+    epoch.valid_from = now;
+    epoch.replaced = FOREVER;
+    epoch.valid_to = FOREVER;
+    frag_off_history.push_back(epoch);
+  endfunction
+
+  function automatic void end_frag_off(int unsigned context_id, longint now);
+    int newest;
+    newest = -1;
+    foreach (frag_off_history[i])
+      if (frag_off_history[i].context_id == context_id && frag_off_history[i].replaced == FOREVER)
+        newest = i;
+    foreach (frag_off_history[i])
+      if (frag_off_history[i].context_id == context_id && frag_off_history[i].replaced == FOREVER && i != newest)
+        frag_off_history[i].replaced = now;
+  endfunction
+
+  // the frag_off values that a request accepted at one cycle and answered at another may have met, bit v for v
+  function automatic bit [1:0] frag_off_choices(int unsigned context_id, longint accepted, longint answered);
+    bit [1:0] choices;
+    choices = 2'b00;
+    foreach (frag_off_history[i])
+      if (frag_off_history[i].context_id == context_id && frag_off_history[i].valid_from <= answered &&
+          frag_off_history[i].valid_to >= accepted)
+        choices[frag_off_history[i].frag_off] = 1'b1;
+    return choices;
   endfunction
 
   // walk geometry
@@ -200,7 +273,9 @@ package hohoe_ref_pkg;
     return 5'(fragment);
   endfunction
 
-  function automatic translation_t leaf_translation(bit [63:0] entry, bit [35:0] vpn, int unsigned span);
+  // with frag_off the leaf's fragment field counts as 0, so the entry covers the level's span alone
+  function automatic translation_t leaf_translation(bit [63:0] entry, bit [35:0] vpn, int unsigned span,
+                                                    bit frag_off = 1'b0);
     translation_t result;
     bit [27:0] low_mask;
     int unsigned field;
@@ -208,7 +283,7 @@ package hohoe_ref_pkg;
     result.status = STATUS_OK;
     result.ppn = (entry[39:12] & ~low_mask) | (vpn[27:0] & low_mask);
     result.perm = entry[3:1];
-    field = entry[11:7];
+    field = frag_off ? 0 : entry[11:7];
     if (span > field)
       field = span;
     if (field > 27)
@@ -228,7 +303,7 @@ package hohoe_ref_pkg;
   stale_word_t applicable [$];
 
   // one walk, in which choice[level] picks the current word (0) or one of its applicable stale values
-  function automatic bit walk(context_config_t setting, bit [35:0] vpn, int unsigned choice [4],
+  function automatic bit walk(context_config_t setting, bit frag_off, bit [35:0] vpn, int unsigned choice [4],
                               output translation_t result);
     bit [27:0] table_ppn;
     bit [39:0] address;
@@ -266,7 +341,7 @@ package hohoe_ref_pkg;
         return 1'b1;
       end
       if (level == setting.depth - 1 || entry[4]) begin
-        result = leaf_translation(entry, vpn, level_span(setting, level));
+        result = leaf_translation(entry, vpn, level_span(setting, level), frag_off);
         return 1'b1;
       end
       table_ppn = entry[39:12];
@@ -275,13 +350,13 @@ package hohoe_ref_pkg;
     return 1'b1;
   endfunction
 
-  function automatic translation_t translate(context_config_t setting, bit [35:0] vpn);
+  function automatic translation_t translate(context_config_t setting, bit [35:0] vpn, bit frag_off = 1'b0);
     translation_t result;
     int unsigned choice [4];
     foreach (choice[i])
       choice[i] = 0;
     applicable.delete();
-    void'(walk(setting, vpn, choice, result));
+    void'(walk(setting, frag_off, vpn, choice, result));
     return result;
   endfunction
 
@@ -303,6 +378,7 @@ package hohoe_ref_pkg;
     int unsigned choice [4];
     int unsigned code;
     translation_t result;
+    bit [1:0] frag_off_seen;
     bit duplicate;
     results.delete();
     applicable.delete();
@@ -320,24 +396,29 @@ package hohoe_ref_pkg;
     if (radix > 4)
       radix = 4;
     combinations = radix ** 4;
+    frag_off_seen = frag_off_choices(context_id, accepted, answered);
     foreach (config_history[i]) begin
       if (config_history[i].context_id != context_id || config_history[i].valid_from > answered ||
           config_history[i].valid_to < accepted)
         continue;
-      for (int unsigned combination = 0; combination < combinations; combination++) begin
-        code = combination;
-        for (int level = 0; level < 4; level++) begin
-          choice[level] = code % radix;
-          code = code / radix;
-        end
-        if (!walk(config_history[i].setting, vpn, choice, result))
+      for (int frag_off = 0; frag_off < 2; frag_off++) begin
+        if (!frag_off_seen[frag_off])
           continue;
-        duplicate = 1'b0;
-        foreach (results[k])
-          if (results[k] == result)
-            duplicate = 1'b1;
-        if (!duplicate)
-          results.push_back(result);
+        for (int unsigned combination = 0; combination < combinations; combination++) begin
+          code = combination;
+          for (int level = 0; level < 4; level++) begin
+            choice[level] = code % radix;
+            code = code / radix;
+          end
+          if (!walk(config_history[i].setting, 1'(frag_off), vpn, choice, result))
+            continue;
+          duplicate = 1'b0;
+          foreach (results[k])
+            if (results[k] == result)
+              duplicate = 1'b1;
+          if (!duplicate)
+            results.push_back(result);
+        end
       end
     end
   endfunction
