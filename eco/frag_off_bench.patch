@@ -1,0 +1,658 @@
+--- a/tb/hohoe_bench_pkg.sv
++++ b/tb/hohoe_bench_pkg.sv
+@@ -120,8 +120,8 @@ package hohoe_bench_pkg;
+       return 16'h0104 + 16'(16 * context_id);
+     endfunction
+ 
+-    function bit [31:0] config_value(bit enable, int depth, int size);
+-      return {22'd0, 2'(size), 2'd0, 2'(depth - 1), 3'd0, enable};
++    function bit [31:0] config_value(bit enable, int depth, int size, bit frag_off = 1'b0);
++      return {22'd0, 2'(size), 2'd0, 2'(depth - 1), 2'd0, frag_off, enable};
+     endfunction
+ 
+     // a register write reaches the model at its request and leaves the old setting at its acknowledge
+@@ -138,25 +138,44 @@ package hohoe_bench_pkg;
+       end_config(context_id, cycle);
+     endtask
+ 
+-    task write_config(int context_id, bit enable, int depth, int size);
++    task write_config(int context_id, bit enable, int depth, int size, bit frag_off = 1'b0);
+       bit [31:0] junk;
+       int resets;
+       resets = core_reset_count;
+-      junk = $urandom & ~32'h0000_0331;
+-      shadow_config[context_id] = config_value(enable, depth, size);
++      junk = $urandom & ~32'h0000_0333;
++      shadow_config[context_id] = config_value(enable, depth, size, frag_off);
+       begin_config(context_id, shadow_setting(context_id), cycle);
+-      register_write(config_address(context_id), config_value(enable, depth, size) | junk);
++      begin_frag_off(context_id, frag_off, cycle);
++      register_write(config_address(context_id), config_value(enable, depth, size, frag_off) | junk);
+       if (core_reset_count != resets) begin
+-        shadow_config[context_id] = config_value(enable, depth, size);
++        shadow_config[context_id] = config_value(enable, depth, size, frag_off);
+         begin_config(context_id, shadow_setting(context_id), release_cycle);
++        begin_frag_off(context_id, frag_off, release_cycle);
+       end
+       end_config(context_id, cycle);
++      end_frag_off(context_id, cycle);
+     endtask
+ 
++    function bit frag_off_of(int context_id);
++      return shadow_config[context_id][1];
++    endfunction
++
+     task set_enable(int context_id, bit enable);
+       context_config_t setting;
+       setting = shadow_setting(context_id);
+-      write_config(context_id, enable, setting.depth, setting.size);
++      write_config(context_id, enable, setting.depth, setting.size, frag_off_of(context_id));
++    endtask
++
++    task set_frag_off(int context_id, bit frag_off);
++      context_config_t setting;
++      setting = shadow_setting(context_id);
++      write_config(context_id, setting.enable, setting.depth, setting.size, frag_off);
++    endtask
++
++    // the software sequence: the write, then an invalidation that clears what the old value installed
++    task change_frag_off(int context_id, bit frag_off);
++      set_frag_off(context_id, frag_off);
++      invalidate(context_id);
+     endtask
+ 
+     task check_context_registers(int context_id);
+@@ -165,13 +184,13 @@ package hohoe_bench_pkg;
+     endtask
+ 
+     // new root table, base and config
+-    task configure(int context_id, int depth, int size, bit enable = 1'b1);
++    task configure(int context_id, int depth, int size, bit enable = 1'b1, bit frag_off = 1'b0);
+       context_config_t setting;
+       setting = '0;
+       setting.depth = 3'(depth);
+       setting.size = 2'(size);
+       write_base(context_id, allocate_table(table_pages(setting, 0), context_id));
+-      write_config(context_id, enable, depth, size);
++      write_config(context_id, enable, depth, size, frag_off);
+     endtask
+ 
+     task invalidate(int context_id);
+@@ -366,9 +385,30 @@ package hohoe_bench_pkg;
+     endtask
+ 
+     function translation_t expected_now(int context_id, bit [35:0] vpn);
+-      return translate(shadow_setting(context_id), vpn);
++      return translate(shadow_setting(context_id), vpn, frag_off_of(context_id));
+     endfunction
+ 
++    // Every answer since the log mark to the page must carry the fragment given, and the rest of a walk with that
++    // frag_off. The scoreboard accepts an old frag_off until an invalidation, so runs that know better check here.
++    task expect_fragment(int log_from, int context_id, bit [35:0] vpn, bit frag_off, int fragment, string label);
++      translation_t expected;
++      int count;
++      expected = translate(shadow_setting(context_id), vpn, frag_off);
++      if (expected.status != STATUS_OK || expected.frag != 5'(fragment))
++        fail($sformatf("%s: the model gives %s for context %0d vpn %09h with frag_off %0d, expected fragment %0d",
++                       label, describe(expected), context_id, vpn, frag_off, fragment));
++      count = 0;
++      for (int i = log_from; i < response_log.size(); i++)
++        if (response_log[i].context_id == context_id && response_log[i].vpn == vpn) begin
++          count++;
++          if (response_log[i].result != expected)
++            fail($sformatf("%s: context %0d vpn %09h answered %s, frag_off %0d gives %s", label, context_id, vpn,
++                           describe(response_log[i].result), frag_off, describe(expected)));
++        end
++      if (count == 0)
++        fail($sformatf("%s: context %0d vpn %09h not answered", label, context_id, vpn));
++    endtask
++
+     // a cached translation must hit in the hit latency without a read
+     task probe_hit(int port, int context_id, bit [35:0] vpn, string label);
+       longint reads;
+@@ -612,9 +652,9 @@ package hohoe_bench_pkg;
+       traffic_contexts.push_back(context_id);
+     endfunction
+ 
+-    task reconfigure_same(int context_id, bit [27:0] base, int depth, int size);
++    task reconfigure_same(int context_id, bit [27:0] base, int depth, int size, bit frag_off = 1'b0);
+       write_base(context_id, base);
+-      write_config(context_id, 1'b1, depth, size);
++      write_config(context_id, 1'b1, depth, size, frag_off);
+     endtask
+ 
+     task finish_run();
+--- a/tb/hohoe_runs_pkg.sv
++++ b/tb/hohoe_runs_pkg.sv
+@@ -457,6 +457,75 @@ package hohoe_runs_pkg;
+ 
+     // fragments
+ 
++    // Leaves of every class with and without frag_off. Context 3 takes frag_off and the contexts one bit away from
++    // it do not, and context 14 the other way round, so that a walk that reads another context's bit is seen.
++    task frag_off_classes();
++      int fields [5] = '{2, 4, 6, 9, 12};
++      int neighbours [4] = '{6, 10, 12, 15};
++      int contexts [2] = '{3, 14};
++      bit [35:0] vpn;
++      bit [35:0] other;
++      bit frag_off;
++      int context_id;
++      int fragment;
++      int index;
++      int log_before;
++
++      configure(3, 2, 0, 1'b1, 1'b1);
++      configure(14, 2, 0);
++      foreach (neighbours[n])
++        set_frag_off(neighbours[n], 1'b1);
++      invalidate(3);
++
++      index = 1;
++      foreach (contexts[n]) begin
++        context_id = contexts[n];
++        frag_off = frag_off_of(context_id);
++
++        // last-level leaves of 4 KB, 64 KB and 2 MB fragments
++        foreach (fields[f]) begin
++          vpn = vpn_at_root(context_id, index);
++          index++;
++          map_fragment(context_id, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'(fields[f]));
++          fragment = frag_off ? 0 : fields[f];
++          log_before = response_log.size();
++          probe_twice(f % PORTS, context_id, vpn, 2, 2, $sformatf("frag_off %0d, fragment field %0d", frag_off,
++                                                                  fields[f]));
++          expect_fragment(log_before, context_id, vpn, frag_off, fragment, "frag_off leaf");
++
++          other = vpn ^ 36'((fields[f] < 4) ? $urandom_range(3, 1) : $urandom_range(15, 1));
++          log_before = response_log.size();
++          if (frag_off || fields[f] < 4)
++            probe_walk((f + 1) % PORTS, context_id, other, 1, 2, "frag_off leaf, page beside it");
++          else
++            probe_hit((f + 1) % PORTS, context_id, other, "leaf without frag_off, page in its 64 KB block");
++          expect_fragment(log_before, context_id, other, frag_off, fragment, "frag_off leaf, page beside it");
++
++          if (fields[f] >= 9) begin
++            other = vpn ^ (36'd1 << $urandom_range(8, 4));
++            log_before = response_log.size();
++            if (frag_off)
++              probe_walk((f + 2) % PORTS, context_id, other, 1, 2, "frag_off leaf, page in its 2 MB block");
++            else
++              probe_hit((f + 2) % PORTS, context_id, other, "leaf without frag_off, page in its 2 MB block");
++            expect_fragment(log_before, context_id, other, frag_off, fragment, "frag_off leaf, page in its 2 MB block");
++          end
++        end
++
++        // a root entry marked as leaf covers its 2 MB span with frag_off, and its 16 MB fragment without
++        vpn = vpn_at_root(context_id, index);
++        index++;
++        map_leaf(context_id, vpn, 0, ppn_with_agreement(vpn, 28), random_perm(), 5'd12);
++        fragment = frag_off ? 9 : 12;
++        log_before = response_log.size();
++        probe_twice(n, context_id, vpn, 1, 1, $sformatf("directory leaf with frag_off %0d", frag_off));
++        other = vpn ^ 36'($urandom_range(511, 1));
++        probe_hit(n + 1, context_id, other, $sformatf("directory leaf with frag_off %0d, its 2 MB block", frag_off));
++        expect_fragment(log_before, context_id, vpn, frag_off, fragment, "frag_off directory leaf");
++        expect_fragment(log_before, context_id, other, frag_off, fragment, "frag_off directory leaf");
++      end
++    endtask
++
+     task run_fragments();
+       bit [35:0] vpn;
+       bit [35:0] other;
+@@ -533,10 +602,64 @@ package hohoe_runs_pkg;
+       wait_quiet();
+       for (int k = 0; k < 8; k++)
+         probe_hit(k % PORTS, 0, vpn + 36'(k), "small fragment");
++
++      frag_off_classes();
+     endtask
+ 
+     // merge
+ 
++    // Misses from the other pages of a 64 KB block merge into its open walk. With frag_off the walk installs the
++    // owner's 4 KB page alone, so the others return to waiting and walk again, one walk a page. Without it, the
++    // one walk answers all of them.
++    task frag_off_merge();
++      bit [35:0] vpn;
++      longint reads_before;
++      longint reads;
++      int log_before;
++      int answers;
++      bit frag_off;
++
++      configure(10, 1, 3, 1'b1, 1'b1);
++      invalidate(10);
++      axi_latency_min = 2;
++      axi_latency_max = 12;
++      for (int pass = 0; pass < 2; pass++) begin
++        frag_off = frag_off_of(10);
++        vpn = 36'(16 * (5 + 4 * pass));
++        map_fragment(10, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
++        axi_hold_new = 1'b1;
++        reads_before = axi_reads_total;
++        log_before = response_log.size();
++        send(pass, 10, vpn);
++        wait_reads_pending(1);
++        for (int k = 1; k < 16; k++)
++          send((pass + k) % PORTS, 10, vpn + 36'(k));
++        send((pass + 1) % PORTS, 10, vpn);
++        wait_cycles(40);
++        if (axi_pending.size() != 1)
++          fail($sformatf("frag_off %0d: %0d reads in flight while one walk of the block was open", frag_off,
++                         axi_pending.size()));
++        axi_hold_new = 1'b0;
++        axi_release_all();
++        wait_quiet();
++        wait_walks_done();
++        reads = axi_reads_total - reads_before;
++        if (reads != (frag_off ? 16 : 1))
++          fail($sformatf("frag_off %0d: 17 misses to the 16 pages of a 64 KB fragment made %0d AXI reads, expected %0d",
++                         frag_off, reads, frag_off ? 16 : 1));
++        answers = 0;
++        for (int i = log_before; i < response_log.size(); i++)
++          if (response_log[i].context_id == 10)
++            answers++;
++        if (answers != 17)
++          fail($sformatf("frag_off %0d: 17 misses to one 64 KB block received %0d answers", frag_off, answers));
++        for (int k = 0; k < 16; k++)
++          expect_fragment(log_before, 10, vpn + 36'(k), frag_off, frag_off ? 0 : 4, "misses merged into one walk");
++        if (pass == 0)
++          change_frag_off(10, 1'b0);
++      end
++    endtask
++
+     task run_merge();
+       bit [35:0] vpn;
+       bit [35:0] base;
+@@ -821,6 +944,8 @@ package hohoe_runs_pkg;
+       end
+       if (count != PORT_SHARE || last - first > PORT_SHARE + 1)
+         fail($sformatf("R12: %0d answers of one walk spread over %0d cycles", count, last - first + 1));
++
++      frag_off_merge();
+     endtask
+ 
+     // replay race
+@@ -1178,6 +1303,165 @@ package hohoe_runs_pkg;
+ 
+     // context change
+ 
++    // Responses of a context accepted after the given cycle must all come from walks with the given frag_off.
++    task expect_frag_off_after(int log_from, int context_id, longint after, bit frag_off, string label);
++      translation_t expected;
++      int checked;
++      checked = 0;
++      for (int i = log_from; i < response_log.size(); i++)
++        if (response_log[i].context_id == context_id && response_log[i].accepted > after) begin
++          checked++;
++          expected = translate(shadow_setting(context_id), response_log[i].vpn, frag_off);
++          if (response_log[i].result != expected)
++            fail($sformatf("%s: context %0d vpn %09h accepted %0d answered %s, frag_off %0d gives %s", label,
++                           context_id, response_log[i].vpn, response_log[i].accepted,
++                           describe(response_log[i].result), frag_off, describe(expected)));
++        end
++      if (checked == 0)
++        fail($sformatf("%s: no response of context %0d to check", label, context_id));
++    endtask
++
++    function bit answered_with_fragment(int log_from, int context_id, bit [35:0] vpn, int fragment);
++      for (int i = log_from; i < response_log.size(); i++)
++        if (response_log[i].context_id == context_id && response_log[i].vpn == vpn)
++          return response_log[i].result.frag == 5'(fragment);
++      return 1'b0;
++    endfunction
++
++    task frag_off_changes();
++      bit [35:0] vpns [$];
++      bit [39:0] lines [$];
++      bit [35:0] vpn;
++      bit [35:0] other;
++      int fields [4] = '{4, 6, 9, 11};
++      longint start;
++      longint acknowledged;
++      longint after;
++      longint transfer;
++      int log_before;
++      int earlier;
++      int crossing;
++      int crossing_new;
++      int later;
++
++      // entries already in the TLB keep the old value until the context is invalidated
++      configure(11, 1, 3);
++      vpn = 36'(16 * 3);
++      map_fragment(11, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
++      probe_walk(0, 11, vpn, 1, 1, "64 KB fragment before the frag_off write");
++      set_frag_off(11, 1'b1);
++      other = vpn + 36'($urandom_range(15, 1));
++      log_before = response_log.size();
++      probe_hit(1, 11, other, "64 KB entry after the frag_off write");
++      expect_fragment(log_before, 11, other, 1'b0, 4, "64 KB entry after the frag_off write");
++      invalidate(11);
++      log_before = response_log.size();
++      probe_walk(2, 11, other, 1, 1, "64 KB fragment after the invalidation");
++      expect_fragment(log_before, 11, other, 1'b1, 0, "64 KB fragment after the invalidation");
++
++      // walks in flight read frag_off when they select their leaf, so they take a value written meanwhile
++      for (int k = 0; k < 8; k++) begin
++        vpn = 36'(16 * (16 + k) + $urandom_range(15));
++        map_fragment(11, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
++        vpns.push_back(vpn);
++      end
++      axi_hold_new = 1'b1;
++      log_before = response_log.size();
++      foreach (vpns[k])
++        send(k % PORTS, 11, vpns[k]);
++      wait_reads_pending(vpns.size());
++      set_frag_off(11, 1'b0);
++      axi_hold_new = 1'b0;
++      axi_release_all();
++      wait_quiet();
++      foreach (vpns[k])
++        expect_fragment(log_before, 11, vpns[k], 1'b0, 4, "walk in flight across the frag_off write");
++
++      // Leaves selected while the write crosses may take either value, those selected after reg_ack the new one.
++      // Four lines return before the write, and the others one every four cycles from its request on.
++      vpns.delete();
++      for (int k = 0; k < 20; k++) begin
++        vpn = 36'(16 * (64 + k) + $urandom_range(15));
++        map_fragment(11, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
++        vpns.push_back(vpn);
++        lines.push_back(entry_address_of(11, vpn, 0));
++      end
++      axi_hold_new = 1'b1;
++      log_before = response_log.size();
++      foreach (vpns[k])
++        send(k % PORTS, 11, vpns[k]);
++      wait_reads_pending(vpns.size());
++      for (int k = 0; k < 4; k++)
++        void'(axi_return_line_at(lines[k], cycle + 2 * k));
++      wait_cycles(12);
++      start = cycle;
++      acknowledged = -1;
++      flags[FLAG_WRITTEN] = 1'b0;
++      fork
++        begin
++          set_frag_off(11, 1'b1);
++          flags[FLAG_WRITTEN] = 1'b1;
++        end
++        begin
++          while (!reg_ack_seen)
++            @(cfg_edge);
++          acknowledged = cycle;
++        end
++      join_none
++      for (int k = 4; k < lines.size(); k++)
++        void'(axi_return_line_at(lines[k], start + 4 * (k - 4)));
++      wait_flag(FLAG_WRITTEN, 2000, "frag_off write across leaf selections");
++      axi_hold_new = 1'b0;
++      wait_quiet();
++      earlier = 0;
++      crossing = 0;
++      crossing_new = 0;
++      later = 0;
++      foreach (lines[k]) begin
++        transfer = axi_return_cycles[lines[k][39:6]];
++        if (transfer + 2 < start) begin
++          earlier++;
++          expect_fragment(log_before, 11, vpns[k], 1'b0, 4, "leaf selected before the frag_off write");
++        end else if (transfer >= acknowledged) begin
++          later++;
++          expect_fragment(log_before, 11, vpns[k], 1'b1, 0, "leaf selected after reg_ack of the frag_off write");
++        end else begin
++          crossing++;
++          if (answered_with_fragment(log_before, 11, vpns[k], 0))
++            crossing_new++;
++        end
++      end
++      $display("frag_off write: %0d leaves selected before it, %0d while it crossed (%0d of them with the new value), %0d after reg_ack",
++               earlier, crossing, crossing_new, later);
++      if (earlier == 0 || crossing == 0 || later == 0)
++        fail("frag_off write: the leaf lines did not straddle the write");
++
++      // the software sequence with traffic: CTX_CONFIG, then INVALIDATE
++      configure(12, 2, 1);
++      clear_traffic();
++      foreach (fields[f]) begin
++        vpn = vpn_at_root(12, f + 1);
++        map_fragment(12, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'(fields[f]));
++        add_traffic(12, vpn);
++        add_traffic(12, vpn ^ 36'($urandom_range(15, 1)));
++      end
++      vpn = vpn_at_root(12, 8);
++      map_leaf(12, vpn, 0, ppn_with_agreement(vpn, 28), random_perm(), 5'd13);
++      add_traffic(12, vpn);
++      add_traffic(12, vpn ^ 36'($urandom_range(1023, 1)));
++      for (int step = 0; step < 2; step++) begin
++        traffic_in_background(4'b1111, 2);
++        wait_cycles(300);
++        set_frag_off(12, !frag_off_of(12));
++        invalidate(12);
++        after = cycle;
++        log_before = response_log.size();
++        wait_cycles(300);
++        stop_traffic();
++        expect_frag_off_after(log_before, 12, after, frag_off_of(12), "traffic after the frag_off write and INVALIDATE");
++      end
++    endtask
++
+     task run_context_change();
+       bit [15:0] bad_addresses [$];
+       bit [35:0] pages [$];
+@@ -1193,7 +1477,7 @@ package hohoe_runs_pkg;
+       // every register reads back what was written, and bad accesses change nothing
+       for (int c = 0; c < 16; c++) begin
+         write_base(c, random_ppn());
+-        write_config(c, 1'($urandom), $urandom_range(4, 1), $urandom_range(3));
++        write_config(c, 1'($urandom), $urandom_range(4, 1), $urandom_range(3), 1'($urandom));
+       end
+       for (int c = 0; c < 16; c++)
+         check_context_registers(c);
+@@ -1213,7 +1497,7 @@ package hohoe_runs_pkg;
+ 
+       // the other order of writes, config before base
+       for (int c = 15; c >= 0; c--) begin
+-        write_config(c, 1'($urandom), $urandom_range(4, 1), $urandom_range(3));
++        write_config(c, 1'($urandom), $urandom_range(4, 1), $urandom_range(3), 1'($urandom));
+         new_base = (random_ppn() & ~28'h331) | (28'(~shadow_config[c]) & 28'h331);
+         write_base(c, new_base);
+       end
+@@ -1340,6 +1624,8 @@ package hohoe_runs_pkg;
+       foreach (pages[k])
+         probe_twice(k % PORTS, 2, pages[k], 0, 3, "after the context change");
+       check_context_registers(2);
++
++      frag_off_changes();
+     endtask
+ 
+     // faults
+@@ -1423,11 +1709,14 @@ package hohoe_runs_pkg;
+ 
+     task run_core_reset();
+       bit [35:0] pages [$];
++      bit [35:0] first_pages [PORTS];
+       bit [35:0] vpn;
++      int log_before;
+       bit [27:0] base;
+       bit [27:0] value;
+       bit [31:0] readback;
+       bit found;
++      longint first;
+       longint edges;
+ 
+       cycle_limit = 150000;
+@@ -1444,18 +1733,27 @@ package hohoe_runs_pkg;
+         map_fragment(0, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
+         pages.push_back(vpn + 36'($urandom_range(15)));
+       end
++      for (int p = 0; p < PORTS; p++) begin
++        vpn = vpn_at_root(0, p + 14) & ~36'hf;
++        map_fragment(0, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
++        first_pages[p] = vpn + 36'($urandom_range(15));
++      end
+       for (int k = 0; k < 12; k++)
+         send(k % PORTS, 0, pages[k]);
++      set_frag_off(1, 1'b1);
++      check_context_registers(1);
+       wait_quiet();
+ 
+-      // R6 core reset alone in mid-traffic, the through-bus checked in every cycle
++      // R6 core reset alone in mid-traffic, the through-bus checked in every cycle, with frag_off set meanwhile
+       clear_traffic();
+       foreach (pages[k])
+         add_traffic(0, pages[k]);
+       axi_latency_min = 2;
+       axi_latency_max = 30;
+       traffic_in_background(4'b1111, 2);
+-      wait_cycles(200);
++      wait_cycles(100);
++      set_frag_off(0, 1'b1);
++      wait_cycles(100);
+       traffic_stop = 1'b1;
+       assert_core_reset();
+ 
+@@ -1476,32 +1774,43 @@ package hohoe_runs_pkg;
+       if (flags[FLAG_WRITTEN])
+         fail("R15: register write acknowledged while the core was in reset");
+       release_core_reset();
++      log_before = response_log.size();
+ 
+-      // an L1 access and an AXI response in the first cycle after the reset ends
++      // An L1 access and an AXI response in the first cycle after the reset ends. The 64 KB pages behind them are
++      // among the first walks after the clear, which must take frag_off 0.
+       axi_latency_min = 0;
+       axi_latency_max = 0;
+-      for (int p = 0; p < PORTS; p++)
++      for (int p = 0; p < PORTS; p++) begin
+         send(p, 0, pages[p + 4]);
++        send(p, 0, first_pages[p]);
++      end
+       wait_flag(FLAG_WRITTEN, 20000, "R15 register write");
+       reconfigure_same(0, base, 2, 0);
+       wait_clear();
+       wait_quiet();
++      foreach (first_pages[p])
++        expect_fragment(log_before, 0, first_pages[p], 1'b0, 4, "first walks after the core reset");
+       for (int p = 0; p < PORTS; p++) begin
+         found = 1'b0;
++        first = -1;
+         foreach (response_log[i])
+-          if (!found && response_log[i].port == p && response_log[i].accepted > release_cycle) begin
++          if (response_log[i].port == p && response_log[i].accepted > release_cycle &&
++              (!found || response_log[i].accepted < first)) begin
+             found = 1'b1;
+-            if (response_log[i].accepted != ready_at[p])
+-              fail($sformatf("port %0d took its first request %0d cycles after the reset, ready came at %0d", p,
+-                             response_log[i].accepted - release_cycle, ready_at[p] - release_cycle));
++            first = response_log[i].accepted;
+           end
+         if (!found)
+           fail($sformatf("port %0d took no request after the reset", p));
++        else if (first != ready_at[p])
++          fail($sformatf("port %0d took its first request %0d cycles after the reset, ready came at %0d", p,
++                         first - release_cycle, ready_at[p] - release_cycle));
+       end
+       register_expect(base_address(3), {4'd0, value});
+       for (int c = 0; c < 16; c++)
+         if (c != 3 && c != 0)
+           check_context_registers(c);
++      if (frag_off_of(1))
++        fail("the bench kept frag_off of context 1 across the core reset");
+ 
+       // the reset cleared the TLB and the walk cache
+       foreach (pages[k])
+@@ -1563,7 +1872,9 @@ package hohoe_runs_pkg;
+ 
+     task run_cfg_reset();
+       bit [35:0] pages [$];
++      bit [35:0] fragment_pages [$];
+       bit [35:0] held;
++      int log_before;
+       bit [35:0] vpn;
+       bit [27:0] value;
+       longint start_count;
+@@ -1582,9 +1893,21 @@ package hohoe_runs_pkg;
+       end
+       held = 36'($urandom_range(4095));
+       map_page(1, held, random_ppn(), random_perm());
++
++      // context 2 keeps frag_off through every cfg reset below
++      configure(2, 1, 3, 1'b1, 1'b1);
++      invalidate(2);
++      for (int k = 0; k < 4; k++) begin
++        vpn = 36'(16 * (4 + k) + $urandom_range(15));
++        map_fragment(2, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
++        fragment_pages.push_back(vpn);
++      end
++
+       clear_traffic();
+       foreach (pages[k])
+         add_traffic(0, pages[k]);
++      foreach (fragment_pages[k])
++        add_traffic(2, fragment_pages[k]);
+       axi_latency_min = 2;
+       axi_latency_max = 20;
+       traffic_in_background(4'b1110, 2);
+@@ -1631,6 +1954,7 @@ package hohoe_runs_pkg;
+       release_cfg_reset();
+       check_context_registers(0);
+       check_context_registers(5);
++      check_context_registers(2);
+ 
+       // cfg reset while idle
+       repeat (5) @(cfg_edge);
+@@ -1639,10 +1963,26 @@ package hohoe_runs_pkg;
+       release_cfg_reset();
+       write_base(6, random_ppn());
+       check_context_registers(6);
++
++      // cfg reset while idle, then a read of CTX_CONFIG in the first cycle after it
++      repeat (3) @(cfg_edge);
++      assert_cfg_reset();
++      repeat (3) @(cfg_edge);
++      release_cfg_reset();
++      register_expect(config_address(2), shadow_config[2]);
+       stop_traffic();
+       foreach (pages[k])
+         if (k < 8)
+           probe_twice(k % PORTS, 0, pages[k], 0, 2, "after the cfg resets");
++
++      // the walks of context 2 still install 4 KB pages alone
++      foreach (fragment_pages[k]) begin
++        log_before = response_log.size();
++        probe_twice(k % PORTS, 2, fragment_pages[k], 0, 1, "frag_off after the cfg resets");
++        probe_walk((k + 1) % PORTS, 2, fragment_pages[k] ^ 36'($urandom_range(15, 1)), 1, 1,
++                   "frag_off after the cfg resets, page beside it");
++        expect_fragment(log_before, 2, fragment_pages[k], 1'b1, 0, "frag_off after the cfg resets");
++      end
+     endtask
+ 
+     // random
+@@ -1661,7 +2001,7 @@ package hohoe_runs_pkg;
+       cycle_limit = 150000;
+       contexts = 6;
+       for (int c = 0; c < contexts; c++) begin
+-        configure(c, $urandom_range(4, 1), $urandom_range(3));
++        configure(c, $urandom_range(4, 1), $urandom_range(3), 1'b1, 1'($urandom));
+         setting = shadow_setting(c);
+         count = (range_mask(c) >= 36'hfff) ? 24 : int'((range_mask(c) + 36'd1) / 64);
+         for (int k = 0; k < count; k++) begin
+@@ -1707,7 +2047,7 @@ package hohoe_runs_pkg;
+                $urandom_range(3));
+         end
+         wait_cycles($urandom_range(200, 50));
+-        event_kind = $urandom_range(4);
++        event_kind = $urandom_range(6);
+         item = items[$urandom_range(items.size() - 1)];
+         case (event_kind)
+           0: if (item.kind < 4)
+@@ -1723,6 +2063,8 @@ package hohoe_runs_pkg;
+               map_page(item.context_id, item.vpn, random_ppn(), random_perm());
+             invalidate(item.context_id);
+           end
++          4: change_frag_off(item.context_id, !frag_off_of(item.context_id));
++          5: set_frag_off(item.context_id, !frag_off_of(item.context_id));
+           default: ;
+         endcase
+         if (round % 4 == 3)
