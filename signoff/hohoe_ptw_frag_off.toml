@@ -186,3 +186,48 @@ max = 4
 [[goal]]
 figure = "nets_rerouted"
 max = 600
+
+# one-bit faults in the frag_off logic of the changed RTL, planted in the patched copy that make eco-src writes
+[[fault]]
+patch = "eco/faults/frag_off_from_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/frag_off_not_written.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/frag_off_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/frag_off_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/frag_off_stuck_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/readback_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/readback_stuck_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/step_context_bit0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/step_context_bit3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/step_ignores_frag_off.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/step_inverted.patch"
+fails = "bench"
