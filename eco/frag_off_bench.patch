@@ -183,7 +183,7 @@
 +          end
 +        end
 +
-+        // a root entry marked as leaf covers its 2 MB span with frag_off, and its 16 MB fragment without
++        // a root entry marked as leaf answers with its 2 MB span under frag_off, else with its 16 MB fragment
 +        vpn = vpn_at_root(context_id, index);
 +        index++;
 +        map_leaf(context_id, vpn, 0, ppn_with_agreement(vpn, 28), random_perm(), 5'd12);
@@ -406,8 +406,8 @@
 +            crossing_new++;
 +        end
 +      end
-+      $display("frag_off write: %0d leaves selected before it, %0d while it crossed (%0d of them with the new value), %0d after reg_ack",
-+               earlier, crossing, crossing_new, later);
++      $display("frag_off write: leaves selected %0d before it, %0d while it crossed (%0d with the new value), %0d %s",
++               earlier, crossing, crossing_new, later, "after reg_ack");
 +      if (earlier == 0 || crossing == 0 || later == 0)
 +        fail("frag_off write: the leaf lines did not straddle the write");
 +
@@ -433,7 +433,7 @@
 +        log_before = response_log.size();
 +        wait_cycles(300);
 +        stop_traffic();
-+        expect_frag_off_after(log_before, 12, after, frag_off_of(12), "traffic after the frag_off write and INVALIDATE");
++        expect_frag_off_after(log_before, 12, after, frag_off_of(12), "traffic after frag_off and INVALIDATE");
 +      end
 +    endtask
 +
