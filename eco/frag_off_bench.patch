@@ -265,7 +265,7 @@
      task run_merge();
        bit [35:0] vpn;
        bit [35:0] base;
-@@ -821,6 +944,8 @@ package hohoe_runs_pkg;
+@@ -821,10 +944,79 @@ package hohoe_runs_pkg;
        end
        if (count != PORT_SHARE || last - first > PORT_SHARE + 1)
          fail($sformatf("R12: %0d answers of one walk spread over %0d cycles", count, last - first + 1));
@@ -274,7 +274,88 @@
      endtask
  
      // replay race
-@@ -1178,6 +1303,165 @@ package hohoe_runs_pkg;
+ 
++    // Every queue slot of every port owns a walk whose leaf has no permissions, so that only the walk's own range
++    // answer can end the miss. Each answer must reach its port within 17 cycles of the R transfer of its line.
++    task own_walk_answers();
++      bit [35:0] pages [$];
++      bit [39:0] line;
++      longint latency;
++      longint worst;
++      int log_before;
++
++      worst = 0;
++      configure(15, 1, 3);
++      for (int port = 0; port < PORTS; port++) begin
++        pages.delete();
++        for (int k = 0; k < PORT_SHARE; k++) begin
++          pages.push_back(36'(16 * (PORT_SHARE * port + k) + $urandom_range(15)));
++          map_page(15, pages[k], random_ppn(), 3'd0);
++        end
++        axi_hold_new = 1'b1;
++        log_before = response_log.size();
++        foreach (pages[k])
++          send(port, 15, pages[k]);
++        wait_reads_pending(PORT_SHARE);
++        axi_hold_new = 1'b0;
++        axi_release_all();
++        wait_quiet(2000);
++        for (int i = log_before; i < response_log.size(); i++) begin
++          line = entry_address_of(15, response_log[i].vpn, 0);
++          latency = response_log[i].answered - axi_return_cycles[line[39:6]];
++          if (latency > 17)
++            fail($sformatf("port %0d vpn %09h answered %0d cycles after the R transfer of its line", port,
++                           response_log[i].vpn, latency));
++          if (latency > worst)
++            worst = latency;
++        end
++      end
++      $display("answered misses of a full port share: at most %0d cycles after the R transfer", worst);
++    endtask
++
++    // Each walker in turn ends the last of 24 walks, and then all 24 walkers must start walks at once again. ARID
++    // names the walker of each read.
++    task last_walker_free();
++      bit [35:0] pages [WALKERS];
++
++      for (int k = 0; k < WALKERS; k++) begin
++        pages[k] = 36'(16 * (100 + k) + $urandom_range(15));
++        map_page(15, pages[k], random_ppn(), 3'd0);
++      end
++      axi_hold_new = 1'b1;
++      for (int last = 0; last <= WALKERS; last++) begin
++        for (int k = 0; k < WALKERS; k++)
++          send(k % PORTS, 15, pages[k]);
++        wait_reads_pending(WALKERS);
++        if (last == WALKERS || axi_pending.size() < WALKERS)
++          break;
++        for (int id = 0; id < WALKERS; id++)
++          if (id != last)
++            void'(axi_release_id(5'(id)));
++        while (outstanding_of_context(15) > 1)
++          wait_cycles(1);
++        void'(axi_release_id(5'(last)));
++        wait_quiet();
++      end
++      axi_hold_new = 1'b0;
++      axi_release_all();
++      wait_quiet();
++    endtask
++
+     task run_replay_race();
+       bit [35:0] covering;
+       bit [35:0] racing;
+@@ -901,6 +1093,9 @@ package hohoe_runs_pkg;
+         invalidate(14);
+       end
+ 
++      own_walk_answers();
++      last_walker_free();
++
+       // a replayed miss joins the open walk of its 64 KB block and is answered by it
+       configure(13, 1, 3);
+       covering = 36'(16 * $urandom_range(15, 1));
+@@ -1178,6 +1373,165 @@ package hohoe_runs_pkg;
  
      // context change
  
@@ -440,7 +521,7 @@
      task run_context_change();
        bit [15:0] bad_addresses [$];
        bit [35:0] pages [$];
-@@ -1193,7 +1477,7 @@ package hohoe_runs_pkg;
+@@ -1193,7 +1547,7 @@ package hohoe_runs_pkg;
        // every register reads back what was written, and bad accesses change nothing
        for (int c = 0; c < 16; c++) begin
          write_base(c, random_ppn());
@@ -449,7 +530,7 @@
        end
        for (int c = 0; c < 16; c++)
          check_context_registers(c);
-@@ -1213,7 +1497,7 @@ package hohoe_runs_pkg;
+@@ -1213,7 +1567,7 @@ package hohoe_runs_pkg;
  
        // the other order of writes, config before base
        for (int c = 15; c >= 0; c--) begin
@@ -458,7 +539,7 @@
          new_base = (random_ppn() & ~28'h331) | (28'(~shadow_config[c]) & 28'h331);
          write_base(c, new_base);
        end
-@@ -1340,6 +1624,8 @@ package hohoe_runs_pkg;
+@@ -1340,6 +1694,8 @@ package hohoe_runs_pkg;
        foreach (pages[k])
          probe_twice(k % PORTS, 2, pages[k], 0, 3, "after the context change");
        check_context_registers(2);
@@ -467,7 +548,7 @@
      endtask
  
      // faults
-@@ -1423,11 +1709,14 @@ package hohoe_runs_pkg;
+@@ -1423,11 +1779,14 @@ package hohoe_runs_pkg;
  
      task run_core_reset();
        bit [35:0] pages [$];
@@ -482,7 +563,7 @@
        longint edges;
  
        cycle_limit = 150000;
-@@ -1444,18 +1733,27 @@ package hohoe_runs_pkg;
+@@ -1444,18 +1803,27 @@ package hohoe_runs_pkg;
          map_fragment(0, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
          pages.push_back(vpn + 36'($urandom_range(15)));
        end
@@ -512,7 +593,7 @@
        traffic_stop = 1'b1;
        assert_core_reset();
  
-@@ -1476,32 +1774,43 @@ package hohoe_runs_pkg;
+@@ -1476,32 +1844,43 @@ package hohoe_runs_pkg;
        if (flags[FLAG_WRITTEN])
          fail("R15: register write acknowledged while the core was in reset");
        release_core_reset();
@@ -562,7 +643,7 @@
  
        // the reset cleared the TLB and the walk cache
        foreach (pages[k])
-@@ -1563,7 +1872,9 @@ package hohoe_runs_pkg;
+@@ -1563,7 +1942,9 @@ package hohoe_runs_pkg;
  
      task run_cfg_reset();
        bit [35:0] pages [$];
@@ -572,7 +653,7 @@
        bit [35:0] vpn;
        bit [27:0] value;
        longint start_count;
-@@ -1582,9 +1893,21 @@ package hohoe_runs_pkg;
+@@ -1582,9 +1963,21 @@ package hohoe_runs_pkg;
        end
        held = 36'($urandom_range(4095));
        map_page(1, held, random_ppn(), random_perm());
@@ -594,7 +675,7 @@
        axi_latency_min = 2;
        axi_latency_max = 20;
        traffic_in_background(4'b1110, 2);
-@@ -1631,6 +1954,7 @@ package hohoe_runs_pkg;
+@@ -1631,6 +2024,7 @@ package hohoe_runs_pkg;
        release_cfg_reset();
        check_context_registers(0);
        check_context_registers(5);
@@ -602,7 +683,7 @@
  
        // cfg reset while idle
        repeat (5) @(cfg_edge);
-@@ -1639,10 +1963,26 @@ package hohoe_runs_pkg;
+@@ -1639,10 +2033,26 @@ package hohoe_runs_pkg;
        release_cfg_reset();
        write_base(6, random_ppn());
        check_context_registers(6);
@@ -629,7 +710,7 @@
      endtask
  
      // random
-@@ -1661,7 +2001,7 @@ package hohoe_runs_pkg;
+@@ -1661,7 +2071,7 @@ package hohoe_runs_pkg;
        cycle_limit = 150000;
        contexts = 6;
        for (int c = 0; c < contexts; c++) begin
@@ -638,7 +719,7 @@
          setting = shadow_setting(c);
          count = (range_mask(c) >= 36'hfff) ? 24 : int'((range_mask(c) + 36'd1) / 64);
          for (int k = 0; k < count; k++) begin
-@@ -1707,7 +2047,7 @@ package hohoe_runs_pkg;
+@@ -1707,7 +2117,7 @@ package hohoe_runs_pkg;
                 $urandom_range(3));
          end
          wait_cycles($urandom_range(200, 50));
@@ -647,7 +728,7 @@
          item = items[$urandom_range(items.size() - 1)];
          case (event_kind)
            0: if (item.kind < 4)
-@@ -1723,6 +2063,8 @@ package hohoe_runs_pkg;
+@@ -1723,6 +2133,8 @@ package hohoe_runs_pkg;
                map_page(item.context_id, item.vpn, random_ppn(), random_perm());
              invalidate(item.context_id);
            end
