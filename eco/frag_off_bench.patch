@@ -265,7 +265,7 @@
      task run_merge();
        bit [35:0] vpn;
        bit [35:0] base;
-@@ -821,10 +944,79 @@ package hohoe_runs_pkg;
+@@ -821,10 +944,84 @@ package hohoe_runs_pkg;
        end
        if (count != PORT_SHARE || last - first > PORT_SHARE + 1)
          fail($sformatf("R12: %0d answers of one walk spread over %0d cycles", count, last - first + 1));
@@ -317,35 +317,40 @@
 +    // names the walker of each read.
 +    task last_walker_free();
 +      bit [35:0] pages [WALKERS];
++      int ending;
 +
 +      for (int k = 0; k < WALKERS; k++) begin
 +        pages[k] = 36'(16 * (100 + k) + $urandom_range(15));
 +        map_page(15, pages[k], random_ppn(), 3'd0);
 +      end
-+      axi_hold_new = 1'b1;
-+      for (int last = 0; last <= WALKERS; last++) begin
++      ending = 0;
++      while (ending <= WALKERS) begin
++        // set on every pass, because the Verilator 5.046 build lost a hold set once before the loop
++        axi_hold_context = 15;
 +        for (int k = 0; k < WALKERS; k++)
 +          send(k % PORTS, 15, pages[k]);
 +        wait_reads_pending(WALKERS);
-+        if (last == WALKERS || axi_pending.size() < WALKERS)
-+          break;
-+        for (int id = 0; id < WALKERS; id++)
-+          if (id != last)
-+            void'(axi_release_id(5'(id)));
-+        while (outstanding_of_context(15) > 1)
-+          wait_cycles(1);
-+        void'(axi_release_id(5'(last)));
-+        wait_quiet();
++        if (ending < WALKERS && axi_pending.size() == WALKERS) begin
++          for (int id = 0; id < WALKERS; id++)
++            if (id != ending)
++              void'(axi_release_id(5'(id)));
++          while (outstanding_of_context(15) > 1)
++            wait_cycles(1);
++          void'(axi_release_id(5'(ending)));
++          wait_quiet();
++          ending++;
++        end else begin
++          ending = WALKERS + 1;
++        end
 +      end
-+      axi_hold_new = 1'b0;
-+      axi_release_all();
++      axi_release_context(15);
 +      wait_quiet();
 +    endtask
 +
      task run_replay_race();
        bit [35:0] covering;
        bit [35:0] racing;
-@@ -901,6 +1093,9 @@ package hohoe_runs_pkg;
+@@ -901,6 +1098,9 @@ package hohoe_runs_pkg;
          invalidate(14);
        end
  
@@ -355,7 +360,7 @@
        // a replayed miss joins the open walk of its 64 KB block and is answered by it
        configure(13, 1, 3);
        covering = 36'(16 * $urandom_range(15, 1));
-@@ -1178,6 +1373,165 @@ package hohoe_runs_pkg;
+@@ -1178,6 +1378,165 @@ package hohoe_runs_pkg;
  
      // context change
  
@@ -521,7 +526,7 @@
      task run_context_change();
        bit [15:0] bad_addresses [$];
        bit [35:0] pages [$];
-@@ -1193,7 +1547,7 @@ package hohoe_runs_pkg;
+@@ -1193,7 +1552,7 @@ package hohoe_runs_pkg;
        // every register reads back what was written, and bad accesses change nothing
        for (int c = 0; c < 16; c++) begin
          write_base(c, random_ppn());
@@ -530,7 +535,7 @@
        end
        for (int c = 0; c < 16; c++)
          check_context_registers(c);
-@@ -1213,7 +1567,7 @@ package hohoe_runs_pkg;
+@@ -1213,7 +1572,7 @@ package hohoe_runs_pkg;
  
        // the other order of writes, config before base
        for (int c = 15; c >= 0; c--) begin
@@ -539,7 +544,7 @@
          new_base = (random_ppn() & ~28'h331) | (28'(~shadow_config[c]) & 28'h331);
          write_base(c, new_base);
        end
-@@ -1340,6 +1694,8 @@ package hohoe_runs_pkg;
+@@ -1340,6 +1699,8 @@ package hohoe_runs_pkg;
        foreach (pages[k])
          probe_twice(k % PORTS, 2, pages[k], 0, 3, "after the context change");
        check_context_registers(2);
@@ -548,7 +553,7 @@
      endtask
  
      // faults
-@@ -1423,11 +1779,14 @@ package hohoe_runs_pkg;
+@@ -1423,11 +1784,14 @@ package hohoe_runs_pkg;
  
      task run_core_reset();
        bit [35:0] pages [$];
@@ -563,7 +568,7 @@
        longint edges;
  
        cycle_limit = 150000;
-@@ -1444,18 +1803,27 @@ package hohoe_runs_pkg;
+@@ -1444,18 +1808,27 @@ package hohoe_runs_pkg;
          map_fragment(0, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
          pages.push_back(vpn + 36'($urandom_range(15)));
        end
@@ -593,7 +598,7 @@
        traffic_stop = 1'b1;
        assert_core_reset();
  
-@@ -1476,32 +1844,43 @@ package hohoe_runs_pkg;
+@@ -1476,32 +1849,43 @@ package hohoe_runs_pkg;
        if (flags[FLAG_WRITTEN])
          fail("R15: register write acknowledged while the core was in reset");
        release_core_reset();
@@ -643,7 +648,7 @@
  
        // the reset cleared the TLB and the walk cache
        foreach (pages[k])
-@@ -1563,7 +1942,9 @@ package hohoe_runs_pkg;
+@@ -1563,7 +1947,9 @@ package hohoe_runs_pkg;
  
      task run_cfg_reset();
        bit [35:0] pages [$];
@@ -653,7 +658,7 @@
        bit [35:0] vpn;
        bit [27:0] value;
        longint start_count;
-@@ -1582,9 +1963,21 @@ package hohoe_runs_pkg;
+@@ -1582,9 +1968,21 @@ package hohoe_runs_pkg;
        end
        held = 36'($urandom_range(4095));
        map_page(1, held, random_ppn(), random_perm());
@@ -675,7 +680,7 @@
        axi_latency_min = 2;
        axi_latency_max = 20;
        traffic_in_background(4'b1110, 2);
-@@ -1631,6 +2024,7 @@ package hohoe_runs_pkg;
+@@ -1631,6 +2029,7 @@ package hohoe_runs_pkg;
        release_cfg_reset();
        check_context_registers(0);
        check_context_registers(5);
@@ -683,7 +688,7 @@
  
        // cfg reset while idle
        repeat (5) @(cfg_edge);
-@@ -1639,10 +2033,26 @@ package hohoe_runs_pkg;
+@@ -1639,10 +2038,26 @@ package hohoe_runs_pkg;
        release_cfg_reset();
        write_base(6, random_ppn());
        check_context_registers(6);
@@ -710,7 +715,7 @@
      endtask
  
      // random
-@@ -1661,7 +2071,7 @@ package hohoe_runs_pkg;
+@@ -1661,7 +2076,7 @@ package hohoe_runs_pkg;
        cycle_limit = 150000;
        contexts = 6;
        for (int c = 0; c < contexts; c++) begin
@@ -719,7 +724,7 @@
          setting = shadow_setting(c);
          count = (range_mask(c) >= 36'hfff) ? 24 : int'((range_mask(c) + 36'd1) / 64);
          for (int k = 0; k < count; k++) begin
-@@ -1707,7 +2117,7 @@ package hohoe_runs_pkg;
+@@ -1707,7 +2122,7 @@ package hohoe_runs_pkg;
                 $urandom_range(3));
          end
          wait_cycles($urandom_range(200, 50));
@@ -728,7 +733,7 @@
          item = items[$urandom_range(items.size() - 1)];
          case (event_kind)
            0: if (item.kind < 4)
-@@ -1723,6 +2133,8 @@ package hohoe_runs_pkg;
+@@ -1723,6 +2138,8 @@ package hohoe_runs_pkg;
                map_page(item.context_id, item.vpn, random_ppn(), random_perm());
              invalidate(item.context_id);
            end
