@@ -544,7 +544,38 @@
          new_base = (random_ppn() & ~28'h331) | (28'(~shadow_config[c]) & 28'h331);
          write_base(c, new_base);
        end
-@@ -1340,6 +1699,8 @@ package hohoe_runs_pkg;
+@@ -1304,6 +1663,30 @@ package hohoe_runs_pkg;
+         set_enable(8, 1'b1);
+       end
+ 
++      // Walks that wait for a walk-cache probe when their context is disabled end without it. Misses of depth 4
++      // ask up to three probes each, more than one a cycle, so probes queue while the disable lands.
++      configure(13, 4, 0);
++      for (int attempt = 0; attempt < 4; attempt++) begin
++        pages.delete();
++        for (int k = 0; k < WALKERS; k++) begin
++          pages.push_back(vpn_at_root(13, WALKERS * attempt + k + 1));
++          map_page(13, pages[k], random_ppn(), random_perm());
++        end
++        flags[FLAG_WRITTEN] = 1'b0;
++        fork
++          begin
++            set_enable(13, 1'b0);
++            flags[FLAG_WRITTEN] = 1'b1;
++          end
++        join_none
++        wait_cycles(8 * attempt);
++        foreach (pages[k])
++          send(k % PORTS, 13, pages[k]);
++        wait_flag(FLAG_WRITTEN, 2000, "disable during walk-cache probes");
++        wait_quiet();
++        set_enable(13, 1'b1);
++      end
++
+       // R9 disable, write, invalidate, enable with traffic on the context
+       configure(2, 2, 0);
+       pages.delete();
+@@ -1340,6 +1723,8 @@ package hohoe_runs_pkg;
        foreach (pages[k])
          probe_twice(k % PORTS, 2, pages[k], 0, 3, "after the context change");
        check_context_registers(2);
@@ -553,7 +584,7 @@
      endtask
  
      // faults
-@@ -1423,11 +1784,14 @@ package hohoe_runs_pkg;
+@@ -1423,11 +1808,14 @@ package hohoe_runs_pkg;
  
      task run_core_reset();
        bit [35:0] pages [$];
@@ -568,7 +599,7 @@
        longint edges;
  
        cycle_limit = 150000;
-@@ -1444,18 +1808,27 @@ package hohoe_runs_pkg;
+@@ -1444,18 +1832,27 @@ package hohoe_runs_pkg;
          map_fragment(0, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
          pages.push_back(vpn + 36'($urandom_range(15)));
        end
@@ -598,7 +629,7 @@
        traffic_stop = 1'b1;
        assert_core_reset();
  
-@@ -1476,32 +1849,43 @@ package hohoe_runs_pkg;
+@@ -1476,32 +1873,43 @@ package hohoe_runs_pkg;
        if (flags[FLAG_WRITTEN])
          fail("R15: register write acknowledged while the core was in reset");
        release_core_reset();
@@ -648,7 +679,7 @@
  
        // the reset cleared the TLB and the walk cache
        foreach (pages[k])
-@@ -1563,7 +1947,9 @@ package hohoe_runs_pkg;
+@@ -1563,7 +1971,9 @@ package hohoe_runs_pkg;
  
      task run_cfg_reset();
        bit [35:0] pages [$];
@@ -658,7 +689,7 @@
        bit [35:0] vpn;
        bit [27:0] value;
        longint start_count;
-@@ -1582,9 +1968,21 @@ package hohoe_runs_pkg;
+@@ -1582,9 +1992,21 @@ package hohoe_runs_pkg;
        end
        held = 36'($urandom_range(4095));
        map_page(1, held, random_ppn(), random_perm());
@@ -680,7 +711,7 @@
        axi_latency_min = 2;
        axi_latency_max = 20;
        traffic_in_background(4'b1110, 2);
-@@ -1631,6 +2029,7 @@ package hohoe_runs_pkg;
+@@ -1631,6 +2053,7 @@ package hohoe_runs_pkg;
        release_cfg_reset();
        check_context_registers(0);
        check_context_registers(5);
@@ -688,7 +719,7 @@
  
        // cfg reset while idle
        repeat (5) @(cfg_edge);
-@@ -1639,10 +2038,26 @@ package hohoe_runs_pkg;
+@@ -1639,10 +2062,26 @@ package hohoe_runs_pkg;
        release_cfg_reset();
        write_base(6, random_ppn());
        check_context_registers(6);
@@ -715,7 +746,7 @@
      endtask
  
      // random
-@@ -1661,7 +2076,7 @@ package hohoe_runs_pkg;
+@@ -1661,7 +2100,7 @@ package hohoe_runs_pkg;
        cycle_limit = 150000;
        contexts = 6;
        for (int c = 0; c < contexts; c++) begin
@@ -724,7 +755,7 @@
          setting = shadow_setting(c);
          count = (range_mask(c) >= 36'hfff) ? 24 : int'((range_mask(c) + 36'd1) / 64);
          for (int k = 0; k < count; k++) begin
-@@ -1707,7 +2122,7 @@ package hohoe_runs_pkg;
+@@ -1707,7 +2146,7 @@ package hohoe_runs_pkg;
                 $urandom_range(3));
          end
          wait_cycles($urandom_range(200, 50));
@@ -733,7 +764,7 @@
          item = items[$urandom_range(items.size() - 1)];
          case (event_kind)
            0: if (item.kind < 4)
-@@ -1723,6 +2138,8 @@ package hohoe_runs_pkg;
+@@ -1723,6 +2162,8 @@ package hohoe_runs_pkg;
                map_page(item.context_id, item.vpn, random_ppn(), random_perm());
              invalidate(item.context_id);
            end
