@@ -210,6 +210,7 @@ while {[llength $pending] > 0} {
     set equal [existing_equal [function_of $master] $inputs]
     if {$equal ne "NULL" && ![dict exists $net_of $output_net]} {
       dict set net_of $output_net $equal
+      dict set leaf_nets [$equal getName] $equal
       incr reused
     } else {
       copy_cell $name $master $connections
@@ -223,8 +224,8 @@ while {[llength $pending] > 0} {
 }
 puts "eco patch: $reused cells of the cones are already in the database, $count copied"
 
-# A net of the base that the copied cells load several times drives them through a buffer of their own, so
-# that its old loads keep their timing.
+# A net of the base, a leaf or the output of a cell that the patch shares, that the copied cells load
+# several times drives them through a buffer of their own, so that its old loads keep their timing.
 set isolated 0
 dict for {name net} $leaf_nets {
   set new_loads {}

@@ -8,5 +8,5 @@ set eco(prefix) frag_off_eco_
 set eco(scan_chains) {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
 set eco(scan_per_chain) 2
 # a net of the base that the patch loads this often drives the new loads through a buffer
-set eco(isolate_loads) 4
+set eco(isolate_loads) 3
 set eco(isolate_buffer) BUFx2_ASAP7_75t_R

@@ -159,12 +159,12 @@ reason = "held stable while the request is high, and used on the core side only 
 
 
 # the change's own goals, set before the ECO run
-# The patch is 173 copied cells of the changed registers' cones (50 more are already in the database) and
-# 16 new registers (make eco-cones, eco_patch.log). The base's ECO stage added 28 hold cells to release
-# 1.2, so 40 more are allowed for the whole-block repair.
+# The patch is 173 copied cells of the changed registers' cones (50 more are already in the database), 20
+# buffers that keep the new loads off the base's nets, and 16 new registers (make eco-cones, eco_patch.log).
+# The base's ECO stage added 28 hold cells to release 1.2, so 40 more are allowed for the whole-block repair.
 [[goal]]
 figure = "cells_added"
-max = 229
+max = 249
 
 # the 33 cells of the old cones that drive nothing once the patch is in
 [[goal]]
