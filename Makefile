@@ -185,7 +185,7 @@ SIGNOFF_CONFIG := signoff/hohoe_ptw.toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 check-tools:
-	@for tool in signoff openroad verilator python3 tclsh sha256sum; do \
+	@for tool in signoff openroad verilator python3 tclsh sha256sum patch; do \
 	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	@$(MAKE) -s tools-present
 
@@ -223,7 +223,8 @@ signoff:
 
 ci:
 	@passed=0; failed=0; \
-	for step in "signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)" "$(MAKE) place" \
+	for step in "signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)" "$(MAKE) eco-src" \
+	            "signoff run $(ECO_CONFIG) --only lock,design,bench" "$(MAKE) place" \
 	            "$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT)/place.v" "$(MAKE) early" \
 	            "$(MAKE) check-floorplan" "$(MAKE) check-floorplan-bad"; do \
 	    echo "== $$step"; \

@@ -136,14 +136,14 @@ The plan of release 1.3, which adds frag_off to CTX_CONFIG and builds the change
      - Stitching each new flop into the chain that passes nearest puts 5 to 8 of them into the few short chains beside the register core, against the plan's own bound of 2 added flops a chain. The nearest chain there can be chain 15, which must hold the cfg_clk registers alone.
      - serious
      - The new flops are stitched by place into chains 0 to 14 only. Chain balance is judged by the specification's bound of 10% between the lengths of chains 0 to 14 (Scan).
-     - The floorplan and scan rules check (``make check-floorplan``) on the changed layout, and the scan shift simulation through every chain.
+     - The floorplan and scan rules check on the changed layout (``make eco-check-floorplan``), and the scan shift simulation through every chain (``make eco-check-checks``).
    * - E4
      - The plan kept placement frozen, which allows no cell of the start database to be moved or removed. The fill step removes the start database's fillers and places them again, a resized cell that does not fit where it stands is moved, and the router reroutes nets that the patch did not touch, also after it stops on pin access. A goal for rerouted nets taken from the patch's net count fails for the same reason.
      - serious
-     - Fillers are taken out only where new cells go, and are listed as exceptions. Cells are resized only in place. The goals hold moved cells at 0 and bound the rerouted nets by a trial route, with the reason written beside the bound.
+     - Fillers are taken out only where new cells go, and the others go back under their own names. Cells are resized only in place. The goals hold moved cells at 0 and bound the rerouted nets by a trial route, with the reason written beside the bound. The frozen check compares no filler and accepts as exceptions only start cells that it sees change, so the removed cells of the old cones and the new clock sinks stand there, and the new cells, the repair's cells and the fillers taken out are counted in the generated exception file's notes.
      - The sign-off command's frozen check on the changed layout, with its figures and goals.
    * - E5
      - Release 1.2 meets hold at FF by 8.5 ps in its release run. The ECO route moves wires near the patch, and each context clock gate gains a sink, so a path outside the patch can lose that margin. Repair confined to the patch, with hold reported only on paths through it, would neither fix such a miss nor show it.
      - serious
-     - After the ECO route the whole block is timed at SS and FF in both modes. Every end short of its margin is repaired wherever it lies, the repair cells are counted as exceptions and in the goals, and the worst paths of the whole block are reported before and after.
+     - After the ECO route the whole block is timed at SS and FF in both modes. Every end short of its margin is repaired wherever it lies, the repair cells are counted in the goals, and the worst paths of the whole block are reported before and after.
      - The ECO stage's timing report of the whole block, and the sign-off command's slack check on the changed layout.

@@ -292,6 +292,51 @@ the constraints without their driving cells. The model sessions time as every la
 models with flat timing. The views and their use are described in the integration note (Hohoe-PTW
 integration, Views for chip integration).
 
+Functional ECO of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change of function after the layout is closed is patched into the routed database by the stages of
+eco/, which start from release 1.2's final.odb and leave its own stages as they are. ``make eco-src``
+applies eco/\*.patch to a copy of rtl/, tb/ and model/ in build/eco/src, and ``make eco-synth``
+synthesizes the copy with the same script and settings. ``make eco-layout`` runs the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Stage
+     - Work
+   * - eco-cones
+     - scripts/eco_cones.py reads both netlists and writes the patch: the new registers, the registers of
+       the base whose cones reach a new one, and the cells of those cones with the leaf nets where they
+       start (build/eco/patch/patch.tsv)
+   * - eco_patch
+     - finds each leaf and changed register by name, shares a cell of the base that computes the same
+       function of the same nets, copies the others, clocks each new register from the clock net of a
+       register that shares its clock gate, puts a buffer in front of the new loads of a base net that they
+       load three times or more, and sweeps the cells of the old cones that drive nothing
+   * - eco_scan
+     - makes each new register its scan twin and stitches it in front of the nearest flop of chains 0 to
+       14, two at most a chain, and writes the chain report that the scan shift simulation reads
+   * - eco_place
+     - places the new cells near their pins with every start cell locked; fillers come out for the
+       legalizer and go back under their own names where no new cell lies
+   * - eco_route
+     - reroutes the nets of new cells and of changed pins within an incremental global route
+   * - eco_repair
+     - times release 1.2 and the changed block at SS and FF (eco_base.timing), aims at release 1.2's
+       worst setup slack, repairs with start cells held, gives a start cell the next drive strength only in
+       place, and puts one delay cell on each end short of its hold margin anywhere in the block
+   * - eco_finish
+     - fills the gaps beside new cells (frag_off_eco_fill_*) and writes final.odb, final.def, final.v and
+       final.gds into build/eco/layout
+
+``make eco-frozen`` writes the sign-off command's frozen exceptions from the stages' records and fails
+unless the committed signoff/hohoe_ptw_frag_off.frozen.toml is the same. ``make eco-timing`` times both
+layouts in both modes at SS and FF, ``make eco-picture`` marks the patch's cells on a picture of the
+changed block, ``make eco-checks`` runs the project's own checks of a final layout on it, and ``make
+eco-signoff`` runs the sign-off command with signoff/hohoe_ptw_frag_off.toml and then those checks.
+
 DRC windows
 ~~~~~~~~~~~
 
