@@ -3,7 +3,7 @@ Hohoe-PTW integration
 
 Hohoe-PTW is hardened as one level, ``hohoe_ptw``, and the chip places eight copies. Each copy serves four L1 TLBs and one AXI4 read port, and carries the neighbouring L2 slice's 576-bit read-return bus from its west edge to its east edge. The function of every port is given in the interface specification, and the floorplan, budgets and margins are derived in the specification. Figures in this note come from the release run of commit d4e07cc, release 1.1, and from ``make views``, ``make views-check`` and ``make views-timing`` on its layout, unless another run is named. Its layout is byte for byte that of release 1.0 (commit f1917fb), and only the timing models differ. Release 1.2 (commit 9a51eab) keeps the floorplan, and the pins of its final.def are those of release 1.1 shape for shape, so the pin figures below hold for it. Its cells and wires are new. Its views were written and checked in its own release run, where ``make views-check`` passed and ``make views-timing`` found every comparison within 0.9 ps. Its sign-off figures are in the release 1.2 record, and the cell, net and timing-model figures of this note are those of release 1.1.
 
-Release 1.3 adds one register field, frag_off in bit 1 of CTX_CONFIG, and is built as a functional ECO on the routed release 1.2 layout. It adds no port and moves no pin, so the ports and pins of this note are unchanged. Bit 1 of CTX_CONFIG was ignored on writes up to release 1.2 and is no longer. Software that writes ones to the register's unlisted bits must write 0 to bit 1 to keep fragments in use, since a 1 there makes the context's walks ignore the fragment fields of its page tables (interface specification, Register map). The abstract and timing models of release 1.3 are described in the run record of release 1.3.
+Release 1.3 adds one register field, frag_off in bit 1 of CTX_CONFIG, and is built as a functional ECO on the routed release 1.2 layout. It adds no port and moves no pin, so the ports and pins of this note are unchanged. Bit 1 of CTX_CONFIG was ignored on writes up to release 1.2 and is no longer. Software that writes ones to the register's unlisted bits must write 0 to bit 1 to keep fragments in use, since a 1 there makes the context's walks ignore the fragment fields of its page tables (interface specification, Register map). The abstract of release 1.3 is byte for byte that of release 1.2. Its timing models are written anew from the changed block, with the same pins, and agree with its flat timing within 0.9 ps at all 17,262 comparisons at SS, TT and FF (Release 1.3, Views).
 
 Ports
 -----

@@ -166,7 +166,7 @@ ifndef ECO_CHECKING
 $(ECO_LAYOUT)/final.png: $(ECO_LAYOUT)/final.def eco/picture.tcl scripts/png_mark.py
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads $(THREADS) -exit eco/picture.tcl 2>&1 | tee $(ECO_LAYOUT)/picture.log
 	$(PYTHON_EXE) scripts/png_mark.py --def $(ECO_LAYOUT)/final.def --picture $(ECO_LAYOUT)/final_plain.png --out $@ \
-	    --pattern 'frag_off_eco_[0-9]*' --pattern 'frag_off_eco_hold*' --pattern 'u_reg_core.context_slot*frag_off*'
+	    --pattern 'frag_off_eco_[0-9]*' --pattern 'frag_off_eco_hold*' --pattern 'frag_off_eco_isolate*' --pattern 'u_reg_core.context_slot*frag_off*'
 endif
 
 # the release bars on the changed block, in a folder of its own

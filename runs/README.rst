@@ -282,3 +282,13 @@ flat timing).
      - 0 (router); none judged by the kit's deck in the run's 56 windows or the flow's deck in the other 224; no latch-up marker over the whole die
      - 13,860
      - release_1_2.rst
+   * - release 1.3, frag_off patched into the release 1.2 database, whole sign-off of the changed block
+     - 1615110
+     - GDS, ECO stages, sign-off
+     - +141.8 (sign-off)
+     - 0
+     - +8.6 at FF (sign-off)
+     - 0 (incremental route of 359 nets)
+     - 0 (router); none judged by the kit's deck in the run's 56 windows; no latch-up marker over the whole die
+     - 13,754 (cells and macros, sign-off)
+     - release_1_3.rst

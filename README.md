@@ -8,60 +8,72 @@ and walked by 24 walkers over an AXI4 read port. The block also carries the neig
 576-bit read-return bus from its west edge to its east edge through two register stages. It is built on
 ASAP7 for core_clk at 850 MHz at the SS corner, and is hardened as one level, `hohoe_ptw`.
 
-![routed layout](doc/images/hohoe_ptw_routed.png)
+![routed layout of release 1.3, the patch's cells marked](doc/images/hohoe_ptw_frag_off.png)
 
-This README describes **release 1.2** of `hohoe_ptw`, commit 9a51eab: the routed block with its
-abstract and timing models, and the flow that rebuilds it from a clean checkout. The RTL is that of
-release 1.1 and frozen as of commit ec47f3d (the specification, RTL freeze), and the layout is new.
-Every layout stage now times each input of a gate on its own arc, as sign-off does, the input ports get
-their hold delay at placement on their own nets, and the stage margins are set and judged on each stage's
-own database (Release 1.2, runs/release_1_2.rst). `make signoff` on an empty clone of 9a51eab rebuilt the
-layout from synthesis to GDS, byte for byte that of build G (final.def sha256 a73dc71d), and ended with
-**SIGNOFF PASS** from the sign-off command over both modes and all three corners. The block is **not
-signed off as a whole**, because two of the project's own checks fail on it: global-route slack against
-extracted slack, 1 of the 200 worst endpoints beyond 25 ps after five attempts (`rc_correlation` in
-signoff/pending), and the layer table's M7 capacitance on the released layout, -5.0% against the 5%
-allowed (`rc_layers`). The sign-off command's DRC check cannot draw every window of the die, which
-stands in signoff/pending as a fault of the command (`drc_windows`); the project's own runs of the deck
-on the other windows, and of the latch-up rule over the whole die, pass. The sign-off command's release bars passed on the same build (29 checks), since it does not judge these items under the project's own keys.
-Later commits change only documents and records.
+This README describes **release 1.3** of `hohoe_ptw`, commit 1615110 for the layout and its sign-off
+figures. Release 1.3 adds one register field, frag_off in bit 1 of CTX_CONFIG, with which software makes
+the walker take the fragment field of a context's leaves as 0 (the specification, revision 1.3). It is
+made as a functional ECO on the routed database of release 1.2 (commit 9a51eab): the changed logic is
+patched into the block, placed and routed incrementally with every other cell, wire, pin and clock sink
+held, and the whole block is repaired and signed off again (Release 1.3, runs/release_1_3.rst). The RTL of
+release 1.2 stays frozen, and the change is a patch in eco/ that make applies to a copy, so both designs
+build from one checkout. The picture marks the 213 cells that the change added.
+
+The sign-off command gave **SIGNOFF PASS** on the changed block (signoff/hohoe_ptw_frag_off.toml, 30
+checks), with its frozen check against release 1.2's final layout, equivalence with the changed RTL's
+netlist, the frag_off bench, its eleven planted faults and the mutants. `make eco-layout` on an empty clone
+of 1615110 rebuilt release 1.2 byte for byte (final.def sha256 a73dc71d) and then the changed block byte
+for byte as signed off (final.def sha256 f8c46c2e). The whole `make signoff` from an empty clone, which
+runs both sign-offs and every own check in one command, was not run for this release. The block is **not
+signed off as a whole**: the layer table's M7 capacitance is -5.1% on the changed layout against the 5%
+allowed (`rc_layers` in signoff/pending), and global-route slack against extracted slack, measured on
+release 1.2's layout stages, which the ECO does not rerun, still misses on 1 of 200 endpoints
+(`rc_correlation`). The sign-off command's DRC draw cannot reach every window (`drc_windows`, a fault of
+the command); the project's own runs of the deck on the other windows and of the latch-up rule over the
+whole die stand in for it. Later commits change only documents and records.
 
 ## Targets and results
 
-Every figure comes from the release 1.2 run of commit 9a51eab (Release 1.2, runs/release_1_2.rst):
-sign-off figures from the sign-off command's report, recorded in runs/signoff.csv, and the others from
-the same run's own checks. The layout of that run is byte for byte build G of the release record.
+Figures of release 1.3 come from the sign-off command's run on the changed block of commit 1615110,
+recorded in runs/signoff.csv under `hohoe_ptw-frag_off`, and from the own checks on the same layout
+(Release 1.3). Figures of release 1.2 are those of its release run (Release 1.2, runs/release_1_2.rst).
 
-| target | specification | measured | check |
-|---|---|---|---|
-| setup, func and shift, SS/TT/FF, extracted | no negative slack | +143.0 ps at SS, +260.1 ps at TT, +317.6 ps at FF (func); release 1.1: +136.6 ps at SS | sign-off, slack |
-| hold, func and shift, SS/TT/FF, extracted | no negative slack | +8.5 ps at FF, +16.3 ps at TT, +26.5 ps at SS; release 1.1: +6.2 ps at FF | sign-off, slack |
-| port skew, clock slew | 58.8 ps; 60 ps | 21.1 ps (core_clk, SS); 46.0 ps | sign-off, clocks |
-| clock insertion and skew at the registers | measured by own script | core_clk at SS 185.0 to 226.2 ps, mean 206.1 ps, skew 41.2 ps | clock report |
-| lookup rate, four ports hitting | at least 99 per 100 cycles | 100 | sign-off, bench |
-| hit latency | at most 5 cycles | 4 | sign-off, bench |
-| through-bus latency | exactly 2 cycles | 2 | sign-off, bench |
-| cells | about 48,000 | 46,303 synthesized, 46,177 without buffers and ties (WALKERS 24) | sign-off, size |
-| outline | about 1.5:1 at 50% utilization, fixed at RTL freeze | 198.396 x 133.920 um die (26,569 um2, 1.481:1) fixed in the settings; the netlist fills 49.7% of the core, 53.6% routed | outline derivation, floorplan check, sign-off goals |
-| static IR drop | at most 3% per rail | 1.45% VDD, 1.20% VSS | sign-off, ir |
-| power, workload at TT | reported | 51.6 mW (macros 37.4 mW at their budget; release 1.1: 51.3 mW) | sign-off, power |
-| SLVT share | at most 35% of cells | 6.4% of 57,559 cells (LVT 10.2%, RVT 83.4%) | Vt-mix check |
-| DRC | no class of error beyond a stock block's | no judged marker in the run's 56 windows; the flow's deck on the other 224 windows found none in a judged rule, so all 280 windows are checked (ACTIVE.LUP.1, counted there, is checked over the whole die below) | sign-off, drc; drc-rest |
-| latch-up, ACTIVE.LUP.1 over the whole die | no marker | none; every device within 12.4 um of a tap of its well or substrate | drc-latchup |
-| LVS | clean | passed (metal traced to cell pins; the kit has no LVS deck) | sign-off, lvs |
-| coverage | 90% of lines and branches | 99.1% lines, 98.9% branches | sign-off, coverage (also in CI) |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (survivor 102 equivalent in function mode, asserted by the walker check) | sign-off, mutants; walker check |
-| scan | 16 chains, chain 15 on cfg_clk alone | 15 chains of 739 to 740 flops, chain 15 of 84, all shifted at 100 MHz | scan shift simulation |
-| RC correlation, per layer | within 5% of extraction | every layer within 3.9% except M7 capacitance, -5.0% on 27,817 um (4.5% of the signal wire) on the released layout (**open**) | rc-check, rc-layers-final |
-| RC correlation, global-route slack | within 25 ps on the 200 worst endpoints | 1 of 200 beyond 25 ps (l1_3_rsp_ppn[26], -33.1 ps), mean -4.8 ps (**open**; release 1.1: 10, mean -13.0 ps) | rc-check |
-| stage margins | no stage more than 20 ps better than sign-off | at most -5.2, -8.5 and +9.5 ps on the databases of placement, the clock tree and global route, with margins of 65, 20 and 10 ps | margin-check |
-| timing models | agree with flat timing (5 ps or 2%) | all 17,262 comparisons within 0.9 ps at SS, TT and FF | views-timing |
-| global route | no overflow | none short of tracks; 2 gcell edges over the adjusted capacity | global route log |
-| hold delay cells | only where needed | 2,950 cells, 214.1 um2 (release 1.1: 2,528, 175.9 um2), 1,713 of them on paths from input ports | hold-buffers |
+| target | specification | release 1.3 | release 1.2 | check |
+|---|---|---|---|---|
+| setup, func and shift, SS/TT/FF, extracted | no negative slack | +141.8 ps at SS, +261.3 ps at TT, +317.6 ps at FF (func) | +143.0, +260.1, +317.6 ps | sign-off, slack |
+| hold, func and shift, SS/TT/FF, extracted | no negative slack | +8.6 ps at FF, +16.3 ps at TT, +26.5 ps at SS | +8.5, +16.3, +26.5 ps | sign-off, slack |
+| port skew, clock slew | 58.8 ps; 60 ps | 21.2 ps (core_clk, SS); 46.0 ps | 21.1 ps; 46.0 ps | sign-off, clocks |
+| lookup rate, four ports hitting | at least 99 per 100 cycles | 100 | 100 | sign-off, bench |
+| hit latency | at most 5 cycles | 4 | 4 | sign-off, bench |
+| through-bus latency | exactly 2 cycles | 2 | 2 | sign-off, bench |
+| cells | about 48,000 | 46,479 synthesized, 46,346 without buffers and ties | 46,303, 46,177 | sign-off, size |
+| outline | about 1.5:1 at 50% utilization, fixed at RTL freeze | 198.396 x 133.920 um, 1.481:1, 53.7% routed | the same, 53.6% | outline, sign-off goals |
+| static IR drop | at most 3% per rail | 1.45% VDD, 1.20% VSS | 1.45%, 1.20% | sign-off, ir |
+| power, workload at TT | reported | 51.6 mW (macros 37.4 mW at their budget) | 51.6 mW | sign-off, power |
+| SLVT share | at most 35% of cells | 6.4% of 57,739 cells | 6.4% of 57,559 | Vt-mix check |
+| DRC | no class of error beyond a stock block's | no judged marker in the run's 56 windows; the flow's deck on the other windows: see runs/release_1_3.rst | none in 280 windows | sign-off, drc; drc-rest |
+| latch-up, ACTIVE.LUP.1 over the whole die | no marker | none | none | drc-latchup |
+| LVS | clean | passed | passed | sign-off, lvs |
+| coverage | 90% of lines and branches | 99.1% lines, 98.9% branches (changed RTL and bench) | 99.1%, 98.9% | sign-off, coverage |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (survivor 102, as in release 1.2) | 30 of 30, 19 of 20 | sign-off, mutants; walker check |
+| faults of the change | each caught | 11 of 11 one-bit faults of the frag_off logic fail the bench | - | sign-off, faults |
+| equivalence | the layout equals the RTL | the changed layout equals the changed RTL's netlist | passed | sign-off, equiv and rtl |
+| frozen layout | ports, pins, pin order, outline, placement and clock tree of release 1.2 | no change but the 33 removed cells of the old cones and the 16 new clock sinks; 213 cells added, 1 resized in place, 0 moved, 460 nets rerouted | - | sign-off, frozen and goals |
+| scan | 16 chains, chain 15 on cfg_clk alone, within 10% | chains 0 to 14 of 740 to 742 flops, chain 15 of 84, all shifted at 100 MHz | 739 to 740, 84 | scan shift simulation, floorplan check |
+| RC correlation, per layer | within 5% of extraction | every layer within 4.0% except M7 capacitance, -5.1% (**open**) | -5.0% (**open**) | rc-layers-final |
+| RC correlation, global-route slack; stage margins | within 25 ps; 20 ps | belong to release 1.2's layout stages, which the ECO does not rerun; counted neither passed nor failed | 1 of 200 beyond (**open**); margins met | rc-check, margin-check |
+| timing models | agree with flat timing (5 ps or 2%) | all 17,262 comparisons within 0.9 ps; the abstract is release 1.2's byte for byte | within 0.9 ps | views-timing, views-check |
 
 ## Status
 
 Closed:
+- Release 1.3: frag_off in CTX_CONFIG, specified (revision 1.3 of the specification and the interface
+  specification), tested by the changed bench with eleven planted faults, and patched into release 1.2's
+  routed database by the ECO stages of eco/ (`make eco-layout`). The patch is the cones of the 16 new
+  registers and of the 6 registers that read them, found from the base and changed netlists before any
+  layout work (223 cells, 50 of them shared with the base). The whole block was repaired after the ECO
+  route and signed off again: SIGNOFF PASS with the frozen check, and the own checks of a final layout pass
+  on it, but for the layer table's M7 row.
 - Specification (doc/plan.rst) with the outline and band heights set at RTL freeze, interface
   description, plan review table, integration note with the hand-off views, the flow's reference
   (doc/flow.rst), and protocol model.
@@ -82,7 +94,7 @@ Closed:
 - Stage margins of 65, 20 and 10 ps, set from the shifts of each stage's own database over builds C and D
   with each clock gate at its largest advance; margin-check judges the own databases and passed on builds
   E, F and G in a row (Release 1.2, Stage margins on each stage's own database).
-- `make signoff` from a clean checkout: SIGNOFF PASS from the sign-off command; every own check and
+- Release 1.2: `make signoff` from a clean checkout gave SIGNOFF PASS from the sign-off command; every own check and
   failing case passes except `rc-check` and `rc-layers-final`, as listed in the release record.
 - `make views`: GDS, an abstract open on M8 and M9, Liberty for SS, TT and FF, netlist, SPEF, and a
   self-contained SDC for each mode, checked against the final DEF and the constraints, and the timing
@@ -92,6 +104,15 @@ Closed:
   whole die (`make drc-latchup`). Neither found a marker in a rule that the sign-off command judges.
 
 Open:
+- The whole `make signoff` from an empty clone of the release 1.3 commit, which runs both sign-offs and
+  every own check in one command, was not run. Its parts ran: the empty clone rebuilt both layouts byte for
+  byte with `make eco-layout`, and the sign-off command and the own checks ran on that layout in the main
+  build folder (Release 1.3).
+- Release 1.3 gives back 1.2 ps of setup slack at SS in sign-off's timing (+141.8 against +143.0 ps), on
+  u_walk_step.leaf_frag_limit[2] to u_fill.fill_word[8], whose start register the patch loads once more.
+  The router's timing reads both at +135.8 ps. The register port's crossing paths lost 24.3 ps in shift
+  mode in sign-off's timing (+256.8 against +281.1 ps; the router's timing reads +234.6 against +259.5 ps),
+  where the patch decodes the register address again.
 - Global-route slack (`rc_correlation` in signoff/pending): 1 of the 200 worst endpoints stays more than
   25 ps from extracted slack after five attempts, the last a length factor for the nets of the worst
   paths measured by a split of their loads. What remains is the estimate's capacitance per um on nets
@@ -109,6 +130,9 @@ Open:
   its distance form would find a region without taps (it does, in the failing case). The deck itself was
   compared with it on clips of the release 1.1 layout only, and with a halo past 30 um on one window whose
   result was empty.
+- The changed block's new cells sit where the legalizer found room: 50 of them more than 12 rows from
+  their first place, the farthest 10.3 um. Stage margins and global-route correlation are checks of
+  release 1.2's layout stages, which the ECO does not rerun, and count neither passed nor failed for it.
 - Timing, power and drop that rest on the SRAM macros are estimates: the kit gives them a typical view
   and no layout.
 
@@ -118,10 +142,10 @@ Test command: `make ci`
 
 | command | does |
 |---|---|
-| `make ci` | what CI runs: lock, design, bench, mutant and coverage checks of the sign-off command, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and the floorplan check with its failing case |
+| `make ci` | what CI runs: lock, design, bench, mutant and coverage checks of the sign-off command, the changed design's bench, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and the floorplan check with its failing case |
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make global_route`, `make detail_route`, `make eco`, `make finish` | flow stages; each is redone when its inputs' content changes, and `make` alone builds to GDS |
 | `make picture`, `make final-picture`, `make congestion` | layout pictures and the global-route congestion map |
-| `make signoff` | rebuilds every stage, runs the whole sign-off command, then the project's own checks with their failing cases; it fails unless the verdict is SIGNOFF PASS and every own check passes |
+| `make signoff` | rebuilds every stage, runs the whole sign-off command, then the project's own checks with their failing cases, then `make eco-signoff`; it fails unless both verdicts are SIGNOFF PASS and every own check passes |
 | `make views`, `make views-check`, `make views-check-bad` | the hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC for each mode) in build/views/, and their check against the final DEF and the constraints |
 | `make views-timing`, `make views-timing-bad` | the timing models against flat timing of the netlist and SPEF at every port and corner |
 | `make checks`, `make checks-bad` | scan shift simulation, four-state simulation, Vt mix and outline on the final layout, and their failing cases |
@@ -135,6 +159,9 @@ Test command: `make ci`
 | `make drc-latchup`, `make drc-latchup-bad`, `make drc-latchup-deck` | ACTIVE.LUP.1 alone over the whole die, its failing case, and its comparison with the deck on one window |
 | `make drc-windows`, `make drc-windows-rest`, `make drc-unjudged-rules` | further draws of the sign-off command's DRC check, seed after seed, the windows that they covered, the deck on the windows that none drew, and the rules that the draws left unjudged (scripts/drc_unjudged_rules.txt) |
 | `make unit-areas` | unit areas of the synthesized netlist, which set the band heights (flow/unit_areas.csv) |
+| `make eco-src`, `make eco-synth`, `make eco-cones` | the frag_off change applied to a copy of the sources in build/eco/src, its synthesis, and the patch of cones found from the two netlists |
+| `make eco-layout`, `make eco-picture`, `make eco-timing` | the ECO stages on release 1.2's final database to the changed block's GDS in build/eco/layout, with the check of the committed frozen exceptions; its picture with the patch marked; both layouts timed in both modes |
+| `make eco-signoff`, `make eco-checks`, `make eco-release` | the sign-off command on the changed block (signoff/hohoe_ptw_frag_off.toml), then the own checks of a final layout on it; those checks alone; the release bars on it |
 | `make bench`, `make equiv`, `make model` | the testbench's runs through the sign-off command, equivalence of the last netlist with the RTL, the protocol models (outside CI) |
 
 Tools the project needs: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed
@@ -156,7 +183,8 @@ clean checkout builds into a plain `build/` folder.
 | constraints/ | SDC by mode |
 | flow/ | technology set-up generator, RC, length and margin tables, one Tcl script per layout stage, the view scripts |
 | tools/ | the make include, synthesis scripts, repair hook and equivalence jobs of the tools in use |
+| eco/ | the release 1.3 change: RTL and bench patches, planted faults, the changed design's JSON, and the ECO stages with their make include |
 | scripts/ | the project's own checks and the generators of the RC, length and margin tables |
-| signoff/ | sign-off configuration, locked limits and the pending list |
+| signoff/ | sign-off configurations of release 1.2 and of the changed block, with its generated frozen exceptions, locked limits and the pending list |
 | doc/ | specification, interface, plan review, integration, flow reference |
 | runs/ | run table, run records and the sign-off record (runs/signoff.csv) |
