@@ -232,21 +232,26 @@ Every register of the block except the first two flops of each reset synchronize
      - Output
    * - 0
      - core_clk
-     - 739
+     - 741
      - scan_in[0]
      - scan_out[0]
-   * - 1 to 14
+   * - 1 to 7
+     - core_clk
+     - 742 each
+     - scan_in[1] to [7]
+     - scan_out[1] to [7]
+   * - 8 to 14
      - core_clk
      - 740 each
-     - scan_in[1] to [14]
-     - scan_out[1] to [14]
+     - scan_in[8] to [14]
+     - scan_out[8] to [14]
    * - 15
      - cfg_clk
      - 84
      - scan_in[15]
      - scan_out[15]
 
-The lengths are those that placement stitched in the release run (11,099 core_clk and 84 cfg_clk flops). ASAP7's scan flop drives only an inverted output, so each chain inverts once for each flop it holds. A pattern therefore comes out of chain 0, with its odd length, inverted, and out of the other chains as it went in. A core chain load takes 740 cycles, 7.4 us at 100 MHz. The scan shift simulation of the release run's routed netlist shifted all sixteen chains at 100 MHz and passed. The chains are stitched by location after placement and change with every layout, so the test program must be generated from the hand-off netlist.
+The lengths are those of release 1.3 (11,115 core_clk and 84 cfg_clk flops): placement stitched 739 or 740 flops into each core chain, and the ECO put the 16 new frag_off flops into chains 0 to 7, two at most a chain. ASAP7's scan flop drives only an inverted output, so each chain inverts once for each flop it holds. A pattern therefore comes out of chain 0, with its odd length, inverted, and out of the other chains as it went in. A core chain load takes 742 cycles, 7.42 us at 100 MHz. The scan shift simulation of release 1.3's routed netlist shifted all sixteen chains at 100 MHz and passed. The chains are stitched by location after placement and change with every layout, so the test program must be generated from the hand-off netlist.
 
 Power
 -----
