@@ -169,6 +169,11 @@ $(ECO_LAYOUT)/final.png: $(ECO_LAYOUT)/final.def eco/picture.tcl scripts/png_mar
 	    --pattern 'frag_off_eco_[0-9]*' --pattern 'frag_off_eco_hold*' --pattern 'frag_off_eco_isolate*' --pattern 'u_reg_core.context_slot*frag_off*'
 endif
 
+# the changed block's hand-off views in build/eco/views, with their checks
+.PHONY: eco-views
+eco-views:
+	@$(MAKE) --no-print-directory eco-check-views eco-check-views-check eco-check-views-timing
+
 # the release bars on the changed block, in a folder of its own
 .PHONY: eco-release
 eco-release:

@@ -148,6 +148,19 @@ legalizer moved 50 of the 209 new cells more than 12 rows, the farthest 10.3 um.
 rerouted the 359 nets of the new cells and of the pins that the patch and the stitching changed, with no
 violation left.
 
+The stages' key lines (build/eco/layout/eco_*.log)::
+
+    eco patch: 22 registers, 223 cells, 79 leaf nets in the patch
+    eco patch: 50 cells of the cones are already in the database, 173 copied
+    eco patch: 16 new registers, 6 registers with a new cone, 173 cells added, 33 cells of the old cones removed
+    eco scan: chains after, 741 742 742 742 742 742 742 742 740 740 740 740 740 740 740 84 flops
+    eco: 209 new cells placed, 277 fillers removed where they go, 84722 put back
+    eco route: 359 nets routed, 0 routing violations, 0 nets without wires
+    eco repair: release 1.2 times at 135.8 ps setup, 10.0 ps hold; the setup aim is 135.8 ps
+    eco repair: before, whole block setup 64.9 ps at ss, hold 3.4 ps at ff; through the patch setup 64.9 ps, hold 3.4 ps
+    eco repair: round 1, 4 cells added, 0 routing violations, setup 135.8 ps, hold 10.0 ps, 0 ends short of the hold margin, 0 electrical violations
+    eco finish: 385 fillers in the gaps beside new cells
+
 Whole-block timing
 ------------------
 
@@ -185,7 +198,9 @@ each end short of its hold margin, wherever it is.
      - -
      - +10.0
 
-The repair added 4 delay cells, gave u_walk_step.ctx[0] an SDFHx2 in place (+10.7 ps on the new path into
+No multicycle or false path was added for frag_off, and the constraints are release 1.2's. The stages that
+time (the repair, release 1.2's timing for its aims and ``make eco-timing``) source the flow's timing hook,
+so each gate input is timed on its own arc, as sign-off does. The repair added 4 delay cells, gave u_walk_step.ctx[0] an SDFHx2 in place (+10.7 ps on the new path into
 leaf_frag_limit[0]) and upsized four of the patch's own cells. The worst setup path at SS is release 1.2's
 own, l1_3_req_valid to g_ingress[3].u_ingress.spare[1], at +135.8 ps in both.
 

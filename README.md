@@ -161,6 +161,7 @@ Test command: `make ci`
 | `make unit-areas` | unit areas of the synthesized netlist, which set the band heights (flow/unit_areas.csv) |
 | `make eco-src`, `make eco-synth`, `make eco-cones` | the frag_off change applied to a copy of the sources in build/eco/src, its synthesis, and the patch of cones found from the two netlists |
 | `make eco-layout`, `make eco-picture`, `make eco-timing` | the ECO stages on release 1.2's final database to the changed block's GDS in build/eco/layout, with the check of the committed frozen exceptions; its picture with the patch marked; both layouts timed in both modes |
+| `make eco-views` | the changed block's hand-off views in build/eco/views, checked against its DEF and constraints and its flat timing |
 | `make eco-signoff`, `make eco-checks`, `make eco-release` | the sign-off command on the changed block (signoff/hohoe_ptw_frag_off.toml), then the own checks of a final layout on it; those checks alone; the release bars on it |
 | `make bench`, `make equiv`, `make model` | the testbench's runs through the sign-off command, equivalence of the last netlist with the RTL, the protocol models (outside CI) |
 
