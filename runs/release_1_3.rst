@@ -320,6 +320,11 @@ targets (``make eco-check-NAME``). Run on the layout of commit 1615110:
      - passed, SLVT 6.4% of 57,739 cells; ratio 1.481, 53.7%
    * - failing cases of those four
      - each failed as it must
+   * - drc-rest
+     - passed, the flow's deck on the 224 windows that the changed block's sign-off drew none of (a run of
+       the command's drc check alone on the build folder, whose report names the GDS it read, drew the same
+       56): 102,871 markers in the 14 rules that no sign-off run judges, no other marker; its failing case
+       (a 10 nm M2 wire in c05r09) failed there alone
    * - drc-latchup and its failing case
      - passed, no marker over the whole die; the case without taps failed inside its box alone
    * - rc-layers-final

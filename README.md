@@ -51,7 +51,7 @@ recorded in runs/signoff.csv under `hohoe_ptw-frag_off`, and from the own checks
 | static IR drop | at most 3% per rail | 1.45% VDD, 1.20% VSS | 1.45%, 1.20% | sign-off, ir |
 | power, workload at TT | reported | 51.6 mW (macros 37.4 mW at their budget) | 51.6 mW | sign-off, power |
 | SLVT share | at most 35% of cells | 6.4% of 57,739 cells | 6.4% of 57,559 | Vt-mix check |
-| DRC | no class of error beyond a stock block's | no judged marker in the run's 56 windows; the flow's deck on the other windows: see runs/release_1_3.rst | none in 280 windows | sign-off, drc; drc-rest |
+| DRC | no class of error beyond a stock block's | no judged marker in the run's 56 windows; the flow's deck on the other 224 found none in a judged rule | the same | sign-off, drc; drc-rest |
 | latch-up, ACTIVE.LUP.1 over the whole die | no marker | none | none | drc-latchup |
 | LVS | clean | passed | passed | sign-off, lvs |
 | coverage | 90% of lines and branches | 99.1% lines, 98.9% branches (changed RTL and bench) | 99.1%, 98.9% | sign-off, coverage |
