@@ -292,6 +292,11 @@ folder's final files, 45 minutes at 8 jobs::
      - 99.1%, 98.9%
      - 99.13%, 98.86%
 
+``signoff run --release`` on the same files, with its own --out, 68 minutes at 6 jobs beside the other runs::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hohoe_ptw-frag_off: 31 passed; not applicable: antenna, rebuilt, levels
+
 The change gives back 1.2 ps of setup slack at SS. The worst path starts at leaf_frag_limit[2], whose output
 now also drives one cell of the patch's copied cone, and the router's timing reads it, and release 1.2's
 worst path, at +135.8 ps. The first sign-off run, on the layout of commit 30beae9 (before the isolating

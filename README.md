@@ -21,7 +21,8 @@ build from one checkout. The picture marks the 213 cells that the change added.
 
 The sign-off command gave **SIGNOFF PASS** on the changed block (signoff/hohoe_ptw_frag_off.toml, 30
 checks), with its frozen check against release 1.2's final layout, equivalence with the changed RTL's
-netlist, the frag_off bench, its eleven planted faults and the mutants. `make eco-layout` on an empty clone
+netlist, the frag_off bench, its eleven planted faults and the mutants, and its release bars passed on the
+same files (31 checks, record 18 of 18). `make eco-layout` on an empty clone
 of 1615110 rebuilt release 1.2 byte for byte (final.def sha256 a73dc71d) and then the changed block byte
 for byte as signed off (final.def sha256 f8c46c2e). The whole `make signoff` from an empty clone, which
 runs both sign-offs and every own check in one command, was not run for this release. The block is **not
