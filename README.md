@@ -31,7 +31,7 @@ allowed (`rc_layers` in signoff/pending), and global-route slack against extract
 release 1.2's layout stages, which the ECO does not rerun, still misses on 1 of 200 endpoints
 (`rc_correlation`). The sign-off command's DRC draw cannot reach every window (`drc_windows`, a fault of
 the command); the project's own runs of the deck on the other windows and of the latch-up rule over the
-whole die stand in for it. Later commits change only documents and records.
+whole die stand in for it. Later commits change records, documents, CI and make targets that build no layout.
 
 ## Targets and results
 
