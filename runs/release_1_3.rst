@@ -2,7 +2,8 @@ Release 1.3
 ===========
 
 Release 1.3 adds frag_off, bit 1 of CTX_CONFIG(C), with which software makes the walker take the fragment
-field of a context's leaves as 0 (the specification, revision 1.3). The change came after the layout of
+field of a context's leaves as 0, for page tables whose fragment fields it cannot trust (the
+specification, revision 1.3). The change came after the layout of
 release 1.2 was closed, and is made as a functional ECO on its routed database: the changed logic is
 patched into the block and placed and routed incrementally, with every other cell, wire, pin and clock sink
 held. The RTL of release 1.2 stays frozen. The change is eco/frag_off_rtl.patch and the bench's is
