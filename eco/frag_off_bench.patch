@@ -1,3 +1,13 @@
+--- a/tb/hohoe_axi_memory.sv
++++ b/tb/hohoe_axi_memory.sv
+@@ -157,6 +157,7 @@ module hohoe_axi_memory #(
+         foreach (axi_pending[i])
+           if (axi_pending[i].presented) begin
+             axi_return_cycles[axi_pending[i].address[39:6]] = cycle;
++            axi_return_times[axi_pending[i].address[39:6]] = $realtime;
+             axi_pending.delete(i);
+             break;
+           end
 --- a/tb/hohoe_bench_pkg.sv
 +++ b/tb/hohoe_bench_pkg.sv
 @@ -120,8 +120,8 @@ package hohoe_bench_pkg;
@@ -122,6 +132,22 @@
      endtask
  
      task finish_run();
+--- a/tb/hohoe_ptw_tb.sv
++++ b/tb/hohoe_ptw_tb.sv
+@@ -387,6 +387,13 @@ module hohoe_ptw_tb;
+     -> cfg_edge;
+   end
+ 
++  // handshake edges at the pins, against which runs time leaf selections and cfg resets
++  always @(posedge reg_req)
++    reg_req_rose = $realtime;
++
++  always @(posedge reg_ack)
++    reg_ack_rose = $realtime;
++
+   // the run
+ 
+   hohoe_runs bench;
 --- a/tb/hohoe_runs_pkg.sv
 +++ b/tb/hohoe_runs_pkg.sv
 @@ -457,6 +457,75 @@ package hohoe_runs_pkg;
@@ -360,7 +386,7 @@
        // a replayed miss joins the open walk of its 64 KB block and is answered by it
        configure(13, 1, 3);
        covering = 36'(16 * $urandom_range(15, 1));
-@@ -1178,6 +1378,165 @@ package hohoe_runs_pkg;
+@@ -1178,6 +1378,200 @@ package hohoe_runs_pkg;
  
      // context change
  
@@ -382,28 +408,114 @@
 +        fail($sformatf("%s: no response of context %0d to check", label, context_id));
 +    endtask
 +
-+    function bit answered_with_fragment(int log_from, int context_id, bit [35:0] vpn, int fragment);
-+      for (int i = log_from; i < response_log.size(); i++)
-+        if (response_log[i].context_id == context_id && response_log[i].vpn == vpn)
-+          return response_log[i].result.frag == 5'(fragment);
-+      return 1'b0;
-+    endfunction
-+
-+    task frag_off_changes();
++    // Leaves selected before reg_req of the write rises must take the old value, those selected while it crosses
++    // either value, and those selected after reg_ack rises the new one. The walk step acts on a leaf in the second
++    // cycle after the R transfer of its line. Four lines return before the write and the other twenty one every
++    // four cycles from its request on, which puts about eight leaf selections inside the window.
++    task leaves_across_write(int context_id, int first_block, bit frag_off, inout int crossing, inout int crossing_new);
 +      bit [35:0] vpns [$];
 +      bit [39:0] lines [$];
 +      bit [35:0] vpn;
++      translation_t old_value;
++      translation_t new_value;
++      translation_t seen;
++      realtime requested;
++      realtime step_start;
++      realtime step_end;
++      longint start;
++      int log_before;
++      int answers;
++      int earlier;
++      int window;
++      int later;
++
++      for (int k = 0; k < WALKERS; k++) begin
++        vpn = 36'(16 * (first_block + k) + $urandom_range(15));
++        map_fragment(context_id, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
++        vpns.push_back(vpn);
++        lines.push_back(entry_address_of(context_id, vpn, 0));
++      end
++      axi_hold_new = 1'b1;
++      log_before = response_log.size();
++      foreach (vpns[k])
++        send(k % PORTS, context_id, vpns[k]);
++      wait_reads_pending(vpns.size());
++      for (int k = 0; k < 4; k++)
++        void'(axi_return_line_at(lines[k], cycle + 2 * k));
++      wait_cycles(12);
++      start = cycle;
++      requested = $realtime;
++      flags[FLAG_WRITTEN] = 1'b0;
++      fork
++        begin
++          set_frag_off(context_id, frag_off);
++          flags[FLAG_WRITTEN] = 1'b1;
++        end
++      join_none
++      for (int k = 4; k < lines.size(); k++)
++        void'(axi_return_line_at(lines[k], start + 4 * (k - 4)));
++      wait_flag(FLAG_WRITTEN, 2000, "frag_off write across leaf selections");
++      axi_hold_new = 1'b0;
++      wait_quiet();
++      if (reg_req_rose < requested || reg_ack_rose < reg_req_rose)
++        fail("frag_off write across leaf selections: reg_req and reg_ack of the write not seen");
++
++      earlier = 0;
++      window = 0;
++      later = 0;
++      foreach (lines[k]) begin
++        step_start = axi_return_times[lines[k][39:6]] + period_ns;
++        step_end = step_start + period_ns;
++        old_value = translate(shadow_setting(context_id), vpns[k], !frag_off);
++        new_value = translate(shadow_setting(context_id), vpns[k], frag_off);
++        if (old_value == new_value)
++          fail($sformatf("the model gives vpn %09h the same answer with either frag_off", vpns[k]));
++        answers = 0;
++        for (int i = log_before; i < response_log.size(); i++)
++          if (response_log[i].context_id == context_id && response_log[i].vpn == vpns[k]) begin
++            answers++;
++            seen = response_log[i].result;
++          end
++        if (answers != 1) begin
++          fail($sformatf("frag_off write across leaf selections: vpn %09h answered %0d times", vpns[k], answers));
++          continue;
++        end
++        if (step_end < reg_req_rose) begin
++          earlier++;
++          if (seen != old_value)
++            fail($sformatf("leaf of vpn %09h selected before reg_req rose answered %s, the old frag_off gives %s",
++                           vpns[k], describe(seen), describe(old_value)));
++        end else if (step_start > reg_ack_rose) begin
++          later++;
++          if (seen != new_value)
++            fail($sformatf("leaf of vpn %09h selected after reg_ack rose answered %s, the new frag_off gives %s",
++                           vpns[k], describe(seen), describe(new_value)));
++        end else begin
++          window++;
++          if (seen == new_value)
++            crossing_new++;
++          else if (seen != old_value)
++            fail($sformatf("leaf of vpn %09h selected while the write crossed answered %s, frag_off %0d gives %s %s",
++                           vpns[k], describe(seen), frag_off, describe(new_value),
++                           $sformatf("and frag_off %0d gives %s", !frag_off, describe(old_value))));
++        end
++      end
++      crossing += window;
++      $display("frag_off write of %0d: leaves selected %0d before reg_req rose, %0d while it crossed, %0d after %s",
++               frag_off, earlier, window, later, "reg_ack rose");
++      if (earlier == 0 || window < 4 || later == 0)
++        fail("frag_off write: the leaf selections did not straddle the write");
++    endtask
++
++    task frag_off_changes();
++      bit [35:0] vpns [$];
++      bit [35:0] vpn;
 +      bit [35:0] other;
 +      int fields [4] = '{4, 6, 9, 11};
-+      longint start;
-+      longint acknowledged;
 +      longint after;
-+      longint transfer;
 +      int log_before;
-+      int earlier;
 +      int crossing;
 +      int crossing_new;
-+      int later;
 +
 +      // entries already in the TLB keep the old value until the context is invalidated
 +      configure(11, 1, 3);
@@ -438,64 +550,13 @@
 +      foreach (vpns[k])
 +        expect_fragment(log_before, 11, vpns[k], 1'b0, 4, "walk in flight across the frag_off write");
 +
-+      // Leaves selected while the write crosses may take either value, those selected after reg_ack the new one.
-+      // Four lines return before the write, and the others one every four cycles from its request on.
-+      vpns.delete();
-+      for (int k = 0; k < 20; k++) begin
-+        vpn = 36'(16 * (64 + k) + $urandom_range(15));
-+        map_fragment(11, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
-+        vpns.push_back(vpn);
-+        lines.push_back(entry_address_of(11, vpn, 0));
-+      end
-+      axi_hold_new = 1'b1;
-+      log_before = response_log.size();
-+      foreach (vpns[k])
-+        send(k % PORTS, 11, vpns[k]);
-+      wait_reads_pending(vpns.size());
-+      for (int k = 0; k < 4; k++)
-+        void'(axi_return_line_at(lines[k], cycle + 2 * k));
-+      wait_cycles(12);
-+      start = cycle;
-+      acknowledged = -1;
-+      flags[FLAG_WRITTEN] = 1'b0;
-+      fork
-+        begin
-+          set_frag_off(11, 1'b1);
-+          flags[FLAG_WRITTEN] = 1'b1;
-+        end
-+        begin
-+          while (!reg_ack_seen)
-+            @(cfg_edge);
-+          acknowledged = cycle;
-+        end
-+      join_none
-+      for (int k = 4; k < lines.size(); k++)
-+        void'(axi_return_line_at(lines[k], start + 4 * (k - 4)));
-+      wait_flag(FLAG_WRITTEN, 2000, "frag_off write across leaf selections");
-+      axi_hold_new = 1'b0;
-+      wait_quiet();
-+      earlier = 0;
++      // a write that sets frag_off, then one that clears it, each across leaf selections
 +      crossing = 0;
 +      crossing_new = 0;
-+      later = 0;
-+      foreach (lines[k]) begin
-+        transfer = axi_return_cycles[lines[k][39:6]];
-+        if (transfer + 2 < start) begin
-+          earlier++;
-+          expect_fragment(log_before, 11, vpns[k], 1'b0, 4, "leaf selected before the frag_off write");
-+        end else if (transfer >= acknowledged) begin
-+          later++;
-+          expect_fragment(log_before, 11, vpns[k], 1'b1, 0, "leaf selected after reg_ack of the frag_off write");
-+        end else begin
-+          crossing++;
-+          if (answered_with_fragment(log_before, 11, vpns[k], 0))
-+            crossing_new++;
-+        end
-+      end
-+      $display("frag_off write: leaves selected %0d before it, %0d while it crossed (%0d with the new value), %0d %s",
-+               earlier, crossing, crossing_new, later, "after reg_ack");
-+      if (earlier == 0 || crossing == 0 || later == 0)
-+        fail("frag_off write: the leaf lines did not straddle the write");
++      leaves_across_write(11, 64, 1'b1, crossing, crossing_new);
++      leaves_across_write(11, 96, 1'b0, crossing, crossing_new);
++      $display("frag_off writes: %0d leaves selected while a write crossed, %0d of them with the new value",
++               crossing, crossing_new);
 +
 +      // the software sequence with traffic: CTX_CONFIG, then INVALIDATE
 +      configure(12, 2, 1);
@@ -526,7 +587,7 @@
      task run_context_change();
        bit [15:0] bad_addresses [$];
        bit [35:0] pages [$];
-@@ -1193,7 +1552,7 @@ package hohoe_runs_pkg;
+@@ -1193,7 +1587,7 @@ package hohoe_runs_pkg;
        // every register reads back what was written, and bad accesses change nothing
        for (int c = 0; c < 16; c++) begin
          write_base(c, random_ppn());
@@ -535,7 +596,7 @@
        end
        for (int c = 0; c < 16; c++)
          check_context_registers(c);
-@@ -1213,7 +1572,7 @@ package hohoe_runs_pkg;
+@@ -1213,7 +1607,7 @@ package hohoe_runs_pkg;
  
        // the other order of writes, config before base
        for (int c = 15; c >= 0; c--) begin
@@ -544,7 +605,7 @@
          new_base = (random_ppn() & ~28'h331) | (28'(~shadow_config[c]) & 28'h331);
          write_base(c, new_base);
        end
-@@ -1304,6 +1663,30 @@ package hohoe_runs_pkg;
+@@ -1304,6 +1698,30 @@ package hohoe_runs_pkg;
          set_enable(8, 1'b1);
        end
  
@@ -575,7 +636,7 @@
        // R9 disable, write, invalidate, enable with traffic on the context
        configure(2, 2, 0);
        pages.delete();
-@@ -1340,6 +1723,8 @@ package hohoe_runs_pkg;
+@@ -1340,6 +1758,8 @@ package hohoe_runs_pkg;
        foreach (pages[k])
          probe_twice(k % PORTS, 2, pages[k], 0, 3, "after the context change");
        check_context_registers(2);
@@ -584,7 +645,7 @@
      endtask
  
      // faults
-@@ -1423,11 +1808,14 @@ package hohoe_runs_pkg;
+@@ -1423,11 +1843,14 @@ package hohoe_runs_pkg;
  
      task run_core_reset();
        bit [35:0] pages [$];
@@ -599,7 +660,7 @@
        longint edges;
  
        cycle_limit = 150000;
-@@ -1444,18 +1832,27 @@ package hohoe_runs_pkg;
+@@ -1444,18 +1867,27 @@ package hohoe_runs_pkg;
          map_fragment(0, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
          pages.push_back(vpn + 36'($urandom_range(15)));
        end
@@ -629,7 +690,7 @@
        traffic_stop = 1'b1;
        assert_core_reset();
  
-@@ -1476,32 +1873,43 @@ package hohoe_runs_pkg;
+@@ -1476,32 +1908,43 @@ package hohoe_runs_pkg;
        if (flags[FLAG_WRITTEN])
          fail("R15: register write acknowledged while the core was in reset");
        release_core_reset();
@@ -679,7 +740,7 @@
  
        // the reset cleared the TLB and the walk cache
        foreach (pages[k])
-@@ -1563,7 +1971,9 @@ package hohoe_runs_pkg;
+@@ -1563,7 +2006,9 @@ package hohoe_runs_pkg;
  
      task run_cfg_reset();
        bit [35:0] pages [$];
@@ -689,7 +750,7 @@
        bit [35:0] vpn;
        bit [27:0] value;
        longint start_count;
-@@ -1582,9 +1992,21 @@ package hohoe_runs_pkg;
+@@ -1582,9 +2027,21 @@ package hohoe_runs_pkg;
        end
        held = 36'($urandom_range(4095));
        map_page(1, held, random_ppn(), random_perm());
@@ -711,7 +772,7 @@
        axi_latency_min = 2;
        axi_latency_max = 20;
        traffic_in_background(4'b1110, 2);
-@@ -1631,6 +2053,7 @@ package hohoe_runs_pkg;
+@@ -1631,6 +2088,7 @@ package hohoe_runs_pkg;
        release_cfg_reset();
        check_context_registers(0);
        check_context_registers(5);
@@ -719,7 +780,7 @@
  
        // cfg reset while idle
        repeat (5) @(cfg_edge);
-@@ -1639,10 +2062,26 @@ package hohoe_runs_pkg;
+@@ -1639,10 +2097,26 @@ package hohoe_runs_pkg;
        release_cfg_reset();
        write_base(6, random_ppn());
        check_context_registers(6);
@@ -746,7 +807,7 @@
      endtask
  
      // random
-@@ -1661,7 +2100,7 @@ package hohoe_runs_pkg;
+@@ -1661,7 +2135,7 @@ package hohoe_runs_pkg;
        cycle_limit = 150000;
        contexts = 6;
        for (int c = 0; c < contexts; c++) begin
@@ -755,7 +816,7 @@
          setting = shadow_setting(c);
          count = (range_mask(c) >= 36'hfff) ? 24 : int'((range_mask(c) + 36'd1) / 64);
          for (int k = 0; k < count; k++) begin
-@@ -1707,7 +2146,7 @@ package hohoe_runs_pkg;
+@@ -1707,7 +2181,7 @@ package hohoe_runs_pkg;
                 $urandom_range(3));
          end
          wait_cycles($urandom_range(200, 50));
@@ -764,7 +825,7 @@
          item = items[$urandom_range(items.size() - 1)];
          case (event_kind)
            0: if (item.kind < 4)
-@@ -1723,6 +2162,8 @@ package hohoe_runs_pkg;
+@@ -1723,6 +2197,8 @@ package hohoe_runs_pkg;
                map_page(item.context_id, item.vpn, random_ppn(), random_perm());
              invalidate(item.context_id);
            end
@@ -773,3 +834,22 @@
            default: ;
          endcase
          if (round % 4 == 3)
+--- a/tb/hohoe_tb_pkg.sv
++++ b/tb/hohoe_tb_pkg.sv
+@@ -98,6 +98,8 @@ package hohoe_tb_pkg;
+   bit        register_active;
+   bit        register_busy;
+   bit        register_abort;
++  realtime   reg_req_rose;
++  realtime   reg_ack_rose;
+ 
+   // through-bus checker results
+   int     bus_latency;
+@@ -146,6 +148,7 @@ package hohoe_tb_pkg;
+   longint        axi_reads_by_context [16];
+   longint        axi_request_cycles [$];
+   longint        axi_return_cycles [bit [33:0]];
++  realtime       axi_return_times [bit [33:0]];
+ 
+   function automatic void axi_defaults();
+     axi_pending.delete();
