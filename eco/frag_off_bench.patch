@@ -150,7 +150,7 @@
    hohoe_runs bench;
 --- a/tb/hohoe_runs_pkg.sv
 +++ b/tb/hohoe_runs_pkg.sv
-@@ -457,6 +457,75 @@ package hohoe_runs_pkg;
+@@ -457,6 +457,178 @@ package hohoe_runs_pkg;
  
      // fragments
  
@@ -221,12 +221,115 @@
 +        expect_fragment(log_before, context_id, vpn, frag_off, fragment, "frag_off directory leaf");
 +        expect_fragment(log_before, context_id, other, frag_off, fragment, "frag_off directory leaf");
 +      end
++
++      frag_off_spans();
++    endtask
++
++    // the answers to a page in the span of a directory leaf carry the VPN below the span and the leaf's PPN above it
++    task expect_leaf_ppn(int log_from, int context_id, bit [35:0] vpn, bit [27:0] ppn, int span, string label);
++      bit [27:0] low_mask;
++      low_mask = (span >= 28) ? 28'hfff_ffff : 28'((28'd1 << span) - 28'd1);
++      for (int i = log_from; i < response_log.size(); i++)
++        if (response_log[i].context_id == context_id && response_log[i].vpn == vpn &&
++            response_log[i].result.ppn != ((ppn & ~low_mask) | (vpn[27:0] & low_mask)))
++          fail($sformatf("%s: context %0d vpn %09h answered ppn %07h, the leaf gives %07h above bit %0d", label,
++                         context_id, vpn, response_log[i].result.ppn, ppn, span));
++    endtask
++
++    // Leaves at every level of size-0 tables of depth 4 (context 3) and depth 3 (context 14), so at spans 27, 18, 9
++    // and 0, each with fragment fields above its span, first with the contexts' frag_off and then with it changed.
++    // The fragment is the span under frag_off and otherwise the field, cut to 27 and to the PPN's agreement.
++    task frag_off_spans();
++      int fields [4][2] = '{'{16, 24}, '{13, 20}, '{21, 31}, '{28, 31}};
++      int contexts [2] = '{3, 14};
++      int depths [2] = '{4, 3};
++      context_config_t setting;
++      bit [35:0] vpn;
++      bit [35:0] other;
++      bit [35:0] pages [$];
++      bit [27:0] ppn;
++      bit frag_off;
++      string label;
++      int context_id;
++      int span;
++      int field;
++      int agreement;
++      int fragment;
++      int class_bits;
++      int index;
++      int port;
++      int log_before;
++
++      foreach (contexts[n]) begin
++        configure(contexts[n], depths[n], 0, 1'b1, frag_off_of(contexts[n]));
++        invalidate(contexts[n]);
++      end
++      index = 1;
++      for (int pass = 0; pass < 2; pass++) begin
++        foreach (contexts[n]) begin
++          context_id = contexts[n];
++          frag_off = frag_off_of(context_id);
++          setting = shadow_setting(context_id);
++          for (int level = 0; level < setting.depth; level++) begin
++            span = level_span(setting, level);
++            for (int f = 0; f < 2; f++) begin
++              field = fields[span / 9][f];
++              label = $sformatf("leaf of span %0d, fragment field %0d, frag_off %0d", span, field, frag_off);
++              vpn = vpn_at_root(context_id, index);
++              port = index % PORTS;
++              index++;
++              agreement = (f == 0) ? 28 : $urandom_range(27, span);
++              ppn = ppn_with_agreement(vpn, agreement);
++              if (level == setting.depth - 1)
++                map_fragment(context_id, vpn, ppn, random_perm(), 5'(field));
++              else
++                map_leaf(context_id, vpn, level, ppn, random_perm(), 5'(field));
++              fragment = frag_off ? span : (field > 27) ? 27 : field;
++              if (!frag_off && agreement < fragment)
++                fragment = agreement;
++              class_bits = (fragment >= 9) ? 9 : (fragment >= 4) ? 4 : 0;
++
++              log_before = response_log.size();
++              probe_twice(port, context_id, vpn, level + 1, level + 1, label);
++              pages.delete();
++              pages.push_back(vpn);
++
++              // a page of the class block hits, and a page beyond it walks
++              if (class_bits > 0) begin
++                other = vpn ^ 36'($urandom_range((1 << class_bits) - 1, 1));
++                probe_hit((port + 2) % PORTS, context_id, other, {label, ", its class block"});
++                pages.push_back(other);
++              end
++              if (level == setting.depth - 1 && class_bits < 9) begin
++                other = vpn ^ (36'd1 << $urandom_range(8, class_bits));
++                probe_walk((port + 3) % PORTS, context_id, other, 1, 1, {label, ", beyond its class block"});
++                pages.push_back(other);
++              end
++              if (span > 9) begin
++                other = vpn ^ (36'd1 << $urandom_range(span - 1, 9));
++                probe_walk((port + 3) % PORTS, context_id, other, 1, 1, {label, ", beyond its 2 MB block"});
++                pages.push_back(other);
++              end
++
++              foreach (pages[k]) begin
++                expect_fragment(log_before, context_id, pages[k], frag_off,
++                                (level == setting.depth - 1 && k > 0 && frag_off) ? 0 : fragment, label);
++                if (level < setting.depth - 1)
++                  expect_leaf_ppn(log_before, context_id, pages[k], ppn, span, label);
++              end
++            end
++          end
++        end
++        if (pass == 0)
++          foreach (contexts[n])
++            change_frag_off(contexts[n], !frag_off_of(contexts[n]));
++      end
 +    endtask
 +
      task run_fragments();
        bit [35:0] vpn;
        bit [35:0] other;
-@@ -533,10 +602,64 @@ package hohoe_runs_pkg;
+@@ -533,10 +705,64 @@ package hohoe_runs_pkg;
        wait_quiet();
        for (int k = 0; k < 8; k++)
          probe_hit(k % PORTS, 0, vpn + 36'(k), "small fragment");
@@ -291,7 +394,7 @@
      task run_merge();
        bit [35:0] vpn;
        bit [35:0] base;
-@@ -821,10 +944,84 @@ package hohoe_runs_pkg;
+@@ -821,10 +1047,84 @@ package hohoe_runs_pkg;
        end
        if (count != PORT_SHARE || last - first > PORT_SHARE + 1)
          fail($sformatf("R12: %0d answers of one walk spread over %0d cycles", count, last - first + 1));
@@ -376,7 +479,7 @@
      task run_replay_race();
        bit [35:0] covering;
        bit [35:0] racing;
-@@ -901,6 +1098,9 @@ package hohoe_runs_pkg;
+@@ -901,6 +1201,9 @@ package hohoe_runs_pkg;
          invalidate(14);
        end
  
@@ -386,7 +489,7 @@
        // a replayed miss joins the open walk of its 64 KB block and is answered by it
        configure(13, 1, 3);
        covering = 36'(16 * $urandom_range(15, 1));
-@@ -1178,6 +1378,200 @@ package hohoe_runs_pkg;
+@@ -1178,6 +1481,200 @@ package hohoe_runs_pkg;
  
      // context change
  
@@ -587,7 +690,7 @@
      task run_context_change();
        bit [15:0] bad_addresses [$];
        bit [35:0] pages [$];
-@@ -1193,7 +1587,7 @@ package hohoe_runs_pkg;
+@@ -1193,7 +1690,7 @@ package hohoe_runs_pkg;
        // every register reads back what was written, and bad accesses change nothing
        for (int c = 0; c < 16; c++) begin
          write_base(c, random_ppn());
@@ -596,7 +699,7 @@
        end
        for (int c = 0; c < 16; c++)
          check_context_registers(c);
-@@ -1213,7 +1607,7 @@ package hohoe_runs_pkg;
+@@ -1213,7 +1710,7 @@ package hohoe_runs_pkg;
  
        // the other order of writes, config before base
        for (int c = 15; c >= 0; c--) begin
@@ -605,7 +708,7 @@
          new_base = (random_ppn() & ~28'h331) | (28'(~shadow_config[c]) & 28'h331);
          write_base(c, new_base);
        end
-@@ -1304,6 +1698,30 @@ package hohoe_runs_pkg;
+@@ -1304,6 +1801,30 @@ package hohoe_runs_pkg;
          set_enable(8, 1'b1);
        end
  
@@ -636,7 +739,7 @@
        // R9 disable, write, invalidate, enable with traffic on the context
        configure(2, 2, 0);
        pages.delete();
-@@ -1340,6 +1758,8 @@ package hohoe_runs_pkg;
+@@ -1340,6 +1861,8 @@ package hohoe_runs_pkg;
        foreach (pages[k])
          probe_twice(k % PORTS, 2, pages[k], 0, 3, "after the context change");
        check_context_registers(2);
@@ -645,7 +748,7 @@
      endtask
  
      // faults
-@@ -1423,11 +1843,14 @@ package hohoe_runs_pkg;
+@@ -1423,11 +1946,14 @@ package hohoe_runs_pkg;
  
      task run_core_reset();
        bit [35:0] pages [$];
@@ -660,7 +763,7 @@
        longint edges;
  
        cycle_limit = 150000;
-@@ -1444,18 +1867,27 @@ package hohoe_runs_pkg;
+@@ -1444,18 +1970,27 @@ package hohoe_runs_pkg;
          map_fragment(0, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
          pages.push_back(vpn + 36'($urandom_range(15)));
        end
@@ -690,7 +793,7 @@
        traffic_stop = 1'b1;
        assert_core_reset();
  
-@@ -1476,32 +1908,43 @@ package hohoe_runs_pkg;
+@@ -1476,32 +2011,43 @@ package hohoe_runs_pkg;
        if (flags[FLAG_WRITTEN])
          fail("R15: register write acknowledged while the core was in reset");
        release_core_reset();
@@ -740,7 +843,7 @@
  
        // the reset cleared the TLB and the walk cache
        foreach (pages[k])
-@@ -1563,7 +2006,9 @@ package hohoe_runs_pkg;
+@@ -1563,7 +2109,9 @@ package hohoe_runs_pkg;
  
      task run_cfg_reset();
        bit [35:0] pages [$];
@@ -750,7 +853,7 @@
        bit [35:0] vpn;
        bit [27:0] value;
        longint start_count;
-@@ -1582,9 +2027,21 @@ package hohoe_runs_pkg;
+@@ -1582,9 +2130,21 @@ package hohoe_runs_pkg;
        end
        held = 36'($urandom_range(4095));
        map_page(1, held, random_ppn(), random_perm());
@@ -772,7 +875,7 @@
        axi_latency_min = 2;
        axi_latency_max = 20;
        traffic_in_background(4'b1110, 2);
-@@ -1631,6 +2088,7 @@ package hohoe_runs_pkg;
+@@ -1631,6 +2191,7 @@ package hohoe_runs_pkg;
        release_cfg_reset();
        check_context_registers(0);
        check_context_registers(5);
@@ -780,7 +883,7 @@
  
        // cfg reset while idle
        repeat (5) @(cfg_edge);
-@@ -1639,10 +2097,26 @@ package hohoe_runs_pkg;
+@@ -1639,10 +2200,26 @@ package hohoe_runs_pkg;
        release_cfg_reset();
        write_base(6, random_ppn());
        check_context_registers(6);
@@ -807,7 +910,7 @@
      endtask
  
      // random
-@@ -1661,7 +2135,7 @@ package hohoe_runs_pkg;
+@@ -1661,7 +2238,7 @@ package hohoe_runs_pkg;
        cycle_limit = 150000;
        contexts = 6;
        for (int c = 0; c < contexts; c++) begin
@@ -816,7 +919,7 @@
          setting = shadow_setting(c);
          count = (range_mask(c) >= 36'hfff) ? 24 : int'((range_mask(c) + 36'd1) / 64);
          for (int k = 0; k < count; k++) begin
-@@ -1707,7 +2181,7 @@ package hohoe_runs_pkg;
+@@ -1707,7 +2284,7 @@ package hohoe_runs_pkg;
                 $urandom_range(3));
          end
          wait_cycles($urandom_range(200, 50));
@@ -825,7 +928,7 @@
          item = items[$urandom_range(items.size() - 1)];
          case (event_kind)
            0: if (item.kind < 4)
-@@ -1723,6 +2197,8 @@ package hohoe_runs_pkg;
+@@ -1723,6 +2300,8 @@ package hohoe_runs_pkg;
                map_page(item.context_id, item.vpn, random_ppn(), random_perm());
              invalidate(item.context_id);
            end
