@@ -120,7 +120,25 @@
      // a cached translation must hit in the hit latency without a read
      task probe_hit(int port, int context_id, bit [35:0] vpn, string label);
        longint reads;
-@@ -612,9 +652,9 @@ package hohoe_bench_pkg;
+@@ -489,9 +529,14 @@ package hohoe_bench_pkg;
+       wait_cycles(2);
+     endtask
+ 
+-    task assert_cfg_reset();
+-      @(cfg_edge);
+-      #(1.0 + 3.0 * $urandom_range(100) / 100.0);
++    // at a random point of the cfg cycle, or after the delay given from now
++    task assert_cfg_reset(real delay_ns = -1.0);
++      if (delay_ns < 0.0) begin
++        @(cfg_edge);
++        #(1.0 + 3.0 * $urandom_range(100) / 100.0);
++      end else begin
++        #(delay_ns);
++      end
+       cfg_reset_drive = 1'b1;
+       cfg_assert_edge = cfg_edges;
+       cfg_phase = CORE_ASSERTED;
+@@ -612,9 +657,9 @@ package hohoe_bench_pkg;
        traffic_contexts.push_back(context_id);
      endfunction
  
@@ -843,8 +861,183 @@
  
        // the reset cleared the TLB and the walk cache
        foreach (pages[k])
-@@ -1563,7 +2109,9 @@ package hohoe_runs_pkg;
+@@ -1561,9 +2107,184 @@ package hohoe_runs_pkg;
  
+     // cfg reset
+ 
++    // CTX_CONFIG writes cut by a cfg reset
++
++    int cuts_as_written;
++    int cuts_as_before;
++    int cuts_acknowledged;
++
++    // An invalidation cut by a cfg reset holds the core side while its marked walk of context 1 waits for a read,
++    // so that a request raised after the reset reaches the core side but is not taken there.
++    task hold_core_side(bit [35:0] vpn);
++      map_page(1, vpn, random_ppn(), random_perm());
++      axi_hold_context = 1;
++      send(0, 1, vpn);
++      wait_read_of(entry_address_of(1, vpn, 0));
++      fork
++        invalidate(1);
++      join_none
++      wait_cycles(100);
++      assert_cfg_reset();
++      repeat (3) @(cfg_edge);
++      release_cfg_reset();
++    endtask
++
++    // A fresh 64 KB fragment must be walked with frag_off as the context holds it: without frag_off a page beside
++    // it hits the 64 KB entry, with frag_off it walks.
++    task walks_follow_config(int context_id, bit [35:0] vpn, string label);
++      context_config_t setting;
++      bit [35:0] other;
++      bit frag_off;
++      int log_before;
++      setting = shadow_setting(context_id);
++      frag_off = frag_off_of(context_id);
++      map_fragment(context_id, vpn, ppn_with_agreement(vpn, 28), random_perm(), 5'd4);
++      other = vpn ^ 36'($urandom_range(15, 1));
++      log_before = response_log.size();
++      probe_walk(0, context_id, vpn, 1, setting.depth, label);
++      if (frag_off)
++        probe_walk(1, context_id, other, 1, setting.depth, {label, ", page beside it"});
++      else
++        probe_hit(1, context_id, other, {label, ", page beside it"});
++      expect_fragment(log_before, context_id, vpn, frag_off, frag_off ? 0 : 4, label);
++      expect_fragment(log_before, context_id, other, frag_off, frag_off ? 0 : 4, {label, ", page beside it"});
++    endtask
++
++    // The reset falls at one point of the handshake, timed from the cfg edge that takes reg_req (E0):
++    //   0  the core side is held by the cut invalidation and has not taken the write
++    //   1  the request crosses to the core side, which performs the write about 3 ns after E0
++    //   2  the core side has answered, and done crosses back before E1
++    //   3  done is in the cfg side's synchronizer, so reg_ack may still rise at E3 with the requester in reset
++    // CTX_CONFIG must then read as before or as written in every field, and the bench and the model take the
++    // value read back.
++    task cut_config_write(int context_id, bit [31:0] value, int point, bit [35:0] held_vpn);
++      bit [31:0] previous;
++      bit [31:0] readback;
++      realtime requested;
++      realtime sampled;
++      realtime fall;
++      real delay_ns;
++      longint edges;
++
++      previous = shadow_config[context_id];
++      if (point == 0)
++        hold_core_side(held_vpn);
++      shadow_config[context_id] = value;
++      begin_config(context_id, shadow_setting(context_id), cycle);
++      begin_frag_off(context_id, value[1], cycle);
++
++      // reg_req rises at the cfg edge after this one, and the edge after that takes it
++      @(cfg_edge);
++      edges = cfg_posedges;
++      requested = $realtime;
++      fork
++        register_write(config_address(context_id), value | ($urandom & ~32'h0000_0333));
++      join_none
++      while (cfg_posedges < edges + 2)
++        @(cfg_edge);
++      sampled = $realtime;
++      case (point)
++        0: delay_ns = 20.5 + 3.0 * $urandom_range(100) / 100.0;
++        1: delay_ns = 0.3 + 3.0 * $urandom_range(100) / 100.0;
++        2: delay_ns = 5.5 + 3.5 * $urandom_range(100) / 100.0;
++        default: delay_ns = 11.0 + 17.0 * $urandom_range(100) / 100.0;
++      endcase
++      assert_cfg_reset(delay_ns);
++      fall = $realtime;
++      if (reg_req_rose <= requested || sampled - reg_req_rose < 9.99 || sampled - reg_req_rose > 10.01)
++        fail($sformatf("cut CTX_CONFIG(%0d) write: reg_req rose at %.3f ns, one cfg cycle before %.3f ns expected",
++                       context_id, reg_req_rose, sampled));
++      repeat (3) @(cfg_edge);
++      release_cfg_reset();
++
++      // a fall before E1 resets the cfg side at E3, so reg_ack rises after it at point 3 alone
++      if (reg_ack_rose > fall) begin
++        cuts_acknowledged++;
++        if (point < 3)
++          fail($sformatf("reg_ack rose %.3f ns after a cfg reset that fell %.3f ns after E0", reg_ack_rose - fall,
++                         fall - sampled));
++      end
++
++      if (point == 0) begin
++        flags[FLAG_WRITTEN] = 1'b0;
++        fork
++          begin
++            register_read(config_address(context_id), readback);
++            flags[FLAG_WRITTEN] = 1'b1;
++          end
++        join_none
++        wait_cycles(200);
++        if (flags[FLAG_WRITTEN])
++          fail("CTX_CONFIG read acknowledged while the cut invalidation still held the core side");
++        axi_release_context(1);
++        wait_flag(FLAG_WRITTEN, 20000, "CTX_CONFIG read after a cut write");
++        wait_quiet();
++      end else begin
++        register_read(config_address(context_id), readback);
++      end
++
++      if (readback == value)
++        cuts_as_written++;
++      else if (readback == previous)
++        cuts_as_before++;
++      else
++        fail($sformatf("CTX_CONFIG(%0d) reads %08h after a write cut by a cfg reset, %08h before and %08h written",
++                       context_id, readback, previous, value));
++      $display("cfg reset %.1f ns after E0 of a CTX_CONFIG(%0d) write of %08h over %08h (point %0d): reads %08h",
++               fall - sampled, context_id, value, previous, point, readback);
++
++      shadow_config[context_id] = readback & 32'h0000_0333;
++      begin_config(context_id, shadow_setting(context_id), cycle);
++      begin_frag_off(context_id, shadow_config[context_id][1], cycle);
++      end_config(context_id, cycle);
++      end_frag_off(context_id, cycle);
++    endtask
++
++    // Context 7 stays enabled and only frag_off changes, so its walks after the read-back follow the cut write
++    // alone. Context 8 is disabled and the write changes depth and size with frag_off, so that the read-back shows
++    // whether the fields were taken together; it then gets a root table for what it reads and is enabled to walk.
++    task config_write_cuts();
++      context_config_t setting;
++      bit [31:0] value;
++      int block;
++
++      cuts_as_written = 0;
++      cuts_as_before = 0;
++      cuts_acknowledged = 0;
++      configure(7, 1, 3);
++      configure(8, 1, 3, 1'b0);
++      block = 0;
++      for (int point = 0; point < 4; point++)
++        for (int target = 1; target >= 0; target--) begin
++          if (frag_off_of(7) == target)
++            set_frag_off(7, !target);
++          setting = shadow_setting(7);
++          value = config_value(1'b1, setting.depth, setting.size, target);
++          cut_config_write(7, value, point, 36'(16 * (200 + 2 * block) + $urandom_range(15)));
++          walks_follow_config(7, 36'(16 * (block + 16)), "CTX_CONFIG(7) as read back after a cut write");
++
++          if (frag_off_of(8) == target)
++            set_frag_off(8, !target);
++          setting = shadow_setting(8);
++          value = (setting.depth == 1) ? config_value(1'b0, 2, 0, target) : config_value(1'b0, 1, 3, target);
++          cut_config_write(8, value, point, 36'(16 * (201 + 2 * block) + $urandom_range(15)));
++          setting = shadow_setting(8);
++          write_base(8, allocate_table(table_pages(setting, 0), 8));
++          invalidate(8);
++          set_enable(8, 1'b1);
++          walks_follow_config(8, vpn_at_root(8, block + 1) & ~36'hf, "CTX_CONFIG(8) as read back after a cut write");
++          set_enable(8, 1'b0);
++          block++;
++        end
++      $display("CTX_CONFIG writes cut by a cfg reset: %0d read as written, %0d as before, %0d with reg_ack %s",
++               cuts_as_written, cuts_as_before, cuts_acknowledged, "after the fall");
++    endtask
++
      task run_cfg_reset();
        bit [35:0] pages [$];
 +      bit [35:0] fragment_pages [$];
@@ -853,7 +1046,7 @@
        bit [35:0] vpn;
        bit [27:0] value;
        longint start_count;
-@@ -1582,9 +2130,21 @@ package hohoe_runs_pkg;
+@@ -1582,9 +2303,21 @@ package hohoe_runs_pkg;
        end
        held = 36'($urandom_range(4095));
        map_page(1, held, random_ppn(), random_perm());
@@ -875,7 +1068,7 @@
        axi_latency_min = 2;
        axi_latency_max = 20;
        traffic_in_background(4'b1110, 2);
-@@ -1631,6 +2191,7 @@ package hohoe_runs_pkg;
+@@ -1631,6 +2364,7 @@ package hohoe_runs_pkg;
        release_cfg_reset();
        check_context_registers(0);
        check_context_registers(5);
@@ -883,7 +1076,7 @@
  
        // cfg reset while idle
        repeat (5) @(cfg_edge);
-@@ -1639,10 +2200,26 @@ package hohoe_runs_pkg;
+@@ -1639,10 +2373,28 @@ package hohoe_runs_pkg;
        release_cfg_reset();
        write_base(6, random_ppn());
        check_context_registers(6);
@@ -907,10 +1100,12 @@
 +                   "frag_off after the cfg resets, page beside it");
 +        expect_fragment(log_before, 2, fragment_pages[k], 1'b1, 0, "frag_off after the cfg resets");
 +      end
++
++      config_write_cuts();
      endtask
  
      // random
-@@ -1661,7 +2238,7 @@ package hohoe_runs_pkg;
+@@ -1661,7 +2413,7 @@ package hohoe_runs_pkg;
        cycle_limit = 150000;
        contexts = 6;
        for (int c = 0; c < contexts; c++) begin
@@ -919,7 +1114,7 @@
          setting = shadow_setting(c);
          count = (range_mask(c) >= 36'hfff) ? 24 : int'((range_mask(c) + 36'd1) / 64);
          for (int k = 0; k < count; k++) begin
-@@ -1707,7 +2284,7 @@ package hohoe_runs_pkg;
+@@ -1707,7 +2459,7 @@ package hohoe_runs_pkg;
                 $urandom_range(3));
          end
          wait_cycles($urandom_range(200, 50));
@@ -928,7 +1123,7 @@
          item = items[$urandom_range(items.size() - 1)];
          case (event_kind)
            0: if (item.kind < 4)
-@@ -1723,6 +2300,8 @@ package hohoe_runs_pkg;
+@@ -1723,6 +2475,8 @@ package hohoe_runs_pkg;
                map_page(item.context_id, item.vpn, random_ppn(), random_perm());
              invalidate(item.context_id);
            end
