@@ -231,3 +231,7 @@ fails = "bench"
 [[fault]]
 patch = "eco/faults/step_inverted.patch"
 fails = "bench"
+
+[[fault]]
+patch = "eco/faults/step_keeps_field_bit4.patch"
+fails = "bench"
