@@ -451,7 +451,7 @@ Registers can be written during the clear. A request transferred after the clear
 cfg reset alone
 ~~~~~~~~~~~~~~~
 
-cfg_rst_n resets the cfg side of the register port only, and the L1 ports, the AXI port and the through-bus are not affected. The context registers, frag_off included, keep their values. A register access in flight when the reset falls is not acknowledged. An invalidation that the core side has already started runs to its end, without an acknowledge. A register write may or may not have taken effect, so software repeats it after the reset.
+cfg_rst_n resets the cfg side of the register port only, and the L1 ports, the AXI port and the through-bus are not affected. The context registers, frag_off included, keep their values. The cfg side is reset at the third cfg_clk edge after cfg_rst_n falls (Clocks and resets), so an access whose reg_ack rises before that edge is acknowledged with the requester in reset, and any other access in flight is not acknowledged. An invalidation that the core side has already started runs to its end, without an acknowledge. A register write may or may not have taken effect, so software repeats it after the reset.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -470,4 +470,4 @@ Revision history
    * - Revision
      - Change
    * - 1.3
-     - CTX_CONFIG bit 1 is frag_off, read/write, 0 after core_rst_n and kept through cfg_rst_n. Up to revision 1.2 the bit was ignored on writes. Context registers in use gives when a write of frag_off takes effect and how software changes it.
+     - CTX_CONFIG bit 1 is frag_off, read/write, 0 after core_rst_n and kept through cfg_rst_n. Up to revision 1.2 the bit was ignored on writes. Context registers in use gives when a write of frag_off takes effect and how software changes it. Cfg reset alone now says that reg_ack can still rise in the two cfg_clk edges before the cfg side is reset, as the reset table and the reset synchronizers always gave it.

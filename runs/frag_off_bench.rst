@@ -132,8 +132,11 @@ Not covered
 - Context 8 is enabled after its cut with a CTX_CONFIG write of the fields as read back, so its walks
   follow that write. Only context 7's walks follow the cut alone.
 - Which value a leaf in the window takes is not checked, because the specification leaves it free.
-- At point 3, reg_ack rose after cfg_rst_n fell in 4 of 4 cuts. The reset table allows this, because the
-  cfg side is reset only at the third cfg edge after the fall. The sentence of cfg reset alone that an
-  access in flight is not acknowledged reads stricter, and the bench does not judge it.
+- At point 3, reg_ack rose after cfg_rst_n fell in 4 of 4 cuts, at E3 and before the cfg side was reset.
+  The reset table and the reset synchronizers allow this, but the interface specification's Cfg reset
+  alone said that an access in flight when the reset falls is not acknowledged. That sentence now gives
+  the reset's timing (revision 1.3 of the interface specification). The bench fails a reg_ack after the
+  fall at points 0 to 2 and counts it at point 3. It does not judge that reg_ack falls at the edge that
+  resets the cfg side.
 - A frag_off write repeated across a core reset, and frag_off with marked or ownerless walks outside the
   random run, stay untested.
