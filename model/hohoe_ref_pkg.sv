@@ -98,8 +98,10 @@ package hohoe_ref_pkg;
     foreach (stale_words[i])
       if (stale_words[i].context_id == context_id && stale_words[i].created < started && stale_words[i].expiry == FOREVER)
         stale_words[i].expiry = finished;
+    // A bench sequence requests the invalidation in the cycle in which the write's access ends, so a value
+    // replaced in that cycle counts as replaced before it.
     foreach (frag_off_history[i])
-      if (frag_off_history[i].context_id == context_id && frag_off_history[i].replaced < started &&
+      if (frag_off_history[i].context_id == context_id && frag_off_history[i].replaced <= started &&
           frag_off_history[i].valid_to == FOREVER)
         frag_off_history[i].valid_to = finished;
   endfunction
