@@ -444,7 +444,7 @@ Transfers in the two cycles between the fall of core_rst_n and the reset of the 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-core_rst_n resets every core_clk register, the context registers included, so after a core reset all contexts are disabled and have frag_off at 0. The L1 requesters and the AXI subordinate must be reset with it. Requests that were outstanding on the L1 ports receive no response, and reads outstanding on the AXI port are abandoned. After the reset the block clears the TLB and the walk cache, and the L1 ports and axi_rready stay low until the clear ends. The through-bus keeps its traffic and its latency. The cfg side of the register port is not reset. A register access that waits for its acknowledge during a core reset is performed by the core side once it leaves reset, and is acknowledged then. Such an access may run a second time if it had already been performed before the reset. This is harmless, because a write stores the value asked for into the cleared register, an invalidation finds nothing left after the clear, and a read returns the reset value.
+core_rst_n resets every core_clk register, the context registers included, so after a core reset all contexts are disabled and have frag_off at 0. The L1 requesters and the AXI subordinate must be reset with it. Requests that were outstanding on the L1 ports receive no response, and reads outstanding on the AXI port are abandoned. After the reset the block clears the TLB and the walk cache, and the L1 ports and axi_rready stay low until the clear ends. The through-bus keeps its traffic and its latency. The cfg side of the register port is not reset. A register access that waits for its acknowledge during a core reset is performed by the core side once it leaves reset, and is acknowledged then. Such an access may run a second time if it had already been performed before the reset. This is harmless, because a write stores the value asked for into the cleared register, an invalidation finds nothing left after the clear, and a read returns the reset value. An access that the core side has performed, and whose completion the cfg side has already sampled when the core side is reset, is not run again. Its reg_ack rises by the second cfg_clk edge after the core side is reset, and a write is then lost in the reset. Software therefore writes the context registers after a core reset has ended, which it must do in any case to enable the contexts again.
 
 Registers can be written during the clear. A request transferred after the clear is looked up with the context registers as they are then, so software must enable a context before its requests are transferred, or they get a translation fault.
 
@@ -470,4 +470,4 @@ Revision history
    * - Revision
      - Change
    * - 1.3
-     - CTX_CONFIG bit 1 is frag_off, read/write, 0 after core_rst_n and kept through cfg_rst_n. Up to revision 1.2 the bit was ignored on writes. Context registers in use gives when a write of frag_off takes effect and how software changes it. Cfg reset alone now says that reg_ack can still rise in the two cfg_clk edges before the cfg side is reset, as the reset table and the reset synchronizers always gave it.
+     - CTX_CONFIG bit 1 is frag_off, read/write, 0 after core_rst_n and kept through cfg_rst_n. Up to revision 1.2 the bit was ignored on writes. Context registers in use gives when a write of frag_off takes effect and how software changes it. Cfg reset alone now says that reg_ack can still rise in the two cfg_clk edges before the cfg side is reset, as the reset table and the reset synchronizers always gave it. Core reset alone now says that a write whose completion the cfg side has sampled when the core side is reset is acknowledged and lost in the reset. Both describe the register port of revision 1.2, which is unchanged.
