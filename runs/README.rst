@@ -292,3 +292,13 @@ flat timing).
      - 0 (router); none judged by the kit's deck in the run's 56 windows; no latch-up marker over the whole die
      - 13,754 (cells and macros, sign-off)
      - release_1_3.rst
+   * - release 1.3 from an empty clone, one make signoff: release 1.2 rebuilt and signed off, the changed block patched and signed off, own checks on both
+     - ebab460
+     - GDS, ECO stages, both sign-offs
+     - +143.0 and +141.8 (sign-off)
+     - 0
+     - +8.5 and +8.6 at FF (sign-off)
+     - as release 1.2; 0 (incremental route of 359 nets)
+     - 0 (router); none judged by the kit's deck in either run's 56 windows or the flow's deck in the other 224 of each; no latch-up marker over either die
+     - 13,860 and 13,754
+     - release_1_3.rst

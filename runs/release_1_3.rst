@@ -12,8 +12,10 @@ the changed design both build from one checkout. The reference model takes frag_
 write of the bit every context keeps 0, so the base bench passes on the base RTL as before.
 
 Every figure below comes from commit 1615110 with release 1.2's layout rebuilt in the main build folder at
-four threads (final.def as released). Slack figures of the ECO stages are the router's own OpenRCX
-extraction (``make eco-timing``, the stages' logs), not the sign-off command's.
+four threads (final.def as released). The whole ``make signoff`` of commit ebab460 from an empty clone gave
+the same layouts and recorded sign-off figures (The whole sign-off from an empty clone). Slack figures of
+the ECO stages are the router's own OpenRCX extraction (``make eco-timing``, the stages' logs), not the
+sign-off command's.
 
 The bench
 ---------
@@ -353,25 +355,84 @@ release 1.2's layout byte for byte (final.def sha256 a73dc71d, final.gds and fin
 ECO stages and wrote the changed block byte for byte as the sign-off run above read it (final.def sha256
 f8c46c2e), and its frozen exceptions equal the committed ones. It took about twelve minutes.
 
+The whole sign-off from an empty clone
+--------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record DRC_REST_JOBS=12`` ran on an empty clone of commit ebab460, at four
+threads and eight sign-off jobs, from 01:38 to 05:12. It synthesized both designs, rebuilt
+release 1.2's layout byte for byte (final.def sha256 a73dc71d, final.gds 4c937c92), ran the sign-off
+command and the base's own checks on it, and then ``make eco-signoff``: the ECO stages wrote the changed
+block byte for byte as signed off before (final.def sha256 f8c46c2e), with the committed frozen exceptions
+equal, and the sign-off command and the own checks ran on it. Both ``--record`` runs rewrote
+runs/signoff.csv with the figures that it already held::
+
+    SIGNOFF PASS hohoe_ptw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  frozen       7 of 7 items passed, 358 s
+    PASS  faults       11 of 11 items passed, 593 s
+    PASS  goals        11 of 11 items passed, 0 s
+    figures: ... setup_slack_ns=0.1418 hold_slack_ns=0.008642 ...
+    SIGNOFF PASS hohoe_ptw-frag_off: 30 passed; not applicable: antenna, rebuilt, levels, record
+    eco-checks: 12 passed, 1 failed
+      eco-check-rc-layers-final
+    signoff: 23 passed, 3 failed
+      make --no-print-directory rc-check
+      make --no-print-directory rc-layers-final
+      make --no-print-directory eco-signoff
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - result
+   * - release 1.2 layout
+     - byte for byte, final.def sha256 a73dc71d
+   * - sign-off command, release 1.2
+     - SIGNOFF PASS, 28 checks, setup +143.0 ps at SS, hold +8.5 ps at FF, 51.55 mW
+   * - own checks of release 1.2 and their failing cases
+     - 22 of 24 passed; rc-check and rc-layers-final failed
+   * - changed block's layout
+     - byte for byte, final.def sha256 f8c46c2e
+   * - sign-off command, changed block
+     - SIGNOFF PASS, 30 checks, setup +141.8 ps at SS, hold +8.6 ps at FF, frozen check and goals passed,
+       11 of 11 planted faults caught, equivalence with the changed RTL's netlist
+   * - own checks of the changed block (``make eco-checks``)
+     - 12 of 13 passed (floorplan rules, views, and scan shift, four-state, Vt mix, outline, drc-rest,
+       drc-latchup, views-check and views-timing, each with its failing case); rc-layers-final failed, so
+       the step counts as failed
+
+The three failures are the rows of signoff/pending. ``rc-check`` fails on its layer table (M7 -5.0%) and on
+global-route slack (1 endpoint beyond 25 ps), and ``rc-layers-final`` on M7 -5.0% on the release 1.2 layout
+and -5.1% on the changed block, so ``make signoff`` exits with an error by design. The sign-off command's drc
+check drew 56 of the 280 windows on each layout again, and drc-rest found no marker in a judged rule on the
+other 224 of each.
+
+``make eco-release`` on the same build, with its own --out, at eight jobs, 05:02 to 06:06::
+
+    PASS  faults       11 of 11 items passed, 613 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hohoe_ptw-frag_off: 31 passed; not applicable: antenna, rebuilt, levels
+
 Pending rows
 ------------
 
 ``rc_layers`` fails on the changed layout too (M7 -5.06%) and carries over, with the figure added.
-``drc_windows`` is a fault of the command and stands, since the changed block's run drew 56 of 280
-windows again. ``rc_correlation`` and the stage margins judge release 1.2's layout stages, which the ECO
+``drc_windows`` is a fault of the command and stands. It was tried again in the whole sign-off above, where
+both runs drew 56 of the 280 windows again. ``rc_correlation`` and the stage margins judge release 1.2's layout stages, which the ECO
 does not rerun. Their figures are release 1.2's, and for the changed block they count neither passed nor
 failed.
 
 Not checked
 -----------
 
-- One ``make signoff`` from an empty clone of the release commit, which would rebuild release 1.2, run
-  both sign-offs and every own check in one command, was not run. Its parts ran as described above, the
-  sign-off runs from a copy of the build folder's final files.
-- The frag_off bench leaves out a frag_off write cut by a cfg reset or repeated across a core reset,
-  directory leaves at spans 18 and 27 (spans 9 and 10 are tested), and frag_off with marked or ownerless
-  walks outside the random run. It checks that every leaf selected while a write crosses takes one of
-  the two values, not which, since the specification leaves that order free.
+- The frag_off bench of this release leaves out a frag_off write cut by a cfg reset or repeated across a
+  core reset, directory leaves at spans 18 and 27 (spans 9 and 10 are tested), and frag_off with marked or
+  ownerless walks outside the random run. It checks that every leaf selected while a write crosses takes
+  one of the two values, not which, since the specification leaves that order free. Later commits add
+  every one of these cases except ownerless walks (frag_off bench after release 1.3,
+  runs/frag_off_bench.rst). They
+  found two places where the interface specification did not say what the register port of release 1.2
+  does at a reset, and those sentences were corrected. The later bench ran through the sign-off command's
+  bench, coverage, mutants and faults checks, not in a whole sign-off.
 - A lost reset of frag_off shows only in the read-back of the core_reset run, because enabling a context
   again rewrites the whole CTX_CONFIG.
 - The changed block's stage margins and global-route correlation (above).

@@ -10,8 +10,9 @@ ASAP7 for core_clk at 850 MHz at the SS corner, and is hardened as one level, `h
 
 ![routed layout of release 1.3, the patch's cells marked](doc/images/hohoe_ptw_frag_off.png)
 
-This README describes **release 1.3** of `hohoe_ptw`, commit 1615110 for the layout and its sign-off
-figures. Release 1.3 adds one register field, frag_off in bit 1 of CTX_CONFIG, with which software makes
+This README describes **release 1.3** of `hohoe_ptw`. Its layout and sign-off figures come from commit
+1615110, and the whole `make signoff` of commit ebab460 from an empty clone gave the same layouts and
+recorded figures. Release 1.3 adds one register field, frag_off in bit 1 of CTX_CONFIG, with which software makes
 the walker take the fragment field of a context's leaves as 0 (the specification, revision 1.3). It is
 made as a functional ECO on the routed database of release 1.2 (commit 9a51eab): the changed logic is
 patched into the block, placed and routed incrementally with every other cell, wire, pin and clock sink
@@ -22,22 +23,29 @@ build from one checkout. The picture marks the 213 cells that the change added.
 The sign-off command gave **SIGNOFF PASS** on the changed block (signoff/hohoe_ptw_frag_off.toml, 30
 checks), with its frozen check against release 1.2's final layout, equivalence with the changed RTL's
 netlist, the frag_off bench, its eleven planted faults and the mutants, and its release bars passed on the
-same files (31 checks, record 18 of 18). `make eco-layout` on an empty clone
-of 1615110 rebuilt release 1.2 byte for byte (final.def sha256 a73dc71d) and then the changed block byte
-for byte as signed off (final.def sha256 f8c46c2e). The whole `make signoff` from an empty clone, which
-runs both sign-offs and every own check in one command, was not run for this release. The block is **not
-signed off as a whole**: the layer table's M7 capacitance is -5.1% on the changed layout against the 5%
-allowed (`rc_layers` in signoff/pending), and global-route slack against extracted slack, measured on
-release 1.2's layout stages, which the ECO does not rerun, still misses on 1 of 200 endpoints
+same files (31 checks, record 18 of 18). One `make signoff` from an empty clone of commit ebab460
+rebuilt release 1.2 byte for byte (final.def sha256 a73dc71d), gave SIGNOFF PASS on it (28 checks), wrote
+the changed block byte for byte as signed off (final.def sha256 f8c46c2e) and gave SIGNOFF PASS on it (30
+checks), and every own check and failing case passed on both layouts except the two RC checks below
+(Release 1.3, The whole sign-off from an empty clone). The block is **not signed off as a whole**: the
+layer table's M7 capacitance is -5.1% on the changed layout against the 5% allowed (`rc_layers` in
+signoff/pending), and global-route slack against extracted slack, measured on release 1.2's layout stages, which the ECO does not rerun, still misses on 1 of 200 endpoints
 (`rc_correlation`). The sign-off command's DRC draw cannot reach every window (`drc_windows`, a fault of
 the command); the project's own runs of the deck on the other windows and of the latch-up rule over the
-whole die stand in for it. Later commits change records, documents, CI and make targets that build no layout.
+whole die stand in for it. Commits after ebab460 build no layout. They add frag_off bench cases (a write cut
+by a cfg reset, directory leaves at spans 18 and 27, leaves judged against a crossing write's edges, writes
+across a core reset, marked walks, a disable), a twelfth planted fault and a fix of the reference model,
+and correct two sentences of the interface specification on register accesses at a reset. The sign-off
+command's bench, coverage, mutants and faults checks pass with them (frag_off bench after release 1.3,
+runs/frag_off_bench.rst), but they were not part of the whole sign-off.
 
 ## Targets and results
 
 Figures of release 1.3 come from the sign-off command's run on the changed block of commit 1615110,
 recorded in runs/signoff.csv under `hohoe_ptw-frag_off`, and from the own checks on the same layout
 (Release 1.3). Figures of release 1.2 are those of its release run (Release 1.2, runs/release_1_2.rst).
+The whole `make signoff` of commit ebab460 rebuilt the same two layouts, and its `--record` runs left
+runs/signoff.csv as it was.
 
 | target | specification | release 1.3 | release 1.2 | check |
 |---|---|---|---|---|
@@ -57,7 +65,7 @@ recorded in runs/signoff.csv under `hohoe_ptw-frag_off`, and from the own checks
 | LVS | clean | passed | passed | sign-off, lvs |
 | coverage | 90% of lines and branches | 99.1% lines, 98.9% branches (changed RTL and bench) | 99.1%, 98.9% | sign-off, coverage |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (survivor 102, as in release 1.2) | 30 of 30, 19 of 20 | sign-off, mutants; walker check |
-| faults of the change | each caught | 11 of 11 one-bit faults of the frag_off logic fail the bench | - | sign-off, faults |
+| faults of the change | each caught | 11 of 11 one-bit faults of the frag_off logic fail the bench (12 of 12 with the later bench) | - | sign-off, faults |
 | equivalence | the layout equals the RTL | the changed layout equals the changed RTL's netlist | passed | sign-off, equiv and rtl |
 | frozen layout | ports, pins, pin order, outline, placement and clock tree of release 1.2 | no change but the 33 removed cells of the old cones and the 16 new clock sinks; 213 cells added, 1 resized in place, 0 moved, 460 nets rerouted | - | sign-off, frozen and goals |
 | scan | 16 chains, chain 15 on cfg_clk alone, within 10% | chains 0 to 14 of 740 to 742 flops, chain 15 of 84, all shifted at 100 MHz | 739 to 740, 84 | scan shift simulation, floorplan check |
@@ -74,7 +82,8 @@ Closed:
   registers and of the 6 registers that read them, found from the base and changed netlists before any
   layout work (223 cells, 50 of them shared with the base). The whole block was repaired after the ECO
   route and signed off again: SIGNOFF PASS with the frozen check, and the own checks of a final layout pass
-  on it, but for the layer table's M7 row.
+  on it, but for the layer table's M7 row. One `make signoff` from an empty clone of commit ebab460
+  rebuilt both layouts byte for byte and repeated both verdicts and the recorded figures.
 - Specification (doc/plan.rst) with the outline and band heights set at RTL freeze, interface
   description, plan review table, integration note with the hand-off views, the flow's reference
   (doc/flow.rst), and protocol model.
@@ -105,10 +114,6 @@ Closed:
   whole die (`make drc-latchup`). Neither found a marker in a rule that the sign-off command judges.
 
 Open:
-- The whole `make signoff` from an empty clone of the release 1.3 commit, which runs both sign-offs and
-  every own check in one command, was not run. Its parts ran: the empty clone rebuilt both layouts byte for
-  byte with `make eco-layout`, and the sign-off command and the own checks ran on that layout in the main
-  build folder (Release 1.3).
 - Release 1.3 gives back 1.2 ps of setup slack at SS in sign-off's timing (+141.8 against +143.0 ps), on
   u_walk_step.leaf_frag_limit[2] to u_fill.fill_word[8], whose start register the patch loads once more.
   The router's timing reads both at +135.8 ps. The register port's crossing paths lost 24.3 ps in shift
@@ -134,6 +139,11 @@ Open:
 - The changed block's new cells sit where the legalizer found room: 50 of them more than 12 rows from
   their first place, the farthest 10.3 um. Stage margins and global-route correlation are checks of
   release 1.2's layout stages, which the ECO does not rerun, and count neither passed nor failed for it.
+- A register write whose completion the cfg side has sampled when the core side is reset is acknowledged
+  and lost in the reset. The register port of release 1.2, which the ECO leaves as it is, does this by
+  its RTL, and the case ran on the changed design. The interface specification said otherwise until a case
+  of the later frag_off bench found it, and now says so (Core reset alone). Software must write the
+  context registers after a core reset in any case.
 - Timing, power and drop that rest on the SRAM macros are estimates: the kit gives them a typical view
   and no layout.
 
