@@ -182,7 +182,7 @@ outline-derivation-bad: $(NETLIST) $(TECH)
 
 # sign-off and continuous integration
 SIGNOFF_CONFIG := signoff/hohoe_ptw.toml
-CI_CHECKS ?= lock,design,bench,mutants,coverage
+CI_CHECKS ?= lock,design,bench,mutants,coverage,faults
 
 check-tools:
 	@for tool in signoff openroad verilator python3 tclsh sha256sum patch; do \
@@ -196,8 +196,7 @@ early: $(LAYOUT)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/place.def
 
 # The whole sign-off: the layout from synthesis to GDS, the sign-off command over every mode and corner, and the
-# project's own checks with their bad cases, then the same for the changed block of release 1.3 (make
-# eco-signoff). Every step runs, and the summary counts the ones that failed.
+# project's own checks with their bad cases. Every step runs, and the summary counts the ones that failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS ?= checks checks-bad clock-report clock-report-bad check-floorplan check-floorplan-bad \
@@ -213,8 +212,7 @@ signoff:
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(BUILD)/signoff.log | tail -1); \
 	if test "$${verdict%% *}" = SIGNOFF -a "$$(echo $$verdict | cut -d' ' -f2)" = PASS; then passed=1; \
 	else failed=1; failures="\n  sign-off command: $${verdict:-no verdict}"; fi; \
-	for step in $(foreach check,$(SIGNOFF_OWN_CHECKS),"$(MAKE) --no-print-directory $(check)") \
-	    "$(MAKE) --no-print-directory eco-signoff"; do \
+	for step in $(foreach check,$(SIGNOFF_OWN_CHECKS),"$(MAKE) --no-print-directory $(check)"); do \
 	    echo "== $$step"; \
 	    if $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures\n  $$step"; fi; \
 	done; \
@@ -223,8 +221,7 @@ signoff:
 
 ci:
 	@passed=0; failed=0; \
-	for step in "signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)" "$(MAKE) eco-src" \
-	            "signoff run $(ECO_CONFIG) --only lock,design,bench" "$(MAKE) place" \
+	for step in "signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)" "$(MAKE) place" \
 	            "$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT)/place.v" "$(MAKE) early" \
 	            "$(MAKE) check-floorplan" "$(MAKE) check-floorplan-bad"; do \
 	    echo "== $$step"; \

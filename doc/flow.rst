@@ -292,18 +292,35 @@ the constraints without their driving cells. The model sessions time as every la
 models with flat timing. The views and their use are described in the integration note (Hohoe-PTW
 integration, Views for chip integration).
 
-Functional ECO of release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Functional ECO
+~~~~~~~~~~~~~~
 
 A change of function after the layout is closed is patched into the routed database by the stages of
-eco/, which start from release 1.2's final.odb and leave its own stages as they are. ``make eco-src``
-applies eco/\*.patch to a copy of rtl/, tb/ and model/ in build/eco/src, and ``make eco-synth``
-synthesizes the copy with the same script and settings. ``make eco-layout`` runs the rest.
+eco/, which start from a base's final.odb and leave its own stages as they are. Release 1.3 (frag_off)
+was built this way on release 1.2; release 1.4 has the change in rtl/ and does not run these stages.
+The change is given to make as parameters.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 22 78
 
+   * - Variable
+     - Meaning
+   * - ECO_BASE
+     - the routed database that the change goes into (build/layout/final.odb)
+   * - ECO_PATCHES
+     - the change, as patches to rtl/, tb/ and model/ (-p1)
+   * - ECO_DESIGN_JSON
+     - the design file that names the patched copies in build/eco/src
+   * - ECO_CONFIG, ECO_FROZEN
+     - the changed block's sign-off configuration, with its own goals, and the frozen table that it includes
+   * - ECO_PREFIX, ECO_REGISTERS
+     - the prefix of the patch's cells and nets, and the name pattern of the registers that the change adds
+
+``make eco-src`` applies the patches to a copy of rtl/, tb/ and model/ in build/eco/src, and ``make
+eco-synth`` synthesizes the copy with the same script and settings. ``make eco-layout`` runs the rest.
+
+.. list-table::
    * - Stage
      - Work
    * - eco-cones
@@ -324,18 +341,19 @@ synthesizes the copy with the same script and settings. ``make eco-layout`` runs
    * - eco_route
      - reroutes the nets of new cells and of changed pins within an incremental global route
    * - eco_repair
-     - times release 1.2 and the changed block at SS and FF (eco_base.timing), aims at release 1.2's
+     - times the base and the changed block at SS and FF (eco_base.timing), aims at the base's
        worst setup slack, repairs with start cells held, gives a start cell the next drive strength only in
        place, and puts one delay cell on each end short of its hold margin anywhere in the block
    * - eco_finish
-     - fills the gaps beside new cells (frag_off_eco_fill_*) and writes final.odb, final.def, final.v and
+     - fills the gaps beside new cells (ECO_PREFIX fill\_*) and writes final.odb, final.def, final.v and
        final.gds into build/eco/layout
 
 ``make eco-frozen`` writes the sign-off command's frozen exceptions from the stages' records and fails
-unless the committed signoff/hohoe_ptw_frag_off.frozen.toml is the same. ``make eco-timing`` times both
+unless the committed ECO_FROZEN is the same. ``make eco-timing`` times both
 layouts in both modes at SS and FF, ``make eco-picture`` marks the patch's cells on a picture of the
 changed block, ``make eco-checks`` runs the project's own checks of a final layout on it, and ``make
-eco-signoff`` runs the sign-off command with signoff/hohoe_ptw_frag_off.toml and then those checks.
+eco-signoff`` runs the sign-off command with ECO_CONFIG and then those checks. The release 1.3 record
+gives the values of release 1.3 (Release 1.3, Files of the change).
 
 DRC windows
 ~~~~~~~~~~~

@@ -751,7 +751,9 @@ RTL freeze
 
 The RTL is frozen as of commit ec47f3d, the last change to rtl/. The whole sign-off run on its layout asked for no change to the RTL: its failures were a hold miss, fixed in the ECO stage, the power grid's M6 markers, and structure and crossing items that the sign-off configuration now lists with their reasons (First full pass and whole sign-off run). The outline and the band heights above are set from this RTL's netlist. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is listed in this section with it.
 
-Release 1.3 changes the RTL for one function, frag_off in CTX_CONFIG (Page walks, Register map). Its reason is a new need of software rather than a report or a failing test. The walks of a context must be able to ignore page-table fragment fields that software cannot trust. The change adds one flop for each context in the register core and, in the walk step, a select of the walk's context's frag_off in front of the fragment limit. It is kept as a patch to a copy of the frozen RTL (eco/frag_off_rtl.patch), so rtl/ stays that of release 1.2, and the changed block is built as a functional ECO on the routed release 1.2 database. The findings of the review of its plan are listed in Design review (Plan review of release 1.3).
+Release 1.3 changes the RTL for one function, frag_off in CTX_CONFIG (Page walks, Register map). Its reason is a new need of software rather than a report or a failing test. The walks of a context must be able to ignore page-table fragment fields that software cannot trust. The change adds one flop for each context in the register core and, in the walk step, a select of the walk's context's frag_off in front of the fragment limit. In release 1.3 it was kept as a patch to a copy of the frozen RTL, so rtl/ stayed that of release 1.2, and the changed block was built as a functional ECO on the routed release 1.2 database. The findings of the review of its plan are listed in Design review (Plan review of release 1.3).
+
+Release 1.4 takes the frag_off change into rtl/ and its bench cases into tb/, and the RTL is frozen again at that commit, with revision 1.3 of the specification as the reason for the change. The base design is then release 1.3's changed design, and the whole block is laid out again. The outline and band heights stay as set from commit ec47f3d, since the change adds 16 registers and their select to about 46,300 cells.
 
 Area and latency
 ~~~~~~~~~~~~~~~~

@@ -1,19 +1,33 @@
-# release 1.3: CTX_CONFIG frag_off as a functional ECO on the routed release 1.2 database
+# A change of function after layout, patched into a routed database with the rest of the layout held.
+# The change and its sign-off are parameters: ECO_PATCHES (patches to rtl/, tb/ and model/, -p1),
+# ECO_DESIGN_JSON (the design file that names the patched copies), ECO_CONFIG and ECO_FROZEN (its sign-off
+# configuration and the frozen table that this layout must give), ECO_PREFIX (names of the patch's cells)
+# and ECO_REGISTERS (name pattern of the registers that the change adds). ECO_BASE is the routed database.
 
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN_JSON := eco/design.json
+ECO_BASE ?= $(LAYOUT)/final.odb
+ECO_PATCHES ?=
+ECO_DESIGN_JSON ?=
+ECO_CONFIG ?=
+ECO_FROZEN ?=
+ECO_PREFIX ?= eco_
+ECO_REGISTERS ?=
 ECO_NETLIST := $(ECO)/synth/hohoe_ptw.v
+export ECO_BASE ECO_PREFIX ECO_REGISTERS
 
-.PHONY: eco-src eco-synth
+.PHONY: eco-src eco-synth eco-parameters
 
-# the frozen sources with the change applied, in a copy
+eco-parameters:
+	@test -n "$(ECO_PATCHES)" -a -n "$(ECO_DESIGN_JSON)" -a -n "$(ECO_CONFIG)" -a -n "$(ECO_FROZEN)" -a -n "$(ECO_REGISTERS)" || \
+	    { echo "eco: set ECO_PATCHES, ECO_DESIGN_JSON, ECO_CONFIG, ECO_FROZEN and ECO_REGISTERS for the change"; exit 1; }
+
+# the sources with the change applied, in a copy
 eco-src: $(ECO_SRC)/inputs.sha256
 
-$(ECO_SRC)/inputs.sha256: FORCE $(wildcard rtl/*.sv tb/*.sv model/*.sv) $(ECO_PATCHES)
+$(ECO_SRC)/inputs.sha256: FORCE eco-parameters $(wildcard rtl/*.sv tb/*.sv model/*.sv) $(ECO_PATCHES)
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.next
+	@sha256sum $(filter-out FORCE eco-parameters,$^) > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else \
 	    rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model && mkdir -p $(ECO_SRC)/model && \
 	    cp -a rtl tb $(ECO_SRC)/ && cp -a model/*.sv $(ECO_SRC)/model/ && \
@@ -37,7 +51,7 @@ $(ECO_PATCH): $(NETLIST) $(ECO_NETLIST) scripts/eco_cones.py scripts/netlist.py 
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/eco_cones.py $(TECH_DIR)/lef.txt $(NETLIST) $(ECO_NETLIST) $@ | tee $(ECO)/patch/cones.log
 
-# layout stages on release 1.2's final database, each saving its own
+# layout stages on the base's final database, each saving its own
 ECO_LAYOUT := $(ECO)/layout
 ECO_STAGES := eco_patch eco_scan eco_place eco_route eco_repair eco_finish
 ECO_COMMON := $(TECH) $(TECH_DIR)/inputs.sha256 flow/settings.tcl eco/settings.tcl
@@ -54,7 +68,7 @@ endef
 ifndef ECO_CHECKING
 
 eco_patch: $(ECO_LAYOUT)/eco_patch.odb
-$(ECO_LAYOUT)/eco_patch.inputs: FORCE $(LAYOUT)/final.odb $(ECO_PATCH) $(ECO_COMMON) eco/patch.tcl
+$(ECO_LAYOUT)/eco_patch.inputs: FORCE $(ECO_BASE) $(ECO_PATCH) $(ECO_COMMON) eco/patch.tcl
 	$(stamp)
 $(ECO_LAYOUT)/eco_patch.odb: $(ECO_LAYOUT)/eco_patch.inputs
 	$(call eco_stage,patch)
@@ -77,8 +91,8 @@ $(ECO_LAYOUT)/eco_route.inputs: FORCE $(ECO_LAYOUT)/eco_place.odb $(ECO_COMMON) 
 $(ECO_LAYOUT)/eco_route.odb: $(ECO_LAYOUT)/eco_route.inputs
 	$(call eco_stage,route)
 
-# release 1.2 timed as the repair stage times the changed block
-$(ECO_LAYOUT)/eco_base.inputs: FORCE $(LAYOUT)/final.odb $(ECO_COMMON) $(SDC) $(TIMING_HOOK) eco/base_timing.tcl
+# the base timed as the repair stage times the changed block
+$(ECO_LAYOUT)/eco_base.inputs: FORCE $(ECO_BASE) $(ECO_COMMON) $(SDC) $(TIMING_HOOK) eco/base_timing.tcl
 	$(stamp)
 $(ECO_LAYOUT)/eco_base.timing: $(ECO_LAYOUT)/eco_base.inputs
 	$(call eco_stage,base_timing)
@@ -102,16 +116,13 @@ eco-layout: $(ECO_LAYOUT)/final.gds eco-frozen
 
 # The frozen check's exceptions follow from the stages' records; the committed list must be the one that
 # this layout gives.
-ECO_FROZEN := signoff/hohoe_ptw_frag_off.frozen.toml
-
 eco-frozen: $(ECO_LAYOUT)/final.gds scripts/eco_frozen.py
-	@$(PYTHON_EXE) scripts/eco_frozen.py $(ECO_LAYOUT) $(ECO)/frozen.toml
+	@$(PYTHON_EXE) scripts/eco_frozen.py $(ECO_LAYOUT) $(ECO)/frozen.toml --registers '$(ECO_REGISTERS)'
 	@cmp -s $(ECO)/frozen.toml $(ECO_FROZEN) || { diff $(ECO_FROZEN) $(ECO)/frozen.toml | head -20; \
 	    echo "eco-frozen: $(ECO_FROZEN) differs from the one this layout gives ($(ECO)/frozen.toml)"; exit 1; }
 
 # the sign-off command on the changed block, then the project's own checks that judge a final layout
-ECO_CONFIG := signoff/hohoe_ptw_frag_off.toml
-ECO_SIGNOFF_RUN = $(BUILD)/signoff/hohoe_ptw-frag_off $(ECO)/signoff.log
+ECO_SIGNOFF_RUN = $(BUILD)/signoff/$(shell sed -n 's/^name = "\(.*\)"/\1/p' $(ECO_CONFIG) 2>/dev/null) $(ECO)/signoff.log
 ECO_CHECK_VARS = LAYOUT=$(ECO_LAYOUT) CHECKS_FROM=$(ECO_LAYOUT) CHECKS_DIR=$(ECO)/checks CHECKS_STITCH=eco_scan.chains \
     RC_DIR=$(ECO)/rc MARGIN_ROUTED=$(ECO_LAYOUT)/final.odb VIEWS=$(ECO)/views VIEWS_BAD=$(ECO)/views_bad \
     DRC_REST_DIR=$(ECO)/drc_rest LATCHUP_DIR=$(ECO)/latchup
@@ -166,7 +177,7 @@ ifndef ECO_CHECKING
 $(ECO_LAYOUT)/final.png: $(ECO_LAYOUT)/final.def eco/picture.tcl scripts/png_mark.py
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads $(THREADS) -exit eco/picture.tcl 2>&1 | tee $(ECO_LAYOUT)/picture.log
 	$(PYTHON_EXE) scripts/png_mark.py --def $(ECO_LAYOUT)/final.def --picture $(ECO_LAYOUT)/final_plain.png --out $@ \
-	    --pattern 'frag_off_eco_[0-9]*' --pattern 'frag_off_eco_hold*' --pattern 'frag_off_eco_isolate*' --pattern 'u_reg_core.context_slot*frag_off*'
+	    --pattern '$(ECO_PREFIX)[0-9]*' --pattern '$(ECO_PREFIX)hold*' --pattern '$(ECO_PREFIX)isolate*' --pattern '$(ECO_REGISTERS)'
 endif
 
 # the changed block's hand-off views in build/eco/views, with their checks

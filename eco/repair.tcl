@@ -60,7 +60,7 @@ proc worst {delay corner args} {
 # the whole block, and the paths through the patch's cells
 proc report_stage {name} {
   global results
-  set patch [get_pins -of_objects [get_cells *frag_off*]]
+  set patch [get_pins -of_objects [get_cells [list $eco(prefix)* $eco(registers)]]]
   puts [format "eco repair: %s, whole block setup %s ps at ss, hold %s ps at ff; through the patch setup %s ps, hold %s ps" \
     $name [worst max ss] [worst min ff] [worst max ss -through $patch] [worst min ff -through $patch]]
   report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock > $results/reports/eco_${name}_setup.rpt

@@ -1,9 +1,12 @@
-# release 1.3 is patched into the routed database of release 1.2, whose stages stay as they are
-set eco(base) build/layout/final.odb
+# A change of function is patched into a routed database, whose stages stay as they are. make passes the
+# base database and the names of the change (eco/eco.mk).
+set eco(base) $::env(ECO_BASE)
 set eco(results) build/eco/layout
 set eco(patch) build/eco/patch/patch.tsv
-# names of the patch's own cells and nets
-set eco(prefix) frag_off_eco_
+
+# names of the patch's own cells and nets, and of the registers that the change adds
+set eco(prefix) $::env(ECO_PREFIX)
+set eco(registers) $::env(ECO_REGISTERS)
 # chain 15 holds the cfg_clk flops alone
 set eco(scan_chains) {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
 set eco(scan_per_chain) 2

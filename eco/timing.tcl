@@ -31,7 +31,7 @@ proc worst {delay corner args} {
   return [expr {$slacks eq {} ? "none" : [format %.1f [tcl::mathfunc::min {*}$slacks]]}]
 }
 
-set patch [get_pins -quiet -of_objects [get_cells -quiet *frag_off*]]
+set patch [get_pins -quiet -of_objects [get_cells -quiet [list $::env(ECO_PREFIX)* $::env(ECO_REGISTERS)]]]
 set through [expr {[llength $patch] > 0 ? [list -through $patch] : {}}]
 foreach corner {ss ff} {
   report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock > $out/${mode}_${corner}_setup.rpt

@@ -119,6 +119,7 @@ module hohoe_ptw
   logic [CONTEXTS*PPN_BITS-1:0] context_base;
   logic [CONTEXTS*2-1:0] context_depth;
   logic [CONTEXTS*2-1:0] context_size;
+  logic [CONTEXTS-1:0] context_frag_off;
   logic invalidate_request;
   logic [CTX_BITS-1:0] invalidate_context;
   logic invalidate_done;
@@ -157,6 +158,7 @@ module hohoe_ptw
     .context_base(context_base),
     .context_depth(context_depth),
     .context_size(context_size),
+    .context_frag_off(context_frag_off),
     .invalidate_request(invalidate_request),
     .invalidate_context(invalidate_context),
     .invalidate_done(invalidate_done)
@@ -741,6 +743,7 @@ module hohoe_ptw
     .walker_marked(walker_marked),
     .mark(mark),
     .mark_ctx(sweep_ctx),
+    .context_frag_off(context_frag_off),
     .step(step),
     .step_table(step_table),
     .step_index(step_index),

@@ -16,6 +16,7 @@ module hohoe_reg_core (
   output logic [447:0] context_base,
   output logic [31:0]  context_depth,
   output logic [31:0]  context_size,
+  output logic [15:0]  context_frag_off,
   output logic         invalidate_request,
   output logic [3:0]   invalidate_context,
   input  logic         invalidate_done
@@ -66,6 +67,7 @@ module hohoe_reg_core (
       read_data[27:0] = context_base[28*selected_context +: 28];
     if (!held_write && config_hit) begin
       read_data[0] = context_enable[selected_context];
+      read_data[1] = context_frag_off[selected_context];
       read_data[5:4] = context_depth[2*selected_context +: 2];
       read_data[9:8] = context_size[2*selected_context +: 2];
     end
@@ -122,6 +124,7 @@ module hohoe_reg_core (
     logic        enable;
     logic [1:0]  depth;
     logic [1:0]  size;
+    logic        frag_off;
 
     assign write_base = start && held_write && base_hit && selected_context == 4'(c);
     assign write_config = start && held_write && config_hit && selected_context == 4'(c);
@@ -142,6 +145,7 @@ module hohoe_reg_core (
         enable <= 1'b0;
         depth <= 2'd0;
         size <= 2'd0;
+        frag_off <= 1'b0;
       end
       else begin
         if (write_base)
@@ -149,6 +153,7 @@ module hohoe_reg_core (
 
         if (write_config) begin
           enable <= held_data[0];
+          frag_off <= held_data[1];
           depth <= held_data[5:4];
           size <= held_data[9:8];
         end
@@ -159,6 +164,7 @@ module hohoe_reg_core (
     assign context_enable[c] = enable;
     assign context_depth[2*c +: 2] = depth;
     assign context_size[2*c +: 2] = size;
+    assign context_frag_off[c] = frag_off;
   end
 
 endmodule

@@ -14,6 +14,7 @@ module hohoe_walk_step
   input  logic [WALKERS-1:0] walker_marked,
   input  logic mark,
   input  logic [CTX_BITS-1:0] mark_ctx,
+  input  logic [2**CTX_BITS-1:0] context_frag_off,
 
   output logic [WALKERS-1:0] step,
   output logic [PPN_BITS-1:0] step_table,
@@ -111,6 +112,7 @@ module hohoe_walk_step
 
   // leaf, fault or bus error: the page takes the VPN below the level's span
   logic [PPN_BITS-1:0] page_ppn;
+  logic [FRAG_BITS-1:0] frag_field;
   logic [FRAG_BITS-1:0] frag_floor;
   logic [FRAG_BITS-1:0] frag_limit;
 
@@ -120,7 +122,9 @@ module hohoe_walk_step
     end
   end
 
-  assign frag_floor = (select_entry.frag > span) ? select_entry.frag : span;
+  // frag_off is read from the register core when the leaf is selected, not taken with the walk
+  assign frag_field = context_frag_off[ctx] ? '0 : select_entry.frag;
+  assign frag_floor = (frag_field > span) ? frag_field : span;
   assign frag_limit = (frag_floor > 5'd27) ? 5'd27 : frag_floor;
 
   always_ff @(posedge clock) begin

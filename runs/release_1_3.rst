@@ -412,6 +412,31 @@ other 224 of each.
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS hohoe_ptw-frag_off: 31 passed; not applicable: antenna, rebuilt, levels
 
+Files of the change
+-------------------
+
+Release 1.4 takes the change into rtl/ and tb/, so these files left the head after 5a815f6, and the ECO
+stages now take the change as parameters (Hohoe-PTW flow, Functional ECO). At ebab460, where release 1.3
+rebuilds byte for byte, they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Parameter
+     - Release 1.3
+   * - ECO_BASE
+     - build/layout/final.odb (release 1.2)
+   * - ECO_PATCHES
+     - eco/frag_off_rtl.patch eco/frag_off_bench.patch
+   * - ECO_DESIGN_JSON
+     - eco/design.json
+   * - ECO_CONFIG, ECO_FROZEN
+     - signoff/hohoe_ptw_frag_off.toml, signoff/hohoe_ptw_frag_off.frozen.toml (goals, [frozen] and the
+       twelve frag_off faults)
+   * - ECO_PREFIX, ECO_REGISTERS
+     - frag_off_eco\_, \*.frag_off$\*
+
 Pending rows
 ------------
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import sys
 
@@ -21,6 +22,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("layout")
     parser.add_argument("output")
+    parser.add_argument("--registers", required=True, help="name pattern of the registers that the change adds")
     arguments = parser.parse_args()
     try:
         removed = names(os.path.join(arguments.layout, "eco_patch.removed"))
@@ -31,24 +33,23 @@ def main():
     except FileNotFoundError as error:
         print(f"eco_frozen: FAIL, {error}")
         return 1
-    registers = [name for name in placed if ".frag_off$" in name]
+    registers = [name for name in placed if fnmatch.fnmatchcase(name, arguments.registers)]
     cones = [name for name in placed if name not in registers]
 
     text = HEADER
-    text += "\n# release 1.2's routed layout, held but for the patch and its repair\n"
+    text += "\n# the base's routed layout, held but for the patch and its repair\n"
     text += "[frozen]\n"
     text += 'start = "$build/layout/final.def"\n'
     text += 'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n'
-    text += ('reason = "release 1.3 is a functional ECO on the routed release 1.2 database: the cells of the old '
-             'cones that no longer drive anything are removed, the new frag_off registers are new sinks of their '
-             'contexts\' clock gates, the cones and the hold cells of the repair are new, and fillers are taken '
-             'out where the new cells go"\n')
+    text += ('reason = "a functional ECO on the base\'s routed database: the cells of the old cones that no longer '
+             'drive anything are removed, the new registers are new sinks of their clock gates, the cones and the '
+             'hold cells of the repair are new, and fillers are taken out where the new cells go"\n')
     # The check refuses a name that matches no change. Added cells are no change of placement or of the
     # clock tree (they count in cells_added), and fillers are not compared, so only these two kinds stand.
     text += "except = [\n"
     text += f"  # {len(removed)} cells of the changed registers' old cones, swept once they drove nothing\n"
     text += toml_list(removed)
-    text += f"  # {len(registers)} new registers, each a new sink of its context's clock gate\n"
+    text += f"  # {len(registers)} new registers, each a new sink of its clock gate\n"
     text += toml_list(registers)
     text += "]\n"
     text += (f"# not listed, since they change no start cell: {len(cones)} cells of the changed registers' cones, "

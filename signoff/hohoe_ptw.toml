@@ -154,3 +154,52 @@ reason = "held stable while done is high, and loaded on the cfg side only once t
 scheme = "qualified"
 from = ["u_reg_port.held_low", "u_reg_port.held_address", "u_reg_port.held_write"]
 reason = "held stable while the request is high, and used on the core side only once the synchronized request is seen"
+
+# one-bit faults of the frag_off logic, each of which the bench must catch
+[[fault]]
+patch = "tests/cases/faults/frag_off_from_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/frag_off_not_written.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/frag_off_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/frag_off_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/frag_off_stuck_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/readback_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/readback_stuck_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/step_context_bit0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/step_context_bit3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/step_ignores_frag_off.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/step_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/step_keeps_field_bit4.patch"
+fails = "bench"

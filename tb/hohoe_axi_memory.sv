@@ -157,6 +157,7 @@ module hohoe_axi_memory #(
         foreach (axi_pending[i])
           if (axi_pending[i].presented) begin
             axi_return_cycles[axi_pending[i].address[39:6]] = cycle;
+            axi_return_times[axi_pending[i].address[39:6]] = $realtime;
             axi_pending.delete(i);
             break;
           end

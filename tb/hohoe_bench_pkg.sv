@@ -120,43 +120,67 @@ package hohoe_bench_pkg;
       return 16'h0104 + 16'(16 * context_id);
     endfunction
 
-    function bit [31:0] config_value(bit enable, int depth, int size);
-      return {22'd0, 2'(size), 2'd0, 2'(depth - 1), 3'd0, enable};
+    function bit [31:0] config_value(bit enable, int depth, int size, bit frag_off = 1'b0);
+      return {22'd0, 2'(size), 2'd0, 2'(depth - 1), 2'd0, frag_off, enable};
     endfunction
 
-    // a register write reaches the model at its request and leaves the old setting at its acknowledge
+    // A register write reaches the model at its request and leaves the old setting at its acknowledge. One that
+    // waits through a core reset is performed when the core leaves it, so the model takes it again from the release.
     task write_base(int context_id, bit [27:0] base);
       int resets;
+      longint released;
       resets = core_reset_count;
+      released = release_cycle;
       shadow_base[context_id] = base;
       begin_config(context_id, shadow_setting(context_id), cycle);
       register_write(base_address(context_id), {4'($urandom), base});
-      if (core_reset_count != resets) begin
+      if (core_reset_count != resets || release_cycle != released) begin
         shadow_base[context_id] = base;
         begin_config(context_id, shadow_setting(context_id), release_cycle);
       end
       end_config(context_id, cycle);
     endtask
 
-    task write_config(int context_id, bit enable, int depth, int size);
+    task write_config(int context_id, bit enable, int depth, int size, bit frag_off = 1'b0);
       bit [31:0] junk;
       int resets;
+      longint released;
       resets = core_reset_count;
-      junk = $urandom & ~32'h0000_0331;
-      shadow_config[context_id] = config_value(enable, depth, size);
+      released = release_cycle;
+      junk = $urandom & ~32'h0000_0333;
+      shadow_config[context_id] = config_value(enable, depth, size, frag_off);
       begin_config(context_id, shadow_setting(context_id), cycle);
-      register_write(config_address(context_id), config_value(enable, depth, size) | junk);
-      if (core_reset_count != resets) begin
-        shadow_config[context_id] = config_value(enable, depth, size);
+      begin_frag_off(context_id, frag_off, cycle);
+      register_write(config_address(context_id), config_value(enable, depth, size, frag_off) | junk);
+      if (core_reset_count != resets || release_cycle != released) begin
+        shadow_config[context_id] = config_value(enable, depth, size, frag_off);
         begin_config(context_id, shadow_setting(context_id), release_cycle);
+        begin_frag_off(context_id, frag_off, release_cycle);
       end
       end_config(context_id, cycle);
+      end_frag_off(context_id, cycle);
     endtask
+
+    function bit frag_off_of(int context_id);
+      return shadow_config[context_id][1];
+    endfunction
 
     task set_enable(int context_id, bit enable);
       context_config_t setting;
       setting = shadow_setting(context_id);
-      write_config(context_id, enable, setting.depth, setting.size);
+      write_config(context_id, enable, setting.depth, setting.size, frag_off_of(context_id));
+    endtask
+
+    task set_frag_off(int context_id, bit frag_off);
+      context_config_t setting;
+      setting = shadow_setting(context_id);
+      write_config(context_id, setting.enable, setting.depth, setting.size, frag_off);
+    endtask
+
+    // the software sequence: the write, then an invalidation that clears what the old value installed
+    task change_frag_off(int context_id, bit frag_off);
+      set_frag_off(context_id, frag_off);
+      invalidate(context_id);
     endtask
 
     task check_context_registers(int context_id);
@@ -165,13 +189,13 @@ package hohoe_bench_pkg;
     endtask
 
     // new root table, base and config
-    task configure(int context_id, int depth, int size, bit enable = 1'b1);
+    task configure(int context_id, int depth, int size, bit enable = 1'b1, bit frag_off = 1'b0);
       context_config_t setting;
       setting = '0;
       setting.depth = 3'(depth);
       setting.size = 2'(size);
       write_base(context_id, allocate_table(table_pages(setting, 0), context_id));
-      write_config(context_id, enable, depth, size);
+      write_config(context_id, enable, depth, size, frag_off);
     endtask
 
     task invalidate(int context_id);
@@ -366,8 +390,29 @@ package hohoe_bench_pkg;
     endtask
 
     function translation_t expected_now(int context_id, bit [35:0] vpn);
-      return translate(shadow_setting(context_id), vpn);
+      return translate(shadow_setting(context_id), vpn, frag_off_of(context_id));
     endfunction
+
+    // Every answer since the log mark to the page must carry the fragment given, and the rest of a walk with that
+    // frag_off. The scoreboard accepts an old frag_off until an invalidation, so runs that know better check here.
+    task expect_fragment(int log_from, int context_id, bit [35:0] vpn, bit frag_off, int fragment, string label);
+      translation_t expected;
+      int count;
+      expected = translate(shadow_setting(context_id), vpn, frag_off);
+      if (expected.status != STATUS_OK || expected.frag != 5'(fragment))
+        fail($sformatf("%s: the model gives %s for context %0d vpn %09h with frag_off %0d, expected fragment %0d",
+                       label, describe(expected), context_id, vpn, frag_off, fragment));
+      count = 0;
+      for (int i = log_from; i < response_log.size(); i++)
+        if (response_log[i].context_id == context_id && response_log[i].vpn == vpn) begin
+          count++;
+          if (response_log[i].result != expected)
+            fail($sformatf("%s: context %0d vpn %09h answered %s, frag_off %0d gives %s", label, context_id, vpn,
+                           describe(response_log[i].result), frag_off, describe(expected)));
+        end
+      if (count == 0)
+        fail($sformatf("%s: context %0d vpn %09h not answered", label, context_id, vpn));
+    endtask
 
     // a cached translation must hit in the hit latency without a read
     task probe_hit(int port, int context_id, bit [35:0] vpn, string label);
@@ -451,9 +496,14 @@ package hohoe_bench_pkg;
 
     // resets, with the requesters and the AXI subordinate reset along with the core
 
-    task assert_core_reset();
-      @(core_edge);
-      #(period_ns * (0.05 + 0.35 * $urandom_range(100) / 100.0));
+    // at a random point of the core cycle, or after the delay given from now
+    task assert_core_reset(real delay_ns = -1.0);
+      if (delay_ns < 0.0) begin
+        @(core_edge);
+        #(period_ns * (0.05 + 0.35 * $urandom_range(100) / 100.0));
+      end else begin
+        #(delay_ns);
+      end
       core_reset_drive = 1'b1;
       assert_cycle = cycle;
       core_phase = CORE_ASSERTED;
@@ -489,9 +539,14 @@ package hohoe_bench_pkg;
       wait_cycles(2);
     endtask
 
-    task assert_cfg_reset();
-      @(cfg_edge);
-      #(1.0 + 3.0 * $urandom_range(100) / 100.0);
+    // at a random point of the cfg cycle, or after the delay given from now
+    task assert_cfg_reset(real delay_ns = -1.0);
+      if (delay_ns < 0.0) begin
+        @(cfg_edge);
+        #(1.0 + 3.0 * $urandom_range(100) / 100.0);
+      end else begin
+        #(delay_ns);
+      end
       cfg_reset_drive = 1'b1;
       cfg_assert_edge = cfg_edges;
       cfg_phase = CORE_ASSERTED;
@@ -612,9 +667,9 @@ package hohoe_bench_pkg;
       traffic_contexts.push_back(context_id);
     endfunction
 
-    task reconfigure_same(int context_id, bit [27:0] base, int depth, int size);
+    task reconfigure_same(int context_id, bit [27:0] base, int depth, int size, bit frag_off = 1'b0);
       write_base(context_id, base);
-      write_config(context_id, 1'b1, depth, size);
+      write_config(context_id, 1'b1, depth, size, frag_off);
     endtask
 
     task finish_run();

@@ -387,6 +387,13 @@ module hohoe_ptw_tb;
     -> cfg_edge;
   end
 
+  // handshake edges at the pins, against which runs time leaf selections and cfg resets
+  always @(posedge reg_req)
+    reg_req_rose = $realtime;
+
+  always @(posedge reg_ack)
+    reg_ack_rose = $realtime;
+
   // the run
 
   hohoe_runs bench;

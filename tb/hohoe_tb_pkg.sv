@@ -98,6 +98,8 @@ package hohoe_tb_pkg;
   bit        register_active;
   bit        register_busy;
   bit        register_abort;
+  realtime   reg_req_rose;
+  realtime   reg_ack_rose;
 
   // through-bus checker results
   int     bus_latency;
@@ -146,6 +148,7 @@ package hohoe_tb_pkg;
   longint        axi_reads_by_context [16];
   longint        axi_request_cycles [$];
   longint        axi_return_cycles [bit [33:0]];
+  realtime       axi_return_times [bit [33:0]];
 
   function automatic void axi_defaults();
     axi_pending.delete();

@@ -10,34 +10,46 @@ ASAP7 for core_clk at 850 MHz at the SS corner, and is hardened as one level, `h
 
 ![routed layout of release 1.3, the patch's cells marked](doc/images/hohoe_ptw_frag_off.png)
 
-This README describes **release 1.3** of `hohoe_ptw`. Its layout and sign-off figures come from commit
-1615110, and the whole `make signoff` of commit ebab460 from an empty clone gave the same layouts and
-recorded figures. Release 1.3 adds one register field, frag_off in bit 1 of CTX_CONFIG, with which software makes
-the walker take the fragment field of a context's leaves as 0 (the specification, revision 1.3). It is
-made as a functional ECO on the routed database of release 1.2 (commit 9a51eab): the changed logic is
-patched into the block, placed and routed incrementally with every other cell, wire, pin and clock sink
-held, and the whole block is repaired and signed off again (Release 1.3, runs/release_1_3.rst). The RTL of
-release 1.2 stays frozen, and the change is a patch in eco/ that make applies to a copy, so both designs
-build from one checkout. The picture marks the 213 cells that the change added.
+Release 1.4 is in progress. The head carries frag_off in rtl/ and tb/ (commit "Roll frag_off into the
+RTL and the bench"), so the base design is release 1.3's changed design and the RTL is frozen again at
+revision 1.3 of the specification. No layout of the head has been signed off yet, so the picture and
+every figure below are those of **release 1.3**, whose layout and sign-off figures come from commit
+1615110; the whole `make signoff` of commit ebab460 from an empty clone gave the same layouts and
+recorded figures. Release 1.3 added frag_off in bit 1 of CTX_CONFIG, with which software makes the walker
+take the fragment field of a context's leaves as 0 (the specification, revision 1.3), as a functional
+ECO on the routed database of release 1.2: the changed logic was patched into the block, placed and
+routed incrementally with every other cell, wire, pin and clock sink held, and the whole block was
+repaired and signed off again (Release 1.3, runs/release_1_3.rst). The picture marks the 213 cells that
+the change added.
 
-The sign-off command gave **SIGNOFF PASS** on the changed block (signoff/hohoe_ptw_frag_off.toml, 30
-checks), with its frozen check against release 1.2's final layout, equivalence with the changed RTL's
-netlist, the frag_off bench, its eleven planted faults and the mutants, and its release bars passed on the
-same files (31 checks, record 18 of 18). One `make signoff` from an empty clone of commit ebab460
-rebuilt release 1.2 byte for byte (final.def sha256 a73dc71d), gave SIGNOFF PASS on it (28 checks), wrote
-the changed block byte for byte as signed off (final.def sha256 f8c46c2e) and gave SIGNOFF PASS on it (30
-checks), and every own check and failing case passed on both layouts except the two RC checks below
-(Release 1.3, The whole sign-off from an empty clone). The block is **not signed off as a whole**: the
-layer table's M7 capacitance is -5.1% on the changed layout against the 5% allowed (`rc_layers` in
-signoff/pending), and global-route slack against extracted slack, measured on release 1.2's layout stages, which the ECO does not rerun, still misses on 1 of 200 endpoints
-(`rc_correlation`). The sign-off command's DRC draw cannot reach every window (`drc_windows`, a fault of
-the command); the project's own runs of the deck on the other windows and of the latch-up rule over the
-whole die stand in for it. Commits after ebab460 build no layout. They add frag_off bench cases (a write cut
-by a cfg reset, directory leaves at spans 18 and 27, leaves judged against a crossing write's edges, writes
-across a core reset, marked walks, a disable), a twelfth planted fault and a fix of the reference model,
-and correct two sentences of the interface specification on register accesses at a reset. The sign-off
-command's bench, coverage, mutants and faults checks pass with them (frag_off bench after release 1.3,
-runs/frag_off_bench.rst), but they were not part of the whole sign-off.
+The sign-off command gave **SIGNOFF PASS** on release 1.3's changed block (30 checks), with its frozen
+check against release 1.2's final layout, equivalence with the changed RTL's netlist, the frag_off bench,
+its eleven planted faults and the mutants, and its release bars passed on the same files (31 checks,
+record 18 of 18). One `make signoff` from an empty clone of commit ebab460 rebuilt release 1.2 byte for
+byte (final.def sha256 a73dc71d), gave SIGNOFF PASS on it (28 checks), wrote the changed block byte for
+byte as signed off (final.def sha256 f8c46c2e) and gave SIGNOFF PASS on it (30 checks), and every own
+check and failing case passed on both layouts except the two RC checks below (Release 1.3, The whole
+sign-off from an empty clone). The block is **not signed off as a whole**: the layer table's M7
+capacitance is -5.1% on the changed layout against the 5% allowed (`rc_layers` in signoff/pending), and
+global-route slack against extracted slack, measured on release 1.2's layout stages, still misses on 1 of
+200 endpoints (`rc_correlation`). The sign-off command's DRC draw cannot reach every window
+(`drc_windows`, a fault of the command); the project's own runs of the deck on the other windows and of
+the latch-up rule over the whole die stand in for it.
+
+## Releases
+
+Each release's layout rebuilds byte for byte from its own commit with `make signoff`, and its verdict is
+the one recorded in its run record. The testbench is locked at the files of the current release, so a
+sign-off run of an earlier release at its own commit today compares those locked files with its older
+bench and fails the lock check; its recorded verdict stands.
+
+| release | commit | layout | recorded verdict | record |
+|---|---|---|---|---|
+| 1.0 | f1917fb | first release, closure build 5 (final.def sha256 ffd32468) | SIGNOFF PASS, 28 checks; own checks pass but rc-check (10 of 200 endpoints) | runs/release_1_0.rst |
+| 1.1 | d4e07cc | release 1.0's, byte for byte | SIGNOFF PASS, 28 checks; release bars 29 checks; own checks pass but rc-check | runs/release_1_1.rst |
+| 1.2 | 9a51eab | new layout of the same RTL (final.def a73dc71d) | SIGNOFF PASS, 28 checks; release bars 29 checks; own checks pass but rc-check and rc-layers-final | runs/release_1_2.rst |
+| 1.3 | ebab460 | release 1.2's with the frag_off ECO (final.def f8c46c2e) | SIGNOFF PASS on release 1.2 (28 checks) and on the changed block (30 checks); release bars 31 checks; own checks pass but the RC checks | runs/release_1_3.rst |
+| 1.4 | in progress | frag_off in the RTL, laid out again | not yet run | |
 
 ## Targets and results
 
@@ -153,10 +165,10 @@ Test command: `make ci`
 
 | command | does |
 |---|---|
-| `make ci` | what CI runs: lock, design, bench, mutant and coverage checks of the sign-off command, the changed design's bench, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and the floorplan check with its failing case |
+| `make ci` | what CI runs: lock, design, bench, mutant, coverage and planted-fault checks of the sign-off command, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and the floorplan check with its failing case |
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make global_route`, `make detail_route`, `make eco`, `make finish` | flow stages; each is redone when its inputs' content changes, and `make` alone builds to GDS |
 | `make picture`, `make final-picture`, `make congestion` | layout pictures and the global-route congestion map |
-| `make signoff` | rebuilds every stage, runs the whole sign-off command, then the project's own checks with their failing cases, then `make eco-signoff`; it fails unless both verdicts are SIGNOFF PASS and every own check passes |
+| `make signoff` | rebuilds every stage, runs the whole sign-off command, then the project's own checks with their failing cases; it fails unless the verdict is SIGNOFF PASS and every own check passes |
 | `make views`, `make views-check`, `make views-check-bad` | the hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC for each mode) in build/views/, and their check against the final DEF and the constraints |
 | `make views-timing`, `make views-timing-bad` | the timing models against flat timing of the netlist and SPEF at every port and corner |
 | `make checks`, `make checks-bad` | scan shift simulation, four-state simulation, Vt mix and outline on the final layout, and their failing cases |
@@ -170,10 +182,7 @@ Test command: `make ci`
 | `make drc-latchup`, `make drc-latchup-bad`, `make drc-latchup-deck` | ACTIVE.LUP.1 alone over the whole die, its failing case, and its comparison with the deck on one window |
 | `make drc-windows`, `make drc-windows-rest`, `make drc-unjudged-rules` | further draws of the sign-off command's DRC check, seed after seed, the windows that they covered, the deck on the windows that none drew, and the rules that the draws left unjudged (scripts/drc_unjudged_rules.txt) |
 | `make unit-areas` | unit areas of the synthesized netlist, which set the band heights (flow/unit_areas.csv) |
-| `make eco-src`, `make eco-synth`, `make eco-cones` | the frag_off change applied to a copy of the sources in build/eco/src, its synthesis, and the patch of cones found from the two netlists |
-| `make eco-layout`, `make eco-picture`, `make eco-timing` | the ECO stages on release 1.2's final database to the changed block's GDS in build/eco/layout, with the check of the committed frozen exceptions; its picture with the patch marked; both layouts timed in both modes |
-| `make eco-views` | the changed block's hand-off views in build/eco/views, checked against its DEF and constraints and its flat timing |
-| `make eco-signoff`, `make eco-checks`, `make eco-release` | the sign-off command on the changed block (signoff/hohoe_ptw_frag_off.toml), then the own checks of a final layout on it; those checks alone; the release bars on it |
+| `make eco-src`, `make eco-synth`, `make eco-cones`, `make eco-layout`, `make eco-signoff` | a change of function after layout, patched into a routed database (Hohoe-PTW flow, Functional ECO); the change and its sign-off configuration are parameters, and release 1.4 runs none of these |
 | `make bench`, `make equiv`, `make model` | the testbench's runs through the sign-off command, equivalence of the last netlist with the RTL, the protocol models (outside CI) |
 
 Tools the project needs: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed
@@ -195,8 +204,8 @@ clean checkout builds into a plain `build/` folder.
 | constraints/ | SDC by mode |
 | flow/ | technology set-up generator, RC, length and margin tables, one Tcl script per layout stage, the view scripts |
 | tools/ | the make include, synthesis scripts, repair hook and equivalence jobs of the tools in use |
-| eco/ | the release 1.3 change: RTL and bench patches, planted faults, the changed design's JSON, and the ECO stages with their make include |
+| eco/ | the ECO stages for a change of function after layout, with their make include |
 | scripts/ | the project's own checks and the generators of the RC, length and margin tables |
-| signoff/ | sign-off configurations of release 1.2 and of the changed block, with its generated frozen exceptions, locked limits and the pending list |
+| signoff/ | the sign-off configuration with its planted faults (tests/cases/faults), locked limits and the pending list |
 | doc/ | specification, interface, plan review, integration, flow reference |
 | runs/ | run table, run records and the sign-off record (runs/signoff.csv) |
