@@ -12,7 +12,7 @@ ASAP7 for core_clk at 850 MHz at the SS corner, and is hardened as one level, `h
 
 Release 1.4 is in progress. The head carries frag_off in rtl/ and tb/ (commit "Roll frag_off into the
 RTL and the bench"), so the base design is release 1.3's changed design and the RTL is frozen again at
-revision 1.3 of the specification. No layout of the head has been signed off yet, so the picture and
+revision 1.3 of the specification. Of this release only the roll-in and its function checks have been run (bench 16 of 16, coverage, mutants and the twelve frag_off faults; Release 1.4, runs/release_1_4.rst). The hold delay for each input port, the spare cells, the layer table's second attempt, the judgements on three builds and the whole sign-off from an empty clone are open. No layout of the head has been signed off yet, so the picture and
 every figure below are those of **release 1.3**, whose layout and sign-off figures come from commit
 1615110; the whole `make signoff` of commit ebab460 from an empty clone gave the same layouts and
 recorded figures. Release 1.3 added frag_off in bit 1 of CTX_CONFIG, with which software makes the walker
