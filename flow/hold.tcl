@@ -1,37 +1,5 @@
 # hold delay at input ports, and hold top-ups on the branch of the short path
 
-# add_hold_uncertainty EXTRA sets the hold uncertainty of every clock to the value that the constraints gave
-# it plus EXTRA ps. The constraints' values are read back once, before the first change.
-proc add_hold_uncertainty {extra} {
-  global hold_uncertainty_base
-  if {![info exists hold_uncertainty_base]} {
-    set file [file join [pwd] build hold_uncertainty_[pid].sdc]
-    write_sdc -no_timestamp $file
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    file delete $file
-    set hold_uncertainty_base {}
-    foreach line [split $text \n] {
-      if {[regexp {^set_clock_uncertainty\s+-hold\s+(\S+)\s+(.*)$} $line -> value objects]} {
-        foreach clock [all_clocks] {
-          set name [get_full_name $clock]
-          if {[regexp "\\m$name\\M" $objects]} {
-            dict set hold_uncertainty_base $name $value
-          }
-        }
-      }
-    }
-  }
-  foreach clock [all_clocks] {
-    set name [get_full_name $clock]
-    if {![dict exists $hold_uncertainty_base $name]} {
-      error "no hold uncertainty on $name in the constraints"
-    }
-    set_clock_uncertainty -hold [expr {[dict get $hold_uncertainty_base $name] + $extra}] $clock
-  }
-}
-
 # Each delay cell's delay at ff and its cost in setup slack at ss are taken from what its insertions gave,
 # starting from rough guesses in the order of the set-up's list, so the smallest cell that covers a need
 # is chosen, and a larger one only where the path has the setup slack to pay for it.
@@ -94,10 +62,13 @@ proc worst_setup_from {port} {
   return [expr {$paths eq {} ? {} : [get_property [lindex $paths 0] slack]}]
 }
 
-# pad_input_ports CLASSES ALLOWANCES TARGET ROOM puts delay cells on each input port's own net, between
-# the port and its port buffer, until the port's worst hold slack at ff reaches TARGET with the class's
-# allowance added to the hold uncertainty. A port keeps ROOM ps of setup slack at ss after each cell.
-proc pad_input_ports {classes allowances target room {limit 6}} {
+# pad_input_ports CLASSES ALLOWANCES PORTS TARGET ROOM puts delay cells on each input port's own net, between
+# the port and its port buffer, until the port's worst hold slack at ff reaches TARGET plus the port's own
+# allowance from PORTS, or its class's from ALLOWANCES where it has none. A port keeps ROOM ps of setup
+# slack at ss after each cell.
+# The allowance goes into the port's target and not into the hold uncertainty, because a new uncertainty
+# for each port would send the timer over every path again.
+proc pad_input_ports {classes allowances ports target room {limit 6}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set added 0
@@ -106,10 +77,10 @@ proc pad_input_ports {classes allowances target room {limit 6}} {
     if {![dict exists $allowances $class]} {
       error "no hold allowance for the $class ports"
     }
-    add_hold_uncertainty [dict get $allowances $class]
     set padded 0
     set cells 0
     set short 0
+    set fallback 0
     foreach port [get_ports -quiet $pattern -filter "direction == input"] {
       set name [get_full_name $port]
       set bterm [$block findBTerm $name]
@@ -117,12 +88,21 @@ proc pad_input_ports {classes allowances target room {limit 6}} {
         continue
       }
       set slack [worst_hold_from $port]
-      if {$slack eq {} || $slack >= $target} {
+      if {$slack eq {}} {
+        continue
+      }
+      if {[dict exists $ports $name]} {
+        set port_target [expr {$target + [dict get $ports $name]}]
+      } else {
+        set port_target [expr {$target + [dict get $allowances $class]}]
+        incr fallback
+      }
+      if {$slack >= $port_target} {
         continue
       }
       set setup [worst_setup_from $port]
-      for {set step 0} {$step < $limit && $slack < $target} {incr step} {
-        set cell [hold_cell_for [expr {$target - $slack}] $setup $room]
+      for {set step 0} {$step < $limit && $slack < $port_target} {incr step} {
+        set cell [hold_cell_for [expr {$port_target - $slack}] $setup $room]
         if {$setup eq {} || $cell eq {}} {
           break
         }
@@ -146,13 +126,12 @@ proc pad_input_ports {classes allowances target room {limit 6}} {
         hold_cell_seen $cell [expr {$slack - $before}] [expr {$before_setup - $setup}]
       }
       incr padded
-      if {$slack < $target} {
+      if {$slack < $port_target} {
         incr short
       }
     }
-    lappend report [format "%s %d ports, %d cells, %d short" $class $padded $cells $short]
+    lappend report [format "%s %d ports, %d cells, %d short, %d on the class allowance" $class $padded $cells $short $fallback]
   }
-  add_hold_uncertainty 0
   puts "hold at ports: [join $report {; }]"
   puts "hold at ports: [hold_cells_seen]"
   return $added

@@ -90,9 +90,9 @@ set scan(enable_trunk_buffer) BUFx8_ASAP7_75t_R
 # placement
 set place(density_headroom) 0.10
 set place(wns_limit) -59
-# Each input port gets its hold delay at placement, on its own net beside its port buffer, timed at ff with
-# its class's allowance (flow/hold_allowance.tcl) added to the hold uncertainty. It is aimed at the ECO
-# stage's margin for ports, and a port keeps this much setup slack at ss on its own paths.
+# Each input port gets its hold delay at placement, on its own net beside its port buffer, timed at ff and
+# aimed at the ECO stage's margin for ports plus the port's own allowance (flow/hold_allowance.tcl). A port
+# keeps this much setup slack at ss on its own paths.
 set place(hold_target) 15
 set place(hold_setup_room) 20
 set place(corner) ss

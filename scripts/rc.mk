@@ -150,8 +150,9 @@ stage-margins: rc-clock-gates
 	    --gates $(RC_DIR)/final/clock_gates.tsv $(foreach file,$(GATE_POOL),--gates $(file)) \
 	    $(foreach build,$(MARGIN_POOL),--pool "$(build)") --output $(STAGE_MARGINS)
 
-# hold allowance of each input port class, from the final layout
-# Placement pads each input port on its own net with this allowance added to the hold uncertainty.
+# hold allowance of each input port, from its own capture registers on the final layout
+# Placement pads each input port on its own net to the hold target plus this allowance. The classes name
+# the ports in placement's report and give the allowance of a port that has none of its own.
 HOLD_ALLOWANCE ?= flow/hold_allowance.tcl
 HOLD_CLASSES ?= l1=l1_* axi=axi_* bus=bus_in* register=reg_* scan=scan_in*
 $(LAYOUT)/place.inputs: $(HOLD_ALLOWANCE)
