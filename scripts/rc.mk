@@ -164,6 +164,47 @@ hold-allowance: rc-extract-final
 	$(PYTHON_EXE) scripts/port_hold.py $(RC_DIR)/final/port_hold.tsv $(foreach class,$(HOLD_CLASSES),--class '$(class)') \
 	    --run "$(notdir $(MARGIN_ROUTED)) of $(RC_RUN)" --output $(HOLD_ALLOWANCE)
 
+# hold slack of every input port at ss, tt and ff in both modes, on the extracted final layout
+# ss and ff are timed in one session, as the layout stages time them, since the reference register of the
+# input delays depends on the corners of the session. tt gets a session of its own.
+PORT_SLACK_DIR ?= $(RC_DIR)/final/port_slack
+PORT_MARGIN = $(shell sed -n 's/^set eco(port_hold_margin) \([0-9.]*\)$$/\1/p' flow/settings.tcl)
+PORT_BAND ?= 10
+
+# port_slack DATABASE FOLDER MODES: one session a mode and corner set, then the table and the verdict
+define port_slack
+	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
+	@test -f $(1) || { echo "port_slack: no $(1)"; exit 1; }
+	@test -n "$(PORT_MARGIN)" || { echo "port_slack: no eco(port_hold_margin) in flow/settings.tcl"; exit 1; }
+	@mkdir -p $(2)
+	@for mode in $(3); do for corners in "ss ff" tt; do \
+	    part=$${mode}_$$(echo $$corners | tr ' ' _); \
+	    PORT_DB=$(1) PORT_SPEF=$(RC_DIR)/final/routed.spef PORT_SDC=constraints/$$mode.sdc PORT_MODE=$$mode \
+	        PORT_CORNERS="$$corners" PORT_OUT=$(2)/$$part.tsv $(PNR) scripts/port_slack.tcl > $(2)/$$part.log 2>&1 || \
+	        { tail -5 $(2)/$$part.log; exit 1; }; \
+	    grep '^port_slack:' $(2)/$$part.log; done; done
+	$(PYTHON_EXE) scripts/port_slack.py $(foreach mode,$(3),$(2)/$(mode)_ss_ff.tsv $(2)/$(mode)_tt.tsv) \
+	    $(foreach class,$(HOLD_CLASSES),--class '$(class)') --modes '$(strip $(3))' \
+	    --margin $(PORT_MARGIN) --band $(PORT_BAND) --output $(2)/ports.tsv
+endef
+
+.PHONY: port-slack port-slack-bad
+port-slack: rc-extract-final
+	$(call port_slack,$(MARGIN_ROUTED),$(PORT_SLACK_DIR),func shift)
+
+# the final layout without its delay cells on the port nets must fail, in functional mode
+bad_port_slack = ^port_slack: FAIL, [0-9]+ ports below their [0-9.]+ ps margin
+port-slack-bad: rc-extract-final
+	@mkdir -p $(CHECKS_BAD)
+	PORT_DB=$(MARGIN_ROUTED) PORT_OUT=$(CHECKS_BAD)/port_delays_removed.odb $(PNR) tests/cases/port_delays_removed.tcl \
+	    > $(CHECKS_BAD)/port_delays_removed.log 2>&1 || { tail -5 $(CHECKS_BAD)/port_delays_removed.log; exit 1; }
+	@grep '^port_delays_removed:' $(CHECKS_BAD)/port_delays_removed.log
+	$(call expect_failure,port_slack,$(MAKE) --no-print-directory port-slack-bad-run)
+
+.PHONY: port-slack-bad-run
+port-slack-bad-run:
+	$(call port_slack,$(CHECKS_BAD)/port_delays_removed.odb,$(CHECKS_BAD)/port_slack,func)
+
 # the worst setup paths at ss on the extracted final layout, with the delay cells on each
 .PHONY: worst-paths
 worst-paths: rc-extract-final
