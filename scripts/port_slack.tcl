@@ -68,6 +68,36 @@ foreach port [get_ports -filter "direction == input"] {
 }
 close $output
 puts "port_slack: $rows port and corner pairs in $mode mode at [join $corners {, }]"
+
+# worst setup path from each class of input port at ss, with the delay cells on it
+if {"ss" in $corners && [info exists ::env(PORT_CLASSES)]} {
+  foreach class $::env(PORT_CLASSES) {
+    lassign [split $class =] name pattern
+    set paths [find_timing_paths -from [get_ports $pattern -filter "direction == input"] -path_delay max -corner ss \
+      -group_path_count 1]
+    if {$paths eq {}} {
+      puts "port_slack: $mode, worst setup at ss from the $name ports: no path"
+      continue
+    }
+    set path [lindex $paths 0]
+    set delays {}
+    set previous {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+        set cell [get_property $pin instance]
+        if {[string match HB* [get_property $cell ref_name]] && $previous ne {}} {
+          lappend delays [format "%s %s %.1f" [get_full_name $cell] [get_property $cell ref_name] [expr {$arrival - $previous}]]
+        }
+      }
+      set previous $arrival
+    }
+    puts [format "port_slack: %s, worst setup at ss from the %s ports: %+.1f ps, %s to %s%s" $mode $name \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+      [expr {$delays eq {} ? "" : ", [join $delays {; }]"}]]
+  }
+}
 if {$rows == 0} {
   error "port_slack: no hold path from an input port"
 }

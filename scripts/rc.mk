@@ -171,7 +171,7 @@ PORT_SLACK_DIR ?= $(RC_DIR)/final/port_slack
 PORT_MARGIN = $(shell sed -n 's/^set eco(port_hold_margin) \([0-9.]*\)$$/\1/p' flow/settings.tcl)
 PORT_BAND ?= 10
 
-# port_slack DATABASE FOLDER MODES: one session a mode and corner set, then the table and the verdict
+# port_slack DATABASE FOLDER MODES SPEF: one session a mode and corner set, then the table and the verdict
 define port_slack
 	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
 	@test -f $(1) || { echo "port_slack: no $(1)"; exit 1; }
@@ -179,7 +179,7 @@ define port_slack
 	@mkdir -p $(2)
 	@for mode in $(3); do for corners in "ss ff" tt; do \
 	    part=$${mode}_$$(echo $$corners | tr ' ' _); \
-	    PORT_DB=$(1) PORT_SPEF=$(RC_DIR)/final/routed.spef PORT_SDC=constraints/$$mode.sdc PORT_MODE=$$mode \
+	    PORT_DB=$(1) PORT_SPEF=$(4) PORT_SDC=constraints/$$mode.sdc PORT_MODE=$$mode PORT_CLASSES="$(HOLD_CLASSES)" \
 	        PORT_CORNERS="$$corners" PORT_OUT=$(2)/$$part.tsv $(PNR) scripts/port_slack.tcl > $(2)/$$part.log 2>&1 || \
 	        { tail -5 $(2)/$$part.log; exit 1; }; \
 	    grep '^port_slack:' $(2)/$$part.log; done; done
@@ -190,7 +190,7 @@ endef
 
 .PHONY: port-slack port-slack-bad
 port-slack: rc-extract-final
-	$(call port_slack,$(MARGIN_ROUTED),$(PORT_SLACK_DIR),func shift)
+	$(call port_slack,$(MARGIN_ROUTED),$(PORT_SLACK_DIR),func shift,$(RC_DIR)/final/routed.spef)
 
 # the final layout without its delay cells on the port nets must fail, in functional mode
 bad_port_slack = ^port_slack: FAIL, [0-9]+ ports below their [0-9.]+ ps margin
@@ -203,7 +203,7 @@ port-slack-bad: rc-extract-final
 
 .PHONY: port-slack-bad-run
 port-slack-bad-run:
-	$(call port_slack,$(CHECKS_BAD)/port_delays_removed.odb,$(CHECKS_BAD)/port_slack,func)
+	$(call port_slack,$(CHECKS_BAD)/port_delays_removed.odb,$(CHECKS_BAD)/port_slack,func,$(RC_DIR)/final/routed.spef)
 
 # the worst setup paths at ss on the extracted final layout, with the delay cells on each
 .PHONY: worst-paths
