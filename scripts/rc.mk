@@ -153,7 +153,10 @@ stage-margins: rc-clock-gates
 # hold allowance of each input port, from its own capture registers on the final layout
 # Placement pads each input port on its own net to the hold target plus this allowance. The classes name
 # the ports in placement's report and give the allowance of a port that has none of its own.
+# HOLD_POOL names the port_hold.tsv of earlier builds as NAME=FILE, and each port takes its largest
+# allowance over them and this build.
 HOLD_ALLOWANCE ?= flow/hold_allowance.tcl
+HOLD_POOL ?=
 HOLD_CLASSES ?= l1=l1_* axi=axi_* bus=bus_in* register=reg_* scan=scan_in*
 $(LAYOUT)/place.inputs: $(HOLD_ALLOWANCE)
 .PHONY: hold-allowance
@@ -162,7 +165,7 @@ hold-allowance: rc-extract-final
 	    $(PNR) scripts/port_hold.tcl > $(RC_DIR)/final/port_hold.log 2>&1 || { tail -5 $(RC_DIR)/final/port_hold.log; exit 1; }
 	@grep '^port_hold:' $(RC_DIR)/final/port_hold.log
 	$(PYTHON_EXE) scripts/port_hold.py $(RC_DIR)/final/port_hold.tsv $(foreach class,$(HOLD_CLASSES),--class '$(class)') \
-	    --run "$(notdir $(MARGIN_ROUTED)) of $(RC_RUN)" --output $(HOLD_ALLOWANCE)
+	    $(foreach build,$(HOLD_POOL),--pool '$(build)') --run "$(notdir $(MARGIN_ROUTED)) of $(RC_RUN)" --output $(HOLD_ALLOWANCE)
 
 # hold slack of every input port at ss, tt and ff in both modes, on the extracted final layout
 # ss and ff are timed in one session, as the layout stages time them, since the reference register of the
