@@ -130,7 +130,8 @@ proc pad_input_ports {classes allowances ports target room {limit 6}} {
         incr short
       }
     }
-    lappend report [format "%s %d ports, %d cells, %d short, %d on the class allowance" $class $padded $cells $short $fallback]
+    lappend report [format "%s %d ports, %d cells, %d short, %d without an allowance of their own" $class $padded \
+      $cells $short $fallback]
   }
   puts "hold at ports: [join $report {; }]"
   puts "hold at ports: [hold_cells_seen]"
