@@ -62,13 +62,32 @@ proc worst_setup_from {port} {
   return [expr {$paths eq {} ? {} : [get_property [lindex $paths 0] slack]}]
 }
 
-# pad_input_ports CLASSES ALLOWANCES PORTS TARGET ROOM puts delay cells on each input port's own net, between
-# the port and its port buffer, until the port's worst hold slack at ff reaches TARGET plus the port's own
-# allowance from PORTS, or its class's from ALLOWANCES where it has none. A port keeps ROOM ps of setup
-# slack at ss after each cell.
-# The allowance goes into the port's target and not into the hold uncertainty, because a new uncertainty
+# worst hold slack at ff from a port less the allowance of each path's register, the port's own where the
+# register has none
+proc hold_beyond_allowance {port allowance registers} {
+  if {$registers eq {}} {
+    set slack [worst_hold_from $port]
+    return [expr {$slack eq {} ? {} : $slack - $allowance}]
+  }
+  set worst {}
+  foreach path [find_timing_paths -from $port -path_delay min -corner ff -group_path_count 1000 -endpoint_path_count 1] {
+    set end [get_full_name [get_property $path endpoint]]
+    set own [expr {[dict exists $registers $end] ? [dict get $registers $end] : $allowance}]
+    set slack [expr {[get_property $path slack] - $own}]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# pad_input_ports CLASSES ALLOWANCES PORTS REGISTERS TARGET ROOM puts delay cells on each input port's own
+# net, between the port and its port buffer, until the port's worst hold slack at ff less its allowance
+# reaches TARGET. The allowance is the register's own from REGISTERS, else the port's from PORTS, else its
+# class's from ALLOWANCES. A port keeps ROOM ps of setup slack at ss after each cell.
+# The allowance is taken off the slack and not put into the hold uncertainty, because a new uncertainty
 # for each port would send the timer over every path again.
-proc pad_input_ports {classes allowances ports target room {limit 6}} {
+proc pad_input_ports {classes allowances ports registers target room {limit 6}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set added 0
@@ -84,25 +103,23 @@ proc pad_input_ports {classes allowances ports target room {limit 6}} {
     foreach port [get_ports -quiet $pattern -filter "direction == input"] {
       set name [get_full_name $port]
       set bterm [$block findBTerm $name]
-      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        continue
-      }
-      set slack [worst_hold_from $port]
-      if {$slack eq {}} {
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [worst_hold_from $port] eq {}} {
         continue
       }
       if {[dict exists $ports $name]} {
-        set port_target [expr {$target + [dict get $ports $name]}]
+        set allowance [dict get $ports $name]
       } else {
-        set port_target [expr {$target + [dict get $allowances $class]}]
+        set allowance [dict get $allowances $class]
         incr fallback
       }
-      if {$slack >= $port_target} {
+      set own [expr {[dict exists $registers $name] ? [dict get $registers $name] : {}}]
+      set slack [hold_beyond_allowance $port $allowance $own]
+      if {$slack >= $target} {
         continue
       }
       set setup [worst_setup_from $port]
-      for {set step 0} {$step < $limit && $slack < $port_target} {incr step} {
-        set cell [hold_cell_for [expr {$port_target - $slack}] $setup $room]
+      for {set step 0} {$step < $limit && $slack < $target} {incr step} {
+        set cell [hold_cell_for [expr {$target - $slack}] $setup $room]
         if {$setup eq {} || $cell eq {}} {
           break
         }
@@ -121,12 +138,12 @@ proc pad_input_ports {classes allowances ports target room {limit 6}} {
         incr cells
         set before $slack
         set before_setup $setup
-        set slack [worst_hold_from $port]
+        set slack [hold_beyond_allowance $port $allowance $own]
         set setup [worst_setup_from $port]
         hold_cell_seen $cell [expr {$slack - $before}] [expr {$before_setup - $setup}]
       }
       incr padded
-      if {$slack < $port_target} {
+      if {$slack < $target} {
         incr short
       }
     }

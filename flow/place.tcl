@@ -103,7 +103,7 @@ source flow/hold.tcl
 source flow/hold_allowance.tcl
 estimate_parasitics -placement
 set port_delays [pad_input_ports [array get hold_ports] [array get hold_allowance] $hold_port_allowance \
-  $place(hold_target) $place(hold_setup_room)]
+  $hold_register_allowance $place(hold_target) $place(hold_setup_room)]
 puts "placement: $port_delays hold delay cells at input ports"
 
 source flow/structures.tcl
