@@ -184,15 +184,32 @@ when either has fallen.
 Each input port then gets its hold delay on its own net, between the port and its port buffer, so that
 no delay for the hold of one input lands on logic that another input's setup path shares (flow/hold.tcl).
 The port registers see the built tree later than the reference register of the input delays, which
-placement's ideal clock cannot show. Each class of input port (L1, AXI, through-bus, register port and
-scan) therefore has a hold allowance, the latest capture clock arrival less the reference register's
-arrival with the derates, measured at FF on the extracted final layout (flow/hold_allowance.tcl,
-``make hold-allowance``). With the allowance added to the hold uncertainty, delay cells go on the port's
-net, beside its port buffer, until the port's worst hold slack at FF reaches the 15 ps margin that the ECO
-stage keeps for ports (``place(hold_target)``). Each cell is the smallest that covers what is missing, by
-the delay and setup cost that earlier insertions showed, and a port keeps 20 ps of setup slack at SS
-after each cell (``place(hold_setup_room)``). The later stages then top up only the ends that still miss
-their margin.
+placement's ideal clock cannot show. Each input port therefore has a hold allowance of its own, the
+latest clock arrival at its own capture registers less the reference register's arrival, with the
+derates, measured at FF on the extracted final layout (flow/hold_allowance.tcl, ``make hold-allowance``).
+A capture register whose allowance is 2 ps or more below its port's keeps its own, because the delay on
+the port's net serves every register behind it and the short path can end at an early one (the valid
+input of each L1 port reaches 51 registers, and its short path ends at head_valid). A port without a hold
+path on the measured layouts takes the largest allowance of its class (L1, AXI, through-bus, register
+port or scan). Delay cells go on the port's net, beside its port buffer, until the port's worst hold
+slack at FF, less the allowance of each path's register, reaches the 15 ps margin that the ECO stage
+keeps for ports (``place(hold_target)``). The allowance is taken off the slack and the clock's hold
+uncertainty is left alone, because a change of uncertainty for each of some 1,150 ports would send the
+timer over every path each time. Each cell is the smallest that covers what is missing, by the delay and
+setup cost that earlier insertions showed, and a port keeps 20 ps of setup slack at SS after each cell
+(``place(hold_setup_room)``). The later stages then top up only the ends that still miss their margin.
+
+The reference register's early arrival at FF moves by several picoseconds from build to build with the
+tree, so each allowance is the mean over the layouts named in ``HOLD_POOL``. The largest over them would
+grow with every layout taken in and pad most ports past their spread. Ports whose spread on the new
+layout exceeds the mean are topped up after the clock tree, at each end they reach. The smallest delay
+cell (HB1xp67) gives about 12 ps at FF, so a padded port can end that much past its margin even where its
+allowance is exact.
+
+``make port-slack`` reports the hold slack of every input port at SS, TT and FF in both modes on the
+extracted final layout, with the worst setup path from each class at SS, and fails when a port is below
+its 15 ps margin. SS and FF are timed in one session as the layout stages time them, because the
+reference register depends on the corners of the session, and TT in a session of its own.
 
 Repair follows on placement estimates. Placement repairs slew and capacitance, and setup on the whole
 design when setup is negative, then legalizes. The stage fails when a supply pin is open or an endpoint

@@ -153,7 +153,7 @@ stage-margins: rc-clock-gates
 # hold allowance of each input port, from its own capture registers on the final layout
 # Placement pads each input port on its own net to the hold target plus this allowance. The classes name
 # the ports in placement's report and give the allowance of a port that has none of its own.
-# HOLD_POOL names the port_hold.tsv of earlier builds as NAME=FILE, and each port takes its largest
+# HOLD_POOL names the port_hold.tsv of earlier builds as NAME=FILE, and each port takes the mean of its
 # allowance over them and this build.
 HOLD_ALLOWANCE ?= flow/hold_allowance.tcl
 HOLD_POOL ?=
