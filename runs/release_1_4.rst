@@ -40,6 +40,266 @@ release 1.3's changed netlist. A layout of 9f4be8a with the release 1.2 flow unc
 four threads) reached +128.2 ps of setup slack and +10.0 ps of hold in the router's own timing after its
 ECO stage, at 13,865 um2 (54%).
 
+Hold delay for each input port
+------------------------------
+
+Release 1.2 padded every input port for the latest capture register of its class, so a port whose
+registers see the clock early was padded past its margin. On the release 1.2 layout l1_3_req_valid ends
+at +39.9 ps of hold slack at FF against its 15 ps margin, and its HB3xp67 costs the block's worst setup
+path 73.7 ps at SS.
+
+``make hold-allowance`` now gives each input port its own allowance, the latest clock arrival at its own
+capture registers less the reference register's arrival, at FF on the extracted final layout. A capture
+register whose allowance is 2 ps or more below its port's keeps its own (206 registers of 15 ports, the
+L1 valid and the AXI ID inputs among them). Placement pads a port until its worst hold slack, less the
+allowance of each path's register, reaches 15 ps, and leaves the clock's hold uncertainty as the
+constraints give it (Hohoe-PTW flow, Placement and scan stitching). On the baseline layout only 12 of
+1,146 ports would have gained more than 1 ps from an allowance for each register (at most 5.5 ps, on
+l1_0_req_valid), so the first builds kept one allowance for each port. On 00a216d the short path of l1_3_req_valid ended at
+head_valid, 8.8 ps ahead of the register that set the port's allowance, and the port ended at +31.9 ps,
+which led to the register allowances.
+
+The spread does not carry over from one layout to the next. The reference register of the input delays
+is the register nearest the mean clock arrival at both corners, and its early arrival at FF launches
+every hold path from a core_clk port. Over the baseline and the six builds of this item, the mean launch
+of those paths moved between 112.4 and 127.1 ps, and their mean spread between 7.4 and 21.6 ps, while
+placement sees neither.
+A port padded short of its spread is topped up after the clock tree at every end it reaches: allowances
+taken from the one build before gave 1,012 input-port cells on 98fea63 and 2,258 on ff16991. The largest
+allowance over the builds rose with each build taken in and padded the AXI and through-bus ports past
+their spread on 6903a14. Each allowance is now the mean over the layouts of this flow, five for 9e87fe0.
+A trial that also padded the ports on their own nets against the built tree, in the clock tree stage,
+gave 1,626 input-port cells and 600 ports within 10 ps of the margin on 62c4b93's allowances (1,645 and
+643 without it), and was not kept.
+
+Every build below ran at four threads from the commit named, from placement to GDS on the netlist of
+the baseline. Release 1.2's row is a rebuild of 9a51eab from synthesis, byte for byte build G (final.def a73dc71d, final.gds 4c937c92, final.v df2f0b55).
+The baseline is a build of b8bf835 with release 1.2's flow, which gave base14's figures again. Slack is
+the router's extraction of final.odb at SS and FF (``make port-slack``, ``make worst-paths``), the measure
+that gives release 1.2's +39.9 ps.
+
+.. list-table:: Builds of this item
+   :header-rows: 1
+
+   * - build
+     - allowance
+     - input-port cells
+     - all hold cells
+     - ports at 15 to 25 ps at FF
+     - worst setup at SS
+   * - release 1.2
+     - each class, from build D
+     - 1,713
+     - 2,950
+     - 67
+     - +135.8 ps
+   * - b8bf835, baseline
+     - each class, from build D
+     - 1,662
+     - 2,755
+     - 83
+     - +128.2 ps
+   * - 98fea63
+     - each port, from b8bf835
+     - 1,012
+     - 2,223
+     - 533
+     - +149.9 ps
+   * - ff16991
+     - each port, from 98fea63
+     - 2,258
+     - 3,827
+     - 395
+     - +151.7 ps
+   * - 62c4b93
+     - each port, largest over two builds
+     - 1,645
+     - 2,901
+     - 643
+     - +135.9 ps
+   * - 6903a14
+     - each port, largest over three builds
+     - 1,342
+     - 2,563
+     - 120
+     - +99.5 ps
+   * - 00a216d
+     - each port, mean over four builds
+     - 1,199
+     - 2,285
+     - 504
+     - +156.9 ps
+   * - 9e87fe0
+     - each port and early register, mean over five builds
+     - 962
+     - 2,075
+     - 223
+     - +140.0 ps
+
+Hold delay cells by the path that each serves (``make hold-buffers``), on 9e87fe0 (final.def a0c1a75b,
+final.gds a83d8a84, final.v f210e3a2), the layout that the head of this item builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - release 1.2
+     - baseline
+     - 9e87fe0
+   * - input ports, AXI
+     - 457
+     - 472
+     - 307
+   * - input ports, L1
+     - 200
+     - 169
+     - 51
+   * - input ports, register port
+     - 11
+     - 10
+     - 11
+   * - input ports, scan
+     - 17
+     - 16
+     - 16
+   * - through-bus in
+     - 1,028
+     - 995
+     - 577
+   * - input-port rows together
+     - 1,713
+     - 1,662
+     - 962
+   * - through-bus middle hop
+     - 52
+     - 43
+     - 43
+   * - scan inputs
+     - 1,089
+     - 961
+     - 966
+   * - into a memory
+     - 5
+     - 4
+     - 1
+   * - register to register
+     - 91
+     - 85
+     - 103
+   * - all, and their area
+     - 2,950, 214.1 um2
+     - 2,755, 201.1 um2
+     - 2,075, 153.6 um2
+
+The input-port rows are below release 1.2's 1,713 on every build but ff16991. The scan-input row, which
+the router's repair pads, moved between 919 and 1,365 over these builds and is not bounded here.
+
+``make port-slack`` on 9e87fe0 finds no input port below its margin at any corner in either mode, and
+the shift constraints give the same figure as the functional ones for every port::
+
+    port_slack: func ss: 1146 ports, lowest 27.9 ps, 0 below 15 ps
+    port_slack: func tt: 1146 ports, lowest 16.3 ps, 0 below 15 ps
+    port_slack: func ff: 1146 ports, lowest 15.2 ps, 0 below 15 ps
+    port_slack: shift ss: 1146 ports, lowest 27.9 ps, 0 below 15 ps
+    port_slack: shift tt: 1146 ports, lowest 16.3 ps, 0 below 15 ps
+    port_slack: shift ff: 1146 ports, lowest 15.2 ps, 0 below 15 ps
+    port_slack: PASS, 1146 ports, none below 15 ps in func or shift mode at any corner
+
+.. list-table:: Worst hold slack of each input port at FF on 9e87fe0, over both modes
+   :header-rows: 1
+
+   * - class
+     - ports
+     - 15 to 25 ps
+     - above, with a delay cell
+     - above, with none
+     - range
+   * - L1
+     - 196
+     - 84
+     - 17
+     - 95
+     - 15.4 to 49.9 ps
+   * - AXI
+     - 312
+     - 25
+     - 281
+     - 6
+     - 15.7 to 45.0 ps
+   * - through-bus
+     - 576
+     - 83
+     - 490
+     - 3
+     - 15.7 to 40.6 ps
+   * - register port
+     - 46
+     - 23
+     - 0
+     - 23
+     - 15.2 to 41.3 ps
+   * - scan
+     - 16
+     - 8
+     - 6
+     - 2
+     - 16.6 to 34.8 ps
+
+The target of every port within 10 ps above its margin is missed by 923 ports. The 129 without a delay
+cell need none, because their own paths already have the slack. Of the 794 padded ports above 25 ps, 790
+were split into their parts on placement's own timing of place.odb: the mean allowance stood 10.4 ps above
+this layout's own spread on average (AXI 10.7, through-bus 10.0 ps), because the reference register
+arrived late on this build (mean launch 125.5 ps), and the cell step added 6.9 ps, the smallest delay
+cell giving 11.8 ps at FF. The allowance was the larger share on 634 of them and the cell step on 149.
+On 62c4b93, whose reference arrived early, 643 ports were inside. The per-port list with each port's
+figures at SS, TT and FF in both modes is the table that ``make port-slack`` writes. l1_3_req_valid ends
+at +18.9 ps, with one HB1xp67 that costs its worst setup path 26.3 ps at SS.
+
+.. list-table:: Worst setup path at SS from each class of input port (``make port-slack``)
+   :header-rows: 1
+
+   * - class
+     - release 1.2
+     - baseline
+     - 9e87fe0
+   * - L1
+     - +135.8 ps, l1_3_req_valid to g_ingress[3].u_ingress.spare[1], HB3xp67 73.7 ps
+     - +128.2 ps, l1_2_req_valid to g_ingress[2].u_ingress.spare[17], HB1xp67 32.3 and HB3xp67 74.3 ps
+     - +180.7 ps, l1_3_req_valid to g_ingress[3].u_ingress.request_ready, HB1xp67 26.3 ps
+   * - AXI
+     - +141.0 ps, axi_rid[0] to u_axi_read.beat_last, HB1xp67 26.3 ps
+     - +137.5 ps, axi_rid[4] to u_axi_read.beat_disabled, HB1xp67 27.0 ps
+     - +140.0 ps, axi_rid[2] to u_axi_read.beat_word[0], no delay cell
+   * - through-bus
+     - +465.9 ps
+     - +481.5 ps
+     - +508.0 ps
+   * - register port
+     - +5,534.1 ps
+     - +5,572.4 ps
+     - +5,577.3 ps
+   * - scan
+     - +5,790.2 ps
+     - +5,789.5 ps
+     - +5,796.9 ps
+
+On 9e87fe0 the five worst setup paths of the block start at axi_rid[0] to axi_rid[2], and none carries a
+delay cell of hold repair. 91.2 ps of the worst one lies in its port buffer, an HB1xp67 as on release 1.2
+(90.8 ps), which this item leaves as it is. ``make port-slack-bad`` takes
+the 926 delay cells of placement off the port nets of 9e87fe0's layout and fails on 911 ports, as it must.
+
+Not checked
+~~~~~~~~~~~
+
+The sign-off command did not run on any build of this item, so none of the figures above is the
+command's. margin-check, rc-check, the project's own checks and the timing views were not run on 9e87fe0.
+The allowance for each port keeps the hold target only as well as the spread repeats, and over these
+builds it did not: the band of 10 ps above the margin held between 120 and 643 ports. The mean over the
+builds was judged on two builds only (504 and 223 ports inside). The hold-path tables of the earlier
+builds, from which the mean is taken, are not in the repository, so a regeneration without them starts
+from one build. TT is timed in a session of its own, in which the reference register is picked from TT
+alone. The 36 ps that 6903a14's worst setup path lost outside its delay cells was not traced.
+
 Open
 ----
 
