@@ -40,6 +40,7 @@ puts [format "placement: cells take %.1f%% of the room beside the macros, target
 # global placement
 global_placement -timing_driven -density $density
 
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # scan enable tree
