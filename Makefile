@@ -17,6 +17,7 @@ include flow/tech/tech.mk
 -include tools/tools.mk
 -include scripts/checks.mk
 include scripts/rc.mk
+include scripts/spares.mk
 include scripts/drc.mk
 include scripts/latchup.mk
 -include tools/checks.mk
