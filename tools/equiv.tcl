@@ -89,6 +89,31 @@ proc run_job {folder template values claim} {
     }
 }
 
+# Spare flops hold a tied D and reach only the scan input of the next flop on their chain, which scan_en
+# held at 0 shuts off. They have no partner in the synthesized netlist, on which the checker stops with no
+# answer, so the copy compared holds each one's QN at the value that its tied D gives.
+proc without_spare_flops {path pattern} {
+    set text [read_file $path]
+    set count 0
+    set kept {}
+    set start 0
+    foreach {whole name} [regexp -all -inline -indices -line "^\\s*\\S+\\s+($pattern\\S*)\\s*\\(" $text] {
+        set end [string first ");" $text [lindex $whole 1]]
+        set instance [string range $text [lindex $whole 0] [expr {$end + 1}]]
+        if {![regexp {\.QN\(([^)]+)\)} $instance -> qn] || ![regexp {\.D\(([^)]+)\)} $instance -> d]} {
+            error "spare flop [string range $text {*}$name] has no QN or D net in $path"
+        }
+        append kept [string range $text $start [expr {[lindex $whole 0] - 1}]]
+        append kept " assign [string trim $qn] = ~[string trim $d];\n"
+        set start [expr {$end + 2}]
+        incr count
+    }
+    append kept [string range $text $start end]
+    if {$count == 0} { error "no spare flop matches $pattern in $path" }
+    puts "equivalence: $count spare flops read as the inverse of their tied D"
+    write_file $path $kept
+}
+
 set here [file dirname [info script]]
 set libraries [lmap file [read_list $tech/lib_ss.txt] { real $file }]
 set values [list \
@@ -113,5 +138,8 @@ if {[real $netlist] ne [real $synthesized]} {
     set folder [job_folder $work/layout]
     without_scan_out $top $synthesized $folder/in/synthesized.v
     without_scan_out $top $netlist $folder/in/netlist.v
+    if {[info exists ::env(EQUIV_SPARE_FLOPS)] && $::env(EQUIV_SPARE_FLOPS) ne ""} {
+        without_spare_flops $folder/in/netlist.v $::env(EQUIV_SPARE_FLOPS)
+    }
     run_job $folder $here/equiv_layout.job $values "$netlist against $synthesized"
 }
