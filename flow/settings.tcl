@@ -142,8 +142,9 @@ set eco(setup_room) 100
 
 # spare cells
 # Groups stand on a grid over the cells after global placement, one more in each half-pitch square that
-# holds many registers of the units that changes have reached before. Every cell must lie within
-# spare(reach) of a group, measured from cell centre to group centre along x and y.
+# holds many registers of the units that changes have reached before, with the extra cells that the
+# release 1.3 change ran short of. Every cell must lie within spare(reach) of a group, measured from cell
+# centre to group centre along x and y.
 set spare(prefix) spare_
 set spare(group) {
   TIELOx1 1 TIEHIx1 1 INVx1 2 BUFx2 1 NAND2x1 1 NOR2x1 1 AOI21x1 1 OAI21x1 1
@@ -154,4 +155,5 @@ set spare(pitch) 28
 set spare(min_cells) 10
 set spare(dense_units) {u_reg_core.* u_walk_step.* u_miss_queue.* g_walker* u_lookup_*}
 set spare(dense_cells) 110
+set spare(dense_extra) {AO21x1 1 AO32x1 1 SDFHx1 1}
 set spare(reach) 32

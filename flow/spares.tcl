@@ -61,11 +61,13 @@ dict for {square members} $squares {
   }
 }
 set grid_groups [llength $anchors]
+set dense_anchors {}
 dict for {square members} $dense {
   if {[llength $members] >= $spare(dense_cells)} {
     set anchor [anchor_of $members]
     if {$anchor ni $anchors} {
       lappend anchors $anchor
+      lappend dense_anchors $anchor
     }
   }
 }
@@ -87,14 +89,20 @@ foreach anchor $anchors {
   set base [format "%s%02d_" $spare(prefix) $index]
   lassign [centre $anchor] x y
   set y [lindex [$anchor getLocation] 1]
+  set group $spare(group)
+  if {$anchor in $dense_anchors} {
+    dict for {type count} $spare(dense_extra) {
+      dict incr group $type $count
+    }
+  }
   set width 0
-  dict for {type count} $spare(group) {
+  dict for {type count} $group {
     incr width [expr {$count * [[$db findMaster ${type}_$spare(flavor)] getWidth]}]
   }
   set x [expr {max([$core xMin], min([$core xMax] - $width, $x - $width / 2))}]
 
   set low [odb::dbNet_create $block ${base}low]
-  dict for {type count} $spare(group) {
+  dict for {type count} $group {
     for {set k 0} {$k < $count} {incr k} {
       set master [$db findMaster ${type}_$spare(flavor)]
       set inst [odb::dbInst_create $block $master $base${type}_$k]

@@ -62,6 +62,10 @@ set wanted [dict create]
 dict for {type count} $spare(group) {
   dict set wanted ${type}_$spare(flavor) $count
 }
+set wanted_dense $wanted
+dict for {type count} $spare(dense_extra) {
+  dict incr wanted_dense ${type}_$spare(flavor) $count
+}
 set flops 0
 dict for {group members} $groups {
   set found [dict create]
@@ -104,7 +108,7 @@ dict for {group members} $groups {
       }
     }
   }
-  if {[lsort -stride 2 $found] ne [lsort -stride 2 $wanted]} {
+  if {[lsort -stride 2 $found] ni [list [lsort -stride 2 $wanted] [lsort -stride 2 $wanted_dense]]} {
     lappend problems "group $group holds [lsort -stride 2 $found]"
   }
 }
