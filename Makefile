@@ -203,7 +203,8 @@ SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS ?= checks checks-bad clock-report clock-report-bad check-floorplan check-floorplan-bad \
     outline-derivation outline-derivation-bad \
     rc-check rc-check-bad rc-layers-final margin-check margin-check-bad views views-check views-check-bad views-timing \
-    views-timing-bad walker-check walker-check-bad drc-rest drc-rest-bad drc-latchup drc-latchup-bad
+    views-timing-bad walker-check walker-check-bad drc-rest drc-rest-bad drc-latchup drc-latchup-bad \
+    spare-stages spare-check-bad
 
 signoff:
 	@$(MAKE) --no-print-directory finish final-picture || { echo "signoff: the layout did not build"; exit 1; }
@@ -224,7 +225,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in "signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)" "$(MAKE) place" \
 	            "$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT)/place.v" "$(MAKE) early" \
-	            "$(MAKE) check-floorplan" "$(MAKE) check-floorplan-bad"; do \
+	            "$(MAKE) check-floorplan" "$(MAKE) check-floorplan-bad" "$(MAKE) spare-check" "$(MAKE) spare-check-bad"; do \
 	    echo "== $$step"; \
 	    if $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: $$step"; fi; \
 	done; \
