@@ -676,6 +676,15 @@ Fences
 
 The two through-bus stages are held in exclusive regions 8 um wide along the west and east core edges, and the floorplan checks that each holds exactly 576 registers. Other cells may not enter them. Clock and repair buffers join no fence, so the fences keep room for the buffers that the bus inputs need for hold.
 
+Spare cells
+~~~~~~~~~~~
+
+A change of function after the base layers are made must be possible in metal and vias alone, so the block carries groups of spare cells over its standard-cell area. Each group holds the cell types that the netlist uses most and that the release 1.3 change needed: two inverters, a buffer, NAND2, NOR2, AOI21, OAI21, AO21, AO32, OA332 and XOR2 gates, a scan flop, and a tie-low and a tie-high cell. Every input of a group is on its tie-low cell and every output is open. A change moves inputs from the tie net to its own nets and takes the outputs, and it can reach a logic 1 from the tie-high cell.
+
+The spare flop is a core_clk scan flop like every other register (Scan). Its D is tied, its clock comes from a leaf of the tree and it is stitched into chains 0 to 14, so a change can take it as a register without touching the chains.
+
+Every standard cell must lie within 32 um of the centre of a group, measured along x and y. Groups are denser over the register core, walk step, miss queue, walkers and lookup units, which earlier changes reached, and each of those groups holds a second AO21, AO32 and scan flop. The spares are RVT and under 2% of the block's cells, so they add no SLVT cells.
+
 Power grid
 ~~~~~~~~~~
 
