@@ -162,6 +162,19 @@ The density target is the share of the room beside the macros that the movable c
 headroom, and not above 0.9. A stock target would pack the cells into part of the core. Global placement
 is timing driven.
 
+Spare cells are placed next (flow/spares.tcl), before the stitch, so that their flops are stitched like
+any other core_clk flop. The core is cut into 28 um squares (``spare(pitch)``), and each square that
+holds 10 or more cells after global placement gets a group at the cell nearest the mean of its cells,
+outside the through-bus fences. Each 14 um square that holds 110 or more named cells of the register
+core, walk step, miss queue, walkers or lookup units gets one more group, with a second AO21, AO32 and
+scan flop. A group's cells are set side by side in the row of that cell and legalized with the rest.
+Every input of a group is on the group's tie-low cell and every output is left open. The spare flop's
+clock pin is on core_clk, so that the tree builder serves it from a leaf, and its scan enable is on
+scan_en. The combinational cells, the tie cells and the tie-low net are dont-touch. The flop is not,
+because the tree builder and the stitch must connect its pins and a hold repair may buffer its scan
+input. ``make spare-stages`` reads every stage's DEF and fails when a group has lost or changed a cell,
+an input has left its tie net or an output drives a net.
+
 flow/scan_stitch.tcl then stitches 16 chains by location. The core_clk flops are cut into 15 strips by
 x, and each chain runs south down the west half of its strip and back north up the east half, so both
 of its ends are near the scan pins on the north edge. Chain 15 holds the cfg_clk flops alone. No chain
@@ -682,6 +695,12 @@ the same is not run.
      - The synthesized netlist against the fixed outline, and its failing case on a shrunk outline
    * - ``make check-floorplan``, ``make clock-report``, ``make checks``
      - Floorplan and scan rules on place.def, clock insertion and skew at each corner, and the own checks of the final layout, each with a ``-bad`` case
+   * - ``make spare-check``, ``make spare-check-bad``, ``make spare-stages``
+     - Spare groups whole, tied and open, and every standard cell within ``spare(reach)`` (32 um, along x and y) of a group centre, on place.def (``SPARE_DEF`` names another), its failing case with the groups of the west third of the core taken out, and the same check on the DEF of every stage from placement to finish
+   * - ``make spare-dry-run``
+     - Maps the cones of release 1.3's change onto the spares of place.def within the reach and twice the reach, and counts what they cover
+   * - ``make scan-shift-place``
+     - The scan shift simulation on place.v, against the chains that placement reported
    * - ``make hold-buffers``
      - Delay cells of hold repair in final.def by the path that each serves
    * - ``make rc-table``, ``make rc-gr-lengths``, ``make stage-margins``

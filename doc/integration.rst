@@ -251,7 +251,60 @@ Every register of the block except the first two flops of each reset synchronize
      - scan_in[15]
      - scan_out[15]
 
-The lengths are those of release 1.3 (11,115 core_clk and 84 cfg_clk flops): placement stitched 739 or 740 flops into each core chain, and the ECO put the 16 new frag_off flops into chains 0 to 7, two at most a chain. ASAP7's scan flop drives only an inverted output, so each chain inverts once for each flop it holds. A pattern therefore comes out of chain 0, with its odd length, inverted, and out of the other chains as it went in. A core chain load takes 742 cycles, 7.42 us at 100 MHz. The scan shift simulation of release 1.3's routed netlist shifted all sixteen chains at 100 MHz and passed. The chains are stitched by location after placement and change with every layout, so the test program must be generated from the hand-off netlist.
+The lengths are those of release 1.3 (11,115 core_clk and 84 cfg_clk flops): placement stitched 739 or 740 flops into each core chain, and the ECO put the 16 new frag_off flops into chains 0 to 7, two at most a chain. ASAP7's scan flop drives only an inverted output, so each chain inverts once for each flop it holds. A pattern therefore comes out of chain 0, with its odd length, inverted, and out of the other chains as it went in. A core chain load takes 742 cycles, 7.42 us at 100 MHz. The scan shift simulation of release 1.3's routed netlist shifted all sixteen chains at 100 MHz and passed. The chains are stitched by location after placement and change with every layout, so the test program must be generated from the hand-off netlist. From release 1.4 the chains also hold the 82 spare flops (Spare cells).
+
+Spare cells
+-----------
+
+The block carries 59 groups of spare cells for changes of function made in metal and vias alone. 36
+groups stand on a 28 um grid over the standard-cell area and 23 more over the register core, walk step,
+miss queue, walkers and lookup units. Every standard cell lies within 32 um of a group centre, measured
+along x and y. All spares are RVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Cell
+     - Each group
+     - Block
+     - Pins
+   * - TIELOx1_ASAP7_75t_R
+     - 1
+     - 59
+     - drives the group's tie net ``spare_NN_low``
+   * - TIEHIx1_ASAP7_75t_R
+     - 1
+     - 59
+     - output open
+   * - INVx1_ASAP7_75t_R
+     - 2
+     - 118
+     - inputs on ``spare_NN_low``, output open
+   * - BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, OA332x1, XOR2x2 (each _ASAP7_75t_R)
+     - 1 of each
+     - 59 of each
+     - inputs on ``spare_NN_low``, outputs open
+   * - AO21x1_ASAP7_75t_R, AO32x1_ASAP7_75t_R
+     - 1, or 2 in a dense group
+     - 82 of each
+     - inputs on ``spare_NN_low``, outputs open
+   * - SDFHx1_ASAP7_75t_R
+     - 1, or 2 in a dense group
+     - 82
+     - D on ``spare_NN_low``, CLK on a core_clk leaf, SE on the scan_en tree, SI and QN in a scan chain
+
+The spares are 895 cells, 1.9% of the 46,487 cells of the synthesized netlist and 1.5% of the final layout's. A cell is named
+``spare_NN_TYPE_K``, with NN the group and K counting cells of one type from 0, so ``spare_*`` finds
+them all and ``spare_*_SDFHx1_*`` the flops. The combinational cells, the tie cells and the tie nets are
+dont-touch through every repair of the flow. The flops are not, because the clock tree and the scan
+stitch connect their pins.
+
+A change that uses a spare cell disconnects the inputs that it needs from ``spare_NN_low`` and connects
+them to its own nets, ties an input high from the group's TIEHIx1 where the function needs a 1, and
+connects the output to the loads. Unused inputs stay on the tie net. A spare flop stays in its scan chain.
+Its D is moved from the tie net to the new logic and its QN, which already drives the next flop's scan
+input, also drives the new loads. A change needs new wires and vias on the touched nets, and no base layer.
 
 Power
 -----
