@@ -302,3 +302,13 @@ flat timing).
      - 0 (router); none judged by the kit's deck in either run's 56 windows or the flow's deck in the other 224 of each; no latch-up marker over either die
      - 13,860 and 13,754
      - release_1_3.rst
+   * - release 1.4 spare cells, mix kept: 59 groups, 895 cells, full layout with slack and electrical sign-off
+     - aa0eb56
+     - GDS, sign-off slack and electrical only
+     - +130.5 (sign-off), +121.2 (router)
+     - 0
+     - +7.9 at FF (sign-off)
+     - not read
+     - 0 (router)
+     - 13,986
+     - spares.rst
