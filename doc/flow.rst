@@ -46,7 +46,7 @@ constraint that matches no object.
      - pdn.odb, pdn.def
    * - placement and scan stitching
      - ``make place``
-     - flow/place.tcl, flow/scan_stitch.tcl, flow/structures.tcl
+     - flow/place.tcl, flow/spares.tcl, flow/scan_stitch.tcl, flow/structures.tcl
      - pdn.odb, constraints, flow/stage_margins.tcl
      - place.odb, place.def, place.v
    * - clock tree

@@ -224,6 +224,14 @@ Final layout
      - 0
      - 0
      - 0
+   * - delay cells of hold repair (``make hold-buffers``)
+     - 2,755, of them 667 at input ports and 961 on scan inputs
+     - not read
+     - 2,881, of them 672 at input ports and 1,023 on scan inputs
+   * - core_clk registers at SS (``make clock-report``), mean and skew
+     - 212.9 ps, 31.9 ps
+     - not read
+     - 202.8 ps, 31.1 ps
 
 On the kept mix's final layout the final netlist is proved equal to the synthesized one register by
 register, the four-state simulation passes (12 control outputs known after both resets), the scan shift
@@ -255,5 +263,6 @@ Open
   database, and places the 4 repair cells at the changed registers by assumption.
 - The tie nets were not judged on their own. The sign-off electrical check passed, and it notes that
   neither Liberty nor the SDC limits fanout.
-- The hold cells of ``make hold-buffers`` and the clock report were not measured on the layout with
-  spares.
+- The 62 more delay cells on scan inputs lie within the spread of that row from build to build (Plan
+  review of release 1.4, F5), and their cause was not read. The 82 spare flops add stitches of up to a
+  group's distance from their neighbours on the chain.
