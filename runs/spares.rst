@@ -225,9 +225,9 @@ Final layout
      - 0
      - 0
    * - delay cells of hold repair (``make hold-buffers``)
-     - 2,755, of them 667 at input ports and 961 on scan inputs
+     - 2,755: 667 at the L1, AXI, register and scan ports, 995 at through-bus inputs, 961 on scan inputs
      - not read
-     - 2,881, of them 672 at input ports and 1,023 on scan inputs
+     - 2,881: 672 at the L1, AXI, register and scan ports, 1,016 at through-bus inputs, 1,023 on scan inputs
    * - core_clk registers at SS (``make clock-report``), mean and skew
      - 212.9 ps, 31.9 ps
      - not read
@@ -264,5 +264,4 @@ Open
 - The tie nets were not judged on their own. The sign-off electrical check passed, and it notes that
   neither Liberty nor the SDC limits fanout.
 - The 62 more delay cells on scan inputs lie within the spread of that row from build to build (Plan
-  review of release 1.4, F5), and their cause was not read. The 82 spare flops add stitches of up to a
-  group's distance from their neighbours on the chain.
+  review of release 1.4, F5), and their cause was not read.
