@@ -178,7 +178,8 @@ Both mixes were tried on the placed layout before a full layout was made.
      - pass at 29.3 um, the bad case fails
      - pass at 29.4 um, the bad case fails
 
-The early run is the command of ``make early`` with ``-j 4`` and its own ``--out`` added. The
+Placement made again from the committed state of aa0eb56 wrote the same place.def byte for byte (sha256
+739ecef9...). The early run is the command of ``make early`` with ``-j 4`` and its own ``--out`` added. The
 equivalence job at first ended with no answer, because it compares register by register and the spare
 flops have no partner. Left out of the compared copy, they left the next flop's scan input undriven,
 which the checker refuses. The copy now reads each spare flop's
