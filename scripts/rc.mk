@@ -70,6 +70,15 @@ rc-table: rc-extract-routed
 	    --rules $(RC_KIT_DIR)/rcx_patterns.rules --set-rc $(RC_KIT_DIR)/setRC.tcl \
 	    --run "$(notdir $(RC_ROUTED)) of $(RC_RUN)" --output $(RC_TABLE)
 
+# synthesis's own layer values, a copy of the committed table as it stands
+# Synthesis keeps them when the table is refitted, so that a refit does not change the netlist.
+RC_SYNTHESIS ?= flow/tech/rc_synthesis.csv
+.PHONY: rc-synthesis-set
+rc-synthesis-set:
+	@test -f $(RC_TABLE) || { echo "rc: no $(RC_TABLE)"; exit 1; }
+	{ echo "# copied by make rc-synthesis-set from $(RC_TABLE) of $(RC_RUN), for synthesis alone; do not edit"; \
+	  cat $(RC_TABLE); } > $(RC_SYNTHESIS)
+
 # the build's layer values against a fresh fit, then global-route slack against extracted slack
 rc-check: rc-extract-routed
 	@status=0; \

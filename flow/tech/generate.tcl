@@ -174,54 +174,72 @@ set route_bottom M2
 set route_top M7
 set clock_bottom M4
 
-# layer rc from the correlation table, fitted to the kit's extraction of a routed layout of this block
+# layer rc from the correlation table, fitted to the kit's extraction of routed layouts of this block
+# Synthesis reads its own fixed copy, so a refit of the table moves the layout and leaves the netlist.
 package require csv
-set rc_table [file join [file dirname [file normalize [info script]]] rc_table.csv]
-if {![file exists $rc_table]} { fail "missing RC table $rc_table" }
-set rc {}
-set table_lines {}
-foreach line [split [read_text $rc_table] \n] {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    lappend table_lines $line
-}
-set header [csv::split [lindex $table_lines 0]]
-foreach line [lrange $table_lines 1 end] {
-    set row {}
-    foreach key $header value [csv::split $line] { dict set row $key $value }
-    dict set rc [dict get $row layer] $row
+set tech_dir [file dirname [file normalize [info script]]]
+
+proc read_rc_table {path} {
+    if {![file exists $path]} { fail "missing RC table $path" }
+    set lines {}
+    foreach line [split [read_text $path] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lappend lines $line
+    }
+    set header [csv::split [lindex $lines 0]]
+    set rows {}
+    foreach line [lrange $lines 1 end] {
+        set row {}
+        foreach key $header value [csv::split $line] { dict set row $key $value }
+        dict set rows [dict get $row layer] $row
+    }
+    return [list $lines $rows]
 }
 
-proc table_value {name key} {
-    global rc rc_table
-    if {![dict exists $rc $name]} { fail "RC table $rc_table has no row for $name" }
-    set value [dict get $rc $name $key]
-    if {![string is double -strict $value] || $value <= 0} { fail "RC table $rc_table has no $key for $name" }
+proc table_value {path rows name key} {
+    if {![dict exists $rows $name]} { fail "RC table $path has no row for $name" }
+    set value [dict get $rows $name $key]
+    if {![string is double -strict $value] || $value <= 0} { fail "RC table $path has no $key for $name" }
     return $value
 }
 
-set rc_commands {}
-# M8 and M9 carry only the power grid, which needs their resistance alone
-foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-    set resistance [table_value $name resistance_ohm_per_um]
-    if {$name in {M8 M9}} {
-        lappend rc_commands [format "set_layer_rc -layer %s -resistance %.4e" $name [expr {$resistance / 1000.0}]]
-        continue
+# set_layer_rc and set_wire_rc lines of one table
+proc rc_commands {path rows} {
+    set commands {}
+    # M8 and M9 carry only the power grid, which needs their resistance alone
+    foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+        set resistance [table_value $path $rows $name resistance_ohm_per_um]
+        if {$name in {M8 M9}} {
+            lappend commands [format "set_layer_rc -layer %s -resistance %.4e" $name [expr {$resistance / 1000.0}]]
+            continue
+        }
+        set capacitance [table_value $path $rows $name capacitance_ff_per_um]
+        lappend commands [format "set_layer_rc -layer %s -resistance %.4e -capacitance %.4e" $name \
+            [expr {$resistance / 1000.0}] $capacitance]
     }
-    set capacitance [table_value $name capacitance_ff_per_um]
-    lappend rc_commands [format "set_layer_rc -layer %s -resistance %.4e -capacitance %.4e" $name \
-        [expr {$resistance / 1000.0}] $capacitance]
-}
-foreach name {V1 V2 V3 V4 V5 V6 V7 V8} {
-    lappend rc_commands [format "set_layer_rc -via %s -resistance %.4e" $name [expr {[table_value $name via_resistance_ohm] / 1000.0}]]
-}
-set wire_commands {}
-foreach kind {signal clock} {
-    lappend wire_commands [format "set_wire_rc -%s -resistance %.4e -capacitance %.4e" $kind \
-        [expr {[table_value $kind resistance_ohm_per_um] / 1000.0}] [table_value $kind capacitance_ff_per_um]]
+    foreach name {V1 V2 V3 V4 V5 V6 V7 V8} {
+        lappend commands [format "set_layer_rc -via %s -resistance %.4e" $name \
+            [expr {[table_value $path $rows $name via_resistance_ohm] / 1000.0}]]
+    }
+    set wires {}
+    foreach kind {signal clock} {
+        lappend wires [format "set_wire_rc -%s -resistance %.4e -capacitance %.4e" $kind \
+            [expr {[table_value $path $rows $kind resistance_ohm_per_um] / 1000.0}] \
+            [table_value $path $rows $kind capacitance_ff_per_um]]
+    }
+    return [list $commands $wires]
 }
 
+set rc_table [file join $tech_dir rc_table.csv]
+lassign [read_rc_table $rc_table] table_lines rc
+lassign [rc_commands $rc_table $rc] rc_commands wire_commands
 write_if_changed [file join $out rc.csv] "# $generated, values of flow/tech/rc_table.csv\n[join $table_lines \n]\n"
 write_if_changed [file join $out rc.tcl] "# $generated\n[join [concat $rc_commands $wire_commands] \n]\n"
+
+set synthesis_table [file join $tech_dir rc_synthesis.csv]
+lassign [read_rc_table $synthesis_table] - synthesis_rc
+write_if_changed [file join $out rc_synthesis.tcl] \
+    "# $generated, values of flow/tech/rc_synthesis.csv\n[join [concat {*}[rc_commands $synthesis_table $synthesis_rc]] \n]\n"
 
 # the layout's set-up
 set tcl {}
