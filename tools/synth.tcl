@@ -29,7 +29,7 @@ set_dont_use $barred
 foreach file [read_list $tech/lef.txt] {
     read_lef $file
 }
-flow_source $tech/rc.tcl
+flow_source $tech/rc_synthesis.tcl
 
 # registers keep their names and values, so that the equivalence checks pair them
 set_design_rules -same_polarity

@@ -59,7 +59,7 @@ endef
 SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/func.sdc
 SYNTH_VTS ?= L SL
-SYNTH_TECH = $(addprefix $(TECH_DIR)/,lib_ss.txt dont_use_synthesis.txt lef.txt rc.tcl)
+SYNTH_TECH = $(addprefix $(TECH_DIR)/,lib_ss.txt dont_use_synthesis.txt lef.txt rc_synthesis.tcl)
 
 $(SYNTH_DIR)/inputs.sha256: $(TECH_DIR)/tech.tcl FORCE
 	@test -n "$(SYNTH_SOURCES)" || { echo "synthesis: no RTL sources in $(DESIGN_JSON)"; exit 1; }

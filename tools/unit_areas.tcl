@@ -25,7 +25,7 @@ set_dont_use $barred
 foreach file [read_list $tech/lef.txt] {
     read_lef $file
 }
-flow_source $tech/rc.tcl
+flow_source $tech/rc_synthesis.tcl
 
 # logic is optimised over the unit borders as in the flat run, then grouped back into its modules
 set_keep_hierarchy -all -across
