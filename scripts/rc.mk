@@ -63,12 +63,29 @@ rc-extract-final:
 	$(call rc_extract,$(MARGIN_ROUTED),$(RC_DIR)/final)
 
 # committed RC table, fitted to this build's routed layout and the earlier extractions in RC_TABLE_POOL
+# RC_TABLE_COMBINE=centre fits each layout alone and sets every value at the centre of the fits, where
+# its largest distance to any of them is least. RC_TABLE_RUN names the pool in the table's header.
 RC_TABLE_POOL ?=
+RC_TABLE_COMBINE ?= pool
+RC_TABLE_RUN ?= $(notdir $(RC_ROUTED)) of $(RC_RUN)
 rc-table: rc-extract-routed
 	$(PYTHON_EXE) scripts/rc_fit.py table --layout $(RC_DIR)/routed/routed.def $(RC_DIR)/routed/routed.spef \
 	    $(foreach folder,$(RC_TABLE_POOL),--layout $(folder)/routed.def $(folder)/routed.spef) --lef $(RC_LEFS) \
-	    --rules $(RC_KIT_DIR)/rcx_patterns.rules --set-rc $(RC_KIT_DIR)/setRC.tcl \
-	    --run "$(notdir $(RC_ROUTED)) of $(RC_RUN)" --output $(RC_TABLE)
+	    --rules $(RC_KIT_DIR)/rcx_patterns.rules --set-rc $(RC_KIT_DIR)/setRC.tcl --combine $(RC_TABLE_COMBINE) \
+	    --run "$(RC_TABLE_RUN)" --output $(RC_TABLE)
+
+# each layer's own fit on several builds side by side, and the tables named against every one
+# RC_SPREAD takes NAME=FOLDER words, each folder an extraction (rc/final of a build after
+# make rc-extract-final), and RC_SPREAD_TABLES takes LABEL=CSV words.
+RC_SPREAD ?=
+RC_SPREAD_TABLES ?= committed=$(RC_TABLE)
+.PHONY: rc-spread
+rc-spread:
+	@test -n "$(RC_SPREAD)" || { echo "rc-spread: RC_SPREAD names no build"; exit 1; }
+	$(PYTHON_EXE) scripts/rc_fit.py spread --lef $(RC_LEFS) \
+	    $(foreach build,$(RC_SPREAD),--build $(firstword $(subst =, ,$(build))) \
+	        $(lastword $(subst =, ,$(build)))/routed.def $(lastword $(subst =, ,$(build)))/routed.spef) \
+	    $(foreach table,$(RC_SPREAD_TABLES),--table $(subst =, ,$(table)))
 
 # synthesis's own layer values, a copy of the committed table as it stands
 # Synthesis keeps them when the table is refitted, so that a refit does not change the netlist.
