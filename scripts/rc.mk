@@ -64,14 +64,16 @@ rc-extract-final:
 
 # committed RC table, fitted to this build's routed layout and the earlier extractions in RC_TABLE_POOL
 # RC_TABLE_COMBINE=centre fits each layout alone and sets every value at the centre of the fits, where
-# its largest distance to any of them is least. RC_TABLE_RUN names the pool in the table's header.
+# its largest distance to any of them is least. RC_TABLE_PART=signal keeps the table's clock rows.
+# RC_TABLE_RUN names the pool in the table's header.
 RC_TABLE_POOL ?=
 RC_TABLE_COMBINE ?= pool
+RC_TABLE_PART ?= all
 RC_TABLE_RUN ?= $(notdir $(RC_ROUTED)) of $(RC_RUN)
 rc-table: rc-extract-routed
 	$(PYTHON_EXE) scripts/rc_fit.py table --layout $(RC_DIR)/routed/routed.def $(RC_DIR)/routed/routed.spef \
 	    $(foreach folder,$(RC_TABLE_POOL),--layout $(folder)/routed.def $(folder)/routed.spef) --lef $(RC_LEFS) \
-	    --rules $(RC_KIT_DIR)/rcx_patterns.rules --set-rc $(RC_KIT_DIR)/setRC.tcl --combine $(RC_TABLE_COMBINE) \
+	    --rules $(RC_KIT_DIR)/rcx_patterns.rules --set-rc $(RC_KIT_DIR)/setRC.tcl --combine $(RC_TABLE_COMBINE) --part $(RC_TABLE_PART) \
 	    --run "$(RC_TABLE_RUN)" --output $(RC_TABLE)
 
 # each layer's own fit on several builds side by side, and the tables named against every one
