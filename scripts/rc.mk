@@ -78,16 +78,18 @@ rc-table: rc-extract-routed
 
 # each layer's own fit on several builds side by side, and the tables named against every one
 # RC_SPREAD takes NAME=FOLDER words, each folder an extraction (rc/final of a build after
-# make rc-extract-final), and RC_SPREAD_TABLES takes LABEL=CSV words.
+# make rc-extract-final), and RC_SPREAD_TABLES takes LABEL=CSV words. RC_SPREAD_NEIGHBOURS=1 adds each
+# layer's share of signal wire with another wire on a track beside it, about a minute a build.
 RC_SPREAD ?=
 RC_SPREAD_TABLES ?= committed=$(RC_TABLE)
+RC_SPREAD_NEIGHBOURS ?=
 .PHONY: rc-spread
 rc-spread:
 	@test -n "$(RC_SPREAD)" || { echo "rc-spread: RC_SPREAD names no build"; exit 1; }
 	$(PYTHON_EXE) scripts/rc_fit.py spread --lef $(RC_LEFS) \
 	    $(foreach build,$(RC_SPREAD),--build $(firstword $(subst =, ,$(build))) \
 	        $(lastword $(subst =, ,$(build)))/routed.def $(lastword $(subst =, ,$(build)))/routed.spef) \
-	    $(foreach table,$(RC_SPREAD_TABLES),--table $(subst =, ,$(table)))
+	    $(foreach table,$(RC_SPREAD_TABLES),--table $(subst =, ,$(table))) $(if $(RC_SPREAD_NEIGHBOURS),--neighbours)
 
 # synthesis's own layer values, a copy of the committed table as it stands
 # Synthesis keeps them when the table is refitted, so that a refit does not change the netlist.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import csv
 import re
 import sys
@@ -173,6 +174,126 @@ def read_spef(path):
     if c_unit is None or r_unit is None:
         fail(f"no units in {path}")
     return totals
+
+
+def lef_layers(paths):
+    """direction and track pitch of each routing layer, pitch in um"""
+    layers = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "LAYER" and len(words) == 2:
+                    name = words[1]
+                elif name and words[0] == "DIRECTION":
+                    layers.setdefault(name, {})["direction"] = words[1]
+                elif name and words[0] == "PITCH" and "pitch" not in layers.get(name, {}):
+                    layers.setdefault(name, {})["pitch"] = max(float(word) for word in words[1:]
+                                                               if re.fullmatch(r"[\d.]+", word))
+                elif name and words[0] == "END" and words[1:] == [name]:
+                    name = None
+    return layers
+
+
+def track_shapes(path, lefs):
+    """every wire along its layer's direction, as layer, track, low, high, half width and kind, in DEF units"""
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    layers = {name: value for name, value in lef_layers(lefs).items() if name in METALS}
+    widths = {name: float(width) * units / 2 for name, width in
+              re.findall(r"^LAYER (M\d)\s.*?^\s*WIDTH ([\d.]+)", open(lefs[0]).read(), re.S | re.M)}
+    shapes = []
+
+    def add(layer, points, half, kind):
+        for (x0, y0), (x1, y1) in zip(points, points[1:]):
+            horizontal = layers[layer]["direction"] == "HORIZONTAL"
+            if horizontal and y0 == y1 and x0 != x1:
+                shapes.append((layer, y0, min(x0, x1), max(x0, x1), half, kind))
+            elif not horizontal and x0 == x1 and y0 != y1:
+                shapes.append((layer, x0, min(y0, y1), max(y0, y1), half, kind))
+
+    for section, special in (("NETS", False), ("SPECIALNETS", True)):
+        found = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+        if not found:
+            fail(f"no {section} section in {path}")
+        for entry in found.group(1).split(" ;\n"):
+            words = entry.split()
+            if len(words) < 2 or words[0] != "-":
+                continue
+            kind = "power" if special else "signal"
+            if "USE" in words and words[words.index("USE") + 1] in ("CLOCK", "POWER", "GROUND") and not special:
+                kind = "other"
+            if "NONDEFAULTRULE" in words:
+                kind = "other"
+            layer = None
+            half = 0.0
+            points = []
+            index = 2
+            while index < len(words):
+                word = words[index]
+                if word in ("ROUTED", "FIXED", "COVER", "NEW") and index + 1 < len(words):
+                    if layer in layers and points:
+                        add(layer, points, half, kind)
+                    layer, points = words[index + 1], []
+                    half = float(words[index + 2]) / 2 if special else widths.get(layer, 0.0)
+                    index += 3 if special else 2
+                    continue
+                if word == "(" and layer:
+                    x, y = words[index + 1], words[index + 2]
+                    last = points[-1] if points else (0.0, 0.0)
+                    points.append((last[0] if x == "*" else float(x), last[1] if y == "*" else float(y)))
+                    index = words.index(")", index) + 1
+                    continue
+                if word == "RECT":
+                    index += 7
+                    continue
+                index += 1
+            if layer in layers and points:
+                add(layer, points, half, kind)
+    return shapes, layers, units
+
+
+def neighbour_shares(path, lefs):
+    """share of each layer's signal wire with another shape on a track beside it"""
+    shapes, layers, units = track_shapes(path, lefs)
+    result = {}
+    for layer in METALS:
+        pitch = layers[layer]["pitch"] * units
+        on_layer = [shape for shape in shapes if shape[0] == layer]
+        tracks = {}
+        for _, track, low, high, half, _ in on_layer:
+            tracks.setdefault(track, []).append((low, high, half))
+        coordinates = sorted(tracks)
+        widest = max((half for _, _, _, _, half, _ in on_layer), default=0.0)
+        covered = total = 0.0
+        for _, track, low, high, half, kind in on_layer:
+            if kind != "signal":
+                continue
+            total += 2 * (high - low)
+            first = bisect.bisect_left(coordinates, track - pitch - widest)
+            last = bisect.bisect_right(coordinates, track + pitch + widest)
+            for side in (-1, 1):
+                spans = []
+                for other in coordinates[first:last]:
+                    distance = (other - track) * side
+                    if distance <= 0:
+                        continue
+                    for other_low, other_high, other_half in tracks[other]:
+                        # edge to edge no further than one free track
+                        if distance - other_half - half <= pitch - 2 * half + 1 and other_low < high and low < other_high:
+                            spans.append((max(low, other_low), min(high, other_high)))
+                end = low
+                for start, stop in sorted(spans):
+                    start = max(start, end)
+                    if stop > start:
+                        covered += stop - start
+                        end = stop
+        result[layer] = covered / total if total else 0.0
+    return result
 
 
 def solve(rows, values, weights):
@@ -496,6 +617,11 @@ def spread(args):
     for layer in METALS:
         print(f"{layer:6} {'':10} " + "".join(
             f"{result['layers'][layer]['length']:{width}.0f}" for result in results))
+    if args.neighbours:
+        shares = [neighbour_shares(def_path, args.lef) for _, def_path, _ in args.build]
+        print(f"{'layer':6} {'beside %':10} " + "".join(f"{name:>{width}}" for name in names))
+        for layer in METALS:
+            print(f"{layer:6} {'':10} " + "".join(f"{100 * share[layer]:{width - 1}.1f}%" for share in shares))
     print(f"{'M7':6} {'share':10} " + "".join(
         f"{100 * result['layers']['M7']['length'] / sum(result['layers'][layer]['length'] for layer in METALS):{width - 1}.2f}%"
         for result in results))
@@ -540,6 +666,8 @@ def main():
     command.add_argument("--build", nargs=3, action="append", required=True, metavar=("NAME", "DEF", "SPEF"))
     command.add_argument("--lef", nargs="+", required=True)
     command.add_argument("--table", nargs=2, action="append", metavar=("LABEL", "CSV"))
+    command.add_argument("--neighbours", action="store_true",
+                         help="also each layer's share of signal wire with another wire on a track beside it")
     args = parser.parse_args()
     try:
         {"table": write_table, "check": check, "spread": spread}[args.command](args)
