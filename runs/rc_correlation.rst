@@ -488,5 +488,11 @@ Open after the four attempts
 - The layer table met 5% on every signal layer of the closing layout in the third round of refitting
   (Closure builds, Layer table), and missed M7 by 0.9 points on the next build. The clock rows, which
   rest on a few thousand um of wire a layer, are printed and not counted.
+- Release 1.4 fitted six layouts one by one (Release 1.4, Layer table, second attempt). M7 capacitance
+  moved by 4.5% between two netlists of the same flow and fell to 0.1326 fF/um on a netlist synthesized
+  with higher wire values, as its M7 wire thinned out. A table at the centre of the fits held every
+  layer within 1.8% on the builds that keep the netlist and was not taken, because global-route slack
+  missed on all three builds. Synthesis now reads a fixed copy of the layer values, so a refit no longer
+  changes the netlist.
 - Hold slack is not correlated. The table is fitted at the one corner that the kit's rules describe,
   and the fast corner reads the same SPEF.

@@ -40,6 +40,309 @@ release 1.3's changed netlist. A layout of 9f4be8a with the release 1.2 flow unc
 four threads) reached +128.2 ps of setup slack and +10.0 ps of hold in the router's own timing after its
 ECO stage, at 13,865 um2 (54%).
 
+Layer table, second attempt
+---------------------------
+
+Release 1.2's layout missed M7 capacitance by -5.0% against a fresh fit to its own extraction, while the
+baseline build of this release passed at -0.7% with the same table. The table in use was fitted to
+closure builds 2 to 4, before the stages timed each gate input alone and placed the ports' hold delay.
+Six layouts were fitted one by one with ``make rc-spread``, each from the extraction of its final.odb.
+They were built from four commits and three netlists, three of them with a candidate table.
+
+.. list-table:: Builds of the second attempt, each at its own thread count
+   :header-rows: 1
+
+   * - build
+     - commit and inputs
+     - cells after synthesis
+     - layer table of the layout
+     - final.def (md5, first 8)
+     - setup slack, extracted (ps)
+   * - h3, h2, r
+     - head b8bf835 at 3 and 2 threads, 13ea037 at 4 threads
+     - 46,487
+     - closure
+     - b3fbc4e6 for all three
+     - +128.2
+   * - g
+     - release 1.2, b1c4536
+     - 46,311
+     - closure
+     - d9c00c7e
+     - +135.8
+   * - e
+     - release 1.2 build E, 2ee72d2
+     - 46,311
+     - closure
+     - 5738c516
+     - +135.4
+   * - j1
+     - 7bb4b82
+     - 46,487 (netlist of h3)
+     - candidate
+     - 0f69c88d
+     - +115.6
+   * - j2
+     - 7bb4b82 with rtl/ of b1c4536
+     - 46,311 (netlist of g)
+     - candidate
+     - 42b63899
+     - +97.1
+   * - j3
+     - 7bb4b82 after ``make rc-synthesis-set``, so synthesis read the candidate
+     - 47,288
+     - candidate
+     - 1dfbc572
+     - +138.6
+
+Builds at two, three and four threads gave the same layout byte for byte, so the thread count does not
+give another layout of this flow, and builds that differ only in it cannot count as separate builds.
+The layout flow of b1c4536 is that of head, so g differs from h3 in the netlist alone.
+
+The table below gives each layer's capacitance in fF/um as the build's own fit puts it. Resistance
+moved by at most 0.04% from build to build and via resistance by at most 0.31%, and the closure table
+was within 1.03% of both on every build.
+
+.. list-table:: Capacitance of each layer's own fit (make rc-spread)
+   :header-rows: 1
+
+   * - layer
+     - h3
+     - g
+     - e
+     - j1
+     - j2
+     - j3
+     - spread, without j3
+     - closure table against the fits
+   * - M2
+     - 0.2177
+     - 0.2201
+     - 0.2208
+     - 0.2176
+     - 0.2199
+     - 0.2178
+     - 1.5%
+     - 0.2117, -2.7 to -4.1%
+   * - M3
+     - 0.1723
+     - 0.1717
+     - 0.1714
+     - 0.1725
+     - 0.1719
+     - 0.1716
+     - 0.6%
+     - 0.1714, -0.6 to 0.0%
+   * - M4
+     - 0.1981
+     - 0.1950
+     - 0.1953
+     - 0.1957
+     - 0.1942
+     - 0.1937
+     - 2.0%
+     - 0.1960, -1.1 to +1.2%
+   * - M5
+     - 0.1707
+     - 0.1670
+     - 0.1677
+     - 0.1718
+     - 0.1704
+     - 0.1676
+     - 2.9%
+     - 0.1642, -1.7 to -4.4%
+   * - M6
+     - 0.1995
+     - 0.1966
+     - 0.1952
+     - 0.1954
+     - 0.1975
+     - 0.1921
+     - 2.2%
+     - 0.1937, -2.9 to +0.8%
+   * - M7
+     - 0.1458
+     - 0.1524
+     - 0.1523
+     - 0.1510
+     - 0.1482
+     - 0.1326
+     - 4.5%
+     - 0.1447, -5.0 to +9.2%
+   * - M7 signal wire (um)
+     - 29,384
+     - 27,817
+     - 27,876
+     - 29,745
+     - 27,079
+     - 22,287
+     -
+     -
+   * - M7 wire beside another wire
+     - 15.9%
+     - 16.9%
+     - 17.9%
+     - 16.3%
+     - 17.9%
+     - 10.8%
+     -
+     -
+
+The closure table is low on M2 and M5 on every build, and M7 moves more than any other layer, by 4.5%
+between h3 and g on 4.4 to 4.8% of the signal wire. A table at the low end of that range, as the closure
+table is, leaves no room for the next layout. M7 capacitance follows the neighbours on M7. Build j3,
+synthesized with higher wire values, has 801 more cells, 24% less M7 wire than h3 and 10.8% of it beside
+another wire, and its M7 capacitance falls to 0.1326 fF/um. The share beside another wire was counted
+on the routed DEF, as wire within one free track of another shape on the same layer. Build F of release 1.2,
+also synthesized again with a refitted table, had 19,336 um of M7.
+
+The candidate (7bb4b82) was made on h3 with ``make rc-table RC_TABLE_COMBINE=centre RC_TABLE_PART=signal``
+and a pool of h3, g and e. Each layout is fitted alone, and each value is set where its largest relative
+distance to the fits is least, so M7 came to 0.1490 fF/um, 2.2% from h3 and from g. The clock rows were
+kept, since the global-route clock estimate was fitted with them. Synthesis now reads its own copy of the
+closure values (flow/tech/rc_synthesis.csv, written by ``make rc-synthesis-set``), so j1 and j2 have the
+netlists of h3 and g byte for byte. Build j3 shows what a refit does without that copy.
+
+.. list-table:: Candidate less each judgement build's own fit (rc-layers-final)
+   :header-rows: 1
+
+   * - layer
+     - R, worst of the three
+     - C on j1
+     - C on j2
+     - C on j3
+   * - M2
+     - +0.03%
+     - +0.73%
+     - -0.32%
+     - +0.63%
+   * - M3
+     - -0.01%
+     - -0.34%
+     - +0.03%
+     - +0.16%
+   * - M4
+     - +0.01%
+     - +0.47%
+     - +1.25%
+     - +1.50%
+   * - M5
+     - +0.01%
+     - -1.75%
+     - -0.94%
+     - +0.69%
+   * - M6
+     - +0.02%
+     - +0.99%
+     - -0.08%
+     - +2.72%
+   * - M7
+     - +0.02%
+     - -1.33%
+     - +0.52%
+     - +12.40%
+   * - V1 to V6
+     - -0.25% (V6 on j2)
+     -
+     -
+     -
+
+.. list-table:: Verdicts on the judgement builds, with the closure table's on the same netlists
+   :header-rows: 1
+
+   * - build
+     - layer check
+     - global-route slack, mean and range (ps)
+     - endpoints beyond 25 ps
+   * - j1
+     - PASS, worst M5 C -1.75%
+     - -7.5, -38.8 to +21.0
+     - 5
+   * - j2
+     - PASS, worst M4 C +1.25%
+     - -7.6, -29.2 to +18.2
+     - 2
+   * - j3
+     - FAIL, M7 C +12.40%
+     - -14.4, -46.7 to +9.2
+     - 15
+   * - h3, closure table
+     - PASS, worst M5 C -3.78%
+     - -6.7, -37.0 to +27.8
+     - 3
+   * - g, closure table
+     - FAIL, M7 C -5.03%
+     - -4.8, -33.1 to +19.5
+     - 1
+
+::
+
+    j1  rc_fit: PASS, every signal layer within 5% of extraction
+    j1  stage_margins: FAIL, 5 endpoints more than 25 ps from extracted slack or not timed
+    j2  rc_fit: PASS, every signal layer within 5% of extraction
+    j2  stage_margins: FAIL, 2 endpoints more than 25 ps from extracted slack or not timed
+    j3  rc_fit: FAIL, 1 figures outside 5%: M7 C fF/um +12.4%
+    j3  stage_margins: FAIL, 15 endpoints more than 25 ps from extracted slack or not timed
+
+On j1 the five missed endpoints are walk-cache request registers (u_walk_cache.request_vpn), read up to
+38.8 ps worse at global route than extracted. To split the table's share from the layout's, each layout
+was timed again at global route with the other table in the estimate (``make rc-gr-slack`` with
+``TECH`` set to the other table's set-up and ``RC_DIR`` to a folder of its own):
+
+.. list-table:: Endpoints beyond 25 ps with either table in the global-route estimate
+   :header-rows: 1
+
+   * - layout
+     - closure table
+     - candidate
+   * - h3
+     - 3
+     - 3
+   * - g
+     - 1
+     - 1
+   * - j1
+     - 3
+     - 5
+   * - j2
+     - 1
+     - 2
+   * - j3
+     - 12
+     - 15
+
+The candidate's values cost one to three endpoints on the layouts that it made and none on h3 and g,
+and the mean shift grows by about 1 ps. The count moves far more with the layout, from 1 to 15, and the
+closure table itself gives 3 on the layout of head. The load split of j1 (``make rc-load-split``) puts
+0.071 of the 0.082 fF that the estimate adds to a worst-path net in its capacitance per um (-4.7 ps on
+average), and with extracted capacitance in the estimate one endpoint is left beyond 25 ps. These nets
+have fewer neighbours than the average net of their layer (Release 1.2, Global-route slack, the fifth
+attempt), so a table centred on all nets is pessimistic for them, and the critical factor of the length
+table covers their length but not their capacitance per um. Measured on j1 that factor came out
+0.9757 against the committed 0.9710, which would make the estimate slightly more pessimistic, and it
+was not committed.
+
+The candidate met the layer limit on the two builds that keep the closure netlist and missed M7 by 12.4%
+on j3, and global-route slack missed on all three, so the closure table stays (13ea037). The three
+builds were named before any of them was run. Build r, made at 13ea037, is h3 byte for byte. The fixed
+synthesis values stay, since they leave the netlist and the layout as they were and keep a later refit
+from moving the netlist. No third attempt was made. With the synthesis
+values fixed, only the two netlists give different layouts of this flow, the global-route count on them
+moves with the layout more than with the table, and no table can span M7 from 0.1326 to 0.1524 fF/um
+within 5%.
+
+The method can be run again on other builds. In each build, ``make rc-extract-final``, then::
+
+    make rc-spread RC_SPREAD_NEIGHBOURS=1 RC_SPREAD="NAME=BUILD/rc/final ..." \
+        RC_SPREAD_TABLES="closure=flow/tech/rc_table.csv candidate=CSV"
+    make rc-table RC_TABLE_COMBINE=centre RC_TABLE_PART=signal \
+        RC_TABLE_POOL="build/rc/final BUILD/rc/final ..." RC_TABLE_RUN="the builds named"
+
+Not checked here: the release build with per-port hold delay and spare cells, which may move M7 as the
+netlist change of j3 did, hold slack, the stage margins, the sign-off command, and the clock rows, which
+were neither refitted nor judged. The neighbour share counts shapes on the same layer only and leaves out
+coupling to the layers above and below.
+
 Open
 ----
 
