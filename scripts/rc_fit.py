@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import csv
 import re
 import sys
@@ -175,6 +176,126 @@ def read_spef(path):
     return totals
 
 
+def lef_layers(paths):
+    """direction and track pitch of each routing layer, pitch in um"""
+    layers = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "LAYER" and len(words) == 2:
+                    name = words[1]
+                elif name and words[0] == "DIRECTION":
+                    layers.setdefault(name, {})["direction"] = words[1]
+                elif name and words[0] == "PITCH" and "pitch" not in layers.get(name, {}):
+                    layers.setdefault(name, {})["pitch"] = max(float(word) for word in words[1:]
+                                                               if re.fullmatch(r"[\d.]+", word))
+                elif name and words[0] == "END" and words[1:] == [name]:
+                    name = None
+    return layers
+
+
+def track_shapes(path, lefs):
+    """every wire along its layer's direction, as layer, track, low, high, half width and kind, in DEF units"""
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    layers = {name: value for name, value in lef_layers(lefs).items() if name in METALS}
+    widths = {name: float(width) * units / 2 for name, width in
+              re.findall(r"^LAYER (M\d)\s.*?^\s*WIDTH ([\d.]+)", open(lefs[0]).read(), re.S | re.M)}
+    shapes = []
+
+    def add(layer, points, half, kind):
+        for (x0, y0), (x1, y1) in zip(points, points[1:]):
+            horizontal = layers[layer]["direction"] == "HORIZONTAL"
+            if horizontal and y0 == y1 and x0 != x1:
+                shapes.append((layer, y0, min(x0, x1), max(x0, x1), half, kind))
+            elif not horizontal and x0 == x1 and y0 != y1:
+                shapes.append((layer, x0, min(y0, y1), max(y0, y1), half, kind))
+
+    for section, special in (("NETS", False), ("SPECIALNETS", True)):
+        found = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+        if not found:
+            fail(f"no {section} section in {path}")
+        for entry in found.group(1).split(" ;\n"):
+            words = entry.split()
+            if len(words) < 2 or words[0] != "-":
+                continue
+            kind = "power" if special else "signal"
+            if "USE" in words and words[words.index("USE") + 1] in ("CLOCK", "POWER", "GROUND") and not special:
+                kind = "other"
+            if "NONDEFAULTRULE" in words:
+                kind = "other"
+            layer = None
+            half = 0.0
+            points = []
+            index = 2
+            while index < len(words):
+                word = words[index]
+                if word in ("ROUTED", "FIXED", "COVER", "NEW") and index + 1 < len(words):
+                    if layer in layers and points:
+                        add(layer, points, half, kind)
+                    layer, points = words[index + 1], []
+                    half = float(words[index + 2]) / 2 if special else widths.get(layer, 0.0)
+                    index += 3 if special else 2
+                    continue
+                if word == "(" and layer:
+                    x, y = words[index + 1], words[index + 2]
+                    last = points[-1] if points else (0.0, 0.0)
+                    points.append((last[0] if x == "*" else float(x), last[1] if y == "*" else float(y)))
+                    index = words.index(")", index) + 1
+                    continue
+                if word == "RECT":
+                    index += 7
+                    continue
+                index += 1
+            if layer in layers and points:
+                add(layer, points, half, kind)
+    return shapes, layers, units
+
+
+def neighbour_shares(path, lefs):
+    """share of each layer's signal wire with another shape on a track beside it"""
+    shapes, layers, units = track_shapes(path, lefs)
+    result = {}
+    for layer in METALS:
+        pitch = layers[layer]["pitch"] * units
+        on_layer = [shape for shape in shapes if shape[0] == layer]
+        tracks = {}
+        for _, track, low, high, half, _ in on_layer:
+            tracks.setdefault(track, []).append((low, high, half))
+        coordinates = sorted(tracks)
+        widest = max((half for _, _, _, _, half, _ in on_layer), default=0.0)
+        covered = total = 0.0
+        for _, track, low, high, half, kind in on_layer:
+            if kind != "signal":
+                continue
+            total += 2 * (high - low)
+            first = bisect.bisect_left(coordinates, track - pitch - widest)
+            last = bisect.bisect_right(coordinates, track + pitch + widest)
+            for side in (-1, 1):
+                spans = []
+                for other in coordinates[first:last]:
+                    distance = (other - track) * side
+                    if distance <= 0:
+                        continue
+                    for other_low, other_high, other_half in tracks[other]:
+                        # edge to edge no further than one free track
+                        if distance - other_half - half <= pitch - 2 * half + 1 and other_low < high and low < other_high:
+                            spans.append((max(low, other_low), min(high, other_high)))
+                end = low
+                for start, stop in sorted(spans):
+                    start = max(start, end)
+                    if stop > start:
+                        covered += stop - start
+                        end = stop
+        result[layer] = covered / total if total else 0.0
+    return result
+
+
 def solve(rows, values, weights):
     matrix = numpy.array(rows) * weights[:, None]
     target = numpy.array(values) * weights
@@ -247,6 +368,40 @@ def fit(layouts, lefs):
     return result
 
 
+def centre(values):
+    """the value whose largest relative distance to any of the values is least"""
+    low, high = min(values), max(values)
+    return 2.0 * low * high / (low + high)
+
+
+def fit_each(layouts, lefs):
+    return [fit([layout], lefs) for layout in layouts]
+
+
+def combine(results):
+    """one result whose per-layer values sit at the centre of each layout's own fit"""
+    merged = {"nets": sum(result["nets"] for result in results), "m1": sum(result["m1"] for result in results),
+              "layers": {}, "clock": {"nets": sum(result["clock"]["nets"] for result in results), "layers": {}},
+              "usage": {kind: {layer: sum(result["usage"][kind][layer] for result in results) for layer in METALS}
+                        for kind in ("signal", "clock")}}
+    for source, target in ((lambda result: result, merged), (lambda result: result["clock"], merged["clock"])):
+        for layer in METALS:
+            parts = [source(result)["layers"][layer] for result in results]
+            target["layers"][layer] = {
+                "r": centre([part["r"] for part in parts]), "c": centre([part["c"] for part in parts]),
+                "r_error": max(part["r_error"] / part["r"] for part in parts),
+                "c_error": max(part["c_error"] / part["c"] for part in parts),
+                "length": sum(part["length"] for part in parts)}
+            target["layers"][layer]["r_error"] *= target["layers"][layer]["r"]
+            target["layers"][layer]["c_error"] *= target["layers"][layer]["c"]
+        for cut in CUTS:
+            parts = [source(result)["layers"][cut] for result in results]
+            value = centre([part["via"] for part in parts])
+            target["layers"][cut] = {"via": value, "via_error": value * max(part["via_error"] / part["via"] for part in parts),
+                                     "count": sum(part["count"] for part in parts)}
+    return merged
+
+
 def kit_values(rules, set_rc):
     values = {}
     text = open(rules).read()
@@ -285,11 +440,16 @@ def clock_rows(result):
 
 
 def write_table(args):
-    result = fit(args.layout, args.lef)
+    if args.combine == "centre" and len(args.layout) > 1:
+        result = combine(fit_each(args.layout, args.lef))
+        method = f"each fitted alone and every value set at the centre of the {len(args.layout)} fits"
+    else:
+        result = fit(args.layout, args.lef)
+        method = "one layout" if len(args.layout) == 1 else f"{len(args.layout)} layouts fitted together"
     header = ["layer", "kind", "resistance_ohm_per_um", "capacitance_ff_per_um", "via_resistance_ohm", "source",
               "length_um_or_vias", "r_error_pct", "c_error_pct"]
-    clock_note = (f"# clock rows from the OpenRCX extraction of {args.run}, {result['clock']['nets']} clock nets in "
-                  f"{len(args.layout)} layouts, each layer's R and C of the clock nets alone\n")
+    clock_note = (f"# clock rows from the OpenRCX extraction of {args.run}, {result['clock']['nets']} clock nets, "
+                  f"{method}, each layer's R and C of the clock nets alone\n")
     if args.part == "clock":
         # the other rows stay as they are
         with open(args.output) as handle:
@@ -332,13 +492,25 @@ def write_table(args):
         r, c = usage_mean(result, result["usage"][kind])
         rows.append([kind, "mean", f"{r:.3f}", f"{c:.4f}", "", f"{kind} net usage",
                      f"{sum(result['usage'][kind].values()):.0f}", "", ""])
+    clocks = clock_rows(result)
+    if args.part == "signal":
+        # the clock rows and their note stay as they are
+        with open(args.output) as handle:
+            lines = handle.readlines()
+        clock_note = "".join(line for line in lines if line.startswith("# clock rows "))
+        table = list(csv.reader(line for line in lines if not line.startswith("#")))
+        if not table or table[0] != header:
+            fail(f"{args.output} has no table header")
+        clocks = [row for row in table[1:] if row and row[1] == "clock"]
+        if not clock_note or len(clocks) != len(METALS):
+            fail(f"{args.output} has no clock rows to keep")
     with open(args.output, "w", newline="") as handle:
         handle.write(f"# generated by scripts/rc_fit.py from the OpenRCX extraction of {args.run}, "
-                     f"{result['nets']} signal nets in {len(args.layout)} layouts; do not edit\n")
+                     f"{result['nets']} signal nets, {method}; do not edit\n")
         handle.write(clock_note)
         writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(header)
-        writer.writerows(rows + clock_rows(result))
+        writer.writerows(rows + clocks)
     print(f"rc_fit: {args.output} written from {result['nets']} signal nets and {result['clock']['nets']} clock nets "
           f"in {len(args.layout)} layouts")
 
@@ -421,6 +593,59 @@ def check(args):
     print(f"rc_fit: PASS, every signal layer within {LIMIT_PCT:.0f}% of extraction")
 
 
+def spread(args):
+    names = [name for name, _, _ in args.build]
+    if len(set(names)) != len(names):
+        fail("two builds have the same name")
+    results = fit_each([(def_path, spef_path) for _, def_path, spef_path in args.build], args.lef)
+    tables = [(label, read_table(path), path) for label, path in (args.table or [])]
+    rows = [(layer, "R ohm/um", "r") for layer in METALS] + [(layer, "C fF/um", "c") for layer in METALS] \
+        + [(cut, "R ohm/via", "via") for cut in CUTS]
+    columns = {"r": "resistance_ohm_per_um", "c": "capacitance_ff_per_um", "via": "via_resistance_ohm"}
+    width = max(10, *(len(name) + 1 for name in names))
+
+    print(f"rc_fit: {len(results)} layouts fitted alone, signal nets " + ", ".join(
+        f"{name} {result['nets']}" for name, result in zip(names, results)))
+    print(f"{'layer':6} {'quantity':10} " + "".join(f"{name:>{width}}" for name in names)
+          + f"{'spread':>9} {'centre':>10}")
+    for layer, label, key in rows:
+        values = [result["layers"][layer][key] for result in results]
+        print(f"{layer:6} {label:10} " + "".join(f"{value:{width}.4f}" for value in values)
+              + f"{100 * (max(values) / min(values) - 1):8.2f}% {centre(values):10.4f}")
+
+    print(f"{'layer':6} {'signal um':10} " + "".join(f"{name:>{width}}" for name in names))
+    for layer in METALS:
+        print(f"{layer:6} {'':10} " + "".join(
+            f"{result['layers'][layer]['length']:{width}.0f}" for result in results))
+    if args.neighbours:
+        shares = [neighbour_shares(def_path, args.lef) for _, def_path, _ in args.build]
+        print(f"{'layer':6} {'beside %':10} " + "".join(f"{name:>{width}}" for name in names))
+        for layer in METALS:
+            print(f"{layer:6} {'':10} " + "".join(f"{100 * share[layer]:{width - 1}.1f}%" for share in shares))
+    print(f"{'M7':6} {'share':10} " + "".join(
+        f"{100 * result['layers']['M7']['length'] / sum(result['layers'][layer]['length'] for layer in METALS):{width - 1}.2f}%"
+        for result in results))
+
+    # each table against each layout's own fit, as rc-layers-final compares them
+    for label, table, path in tables:
+        print(f"rc_fit: table {label} ({path}), table less fit over fit")
+        print(f"{'layer':6} {'quantity':10} {'table':>10} " + "".join(f"{name:>{width}}" for name in names)
+              + f"{'worst':>9}")
+        misses = []
+        for layer, quantity, key in rows:
+            value = number(table.get(layer, {}), columns[key], path, layer)
+            diffs = [100.0 * (value - result["layers"][layer][key]) / result["layers"][layer][key] for result in results]
+            worst = max(diffs, key=abs)
+            print(f"{layer:6} {quantity:10} {value:10.4f} " + "".join(f"{diff:+{width - 1}.2f}%" for diff in diffs)
+                  + f"{worst:+8.2f}%")
+            misses += [f"{layer} {quantity} {diff:+.1f}% on {name}" for name, diff in zip(names, diffs)
+                       if abs(diff) > LIMIT_PCT]
+        if misses:
+            print(f"rc_fit: table {label} outside {LIMIT_PCT:.0f}% on {len(misses)}: {', '.join(misses)}")
+        else:
+            print(f"rc_fit: table {label} within {LIMIT_PCT:.0f}% of every layout's fit")
+
+
 def main():
     parser = argparse.ArgumentParser(description="per-layer wire RC fitted to an OpenRCX extraction")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -432,12 +657,20 @@ def main():
     commands.choices["table"].add_argument("--set-rc", required=True)
     commands.choices["table"].add_argument("--run", required=True)
     commands.choices["table"].add_argument("--output", required=True)
-    commands.choices["table"].add_argument("--part", choices=("all", "clock"), default="all",
-                                           help="clock: replace the clock rows of the table and keep the others")
+    commands.choices["table"].add_argument("--part", choices=("all", "clock", "signal"), default="all",
+                                           help="clock or signal: replace those rows of the table and keep the others")
     commands.choices["check"].add_argument("--table", required=True)
+    commands.choices["table"].add_argument("--combine", choices=("pool", "centre"), default="pool",
+                                           help="centre: fit each layout alone and take the centre of the fits")
+    command = commands.add_parser("spread")
+    command.add_argument("--build", nargs=3, action="append", required=True, metavar=("NAME", "DEF", "SPEF"))
+    command.add_argument("--lef", nargs="+", required=True)
+    command.add_argument("--table", nargs=2, action="append", metavar=("LABEL", "CSV"))
+    command.add_argument("--neighbours", action="store_true",
+                         help="also each layer's share of signal wire with another wire on a track beside it")
     args = parser.parse_args()
     try:
-        write_table(args) if args.command == "table" else check(args)
+        {"table": write_table, "check": check, "spread": spread}[args.command](args)
     except (OSError, ValueError, KeyError, IndexError) as error:
         fail(f"{type(error).__name__}: {error}")
 
