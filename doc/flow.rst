@@ -212,12 +212,16 @@ timer over every path each time. Each cell is the smallest that covers what is m
 setup cost that earlier insertions showed, and a port keeps 20 ps of setup slack at SS after each cell
 (``place(hold_setup_room)``). The later stages then top up only the ends that still miss their margin.
 
-The reference register's early arrival at FF moves by several picoseconds from build to build with the
-tree, so each allowance is the mean over the layouts named in ``HOLD_POOL``. The largest over them would
-grow with every layout taken in and pad most ports past their spread. Ports whose spread on the new
-layout exceeds the mean are topped up after the clock tree, at each end they reach. The smallest delay
-cell (HB1xp67) gives about 12 ps at FF, so a padded port can end that much past its margin even where its
-allowance is exact.
+The reference register's early arrival at FF moves from build to build with the tree, and it moves the
+spread of every path of a class by one offset (6 to 27 ps over the seven layouts of release 1.4 for the
+AXI ports). Placement cannot see that offset, and a port padded short of it is topped up after the
+clock tree at every end it reaches, which costs far more cells than a port padded a little long. Each
+allowance is therefore the port's mean spread about its class's offset on each layout named in
+``HOLD_POOL``, plus the largest offset of its class over those layouts. The largest spread of each port
+over the layouts would grow with every layout taken in, and the plain mean left the ports of a layout
+with a high offset short (1,750 input-port cells on such a layout against 1,453 with the offset guard).
+The smallest delay cell (HB1xp67) gives about 12 ps at FF, so a padded port can end that much past its
+margin even where its allowance is exact.
 
 ``make port-slack`` reports the hold slack of every input port at SS, TT and FF in both modes on the
 extracted final layout, with the worst setup path from each class at SS, and fails when a port is below
@@ -676,7 +680,7 @@ The sources and figures below are those of the tables' own header lines.
      - Each stage's own database of release 1.2 builds D (6ca566a) and C (46d1026), 200 worst extracted setup endpoints of each. Margins of 65, 20 and 10 ps at placement, after the clock tree and at global route, from largest shifts of +79.0 (D), +30.7 (C) and +20.1 ps (D). A clock model of 231.7 ps latency and 42.7 ps slew from 11,109 registers of D, and 94 clock gate advances, each the largest of builds B to D.
    * - flow/hold_allowance.tcl
      - ``make hold-allowance``
-     - final.odb of release 1.2 build D, 1,611 hold paths from input ports at FF. Allowances of 36.5, 27.0, 29.0, 5.5 and 27.0 ps for the L1, AXI, through-bus, register and scan ports.
+     - final.odb of seven layouts of release 1.4 (c99c09b and six builds of the per-port allowance), 1,611 hold paths from input ports at FF on each. Port allowances of 19.1 to 29.8 ps (L1), 23.5 to 29.1 (AXI), 19.5 to 25.8 (through-bus), 2.0 to 5.9 (register port) and 8.0 to 23.5 ps (scan), and 203 registers of 14 ports with their own.
 
 The runs behind the committed tables are closure builds 2 to 4 (Closure builds) and release 1.2 builds
 B to E (Release 1.2). The global-route slack and the M7 layer value stay open in the sign-off command's
