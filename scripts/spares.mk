@@ -71,3 +71,13 @@ spare-dry-run: $(SPARE_DRY)/patch.tsv $(LAYOUT)/place.def scripts/spare_dry_run.
 
 # spare flops, which the equivalence job leaves out of the layout's netlist
 export EQUIV_SPARE_FLOPS := spare_[0-9]+_SDFH
+
+# the final layout with every spare cell marked
+.PHONY: spare-picture
+spare-picture: $(LAYOUT)/final_spares.png
+
+$(LAYOUT)/final_spares.png: $(LAYOUT)/final.def scripts/spare_picture.tcl scripts/png_mark.py
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/spare_picture.tcl 2>&1 | \
+	    tee $(LAYOUT)/spare_picture.log
+	$(PYTHON_EXE) scripts/png_mark.py --def $(LAYOUT)/final.def --picture $(LAYOUT)/final_spares_plain.png --out $@ \
+	    --pattern 'spare_*'
