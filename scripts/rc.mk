@@ -218,7 +218,7 @@ define port_slack
 	    grep '^port_slack:' $(2)/$$part.log; done; done
 	$(PYTHON_EXE) scripts/port_slack.py $(foreach mode,$(3),$(2)/$(mode)_ss_ff.tsv $(2)/$(mode)_tt.tsv) \
 	    $(foreach class,$(HOLD_CLASSES),--class '$(class)') --modes '$(strip $(3))' \
-	    --margin $(PORT_MARGIN) --band $(PORT_BAND) --output $(2)/ports.tsv
+	    --margin $(PORT_MARGIN) --band $(PORT_BAND) --run "$(notdir $(1)) of $(RC_RUN)" --output $(2)/ports.tsv
 endef
 
 .PHONY: port-slack port-slack-bad
