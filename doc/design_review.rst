@@ -111,7 +111,7 @@ Each row of the table below is a failing case that was worked through the specif
 Plan review of release 1.3
 --------------------------
 
-The plan of release 1.3, which adds frag_off to CTX_CONFIG and builds the changed block as a functional ECO on the routed release 1.2 database, was reviewed before any layout work. The reviewer read the specification, the interface specification, the RTL with its change, the flow and the release 1.2 record. Each row is a case in which the plan as first written would have failed, with the fix made to the plan and the test or run that is to cover it. None of these tests or runs had been made when the findings were raised.
+The plan of release 1.3, which adds frag_off to CTX_CONFIG and builds the changed block as a functional ECO on the routed release 1.2 database, was reviewed before any layout work. The reviewer read the specification, the interface specification, the RTL with its change, the flow and the release 1.2 record. Each row is a case in which the plan as first written would have failed, with the fix made to the plan and the test or run that is to cover it. None of these tests or runs had been made when the findings were raised. The last column gives what each showed in the release run of df9b00b.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +151,7 @@ The plan of release 1.3, which adds frag_off to CTX_CONFIG and builds the change
 Plan review of release 1.4
 --------------------------
 
-The plan of release 1.4 takes the frag_off change into the RTL and the bench, holds the bench fixed for the release, sets the hold delay of each input port instead of each port class, places spare cells for later metal-only changes, makes a second attempt at the layer table, and lays out and signs off the whole block again. It was reviewed before any layout work against the specification, the flow reference, the release 1.2 and 1.3 records, the Makefile, the ECO files and the sign-off configurations. Each row is a case in which the plan as first written would have failed, with the fix made to the plan and the test or run that is to cover it. None of these tests or runs had been made when the findings were raised.
+The plan of release 1.4 takes the frag_off change into the RTL and the bench, holds the bench fixed for the release, sets the hold delay of each input port instead of each port class, places spare cells for later metal-only changes, makes a second attempt at the layer table, and lays out and signs off the whole block again. It was reviewed before any layout work against the specification, the flow reference, the release 1.2 and 1.3 records, the Makefile, the ECO files and the sign-off configurations. Each row is a case in which the plan as first written would have failed, with the fix made to the plan and the test or run that is to cover it. None of these tests or runs had been made when the findings were raised. The last column gives what each showed in the release run of df9b00b.
 
 .. list-table::
    :header-rows: 1
@@ -166,24 +166,24 @@ The plan of release 1.4 takes the frag_off change into the RTL and the bench, ho
      - Spare flops with their clock pins tied and kept out of the chains break the flow and its checks. The scan stitch sorts every scan flop by its clock and stops on one with none. Added after stitching, they are scan flops on no chain, which fails the floorplan and scan rules check and the scan shift simulation. A register clock pin with no clock fails the sign-off command's constraint check, which CI's early run on the placed DEF makes.
      - serious
      - Spare flops are clocked by core_clk from a nearby leaf of the tree, with D tied, and stitched by place into chains 0 to 14 within the 10% balance, or flops are left out of the mix and the release record says which changes then need new base layers. The mix is tried at placement (placement, the floorplan and scan rules check, the scan shift simulation, equivalence and the early sign-off run) before it is fixed.
-     - CI's early sign-off run and floorplan check on the placed DEF; the scan shift and four-state simulations and the sign-off command on the final layout.
+     - CI's early sign-off run and floorplan check on the placed DEF; the scan shift and four-state simulations and the sign-off command on the final layout. The 82 spare flops are on core_clk leaves in chains 0 to 14 (746 or 747 flops each, chain 15 of 84), and on the release layout of df9b00b the scan shift and four-state simulations, the floorplan check and the sign-off command pass with them (Release 1.4, Spare cells).
    * - F2
      - A new layer table judged on layer R and C alone can lose global-route correlation without showing it. The one refit of release 1.2 took the global-route misses from 1 to 49 of 200, and every stage reads the table, so making synthesis independent of it does not keep the layout still.
      - serious
      - The new table is taken only if global-route slack on the same three builds is no worse than the closure table's 1 of 200 endpoints beyond 25 ps. Otherwise the closure table stays and the attempt is recorded.
-     - rc-layers-final and rc-check on the release build and two more builds of the same flow.
+     - rc-layers-final and rc-check on the release build and two more builds of the same flow. The candidate missed global-route slack on its three builds (5, 2 and 15 of 200) and was not taken. The closure table passes rc-layers-final on the release build and three more, and global-route slack misses on 2 of 200 on the release build (Release 1.4, Layer table, second attempt, and Judgement on three builds).
    * - F3
      - With the bench locked at the rolled-in files, a sign-off run of release 1.2 or 1.3 at its own commit compares today's locked bench, whose files differ, and fails its lock check. A promise that those releases sign off again from their commits would be false.
      - serious
      - The README's release table says that each earlier release's layout rebuilds byte for byte from its commit, that its verdict is the recorded one, and that a sign-off run of it today fails the lock check on the bench.
-     - The release table in README.md against the release records.
+     - The release table in the README against the release records.
    * - F4
      - The frag_off faults patch files under build/eco/src, which the base bench never reads and an empty clone does not have, so moved as they were they crash or plant nothing and the faults check fails. make ci and make signoff would also apply the ECO patches again to sources that already carry them, which patch refuses.
      - serious
      - The roll-in commit retargets the faults to rtl/ (tests/cases/faults) and puts them in the base sign-off configuration. The ECO source copy, the changed design's bench and eco-signoff leave make ci and make signoff. The ECO stages stay as the flow's ECO path and take the base database and the change as parameters (Hohoe-PTW flow, Functional ECO).
-     - make ci on a clean clone; the faults check of the base configuration.
+     - make ci on a clean clone; the faults check of the base configuration. The faults check passed 12 of 12 in the release run of df9b00b from an empty clone.
    * - F5
      - A bound on all hold cells below release 1.2's 2,950 falls inside the build-to-build spread. The scan-input row alone moved from 679 to 1,434 cells over builds B to F of one flow, and three of five builds were above 2,950.
      - serious
      - The bound is on the rows that the change moves, the input-port rows of make hold-buffers (1,713 on release 1.2), with each row and the total reported beside release 1.2's. A port left more than 10 ps above its margin is named in the record with its reason.
-     - make hold-buffers and the hold report of each input port at FF on the release layout.
+     - make hold-buffers and the hold report of each input port at FF on the release layout. The input-port rows hold 1,453 cells against 1,713, and the 621 ports more than 10 ps above their margin are named in the release record's port table (Release 1.4, Offset guard and the release layout).

@@ -96,7 +96,9 @@ logic and the registers, SLVT is taken only on late paths, and RVT is read only 
 that ``hohoe_clock_gate`` instantiates. The cells of build/tech/dont_use_synthesis.txt are barred.
 Registers keep the names and polarity of the RTL and are neither merged nor dropped, so that the
 equivalence check and the sign-off command's RTL check pair them by name. The instantiated clock gates are
-kept. Synthesis reads the wire values of build/tech/rc.tcl, so a new RC table runs it again. The
+kept. Synthesis reads the wire values of build/tech/rc_synthesis.tcl, made from flow/tech/rc_synthesis.csv, a
+fixed copy of the closure table (``make rc-synthesis-set``), so a refit of the layer table leaves the netlist
+as it is. The
 constraints written beside the netlist are a copy of constraints/func.sdc. ``make equiv`` proves the
 synthesized netlist, or the one named in ``EQUIV_NETLIST``, against the RTL.
 
@@ -425,6 +427,8 @@ files change. A file is written only when its content changes, so an unchanged s
      - LEF files (technology, cells, macros), cell GDS files, macro Liberty
    * - rc.csv, rc.tcl
      - The RC table as read, clock rows included, and the ``set_layer_rc`` and ``set_wire_rc`` commands made from it
+   * - rc_synthesis.tcl
+     - The wire values that synthesis reads, from flow/tech/rc_synthesis.csv
    * - dont_use.txt, dont_use_synthesis.txt, clock_cells.txt, hold_cells.txt
      - The cell lists below
 

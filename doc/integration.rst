@@ -5,6 +5,8 @@ Hohoe-PTW is hardened as one level, ``hohoe_ptw``, and the chip places eight cop
 
 Release 1.3 adds one register field, frag_off in bit 1 of CTX_CONFIG, and is built as a functional ECO on the routed release 1.2 layout. It adds no port and moves no pin, so the ports and pins of this note are unchanged. Bit 1 of CTX_CONFIG was ignored on writes up to release 1.2 and is no longer. Software that writes ones to the register's unlisted bits must write 0 to bit 1 to keep fragments in use, since a 1 there makes the context's walks ignore the fragment fields of its page tables (interface specification, Register map). The abstract of release 1.3 is byte for byte that of release 1.2. Its timing models are written anew from the changed block, with the same pins, and agree with its flat timing within 0.9 ps at all 17,262 comparisons at SS, TT and FF (Release 1.3, Views).
 
+Release 1.4 (commit df9b00b) takes the frag_off change into the RTL and lays the whole block out again, with spare cells placed for later metal-only changes (Spare cells) and the hold delay of each input port set for the port. Nothing changes at the ports. The pins and the outline of its final.def are those of release 1.2 shape for shape, and its abstract is byte for byte the abstract that the same script writes from the release 1.2 layout, so the abstract of the earlier releases still serves. The cells, wires and scan chains are new, so the netlist, the SPEF and the timing models are written anew. In its release run ``make views-check`` passed its 29 items, and ``make views-timing`` found all 17,262 comparisons within 1.1 ps, the largest on the setup of core_rst_n at SS. The figures of the timing-model tables below are those of release 1.1.
+
 Ports
 -----
 

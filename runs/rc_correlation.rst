@@ -493,6 +493,8 @@ Open after the four attempts
   with higher wire values, as its M7 wire thinned out. A table at the centre of the fits held every
   layer within 1.8% on the builds that keep the netlist and was not taken, because global-route slack
   missed on all three builds. Synthesis now reads a fixed copy of the layer values, so a refit no longer
-  changes the netlist.
+  changes the netlist. With that copy the closure table held every layer within 4.4% on the release 1.4
+  layout and three more builds, and global-route slack missed on 2 of 200 endpoints of the release
+  layout and on 6 to 21 of the others (Release 1.4, Judgement on three builds).
 - Hold slack is not correlated. The table is fitted at the one corner that the kit's rules describe,
   and the fast corner reads the same SPEF.
