@@ -312,3 +312,43 @@ flat timing).
      - 0 (router)
      - 13,986
      - spares.rst
+   * - release 1.4 hold delay for each port, mean allowance over five builds (no spares)
+     - 9e87fe0
+     - GDS, router's extraction
+     - +140.0 (router)
+     - 0
+     - +15.2 at FF over the input ports (router)
+     - not read
+     - 0 (router)
+     - not read
+     - release_1_4.rst
+   * - release 1.4 integration with spares, port allowances of 9e87fe0: 1,750 input-port cells
+     - c99c09b
+     - GDS, own RC and margin checks
+     - +145.1 (router)
+     - 0
+     - +15.4 at FF over the input ports (router)
+     - not read
+     - 0 (router)
+     - not read
+     - release_1_4.rst
+   * - release 1.4 flow on the release 1.2 RTL (build X), judgement build
+     - df9b00b with rtl/ of 9a51eab
+     - GDS, own RC and margin checks
+     - +150.3 (router)
+     - 0
+     - +16.6 at FF over the input ports (router)
+     - none reported after the top-up's reroute
+     - 0 (router)
+     - 13,926
+     - release_1_4.rst
+   * - release 1.4 from an empty clone, one make signoff, release bars
+     - df9b00b
+     - GDS, sign-off
+     - +135.5 (sign-off), +133.6 (router)
+     - 0
+     - +8.4 at FF (sign-off)
+     - none reported
+     - 0 (router); none judged by the kit's deck in the run's 56 windows or by drc-rest in the other 224
+     - 13,958
+     - release_1_4.rst
