@@ -225,6 +225,10 @@ with a high offset short (1,750 input-port cells on such a layout against 1,453 
 The smallest delay cell (HB1xp67) gives about 12 ps at FF, so a padded port can end that much past its
 margin even where its allowance is exact.
 
+The hold-path table of each layout behind the committed allowances is kept in flow/hold_pool/, named by
+the commit that built it (``make hold-keep`` after ``make hold-allowance``), and ``make
+hold-allowance-tables`` writes flow/hold_allowance.tcl from those tables alone, without a layout.
+
 ``make port-slack`` reports the hold slack of every input port at SS, TT and FF in both modes on the
 extracted final layout, with the worst setup path from each class at SS, and fails when a port is below
 its 15 ps margin. SS and FF are timed in one session as the layout stages time them, because the
@@ -683,7 +687,7 @@ The sources and figures below are those of the tables' own header lines.
      - ``make stage-margins`` with ``MARGIN_POOL`` and ``GATE_POOL``
      - Each stage's own database of release 1.2 builds D (6ca566a) and C (46d1026), 200 worst extracted setup endpoints of each. Margins of 65, 20 and 10 ps at placement, after the clock tree and at global route, from largest shifts of +79.0 (D), +30.7 (C) and +20.1 ps (D). A clock model of 231.7 ps latency and 42.7 ps slew from 11,109 registers of D, and 94 clock gate advances, each the largest of builds B to D.
    * - flow/hold_allowance.tcl
-     - ``make hold-allowance``
+     - ``make hold-allowance``, or ``make hold-allowance-tables`` from the tables in flow/hold_pool/
      - final.odb of seven layouts of release 1.4 (c99c09b and six builds of the per-port allowance), 1,611 hold paths from input ports at FF on each. Port allowances of 19.1 to 29.8 ps (L1), 23.5 to 29.1 (AXI), 19.5 to 25.8 (through-bus), 2.0 to 5.9 (register port) and 8.0 to 23.5 ps (scan), and 203 registers of 14 ports with their own.
 
 The runs behind the committed tables are closure builds 2 to 4 (Closure builds) and release 1.2 builds
