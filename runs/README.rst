@@ -352,3 +352,13 @@ flat timing).
      - 0 (router); none judged by the kit's deck in the run's 56 windows or by drc-rest in the other 224
      - 13,958
      - release_1_4.rst
+   * - hold-path tables behind the port allowances, seven layouts rebuilt from empty clones
+     - c99c09b, 98fea63, ff16991, 62c4b93, 6903a14, 00a216d, 9e87fe0
+     - GDS, hold-path tables
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - release_1_4.rst

@@ -296,8 +296,8 @@ command's. margin-check, rc-check, the project's own checks and the timing views
 The allowance for each port keeps the hold target only as well as the spread repeats, and over these
 builds it did not: the band of 10 ps above the margin held between 120 and 643 ports. The mean over the
 builds was judged on two builds only (504 and 223 ports inside). The hold-path tables of the earlier
-builds, from which the mean is taken, are not in the repository, so a regeneration without them starts
-from one build. TT is timed in a session of its own, in which the reference register is picked from TT
+builds, from which the mean is taken, were not in the repository at that commit, so a regeneration
+without them started from one build (they are now, see Hold-path tables of the seven layouts). TT is timed in a session of its own, in which the reference register is picked from TT
 alone. The 36 ps that 6903a14's worst setup path lost outside its delay cells was not traced.
 
 Offset guard and the release layout
@@ -313,7 +313,7 @@ therefore gives each port its mean spread about its class's offset on each layou
 offset of its class over the layouts, taken from c99c09b and the six builds above (offsets of 8.9 to
 22.6 ps for the L1 ports, 6.4 to 26.5 for AXI, 6.3 to 23.1 for the through-bus). A port padded a little
 long costs one cell on its own net, while one padded short costs a cell at every end it reaches. The
-hold-path tables of the seven layouts are kept outside the repository, as above.
+hold-path tables of the seven layouts are kept in flow/hold_pool/ (Hold-path tables of the seven layouts).
 
 .. list-table:: Input-port delay cells on the layouts with spare cells (``make hold-buffers``)
    :header-rows: 1
@@ -463,6 +463,45 @@ more cells than the bound allows on c99c09b.
 The worst AXI path is the block's worst in the router's extraction. Its start port, axi_rid[0], carries
 one HB1xp67 of placement's hold padding (28.0 ps at SS), as it did on release 1.2 (26.3 ps), and its port
 buffer, an HB1xp67 as before, takes 88.2 ps. It loses 7.4 ps against release 1.2's figure for this path.
+
+Hold-path tables of the seven layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The allowances of df9b00b were written from the hold-path tables of c99c09b and the six builds above,
+which were first kept outside the repository. After the release run, each of the seven commits was
+cloned into an empty folder and built to GDS at four threads, and ``make hold-allowance`` wrote each
+layout's table. The final.def of 9e87fe0 came out as recorded above (a0c1a75b). With those tables,
+scripts/port_hold.py of df9b00b wrote flow/hold_allowance.tcl byte for byte as committed in df9b00b.
+The tables are now kept in flow/hold_pool/ (``make hold-keep``), and ``make hold-allowance-tables``
+writes the committed allowances again from them alone, again byte for byte.
+
+.. list-table:: Layouts behind the port allowances
+   :header-rows: 1
+
+   * - commit
+     - final.def sha256
+     - hold paths from input ports at FF
+   * - c99c09b
+     - c686b553
+     - 1,611
+   * - 98fea63
+     - f4f1ca39
+     - 1,611
+   * - ff16991
+     - 622551de
+     - 1,611
+   * - 62c4b93
+     - 90d058cc
+     - 1,611
+   * - 6903a14
+     - 55c06fa8
+     - 1,611
+   * - 00a216d
+     - 7b3c6a33
+     - 1,611
+   * - 9e87fe0
+     - a0c1a75b
+     - 1,611
 
 Layer table, second attempt
 ---------------------------
@@ -982,9 +1021,7 @@ again, and drc-rest found no marker in a judged rule on the other 224.
 What went unchecked
 -------------------
 
-The hold-path tables of the seven layouts behind the port allowances are kept outside the repository,
-so ``make hold-allowance`` can regenerate the committed allowances only with those tables at hand. The
-band of 10 ps above the hold margin holds 525 of the 1,146 ports on the release layout, and the rest are
+The band of 10 ps above the hold margin holds 525 of the 1,146 ports on the release layout, and the rest are
 named in runs/release_1_4_ports.tsv rather than brought into it. The spare cells have not been used for
 a change, so no metal-only change has been routed with them, and the equivalence job holds the spare
 flops as constants rather than proving them (Spare cells). The clock rows of the layer table were

@@ -118,8 +118,7 @@ Open:
   u_axi_read.beat_last, whose port carries one hold delay cell of the offset guard. Hold at FF is 0.2 ps
   below (+8.4 ps), on a scan stitch between two walkers.
 - 621 of the 1,146 input ports end more than 10 ps above their hold margin at FF, by the offset guard
-  and the delay cells' step; each is named in runs/release_1_4_ports.tsv. The allowances are generated
-  from the hold-path tables of seven layouts, which are kept outside the repository.
+  and the delay cells' step; each is named in runs/release_1_4_ports.tsv.
 - The spare cells have not yet served a change. The equivalence job holds the spare flops as constants,
   and their survival through the flow rests on the stage check rather than a dont-touch attribute. 38
   cells of release 1.3's change would find no spare within 64 um.
@@ -150,7 +149,7 @@ Test command: `make ci`
 | `make walker-check`, `make walker-check-bad` | the twelve bench runs with a checker bound into every walker (the reload that control mutant 102 removes), and its failing case |
 | `make clock-report`, `make check-floorplan`, `make hold-buffers` | clock insertion and skew at each corner; floorplan and scan rules on the placed DEF; hold delay cells by the path that each serves |
 | `make outline-derivation` (and `-bad`) | the synthesized netlist against the fixed outline |
-| `make rc-check`, `make margin-check` (and `-bad`) | RC correlation with extraction, and the stage margins on each stage's own database; `make rc-table` (with `RC_TABLE_POOL`), `make rc-gr-lengths`, `make rc-gr-critical`, `make stage-margins` (with `MARGIN_POOL` and `GATE_POOL`, builds kept by `make margin-keep`) and `make hold-allowance` (with `HOLD_POOL`) regenerate the committed tables, and `make rc-spread` fits each build's layers side by side, and `make stage-shift` splits each stage's shift into clock, wire and cells |
+| `make rc-check`, `make margin-check` (and `-bad`) | RC correlation with extraction, and the stage margins on each stage's own database; `make rc-table` (with `RC_TABLE_POOL`), `make rc-gr-lengths`, `make rc-gr-critical`, `make stage-margins` (with `MARGIN_POOL` and `GATE_POOL`, builds kept by `make margin-keep`) and `make hold-allowance` (with `HOLD_POOL`, or `make hold-allowance-tables` from the hold-path tables kept by `make hold-keep` in flow/hold_pool/) regenerate the committed tables, and `make rc-spread` fits each build's layers side by side, and `make stage-shift` splits each stage's shift into clock, wire and cells |
 | `make rc-layers-final`, `make rc-load-split` (and `-bad`) | the layer table against a fresh fit on the released layout, with each layer's routed length; the split of the worst paths' estimated loads against extraction by term |
 | `make worst-paths` | the worst setup paths at SS on the extracted final layout, with the delay cells on each |
 | `make drc-rest`, `make drc-rest-bad` | the flow's DRC deck on every window that the last sign-off run did not draw, and its failing case |
@@ -177,7 +176,7 @@ clean checkout builds into a plain `build/` folder.
 | model/ | reference model (the testbench's scoreboard) and the protocol models |
 | tb/ | the self-checking testbench |
 | constraints/ | SDC by mode |
-| flow/ | technology set-up generator, RC, length and margin tables, one Tcl script per layout stage, the view scripts |
+| flow/ | technology set-up generator, RC, length, margin and hold allowance tables with the hold-path tables behind them, one Tcl script per layout stage, the view scripts |
 | tools/ | the make include, synthesis scripts, repair hook and equivalence jobs of the tools in use |
 | eco/ | the ECO stages for a change of function after layout, with their make include |
 | scripts/ | the project's own checks and the generators of the RC, length and margin tables |
