@@ -123,7 +123,8 @@ Open:
   and their survival through the flow rests on the stage check rather than a dont-touch attribute. 38
   cells of release 1.3's change would find no spare within 64 um.
 - The layer table is low on M5 and M2 on every build (-2.8 to -4.4%), and holds only with synthesis
-  reading fixed layer values. The clock rows were neither refitted nor judged.
+  reading fixed layer values. The clock rows were not refitted, and rc-layers-final prints them without
+  judging them (within 3.6% on the release layout, M6 clock C -3.55%).
 - A register write whose completion the cfg side has sampled when the core side is reset is acknowledged
   and lost in the reset (interface specification, Core reset alone). Software must write the context
   registers after a core reset in any case. A better bench would also run frag_off on ownerless walks
