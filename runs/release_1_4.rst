@@ -1021,11 +1021,11 @@ again, and drc-rest found no marker in a judged rule on the other 224.
 What went unchecked
 -------------------
 
-The band of 10 ps above the hold margin holds 525 of the 1,146 ports on the release layout, and the rest are
-named in runs/release_1_4_ports.tsv rather than brought into it. The spare cells have not been used for
-a change, so no metal-only change has been routed with them, and the equivalence job holds the spare
-flops as constants rather than proving them (Spare cells). The clock rows of the layer table were
-not refitted. rc-layers-final prints them beside the signal rows but its verdict leaves them out. On the
-release layout each clock row is within 3.6% of the fresh fit (M6 clock C -3.55%, every clock
-resistance within 0.02%); their figures on the other builds were not recorded. Figures that rest on the SRAM macros (their timing, power and drop) are
-estimates, because the kit gives them a typical view and no layout.
+The band of 10 ps above the hold margin holds 525 of the 1,146 ports on the release layout, and the rest
+are named in runs/release_1_4_ports.tsv rather than brought into it. The spare cells have not been used
+for a change, so no metal-only change has been routed with them, and the equivalence job holds the spare
+flops as constants rather than proving them (Spare cells). The clock rows of the layer table were not
+refitted. rc-layers-final prints them beside the signal rows but its verdict leaves them out. On the
+release layout each clock row is within 3.6% of the fresh fit (M6 clock C -3.55%, every clock resistance
+within 0.02%); their figures on the other builds were not recorded. Figures that rest on the SRAM macros
+(their timing, power and drop) are estimates, because the kit gives them a typical view and no layout.
