@@ -61,6 +61,7 @@
       "tb/hohoe_bench_pkg.sv",
       "tb/hohoe_runs_pkg.sv",
       "tb/hohoe_axi_memory.sv",
+      "tb/hohoe_port_reset_checker.sv",
       "tb/hohoe_bus_checker.sv",
       "tb/hohoe_ptw_tb.sv"
     ],

@@ -100,8 +100,8 @@ vt-mix-bad: $(CHECKS_BAD)/slvt_swap.v $(TECH_DIR)/tech.tcl
 outline-bad: $(TECH_DIR)/tech.tcl
 	$(call expect_failure,outline,$(PYTHON_EXE) scripts/outline --def tests/cases/outline_square.def --lef-list $(CHECKS_LEF_LIST))
 
-# The walker checker is bound into every walker, so it runs apart from the sign-off bench, whose design
-# check allows no reach past the ports.
+# The walker checker is bound into every walker and the enable checker into the block, so they run apart from
+# the sign-off bench, whose design check allows no reach past the ports.
 WALKER_CHECK_DIR ?= build/walker_check
 WALKER_CHECK_TIMEOUT_S ?= 600
 WALKER_SOURCES ?= $(SYNTH_SOURCES)
@@ -110,41 +110,50 @@ WALKER_RUNS ?= $(patsubst +test=%,%,$(shell $(PYTHON_EXE) -c \
 
 .PHONY: walker-check walker-check-bad
 
-# A run passes on exit 0, BENCH PASS and one count line a walker. A round that checked no root-level
-# miss fails, since it proved nothing.
+# A run passes on exit 0, BENCH PASS, one count line a walker and one enable count line. A round that
+# checked no root-level miss, or no probe of a disabled context held behind a fill or an invalidation step,
+# fails, since it proved nothing.
 walker-check:
 	@test -n "$(WALKER_RUNS)" || { echo "walker_check: FAIL, no bench runs in design.json"; exit 1; }
 	@test -n "$(WALKER_SOURCES)" -a -n "$(BENCH_SOURCES)" || { echo "walker_check: FAIL, no RTL or bench sources"; exit 1; }
-	@failed=0; checked=0; began=$$(date +%s); \
+	@failed=0; checked=0; held=0; began=$$(date +%s); \
 	for run in $(WALKER_RUNS); do \
 	    folder=$(WALKER_CHECK_DIR)/$$run; mkdir -p $$folder; start=$$(date +%s); \
 	    timeout $(WALKER_CHECK_TIMEOUT_S) $(MAKE) --no-print-directory sim-rtl SIM_DIR=$$folder SIM_ARGS=+test=$$run \
-	        SYNTH_SOURCES="$(WALKER_SOURCES)" BENCH_SOURCES="$(BENCH_SOURCES) tb/hohoe_walker_checker.sv" \
+	        SYNTH_SOURCES="$(WALKER_SOURCES)" \
+	        BENCH_SOURCES="$(BENCH_SOURCES) tb/hohoe_walker_checker.sv tb/hohoe_enable_checker.sv" \
 	        > $$folder/run.log 2>&1; \
 	    status=$$?; seconds=$$(($$(date +%s) - start)); \
 	    walkers=$$(sed -n "s/^run $$run, \([0-9]*\) walkers$$/\1/p" $$folder/run.log); \
 	    counts=$$(grep -Ec 'u_walker_checker: [0-9]+ root-level misses checked$$' $$folder/run.log); \
 	    misses=$$(awk '/u_walker_checker: [0-9]+ root-level misses checked$$/ { sum += $$(NF - 3) } END { print sum + 0 }' \
 	        $$folder/run.log); \
+	    enables=$$(grep -Ec 'u_enable_checker: [0-9]+ probes and [0-9]+ AR issues checked' $$folder/run.log); \
+	    probes=$$(sed -n 's/^.*u_enable_checker: \([0-9]*\) probes and \([0-9]*\) AR issues checked.*, \([0-9]*\) of them behind.*$$/\1 \2 \3/p' \
+	        $$folder/run.log); \
 	    problems=""; \
 	    test $$status -ne 124 || problems="$$problems, timed out after $(WALKER_CHECK_TIMEOUT_S) s"; \
 	    test $$status -eq 0 -o $$status -eq 124 || problems="$$problems, exit status $$status"; \
 	    grep -qx 'BENCH PASS' $$folder/run.log || problems="$$problems, no BENCH PASS"; \
 	    test -n "$$walkers" -a "$$counts" = "$$walkers" || problems="$$problems, $$counts count lines for $${walkers:-unknown} walkers"; \
+	    test "$$enables" = 1 -a -n "$$probes" || problems="$$problems, $$enables enable count lines"; \
+	    set -- $$probes 0 0 0; \
 	    if test -z "$$problems"; then \
-	        echo "walker_check: run $$run passed, $$misses root-level misses checked, $$seconds s"; \
+	        echo "walker_check: run $$run passed, $$misses root-level misses, $$1 probes and $$2 AR issues checked, $$seconds s"; \
 	    else \
 	        failed=$$((failed + 1)); \
-	        errors=$$(grep -c 'u_walker_checker: table PPN' $$folder/run.log); \
-	        echo "walker_check: run $$run failed$$problems, $$errors checker errors in $$misses root-level misses, $$seconds s"; \
-	        grep -m 3 'u_walker_checker: table PPN' $$folder/run.log | sed 's/^.*\(\[[0-9]*\] \)/  \1/'; \
+	        errors=$$(grep -Ec 'u_walker_checker: table PPN|u_enable_checker: (walk-cache probe|AR of walker)' $$folder/run.log); \
+	        echo "walker_check: run $$run failed$$problems, $$errors checker errors in $$misses root-level misses, $$1 probes and $$2 AR issues, $$seconds s"; \
+	        grep -Em 3 'u_walker_checker: table PPN|u_enable_checker: (walk-cache probe|AR of walker)' $$folder/run.log | \
+	            sed 's/^.*\(\[[0-9]*\] \)/  \1/'; \
 	    fi; \
-	    checked=$$((checked + misses)); \
+	    checked=$$((checked + misses)); held=$$((held + $$3)); \
 	done; \
 	runs=$$(echo $(WALKER_RUNS) | wc -w); seconds=$$(($$(date +%s) - began)); \
 	if test $$failed -ne 0; then echo "walker_check: FAIL, $$failed of $$runs runs failed, $$seconds s"; exit 1; fi; \
 	if test $$checked -eq 0; then echo "walker_check: FAIL, no root-level miss checked in $$runs runs"; exit 1; fi; \
-	echo "walker_check: PASS, $$runs runs, $$checked root-level misses checked, $$seconds s"
+	if test $$held -eq 0; then echo "walker_check: FAIL, no probe of a disabled context held in $$runs runs"; exit 1; fi; \
+	echo "walker_check: PASS, $$runs runs, $$checked root-level misses checked, $$held probes of a disabled context held, $$seconds s"
 
 bad_walker_check = u_walker_checker: table PPN [0-9a-f]+ at a root-level walk-cache miss, context base [0-9a-f]+
 

@@ -2,6 +2,7 @@ module hohoe_axi_memory #(
   parameter int WALKERS = 16
 ) (
   input  logic         clock,
+  input  logic         reset_n,
   input  logic         arvalid,
   output logic         arready,
   input  logic [4:0]   arid,
@@ -25,13 +26,21 @@ module hohoe_axi_memory #(
   import hohoe_tb_pkg::*;
 
   bit        presenting;
+  bit        arready_clocked;
+  bit        rvalid_clocked;
+  bit        ready_from_release;
+  int        falls;
+  int        falls_handled;
   bit        stalled;
   bit [4:0]  stalled_id;
   bit [39:0] stalled_address;
 
   initial begin
-    arready = 1'b0;
-    rvalid = 1'b0;
+    arready_clocked = 1'b0;
+    ready_from_release = 1'b0;
+    rvalid_clocked = 1'b0;
+    falls = 0;
+    falls_handled = 0;
     rid = '0;
     rdata = '0;
     rresp = '0;
@@ -65,6 +74,7 @@ module hohoe_axi_memory #(
 
   function automatic void accept_read();
     axi_read_t read;
+    axi_accept_t accepted;
     int unsigned owner;
     if (arlen != 8'd0 || arsize != 3'b110 || arburst != 2'b01 || arcache != 4'b0011 || arprot != 3'b001)
       fail($sformatf("AR fields: arlen %0d arsize %0d arburst %0d arcache %0d arprot %0d", arlen, arsize, arburst,
@@ -87,6 +97,11 @@ module hohoe_axi_memory #(
     if (read.response == 2'b00 && $urandom_range(99) < axi_okay_exclusive_pct)
       read.response = 2'b01;
     read.data = line_data(araddr);
+    accepted.id = arid;
+    accepted.address = araddr;
+    accepted.accepted = cycle;
+    accepted.time_accepted = $realtime;
+    axi_accepts.push_back(accepted);
     foreach (axi_overrides[i])
       if (axi_overrides[i].line == araddr[39:6]) begin
         if (axi_overrides[i].response != 2'b00)
@@ -106,10 +121,18 @@ module hohoe_axi_memory #(
       axi_reads_by_context[owner]++;
   endfunction
 
+  // reads of one ID return in the order of their AR transfers
+  function automatic bit older_of_id(int index);
+    for (int i = 0; i < index; i++)
+      if (axi_pending[i].id == axi_pending[index].id)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic int choose_read();
     int candidates [$];
     foreach (axi_pending[i])
-      if (!axi_pending[i].held && axi_pending[i].due <= cycle)
+      if (!axi_pending[i].held && axi_pending[i].due <= cycle && !older_of_id(i))
         candidates.push_back(i);
     if (candidates.size() == 0)
       return -1;
@@ -118,8 +141,36 @@ module hohoe_axi_memory #(
     return candidates[$urandom_range(candidates.size() - 1)];
   endfunction
 
+  // The subordinate is reset with core_rst_n, also by a pulse that falls and rises between two edges. Once reset,
+  // it may hold arready high from the rise on, before any clock edge.
+  assign arready = (arready_clocked && falls == falls_handled) || ready_from_release;
+  assign rvalid = rvalid_clocked && falls == falls_handled;
+
+  always @(negedge reset_n)
+    if ($realtime > 0.0)
+      falls++;
+
+  always @(posedge reset_n) begin
+    if (axi_ready_at_release) begin
+      ready_from_release = 1'b1;
+      @(posedge clock);
+      ready_from_release <= 1'b0;
+    end
+  end
+
   always @(posedge clock) begin
     int chosen;
+    bit fresh;
+    bit ready;
+
+    fresh = falls != falls_handled;
+    ready = (arready_clocked && !fresh) || ready_from_release;
+    falls_handled <= falls;
+    if (fresh) begin
+      axi_pending.delete();
+      axi_ar_waiting = 1'b0;
+      presenting = 1'b0;
+    end
 
     if (core_phase == CORE_ASSERTED || core_phase == CORE_IN_RESET) begin
       if (core_phase == CORE_IN_RESET) begin
@@ -129,10 +180,11 @@ module hohoe_axi_memory #(
           fail("axi_rready not low in reset");
       end
       axi_pending.delete();
+      axi_ar_waiting = 1'b0;
       presenting = 1'b0;
       stalled <= 1'b0;
-      arready <= 1'b0;
-      rvalid <= 1'b0;
+      arready_clocked <= 1'b0;
+      rvalid_clocked <= 1'b0;
       rdata <= garbage_line();
     end else begin
       if ($isunknown(arvalid) || $isunknown(rready))
@@ -143,14 +195,17 @@ module hohoe_axi_memory #(
         fail("axi_rready low after the clear");
 
       // AR channel
-      if (stalled && (arvalid !== 1'b1 || arid != stalled_id || araddr != stalled_address))
+      if (stalled && !fresh && (arvalid !== 1'b1 || arid != stalled_id || araddr != stalled_address))
         fail("AR request changed or withdrawn before arready");
-      if (arvalid === 1'b1 && arready)
+      if (arvalid === 1'b1 && ready)
         accept_read();
-      stalled <= arvalid === 1'b1 && !arready;
+      axi_ar_waiting = arvalid === 1'b1 && !ready;
+      axi_ar_waiting_id = arid;
+      axi_ar_waiting_address = araddr;
+      stalled <= arvalid === 1'b1 && !ready;
       stalled_id <= arid;
       stalled_address <= araddr;
-      arready <= $urandom_range(99) < axi_arready_pct;
+      arready_clocked <= $urandom_range(99) < axi_arready_pct;
 
       // R channel
       if (presenting && rready === 1'b1) begin
@@ -169,13 +224,13 @@ module hohoe_axi_memory #(
         if (chosen >= 0) begin
           axi_pending[chosen].presented = 1'b1;
           presenting = 1'b1;
-          rvalid <= 1'b1;
+          rvalid_clocked <= 1'b1;
           rid <= axi_pending[chosen].id;
           rdata <= axi_pending[chosen].data;
           rresp <= axi_pending[chosen].response;
           rlast <= 1'b1;
         end else begin
-          rvalid <= 1'b0;
+          rvalid_clocked <= 1'b0;
           rid <= 5'($urandom);
           rdata <= garbage_line();
           rresp <= 2'($urandom);

@@ -515,9 +515,14 @@ package hohoe_bench_pkg;
       reset_configs(cycle);
     endtask
 
-    task release_core_reset();
-      @(core_edge);
-      #(period_ns * (0.05 + 0.35 * $urandom_range(100) / 100.0));
+    // at a random point of the next core cycle, or after the delay given from now
+    task release_core_reset(real delay_ns = -1.0);
+      if (delay_ns < 0.0) begin
+        @(core_edge);
+        #(period_ns * (0.05 + 0.35 * $urandom_range(100) / 100.0));
+      end else begin
+        #(delay_ns);
+      end
       core_reset_drive = 1'b0;
       release_cycle = cycle;
       release_edge = -1;
@@ -531,6 +536,16 @@ package hohoe_bench_pkg;
       assert_core_reset();
       wait_cycles(hold_cycles);
       release_core_reset();
+    endtask
+
+    // A pulse that falls the given time before a core edge and stays low for the length given, which may end
+    // before, at or after any later edge.
+    task core_reset_pulse(real before_edge_ns, real low_ns);
+      @(core_edge);
+      #(period_ns - before_edge_ns);
+      assert_core_reset(0.0);
+      #(low_ns);
+      release_core_reset(0.0);
     endtask
 
     task wait_clear();

@@ -139,6 +139,7 @@ module hohoe_ptw_tb;
 
   hohoe_axi_memory #(.WALKERS(WALKERS)) axi (
     .clock           (core_clk),
+    .reset_n         (core_rst_n),
     .arvalid         (axi_arvalid),
     .arready         (axi_arready),
     .arid            (axi_arid),
@@ -156,6 +157,16 @@ module hohoe_ptw_tb;
     .rlast           (axi_rlast),
     .rready_expected (rready_expected),
     .rready_forbidden(rready_forbidden)
+  );
+
+  hohoe_port_reset_checker port_reset (
+    .clock     (core_clk),
+    .reset_n   (core_rst_n),
+    .arvalid   (axi_arvalid),
+    .rready    (axi_rready),
+    .req_valid (req_valid),
+    .req_ready (req_ready),
+    .rsp_valid (rsp_valid)
   );
 
   hohoe_bus_checker bus (
@@ -185,8 +196,8 @@ module hohoe_ptw_tb;
   // core phase
   assign rready_forbidden = core_phase == CORE_CLEARING && cycle - release_cycle <= CLEAR_MIN;
 
-  // The phase moves between edges, so that every process at an edge sees one value. Second review case 2: the
-  // outputs are judged quiet from the fourth edge after reset assertion, and nothing is judged before.
+  // The phase moves between edges, so that every process at an edge sees one value. The port reset checker
+  // judges the outputs from the fall of core_rst_n, and the phase checks below from the fourth edge after it.
   always @(negedge core_clk) begin
     cycle = cycle + 1;
     if (core_phase == CORE_ASSERTED && cycle >= assert_cycle + RESET_ACT_EDGES + 1)

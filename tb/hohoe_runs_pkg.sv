@@ -2510,6 +2510,409 @@ package hohoe_runs_pkg;
                repeats_as_written, repeats_acknowledged_in_reset, repeats_lost);
     endtask
 
+    // core reset at the ports
+
+    bit [27:0] pulse_base;
+
+    // These phases follow other phases of their run, so each starts from quiet ports, a subordinate as after
+    // reset and a context with a new root table and nothing cached.
+    task fresh_context(int context_id, int depth, int size);
+      wait_quiet();
+      wait_walks_done();
+      axi_defaults();
+      configure(context_id, depth, size);
+      invalidate(context_id);
+    endtask
+
+    // context 0 of depth 1 and size 3, enabled again after each core reset with the same table
+    task enable_pulse_context();
+      reconfigure_same(0, pulse_base, 1, 3);
+    endtask
+
+    function int reads_accepted_after(realtime from, ref axi_accept_t seen [$]);
+      seen.delete();
+      foreach (axi_accepts[i])
+        if (axi_accepts[i].time_accepted > from)
+          seen.push_back(axi_accepts[i]);
+      return seen.size();
+    endfunction
+
+    function string describe_reads(axi_accept_t reads [$]);
+      string text;
+      text = "";
+      foreach (reads[i])
+        text = {text, $sformatf(" ARID %0d %010h in cycle %0d", reads[i].id, reads[i].address, reads[i].accepted)};
+      return text;
+    endfunction
+
+    task wait_ar_waiting(string label, int limit = 400);
+      int waited;
+      waited = 0;
+      while (!axi_ar_waiting && waited < limit) begin
+        @(core_edge);
+        waited++;
+      end
+      if (!axi_ar_waiting)
+        fail($sformatf("%s: no AR waiting for arready", label));
+    endtask
+
+    // axi_arvalid as sampled at the first four core edges after the fall must be low, whatever the pulse
+    task expect_arvalid_low_after_fall(string label);
+      string text;
+      bit high;
+      while (fall_samples_taken < 4)
+        @(core_edge);
+      text = "";
+      high = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        text = {text, arvalid_after_fall[k] ? "1" : "0"};
+        high |= arvalid_after_fall[k];
+      end
+      $display("%s: axi_arvalid at edges 1 to 4 after the fall of core_rst_n: %s", label, text);
+      if (high)
+        fail($sformatf("%s: axi_arvalid at edges 1 to 4 after the fall of core_rst_n is %s, expected 0000", label,
+                       text));
+    endtask
+
+    // No AR is accepted from the fall until the first L1 request after the clear.
+    task expect_no_reads_from_fall(string label);
+      axi_accept_t seen [$];
+      if (reads_accepted_after(core_fall_time, seen) != 0)
+        fail($sformatf("%s: %0d AR accepted between the fall of core_rst_n and the end of the clear:%s", label,
+                       seen.size(), describe_reads(seen)));
+    endtask
+
+    // Hits stream on ports 1 to 3 and a miss of port 0 holds its AR on the bus, so that l1_N_req_ready,
+    // l1_N_rsp_valid, axi_arvalid and axi_rready are all high as core_rst_n falls at the point given.
+    task pulse_with_ports_busy(bit [35:0] hits [$], bit [35:0] miss, real before_edge_ns, real low_ns, string label);
+      int log_before;
+      clear_traffic();
+      foreach (hits[k])
+        add_traffic(0, hits[k]);
+      traffic_in_background(4'b1110, 0);
+      wait_cycles(20);
+      axi_arready_pct = 0;
+      wait_cycles(2);
+      send(0, 0, miss);
+      wait_ar_waiting(label);
+      wait_cycles($urandom_range(6));
+      traffic_stop = 1'b1;
+      core_reset_pulse(before_edge_ns, low_ns);
+      $display("[%0d] %s: core_rst_n fell %.3f ns before a core edge and rose %.3f ns later", cycle, label,
+               before_edge_ns, low_ns);
+      axi_arready_pct = 80;
+      expect_arvalid_low_after_fall(label);
+      fork
+        enable_pulse_context();
+      join_none
+      wait_clear();
+      expect_no_reads_from_fall(label);
+      wait_walks_done();
+      wait_quiet();
+
+      // the block walks again after the clear, and the TLB starts empty
+      log_before = response_log.size();
+      probe_walk(0, 0, miss, 1, 1, {label, ", the cut miss again"});
+      probe_walk(1, 0, hits[0], 1, 1, {label, ", a page that hit before"});
+    endtask
+
+    // Every handshake output is high as core_rst_n falls, at points around an edge and with pulses from 20 cycles
+    // down to ones that end before the next edge.
+    task run_reset_ports();
+      bit [35:0] hits [$];
+      bit [35:0] miss;
+      real before_edge [$];
+      real low [$];
+      string label;
+
+      $display("[%0d] phase reset_ports", cycle);
+      cycle_limit = cycle + 60000;
+      fresh_context(0, 1, 3);
+      pulse_base = shadow_base[0];
+      for (int k = 0; k < 12; k++) begin
+        hits.push_back(36'(16 * (k + 1) + $urandom_range(15)));
+        map_page(0, hits[k], random_ppn(), random_perm());
+      end
+      before_edge = '{0.300, 0.300, 0.300, 0.300, 0.300, 0.900, 0.050, 1.100, 0.600};
+      low = '{20 * period_ns, 2 * period_ns, period_ns, 0.588, 0.310, 0.300, period_ns + 0.100, 0.050, 0.400};
+      for (int k = 0; k < 4; k++) begin
+        before_edge.push_back(0.020 + (period_ns - 0.040) * $urandom_range(1000) / 1000.0);
+        low.push_back(0.020 + 3.0 * period_ns * $urandom_range(1000) / 1000.0);
+      end
+
+      foreach (before_edge[k]) begin
+        miss = 36'(16 * (40 + k) + $urandom_range(15));
+        map_page(0, miss, random_ppn(), random_perm());
+        foreach (hits[h])
+          send(h % PORTS, 0, hits[h]);
+        wait_quiet();
+        label = $sformatf("core reset %0d", k);
+        pulse_with_ports_busy(hits, miss, before_edge[k], low[k], label);
+      end
+    endtask
+
+    // A pulse shorter than one cycle across the edge, with the AXI subordinate reset along with the core and holding
+    // arready high from the rise. No AR may be accepted from the fall, and a read with the ARID of the cut read must
+    // later return its own line, which a held older read of that ID would precede.
+    task run_reset_pulse_read();
+      bit [35:0] first;
+      bit [35:0] second;
+      bit [4:0] cut_id;
+      int log_before;
+
+      $display("[%0d] phase reset_pulse_read", cycle);
+      cycle_limit = cycle + 40000;
+      fresh_context(0, 1, 3);
+      pulse_base = shadow_base[0];
+      for (int trial = 0; trial < 4; trial++) begin
+        // the same word of another line, so that the cut read's line would give a valid wrong translation
+        first = 36'(16 * (8 * trial + 1) + $urandom_range(15));
+        second = first + 36'd64;
+        map_page(0, first, random_ppn(), random_perm());
+        map_page(0, second, random_ppn(), random_perm());
+
+        axi_arready_pct = 0;
+        wait_cycles(2);
+        send(0, 0, first);
+        wait_ar_waiting("short pulse");
+        cut_id = axi_ar_waiting_id;
+        wait_cycles(20);
+
+        // the subordinate holds any read it takes, so that a stale one would return first on its ID
+        axi_hold_new = 1'b1;
+        axi_ready_at_release = 1'b1;
+        axi_arready_pct = 100;
+        core_reset_pulse(0.300 - 0.050 * trial, 0.310);
+        axi_ready_at_release = 1'b0;
+        expect_arvalid_low_after_fall("short pulse");
+        fork
+          enable_pulse_context();
+        join_none
+        wait_clear();
+        expect_no_reads_from_fall("short pulse");
+
+        log_before = response_log.size();
+        send(0, 0, second);
+        wait_read_of(entry_address_of(0, second, 0));
+        foreach (axi_pending[i])
+          if (axi_pending[i].address[39:6] == entry_address_of(0, second, 0) >> 6 && axi_pending[i].id != cut_id)
+            fail($sformatf("short pulse: the read after the clear has ARID %0d, not the ARID %0d of the cut read",
+                           axi_pending[i].id, cut_id));
+        axi_hold_new = 1'b0;
+        axi_release_all();
+        wait_answer(log_before, 0, second, 2000);
+        wait_walks_done();
+        wait_quiet();
+        axi_arready_pct = 80;
+      end
+    endtask
+
+    // A pulse of about 588 ps across one edge, and L1 requesters that raise requests in the first cycle after the
+    // rise. Each request must see ready low, be transferred when ready rises after the clear, and be answered once.
+    task run_reset_pulse_request();
+      bit [35:0] pages [PORTS];
+      real before_edge [$];
+      int log_before;
+      int answers;
+      longint accepted;
+
+      $display("[%0d] phase reset_pulse_request", cycle);
+      cycle_limit = cycle + 40000;
+      fresh_context(0, 1, 3);
+      pulse_base = shadow_base[0];
+      before_edge = '{0.294, 0.100, 0.488, 0.020 + 0.540 * $urandom_range(1000) / 1000.0};
+      foreach (before_edge[trial]) begin
+        for (int p = 0; p < PORTS; p++) begin
+          pages[p] = 36'(16 * (PORTS * trial + p + 1) + $urandom_range(15));
+          map_page(0, pages[p], random_ppn(), random_perm());
+        end
+        flags[FLAG_WRITTEN] = 1'b0;
+        core_reset_pulse(before_edge[trial], 0.588);
+        log_before = response_log.size();
+        for (int p = 0; p < PORTS; p++)
+          send(p, 0, pages[p]);
+        fork
+          begin
+            enable_pulse_context();
+            flags[FLAG_WRITTEN] = 1'b1;
+          end
+        join_none
+        wait_clear();
+        if (!flags[FLAG_WRITTEN])
+          fail("588 ps pulse: context 0 not enabled again before the clear ended");
+        for (int p = 0; p < PORTS; p++)
+          wait_answer(log_before, p, pages[p], 2000);
+        wait_quiet(2000);
+
+        for (int p = 0; p < PORTS; p++) begin
+          answers = 0;
+          accepted = -1;
+          for (int i = log_before; i < response_log.size(); i++)
+            if (response_log[i].port == p && response_log[i].vpn == pages[p]) begin
+              answers++;
+              accepted = response_log[i].accepted;
+              if (response_log[i].result.status != STATUS_OK)
+                fail($sformatf("588 ps pulse: port %0d vpn %09h answered %s, not a translation", p, pages[p],
+                               describe(response_log[i].result)));
+            end
+          if (answers != 1)
+            fail($sformatf("588 ps pulse: port %0d vpn %09h answered %0d times", p, pages[p], answers));
+          else if (accepted != ready_at[p] || accepted - release_cycle <= CLEAR_MIN)
+            fail($sformatf("588 ps pulse: port %0d took its request %0d cycles after the rise, ready came at %0d", p,
+                           accepted - release_cycle, ready_at[p] - release_cycle));
+        end
+        $display("588 ps pulse %.3f ns before an edge: the requests raised after the rise were taken %0d cycles later",
+                 before_edge[trial], ready_at[0] - release_cycle);
+      end
+    endtask
+
+    // disable against staged reads and probes
+
+    // Contexts 2 and 3 of depth 1 and size 3. Reads of context 3, whose leaves carry no permissions and install
+    // nothing, are held on some walkers, arready is low, and three misses of context 2 leave one AR on the bus, one
+    // read in the AR issue stage and one walker waiting to read. Once the write of CTX_CONFIG(2) with enable 0 is
+    // acknowledged, only the AR on the bus may be accepted, and every request of context 2 ends with a translation
+    // fault.
+    task run_disable_staged_read();
+      bit [35:0] misses [3];
+      bit [35:0] held_pages [$];
+      axi_accept_t seen [$];
+      bit [39:0] on_bus;
+      realtime acknowledged;
+      realtime sent;
+      int log_before;
+      int held;
+      int block;
+      int answers;
+
+      $display("[%0d] phase disable_staged_read", cycle);
+      cycle_limit = cycle + 100000;
+      fresh_context(2, 1, 3);
+      fresh_context(3, 1, 3);
+      block = 0;
+      for (int trial = 0; trial <= WALKERS - 3; trial++) begin
+        held = (trial == 0) ? 16 : trial - 1;
+        held_pages.delete();
+        for (int k = 0; k < held; k++) begin
+          held_pages.push_back(36'(16 * block + $urandom_range(15)));
+          map_page(3, held_pages[k], random_ppn(), 3'd0);
+          block = (block + 1) % 256;
+        end
+        for (int k = 0; k < 3; k++) begin
+          misses[k] = 36'(16 * block + $urandom_range(15));
+          map_page(2, misses[k], random_ppn(), random_perm());
+          block = (block + 1) % 256;
+        end
+
+        axi_hold_context = 3;
+        foreach (held_pages[k])
+          send(k % PORTS, 3, held_pages[k]);
+        wait_reads_pending(held);
+        axi_arready_pct = 0;
+        wait_cycles(2);
+        log_before = response_log.size();
+        sent = $realtime;
+        for (int p = 0; p < 3; p++)
+          send(p, 2, misses[p]);
+        wait_cycles(20);
+        if (!axi_ar_waiting || context_of_address(axi_ar_waiting_address) != 2)
+          fail($sformatf("%0d held reads: no AR of context 2 waits on the bus", held));
+
+        set_enable(2, 1'b0);
+        acknowledged = reg_ack_rose;
+        on_bus = axi_ar_waiting_address;
+        if (!axi_ar_waiting || reads_accepted_after(sent, seen) != 0)
+          fail($sformatf("%0d held reads: the AR of context 2 left the bus with arready low:%s", held,
+                         describe_reads(seen)));
+        axi_arready_pct = 100;
+        wait_cycles(40);
+        axi_arready_pct = 80;
+        axi_release_context(3);
+        wait_quiet();
+
+        void'(reads_accepted_after(acknowledged, seen));
+        answers = 0;
+        foreach (seen[i])
+          if (context_of_address(seen[i].address) == 2) begin
+            answers++;
+            if (seen[i].address != on_bus)
+              fail($sformatf("%0d held reads: ARID %0d %010h of context 2 accepted in cycle %0d, after reg_ack of %s",
+                             held, seen[i].id, seen[i].address, seen[i].accepted,
+                             $sformatf("CTX_CONFIG(2) with enable 0; only the AR on the bus (%010h) may be", on_bus)));
+          end
+        if (answers == 0)
+          fail($sformatf("%0d held reads: the AR on the bus (%010h) was never accepted", held, on_bus));
+        $display("%0d held reads of context 3: %0d reads of context 2 accepted after reg_ack of the disable", held,
+                 answers);
+        for (int i = log_before; i < response_log.size(); i++)
+          if (response_log[i].context_id == 2 && response_log[i].result.status != STATUS_FAULT)
+            fail($sformatf("%0d held reads: vpn %09h of disabled context 2 answered %s", held, response_log[i].vpn,
+                           describe(response_log[i].result)));
+        foreach (misses[p])
+          if (!answered_since(log_before, p, misses[p]))
+            fail($sformatf("%0d held reads: port %0d vpn %09h of context 2 not answered", held, p, misses[p]));
+        set_enable(2, 1'b1);
+      end
+    endtask
+
+    // Walks of context 13 (depth 4) probe the walk cache on every level while the held root lines of walks of
+    // context 12 return one a cycle and their walks fill the walk cache level by level, so that a granted probe of
+    // context 13 waits in the request stage behind fills as the enable of context 13 falls. No probe of a disabled
+    // context may reach the walk-cache macros. Only a checker bound into the block sees that, and at the ports
+    // every request of context 13 must still be answered.
+    task run_disable_probe();
+      bit [35:0] probed [$];
+      bit [35:0] filling [$];
+      int root;
+      int log_before;
+
+      $display("[%0d] phase disable_probe", cycle);
+      cycle_limit = cycle + 100000;
+      fresh_context(13, 4, 0);
+      fresh_context(12, 4, 0);
+      axi_latency_min = 0;
+      axi_latency_max = 1;
+      axi_arready_pct = 100;
+      root = 1;
+      for (int attempt = 0; attempt < 24; attempt++) begin
+        probed.delete();
+        filling.delete();
+        for (int k = 0; k < 12; k++) begin
+          probed.push_back(vpn_at_root(13, root));
+          filling.push_back(vpn_at_root(12, root));
+          map_page(13, probed[k], random_ppn(), random_perm());
+          map_page(12, filling[k], random_ppn(), random_perm());
+          root++;
+        end
+        axi_hold_context = 12;
+        foreach (filling[k])
+          send(k % PORTS, 12, filling[k]);
+        wait_reads_pending(filling.size());
+
+        // the enable falls about 20 cycles after the write starts
+        log_before = response_log.size();
+        foreach (probed[k])
+          send(k % PORTS, 13, probed[k]);
+        wait_cycles(attempt % 12);
+        flags[FLAG_WRITTEN] = 1'b0;
+        fork
+          begin
+            set_enable(13, 1'b0);
+            flags[FLAG_WRITTEN] = 1'b1;
+          end
+        join_none
+        wait_cycles(8 + 2 * (attempt / 12));
+        axi_release_context(12);
+        wait_flag(FLAG_WRITTEN, 2000, "disable during walk-cache probes and fills");
+        wait_quiet();
+        foreach (probed[k])
+          if (!answered_since(log_before, k % PORTS, probed[k]))
+            fail($sformatf("disable during probes: port %0d vpn %09h of context 13 not answered", k % PORTS,
+                           probed[k]));
+        set_enable(13, 1'b1);
+      end
+    endtask
+
     // cfg reset
 
     // CTX_CONFIG writes cut by a cfg reset
@@ -2900,11 +3303,25 @@ package hohoe_runs_pkg;
         "replay_race":    run_replay_race();
         "ownerless":      run_ownerless();
         "invalidate":     run_invalidate();
-        "context_change": run_context_change();
+        "context_change": begin
+          run_context_change();
+          run_disable_staged_read();
+          run_disable_probe();
+        end
         "faults":         run_faults();
-        "core_reset":     run_core_reset();
+        "core_reset": begin
+          run_core_reset();
+          run_reset_ports();
+          run_reset_pulse_read();
+          run_reset_pulse_request();
+        end
         "cfg_reset":      run_cfg_reset();
         "random":         run_random();
+        "reset_ports":    run_reset_ports();
+        "reset_pulse_read": run_reset_pulse_read();
+        "reset_pulse_request": run_reset_pulse_request();
+        "disable_staged_read": run_disable_staged_read();
+        "disable_probe":  run_disable_probe();
         default:          fail($sformatf("unknown run %s", test));
       endcase
       finish_run();

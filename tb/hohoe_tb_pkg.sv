@@ -101,6 +101,15 @@ package hohoe_tb_pkg;
   realtime   reg_req_rose;
   realtime   reg_ack_rose;
 
+  // port levels at core edges around a core reset, from the port reset checker
+  localparam int FALL_SAMPLES = 8;
+
+  realtime core_fall_time;
+  bit      arvalid_after_fall [FALL_SAMPLES];
+  int      fall_samples_taken;
+  longint  reset_edges_judged;
+  longint  reset_windows;
+
   // through-bus checker results
   int     bus_latency;
   longint bus_words_checked;
@@ -134,9 +143,21 @@ package hohoe_tb_pkg;
     bit        invalid_data;
   } axi_override_t;
 
+  typedef struct {
+    bit [4:0]  id;
+    bit [39:0] address;
+    longint    accepted;
+    realtime   time_accepted;
+  } axi_accept_t;
+
   axi_read_t     axi_pending [$];
   axi_override_t axi_overrides [$];
+  axi_accept_t   axi_accepts [$];
   bit            axi_hold_new;
+  bit            axi_ready_at_release;
+  bit            axi_ar_waiting;
+  bit [4:0]      axi_ar_waiting_id;
+  bit [39:0]     axi_ar_waiting_address;
   int            axi_hold_context;
   bit            axi_reorder;
   int            axi_latency_min;
@@ -153,7 +174,10 @@ package hohoe_tb_pkg;
   function automatic void axi_defaults();
     axi_pending.delete();
     axi_overrides.delete();
+    axi_accepts.delete();
     axi_hold_new = 1'b0;
+    axi_ready_at_release = 1'b0;
+    axi_ar_waiting = 1'b0;
     axi_hold_context = -1;
     axi_reorder = 1'b1;
     axi_latency_min = 2;
