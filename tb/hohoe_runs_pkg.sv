@@ -2838,7 +2838,8 @@ package hohoe_runs_pkg;
             if (seen[i].address != on_bus)
               fail($sformatf("%0d held reads: ARID %0d %010h of context 2 accepted in cycle %0d, after reg_ack of %s",
                              held, seen[i].id, seen[i].address, seen[i].accepted,
-                             $sformatf("CTX_CONFIG(2) with enable 0; only the AR on the bus (%010h) may be", on_bus)));
+                             $sformatf("CTX_CONFIG(2) with enable 0, where only the AR on the bus (%010h) may follow",
+                                       on_bus)));
           end
         if (answers == 0)
           fail($sformatf("%0d held reads: the AR on the bus (%010h) was never accepted", held, on_bus));
