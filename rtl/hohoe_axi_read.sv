@@ -4,6 +4,8 @@ module hohoe_axi_read
   input  logic clock,
   input  logic reset_n,
   input  logic open,
+  input  logic port_enable,
+  input  logic [CONTEXTS-1:0] context_enable,
 
   input  logic [WALKERS-1:0] read_request,
   output logic [WALKERS-1:0] read_grant,
@@ -11,6 +13,7 @@ module hohoe_axi_read
   input  logic [WALKERS-1:0] walker_last_level,
   input  logic [WALKERS-1:0] walker_disabled,
   input  logic [WALKERS-1:0] walker_abort,
+  output logic [WALKERS-1:0] read_drop,
 
   output logic axi_arvalid,
   input  logic axi_arready,
@@ -36,8 +39,12 @@ module hohoe_axi_read
   // address issue: pick a walker, then form its line address in the next cycle
   logic stage_valid;
   logic [WALKER_BITS-1:0] stage_walker;
+  logic [CTX_BITS-1:0] stage_ctx;
+  logic stage_disabled;
   logic stage_move;
+  logic stage_drop;
   logic stage_free;
+  logic address_valid;
   logic [WALKERS-1:0] arbiter_grant;
   logic [WALKER_BITS-1:0] arbiter_walker;
   logic [PPN_BITS-1:0] stage_table;
@@ -55,8 +62,17 @@ module hohoe_axi_read
     assign disabled_padded[r] = walker_disabled[padded_row(r, WALKERS)];
   end
 
-  assign stage_move = stage_valid && !axi_arvalid;
-  assign stage_free = !stage_valid || stage_move;
+  // a staged read whose context has been disabled is dropped, and its walker aborts
+  assign stage_disabled = !context_enable[stage_ctx];
+  assign stage_move = stage_valid && !stage_disabled && !address_valid;
+  assign stage_drop = stage_valid && stage_disabled;
+  assign stage_free = !stage_valid || stage_move || stage_drop;
+
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      read_drop[w] = stage_drop && stage_walker == WALKER_BITS'(w);
+    end
+  end
 
   hohoe_round_robin #(
     .N(WALKERS)
@@ -90,6 +106,7 @@ module hohoe_axi_read
   always_ff @(posedge clock) begin
     if (stage_free && read_request != '0) begin
       stage_walker <= arbiter_walker;
+      stage_ctx <= view_padded[arbiter_walker].ctx;
       stage_table <= view_padded[arbiter_walker].table_ppn;
       stage_line <= view_padded[arbiter_walker].index[INDEX_BITS-1:3];
     end
@@ -100,13 +117,15 @@ module hohoe_axi_read
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      axi_arvalid <= 1'b0;
+      address_valid <= 1'b0;
     end else if (stage_move) begin
-      axi_arvalid <= 1'b1;
-    end else if (axi_arready) begin
-      axi_arvalid <= 1'b0;
+      address_valid <= 1'b1;
+    end else if (axi_arvalid && axi_arready) begin
+      address_valid <= 1'b0;
     end
   end
+
+  assign axi_arvalid = address_valid && port_enable;
 
   always_ff @(posedge clock) begin
     if (stage_move) begin
@@ -124,19 +143,22 @@ module hohoe_axi_read
   logic [2:0] beat_word;
   logic beat_last;
   logic beat_disabled;
+  logic read_ready;
 
   // a beat whose ID names no walker is taken and dropped
   assign beat_owned = axi_rid < AXI_ID_BITS'(WALKERS);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      axi_rready <= 1'b0;
+      read_ready <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
-      axi_rready <= open;
+      read_ready <= open;
       beat_valid <= axi_rvalid && axi_rready && beat_owned;
     end
   end
+
+  assign axi_rready = read_ready && port_enable;
 
   // both OKAY responses are taken alike; the walker's word, level and enable are looked up at capture
   // to keep the select short

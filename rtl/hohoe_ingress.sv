@@ -4,6 +4,7 @@ module hohoe_ingress
   input  logic clock,
   input  logic reset_n,
   input  logic open,
+  input  logic port_enable,
 
   input  logic request_valid,
   output logic request_ready,
@@ -14,11 +15,13 @@ module hohoe_ingress
   input  logic pop
 );
 
+  logic ready;
   logic spare_valid;
   request_t spare;
   logic push;
   logic full;
 
+  assign request_ready = ready && port_enable;
   assign push = request_valid && request_ready;
   assign full = head_valid && !pop && (spare_valid || push);
 
@@ -27,11 +30,11 @@ module hohoe_ingress
     if (!reset_n) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
-      request_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       head_valid <= (head_valid && !pop) || spare_valid || push;
       spare_valid <= full;
-      request_ready <= open && !full;
+      ready <= open && !full;
     end
   end
 

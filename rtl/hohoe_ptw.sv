@@ -86,18 +86,25 @@ module hohoe_ptw
 
   // resets
   logic core_reset_n;
+  logic core_port_enable;
   logic cfg_reset_n;
+  // the register port's handshake drops reg_ack itself once the requester is in reset
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic cfg_port_enable;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   hohoe_reset_sync u_core_reset_sync (
     .clock(core_clk),
     .async_reset_n(core_rst_n),
-    .reset_n(core_reset_n)
+    .reset_n(core_reset_n),
+    .port_enable(core_port_enable)
   );
 
   hohoe_reset_sync u_cfg_reset_sync (
     .clock(cfg_clk),
     .async_reset_n(cfg_rst_n),
-    .reset_n(cfg_reset_n)
+    .reset_n(cfg_reset_n),
+    .port_enable(cfg_port_enable)
   );
 
   // through-bus
@@ -282,6 +289,7 @@ module hohoe_ptw
       .clock(core_clk),
       .reset_n(core_reset_n),
       .open(open),
+      .port_enable(core_port_enable),
       .request_valid(request_valid[p]),
       .request_ready(request_ready[p]),
       .request(request[p]),
@@ -579,6 +587,7 @@ module hohoe_ptw
     hohoe_response u_response (
       .clock(core_clk),
       .reset_n(core_reset_n),
+      .port_enable(core_port_enable),
       .lookup_valid(lookup_respond && check_port == PORT_BITS'(p)),
       .lookup_response(lookup_response),
       .drain_valid(drain_valid[p]),
@@ -595,6 +604,7 @@ module hohoe_ptw
   // walkers
   logic [WALKERS-1:0] probe_request;
   logic [WALKERS-1:0] probe_grant;
+  logic [WALKERS-1:0] probe_drop;
   logic probe_done;
   logic [WALKER_BITS-1:0] probe_walker;
   logic probe_hit;
@@ -603,6 +613,7 @@ module hohoe_ptw
   logic probe_way;
   logic [WALKERS-1:0] read_request;
   logic [WALKERS-1:0] read_grant;
+  logic [WALKERS-1:0] read_drop;
   logic [WALKERS-1:0] close;
   logic [WALKERS-1:0] step;
   logic [PPN_BITS-1:0] step_table;
@@ -622,6 +633,7 @@ module hohoe_ptw
       .context_enable(context_enable),
       .probe_request(probe_request[w]),
       .probe_grant(probe_grant[w]),
+      .probe_drop(probe_drop[w]),
       .probe_done(probe_done && probe_walker == WALKER_BITS'(w)),
       .probe_hit(probe_hit),
       .probe_table(probe_table),
@@ -629,6 +641,7 @@ module hohoe_ptw
       .probe_way(probe_way),
       .read_request(read_request[w]),
       .read_grant(read_grant[w]),
+      .read_drop(read_drop[w]),
       .close(close[w]),
       .step(step[w]),
       .step_table(step_table),
@@ -660,8 +673,10 @@ module hohoe_ptw
   hohoe_walk_cache u_walk_cache (
     .clock(core_clk),
     .reset_n(core_reset_n),
+    .context_enable(context_enable),
     .probe_request(probe_request),
     .probe_grant(probe_grant),
+    .probe_drop(probe_drop),
     .walker_view(walker_view),
     .probe_done(probe_done),
     .probe_walker(probe_walker),
@@ -697,12 +712,15 @@ module hohoe_ptw
     .clock(core_clk),
     .reset_n(core_reset_n),
     .open(open),
+    .port_enable(core_port_enable),
+    .context_enable(context_enable),
     .read_request(read_request),
     .read_grant(read_grant),
     .walker_view(walker_view),
     .walker_last_level(walker_last_level),
     .walker_disabled(walker_disabled),
     .walker_abort(walker_abort),
+    .read_drop(read_drop),
     .axi_arvalid(axi_arvalid),
     .axi_arready(axi_arready),
     .axi_arid(axi_arid),

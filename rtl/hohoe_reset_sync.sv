@@ -1,7 +1,8 @@
 module hohoe_reset_sync (
   input  logic clock,
   input  logic async_reset_n,
-  output logic reset_n
+  output logic reset_n,
+  output logic port_enable
 );
 
   logic [1:0] release_stage;
@@ -22,5 +23,9 @@ module hohoe_reset_sync (
   end
 
   assign reset_n = settle_stage[1];
+
+  // Port handshakes are forced low from the fall of the reset input until the logic has left reset,
+  // because the logic sees the reset only two edges later. Only one of the three terms changes at any edge.
+  assign port_enable = release_stage[1] && settle_stage[0] && settle_stage[1];
 
 endmodule

@@ -3,6 +3,7 @@ module hohoe_response
 (
   input  logic clock,
   input  logic reset_n,
+  input  logic port_enable,
 
   input  logic lookup_valid,
   input  response_t lookup_response,
@@ -17,13 +18,14 @@ module hohoe_response
   output logic [1:0] rsp_status
 );
 
+  logic valid;
   response_t response;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      rsp_valid <= 1'b0;
+      valid <= 1'b0;
     end else begin
-      rsp_valid <= lookup_valid || drain_valid;
+      valid <= lookup_valid || drain_valid;
     end
   end
 
@@ -36,6 +38,7 @@ module hohoe_response
     end
   end
 
+  assign rsp_valid = valid && port_enable;
   assign rsp_tag = response.tag;
   assign rsp_ppn = response.translation.ppn;
   assign rsp_perm = response.translation.perm;

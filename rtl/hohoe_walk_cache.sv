@@ -3,9 +3,11 @@ module hohoe_walk_cache
 (
   input  logic clock,
   input  logic reset_n,
+  input  logic [CONTEXTS-1:0] context_enable,
 
   input  logic [WALKERS-1:0] probe_request,
   output logic [WALKERS-1:0] probe_grant,
+  output logic [WALKERS-1:0] probe_drop,
   input  walker_view_t [WALKERS-1:0] walker_view,
   output logic probe_done,
   output logic [WALKER_BITS-1:0] probe_walker,
@@ -48,7 +50,9 @@ module hohoe_walk_cache
   logic [PREFIX_BITS-1:0] read_prefix;
   logic [INDEX_BITS-1:0] read_next_index;
 
+  logic request_disabled;
   logic issue;
+  logic drop;
   logic request_free;
   logic [WALKERS-1:0] arbiter_grant;
   logic [WALKER_BITS-1:0] arbiter_walker;
@@ -65,8 +69,17 @@ module hohoe_walk_cache
   logic [1:0][WORD_BITS-1:0] way_read_data;
 
   assign step_grant = step_request && !fill_valid;
-  assign issue = request_valid && !fill_valid && !step_request;
-  assign request_free = !request_valid || issue;
+  // a held probe whose context has been disabled is dropped, and its walker aborts
+  assign request_disabled = !context_enable[request_ctx];
+  assign issue = request_valid && !request_disabled && !fill_valid && !step_request;
+  assign drop = request_valid && request_disabled;
+  assign request_free = !request_valid || issue || drop;
+
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      probe_drop[w] = drop && request_walker == WALKER_BITS'(w);
+    end
+  end
 
   hohoe_round_robin #(
     .N(WALKERS)

@@ -15,6 +15,7 @@ module hohoe_walker
 
   output logic probe_request,
   input  logic probe_grant,
+  input  logic probe_drop,
   input  logic probe_done,
   input  logic probe_hit,
   input  logic [PPN_BITS-1:0] probe_table,
@@ -23,6 +24,7 @@ module hohoe_walker
 
   output logic read_request,
   input  logic read_grant,
+  input  logic read_drop,
   input  logic close,
   input  logic step,
   input  logic [PPN_BITS-1:0] step_table,
@@ -86,7 +88,9 @@ module hohoe_walker
           end
         end
         PROBE_WAIT: begin
-          if (probe_done) begin
+          if (probe_drop) begin
+            state <= ABORT;
+          end else if (probe_done) begin
             state <= (probe_hit || level == 2'd0) ? READ_REQUEST : PROBE_REQUEST;
           end
         end
@@ -98,7 +102,9 @@ module hohoe_walker
           end
         end
         READ_WAIT: begin
-          if (close) begin
+          if (read_drop) begin
+            state <= ABORT;
+          end else if (close) begin
             state <= CLOSED;
           end else if (step) begin
             state <= READ_REQUEST;
