@@ -28,7 +28,7 @@ Clocks and resets
      - in
      - Active low, may be asserted asynchronously. Resets the cfg_clk side of the register port only. It must stay low for at least two cfg_clk cycles.
 
-Both resets pass a reset synchronizer in their own domain. The logic behind a port is reset at the third clock edge after the reset input falls, and sees the release at the fourth edge after the input rises. A reset pulse shorter than one cycle still gives at least two cycles of reset.
+Both resets pass a reset synchronizer in their own domain. The logic behind a port is reset at the third clock edge after the reset input falls, and sees the release at the fourth edge after the input rises. A reset pulse shorter than one cycle still gives at least two cycles of reset. The L1 and AXI ports stop at the fall of core_rst_n itself (Reset).
 
 L1 translation ports
 --------------------
@@ -214,7 +214,7 @@ The walkers read page-table lines through this port. The block does not write me
      - 1
      - Must be 1. It is not checked.
 
-Each walker has at most one read outstanding, so at most WALKERS reads are outstanding and each carries a different ARID. axi_araddr is the entry's byte address with bits [5:0] cleared, and the entry is word address[5:3] of the returned line. The order in which walkers issue their reads is free. Once axi_arvalid is high, it stays high with the other AR signals stable until axi_arready is seen high. The AR signals other than axi_arvalid are undefined while it is low.
+Each walker has at most one read outstanding, so at most WALKERS reads are outstanding and each carries a different ARID. axi_araddr is the entry's byte address with bits [5:0] cleared, and the entry is word address[5:3] of the returned line. The order in which walkers issue their reads is free. Once axi_arvalid is high, it stays high with the other AR signals stable until axi_arready is seen high or core_rst_n falls. The AR signals other than axi_arvalid are undefined while it is low.
 
 axi_rready is high in every cycle outside reset and the clear that follows it, so the block accepts one beat a cycle. Beats of different IDs may return in any order and with any latency. A beat whose RID has no outstanding read must not be sent, and its effect is undefined.
 
@@ -263,7 +263,7 @@ The register port is timed on cfg_clk.
 Handshake
 ~~~~~~~~~
 
-The port uses a four-phase handshake. The requester raises reg_req with reg_write, reg_addr and reg_wdata stable, and holds all four until it sees reg_ack high. The block raises reg_ack with reg_rdata and reg_error valid. The requester then drops reg_req, and the block drops reg_ack at the first cfg_clk edge at which reg_req is low. The next request may rise in the cycle after reg_ack is seen low. A requester that drops reg_req before reg_ack rises is outside the protocol. The access then still completes, and reg_ack is high for one cycle.
+The port uses a four-phase handshake. The requester raises reg_req with reg_write, reg_addr and reg_wdata stable, and holds all four until it sees reg_ack high. The block raises reg_ack with reg_rdata and reg_error valid. The requester then drops reg_req, and the block drops reg_ack at the first cfg_clk edge at which reg_req is low. reg_req may rise again right after the cfg_clk edge at which the requester samples reg_ack low. A requester that drops reg_req before reg_ack rises is outside the protocol. The access then still completes, and reg_ack is high for one cycle.
 
 Each access crosses into core_clk and back. reg_ack rises at the third cfg_clk edge after the edge that first samples reg_req high, for reads, writes and errors alike. A write to INVALIDATE is acknowledged once the invalidation is complete, as described below.
 
@@ -306,9 +306,9 @@ Bit 1 of CTX_CONFIG was not listed before revision 1.3 and was ignored on writes
 Context registers in use
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every lookup reads its context's registers in the cycle after it is granted. A lookup that sees the context disabled faults, and a walk started by a lookup keeps the base, depth and size that the lookup read until it ends. A write of CTX_BASE, or of the depth or size, therefore affects lookups granted after the write has reached the core side, and never changes a walk in flight. Lookups and walks that start while the write is crossing may see either value, and the order between them is free. All lookups whose request is transferred after reg_ack rises see the new value.
+Every lookup reads its context's registers in the cycle after it is granted. A lookup that sees the context disabled faults, and a walk started by a lookup keeps the base, depth and size that the lookup read until it ends. A write of CTX_BASE, or of the depth or size, therefore affects lookups granted after the write has reached the core side, and never changes a walk in flight. Lookups and walks that start while the write is crossing may see either value, and the order between them is free. All lookups whose request is transferred after reg_ack rises see the new value. Until the context is invalidated, such a request can still be answered from the TLB, from the walk cache, or by a walk that read the old value.
 
-The enable is different, because walks follow it while they run. A walk whose context is disabled issues no further read and ends with a translation fault for the request that started it. Requests merged into it are looked up again, and fault while the context stays disabled. A read already issued is awaited, and its line is dropped if the context is still disabled when it arrives. A line captured before the enable fell is still used, so such a walk may answer from the old tables and install its entry.
+The enable is different, because walks follow it while they run. A walk whose context is disabled issues no further read or walk-cache probe and ends with a translation fault for the request that started it. This includes a read that has been granted to the walk but is not yet on the AXI port, and a probe that has been granted but not yet issued to the walk-cache macros, both of which are dropped. Requests merged into the walk are looked up again, and fault while the context stays disabled. A read already issued, whose AR is on the AXI port (axi_arvalid high) or has been transferred, is awaited, and its line is dropped if the context is still disabled when it arrives. No AR of the context is placed on the AXI port after reg_ack of the write that disables it. A line captured before the enable fell is still used, so such a walk may answer from the old tables and install its entry.
 
 frag_off is read neither by the lookup nor at the start of the walk, but when the walk's leaf is selected. A walk whose leaf is selected while a write of frag_off is crossing may use either value, and every walk whose leaf is selected after reg_ack rises uses the new one. The write leaves the entries already in the TLB as they are, and hits keep returning the fragment with which they were installed until the context is invalidated.
 
@@ -333,7 +333,7 @@ Invalidation
 
 A write to INVALIDATE with context C stops new lookups and replays on all four ports and waits for the lookup pipeline to empty. It then marks the walks of C in flight, clears the TLB and walk-cache entries of C, and lets lookups and replays resume. A marked walk merges no further requests and installs nothing. It still answers the requests that are attached to it (the request that started it and those merged into it before the mark) when its leaf covers them, and sends the first one's fault or bus error. Requests merged into a marked walk that its leaf does not cover walk again after the sweep.
 
-reg_ack is returned once the sweep is done, no marked walk remains, and all answered requests of C have been sent on their ports. After reg_ack, no response of C carries a translation read from memory before the INVALIDATE write. If C stays enabled and its requests keep missing, answers made after the sweep hold reg_ack back as well, and the block does not bound that wait. With C disabled, as in the sequence above, reg_ack follows the end of the marked walks and the sending of their answers. Lookups on all four ports stop for the sweep, which takes two cycles for each of the 256 TLB sets and three for a set that holds an entry of C (512 to 768 cycles), plus one for each TLB fill written during it. The ports' ready falls during that time. Walks of other contexts continue, and answers keep draining to the ports.
+reg_ack is returned once the sweep is done, no marked walk remains, and all answered requests of C have been sent on their ports. After reg_ack, no response of C carries a translation read from memory before the INVALIDATE write. If C stays enabled and its requests keep missing, answers made after the sweep hold reg_ack back as well, and the block does not bound that wait. With C disabled, as in the sequence above, reg_ack follows the end of the marked walks and the sending of their answers. Lookups on all four ports stop for the sweep, which takes two cycles for each of the 256 TLB sets and three for a set that holds an entry of C (512 to 768 cycles), plus at most one for each TLB fill written during it, and for at most 5 cycles more to empty the lookup pipeline, mark the walks and restart. The ports' ready falls during that time. Walks of other contexts continue, and answers keep draining to the ports.
 
 Through-bus
 -----------
@@ -429,9 +429,9 @@ At power-on both resets are asserted, and core_rst_n is released only after cfg_
    * - Port
      - In and after reset
    * - l1_N_req_ready, axi_rready
-     - Low from the third core_clk edge after core_rst_n falls until the clear after the reset has ended, about 262 cycles after core_rst_n rises (4 for the reset synchronizer, 256 for the clear) and never more than 300.
+     - Low from the fall of core_rst_n until the clear after the reset has ended, about 262 cycles after core_rst_n rises (4 for the reset synchronizer, 256 for the clear) and never more than 300.
    * - l1_N_rsp_valid, axi_arvalid
-     - Low from the third core_clk edge after core_rst_n falls. Low after the reset until there is a response or a read to issue.
+     - Low from the fall of core_rst_n, and after the reset until there is a response or a read to issue.
    * - reg_ack
      - Low from the first cfg_clk edge at which the cfg side is in reset. A request is not taken while the cfg side is in reset.
    * - bus_out
@@ -439,12 +439,16 @@ At power-on both resets are asserted, and core_rst_n is released only after cfg_
    * - scan_out
      - Tied low in the RTL.
 
-Transfers in the two cycles between the fall of core_rst_n and the reset of the logic may still complete, and are lost in the reset.
+l1_N_req_ready, l1_N_rsp_valid, axi_arvalid and axi_rready fall asynchronously with core_rst_n, before the reset reaches the logic, so the L1 and AXI ports take no transfer from the fall of core_rst_n until the clear has ended, whatever the length of the pulse.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-core_rst_n resets every core_clk register, the context registers included, so after a core reset all contexts are disabled and have frag_off at 0. The L1 requesters and the AXI subordinate must be reset with it. Requests that were outstanding on the L1 ports receive no response, and reads outstanding on the AXI port are abandoned. After the reset the block clears the TLB and the walk cache, and the L1 ports and axi_rready stay low until the clear ends. The through-bus keeps its traffic and its latency. The cfg side of the register port is not reset. A register access that waits for its acknowledge during a core reset is performed by the core side once it leaves reset, and is acknowledged then. Such an access may run a second time if it had already been performed before the reset. This is harmless, because a write stores the value asked for into the cleared register, an invalidation finds nothing left after the clear, and a read returns the reset value. An access that the core side has performed, and whose completion the cfg side has already sampled when the core side is reset, is not run again. Its reg_ack rises by the second cfg_clk edge after the core side is reset, and a write is then lost in the reset. Software therefore writes the context registers after a core reset has ended, which it must do in any case to enable the contexts again.
+core_rst_n resets every core_clk register, the context registers included, so after a core reset all contexts are disabled and have frag_off at 0. The L1 requesters and the AXI subordinate must be reset with it. Requests outstanding on the L1 ports when core_rst_n falls receive no response, also in the cycles before the reset reaches the logic, and reads outstanding on the AXI port are abandoned. After the reset the block clears the TLB and the walk cache, and the L1 ports and axi_rready stay low until the clear ends. The through-bus keeps its traffic and its latency.
+
+The cfg side of the register port is not reset, and a register access in flight at a core reset is acknowledged. An access whose completion the cfg side has already sampled when the core side is reset is acknowledged by the second cfg_clk edge after that, while the core side may still be in reset. Any other access is performed by the core side once it leaves reset, and acknowledged then. An access that the core side had performed before the reset runs again when the core side leaves reset if its reg_ack rises after the third core_clk edge after core_rst_n rises. If reg_ack rises before that edge, the access is not run again, and a write is lost in the reset. A write that runs again takes effect, and an INVALIDATE that runs again sweeps again after the clear, which holds the next register access and stops lookups for that sweep (Invalidation).
+
+A CTX_CONFIG write performed after the reset, for the first time or again, can enable a context whose base the reset cleared. The walks of that context then read their tables from address 0 and can install the entries found there. After a core reset, software brings each context into use with the sequence under Context registers in use (enable 0, base and configuration, INVALIDATE, enable 1).
 
 Registers can be written during the clear. A request transferred after the clear is looked up with the context registers as they are then, so software must enable a context before its requests are transferred, or they get a translation fault.
 
@@ -470,4 +474,6 @@ Revision history
    * - Revision
      - Change
    * - 1.3
-     - CTX_CONFIG bit 1 is frag_off, read/write, 0 after core_rst_n and kept through cfg_rst_n. Up to revision 1.2 the bit was ignored on writes. Context registers in use gives when a write of frag_off takes effect and how software changes it. Cfg reset alone now says that reg_ack can still rise in the two cfg_clk edges before the cfg side is reset, as the reset table and the reset synchronizers always gave it. Core reset alone now says that a write whose completion the cfg side has sampled when the core side is reset is acknowledged and lost in the reset. Both describe the register port of revision 1.2, which is unchanged.
+     - CTX_CONFIG bit 1 is frag_off, read/write, 0 after core_rst_n and kept through cfg_rst_n. Up to revision 1.2 the bit was ignored on writes. Context registers in use gives when a write of frag_off takes effect and how software changes it. Cfg reset alone now says that reg_ack can still rise in the two cfg_clk edges before the cfg side is reset, as the reset table and the reset synchronizers always gave it. Core reset alone now says that a write whose completion the cfg side has sampled when the core side is reset is acknowledged, by the second cfg_clk edge after the core side is reset. Both describe the register port of revision 1.2, which is unchanged.
+   * - 1.4
+     - l1_N_req_ready, l1_N_rsp_valid, axi_arvalid and axi_rready fall with core_rst_n, so the L1 and AXI ports take no transfer from the fall of core_rst_n until the clear has ended, and requests outstanding at the fall receive no response (Reset, Core reset alone). A walk of a disabled context also drops a read granted to it but not yet on the AXI port, and a walk-cache probe not yet issued to the macros (Context registers in use). Core reset alone gives when a register access performed before a core reset runs again after it, and that software brings each context into use after a core reset with the sequence of Context registers in use. Context registers in use says how a request can still be answered with an old base, depth or size until the context is invalidated, Invalidation gives the whole time for which lookups stop, and Handshake when reg_req may rise again. The first two are changes of the block, and the others describe behaviour that revision 1.3 already had.

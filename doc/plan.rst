@@ -358,7 +358,7 @@ The walk-cache macros serve, in order of priority, a fill, an invalidation step 
 Line reads
 ~~~~~~~~~~
 
-The entry's byte address is the table PPN times 4096 plus 8 times the index. The sum carries into the PPN, so tables larger than 4 KB need not be aligned to their size. The sum is 40 bits wide, and a table that would reach past the top of the physical address space wraps to address 0. The walker reads the line at that address with bits [5:0] cleared, and takes word address[5:3] of it (the index's three low bits). Walkers request reads in round-robin order, and each has one read in flight, with ARID equal to its index. The AXI fields are listed in the interface specification.
+The entry's byte address is the table PPN times 4096 plus 8 times the index. The sum carries into the PPN, so tables larger than 4 KB need not be aligned to their size. The sum is 40 bits wide, and a table that would reach past the top of the physical address space wraps to address 0. The walker reads the line at that address with bits [5:0] cleared, and takes word address[5:3] of it (the index's three low bits). Walkers request reads in round-robin order, and each has one read in flight, with ARID equal to its index. A granted read waits in the AR issue stage, where its line address is formed, until axi_arvalid is low, and is dropped there if its walker's context has been disabled (Disabled context). The AXI fields are listed in the interface specification.
 
 The R data is captured in registers along the south edge. In the next cycle the entry is selected from the line by the walker's index, and the walk closes if the entry ends it (a bus error, an invalid entry, a leaf, or the last level). In the cycle after that the walk step acts on the entry:
 
@@ -373,9 +373,9 @@ frag_off is not taken with the walk like base, depth and size. That would add a 
 Disabled context
 ~~~~~~~~~~~~~~~~
 
-Each walker reads its context's current enable in every cycle. While the enable is low the walker raises no walk-cache probe and no read request. A walker that waits to probe or to read moves to an abort state, in which it accepts no merges. In the next cycle without an R capture it passes the entry select as an invalid entry, and three edges later it ends with a translation fault like a walk that read an invalid entry. The owner, if still attached, receives the fault. Merged entries return to waiting, and while the context stays disabled their replays receive the lookup's fault for a disabled context. An ownerless walk sends nothing, and nothing is written into the TLB or the walk cache.
+Each walker reads its context's current enable in every cycle. While the enable is low the walker raises no walk-cache probe and no read request. A walker that waits to probe or to read moves to an abort state, in which it accepts no merges. So does a walker whose probe has been granted but not yet issued to the walk-cache macros, or whose read has been granted but is still in the AR issue stage, and that probe or read is dropped. In the next cycle without an R capture an aborting walker passes the entry select as an invalid entry, and three edges later it ends with a translation fault like a walk that read an invalid entry. The owner, if still attached, receives the fault. Merged entries return to waiting, and while the context stays disabled their replays receive the lookup's fault for a disabled context. An ownerless walk sends nothing, and nothing is written into the TLB or the walk cache.
 
-A walker with a probe in flight waits for its result and then aborts. A walker with a read in flight waits for the beat, because its ARID is free only then. The enable is looked up when the beat is captured, and the beat of a disabled walker is dropped and ends the walk with a translation fault, also where it carries a bus error. A beat captured in the cycle before the enable falls is still used, so its leaf can be installed or its directory entry written into the walk cache. The invalidation that software runs before it enables the context again clears both.
+A walker whose probe has been issued to the macros waits for its result and then aborts. A walker whose read is on the AXI port (axi_arvalid high) or has been transferred waits for the beat, because its ARID is free only then. The enable is looked up when the beat is captured, and the beat of a disabled walker is dropped and ends the walk with a translation fault, also where it carries a bus error. A beat captured in the cycle before the enable falls is still used, so its leaf can be installed or its directory entry written into the walk cache. The invalidation that software runs before it enables the context again clears both.
 
 An abort waits for a cycle without an R capture. Each read in flight returns one beat, so the wait is bounded, but under a burst of beats it can last several cycles. A walk that starts after the enable has fallen between its lookup's check in cycle 2 and the allocation edge also ends in this way.
 
@@ -408,7 +408,7 @@ The sweep takes no step while a fill is waiting, because a fill chosen before th
 
 The engine reports the invalidation done once the sweep is done, no marked walk remains and no done queue entry of C is left. Without the last condition an answer read from the old tables could reach an L1 after the acknowledge, a case that the protocol model found. Done entries of C made after the sweep, while C stays enabled and its misses walk, hold the acknowledge as well. Each drains within PORT_SHARE + 1 cycles of its walk end, but an unbroken series of them would hold the acknowledge, and nothing bounds that wait. With C disabled, as the software sequence in the interface specification has it, no new done entry of C appears once its marked walks have ended.
 
-The TLB sweep takes two cycles for each set, or three for a set that held an entry of C, so 512 to 768 cycles, plus one for each fill written during it. The walk-cache sweep takes 256 to 384 cycles alongside. After core_rst_n is released, the same engine writes zero to all sets of the eight macros (256 cycles, the walk cache's 128 sets in the first half), and the L1 ports and axi_rready stay low until it finishes.
+The TLB sweep takes two cycles for each set, or three for a set that held an entry of C, so 512 to 768 cycles, plus at most one for each fill written during it. A fill holds a step back by one cycle where it meets the step's read or write, and costs nothing where it meets the compare. Lookups stop for the sweep and for 3 to 5 cycles more. The last lookup granted before the stop takes up to two cycles to leave the pipeline, the engine takes one cycle to see the pipeline empty and one to mark the walks, and after the sweeps it takes one cycle to see them done before lookups resume. The walk-cache sweep takes 256 to 384 cycles alongside. After core_rst_n is released, the same engine writes zero to all sets of the eight macros (256 cycles, the walk cache's 128 sets in the first half), and the L1 ports and axi_rready stay low until it finishes.
 
 Register map
 ------------
@@ -440,13 +440,13 @@ Every access is decoded on the core side, so errors make the full round trip as 
 Resets
 ------
 
-Each reset input passes a ``hohoe_reset_sync`` in its own domain: two flops with asynchronous reset for the release, then two plain flops. The logic, which resets synchronously, sees the reset two edges after the input falls (it is reset at the third edge) and sees the release four edges after the input rises. A pulse shorter than a cycle still gives two cycles of reset. The two plain flops keep an asynchronous assertion from reaching the synchronous reset of the logic untimed.
+Each reset input passes a ``hohoe_reset_sync`` in its own domain: two flops with asynchronous reset for the release, then two plain flops. The logic, which resets synchronously, sees the reset two edges after the input falls (it is reset at the third edge) and sees the release four edges after the input rises. A pulse shorter than a cycle still gives two cycles of reset. The two plain flops keep an asynchronous assertion from reaching the synchronous reset of the logic untimed. The core synchronizer also gives a port enable, which falls asynchronously with core_rst_n and rises at the edge at which the logic leaves reset. l1_N_req_ready, l1_N_rsp_valid, axi_arvalid and axi_rready are gated by it, so each is low from the fall of core_rst_n, also in the cycles before the logic is reset. After the reset the logic keeps them low until the clear ends or there is a response or a read to issue.
 
 A core reset clears every core_clk register, the context registers included (every context disabled, with frag_off 0), and then the clear described under Invalidation runs. The through-bus has no reset, so the neighbour's words pass through a core reset with their two-cycle latency. The L1 requesters and the AXI subordinate must be reset with the core, since their outstanding requests and reads are abandoned.
 
 A cfg reset clears the cfg side of the register port only, and the context registers, frag_off among them, keep their values. It must last at least two cfg_clk cycles, so that the core side always sees the request level drop. The core side notes a drop that comes while an invalidation is running, lets the invalidation finish without raising done, and returns to idle. A request that is high afterwards is taken as a new one. The cfg side takes a new request only once its synchronized done is low, so a request after a cfg reset is not acknowledged by the interrupted operation. The held address and data registers have no reset.
 
-A core reset while the cfg side waits for an acknowledge makes the core side run the access once it leaves reset. This is accepted, because a rerun write stores the value asked for and a rerun invalidation has nothing left to clear. The outcomes at each port are given in the interface specification (Reset).
+The core side starts an access whenever its synchronized request level is high and done is low, and a core reset clears done. An access whose synchronized request level is still high when the core side leaves reset is therefore performed then, also where it had been performed before the reset. A rerun write takes effect, and a rerun invalidation sweeps again after the clear. The outcomes at each port and what software does after a core reset are given in the interface specification (Reset).
 
 Clocking
 --------
@@ -788,7 +788,7 @@ Area and latency
    * - answered-miss drain
      - at most 11 responses ahead of an answer, so 13 cycles from the answering edge and 17 from the R transfer.
    * - invalidation stall
-     - lookups stop for the sweep, 512 to 768 cycles plus the fills written during it, 0.6 to 0.9 us.
+     - lookups stop for the sweep, 512 to 768 cycles plus at most one for each fill written during it, and for 3 to 5 cycles more, 0.6 to 0.9 us.
    * - reset to ready
      - 4 edges of release, 256 cycles of clear and a registered ready, so about 262 cycles.
 
@@ -877,3 +877,5 @@ Revision history
      - Change
    * - 1.3
      - CTX_CONFIG bit 1 becomes frag_off, held with the other context fields in the register core (6 flops of CTX_CONFIG for each context). A walk of a context with frag_off set takes its leaf's fragment field as 0 and installs the leaf's own span (Line reads). The walk step reads frag_off when it takes the leaf, and walks do not carry it. The RTL change is listed under RTL freeze.
+   * - 1.4
+     - The core reset synchronizer gives a port enable that falls asynchronously with core_rst_n, and l1_N_req_ready, l1_N_rsp_valid, axi_arvalid and axi_rready are gated by it, so the L1 and AXI ports take no transfer from the fall of core_rst_n until the clear has ended (Resets). A read in the AR issue stage, and a walk-cache probe granted but not yet issued to the macros, are dropped once the walk's context is disabled, and the walker aborts (Line reads, Disabled context). Invalidation now gives at most one cycle for each fill written during the sweep and the 3 to 5 cycles besides the sweep in which lookups stop, and Resets gives which register accesses run again after a core reset.

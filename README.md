@@ -125,9 +125,10 @@ Open:
 - The layer table is low on M5 and M2 on every build (-2.8 to -4.4%), and holds only with synthesis
   reading fixed layer values. The clock rows were not refitted, and rc-layers-final prints them without
   judging them (within 3.6% on the release layout, M6 clock C -3.55%).
-- A register write whose completion the cfg side has sampled when the core side is reset is acknowledged
-  and lost in the reset (interface specification, Core reset alone). Software must write the context
-  registers after a core reset in any case. A better bench would also run frag_off on ownerless walks
+- A register access performed before a core reset runs again after it if its reg_ack rises after the
+  third core_clk edge after core_rst_n rises, and a write is otherwise lost in the reset. Software
+  brings each context into use after a core reset with the sequence under Context registers in use
+  (interface specification, Core reset alone). A better bench would also run frag_off on ownerless walks
   outside the random run; the bench is locked for this release.
 - Timing, power and drop that rest on the SRAM macros are estimates: the kit gives them a typical view
   and no layout.
