@@ -85,7 +85,7 @@ Each row of the table below is a failing case that was worked through the specif
    * - R15
      - A core reset while the cfg side waits for an acknowledge makes the core run the pending write or invalidation again once it leaves reset.
      - moderate
-     - None. The rerun write stores the value that was asked for, and the rerun invalidation finds nothing left after the clear that follows the reset, so the access is harmless. The interface specification says so.
+     - None in the block. A rerun write takes effect and a rerun invalidation sweeps again. A CTX_CONFIG write performed after the reset can enable a context whose base the reset cleared, so software brings each context into use after a core reset with the sequence of disable, write, invalidate and enable. The interface specification (Core reset alone) gives which accesses run again.
      - ``+test=core_reset``
    * - S1
      - A walk whose own queue entry had already been answered by another walk's range answer later ended in a translation fault or a bus error, and sent a second response for the answered tag.

@@ -50,7 +50,7 @@ The four ports are identical, and ``N`` is 0 to 3.
    * - l1_N_req_ready
      - out
      - 1
-     - Request ready, driven from a register.
+     - Request ready, driven from a register and low from the fall of core_rst_n (Reset).
    * - l1_N_req_vpn
      - in
      - 36
@@ -333,7 +333,7 @@ Invalidation
 
 A write to INVALIDATE with context C stops new lookups and replays on all four ports and waits for the lookup pipeline to empty. It then marks the walks of C in flight, clears the TLB and walk-cache entries of C, and lets lookups and replays resume. A marked walk merges no further requests and installs nothing. It still answers the requests that are attached to it (the request that started it and those merged into it before the mark) when its leaf covers them, and sends the first one's fault or bus error. Requests merged into a marked walk that its leaf does not cover walk again after the sweep.
 
-reg_ack is returned once the sweep is done, no marked walk remains, and all answered requests of C have been sent on their ports. After reg_ack, no response of C carries a translation read from memory before the INVALIDATE write. If C stays enabled and its requests keep missing, answers made after the sweep hold reg_ack back as well, and the block does not bound that wait. With C disabled, as in the sequence above, reg_ack follows the end of the marked walks and the sending of their answers. Lookups on all four ports stop for the sweep, which takes two cycles for each of the 256 TLB sets and three for a set that holds an entry of C (512 to 768 cycles), plus at most one for each TLB fill written during it, and for at most 5 cycles more to empty the lookup pipeline, mark the walks and restart. The ports' ready falls during that time. Walks of other contexts continue, and answers keep draining to the ports.
+reg_ack is returned once the sweep is done, no marked walk remains, and all answered requests of C have been sent on their ports. After reg_ack, no response of C carries a translation read from memory before the INVALIDATE write. If C stays enabled and its requests keep missing, answers made after the sweep hold reg_ack back as well, and the block does not bound that wait. With C disabled, as in the sequence above, reg_ack follows the end of the marked walks and the sending of their answers. Lookups on all four ports stop for the sweep, which takes two cycles for each of the 256 TLB sets and three for a set that holds an entry of C (512 to 768 cycles), plus at most one for each TLB fill written during it, and for at most 5 cycles more to empty the lookup pipeline, mark the walks and restart. A port's ready falls once its two-entry buffer is full. Walks of other contexts continue, and answers keep draining to the ports.
 
 Through-bus
 -----------

@@ -172,7 +172,7 @@ Structure
    * - Unit
      - Function
    * - ingress (four)
-     - A two-entry buffer for each L1 port, so that ready is driven from a register.
+     - A two-entry buffer for each L1 port, so that ready is driven from a register, gated only by the core reset's port enable (Resets).
    * - lookup arbiter
      - Grants one lookup a cycle among fills, invalidation steps, replays and the four ports.
    * - lookup check
@@ -815,7 +815,7 @@ Port budgets count from the mean clock arrival at the port registers. Each leave
      - The data path is a wire and a buffer. The capture register keeps the 38 decoded bits (valid, permissions, leaf, fragment and PPN) of each of the line's eight entries, 304 registers, which sit along the south edge under their pins, so that the line does not converge before the entry select in the next cycle. RID selects the walker's entry index, last-level flag and enable through a 24-to-1 select before their registers. The worst path of the class had 169.2 ps of slack in the placement run at 24 walkers (Placement at full size).
    * - AXI AR output, arready input
      - 671 ps
-     - AR signals leave registers, and arready feeds only the AR issue stage.
+     - AR signals leave registers, axi_arvalid through the gate of the core reset's port enable, and arready feeds only the AR issue stage.
    * - bus_in to stage 1, stage 2 to bus_out
      - 1176 - 410 - 35 = 731 ps
      - A pin, under 8 um of wire and a register in each fence, under 100 ps.
