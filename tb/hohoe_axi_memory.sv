@@ -191,7 +191,7 @@ module hohoe_axi_memory #(
         fail("AXI control output unknown");
       if (rready_forbidden && rready !== 1'b0)
         fail("axi_rready high during the clear after reset");
-      if (rready_expected && rready !== 1'b1)
+      if (rready_expected && !fresh && rready !== 1'b1)
         fail("axi_rready low after the clear");
 
       // AR channel

@@ -2617,7 +2617,7 @@ package hohoe_runs_pkg;
     endtask
 
     // Every handshake output is high as core_rst_n falls, at points around an edge and with pulses from 20 cycles
-    // down to ones that end before the next edge.
+    // down to ones that end before the next edge, in either half of the cycle.
     task run_reset_ports();
       bit [35:0] hits [$];
       bit [35:0] miss;
@@ -2633,8 +2633,8 @@ package hohoe_runs_pkg;
         hits.push_back(36'(16 * (k + 1) + $urandom_range(15)));
         map_page(0, hits[k], random_ppn(), random_perm());
       end
-      before_edge = '{0.300, 0.300, 0.300, 0.300, 0.300, 0.900, 0.050, 1.100, 0.600};
-      low = '{20 * period_ns, 2 * period_ns, period_ns, 0.588, 0.310, 0.300, period_ns + 0.100, 0.050, 0.400};
+      before_edge = '{0.300, 0.300, 0.300, 0.300, 0.300, 0.900, 0.050, 1.100, 0.600, 0.400};
+      low = '{20 * period_ns, 2 * period_ns, period_ns, 0.588, 0.310, 0.300, period_ns + 0.100, 0.050, 0.400, 0.200};
       for (int k = 0; k < 4; k++) begin
         before_edge.push_back(0.020 + (period_ns - 0.040) * $urandom_range(1000) / 1000.0);
         low.push_back(0.020 + 3.0 * period_ns * $urandom_range(1000) / 1000.0);
