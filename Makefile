@@ -204,7 +204,7 @@ SIGNOFF_OWN_CHECKS ?= checks checks-bad clock-report clock-report-bad check-floo
     outline-derivation outline-derivation-bad \
     rc-check rc-check-bad rc-layers-final margin-check margin-check-bad views views-check views-check-bad views-timing \
     views-timing-bad walker-check walker-check-bad drc-rest drc-rest-bad drc-latchup drc-latchup-bad \
-    spare-stages spare-check-bad port-slack port-slack-bad
+    spare-stages spare-check-bad port-slack port-slack-bad reset-ports reset-ports-bad
 
 signoff:
 	@$(MAKE) --no-print-directory finish final-picture || { echo "signoff: the layout did not build"; exit 1; }

@@ -73,8 +73,9 @@ set_output_delay {*}$cfg -min 0 [get_ports {scan_out[15]}]
 
 # resets
 # The resets assert asynchronously and reach the first two stages of their synchronizers, and core_rst_n
-# also forces the core ports' handshakes low through them. One core cycle bounds these paths from the pin,
-# output delay included. The synchronizers take care of the release.
+# also forces the core ports' handshakes low through the clear pin of the second stage. One core cycle
+# bounds these paths from the pin, output delay included. The timer follows a clear pin only when told
+# to, as make reset-ports does. The synchronizers take care of the release.
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}] 1176
 # removal is not timed, since the release reaches the logic only through the synchronizers
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

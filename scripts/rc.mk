@@ -256,6 +256,40 @@ port-slack-bad: rc-extract-final
 port-slack-bad-run:
 	$(call port_slack,$(CHECKS_BAD)/port_delays_removed.odb,$(CHECKS_BAD)/port_slack,func,$(RC_DIR)/final/routed.spef)
 
+# the assertion of core_rst_n at the core ports' handshake outputs, through the synchronizer's clear pin, at
+# ss and ff in both modes on the extracted final layout, against the reset's bound less the port's output delay
+RESET_DIR ?= $(RC_DIR)/final/reset_ports
+RESET_OUTPUTS := axi_arvalid axi_rready $(foreach port,0 1 2 3,l1_$(port)_req_ready l1_$(port)_rsp_valid)
+
+# reset_ports DATABASE FOLDER MODES SPEF
+define reset_ports
+	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
+	@test -f $(1) || { echo "reset_ports: no $(1)"; exit 1; }
+	@mkdir -p $(2)
+	@for mode in $(3); do \
+	    RESET_DB=$(1) RESET_SPEF=$(4) RESET_SDC=constraints/$$mode.sdc RESET_MODE=$$mode RESET_OUTPUTS="$(RESET_OUTPUTS)" \
+	        $(PNR) scripts/reset_ports.tcl > $(2)/$$mode.log 2>&1; status=$$?; \
+	    grep '^reset_ports:' $(2)/$$mode.log; \
+	    grep -Eq '^reset_ports: (PASS|FAIL)' $(2)/$$mode.log || { echo "reset_ports: no verdict, see $(2)/$$mode.log"; exit 1; }; \
+	    test $$status -eq 0 || exit 1; done
+endef
+
+.PHONY: reset-ports reset-ports-bad reset-ports-bad-run
+reset-ports: rc-extract-final
+	$(call reset_ports,$(MARGIN_ROUTED),$(RESET_DIR),func shift,$(RC_DIR)/final/routed.spef)
+
+# the final layout with the port enable's release stage cut off its loads must fail
+bad_reset_ports = ^reset_ports: FAIL, 20 of 20 port and corner pairs without a met path
+reset-ports-bad: rc-extract-final
+	@mkdir -p $(CHECKS_BAD)
+	RESET_DB=$(MARGIN_ROUTED) RESET_OUT=$(CHECKS_BAD)/port_enable_cut.odb $(PNR) tests/cases/port_enable_cut.tcl \
+	    > $(CHECKS_BAD)/port_enable_cut.log 2>&1 || { tail -5 $(CHECKS_BAD)/port_enable_cut.log; exit 1; }
+	@grep '^port_enable_cut:' $(CHECKS_BAD)/port_enable_cut.log
+	$(call expect_failure,reset_ports,$(MAKE) --no-print-directory reset-ports-bad-run)
+
+reset-ports-bad-run:
+	$(call reset_ports,$(CHECKS_BAD)/port_enable_cut.odb,$(CHECKS_BAD)/reset_ports,func,$(RC_DIR)/final/routed.spef)
+
 # the worst setup paths at ss on the extracted final layout, with the delay cells on each
 .PHONY: worst-paths
 worst-paths: rc-extract-final
