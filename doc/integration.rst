@@ -208,7 +208,7 @@ Clocks and resets
    * - cfg_clk
      - 10 ns in both modes, asynchronous to core_clk.
    * - core_rst_n
-     - Active low, may be asserted asynchronously, released through a synchronizer inside the block. The L1 requesters and the AXI subordinate must be reset with it.
+     - Active low, may be asserted asynchronously, released through a synchronizer inside the block. The L1 requesters and the AXI subordinate must be reset with it. Its fall clears l1_N_req_ready, l1_N_rsp_valid, axi_arvalid and axi_rready asynchronously.
    * - cfg_rst_n
      - Active low, as core_rst_n, and must stay low for at least two cfg_clk cycles. It resets the cfg_clk side of the register port only.
    * - scan_en
@@ -217,6 +217,8 @@ Clocks and resets
 At power-on both resets must be asserted, and core_rst_n must not be released before cfg_rst_n has been low for three cfg_clk edges with the clock running. The core side samples the register port's request level through a synchronizer, and until the cfg side has been reset that level is undefined. A core released first can therefore start a register access or an invalidation with an undefined address. The four-state simulation of the routed netlist applies the resets in this order, and shows unknown ready outputs when the order is reversed. Later resets of either domain alone have no order requirement.
 
 In both modes the reset inputs are timed with a maximum delay of 1176 ps and no hold check, and so are the paths between the two clock domains inside the block. The chip's constraints must keep these exceptions rather than declare the two clocks as asynchronous groups, which would drop the bound.
+
+The fall of core_rst_n reaches the four handshake outputs through the clear pin of the synchronizer's second flop. The same bound, less each port's output delay, applies to these paths, but a timer follows a clear pin only when told to (in OpenSTA, ``sta_preset_clear_arcs_enabled``). ``make reset-ports`` times them so on the extracted layout, and the timing models carry no arc for them.
 
 Scan
 ----
