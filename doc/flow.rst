@@ -719,7 +719,7 @@ the same is not run.
    * - ``make equiv``, ``make sim-rtl``, ``make sim-synth``
      - Equivalence with the RTL, and the testbench on the RTL or the synthesized netlist
    * - ``make walker-check``, ``make walker-check-bad``
-     - The twelve testbench runs with a walker checker bound into every walker, which asserts that the table PPN holds the context base at each root-level walk-cache miss, and an enable checker bound into the block, which asserts that no walk-cache probe reaches the macros and no AR is placed on the AXI port for a walk whose context enable was low in the cycle before. A run fails on a non-zero exit, a time-out, no BENCH PASS or a missing count line, and the check fails when no root-level miss was checked, or no probe of a disabled context was held in the walk cache's request stage behind a fill or an invalidation step, in any run. The bad case passes only when the check fails on a walker copy that loads the probe's table into the table PPN above the root.
+     - The twelve testbench runs with a walker checker bound into every walker, which asserts that the table PPN holds the context base at each root-level walk-cache miss, and an enable checker bound into the block, which asserts that no walk-cache probe reaches the macros and no AR is placed on the AXI port for a walk whose context enable was low in the cycle before. A run fails on a non-zero exit, a time-out, no BENCH PASS or a missing count line, and the check fails when no root-level miss was checked, or no probe of a disabled context was held in the walk cache's request stage behind a fill or an invalidation step, in any run. The bad cases pass only when the check fails on a walker copy that loads the probe's table into the table PPN above the root, and on a walk-cache copy that issues a held probe whatever its context's enable.
    * - ``make outline-derivation``, ``make outline-derivation-bad``
      - The synthesized netlist against the fixed outline, and its failing case on a shrunk outline
    * - ``make check-floorplan``, ``make clock-report``, ``make checks``

@@ -165,3 +165,16 @@ $(CHECKS_BAD)/walker_probe_reload.sv: rtl/hohoe_walker.sv tests/cases/walker_pro
 walker-check-bad: $(CHECKS_BAD)/walker_probe_reload.sv
 	$(call expect_failure,walker_check,$(MAKE) --no-print-directory walker-check WALKER_RUNS=faults \
 	    WALKER_CHECK_DIR=$(CHECKS_BAD)/walker_check WALKER_SOURCES="$(patsubst rtl/hohoe_walker.sv,$<,$(SYNTH_SOURCES))")
+
+# A walk cache that issues a held probe whatever the enable must fail on the enable checker, in the run
+# whose last phase disables a context while its walks probe.
+$(CHECKS_BAD)/walk_cache_no_drop.sv: rtl/hohoe_walk_cache.sv tests/cases/walk_cache_no_drop.py
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) tests/cases/walk_cache_no_drop.py $< $@
+
+.PHONY: walker-check-enable-bad
+walker-check-bad: walker-check-enable-bad
+walker-check-enable-bad: bad_walker_check = u_enable_checker: walk-cache probe of context [0-9]+ issued to the macros while its enable was low
+walker-check-enable-bad: $(CHECKS_BAD)/walk_cache_no_drop.sv
+	$(call expect_failure,walker_check,$(MAKE) --no-print-directory walker-check WALKER_RUNS=context_change \
+	    WALKER_CHECK_DIR=$(CHECKS_BAD)/walker_check_enable WALKER_SOURCES="$(patsubst rtl/hohoe_walk_cache.sv,$<,$(SYNTH_SOURCES))")

@@ -148,7 +148,7 @@ Test command: `make ci`
 | `make checks`, `make checks-bad` | scan shift simulation, four-state simulation, Vt mix and outline on the final layout, and their failing cases |
 | `make port-slack`, `make port-slack-bad` | the hold slack of every input port at SS, TT and FF in both modes, and the worst setup path of each port class, on the extracted final layout; its failing case |
 | `make spare-check`, `make spare-check-bad`, `make spare-stages`, `make spare-dry-run`, `make spare-picture` | the spare cells on a DEF (groups whole, inputs tied, every cell within 32 um of a group) and its failing case, the same on every stage's DEF, the dry run of release 1.3's change on the spares, the picture with the spares marked |
-| `make walker-check`, `make walker-check-bad` | the twelve bench runs with a checker bound into every walker (the reload that control mutant 102 removes) and one bound into the block (no probe or AR for a walk of a disabled context), and the walker checker's failing case |
+| `make walker-check`, `make walker-check-bad` | the twelve bench runs with a checker bound into every walker (the reload that control mutant 102 removes) and one bound into the block (no probe or AR for a walk of a disabled context), and a failing case for each |
 | `make clock-report`, `make check-floorplan`, `make hold-buffers` | clock insertion and skew at each corner; floorplan and scan rules on the placed DEF; hold delay cells by the path that each serves |
 | `make outline-derivation` (and `-bad`) | the synthesized netlist against the fixed outline |
 | `make rc-check`, `make margin-check` (and `-bad`) | RC correlation with extraction, and the stage margins on each stage's own database; `make rc-table` (with `RC_TABLE_POOL`), `make rc-gr-lengths`, `make rc-gr-critical`, `make stage-margins` (with `MARGIN_POOL` and `GATE_POOL`, builds kept by `make margin-keep`) and `make hold-allowance` (with `HOLD_POOL`, or `make hold-allowance-tables` from the hold-path tables kept by `make hold-keep` in flow/hold_pool/) regenerate the committed tables, and `make rc-spread` fits each build's layers side by side, and `make stage-shift` splits each stage's shift into clock, wire and cells |
