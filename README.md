@@ -147,6 +147,7 @@ Test command: `make ci`
 | `make views-timing`, `make views-timing-bad` | the timing models against flat timing of the netlist and SPEF at every port and corner |
 | `make checks`, `make checks-bad` | scan shift simulation, four-state simulation, Vt mix and outline on the final layout, and their failing cases |
 | `make port-slack`, `make port-slack-bad` | the hold slack of every input port at SS, TT and FF in both modes, and the worst setup path of each port class, on the extracted final layout; its failing case |
+| `make reset-ports`, `make reset-ports-bad` | the fall of core_rst_n at the four gated handshake outputs, through the synchronizer's clear pin, at SS and FF in both modes on the extracted final layout against the reset's bound less each port's output delay; its failing case |
 | `make spare-check`, `make spare-check-bad`, `make spare-stages`, `make spare-dry-run`, `make spare-picture` | the spare cells on a DEF (groups whole, inputs tied, every cell within 32 um of a group) and its failing case, the same on every stage's DEF, the dry run of release 1.3's change on the spares, the picture with the spares marked |
 | `make walker-check`, `make walker-check-bad` | the twelve bench runs with a checker bound into every walker (the reload that control mutant 102 removes) and one bound into the block (no probe or AR for a walk of a disabled context), and a failing case for each |
 | `make clock-report`, `make check-floorplan`, `make hold-buffers` | clock insertion and skew at each corner; floorplan and scan rules on the placed DEF; hold delay cells by the path that each serves |
