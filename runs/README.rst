@@ -362,3 +362,23 @@ flat timing).
      - not read
      - not read
      - release_1_4.rst
+   * - release 1.5 first layout of the changed RTL, whole sign-off with release 1.4's bench
+     - d547ebc
+     - GDS, sign-off
+     - +107.8 (sign-off), +97.0 (router)
+     - 0
+     - +8.9 at FF (sign-off)
+     - 4 gcell edges over the adjusted capacity, none short of tracks
+     - 0 (router)
+     - 14,030
+     - release_1_5.rst
+   * - release 1.5 from an empty clone, one make signoff, release bars
+     - 6764034
+     - GDS, sign-off
+     - +107.8 (sign-off), +97.0 (router)
+     - 0
+     - +8.9 at FF (sign-off)
+     - 4 gcell edges over the adjusted capacity, none short of tracks
+     - 0 (router); none judged by the kit's deck in the run's 56 windows or by drc-rest in the other 224
+     - 14,030
+     - release_1_5.rst
