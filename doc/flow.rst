@@ -234,6 +234,13 @@ extracted final layout, with the worst setup path from each class at SS, and fai
 its 15 ps margin. SS and FF are timed in one session as the layout stages time them, because the
 reference register depends on the corners of the session, and TT in a session of its own.
 
+``make reset-ports`` times the fall of core_rst_n at l1_N_req_ready, l1_N_rsp_valid, axi_arvalid and
+axi_rready, which it clears through the clear pin of the core reset synchronizer's second release flop,
+at SS and FF in both modes on the extracted final layout. The timer follows a clear pin only with
+``sta_preset_clear_arcs_enabled`` set, which the stages and the sign-off timing leave off, so these paths
+are timed nowhere else. The bound is the reset's maximum delay of 1176 ps less each port's output delay,
+and the check fails on a port without a met path. Its failing case cuts the release flop off its loads.
+
 Repair follows on placement estimates. Placement repairs slew and capacitance, and setup on the whole
 design when setup is negative, then legalizes. The stage fails when a supply pin is open or an endpoint
 is unconstrained. It reports the worst setup path of each interface class in place_classes.rpt and writes
