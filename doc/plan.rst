@@ -764,7 +764,7 @@ Release 1.3 changes the RTL for one function, frag_off in CTX_CONFIG (Page walks
 
 Release 1.4 takes the frag_off change into rtl/ and its bench cases into tb/, and the RTL is frozen again at that commit, with revision 1.3 of the specification as the reason for the change. The base design is then release 1.3's changed design, and the whole block is laid out again. The outline and band heights stay as set from commit ec47f3d, since the change adds 16 registers and their select to about 46,300 cells.
 
-Release 1.5 changes the RTL for two faults, each shown by a failing testbench case, with revision 1.4 of the specification as the reason. The core ports' handshake outputs followed the logic's synchronous reset, which comes two edges after core_rst_n falls, so an AR stayed valid into the reset, and after a core_rst_n pulse shorter than a cycle a read or an L1 request could be transferred and then lost at the logic's reset. They are now gated by the core reset synchronizer's port enable (Resets). A read or walk-cache probe granted to a walk but not yet issued was issued after its context had been disabled. The AR issue stage and the walk cache's probe stage now drop it, and the walker aborts (Disabled context). The RTL is frozen again at that commit and the whole block is laid out again. The outline and band heights stay as set from commit ec47f3d, since the change adds four registers and a few hundred gates (46,976 cells against 46,479 in synthesis).
+Release 1.5 changes the RTL for two faults, each shown by a failing testbench case, with revision 1.4 of the specification as the reason. The core ports' handshake outputs followed the logic's synchronous reset, which comes two edges after core_rst_n falls, so an AR stayed valid into the reset, and after a core_rst_n pulse shorter than a cycle a read or an L1 request could be transferred and then lost at the logic's reset. They are now gated by the core reset synchronizer's port enable (Resets). A read or walk-cache probe granted to a walk but not yet issued was issued after its context had been disabled. The AR issue stage and the walk cache's probe stage now drop it, and the walker aborts (Disabled context). The RTL is frozen again at commit d547ebc and the whole block is laid out again. The outline and band heights stay as set from commit ec47f3d, since the change adds four registers and a few hundred gates (46,976 cells against 46,479 in synthesis).
 
 Area and latency
 ~~~~~~~~~~~~~~~~
