@@ -1,15 +1,20 @@
 # set-up layer values times the length factors of TABLE, or the set-up values alone without TABLE
-# The critical kind takes the signal factors times the table's critical factor.
+# The critical kind takes the signal factors times the table's critical factor, and its capacitance also
+# the table's critical capacitance factor.
 proc estimate_layer_values {{table {}} {kind signal}} {
   if {$kind ni {signal clock critical}} {
     error "estimate_layer_values: unknown kind $kind"
   }
   set critical 1.0
+  set per_um 1.0
   if {$kind eq "critical"} {
-    if {$table eq {} || [critical_row $table] eq {}} {
-      error "estimate_layer_values: no critical row in [expr {$table eq {} ? {the set-up} : $table}]"
+    foreach row {critical critical_per_um} {
+      if {$table eq {} || [critical_row $table $row] eq {}} {
+        error "estimate_layer_values: no $row row in [expr {$table eq {} ? {the set-up} : $table}]"
+      }
     }
     set critical [lindex [critical_row $table] 1]
+    set per_um [lindex [critical_row $table critical_per_um] 1]
   }
   set suffix [expr {$kind eq "clock" ? "_clock" : ""}]
   set values [file join [file dirname $::env(TECH)] rc.csv]
@@ -59,7 +64,7 @@ proc estimate_layer_values {{table {}} {kind signal}} {
         continue
       }
       lassign [split $line ,] name - - factor
-      if {$name eq "critical"} {
+      if {$name in {critical critical_per_um}} {
         continue
       }
       set clock_row [string match *_clock $name]
@@ -84,20 +89,21 @@ proc estimate_layer_values {{table {}} {kind signal}} {
     lassign $row resistance capacitance factor
     set factor [expr {$factor * $critical}]
     set_layer_rc -layer $layer -resistance [expr {$resistance * $factor / 1000.0}] \
-      -capacitance [expr {$capacitance * $factor}]
+      -capacitance [expr {$capacitance * $factor * $per_um}]
     lappend applied [format "%s %.3f" $layer $factor]
   }
-  puts "estimate: $kind layer values of the set-up times [join $applied {, }]"
+  puts "estimate: $kind layer values of the set-up times [join $applied {, }][expr {$kind eq "critical" ? [format ", capacitance also times %.4f" $per_um] : ""}]"
 }
 
-# critical_row gives the endpoint count and the length factor of TABLE's critical row, or nothing
-proc critical_row {table} {
+# critical_row gives the endpoint count and the factor of TABLE's row NAME, critical or critical_per_um,
+# or nothing
+proc critical_row {table {row critical}} {
   set channel [open $table]
   set lines [split [read $channel] \n]
   close $channel
   foreach line $lines {
     lassign [split $line ,] name endpoints - factor
-    if {$name eq "critical"} {
+    if {$name eq $row} {
       if {![string is integer -strict $endpoints] || $endpoints <= 0 || ![string is double -strict $factor]
           || $factor <= 0} {
         error "unreadable line in $table: $line"
@@ -229,6 +235,7 @@ proc global_route_estimate {table folder} {
     return
   }
   lassign $critical endpoints factor
+  set per_um [lindex [critical_row $table critical_per_um] 1]
   set names [worst_path_nets $endpoints]
   set critical_stem [file join $folder critical_estimate]
   file delete {*}[glob -nocomplain ${critical_stem}*.spef]
@@ -253,9 +260,9 @@ proc global_route_estimate {table folder} {
   }
   check_timed_net $net $capacitance clock
   check_timed_net $critical_net $critical_capacitance critical
-  set ::estimate_critical [dict create names $names factor $factor]
-  puts [format "estimate: %d nets on the worst paths of %d endpoints with lengths times %.4f, %s %.2f fF of wire" \
-    $critical_count $endpoints $factor $critical_net $critical_capacitance]
+  set ::estimate_critical [dict create names $names factor $factor per_um $per_um]
+  puts [format "estimate: %d nets on the worst paths of %d endpoints with lengths times %.4f and capacitance per um times %.4f, %s %.2f fF of wire" \
+    $critical_count $endpoints $factor $per_um $critical_net $critical_capacitance]
 }
 
 # the timer must carry the wire capacitance that the KIND estimate gave NET

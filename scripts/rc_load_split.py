@@ -279,13 +279,14 @@ def split(args):
     # each net's load split into terms
     # Length is taken as the estimate prices it, as its capacitance at 1 fF/um on the layer times the factor.
     # The drawn length, from resistance, shows how much of that is wire and how much the estimate's own scaling.
-    critical = {net: float(factor) for net, factor in read_rows(os.path.join(args.split, "critical.tsv"), 2)}
+    critical = {net: (float(factor), float(per_um))
+                for net, factor, per_um in read_rows(os.path.join(args.split, "critical.tsv"), 3)}
     rows = []
     rebuild = []
     for name in sorted(wanted):
         _, pin_estimate, wire_estimate = loads_estimate[name]
         _, pin_extracted, wire_extracted = loads_extracted[name]
-        factor = critical.get(name, 1.0)
+        factor, per_um = critical.get(name, (1.0, 1.0))
         priced = {layer: probes[layer][name][0] for layer in LAYERS}
         drawn = {layer: probes[layer][name][3] for layer in LAYERS}
         estimate_vias = {cut: probes[cut][name][3] for cut in CUTS}
@@ -293,7 +294,7 @@ def split(args):
         routed_length = {layer: net["length"].get(layer, 0.0) for layer in LAYERS}
         priced_wire = sum(capacitance[layer] * factors[layer] * priced[layer] for layer in LAYERS)
         if wire_estimate > 0.05:
-            rebuild.append(100.0 * (factor * priced_wire - wire_estimate) / wire_estimate)
+            rebuild.append(100.0 * (factor * per_um * priced_wire - wire_estimate) / wire_estimate)
         length_term = {layer: capacitance[layer] * (factor * factors[layer] * priced[layer] - routed_length[layer])
                        for layer in rc_fit.METALS}
         drawn_term = sum(capacitance[layer] * (factor * factors[layer] * drawn[layer] - routed_length[layer])
@@ -319,6 +320,7 @@ def split(args):
             **{f"routed_{layer}_um": routed_length[layer] for layer in rc_fit.METALS},
             **{f"drawn_{layer}_um": factor * factors[layer] * drawn[layer] for layer in rc_fit.METALS},
             "critical_factor": factor,
+            "critical_per_um": per_um,
             "extracted_per_table": wire_extracted / table_on_routed if table_on_routed > 0 else 0.0,
             "pin_estimate_ff": pin_estimate,
             "pin_extracted_ff": pin_extracted,
@@ -332,7 +334,7 @@ def split(args):
             "length_term_ff": sum(length_term.values()),
             "drawn_term_ff": drawn_term,
             "scaling_term_ff": sum(length_term.values()) - drawn_term,
-            "per_um_term_ff": table_on_routed - wire_extracted,
+            "per_um_term_ff": (per_um - 1.0) * factor * priced_wire + table_on_routed - wire_extracted,
             "load_term_ff": pin_estimate + wire_estimate - pin_extracted - wire_extracted,
             "vias_estimate": sum(estimate_vias.values()),
             "vias_routed": sum(net["vias"][cut] for cut in CUTS),

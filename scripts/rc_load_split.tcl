@@ -109,10 +109,10 @@ foreach name $names {
 }
 write_loads $out/loads_estimate.tsv
 set channel [open $out/critical.tsv w]
-puts $channel "# net\tlength factor of the estimate's nets of the worst paths, written by scripts/rc_load_split.tcl"
+puts $channel "# net\tlength factor\tcapacitance per um factor of the estimate's nets of the worst paths, written by scripts/rc_load_split.tcl"
 if {[info exists ::estimate_critical] && $::estimate_critical ne {}} {
   dict for {name -} [dict get $::estimate_critical names] {
-    puts $channel "$name\t[dict get $::estimate_critical factor]"
+    puts $channel "$name\t[dict get $::estimate_critical factor]\t[dict get $::estimate_critical per_um]"
   }
 }
 close $channel
