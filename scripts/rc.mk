@@ -123,10 +123,16 @@ rc-gr-estimates:
 	    > $(RC_DIR)/gr_lengths/estimate.log 2>&1 || { tail -5 $(RC_DIR)/gr_lengths/estimate.log; exit 1; }
 
 # committed length correction, routed length over estimated length by layer, signal and clock nets
+# RC_POOL names the rc folders of earlier builds, each after make rc-gr-lengths or rc-load-split there,
+# whose lengths and path nets are summed with this build's. RC_POOL_RUN names them in the table's header.
+RC_POOL ?=
+RC_POOL_RUN ?=
 .PHONY: rc-gr-lengths
 rc-gr-lengths: rc-extract-routed rc-gr-estimates
 	$(PYTHON_EXE) scripts/rc_gr_lengths.py --estimates $(RC_DIR)/gr_lengths --layout $(RC_DIR)/routed/routed.def \
-	    --lef $(RC_LEFS) --run "$(notdir $(RC_GLOBAL_ROUTED)) and $(notdir $(RC_ROUTED)) of $(RC_RUN)" --output $(GR_LENGTHS)
+	    $(foreach folder,$(RC_POOL),--estimates $(folder)/gr_lengths --layout $(folder)/routed/routed.def) \
+	    --lef $(RC_LEFS) --run "$(notdir $(RC_GLOBAL_ROUTED)) and $(notdir $(RC_ROUTED)) of $(RC_RUN)$(if $(RC_POOL_RUN), and $(RC_POOL_RUN))" \
+	    --output $(GR_LENGTHS)
 
 # clock rows and clock factors of the committed tables, signal rows kept
 .PHONY: rc-clock-tables
@@ -201,8 +207,8 @@ hold-allowance: rc-extract-final
 # hold-keep keeps this build's table in flow/hold_pool, and hold-allowance-tables writes the allowances
 # again from the kept tables alone, HOLD_TABLE_RUN in the place of this build.
 HOLD_TABLES := flow/hold_pool
-HOLD_TABLE_RUN ?= 6764034
-HOLD_TABLE_POOL ?= c99c09b 98fea63 ff16991 62c4b93 6903a14 00a216d 9e87fe0
+HOLD_TABLE_RUN ?= bec27f6
+HOLD_TABLE_POOL ?= 6764034 c99c09b 98fea63 ff16991 62c4b93 6903a14 00a216d 9e87fe0
 .PHONY: hold-keep hold-allowance-tables
 hold-keep:
 	@test -f $(RC_DIR)/final/port_hold.tsv || { echo "hold-keep: no $(RC_DIR)/final/port_hold.tsv, run make hold-allowance first"; exit 1; }
@@ -416,5 +422,7 @@ rc-load-split-bad:
 .PHONY: rc-gr-critical
 rc-gr-critical:
 	@test -f $(RC_SPLIT_DIR)/nets.tsv || { echo "rc: no $(RC_SPLIT_DIR)/nets.tsv; run make rc-load-split first"; exit 1; }
-	$(PYTHON_EXE) scripts/rc_gr_lengths.py --part critical --split-nets $(RC_SPLIT_DIR)/nets.tsv --endpoints $(RC_ENDPOINTS) \
-	    --run "$(notdir $(RC_GLOBAL_ROUTED)) and $(notdir $(RC_ROUTED)) of $(RC_RUN)" --output $(GR_LENGTHS)
+	$(PYTHON_EXE) scripts/rc_gr_lengths.py --part critical --split-nets $(RC_SPLIT_DIR)/nets.tsv \
+	    $(foreach folder,$(RC_POOL),--split-nets $(folder)/load_split/nets.tsv) --endpoints $(RC_ENDPOINTS) \
+	    --run "$(notdir $(RC_GLOBAL_ROUTED)) and $(notdir $(RC_ROUTED)) of $(RC_RUN)$(if $(RC_POOL_RUN), and $(RC_POOL_RUN))" \
+	    --output $(GR_LENGTHS)
