@@ -10,9 +10,9 @@ PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 SIM = poppy sim --threads $(SIM_THREADS)
 EQUIV = tclsh tools/equiv.tcl
 
-# the router's own repair options, which the layout stages after placement take
+# the router's own repair options, which every layout stage from placement on takes
 export REPAIR_HOOK = tools/repair_hook.tcl
-$(LAYOUT)/cts.inputs $(LAYOUT)/global_route.inputs $(LAYOUT)/eco.inputs: tools/repair_hook.tcl
+$(LAYOUT)/place.inputs $(LAYOUT)/cts.inputs $(LAYOUT)/global_route.inputs $(LAYOUT)/eco.inputs: tools/repair_hook.tcl
 
 # the router's timer settings for every layout stage, the stage analyses and the timing models
 export TIMING_HOOK = tools/timing_hook.tcl
