@@ -68,7 +68,7 @@ $(LAYOUT)/pdn.odb $(LAYOUT)/pdn.def &: $(LAYOUT)/pdn.inputs
 place: $(LAYOUT)/place.odb
 
 $(LAYOUT)/place.inputs: FORCE $(LAYOUT)/pdn.odb $(TECH) $(TECH_DIR)/inputs.sha256 $(SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/structures.tcl \
-    flow/hold.tcl
+    flow/repair.tcl flow/hold.tcl
 	$(stamp)
 
 $(LAYOUT)/place.odb $(LAYOUT)/place.def $(LAYOUT)/place.v &: $(LAYOUT)/place.inputs

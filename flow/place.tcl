@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source $::env(TECH)
+source flow/repair.tcl
 read_db $results/pdn.odb
 source [file join [file dirname $::env(TECH)] after_link.tcl]
 source_timing_hook
@@ -115,8 +116,9 @@ estimate_parasitics -placement
 repair_design
 global_connect
 estimate_parasitics -placement
+# failing paths only, as in the later stages, so that the port buffers and the scan enable tree stay
 if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup
+  repair_setup 0
   global_connect
 }
 
