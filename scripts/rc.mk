@@ -207,8 +207,8 @@ hold-allowance: rc-extract-final
 # hold-keep keeps this build's table in flow/hold_pool, and hold-allowance-tables writes the allowances
 # again from the kept tables alone, HOLD_TABLE_RUN in the place of this build.
 HOLD_TABLES := flow/hold_pool
-HOLD_TABLE_RUN ?= 7fb4c48
-HOLD_TABLE_POOL ?= bec27f6 6764034 c99c09b 98fea63 ff16991 62c4b93 6903a14 00a216d 9e87fe0
+HOLD_TABLE_RUN ?= ba013fa
+HOLD_TABLE_POOL ?= 7fb4c48 bec27f6 6764034 c99c09b 98fea63 ff16991 62c4b93 6903a14 00a216d 9e87fe0
 .PHONY: hold-keep hold-allowance-tables
 hold-keep:
 	@test -f $(RC_DIR)/final/port_hold.tsv || { echo "hold-keep: no $(RC_DIR)/final/port_hold.tsv, run make hold-allowance first"; exit 1; }
