@@ -241,8 +241,10 @@ at SS and FF in both modes on the extracted final layout. The timer follows a cl
 are timed nowhere else. The bound is the reset's maximum delay of 1176 ps less each port's output delay,
 and the check fails on a port without a met path. Its failing case cuts the release flop off its loads.
 
-Repair follows on placement estimates. Placement repairs slew and capacitance, and setup on the whole
-design when setup is negative, then legalizes. The stage fails when a supply pin is open or an endpoint
+Repair follows on placement estimates. Placement repairs slew and capacitance, and setup when it is
+negative, then legalizes. Setup repair changes only the cells of failing paths, as in the later stages,
+because a repair of the whole design also removes buffers and once took out a port buffer that placement
+had built. The stage fails when a supply pin is open or an endpoint
 is unconstrained. It reports the worst setup path of each interface class in place_classes.rpt and writes
 place.v, which CI proves against the RTL and the early sign-off run reads.
 
@@ -518,11 +520,14 @@ metal layers by the routed length of signal and clock nets and feed ``set_wire_r
 is underdetermined, when either kind has fewer than ten nets for each fitted value, when a layer or cut
 has no wire or via of either kind, or when a routed net has no parasitics.
 
-Because a fit to one layout moves by more than 5% on M5 to M7 from one layout to the next, the table is
-fitted to several layouts together. ``RC_TABLE_POOL`` names folders of earlier extractions, each holding
-the routed.def and routed.spef that ``make rc-table`` left in build/rc/routed/, and their nets join this
-build's in one fit, signal and clock rows alike. ``make rc-clock-tables`` rewrites only the clock rows of
-the table, and the clock factors of the length table, from this build alone, and keeps the signal rows.
+A fit moves from one layout to the next by about 3% on M2, M5 and M6 and 4.5% on M7, as the share of
+wire beside other wires changes, so the table is taken from several layouts of the current flow and
+netlist.
+``RC_TABLE_POOL`` names folders of earlier extractions, each holding the routed.def and routed.spef that
+``make rc-table`` left in build/rc/routed/. With ``RC_TABLE_COMBINE=centre`` each layout is fitted alone
+and every value, signal and clock rows alike, is set where its largest relative distance to the fits is
+least. ``make rc-clock-tables`` rewrites only the clock rows of the table, and the clock factors of the
+length table, from this build alone, and keeps the signal rows.
 
 Global-route length table
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -531,7 +536,9 @@ Global-route length table
 gives one layer 1 fF/um and every other layer none, and reads each net's capacitance from the estimate as
 its length on that layer. scripts/rc_gr_lengths.py divides the routed length of the same nets by it,
 layer by layer, once for the signal nets and once for the clock nets alone (rows M2_clock to M7_clock).
-It stops when a layer has no length of either kind in the global routes or in the routed layout.
+``RC_POOL`` names the build/rc folders of earlier builds, and their global-route and routed lengths are
+added to this build's before the division. It stops when a layer has no length of either kind in the
+global routes or in the routed layouts.
 
 Global-route estimate
 ~~~~~~~~~~~~~~~~~~~~~
@@ -546,16 +553,19 @@ them.
    the clock nets are kept from it.
 3. The signal rows, times the signal factors, are set and the global routes are estimated again.
 4. The clock SPEF of each corner is read back over the signal estimate.
-5. Where the length table has a critical row, the nets on the worst path of each of the estimate's own 200
-   worst endpoints at SS are estimated again with every signal factor times the critical factor, and
-   read back in the same way.
+5. Where the length table has critical rows, the nets on the worst path of each of the estimate's own
+   200 worst endpoints at SS are estimated again with every signal factor times the critical factor, and
+   their capacitance also times the critical capacitance factor, and read back in the same way.
 
-The critical factor comes from ``make rc-load-split``, which splits the estimated load of each net on the
+The critical factors come from ``make rc-load-split``, which splits the estimated load of each net on the
 worst paths against its extracted load into pin capacitance, length by layer as the estimate prices it,
-capacitance per um and vias, and times the endpoints again with each term taken out. These nets get fewer
-neighbours than the average net at their global-route density, so the layer factors price them too long
-(Release 1.2, Global-route slack, the fifth attempt). ``make rc-gr-critical`` writes the factor, their
-routed length over their priced length weighted by the set-up's capacitance per um.
+capacitance per um and vias, and times the endpoints again with each term taken out. The router gives
+these nets shorter wires, higher layers and fewer neighbours than the average net at their global-route
+density, so the layer factors and the table price them too long and too heavily (Release 1.2, Global-route
+slack, the fifth attempt). ``make rc-gr-critical`` writes both factors, ``critical`` as their routed length
+over their priced length weighted by the set-up's capacitance per um, and ``critical_per_um`` as their
+extracted wire capacitance over the set-up's values on their routed lengths. With ``RC_POOL`` the nets of
+each named build's last load split are summed with this build's.
 
 The procedure stops when a corner's clock SPEF does not hold every clock net, or when the timer does not
 carry the clock estimate on the largest clock net, within 1%. The global-route stage leaves its clock
@@ -610,8 +620,10 @@ gates sit high in the tree. ``make rc-clock-gates``, which ``make stage-margins`
 extracted final layout the late rising arrival of core_clk and its slew at every register clock pin, and
 the arrival at each clock gate's CLK pin. The margin table takes the registers' mean arrival as
 ``clock_model(latency)``, their mean rising slew as ``clock_model(transition)``, and for each gate the mean
-register arrival less its own as its advance. The clock model and the advances come from this build
-alone, not from the pool. Placement applies them as described under Placement and scan stitching.
+register arrival less its own as its advance. The clock model comes from this build alone. Each advance
+is the largest over this build and the clock_gates.tsv of each earlier build named in ``GATE_POOL``, which
+``make margin-keep`` saves, since a gate that placement times too late lets its enable path through
+unrepaired. Placement applies them as described under Placement and scan stitching.
 
 Shift by cause
 ~~~~~~~~~~~~~~
@@ -685,21 +697,21 @@ The sources and figures below are those of the tables' own header lines.
      - Generator
      - Measured on
    * - flow/tech/rc_table.csv
-     - ``make rc-table`` with ``RC_TABLE_POOL``
-     - detail_route.odb of closure build 4, pooled with closure builds 2 and 3, 173,409 signal nets and 2,293 clock nets in 3 layouts
+     - ``make rc-table`` with ``RC_TABLE_POOL`` and ``RC_TABLE_COMBINE=centre``
+     - detail_route.odb of build L4 (ba013fa), build L2 (7fb4c48), build L1 (bec27f6) and release 1.5 (6764034), 237,126 signal nets and 2,897 clock nets, each layout fitted alone and every value set at the centre of the four fits. M2 0.2219, M6 0.2014 and M7 0.1426 fF/um.
    * - flow/gr_length_table.csv
-     - ``make rc-gr-lengths``, and ``make rc-gr-critical`` for the critical row
-     - global_route.odb and detail_route.odb of closure build 4, 57,747 signal nets and 720 clock nets. The critical factor of 0.9710 from the 667 nets on the worst paths of the 200 worst endpoints of release 1.2 build E (2ee72d2).
+     - ``make rc-gr-lengths`` and ``make rc-gr-critical``, both with ``RC_POOL``
+     - global_route.odb and detail_route.odb of the same four layouts. Signal factors from 0.570 (M7) to 1.247 (M5), a critical factor of 0.9795 and a critical capacitance factor of 0.9255 from the 4,170 nets on the worst paths of the 200 worst endpoints of each.
    * - flow/stage_margins.tcl
      - ``make stage-margins`` with ``MARGIN_POOL`` and ``GATE_POOL``
-     - Each stage's own database of release 1.2 builds D (6ca566a) and C (46d1026), 200 worst extracted setup endpoints of each. Margins of 65, 20 and 10 ps at placement, after the clock tree and at global route, from largest shifts of +79.0 (D), +30.7 (C) and +20.1 ps (D). A clock model of 231.7 ps latency and 42.7 ps slew from 11,109 registers of D, and 94 clock gate advances, each the largest of builds B to D.
+     - Each stage's own database of the same four layouts, timed with the two tables above, 200 worst extracted setup endpoints of each. Margins of 90, 15 and 20 ps at placement, after the clock tree and at global route, from largest shifts of +101.1 (release 1.5), +25.8 (L1) and +30.8 ps (L1). A clock model of 231.4 ps latency and 42.3 ps slew from 11,210 registers of L4, and 94 clock gate advances of 45.8 to 107.1 ps, each the largest of the four.
    * - flow/hold_allowance.tcl
      - ``make hold-allowance``, or ``make hold-allowance-tables`` from the tables in flow/hold_pool/
-     - final.odb of seven layouts of release 1.4 (c99c09b and six builds of the per-port allowance), 1,611 hold paths from input ports at FF on each. Port allowances of 19.1 to 29.8 ps (L1), 23.5 to 29.1 (AXI), 19.5 to 25.8 (through-bus), 2.0 to 5.9 (register port) and 8.0 to 23.5 ps (scan), and 203 registers of 14 ports with their own.
+     - final.odb of eleven layouts, the four above and the seven of release 1.4 (c99c09b and six builds of the per-port allowance), 1,611 hold paths from input ports at FF on each. Class allowances of 34.0 ps (L1), 29.0 (AXI), 30.0 (through-bus), 6.0 (register port) and 30.0 ps (scan).
 
-The runs behind the committed tables are closure builds 2 to 4 (Closure builds) and release 1.2 builds
-B to E (Release 1.2). The global-route slack and the M7 layer value stay open in the sign-off command's
-pending list (``rc_correlation``, ``rc_layers``).
+The runs behind the committed tables are in the run record Release 1.6, which also gives the
+measurements on the layout that they built. The measurements of each stage on the earlier layouts, which
+``make margin-keep`` saves, were not committed; the hold-path tables were.
 
 Targets and content stamps
 --------------------------
@@ -739,8 +751,8 @@ the same is not run.
      - The scan shift simulation on place.v, against the chains that placement reported
    * - ``make hold-buffers``
      - Delay cells of hold repair in final.def by the path that each serves
-   * - ``make rc-table``, ``make rc-gr-lengths``, ``make stage-margins``
-     - Regenerate the committed RC, length and margin tables from this build, the RC table with the builds of ``RC_TABLE_POOL`` and the margins with those of ``MARGIN_POOL``
+   * - ``make rc-table``, ``make rc-gr-lengths``, ``make rc-gr-critical``, ``make stage-margins``
+     - Regenerate the committed RC, length and margin tables from this build, the RC table with the builds of ``RC_TABLE_POOL``, the length table and its critical factors with those of ``RC_POOL``, and the margins with those of ``MARGIN_POOL`` and ``GATE_POOL``
    * - ``make rc-clock-tables``
      - Regenerates only the clock rows of the RC and length tables from this build
    * - ``make margin-keep``
@@ -803,7 +815,9 @@ The first runs go in this order.
 5. The rest of the flow to ``make finish``, then ``make rc-table`` on the routed layout and a rebuild.
 6. ``make stage-margins``, which measures the clock model and the gate advances first, and
    ``make rc-gr-lengths`` on the finished layout, ``make margin-keep`` to save the measurement, a rebuild,
-   and ``make rc-check margin-check``. Later builds fit the layer table with ``RC_TABLE_POOL`` and the
-   margins with ``MARGIN_POOL`` over the builds kept, and ``make stage-shift`` shows where a large shift
-   comes from.
+   and ``make rc-check margin-check``. Later builds take every table over the builds so far
+   (``RC_TABLE_POOL``, ``RC_POOL``, ``MARGIN_POOL``, ``GATE_POOL`` and the hold pool), with the critical
+   factors measured by ``make rc-load-split`` on each and ``make rc-gr-critical``, and each new layout is
+   judged by the checks before it joins the pool. ``make stage-shift`` shows where a large shift comes
+   from.
 7. ``make views`` and ``make signoff``.

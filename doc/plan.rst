@@ -719,9 +719,9 @@ Placed timing at SS, with scan flops, clock gates, the 5% derates and the 35 ps 
 Stage margins and RC table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The estimates before routing take their layer values from flow/tech/rc_table.csv, which is fitted by least squares to an OpenRCX extraction of this block with the kit's rules (make rc-table). Each signal net's extracted resistance and capacitance are fitted against its routed length on each layer and its vias on each cut layer. The global-route estimate also scales each layer's values by its routed length over its global-route length (flow/gr_length_table.csv, make rc-gr-lengths), from 0.51 on M7 to 1.31 on M5, because global routes are about 9% longer than the routed wires and lie on other layers.
+The estimates before routing take their layer values from flow/tech/rc_table.csv, which is fitted by least squares to OpenRCX extractions of this block with the kit's rules (make rc-table). Each signal net's extracted resistance and capacitance are fitted against its routed length on each layer and its vias on each cut layer. A layer's fitted capacitance moves by 3 to 4.5% from one layout to the next with the share of wire beside other wires, so the table is set at the centre of the fits of four layouts of the current netlist. The global-route estimate also scales each layer's values by its routed length over its global-route length (flow/gr_length_table.csv, make rc-gr-lengths), from 0.57 on M7 to 1.25 on M5, because global routes are about 10% longer than the routed wires and lie on other layers. The nets on the worst paths are routed shorter, higher and with more room than the average net, and their estimate takes a further length factor of 0.98 and a capacitance factor of 0.93, both measured on the same layouts.
 
-The added setup uncertainty on core_clk is 355 ps at placement, 110 ps after the clock tree and 10 ps at global route (flow/stage_margins.tcl, make stage-margins). Each stage is timed on the 200 worst setup endpoints of the extracted final layout at SS, and its margin is its largest shift to extraction less 20 ps, plus 5 ps, rounded up to 5 ps. Because the margins do not settle from run to run, the generator never sets one below the table that it replaces. Placement gives each clock gate's clock pin a latency of minus its measured advance over the registers (46 to 115 ps), because the gates sit high in the tree. The placement and tree margins are large because the tree stage's repair gives back to slower cells the slack that placement gains under its margin, and they do not settle from run to run. The figures, the runs behind them and the endpoints that still miss are in the run record RC correlation and stage margins.
+The added setup uncertainty on core_clk is 90 ps at placement, 15 ps after the clock tree and 20 ps at global route (flow/stage_margins.tcl, make stage-margins). Each stage is timed on the 200 worst setup endpoints of the extracted final layout at SS, and its margin is its largest shift to extraction over the same four layouts less 20 ps, plus 5 ps, rounded up to 5 ps. Placement gives each clock gate's clock pin a latency of minus its measured advance over the registers (46 to 107 ps), because the gates sit high in the tree. The placement margin is set by the enables of the miss-queue clock gates, whose paths the later stages change. The figures and the runs behind them are in the run record Release 1.6.
 
 Walker count
 ~~~~~~~~~~~~
