@@ -382,3 +382,53 @@ flat timing).
      - 0 (router); none judged by the kit's deck in the run's 56 windows or by drc-rest in the other 224
      - 14,030
      - release_1_5.rst
+   * - release 1.6 build L1, tables refitted on release 1.5's layout
+     - bec27f6
+     - GDS, own RC and margin checks
+     - +137.5 (router)
+     - 0
+     - +10.0 at FF (router)
+     - 0 gcell edges over the adjusted capacity after the top-up
+     - 0 (router)
+     - 14,068
+     - release_1_6.rst
+   * - release 1.6 build L2, tables pooled over two layouts
+     - 7fb4c48
+     - GDS, own RC and margin checks
+     - +147.8 (router)
+     - 0
+     - +10.0 at FF (router)
+     - 2 gcell edges over the adjusted capacity after the top-up
+     - 0 (router)
+     - 14,031
+     - release_1_6.rst
+   * - release 1.6 build L4, tables pooled over three layouts
+     - ba013fa
+     - GDS, own RC and margin checks, sign-off slack and electrical
+     - +143.5 (sign-off), +146.3 (router)
+     - 0
+     - +8.1 at FF (sign-off)
+     - 4 gcell edges over the adjusted capacity after the top-up
+     - 0 (router)
+     - 14,052
+     - release_1_6.rst
+   * - release 1.6 build L5, tables pooled over four layouts, whole sign-off in the working checkout
+     - e19c8d6
+     - GDS, sign-off, own RC and margin checks
+     - +159.9 (sign-off), +162.6 (router)
+     - 0
+     - +8.4 at FF (sign-off)
+     - 2 gcell edges over the adjusted capacity after the top-up
+     - 0 (router)
+     - 14,078
+     - release_1_6.rst
+   * - release 1.6 from an empty clone, one make signoff, release bars
+     - e19c8d6
+     - GDS, sign-off
+     - +159.9 (sign-off), +162.6 (router)
+     - 0
+     - +8.4 at FF (sign-off)
+     - 2 gcell edges over the adjusted capacity after the top-up
+     - 0 (router); none judged by the kit's deck in the run's 56 windows or by drc-rest in the other 224
+     - 14,078
+     - release_1_6.rst

@@ -8,27 +8,22 @@ and walked by 24 walkers over an AXI4 read port. The block also carries the neig
 576-bit read-return bus from its west edge to its east edge through two register stages. It is built on
 ASAP7 for core_clk at 850 MHz at the SS corner, and is hardened as one level, `hohoe_ptw`.
 
-![routed layout of release 1.5, the 864 spare cells marked](doc/images/hohoe_ptw_spares.png)
+![routed layout of release 1.6, the 864 spare cells marked](doc/images/hohoe_ptw_spares.png)
 
-Release 1.5 is commit 6764034. It changes the RTL for two faults of release 1.4, with revision 1.4 of
-the specification as the reason. The L1 and AXI handshake outputs (l1_N_req_ready, l1_N_rsp_valid,
-axi_arvalid, axi_rready) are now low from the fall of core_rst_n, so no port of the core domain takes a
-transfer from the fall until the clear after the reset has ended, and a read or walk-cache probe that a
-walk had been granted but not yet issued is dropped once the walk's context is disabled. The testbench
-has a case for each that fails on release 1.4's RTL, and the whole block is laid out again with release
-1.4's flow (run record Release 1.5). Revision 1.4 of the interface specification also corrects what it
-said of register accesses across a core reset, of how long an invalidation stops lookups, of writes to
-a context in use and of the register handshake.
+Release 1.6 is commit e19c8d6. It lays out the RTL of release 1.5 again, with every table that the layout
+stages and their checks read taken from layouts of the current RTL: the layer table, the global-route
+length table with its critical factors, the stage margins with placement's clock model and clock-gate
+advances, and the port hold allowances. The global-route estimate of the worst paths' nets also takes a
+measured capacitance factor, and placement repairs setup only on failing paths. No RTL, constraint or
+bench file changes (run record Release 1.6).
 
-One `make signoff` from an empty clone of 6764034 built the layout (final.def sha256 46c06799, byte for
-byte the working checkout's) and gave **SIGNOFF PASS** from the sign-off command (28 checks), with the
-bench, the twelve frag_off faults and the mutants passing, and its release bars passed on the same
-build (29 checks, record 18 of 18). The project's own checks ran after it on the same layout, each with
-its failing case, and 28 of the 31 passed; rc-check, rc-layers-final and margin-check failed. The block
-is **not signed off as a whole**. On this layout global-route slack misses extracted slack by more than
-25 ps on 11 of the 200 worst endpoints (`rc_correlation`), the layer table misses 5% on M2 and M6
-capacitance (`rc_layers`), and placement reads two clock-gate enables more than 20 ps better than
-sign-off (`stage_margins`), each in signoff/pending with its cause. The sign-off command's DRC draw
+One `make signoff` from an empty clone of e19c8d6 built the layout (final.def sha256 8f9d17b6, byte for
+byte the working checkout's) and gave **SIGNOFF PASS** from the sign-off command (28 checks), and its
+release bars passed on the same build (29 checks, record 18 of 18). The project's own checks ran after it on the same
+layout, each with its failing case, and 30 of the 31 passed; rc-check failed. The layer table is within 1.2% of a fresh fit on
+every signal layer and no stage reads more than 20 ps better than sign-off with its margin. The block is
+**not signed off as a whole**: global-route slack is more than 25 ps from extracted slack on 1 of the 200
+worst endpoints (`rc_correlation` in signoff/pending, release 1.5: 11). The sign-off command's DRC draw
 cannot reach every window (`drc_windows`, a fault of the command), and the project's own runs of the deck
 on the other windows and of the latch-up rule over the whole die stand in for it.
 
@@ -45,48 +40,46 @@ the one recorded in its run record. No earlier release has been signed off again
 | 1.3 | ebab460 | release 1.2's with the frag_off ECO (final.def f8c46c2e) | SIGNOFF PASS on release 1.2 (28 checks) and on the changed block (30 checks); release bars 31 checks; own checks pass but the RC checks | runs/release_1_3.rst |
 | 1.4 | df9b00b | frag_off in the RTL, laid out again with per-port hold delay and spare cells (final.def 2f669b56) | SIGNOFF PASS, 28 checks; release bars 29 checks; own checks pass but rc-check (2 of 200 endpoints) | runs/release_1_4.rst |
 | 1.5 | 6764034 | the core ports gated from the fall of core_rst_n and a disabled walk's staged read or probe dropped, laid out again (final.def 46c06799) | SIGNOFF PASS, 28 checks; release bars 29 checks; own checks pass but rc-check (11 of 200 endpoints), rc-layers-final and margin-check | runs/release_1_5.rst |
+| 1.6 | e19c8d6 | release 1.5's RTL laid out again with tables taken over layouts of the current RTL (final.def 8f9d17b6) | SIGNOFF PASS, 28 checks; release bars 29 checks; own checks pass but rc-check (1 of 200 endpoints) | runs/release_1_6.rst |
 
 ## Targets and results
 
-Figures of release 1.5 come from its release run, the whole `make signoff` of commit 6764034 from an
+Figures of release 1.6 come from its release run, the whole `make signoff` of commit e19c8d6 from an
 empty clone: the sign-off command's run, recorded in runs/signoff.csv under `hohoe_ptw`, and the own
-checks on the same layout (Release 1.5, Release run). Figures of release 1.4 are those of its own release
-run (Release 1.4, Release run).
+checks on the same layout (Release 1.6, Release run). Figures of release 1.5 are those of its own release
+run (Release 1.5, Release run).
 
-| target | specification | release 1.5 | release 1.4 | check |
+| target | specification | release 1.6 | release 1.5 | check |
 |---|---|---|---|---|
-| setup, func and shift, SS/TT/FF, extracted | no negative slack | +107.8 ps at SS (g_walker[19].u_walker.ctx[0] to u_walk_cache.request_vpn[22]), +272.6 ps at TT, +322.8 ps at FF (func) | +135.5, +270.6, +327.9 ps | sign-off, slack |
-| hold, func and shift, SS/TT/FF, extracted | no negative slack | +8.9 ps at FF, +16.5 ps at TT, +18.9 ps at SS | +8.4, +16.0, +24.0 ps | sign-off, slack |
-| port skew, clock slew | 58.8 ps; 60 ps | 15.5 ps (core_clk, SS); 43.6 ps | 14.2 ps; 45.1 ps | sign-off, clocks |
-| lookup rate, four ports hitting | at least 99 per 100 cycles | 100 | 100 | sign-off, bench |
-| hit latency | at most 5 cycles | 4 | 4 | sign-off, bench |
-| through-bus latency | exactly 2 cycles | 2 | 2 | sign-off, bench |
-| cells | about 48,000 | 46,976 synthesized, 46,886 without buffers and ties; 864 spare cells added at placement | 46,479, 46,346; 895 spares | sign-off, size |
-| outline | about 1.5:1 at 50% utilization, fixed at RTL freeze | 198.396 x 133.920 um, 1.481:1, 54.3% routed | the same, 54.0% | outline, sign-off goals |
-| static IR drop | at most 3% per rail | 1.45% | 1.51% | sign-off, ir |
-| power, workload at TT | reported | 51.55 mW with the spares | 51.58 mW | sign-off, power |
-| SLVT share | at most 35% of cells | 2.6% of 58,890 cells | 6.3% of 58,219 | Vt-mix check |
-| DRC | no class of error beyond a stock block's | no judged marker in the run's 56 windows, none on the other 224 (drc-rest); 31,857 and 104,176 markers in rules that stock blocks break too | the same (31,415 and 103,979) | sign-off, drc; drc-rest |
-| latch-up, ACTIVE.LUP.1 over the whole die | no marker | no marker; farthest device 12.4 um from its tap | the same | drc-latchup |
-| LVS | clean | passed | passed | sign-off, lvs |
-| coverage | 90% of lines and branches | 99.1% lines, 98.9% branches | 99.1%, 98.9% | sign-off, coverage |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (survivor 102, which the walker check covers) | 30 of 30, 19 of 20 | sign-off, mutants; walker check |
-| faults of the frag_off change | each caught | 12 of 12 | 12 of 12 | sign-off, faults |
-| core reset at the ports (release 1.5) | no transfer from the fall of core_rst_n until the clear ends | the four handshake outputs low 1 ps after every fall in the bench; on the layout each falls within 471.5 ps of the pin at SS, with at least 156.9 ps of slack against the reset's bound less the port's output delay | axi_arvalid high for two edges into a reset | sign-off, bench; reset-ports |
-| staged read or probe of a disabled walk (release 1.5) | none issued after the enable falls | no AR of the context after reg_ack; no probe of a disabled context reaches the macros | an AR issued after reg_ack | sign-off, bench; walker check |
-| equivalence | the layout equals the RTL | passed, with the spare cells in | passed | sign-off, equiv and rtl |
-| scan | 16 chains, chain 15 on cfg_clk alone, within 10% | chains 0 to 14 of 746 to 747 flops (79 spare flops among them), chain 15 of 84, all shifted at 100 MHz | 746 to 747, 84 | scan shift simulation, floorplan check |
-| input-port hold delay cells | below release 1.2's 1,713 | 1,441 (AXI 447, L1 224, register 2, scan 19, through-bus 749) | 1,453 | hold-buffers |
-| input-port hold at FF | every port 15 to 25 ps, or named | none below 15 ps at SS, TT or FF in either mode; 595 of 1,146 ports within the band, the others named in runs/release_1_5_ports.tsv | 525 of 1,146 | port-slack |
-| spare cells | every standard cell within a stated distance of a group | 57 groups, every cell within 32 um of a group (at most 30.8 um, 10.2 um on average, on every stage's DEF), every group whole after every stage | 59 groups, at most 28.9 um | spare-check, spare-stages |
-| RC correlation, per layer | within 5% of extraction | M2 C -5.8% and M6 C -5.2% (**open**), every other layer within 5% | every layer within 4.1% | rc-layers-final |
-| RC correlation, global-route slack | within 25 ps on the 200 worst endpoints | 11 of 200 beyond (**open**), mean -13.2 ps, all pessimistic | 2 of 200, mean -8.2 ps | rc-check |
-| stage margins | no stage more than 20 ps better than sign-off | 2 endpoints at placement (**open**), +50.2 and +48.0 ps at two miss-queue clock-gate enables; after the tree and at global route at most +8.8 and +10.1 ps | met, largest +15.7 ps | margin-check |
-| timing models | agree with flat timing (5 ps or 2%) | all 17,262 comparisons within 0.8 ps | within 1.1 ps | views-timing, views-check |
+| setup, func and shift, SS/TT/FF, extracted | no negative slack | +159.9 ps at SS (axi_rid[2] to u_axi_read.beat_word[1]), +264.6 ps at TT, +315.4 ps at FF (func) | +107.8, +272.6, +322.8 ps | sign-off, slack |
+| hold, func and shift, SS/TT/FF, extracted | no negative slack | +8.4 ps at FF, +15.3 ps at TT, +24.2 ps at SS | +8.9, +16.5, +18.9 ps | sign-off, slack |
+| port skew, clock slew | 58.8 ps; 60 ps | 17.0 ps (core_clk, SS); 46.6 ps | 15.5 ps; 43.6 ps | sign-off, clocks |
+| lookup rate, hit latency, through-bus latency | at least 99; at most 5; exactly 2 | 100; 4; 2 | 100; 4; 2 | sign-off, bench |
+| cells | about 48,000 | 46,976 synthesized; 864 spare cells added at placement | the same | sign-off, size |
+| outline | about 1.5:1 at 50% utilization, fixed at RTL freeze | 198.396 x 133.920 um, 1.481:1, 54.4% routed | the same, 54.3% | outline, sign-off goals |
+| static IR drop | at most 3% per rail | 1.45% | 1.45% | sign-off, ir |
+| power, workload at TT | reported | 51.70 mW | 51.55 mW | sign-off, power |
+| SLVT share | at most 35% of cells | 7.5% of 59,899 cells | 2.6% of 58,890 | Vt-mix check |
+| DRC | no class of error beyond a stock block's | no judged marker in the run's 56 windows, none on the other 224 (drc-rest) | the same | sign-off, drc; drc-rest |
+| latch-up, ACTIVE.LUP.1 over the whole die | no marker | no marker | no marker | drc-latchup |
+| LVS, equivalence | clean; the layout equals the RTL | passed; passed | passed; passed | sign-off |
+| coverage, mutants, frag_off faults | 90%; 85% and 70%; each caught | 99.1% lines, 98.9% branches; 30 of 30, 19 of 20 (survivor 102, covered by the walker check); 12 of 12 | the same | sign-off |
+| core reset at the ports | no transfer from the fall of core_rst_n until the clear ends | bench passes; on the layout each output falls within 371.7 ps of the pin at SS, at least 241.9 ps of slack | 156.9 ps of slack | sign-off, bench; reset-ports |
+| scan | 16 chains, chain 15 on cfg_clk alone, within 10% | chains 0 to 14 of 746 to 747 flops, chain 15 of 84, all shifted at 100 MHz | the same | scan shift simulation |
+| input-port hold delay cells | below release 1.2's 1,713 | 2,036 (**open**: AXI 702, L1 238, register 19, scan 24, through-bus 1,053) | 1,441 | hold-buffers |
+| input-port hold at FF | every port 15 to 25 ps, or named | none below 15 ps at any corner in either mode (lowest 15.2 ps); 156 of 1,146 ports within the band, the others named in runs/release_1_6_ports.tsv | 595 of 1,146 | port-slack |
+| spare cells | every cell within 32 um of a group | 57 groups, at most 30.4 um, 10.3 um on average, every group whole after every stage | at most 30.8 um | spare-stages |
+| RC correlation, per layer | within 5% of extraction | every signal layer within 1.2% (M6 C +1.1%) | M2 C -5.8%, M6 C -5.2% | rc-layers-final, rc-check |
+| RC correlation, global-route slack | within 25 ps on the 200 worst endpoints | 1 of 200 beyond (**open**), +30.5 ps at u_miss_queue.g_entry[17].u_entry.match_high; mean -4.8 ps, SD 5.6 ps | 11 of 200 | rc-check |
+| stage margins | no stage more than 20 ps better than sign-off | met with 90, 15 and 20 ps; most optimistic -36.4, +12.1 and +10.5 ps | +50.2 ps at placement | margin-check |
+| timing models | agree with flat timing (5 ps or 2%) | all 17,262 comparisons within 0.7 ps | within 0.8 ps | views-timing |
 
 ## Status
 
 Closed:
+- Release 1.6: every table of the layout taken from layouts of the current RTL; the layer table and the
+  stage margins meet their targets on the release layout, and global-route slack misses on 1 of 200
+  endpoints against 11.
 - Release 1.5: the L1 and AXI handshake outputs are gated by the core reset synchronizer's port enable,
   so they are low from the fall of core_rst_n, and the AR issue stage and the walk cache's probe stage
   drop a staged read or probe of a disabled walk. The bench cases for both fail on release 1.4's RTL and
@@ -99,9 +92,8 @@ Closed:
   lookups, requests answered with an old base until the context is invalidated, and when reg_req may
   rise again.
 - Hold delay for each input port: placement pads each port for its own capture registers, with an
-  allowance guarded against the reference register's offset from layout to layout. The input-port
-  delay cells stay below release 1.2's 1,713 (1,441), and no port is below its 15 ps margin at any corner
-  in either mode.
+  allowance guarded against the reference register's offset from layout to layout. No port is below its
+  15 ps margin at any corner in either mode; the delay-cell bound is open (see Open).
 - Spare cells: 57 groups of 864 RVT cells (tie cells, inverters, buffers, NAND2, NOR2, AOI21, OAI21,
   AO21, AO32, OA332, XOR2 and scan flops), every standard cell within 32 um of a group, the flops on
   core_clk in chains 0 to 14, kept whole through every stage (`make spare-check`, `make spare-stages`),
@@ -118,34 +110,18 @@ Closed:
   (`make drc-rest`), and the latch-up rule runs alone over the whole die (`make drc-latchup`).
 
 Open:
-- Global-route slack (`rc_correlation` in signoff/pending): 11 of the 200 worst endpoints of the release
-  layout are more than 25 ps from extracted slack, all pessimistic and all in the miss queue (worst
-  -50.1 ps), against 2 on release 1.4's and 6 to 21 on other builds of the flow. Five attempts have been
-  made and no further one is planned.
-- Layer table (`rc_layers` in signoff/pending): on the release layout M2 C is 5.8% and M6 C 5.2% below a
-  fresh fit to extraction, where release 1.4's layout and three more builds held every layer within 4.4%.
-  Two attempts have been made, and a third, which needs three builds judged on global-route slack as
-  well, was not made in a release that changes the RTL for two faults alone. The clock rows were not
-  refitted, and rc-layers-final prints them without judging them (M4 clock C -7.8%, M6 clock C -9.6%).
-- Stage margins (`stage_margins` in signoff/pending): placement reads the enables of two miss-queue
-  clock gates (entries 31 and 34) 50.2 and 48.0 ps better than sign-off with its 65 ps margin. Timed on
-  the final layout's cells the placement estimate is within the bound, so the two enable paths change
-  after placement; no repair of the margin table was made in this release.
-- The sign-off command's DRC draw (`drc_windows` in signoff/pending, a fault of the command) reaches 56
-  of the 280 windows, drawn again in this release; the flow's deck covers the others.
-- Setup at SS is 27.7 ps below release 1.4 (+107.8 against +135.5 ps), on a path from a walker's context
-  through the walk cache's probe arbiter, beside the new drop logic; the path existed in release 1.4, and
-  the loss was not split between the added logic and placement. Hold at FF is 0.5 ps above release 1.4.
-- 551 of the 1,146 input ports end more than 10 ps above their hold margin at FF, by the offset guard
-  and the delay cells' step; each is named in runs/release_1_5_ports.tsv.
-- The spare cells have not yet served a change. The equivalence job holds the spare flops as constants,
-  and their survival through the flow rests on the stage check rather than a dont-touch attribute.
-- The drop of a staged walk-cache probe is not visible at the ports, so only `make walker-check` judges
-  it, through names inside the block, and every held probe that it saw was held behind a fill, since a
-  probe held behind an invalidation step cannot meet a falling enable. The new bench cases are phases of
-  two existing runs, because the sign-off command takes twelve runs and all are in use. The sign-off
-  command's timing does not follow the synchronizer's clear pin, so the fall of core_rst_n at the ports is
-  timed only by `make reset-ports`, and the timing models carry no arc for it.
+- Global-route slack (`rc_correlation` in signoff/pending): 1 of the 200 worst endpoints of the release
+  layout reads 30.5 ps better at global route than extracted. Over the layouts built for release 1.6 the
+  count moved between 1 and 8 with the layout, not with the tables (run record Release 1.6).
+- Input-port hold delay cells rose to 2,036 against the bound of 1,713 (release 1.5: 1,441), and 990 of
+  the 1,146 ports end more than 10 ps above their margin. Placement padded 1,507 and the repairs after the
+  tree the rest; the cause was not split between the refitted allowances and the new margins.
+- SLVT rose from 2.6% to 7.5% of cells and power by 0.15 mW, with placement's 90 ps margin.
+- The sign-off command's DRC draw (`drc_windows`, a fault of the command) reaches 56 of the 280 windows,
+  drawn again in this release; the flow's deck covers the others.
+- The spare cells have not yet served a change, and the equivalence job holds the spare flops as constants.
+- The drop of a staged walk-cache probe is judged only by `make walker-check`; the fall of core_rst_n at
+  the ports is timed only by `make reset-ports`, and the timing models carry no arc for it.
 - A better bench would also run frag_off on ownerless walks outside the random run.
 - Timing, power and drop that rest on the SRAM macros are estimates: the kit gives them a typical view
   and no layout.
@@ -176,7 +152,7 @@ Test command: `make ci`
 | `make drc-latchup`, `make drc-latchup-bad`, `make drc-latchup-deck` | ACTIVE.LUP.1 alone over the whole die, its failing case, and its comparison with the deck on one window |
 | `make drc-windows`, `make drc-windows-rest`, `make drc-unjudged-rules` | further draws of the sign-off command's DRC check, seed after seed, the windows that they covered, the deck on the windows that none drew, and the rules that the draws left unjudged (scripts/drc_unjudged_rules.txt) |
 | `make unit-areas` | unit areas of the synthesized netlist, which set the band heights (flow/unit_areas.csv) |
-| `make eco-src`, `make eco-synth`, `make eco-cones`, `make eco-layout`, `make eco-signoff` | a change of function after layout, patched into a routed database (Hohoe-PTW flow, Functional ECO); the change and its sign-off configuration are parameters. Release 1.3 ran them at commit ebab460, where its patches, design file and sign-off configuration stand (run record Release 1.3, Files of the change); releases 1.4 and 1.5 are laid out again and run none of them, and neither `make ci` nor `make signoff` does |
+| `make eco-src`, `make eco-synth`, `make eco-cones`, `make eco-layout`, `make eco-signoff` | a change of function after layout, patched into a routed database (Hohoe-PTW flow, Functional ECO); the change and its sign-off configuration are parameters. Release 1.3 ran them at commit ebab460, where its patches, design file and sign-off configuration stand (run record Release 1.3, Files of the change); releases 1.4 to 1.6 are laid out again and run none of them, and neither `make ci` nor `make signoff` does |
 | `make bench`, `make equiv`, `make model` | the testbench's runs through the sign-off command, equivalence of the last netlist with the RTL, the protocol models (outside CI) |
 
 Tools the project needs: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed
