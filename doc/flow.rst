@@ -212,18 +212,15 @@ keeps for ports (``place(hold_target)``). The allowance is taken off the slack a
 uncertainty is left alone, because a change of uncertainty for each of some 1,150 ports would send the
 timer over every path each time. Each cell is the smallest that covers what is missing, by the delay and
 setup cost that earlier insertions showed, and a port keeps 20 ps of setup slack at SS after each cell
-(``place(hold_setup_room)``). The later stages then top up only the ends that still miss their margin.
+(``place(hold_setup_room)``). The cells are fitted again to the built tree after it (Clock tree, below).
 
 The reference register's early arrival at FF moves from build to build with the tree, and it moves the
-spread of every path of a class by one offset (6 to 27 ps over the seven layouts of release 1.4 for the
-AXI ports). Placement cannot see that offset, and a port padded short of it is topped up after the
-clock tree at every end it reaches, which costs far more cells than a port padded a little long. Each
-allowance is therefore the port's mean spread about its class's offset on each layout named in
-``HOLD_POOL``, plus the largest offset of its class over those layouts. The largest spread of each port
-over the layouts would grow with every layout taken in, and the plain mean left the ports of a layout
-with a high offset short (1,750 input-port cells on such a layout against 1,453 with the offset guard).
-The smallest delay cell (HB1xp67) gives about 12 ps at FF, so a padded port can end that much past its
-margin even where its allowance is exact.
+spread of every path of a class by one offset (6 to 28 ps over the eleven layouts in flow/hold_pool).
+Placement cannot see that offset. Each allowance is therefore the port's mean spread about its class's
+offset on each layout named in ``HOLD_POOL``, plus the largest offset of its class over those layouts,
+so that placement and its setup repair see the longest delay that a port can need. What the built tree
+does not need is shed after it. The smallest delay cell (HB1xp67) gives about 13 ps at FF, so a padded
+port can end that much past its margin even where its delay is fitted exactly.
 
 The hold-path table of each layout behind the committed allowances is kept in flow/hold_pool/, named by
 the commit that built it (``make hold-keep`` after ``make hold-allowance``), and ``make
@@ -232,7 +229,11 @@ hold-allowance-tables`` writes flow/hold_allowance.tcl from those tables alone, 
 ``make port-slack`` reports the hold slack of every input port at SS, TT and FF in both modes on the
 extracted final layout, with the worst setup path from each class at SS, and fails when a port is below
 its 15 ps margin. SS and FF are timed in one session as the layout stages time them, because the
-reference register depends on the corners of the session, and TT in a session of its own.
+reference register depends on the corners of the session, and TT in a session of its own. Each port more
+than 10 ps above its margin at FF gets a reason in the table: no delay cell (its own path has the slack),
+delay cells of later hold repair on its short path, within the band at the clock tree stage's estimate
+(extraction reads more), the step of its cells (shedding the smallest would leave it short at the
+tree's estimate), or a shed that fell short and was grown again.
 
 ``make reset-ports`` times the fall of core_rst_n at l1_N_req_ready, l1_N_rsp_valid, axi_arvalid and
 axi_rready, which it clears through the clear pin of the core reset synchronizer's second release flop,
@@ -262,8 +263,22 @@ buffer's input, so that it sees about the latency of the registers beside it.
 With propagated clocks the stage repairs slew and capacitance, then setup and hold. Setup repair changes
 only the cells of failing paths. A repair of the whole design resized cells on paths that did not fail,
 many of them back to the slower cells that placement had replaced, and so gave back the slack that
-placement's margin had bought. Hold is topped up at the ends that miss the 10 ps margin at FF, on the
-branch of the short path: the delay goes on the latest pin of that path whose worst setup path is not the
+placement's margin had bought.
+
+The delay cells on each input port's net are then fitted to the built tree (``refit_input_ports`` in
+flow/hold.tcl). With the offset of the tree known, a port sheds the cells or sizes that its worst hold
+slack at FF can spare above the 15 ps that the ECO stage keeps for ports (``cts(port_hold_target)``),
+the largest cut first, and a port short of it takes a larger size of one of its cells before a new cell,
+with 20 ps of setup slack kept at SS (``cts(port_hold_room)``). The delay of each size is taken from
+the cells of placement as the tree times them. The stage writes each port's slack after the fit, its
+cells and the smallest step that they could still shed to reports/cts_port_refit.tsv, which ``make
+port-slack`` reads for its reasons. Ends behind input ports are topped up after this only where they are
+negative, and the router's hold repair runs with the hold checks from those ports set aside, because
+their margin is met on their own nets here and on extracted wires in the ECO stage. A top-up of the
+estimate of this stage or of global route, each some 5 ps from extraction at these ends, would put a
+cell on every end that the estimate reads a little short.
+
+Hold is topped up at the other ends that miss the 10 ps margin at FF, on the branch of the short path: the delay goes on the latest pin of that path whose worst setup path is not the
 end's own and has twice the missing delay plus 5 ps to spare, or in front of the end where the end keeps
 100 ps of setup slack (``cts(hold_room)``). A delay therefore never lands on a segment that a
 setup-critical path shares. Scan inputs are their own branch and are left, with any end that found no
@@ -284,7 +299,7 @@ estimate as a SPEF (Global-route estimate, below).
 
 Setup and hold are repaired on the global routes with incremental routing. Setup repair changes only the
 cells of failing paths. Hold is topped up as after the clock tree, at the ends that miss the 10 ps
-margin, aimed 5 ps past it (``route(hold_beyond)``), because the full route after repair moves hold by up
+margin and at ends behind input ports only where they are negative, aimed 5 ps past it (``route(hold_beyond)``), because the full route after repair moves hold by up
 to some 20 ps and the stage fails on negative hold. Ends that meet the margin are left alone. The scan_en
 tree and the port buffers are then checked as at placement. A full route of the repaired netlist clears
 the edges that the incremental update leaves over the adjusted capacity, and the remaining ones are
@@ -321,7 +336,10 @@ routing violation stops the stage. In the release run one round added 21 delay c
 ``port_hold``), of the repairs and top-ups (named ``hold``) and of the ECO stage (named ``eco_hold``),
 with their area, by the path that each serves:
 from an input port, on the through-bus hops in, middle and out, to an output port, into a scan input,
-into or out of a memory, or register to register.
+into or out of a memory, or register to register. ``make port-hold-cells`` fails unless the input-port
+rows (the through-bus hop in and the rows from input ports) together stay below release 1.2's 1,713
+cells, and prints each row beside release 1.2's. Its failing case puts a second cell behind every delay
+cell on the port nets of the final layout.
 
 Finish and GDS merge
 ~~~~~~~~~~~~~~~~~~~~

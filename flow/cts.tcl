@@ -187,9 +187,12 @@ estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 repair_setup $cts(setup_margin)
-pad_hold_branches $cts(hold_margin) $cts(hold_room)
+source flow/hold_allowance.tcl
+refit_input_ports [array get hold_ports] $cts(port_hold_target) $cts(port_hold_room) $results/reports/cts_port_refit.tsv
 estimate_parasitics -placement
-repair_hold $cts(hold_margin)
+pad_hold_branches $cts(hold_margin) $cts(hold_room) hold_branch 4 0
+estimate_parasitics -placement
+with_port_hold_aside [array get hold_ports] {repair_hold $cts(hold_margin)}
 detailed_placement
 check_placement -verbose
 global_connect

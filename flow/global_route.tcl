@@ -2,6 +2,7 @@ source flow/settings.tcl
 source $::env(TECH)
 source flow/repair.tcl
 source flow/hold.tcl
+source flow/hold_allowance.tcl
 read_db $results/cts.odb
 source [file join [file dirname $::env(TECH)] after_link.tcl]
 source_timing_hook
@@ -41,8 +42,8 @@ puts [format "global route: worst setup slack %.1f ps, worst hold slack %.1f ps 
 global_route -start_incremental
 repair_design
 repair_setup $route(setup_margin)
-pad_hold_branches [expr {$route(hold_margin) + $route(hold_beyond)}] $route(hold_room)
-repair_hold $route(hold_margin) $route(hold_beyond)
+pad_hold_branches [expr {$route(hold_margin) + $route(hold_beyond)}] $route(hold_room) hold_branch 4 0
+with_port_hold_aside [array get hold_ports] {repair_hold $route(hold_margin) $route(hold_beyond)}
 detailed_placement
 global_route -end_incremental
 global_connect
@@ -78,8 +79,8 @@ if {$hold < $route(hold_margin)} {
   puts [format "global route: worst hold slack %.1f ps after the full route, topped up again" $hold]
   file delete $results/reports/global_route_top_up.rpt
   global_route -start_incremental
-  pad_hold_branches [expr {$route(hold_margin) + $route(hold_beyond)}] $route(hold_room) hold_after_route
-  repair_hold $route(hold_margin) $route(hold_beyond)
+  pad_hold_branches [expr {$route(hold_margin) + $route(hold_beyond)}] $route(hold_room) hold_after_route 4 0
+  with_port_hold_aside [array get hold_ports] {repair_hold $route(hold_margin) $route(hold_beyond)}
   detailed_placement
   global_route -end_incremental -congestion_report_file $results/reports/global_route_top_up.rpt
   global_connect

@@ -112,6 +112,11 @@ set cts(ndr) half
 set cts(small_gate) 10
 set cts(setup_margin) 0
 set cts(hold_margin) 10
+# Once the tree is built, the delay cells on each input port's net are fitted to the port's own hold slack at
+# ff, aimed at the ECO stage's margin for ports as at placement, with the same setup slack kept at ss.
+# Ends behind input ports are padded on their branches only below 0 ps at this stage and at global route.
+set cts(port_hold_target) 15
+set cts(port_hold_room) 20
 # A top-up of hold goes on the branch of the short path, or onto the end itself where that keeps this
 # much setup slack.
 set cts(hold_room) 100

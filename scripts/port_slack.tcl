@@ -46,11 +46,27 @@ proc port_delay_cells {port} {
   return $cells
 }
 
+# delay cells of hold repair after the tree on a path, beside the port's own net
+proc later_delay_cells {path} {
+  set names {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_name [get_property $pin instance]]
+    if {[regexp {^(hold|eco_hold)} $cell]} {
+      dict set names $cell 1
+    }
+  }
+  return [dict size $names]
+}
+
 # worst hold path from each input port at each corner
 set mode $::env(PORT_MODE)
 set output [open $::env(PORT_OUT) w]
 puts $output "# hold slack of each input port ($database, extracted, [file tail $::env(PORT_SDC)]), written by scripts/port_slack.tcl"
-puts $output "# mode\tcorner\tport\tslack\tendpoint\tdelay cells"
+puts $output "# mode\tcorner\tport\tslack\tendpoint\tdelay cells\tdelay cells after the tree"
 set rows 0
 foreach port [get_ports -filter "direction == input"] {
   set name [get_full_name $port]
@@ -61,8 +77,8 @@ foreach port [get_ports -filter "direction == input"] {
       continue
     }
     set path [lindex $paths 0]
-    puts $output [format "%s\t%s\t%s\t%.2f\t%s\t%d" $mode $corner $name [get_property $path slack] \
-      [get_full_name [get_property $path endpoint]] $cells]
+    puts $output [format "%s\t%s\t%s\t%.2f\t%s\t%d\t%d" $mode $corner $name [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]] $cells [later_delay_cells $path]]
     incr rows
   }
 }

@@ -194,7 +194,7 @@ stage-margins: rc-clock-gates
 HOLD_ALLOWANCE ?= flow/hold_allowance.tcl
 HOLD_POOL ?=
 HOLD_CLASSES ?= l1=l1_* axi=axi_* bus=bus_in* register=reg_* scan=scan_in*
-$(LAYOUT)/place.inputs: $(HOLD_ALLOWANCE)
+$(LAYOUT)/place.inputs $(LAYOUT)/cts.inputs $(LAYOUT)/global_route.inputs: $(HOLD_ALLOWANCE)
 .PHONY: hold-allowance
 hold-allowance: rc-extract-final
 	HOLD_DB=$(MARGIN_ROUTED) HOLD_SPEF=$(RC_DIR)/final/routed.spef HOLD_OUT=$(RC_DIR)/final/port_hold.tsv \
@@ -242,7 +242,8 @@ define port_slack
 	    grep '^port_slack:' $(2)/$$part.log; done; done
 	$(PYTHON_EXE) scripts/port_slack.py $(foreach mode,$(3),$(2)/$(mode)_ss_ff.tsv $(2)/$(mode)_tt.tsv) \
 	    $(foreach class,$(HOLD_CLASSES),--class '$(class)') --modes '$(strip $(3))' \
-	    --margin $(PORT_MARGIN) --band $(PORT_BAND) --run "$(notdir $(1)) of $(RC_RUN)" --output $(2)/ports.tsv
+	    --margin $(PORT_MARGIN) --band $(PORT_BAND) --refit $(LAYOUT)/reports/cts_port_refit.tsv \
+	    --run "$(notdir $(1)) of $(RC_RUN)" --output $(2)/ports.tsv
 endef
 
 .PHONY: port-slack port-slack-bad
