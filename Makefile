@@ -26,7 +26,7 @@ include eco/eco.mk
 
 export THREADS NETLIST SDC TECH PYTHON_EXE
 
-.PHONY: all tech synth floorplan pdn place cts global_route detail_route eco finish congestion final-picture clock-report clock-report-bad hold-buffers picture check-floorplan check-floorplan-bad outline-derivation outline-derivation-bad check-tools bench early signoff ci model FORCE
+.PHONY: all tech synth floorplan pdn place cts global_route detail_route eco finish congestion final-picture clock-report clock-report-bad hold-buffers port-hold-cells port-hold-cells-bad picture check-floorplan check-floorplan-bad outline-derivation outline-derivation-bad check-tools bench early signoff ci model FORCE
 
 .DEFAULT_GOAL := all
 all: finish
@@ -151,6 +151,32 @@ hold-buffers:
 	@test -f $(CLOCK_DEF) || { echo "hold-buffers: no $(CLOCK_DEF)"; exit 1; }
 	HOLD_DEF=$(CLOCK_DEF) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/hold_buffers.tcl 2>&1 | grep '^hold_buffers'
 
+# The delay cells on the input-port rows must stay below release 1.2's count (plan review of release 1.4,
+# finding F5), each row reported beside release 1.2's.
+PORT_CELL_BOUND ?= 1713
+PORT_CELL_REFERENCE ?= {input port, axi} 457 {input port, l1} 200 {input port, reg} 11 {input port, scan} 17 \
+    {through-bus in} 1028
+port_hold_cells = HOLD_DEF=$(1) HOLD_BOUND=$(PORT_CELL_BOUND) HOLD_REFERENCE='$(PORT_CELL_REFERENCE)' \
+    HOLD_REFERENCE_RUN='release 1.2' $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/hold_buffers.tcl
+
+port-hold-cells:
+	@test -f $(LAYOUT)/final.def || { echo "port_hold_cells: FAIL, no $(LAYOUT)/final.def"; exit 1; }
+	@mkdir -p $(LAYOUT)/reports
+	@$(call port_hold_cells,$(LAYOUT)/final.def) > $(LAYOUT)/reports/port_hold_cells.log 2>&1; status=$$?; \
+	grep -E '^(hold_buffers|port_hold_cells)' $(LAYOUT)/reports/port_hold_cells.log; \
+	grep -Eq '^port_hold_cells: PASS, ' $(LAYOUT)/reports/port_hold_cells.log && test $$status -eq 0
+
+# the final layout with a second delay cell behind each one on the port nets must fail
+bad_port_hold_cells = ^port_hold_cells: FAIL, [0-9]+ delay cells on the input-port rows
+port-hold-cells-bad:
+	@test -f $(LAYOUT)/final.def || { echo "port_hold_cells: FAIL, no $(LAYOUT)/final.def"; exit 1; }
+	@mkdir -p $(CHECKS_BAD)
+	HOLD_DEF=$(LAYOUT)/final.def HOLD_OUT=$(CHECKS_BAD)/port_delays_doubled.def $(OPENROAD) -no_init -exit \
+	    tests/cases/port_delays_doubled.tcl > $(CHECKS_BAD)/port_delays_doubled.log 2>&1 || \
+	    { tail -5 $(CHECKS_BAD)/port_delays_doubled.log; exit 1; }
+	@grep '^port_delays_doubled:' $(CHECKS_BAD)/port_delays_doubled.log
+	$(call expect_failure,port_hold_cells,$(call port_hold_cells,$(CHECKS_BAD)/port_delays_doubled.def))
+
 # shows the report failing on a layout whose registers hang on the clock ports; a crash does not count
 clock-report-bad:
 	@test -f $(LAYOUT)/place.def || { echo "clock-report-bad: no $(LAYOUT)/place.def"; exit 1; }
@@ -204,7 +230,7 @@ SIGNOFF_OWN_CHECKS ?= checks checks-bad clock-report clock-report-bad check-floo
     outline-derivation outline-derivation-bad \
     rc-check rc-check-bad rc-layers-final margin-check margin-check-bad views views-check views-check-bad views-timing \
     views-timing-bad walker-check walker-check-bad drc-rest drc-rest-bad drc-latchup drc-latchup-bad \
-    spare-stages spare-check-bad port-slack port-slack-bad reset-ports reset-ports-bad
+    spare-stages spare-check-bad port-slack port-slack-bad port-hold-cells port-hold-cells-bad reset-ports reset-ports-bad
 
 signoff:
 	@$(MAKE) --no-print-directory finish final-picture || { echo "signoff: the layout did not build"; exit 1; }

@@ -136,3 +136,28 @@ puts [format "hold_buffers: %d delay cells of repair, %.1f um2, in %s" $total $t
 foreach class [lsort [dict keys $counts]] {
   puts [format "hold_buffers: %-28s %5d %8.1f um2" $class [dict get $counts $class] [dict get $areas $class]]
 }
+
+# bound on the input-port rows, each beside the reference layout's count
+if {[info exists ::env(HOLD_BOUND)]} {
+  set reference $::env(HOLD_REFERENCE)
+  set ports 0
+  foreach class [lsort [dict keys $counts]] {
+    if {![string match "input port,*" $class] && $class ne "through-bus in"} {
+      continue
+    }
+    set count [dict get $counts $class]
+    incr ports $count
+    puts [format "port_hold_cells: %-20s %5d, %s on %s" $class $count \
+      [expr {[dict exists $reference $class] ? [dict get $reference $class] : "none"}] $::env(HOLD_REFERENCE_RUN)]
+  }
+  if {$ports == 0} {
+    puts "port_hold_cells: FAIL, no delay cell on any input-port row of $::env(HOLD_DEF), so the rows were not read"
+    exit 1
+  }
+  set verdict [expr {$ports < $::env(HOLD_BOUND) ? "PASS" : "FAIL"}]
+  puts [format "port_hold_cells: %s, %d delay cells on the input-port rows, bound below %d (%s)" $verdict $ports \
+    $::env(HOLD_BOUND) $::env(HOLD_REFERENCE_RUN)]
+  if {$verdict ne "PASS"} {
+    exit 1
+  }
+}
