@@ -186,4 +186,4 @@ The plan of release 1.4 takes the frag_off change into the RTL and the bench, ho
      - A bound on all hold cells below release 1.2's 2,950 falls inside the build-to-build spread. The scan-input row alone moved from 679 to 1,434 cells over builds B to F of one flow, and three of five builds were above 2,950.
      - serious
      - The bound is on the rows that the change moves, the input-port rows of make hold-buffers (1,713 on release 1.2), with each row and the total reported beside release 1.2's. A port left more than 10 ps above its margin is named in the record with its reason.
-     - make hold-buffers and the hold report of each input port at FF on the release layout. The input-port rows hold 1,453 cells against 1,713, and the 621 ports more than 10 ps above their margin are named in the release record's port table (Release 1.4, Offset guard and the release layout).
+     - make port-hold-cells in make signoff, which fails at 1,713 input-port cells or more and has a failing case, and make port-slack, which gives each port more than 10 ps above its margin its reason. On release 1.7 the input-port rows hold 1,415 cells against 1,713, and the 353 ports above the band are named with their reasons in runs/release_1_7_ports.tsv (Release 1.7, Release run). Release 1.6 held 2,036 and failed the check.

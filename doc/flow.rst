@@ -330,7 +330,7 @@ one corner each. A round repairs electrical violations where there are any, and 
 negative, changing only the cells of failing paths. It puts one delay cell (the first cell of
 hold_cells.txt) on the branch of each short end's path, as the clock tree stage does, or in front of the
 end where the end keeps 100 ps of setup slack, moves only new and resized cells, reroutes the nets they touch, places fill again and extracts anew. A round that leaves a
-routing violation stops the stage. In the release run one round added 21 delay cells.
+routing violation stops the stage. In the release 1.7 run two rounds added 126 delay cells, 64 of them at ends behind input ports, which the earlier stages leave to this one, and 62 at scan inputs.
 
 ``make hold-buffers`` counts the delay cells of hold repair in final.def, those of placement (named
 ``port_hold``), of the repairs and top-ups (named ``hold``) and of the ECO stage (named ``eco_hold``),

@@ -432,3 +432,23 @@ flat timing).
      - 0 (router); none judged by the kit's deck in the run's 56 windows or by drc-rest in the other 224
      - 14,078
      - release_1_6.rst
+   * - release 1.7 build L6, each input port's delay cells fitted to the built tree, in the working checkout
+     - 45e56b3
+     - GDS, own RC, margin and port checks
+     - +162.8 (router)
+     - 0
+     - +10.0 at FF (router)
+     - 0 gcell edges over the adjusted capacity after the top-up
+     - 0 (router)
+     - 14,033
+     - release_1_7.rst
+   * - release 1.7 from an empty clone, one make signoff, release bars
+     - e9f0038
+     - GDS, sign-off
+     - +164.1 (sign-off), +162.8 (router)
+     - 0
+     - +9.1 at FF (sign-off)
+     - 0 gcell edges over the adjusted capacity after the top-up
+     - 0 (router); none judged by the kit's deck in the run's 56 windows or by drc-rest in the other 224
+     - 14,033
+     - release_1_7.rst

@@ -2,19 +2,19 @@ name,figure,value
 hohoe_ptw,bench_bus_latency_cycles,2
 hohoe_ptw,bench_hit_latency_cycles,4
 hohoe_ptw,bench_lookup_rate_pct,100
-hohoe_ptw,cell_area_um2,9015.97
+hohoe_ptw,cell_area_um2,8971.34
 hohoe_ptw,core_area_um2,25856.1
 hohoe_ptw,die_area_um2,26569.2
 hohoe_ptw,excepted_endpoints,2540
 hohoe_ptw,exceptions,14
-hohoe_ptw,hold_slack_ns,0.008374
+hohoe_ptw,hold_slack_ns,0.009121
 hohoe_ptw,max_delays_ns,1.176
 hohoe_ptw,period_ns,1.176
-hohoe_ptw,power_mw,51.705
-hohoe_ptw,setup_slack_ns,0.159863
+hohoe_ptw,power_mw,51.6086
+hohoe_ptw,setup_slack_ns,0.164149
 hohoe_ptw,synth_cells,46976
 hohoe_ptw,timed_endpoints,48060
-hohoe_ptw,wire_length_um,670566
+hohoe_ptw,wire_length_um,670396
 hohoe_ptw-frag_off,bench_bus_latency_cycles,2
 hohoe_ptw-frag_off,bench_hit_latency_cycles,4
 hohoe_ptw-frag_off,bench_lookup_rate_pct,100

@@ -8,24 +8,23 @@ and walked by 24 walkers over an AXI4 read port. The block also carries the neig
 576-bit read-return bus from its west edge to its east edge through two register stages. It is built on
 ASAP7 for core_clk at 850 MHz at the SS corner, and is hardened as one level, `hohoe_ptw`.
 
-![routed layout of release 1.6, the 864 spare cells marked](doc/images/hohoe_ptw_spares.png)
+![routed layout of release 1.7, the 864 spare cells marked](doc/images/hohoe_ptw_spares.png)
 
-Release 1.6 is commit e19c8d6. It lays out the RTL of release 1.5 again, with every table that the layout
-stages and their checks read taken from layouts of the current RTL: the layer table, the global-route
-length table with its critical factors, the stage margins with placement's clock model and clock-gate
-advances, and the port hold allowances. The global-route estimate of the worst paths' nets also takes a
-measured capacitance factor, and placement repairs setup only on failing paths. No RTL, constraint or
-bench file changes (run record Release 1.6).
+Release 1.7 is commit e9f0038. It lays out the RTL of release 1.6 again with the hold delay of the input
+ports fitted to the built clock tree: after the tree each port sheds or grows the delay cells on its own
+net to its 15 ps margin at FF, and the later top-ups leave the ends behind input ports to those cells and
+to the ECO stage on extracted wires. No RTL, constraint, bench or table file changes (run record
+Release 1.7).
 
-One `make signoff` from an empty clone of e19c8d6 built the layout (final.def sha256 8f9d17b6, byte for
-byte the working checkout's) and gave **SIGNOFF PASS** from the sign-off command (28 checks), and its
-release bars passed on the same build (29 checks, record 18 of 18). The project's own checks ran after it on the same
-layout, each with its failing case, and 30 of the 31 passed; rc-check failed. The layer table is within 1.2% of a fresh fit on
-every signal layer and no stage reads more than 20 ps better than sign-off with its margin. The block is
-**not signed off as a whole**: global-route slack is more than 25 ps from extracted slack on 1 of the 200
-worst endpoints (`rc_correlation` in signoff/pending, release 1.5: 11). The sign-off command's DRC draw
-cannot reach every window (`drc_windows`, a fault of the command), and the project's own runs of the deck
-on the other windows and of the latch-up rule over the whole die stand in for it.
+One `make signoff` from an empty clone of e9f0038 built the layout (final.def sha256 68039fb2, byte for
+byte the working checkout's build L6) and gave **SIGNOFF PASS** from the sign-off command (28 checks), and
+its release bars passed on the same build (29 checks, record 18 of 18). The project's own checks ran
+after it on the same layout, each with its failing case, and all 33 passed. The input-port rows hold
+1,415 delay cells against the bound of 1,713, and global-route slack is within 25 ps of extracted slack
+on all 200 worst endpoints. The block is therefore **signed off**. signoff/pending keeps only the sign-off
+command's DRC draw, which cannot reach every window (`drc_windows`, a fault of the command), and the
+project's own runs of the deck on the other windows and of the latch-up rule over the whole die stand in
+for it.
 
 ## Releases
 
@@ -40,46 +39,51 @@ the one recorded in its run record. No earlier release has been signed off again
 | 1.3 | ebab460 | release 1.2's with the frag_off ECO (final.def f8c46c2e) | SIGNOFF PASS on release 1.2 (28 checks) and on the changed block (30 checks); release bars 31 checks; own checks pass but the RC checks | runs/release_1_3.rst |
 | 1.4 | df9b00b | frag_off in the RTL, laid out again with per-port hold delay and spare cells (final.def 2f669b56) | SIGNOFF PASS, 28 checks; release bars 29 checks; own checks pass but rc-check (2 of 200 endpoints) | runs/release_1_4.rst |
 | 1.5 | 6764034 | the core ports gated from the fall of core_rst_n and a disabled walk's staged read or probe dropped, laid out again (final.def 46c06799) | SIGNOFF PASS, 28 checks; release bars 29 checks; own checks pass but rc-check (11 of 200 endpoints), rc-layers-final and margin-check | runs/release_1_5.rst |
-| 1.6 | e19c8d6 | release 1.5's RTL laid out again with tables taken over layouts of the current RTL (final.def 8f9d17b6) | SIGNOFF PASS, 28 checks; release bars 29 checks; own checks pass but rc-check (1 of 200 endpoints) | runs/release_1_6.rst |
+| 1.6 | e19c8d6 | release 1.5's RTL laid out again with tables taken over layouts of the current RTL (final.def 8f9d17b6) | SIGNOFF PASS, 28 checks; release bars 29 checks; own checks pass but rc-check (1 of 200 endpoints); 2,036 input-port delay cells | runs/release_1_6.rst |
+| 1.7 | e9f0038 | the same RTL laid out again with each input port's delay cells fitted to the built tree (final.def 68039fb2) | SIGNOFF PASS, 28 checks; release bars 29 checks; all 33 own checks pass; 1,415 input-port delay cells | runs/release_1_7.rst |
 
 ## Targets and results
 
-Figures of release 1.6 come from its release run, the whole `make signoff` of commit e19c8d6 from an
+Figures of release 1.7 come from its release run, the whole `make signoff` of commit e9f0038 from an
 empty clone: the sign-off command's run, recorded in runs/signoff.csv under `hohoe_ptw`, and the own
-checks on the same layout (Release 1.6, Release run). Figures of release 1.5 are those of its own release
-run (Release 1.5, Release run).
+checks on the same layout (Release 1.7, Release run). Figures of release 1.6 are those of its own release
+run (Release 1.6, Release run).
 
-| target | specification | release 1.6 | release 1.5 | check |
+| target | specification | release 1.7 | release 1.6 | check |
 |---|---|---|---|---|
-| setup, func and shift, SS/TT/FF, extracted | no negative slack | +159.9 ps at SS (axi_rid[2] to u_axi_read.beat_word[1]), +264.6 ps at TT, +315.4 ps at FF (func) | +107.8, +272.6, +322.8 ps | sign-off, slack |
-| hold, func and shift, SS/TT/FF, extracted | no negative slack | +8.4 ps at FF, +15.3 ps at TT, +24.2 ps at SS | +8.9, +16.5, +18.9 ps | sign-off, slack |
-| port skew, clock slew | 58.8 ps; 60 ps | 17.0 ps (core_clk, SS); 46.6 ps | 15.5 ps; 43.6 ps | sign-off, clocks |
+| setup, func and shift, SS/TT/FF, extracted | no negative slack | +164.1 ps at SS (axi_rid[2] to u_axi_read.beat_word[1]), +260.4 ps at TT, +308.5 ps at FF (func) | +159.9, +264.6, +315.4 ps | sign-off, slack |
+| hold, func and shift, SS/TT/FF, extracted | no negative slack | +9.1 ps at FF, +15.3 ps at TT, +24.3 ps at SS | +8.4, +15.3, +24.2 ps | sign-off, slack |
+| port skew, clock slew | 58.8 ps; 60 ps | 17.3 ps (core_clk, SS); 44.3 ps | 17.0 ps; 46.6 ps | sign-off, clocks |
 | lookup rate, hit latency, through-bus latency | at least 99; at most 5; exactly 2 | 100; 4; 2 | 100; 4; 2 | sign-off, bench |
 | cells | about 48,000 | 46,976 synthesized; 864 spare cells added at placement | the same | sign-off, size |
-| outline | about 1.5:1 at 50% utilization, fixed at RTL freeze | 198.396 x 133.920 um, 1.481:1, 54.4% routed | the same, 54.3% | outline, sign-off goals |
+| outline | about 1.5:1 at 50% utilization, fixed at RTL freeze | 198.396 x 133.920 um, 1.481:1, 54.3% routed | the same, 54.4% | outline, sign-off goals |
 | static IR drop | at most 3% per rail | 1.45% | 1.45% | sign-off, ir |
-| power, workload at TT | reported | 51.70 mW | 51.55 mW | sign-off, power |
-| SLVT share | at most 35% of cells | 7.5% of 59,899 cells | 2.6% of 58,890 | Vt-mix check |
-| DRC | no class of error beyond a stock block's | no judged marker in the run's 56 windows, none on the other 224 (drc-rest) | the same | sign-off, drc; drc-rest |
+| power, workload at TT | reported | 51.61 mW | 51.70 mW | sign-off, power |
+| SLVT share | at most 35% of cells | 7.5% of 59,203 cells | 7.5% of 59,899 | Vt-mix check |
+| DRC | no class of error beyond a stock block's | no judged marker in the run's 56 windows, none on the other 224 (drc-rest) | no judged marker in the run's 56 windows, none on the other 224 | sign-off, drc; drc-rest |
 | latch-up, ACTIVE.LUP.1 over the whole die | no marker | no marker | no marker | drc-latchup |
 | LVS, equivalence | clean; the layout equals the RTL | passed; passed | passed; passed | sign-off |
-| coverage, mutants, frag_off faults | 90%; 85% and 70%; each caught | 99.1% lines, 98.9% branches; 30 of 30, 19 of 20 (survivor 102, covered by the walker check); 12 of 12 | the same | sign-off |
-| core reset at the ports | no transfer from the fall of core_rst_n until the clear ends | bench passes; on the layout each output falls within 371.7 ps of the pin at SS, at least 241.9 ps of slack | 156.9 ps of slack | sign-off, bench; reset-ports |
+| coverage, mutants, frag_off faults | 90%; 85% and 70%; each caught | 99.1% lines, 98.9% branches; 30 of 30, 19 of 20 (survivor 102, covered by the walker check); 12 of 12 | 99.1% lines, 98.9% branches; 30 of 30, 19 of 20; 12 of 12 | sign-off |
+| core reset at the ports | no transfer from the fall of core_rst_n until the clear ends | bench passes; on the layout each output falls within 369.2 ps of the pin at SS, at least 241.2 ps of slack | 241.9 ps of slack | sign-off, bench; reset-ports |
 | scan | 16 chains, chain 15 on cfg_clk alone, within 10% | chains 0 to 14 of 746 to 747 flops, chain 15 of 84, all shifted at 100 MHz | the same | scan shift simulation |
-| input-port hold delay cells | below release 1.2's 1,713 | 2,036 (**open**: AXI 702, L1 238, register 19, scan 24, through-bus 1,053) | 1,441 | hold-buffers |
-| input-port hold at FF | every port 15 to 25 ps, or named | none below 15 ps at any corner in either mode (lowest 15.2 ps); 156 of 1,146 ports within the band, the others named in runs/release_1_6_ports.tsv | 595 of 1,146 | port-slack |
-| spare cells | every cell within 32 um of a group | 57 groups, at most 30.4 um, 10.3 um on average, every group whole after every stage | at most 30.8 um | spare-stages |
-| RC correlation, per layer | within 5% of extraction | every signal layer within 1.2% (M6 C +1.1%) | M2 C -5.8%, M6 C -5.2% | rc-layers-final, rc-check |
-| RC correlation, global-route slack | within 25 ps on the 200 worst endpoints | 1 of 200 beyond (**open**), +30.5 ps at u_miss_queue.g_entry[17].u_entry.match_high; mean -4.8 ps, SD 5.6 ps | 11 of 200 | rc-check |
-| stage margins | no stage more than 20 ps better than sign-off | met with 90, 15 and 20 ps; most optimistic -36.4, +12.1 and +10.5 ps | +50.2 ps at placement | margin-check |
-| timing models | agree with flat timing (5 ps or 2%) | all 17,262 comparisons within 0.7 ps | within 0.8 ps | views-timing |
+| input-port hold delay cells | below release 1.2's 1,713 | 1,415 (AXI 505, L1 161, register 14, scan 22, through-bus 713) | 2,036 | port-hold-cells |
+| input-port hold at FF | every port 15 to 25 ps, or named | none below 15 ps at any corner in either mode (lowest 15.0 ps); 793 of 1,146 ports within the band, the other 353 named with their reasons in runs/release_1_7_ports.tsv | 156 of 1,146 within the band (lowest 15.2 ps) | port-slack |
+| spare cells | every cell within 32 um of a group | 57 groups, at most 30.4 um, 10.3 um on average, every group whole after every stage | at most 30.4 um | spare-stages |
+| RC correlation, per layer | within 5% of extraction | every signal layer within 2.2% (M7 C +2.1%) | within 1.2% | rc-layers-final, rc-check |
+| RC correlation, global-route slack | within 25 ps on the 200 worst endpoints | all 200 within, mean -4.1 ps, SD 6.0 ps, -22.5 to +12.4 ps | 1 of 200 beyond | rc-check |
+| stage margins | no stage more than 20 ps better than sign-off | met with 90, 15 and 20 ps; most optimistic -41.0, +2.8 and -7.6 ps | -36.4, +12.1 and +10.5 ps | margin-check |
+| timing models | agree with flat timing (5 ps or 2%) | all 17,262 comparisons within 0.8 ps | within 0.7 ps | views-timing |
 
 ## Status
 
 Closed:
+- Release 1.7: the delay cells of each input port are fitted to the built clock tree on the port's own
+  net, and the top-ups of the clock tree and global route stages leave the ends behind input ports to
+  them and to the ECO stage. The input-port rows hold 1,415 cells against the bound of 1,713 (release 1.6:
+  2,036), checked by `make port-hold-cells` in `make signoff`, and every port above the band is named with
+  its reason. Global-route slack is within 25 ps of extracted slack on all 200 worst endpoints.
 - Release 1.6: every table of the layout taken from layouts of the current RTL; the layer table and the
-  stage margins meet their targets on the release layout, and global-route slack misses on 1 of 200
-  endpoints against 11.
+  stage margins meet their targets.
 - Release 1.5: the L1 and AXI handshake outputs are gated by the core reset synchronizer's port enable,
   so they are low from the fall of core_rst_n, and the AR issue stage and the walk cache's probe stage
   drop a staged read or probe of a disabled walk. The bench cases for both fail on release 1.4's RTL and
@@ -110,13 +114,11 @@ Closed:
   (`make drc-rest`), and the latch-up rule runs alone over the whole die (`make drc-latchup`).
 
 Open:
-- Global-route slack (`rc_correlation` in signoff/pending): 1 of the 200 worst endpoints of the release
-  layout reads 30.5 ps better at global route than extracted. Over the layouts built for release 1.6 the
-  count moved between 1 and 8 with the layout, not with the tables (run record Release 1.6).
-- Input-port hold delay cells rose to 2,036 against the bound of 1,713 (release 1.5: 1,441), and 990 of
-  the 1,146 ports end more than 10 ps above their margin. Placement padded 1,507 and the repairs after the
-  tree the rest; the cause was not split between the refitted allowances and the new margins.
-- SLVT rose from 2.6% to 7.5% of cells and power by 0.15 mW, with placement's 90 ps margin.
+- 353 of the 1,146 input ports end more than 10 ps above their margin at FF, each with its reason:
+  166 read more on extracted wires than at the clock tree stage's estimate, 64 carry a later top-up, 48
+  need no delay cell, 43 took the smallest cover of their shortfall, 31 were grown again after a shed,
+  and 1 is within one step of its smallest cell (run record Release 1.7).
+- SLVT rose from 2.6% to 7.5% of cells with release 1.6's placement margin of 90 ps, and stays there.
 - The sign-off command's DRC draw (`drc_windows`, a fault of the command) reaches 56 of the 280 windows,
   drawn again in this release; the flow's deck covers the others.
 - The spare cells have not yet served a change, and the equivalence job holds the spare flops as constants.
@@ -139,7 +141,8 @@ Test command: `make ci`
 | `make views`, `make views-check`, `make views-check-bad` | the hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC for each mode) in build/views/, and their check against the final DEF and the constraints |
 | `make views-timing`, `make views-timing-bad` | the timing models against flat timing of the netlist and SPEF at every port and corner |
 | `make checks`, `make checks-bad` | scan shift simulation, four-state simulation, Vt mix and outline on the final layout, and their failing cases |
-| `make port-slack`, `make port-slack-bad` | the hold slack of every input port at SS, TT and FF in both modes, and the worst setup path of each port class, on the extracted final layout; its failing case |
+| `make port-slack`, `make port-slack-bad` | the hold slack of every input port at SS, TT and FF in both modes, with the reason of each port more than 10 ps above its margin, and the worst setup path of each port class, on the extracted final layout; its failing case |
+| `make port-hold-cells`, `make port-hold-cells-bad` | the delay cells of the input-port rows against release 1.2's 1,713, each row beside release 1.2's; its failing case |
 | `make reset-ports`, `make reset-ports-bad` | the fall of core_rst_n at the four gated handshake outputs, through the synchronizer's clear pin, at SS and FF in both modes on the extracted final layout against the reset's bound less each port's output delay; its failing case |
 | `make spare-check`, `make spare-check-bad`, `make spare-stages`, `make spare-dry-run`, `make spare-picture` | the spare cells on a DEF (groups whole, inputs tied, every cell within 32 um of a group) and its failing case, the same on every stage's DEF, the dry run of release 1.3's change on the spares, the picture with the spares marked |
 | `make walker-check`, `make walker-check-bad` | the twelve bench runs with a checker bound into every walker (the reload that control mutant 102 removes) and one bound into the block (no probe or AR for a walk of a disabled context), and a failing case for each |
@@ -152,7 +155,7 @@ Test command: `make ci`
 | `make drc-latchup`, `make drc-latchup-bad`, `make drc-latchup-deck` | ACTIVE.LUP.1 alone over the whole die, its failing case, and its comparison with the deck on one window |
 | `make drc-windows`, `make drc-windows-rest`, `make drc-unjudged-rules` | further draws of the sign-off command's DRC check, seed after seed, the windows that they covered, the deck on the windows that none drew, and the rules that the draws left unjudged (scripts/drc_unjudged_rules.txt) |
 | `make unit-areas` | unit areas of the synthesized netlist, which set the band heights (flow/unit_areas.csv) |
-| `make eco-src`, `make eco-synth`, `make eco-cones`, `make eco-layout`, `make eco-signoff` | a change of function after layout, patched into a routed database (Hohoe-PTW flow, Functional ECO); the change and its sign-off configuration are parameters. Release 1.3 ran them at commit ebab460, where its patches, design file and sign-off configuration stand (run record Release 1.3, Files of the change); releases 1.4 to 1.6 are laid out again and run none of them, and neither `make ci` nor `make signoff` does |
+| `make eco-src`, `make eco-synth`, `make eco-cones`, `make eco-layout`, `make eco-signoff` | a change of function after layout, patched into a routed database (Hohoe-PTW flow, Functional ECO); the change and its sign-off configuration are parameters. Release 1.3 ran them at commit ebab460, where its patches, design file and sign-off configuration stand (run record Release 1.3, Files of the change); releases 1.4 to 1.7 are laid out again and run none of them, and neither `make ci` nor `make signoff` does |
 | `make bench`, `make equiv`, `make model` | the testbench's runs through the sign-off command, equivalence of the last netlist with the RTL, the protocol models (outside CI) |
 
 Tools the project needs: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed
